@@ -41,6 +41,7 @@ model-tests:
 
 flow-tests:
 	$(PYTHON) -m pytest -q tests/flow
+	bash tests/floorplan/run.sh
 
 unit-tests: $(UNITS)
 
@@ -127,7 +128,7 @@ pack: synth
 PNR_MODE ?= signoff
 
 pnr: synth
-	$(STAGE) pnr-$(SEED)-$(PNR_MODE) --inputs build/synth/$(TOP).json $(LPF) scripts/pnr.sh scripts/report_timing.py \
+	$(STAGE) pnr-$(SEED)-$(PNR_MODE) --inputs build/synth/$(TOP).json $(LPF) scripts/pnr.sh scripts/floorplan.py scripts/units.py scripts/report_timing.py \
 	  --outputs build/pnr/seed$(SEED)/$(TOP).config -- bash scripts/pnr.sh $(SEED) $(PNR_MODE)
 
 seeds: synth

@@ -15,9 +15,12 @@ if [ "$mode" = diagnostic ]; then
   allow_fail="--timing-allow-fail"
 fi
 
+export FLOORPLAN_NETLIST=build/synth/altimeter_top.json
+export FLOORPLAN_REPORT=$out/regions.txt
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/altimeter_top.json \
   --lpf constraints/altimeter.lpf \
+  --pre-place scripts/floorplan.py \
   --seed "$seed" --placer static \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
