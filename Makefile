@@ -17,7 +17,7 @@ UNITS    := unit-prims unit-rx unit-hist unit-backend unit-filter unit-track uni
 export PYTHONPATH := $(CURDIR)/model
 export TMPDIR     := /tmp
 
-.PHONY: ci cdc unit-full tb-all long-stall science-rate $(UNITS) flow-tests lint planted constraints model-tests unit-tests tb synth pack pnr seeds bitstream model acceptance release clean
+.PHONY: ci cdc unit-full tb-all long-stall science-rate icarus $(UNITS) flow-tests lint planted constraints model-tests unit-tests tb synth pack pnr seeds bitstream model acceptance coverage release clean
 
 # ============================================================================
 # CI set
@@ -86,6 +86,9 @@ long-stall:
 science-rate:
 	bash tests/science/rate.sh
 
+icarus:
+	bash tests/icarus/run.sh
+
 unit-full:
 	bash tests/prims/run.sh
 	bash tests/rx/run.sh
@@ -149,7 +152,16 @@ model:
 acceptance:
 	$(PYTHON) -m altmodel.acceptance --out build/acceptance
 
-release: ci unit-full tb-all long-stall science-rate model acceptance seeds bitstream
+COV_BUILD ?= build/coverage
+COV_CASES ?=
+
+coverage:
+	rm -rf $(COV_BUILD)/tb/coverage
+	TB_BUILD=$(COV_BUILD)/tb TB_CASES=$(COV_BUILD)/cases TB_JOBS=$(JOBS) \
+	  bash tests/tb/run.sh --coverage $(COV_CASES); cases=$$?; \
+	$(PYTHON) scripts/report_coverage.py --target 90 $(COV_BUILD)/tb/coverage && exit $$cases
+
+release: ci unit-full tb-all long-stall science-rate icarus model acceptance coverage seeds bitstream
 
 clean:
 	rm -rf build/*

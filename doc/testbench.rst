@@ -626,6 +626,12 @@ of 900 s each, writes ``build/tb/logs/<case>.log`` and ends with
    bash tests/tb/tags_selftest.sh      # tag packet checks, section 3.5
    bash tests/tb/board_selftest.sh     # flash and report checks, section 3.6
 
+Every flop starts at a random value (``+verilator+rand+reset+2``) drawn
+from a seed that is the checksum of the case name, printed as the second
+line of the case log. ``TB_SEED`` is appended to the name before the
+checksum, so ``TB_SEED=2`` gives every case another set of start values
+and an unset ``TB_SEED`` repeats the default set.
+
 Option ``--stub`` builds
 against a stand-in top level with idle outputs, and ``--replay`` against a
 stand-in that sends the model's own sums and packets. Neither is a test

@@ -233,3 +233,85 @@ parity bit alone and the filter unit uses the data bits as read, so the
 surfaces of such a record are decided. The flags word of the one record
 whose flags are left open by a working-copy flip is written as
 ``--------`` in its record and dump.
+
+5 Four-State Run
+================
+
+``make icarus`` runs ``tests/icarus/run.sh``, a short run of
+``altimeter_top`` in Icarus 13 with four-state values, the primitive
+models and the SDRAM model. The top-level testbench of ``tests/tb/`` is
+not used, because Icarus does not elaborate it (Top-Level Testbench,
+section 1). The bench ``tb_four_state`` releases the board reset at 1 us,
+sends TRAIN from 2 us, writes ``SHOT_PERIOD`` (450) and
+``SHOTS_PER_SUM`` (12), and from 160 us sends 300-slot shots to all eight
+beams, each a MARKER and 8 TAG words. One read of ``ID`` ends at 300 us,
+and its reply must leave the command unit with the ID value. The run
+ends at 500 us.
+
+From the first fall of each domain's reset, every edge of that domain's
+clock is checked for X or Z on the signals listed in the following
+table. A tristate pin is checked at its driver, enable and driven value,
+and an open-drain pin on the net with its board pull-up.
+
+==========  ==================================================================
+Domain      Signals
+==========  ==================================================================
+dhb         ``sci_data_p``
+sdram       ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+            ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``,
+            ``sdram_dqm``, ``sdram_dq`` driver
+core        ``flash_cs_n``, ``flash_io`` driver, flash clock at ``USRMCLK``,
+            ``programn_out``, ``i2c_scl``, ``i2c_sda``, and the register
+            reply path: ``reg_rd_en`` with ``reg_addr``, ``read_stage`` of
+            ``registers``, ``reg_rd_data``, ``read_pending`` of ``cmd_rx``,
+            ``hk_valid``, ``hk_ready`` and, while valid, ``hk_addr`` and
+            ``hk_data``
+==========  ==================================================================
+
+The script fails when iverilog does not compile the bench, when the run
+does not reach its end within an hour, when the reply is missing or
+wrong, or when any checked signal is unknown at a checked edge. Each
+such signal is listed with its first and last time. ``run.sh --plant``
+forces the register read data to X for two core cycles during the read,
+and must fail.
+
+Icarus 13 refuses two lines of ``rtl/flash/flash_unit.sv`` in which a
+conditional of two state constants is assigned to the enum state. The
+script compiles a copy in which those two lines carry a ``state_t'``
+cast and stops if the copy differs in any other line. Icarus also
+reports 362 notices that an ``always_comb`` with a constant select is
+sensitive to the whole vector, which changes no value.
+
+The results of the last runs are given in the following table (Icarus
+13.0, working tree on commit 5662923 with uncommitted edits to
+``rx_side.sv`` and ``hist_side.sv``).
+
+==========================  ====================  ====================
+Measure                     Plain run             ``--plant``
+==========================  ====================  ====================
+Simulated time              500 us                500 us
+Checked signals             24                    24
+Core, sdram, dhb edges      43,180, 47,978,       same
+                            45,986
+Resets released             core 20.2 us, sdram   same
+                            20.2 us, dhb 40.1 us
+Beams locked at the end     8 of 8                8 of 8
+Records, packets sent       8, 9                  8, 9
+Reply                       ``ID`` correct        X data
+Signals with X or Z         0                     4 (``reg_rd_data``,
+                                                  reply, ``sdram_dq``
+                                                  driver, ``sci_data_p``)
+Result                      pass, exit 0          fail, exit 1
+Wall time                   8.5 min               8.9 min
+==========================  ====================  ====================
+
+The run shows that no checked output or reply signal is unknown after
+its domain's reset in this traffic. It does not cover the rest of the
+core state, resets in mid-traffic, clock loss, tracking, flash commands
+or sensors (no flash or sensor model is attached, because the flash model
+does not compile in Icarus), and it compares no data against the model.
+The RAM models report an unknown write enable on the first write-clock
+edge of the ring FIFO (20.09 us) and of the eight receiver FIFOs
+(20.58 us). Both edges fall while the write side is still in reset,
+before its enable flop has been cleared, so the cleared contents hold no
+word.

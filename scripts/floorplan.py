@@ -103,6 +103,42 @@ for _ in range(3):
             assigned[cell_name] = region
     pending = still
 
+# A carry chain is placed as one cluster, so every cell on it takes the
+# region that most of its cells have.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_COMB":
+        continue
+    for port_name in ("FCI", "FCO"):
+        try:
+            net = cell.ports[port_name].net
+        except KeyError:
+            continue
+        if net is None:
+            continue
+        for other in users_of(net) + [net.driver.cell]:
+            if other is not None:
+                parent[root(other.name)] = root(cell_name)
+
+chains = collections.defaultdict(list)
+for cell_name in parent:
+    chains[root(cell_name)].append(cell_name)
+for members in chains.values():
+    votes = collections.Counter(assigned[name] for name in members if name in assigned)
+    if votes:
+        region = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        for name in members:
+            assigned[name] = region
+pending = [(name, cell) for name, cell in pending if name not in assigned]
+
 used = {name: collections.Counter() for name in REGIONS}
 unplaced = collections.Counter(CELL_KIND[cell.type] for _, cell in pending)
 for cell_name, cell in ctx.cells:

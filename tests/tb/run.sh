@@ -10,6 +10,7 @@ CASES_OUT=${TB_CASES:-build/cases}
 JOBS=${TB_JOBS:-14}
 CASE_TIMEOUT=${TB_TIMEOUT:-900}
 TOP_SOURCE=real
+COVERAGE=0
 mkdir -p "$BUILD/logs" "$CASES_OUT"
 
 # ============================================================================
@@ -20,6 +21,7 @@ for arg in "$@"; do
   case "$arg" in
     --stub)   TOP_SOURCE=stub ;;
     --replay) TOP_SOURCE=replay ;;
+    --coverage) COVERAGE=1 ;;
     --all)  cases=(tests/cases/*.case) ;;
     *.case) cases+=("$arg") ;;
     *)      cases+=("tests/cases/$arg.case") ;;
@@ -82,16 +84,27 @@ fi
 # ============================================================================
 # Verilator build, only when an input changed
 # ============================================================================
+objdir=$BUILD/obj_$TOP_SOURCE
+[ $COVERAGE = 1 ] && objdir+=_cov
 flags=(--binary --timing -j 0 --top-module tb_top -Irtl/common
        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
        --x-assign unique --x-initial unique
        -MAKEFLAGS "OPT_FAST=-O2" -CFLAGS -O2
-       --Mdir "$BUILD/obj_$TOP_SOURCE" -o tb_top "${defines[@]}")
+       --Mdir "$objdir" -o tb_top "${defines[@]}")
+
+# Line coverage, one .dat per case
+if [ $COVERAGE = 1 ]; then
+  flags+=(--coverage-line)
+  mkdir -p "$BUILD/coverage"
+  export TB_COVERAGE_DIR=$BUILD/coverage
+else
+  unset TB_COVERAGE_DIR
+fi
 
 digest=$( { echo "${flags[*]}"; verilator --version; for file in "${sources[@]}"; do
             echo "$file"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
-binary="$BUILD/obj_$TOP_SOURCE/tb_top"
-stamp="$BUILD/obj_$TOP_SOURCE/inputs.sha256"
+binary="$objdir/tb_top"
+stamp="$objdir/inputs.sha256"
 
 if [ ! -x "$binary" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
   echo "building $binary"
@@ -115,18 +128,25 @@ run_case() {
   name=$(basename "$path" .case)
   out=$TB_CASES_OUT/$name
   log=$TB_BUILD_DIR/logs/$name.log
-  seed=$(printf '%s' "$name" | cksum | cut -d' ' -f1)
+  seed=$(printf '%s%s' "$name" "${TB_SEED:-}" | cksum | cut -d' ' -f1)
+  seed=$((seed % 100000 + 1))
   {
     echo "case $name"
+    echo "start value seed $seed"
     if ! PYTHONPATH=model python3 -m altmodel.cases "$path" "$out"; then
       echo "model expansion failed"
       echo "0 passed, 1 failed"
       exit 1
     fi
+    extra=
+    if [ -n "${TB_COVERAGE_DIR:-}" ]; then
+      rm -f "$TB_COVERAGE_DIR/$name.dat"
+      extra=+verilator+coverage+file+$TB_COVERAGE_DIR/$name.dat
+    fi
     start=$(date +%s)
     timeout "$TB_CASE_TIMEOUT" "$binary" +case="$out" +ehxplll_lock_us=20 \
-      +verilator+rand+reset+2 +verilator+seed+$((seed % 100000 + 1)) +verilator+error+limit+100000 \
-      ${TB_PLUSARGS:-}
+      +verilator+rand+reset+2 +verilator+seed+$seed +verilator+error+limit+100000 \
+      $extra ${TB_PLUSARGS:-}
     status=$?
     echo "exit status $status after $(( $(date +%s) - start )) s"
     [ $status -eq 124 ] && echo "time-out after $TB_CASE_TIMEOUT s"
@@ -156,6 +176,11 @@ for path in "${cases[@]}"; do
   else
     verdict=FAIL
     failed=$((failed + 1))
+  fi
+  if [ $COVERAGE = 1 ] && [ ! -s "$BUILD/coverage/$name.dat" ]; then
+    [ $verdict = PASS ] && passed=$((passed - 1)) && failed=$((failed + 1))
+    verdict=FAIL
+    result="no coverage file"
   fi
   printf '%-4s  %-24s  %-26s  %s\n' "$verdict" "$name" "${result:-no summary line}" "$log"
 done
