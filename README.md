@@ -110,11 +110,22 @@ Each open item is listed once, with its reason.
    routing: a side's schedule copy to a far mapper, a receiver lane's
    delay control, and the right readout into the filter unit. The core
    moves between 84 and 95 MHz from run to run with the placement, so
-   the next fixes are a floorplan of each side's units with the shared
-   units (not written), a schedule register per beam beside each mapper,
-   and a register in the receiver's delay control. A trial of nextpnr's
-   router2 on the two placements of run 7 that did not route did not
-   converge either.
+   the next fixes are a floorplan, a schedule register per beam beside
+   each mapper and a register in the receiver's delay control. A trial
+   of nextpnr's router2 on the two placements of run 7 that did not
+   route did not converge either. The floorplan is now written
+   (`scripts/floorplan.py`, regions in `scripts/units.py`, each side's
+   units in its half on EBR rows 22, 46 and 70, use 39 to 68% of each
+   region's sites), and a probe in the flow tests shows that the static
+   placer keeps constrained cells in their region. Its first full run on
+   the committed RTL did not finish: on all four seeds the static placer
+   stayed in strict legalisation for over 50 minutes and was stopped,
+   and the HeAP placer failed to place a packer-made carry cell of the
+   science transmitter in the bank 3 region. The cause is not yet found,
+   so `doc/floorplan.rst` is not written and no run record exists. The
+   per-beam schedule and per-lane delay-control registers are built and
+   pass the default top-level set, but are not yet committed because the
+   full CI run has not been repeated on them.
 2. The third surface per beam is not added: the filter unit elaborates
    and passes its bench with three surfaces, but the design is built and
    placed with two.
@@ -164,11 +175,17 @@ Each open item is listed once, with its reason.
     the SDRAM bus, the DHB output and the flash read data rest on the
     interface timing budgets, whose device buffer delays and board
     figures are assumed.
-11. Release items not run: line coverage (the 90% target), the
-    gate-level smoke test of the synthesized netlist, and the
-    four-state Icarus run of the top level (the top-level testbench
-    does not elaborate in Icarus; the filter, tracker and FIFO benches
-    have four-state runs).
+11. Release items: line coverage of rtl/ by the top-level testbench is
+    95.6% on the default set (`make coverage`, record
+    `runs/2026-12-22-line-coverage.md`), but the report fails because
+    eight files (instances and assigns only) carry no line points and no
+    waiver or other measure is written for them. The short four-state
+    Icarus run of the top level (`make icarus`) shows no unknown value on
+    24 control outputs and the reply path after reset, and fails with a
+    planted X; the flash unit is compiled there with two enum casts that
+    the RTL lacks. The gate-level smoke test is not built: the
+    top-level testbench reads about 40 internal signals that the
+    flattened netlist does not keep, and MULT18X18D has no project model.
 12. The model acceptance run was made on seed 1 only, and placement at
     reduced background and the three-surface search were not run.
 13. Several primitive behaviours in the simulation models are assumed
@@ -183,5 +200,8 @@ Each open item is listed once, with its reason.
 15. A random-start run of `reset_left` showed the first core edge,
     still in reset, writing the threshold table's kernel signature from
     an uncleared write request. That write is now gated by the reset.
-    Other registers without a reset whose enable comes from state that
-    the first edge clears have not been searched for the same fault.
+    A search of every register without a reset in rtl/ found no other
+    such fault (`runs/2026-12-22-reset-search.md`), and the reset and
+    first-cycle cases pass on five random start-value seeds, but the
+    re-planted kernel fault was caught on only one of four seed sets, so
+    random start values are a weak screen for it.
