@@ -21,6 +21,9 @@ processes of a shared host, and ``--quick`` about 20 seconds.
 It writes ``acceptance.txt``, ``acceptance.json`` and the two threshold
 tables (``threshold_acquire.hex``, ``threshold_locked.hex``) to the
 output folder. A full run exits with status 1 when any target is missed.
+``--seeds 101,102`` runs the listed seeds in one process pool, judges
+each alone and writes its files to ``seed_N`` in the output folder. The
+default is seed 1.
 
 2 Scenes
 ========
@@ -190,5 +193,9 @@ The run uses the model alone and says nothing about the RTL, which is
 compared with the model by the top-level testbench. Its sums are all
 good, so bad sums and missing records are not exercised by it. The terrain tile is loaded directly, not through
 the tile write and navigation payloads. Placement at reduced background,
-canopy placement and a third surface (K = 3) were not measured. Only
-seed 1 was run in full.
+canopy placement and a third surface (K = 3) were not measured.
+
+Seed 1 was used in the quick runs that set ``LOCK_SUMS`` and the crown
+depth. The held-out seeds 101 to 104, used by no test case, met every
+target in a full run on commit e3aa048 (lowest placement bound 0.9786,
+lossoflock on seed 101, and highest false-surface bound 0.0029).

@@ -186,8 +186,12 @@ Each open item is listed once, with its reason.
     the RTL lacks. The gate-level smoke test is not built: the
     top-level testbench reads about 40 internal signals that the
     flattened netlist does not keep, and MULT18X18D has no project model.
-12. The model acceptance run was made on seed 1 only, and placement at
-    reduced background and the three-surface search were not run.
+12. The model acceptance run was repeated on held-out scene seeds 101
+    to 104 (`runs/2026-12-22-model-acceptance-held-out.md`, commit
+    e3aa048) and met every target: placement lower bound 0.9786 to
+    0.9993 per scene, at most 5 false surfaces in 4,000 empty sums.
+    Placement at reduced background and the three-surface search were
+    not run.
 13. Several primitive behaviours in the simulation models are assumed
     where the documents are silent (IDDRX2F word alignment step,
     ECLKSYNCB and ODDRX1F latencies, DELAYF step direction), as listed

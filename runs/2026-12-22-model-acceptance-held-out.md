@@ -29,9 +29,8 @@ PYTHONPATH=model python3 -m altmodel.acceptance --out build/acceptance/held_out 
 The ``--seeds`` option added for it runs every seed in one process pool
 and judges each seed alone on the same sizes and bounds as a default
 run. It took 584 s inside the run (10 min 31 s wall) and met every
-target on every seed. The default run without ``--seeds`` is unchanged,
-and a quick run of seed 1 printed the same report before and after the
-change apart from its run time. Lines from the report of seed 102:
+target on every seed. A quick run of seed 1 printed the same report
+before and after the change apart from its run time. Lines from the report of seed 102:
 
 ```
 scene         sums   hits     rate  lower95  acq sums  acq hits  hidden  lost  verdict
@@ -81,12 +80,17 @@ seed than on seed 1. Every seed had 16 lock losses and no accepted false
 ground under thick cloud. The open search of 4,096 acquisition bins
 placed the flat ground in 67% to 76% of 2,000 sums.
 
+## Checks of the run
+
+A full run of seed 1 without ``--seeds`` (135 s) gave exactly the
+placement and false-surface counts of the first record. A run of seeds
+101 and 102 with a threshold table built for a 50% false rate
+(``--table-false-rate 0.5``, 249 s) missed every target on both seeds
+and exited with status 1 (1,122 and 1,163 false surfaces in 4,000 locked
+empty sums at full background). Bad ``--seeds`` lists (a non-number, a
+repeated seed, a negative seed) stopped with status 2.
+
 ## Not run
 
-The bad-table check of the first record (``--table-false-rate 0.5``) was
-not repeated with ``--seeds``, so the exit status of a multi-seed run
-that misses a target has not been seen. Bad ``--seeds`` lists (a
-non-number, a repeated seed, a negative seed) were seen to stop with
-status 2. Seed 1 was not run again in full on this commit. Placement at
-reduced background, a three-surface search and the tile and navigation
-payload paths were not run, as in the first run.
+Placement at reduced background, a three-surface search and the tile
+and navigation payload paths were not run, as in the first run.
