@@ -7,7 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
-from units import attribute_cells, REGIONS, VOTE_FANOUT
+from units import attribute_cells, majority, synthesized_name, REGIONS, VOTE_FANOUT
 
 NETLIST = os.environ.get("FLOORPLAN_NETLIST", "build/synth/altimeter_top.json")
 REPORT = os.environ.get("FLOORPLAN_REPORT", "")
@@ -41,15 +41,6 @@ region_of = attribute_cells(netlist)
 CELL_KIND = {"TRELLIS_COMB": "lut", "TRELLIS_FF": "ff", "TRELLIS_RAMW": "lut",
              "DP16KD": "ram", "MULT18X18D": "mult"}
 
-def synthesized_region(cell_name):
-    # Packed cells keep the synthesized name, with a suffix after a dollar
-    # sign where the packer split one cell into several.
-    base = cell_name
-    while base not in region_of and "$" in base:
-        base = base.rsplit("$", 1)[0]
-    return region_of.get(base)
-
-
 def users_of(net):
     # The iterator of the user list in the Python API has no __iter__, so it
     # is stepped by hand.
@@ -75,9 +66,7 @@ def neighbour_region(cell, assigned):
             region = assigned.get(other.name)
             if region is not None:
                 votes[region] += 1
-    if not votes:
-        return None
-    return sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+    return majority(votes) if votes else None
 
 
 # Cells that the packer made (carry feed-ins, constant drivers) take the
@@ -87,7 +76,7 @@ pending = []
 for cell_name, cell in ctx.cells:
     if cell.type not in CELL_KIND:
         continue
-    region = synthesized_region(cell_name)
+    region = region_of.get(synthesized_name(cell_name, region_of))
     if region is None:
         pending.append((cell_name, cell))
     else:
@@ -134,7 +123,7 @@ for cell_name in parent:
 for members in chains.values():
     votes = collections.Counter(assigned[name] for name in members if name in assigned)
     if votes:
-        region = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        region = majority(votes)
         for name in members:
             assigned[name] = region
 pending = [(name, cell) for name, cell in pending if name not in assigned]

@@ -9,7 +9,7 @@ import struct
 import sys
 import zlib
 
-from units import REGIONS, attribute_units
+from units import REGIONS, attribute_units, top_module
 
 # ============================================================================
 # Units and colours
@@ -169,16 +169,6 @@ class Canvas:
 # ============================================================================
 # Netlist
 # ============================================================================
-def top_module(design):
-    modules = design.get("modules", {})
-    for name, module in modules.items():
-        if str(module.get("attributes", {}).get("top", "0")).strip("0") != "":
-            return name, module
-    if len(modules) == 1:
-        return next(iter(modules.items()))
-    sys.exit("placement_png: cannot tell the top module of the netlist")
-
-
 def kind_of(cell_type, site):
     if cell_type in ("DP16KD", "PDPW16KD") or site.startswith("EBR"):
         return "ebr"
@@ -195,7 +185,7 @@ def main():
     routed, out = sys.argv[1:]
     with open(routed) as f:
         design = json.load(f)
-    _, module = top_module(design)
+    module = top_module(design)
 
     # placed cells
     placed = {}
@@ -215,8 +205,7 @@ def main():
 
     # Packer-made cells carry no synthesized name, so they are attributed by
     # the names of the nets on their pins, like every other cell.
-    view = dict(module, attributes={"top": "00000000000000000000000000000001"})
-    owner = attribute_units({"modules": {"altimeter_top": view}}, units=list(UNIT_LABEL))
+    owner = attribute_units(design, units=list(UNIT_LABEL))
     label_of = {name: UNIT_LABEL[owner[name]] if name in owner else None for name in placed}
     counts = collections.Counter(label_of.values())
     packer_made = [name for name in placed if name.startswith("$")]

@@ -6,7 +6,7 @@ import collections
 import json
 import sys
 
-from units import attribute_units, top_module
+from units import attribute_units, synthesized_name, top_module
 
 # ============================================================================
 # Estimate lines
@@ -42,10 +42,7 @@ def main():
         kind = KIND.get(cell["type"])
         if kind is None:
             continue
-        base = name
-        while base not in unit_of and "$" in base:
-            base = base.rsplit("$", 1)[0]
-        counts[unit_of.get(base)][kind] += 1
+        counts[unit_of.get(synthesized_name(name, unit_of))][kind] += 1
     if not counts:
         sys.exit("no placed logic cells in " + args.routed)
 

@@ -58,11 +58,26 @@ def unit_of_name(name, units=UNIT_REGION):
     return best
 
 
+def majority(votes):
+    """Unit or region with the most votes, ties to the lower name."""
+    return sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+
+
+def synthesized_name(name, known):
+    """Name that a packed cell had in the synthesized netlist. The packer
+    keeps it, with a suffix after a dollar sign where it split one cell."""
+    while name not in known and "$" in name:
+        name = name.rsplit("$", 1)[0]
+    return name
+
+
 def top_module(netlist):
     # Yosys writes the top attribute as a 32-bit binary string
     for module in netlist["modules"].values():
         if int(str(module.get("attributes", {}).get("top", "0")), 2):
             return module
+    if len(netlist["modules"]) == 1:
+        return next(iter(netlist["modules"].values()))
     raise ValueError("netlist has no top module")
 
 
@@ -103,7 +118,7 @@ def attribute_units(netlist, units=UNIT_REGION):
                 for unit in set(names_of_bit.get(bit, ())):
                     votes[unit] += weight
         if votes:
-            result[cell_name] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+            result[cell_name] = majority(votes)
     return result
 
 
