@@ -121,8 +121,9 @@ Each open item is listed once, with its reason.
    the committed RTL did not finish: on all four seeds the static placer
    stayed in strict legalisation for over 50 minutes and was stopped,
    and the HeAP placer failed to place a packer-made carry cell of the
-   science transmitter in the bank 3 region. The cause is not yet found,
-   so `doc/floorplan.rst` is not written and no run record exists. The
+   science transmitter in the bank 3 region. The cause is not yet found
+   (`runs/2026-12-22-pnr-run9-floorplan.md`), so `doc/floorplan.rst` is
+   not written. The
    per-beam schedule and per-lane delay-control registers are built and
    pass the default top-level set, but are not yet committed because the
    full CI run has not been repeated on them.
