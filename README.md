@@ -65,9 +65,9 @@ last run in which a seed met every clock, and run 8 on commit 6223fc1
 except for the later threshold table commits (one reset term on its
 kernel signature write, the two unread parity bits dropped from its
 held word and its read word named as a net), which were not placed. The
-test figures come from a run of `.ci/run` on commit e3755a1 in a fresh
+test figures come from a run of `.ci/run` on commit 729d3aa in a fresh
 clone with an empty HOME on this machine, which passed every step in
-19 minutes 14 seconds with nothing else running. The unit timing figures come from each unit placed and routed
+12 minutes 58 seconds with nothing else running. The unit timing figures come from each unit placed and routed
 alone, as its specification records.
 
 ### Met
@@ -158,9 +158,10 @@ Each open item is listed once, with its reason.
    parallel, 32-bit interface counters), the band selectors with the
    packetizer 6,941 against 5,500 and one block RAM over their line,
    and the links, registers and housekeeping 5,913 against 3,500.
-8. CI took 19 minutes 14 seconds on this machine with nothing else
-   running, inside its 20-minute aim by less than a minute, and 22
-   minutes 43 seconds when place and route shared the machine. The seven long top-level cases (five
+8. CI took 12 minutes 58 seconds on commit 729d3aa on this machine with
+   nothing else running; the same set took 19 minutes 14 seconds on
+   commit e3755a1 on an earlier machine, inside its 20-minute aim by
+   less than a minute. The seven long top-level cases (five
    scenes with the trackers on, the clock-loss and core-reset tracking
    cases) run with `make tb-all`, not in CI. The testbench self-tests
    (`tests/tb/selftest.sh`, `tags_selftest.sh`, `board_selftest.sh`),
