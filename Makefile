@@ -155,8 +155,10 @@ bitstream: pnr
 model:
 	bash formal/run.sh
 
+ACCEPTANCE_JOBS ?= $(shell nproc)
+
 acceptance:
-	$(PYTHON) -m altmodel.acceptance --out build/acceptance
+	$(PYTHON) -m altmodel.acceptance --out build/acceptance --jobs $(ACCEPTANCE_JOBS)
 
 gate: synth
 	bash tests/gate/run.sh
@@ -170,7 +172,8 @@ coverage:
 	  bash tests/tb/run.sh --coverage $(COV_CASES); cases=$$?; \
 	$(PYTHON) scripts/report_coverage.py --target 90 --waivers scripts/coverage_waivers.txt $(COV_BUILD)/tb/coverage && exit $$cases
 
-release: ci unit-full tb-all long-stall tag-stop science-rate science-rate-long icarus gate model acceptance coverage seeds bitstream
+release:
+	bash scripts/release.sh
 
 clean:
 	rm -rf build/*

@@ -266,7 +266,7 @@ Port                   Width  Dir  Function
 ``sci_win_mode``       1      in   Window mode copied for the open sum (1 locked)
 ``band_half_width``    20     in   ``BAND_HALF_WIDTH`` register
 ``band_enable``        1      in   The beam's ``BAND_ENABLE`` bit
-``desc_valid``         1      out  A complete packet is waiting
+``desc_valid``         1      out  A complete packet is waiting, from a register
 ``desc_data``          40     out  First shot 39:16, drops 15:8, tags kept 7:0
 ``desc_pop``           1      in   Descriptor taken
 ``tag_valid``          1      out  Tag word at the FIFO head
@@ -295,6 +295,16 @@ Port                 Width  Dir  Function
                                  word to the last
 ``tg_beam``          3      out  Beam, steady from the first word to the last
 ===================  =====  ===  ================================================
+
+The packer serves one beam at a time, in round robin from the beam after
+the one served last. The descriptor pop and the enable of the tag pops are
+registers that hold the served beam's select bit while its descriptor and
+its tag words are taken. Each beam's ``tag_pop`` is therefore its own
+``tag_valid`` with that enable and the output load, and never waits on
+another beam's FIFO. The band selector FIFOs sit together in the middle
+of the die and the packer at the top (Floorplan, section 2.4). The science testbench checks in every cycle that
+the two select registers follow the served beam, on which the equality of
+this pop with a pop of the served beam alone rests.
 
 6.3 Tap of the mapper
 ---------------------

@@ -182,7 +182,9 @@ frame is written into the free buffer while the other is replayed, and is
 replayed only after its CRC has passed. The replay leaves through a
 two-word register stage (``skid_buffer``), because the buffer's read
 port is slow and the payload fans out to three units, so a buffer is
-free once its last byte has entered that stage. A frame whose length
+free once its last byte has entered that stage. Each of the three units
+takes the stream through an input stage of its own beside it, so the
+ready that returns to ``cmd_rx`` comes from a register. A frame whose length
 byte arrives while both buffers are held is dropped and counted in bits 7:0 of
 ``CMD_ERRORS``. A frame takes at least 10 bytes (9 us at 10 Mb/s), so a
 frame is lost only when the consumer holds ``pl_ready`` low for about a

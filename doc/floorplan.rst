@@ -130,8 +130,11 @@ read-modify-write loop, the readout mux and the core reset then crossed
 the die, and the bottom row was the most congested part of the device in
 the router's own congestion map (run 13 record). The site plan keeps each
 beam on eight neighbouring sites, each side in its own half and every
-unit next to the units it talks to. The plan is listed in the following
-table. Rows of 52 block RAM sites run at 22, 46, 70 and 82, with
+unit next to the units it talks to. The band selector FIFOs of both sides
+sit together in the middle of the die, because the tag packer reads all
+eight of them. Runs 13 and earlier had them at the two edges, and the tag
+pop across the die was the critical core path (review row X11). The plan
+is listed in the following table. Rows of 52 block RAM sites run at 22, 46, 70 and 82, with
 columns 4 to 64 in the left half and 69 to 120 in the right half.
 
 ====  ==================================================  ==========================
@@ -141,14 +144,12 @@ Row   Left half                                           Right half
       packetizer bins of the left side (44 to 51),        right side (69 to 75),
       source words (53), ring FIFOs (55, 58)              receiver FIFOs of beams 4
                                                           to 7 (114 to 120)
-46    Band selector FIFOs of beams 0 to 3 (4 to 10),      Histogram beams 4 and 5
-      histogram beams 0 and 1 (22 to 37, 40 to 55)        (69 to 84, 87 to 102), band
-                                                          selector FIFOs of beams 4
-                                                          to 7 (114 to 120)
+46    Histogram beams 0 and 1 (22 to 37, 40 to 55),       Histogram beams 4 and 5
+      band selector FIFOs of beams 0 to 3 (58 to 64)      (69 to 84, 87 to 102)
 58    Left filter multipliers (40 to 54)                  Right filter multipliers
                                                           (69 to 83)
-70    Histogram beams 2 and 3 (22 to 37, 40 to 55)        Histogram beams 6 and 7
-                                                          (69 to 84, 87 to 102)
+70    Histogram beams 2 and 3 (22 to 37, 40 to 55),       Histogram beams 6 and 7
+      band selector FIFOs of beams 4 to 7 (58 to 64)      (69 to 84, 87 to 102)
 82    Flash reply buffer (4), threshold table (40 to 64)  Threshold table (69, 71),
                                                           terrain (73 to 89), command
                                                           buffer (120)
@@ -219,71 +220,72 @@ Readout ready                               filter unit, histogram readout      
                                                                                   (filter_side.sv:78) and enters ``pop``
                                                                                   (hist_readout.sv:48), the pointer and ``fill``
                                                                                   adder. Both ends lie in one side region
-Dump valid, status, index, beam, data       filter unit, packetizer               Sender yes, ``out_valid`` and ``out_word``
-                                                                                  (filter_side.sv:102-103). At the packetizer
-                                                                                  ``ro_data[15:0]`` loads ``bin_even`` and the
-                                                                                  bin FIFO's RAM write data directly
-                                                                                  (packetizer.sv:129, 136). Valid, status and
-                                                                                  index pass the ``take``, ``status_end`` and
-                                                                                  ``bin_push`` decode (lines 119-121), and the
-                                                                                  beam passes the ``dump_mask`` select (lines
-                                                                                  127, 161). ``ro_last`` is unused (line 213)
-Dump ready                                  packetizer, filter unit               No. ``ro_ready`` (packetizer.sv:113-117) is
-                                                                                  decoded from the filter's own ``ro_status``
-                                                                                  and ``ro_index[0]`` with ``flag_count``,
-                                                                                  ``bins_dumped`` and the FIFO ``full`` compare
-                                                                                  (sync_fifo.sv:40). It enters ``out_pop`` and
+Dump valid, status, index, beam, data       filter unit, packetizer               Yes. They leave ``out_valid`` and ``out_word``
+                                                                                  (filter_side.sv:102-103) and load the dump
+                                                                                  input stage of each side, a ``skid_buffer``
+                                                                                  (packetizer.sv:120-129). The stage feeds the
+                                                                                  ``take``, ``status_end`` and ``bin_push``
+                                                                                  decode, ``bin_even``, the bin FIFO's write
+                                                                                  data and the ``dump_mask`` select (lines
+                                                                                  132-148, 155, 180). ``ro_last`` and the index
+                                                                                  above bit 2 are unused
+Dump ready                                  packetizer, filter unit               Yes at the sender. ``ro_ready`` is the stage's
+                                                                                  ``in_ready``, ``!rst && !held_valid``
+                                                                                  (skid_buffer.sv:25). It enters ``out_pop`` and
                                                                                   the output and skid enables
                                                                                   (filter_side.sv:80-100)
 Record valid, data, beam                    filter unit, packetizer and trackers  Sender yes, ``rec_valid``, ``record_word[0]``
                                                                                   and ``beam`` (filter_side.sv:536-543,
                                                                                   558-559). The packetizer writes ``rec_data``
                                                                                   into its slot memory under ``record_take``
-                                                                                  (packetizer.sv:166, 171). The trackers load it
+                                                                                  (packetizer.sv:185, 190). The trackers load it
                                                                                   under ``transfer`` and the word count
                                                                                   (tracker_bank.sv:204, 212-220) and add the bin
                                                                                   into ``parsed_offset`` (lines 228-229)
 Record last                                 filter unit, packetizer and trackers  No. ``rec_last`` is ``record_left == 1``
                                                                                   (filter_side.sv:560). It enters ``record_end``
-                                                                                  (packetizer.sv:167) and the tracker word count
+                                                                                  (packetizer.sv:186) and the tracker word count
                                                                                   (tracker_bank.sv:212, 223)
 Record ready                                packetizer, filter unit and trackers  No. ``rec_ready`` is ``!rst`` and ``slots_used
-                                                                                  != 4`` (packetizer.sv:165). It enters
+                                                                                  != 4`` (packetizer.sv:184). It enters
                                                                                   ``record_pop`` and the record shift
                                                                                   (filter_side.sv:534, 545-556) and the
                                                                                   trackers' ``transfer`` (tracker_bank.sv:204)
-Tag descriptors                             band selectors, tag packer            No. ``desc_valid`` is ``desc_count != 0`` and
-                                                                                  ``desc_data`` a LUT RAM read at ``desc_head``
-                                                                                  (band_select.sv:314, 316). The packer takes
-                                                                                  them through its round robin and an 8-way
-                                                                                  select (tag_packer.sv:47-56, 62)
+Tag descriptors                             band selectors, tag packer            Valid yes at the sender, ``desc_valid`` is a
+                                                                                  register (band_select.sv:342). ``desc_data`` is
+                                                                                  a LUT RAM read at ``desc_head`` (line 326).
+                                                                                  The packer takes them through its round robin
+                                                                                  and an 8-way select (tag_packer.sv:47-56, 62)
 Tag words                                   band selectors, tag packer            Sender yes, the FIFO output registers
                                                                                   (sync_fifo.sv:134-135, 159-160). The packer
                                                                                   selects ``tag_data[beam]`` (tag_packer.sv:63)
                                                                                   into ``tg_data`` and gates ``tag_valid`` into
                                                                                   ``load_tag`` (line 65)
-Tag and descriptor pops                     tag packer, band selectors            No. ``desc_pop`` is a gate of ``state`` and
-                                                                                  ``beam_select`` (tag_packer.sv:67).
-                                                                                  ``tag_pop`` comes from ``load_tag`` (line 68),
-                                                                                  so from ``tag_valid`` and the packetizer's
-                                                                                  ``tg_ready``, and enters the FIFO ``load`` and
-                                                                                  ``fetch`` (sync_fifo.sv:42-43)
+Tag and descriptor pops                     tag packer, band selectors            ``desc_pop`` is the register ``take_select``
+                                                                                  (tag_packer.sv:72). Each beam's ``tag_pop`` is
+                                                                                  its own ``tag_valid`` gated by the register
+                                                                                  ``body_select`` and by ``load`` (line 73).
+                                                                                  ``load`` is ``!tg_valid || tg_ready``, from
+                                                                                  packer and packetizer registers through two
+                                                                                  gates, so no pop waits on another beam. The
+                                                                                  pop enters the FIFO ``load`` and ``fetch``
+                                                                                  (sync_fifo.sv:42-43)
 Tag packets                                 tag packer, packetizer                Sender yes, ``tg_valid``, ``tg_data``,
                                                                                   ``tg_last``, ``tg_length`` and ``tg_beam``
                                                                                   (tag_packer.sv:118-138). They load the two
                                                                                   entries through their shift mux under
-                                                                                  ``tag_push`` (packetizer.sv:339-367).
-                                                                                  ``tg_ready`` is ``tag_count != 2`` (line 338).
-                                                                                  ``tg_last`` is unused (line 372). Both ends
+                                                                                  ``tag_push`` (packetizer.sv:358-386).
+                                                                                  ``tg_ready`` is ``tag_count != 2`` (line 357).
+                                                                                  ``tg_last`` is unused (line 391). Both ends
                                                                                   lie in the top region
 Housekeeping report, flash reply            housekeeping, flash unit, packetizer  Report yes at the sender (hk_unit.sv:282-321).
                                                                                   ``fr_valid`` is ``reply_valid && !rst``
                                                                                   (flash_unit.sv:185). The packetizer selects
                                                                                   data, last and length by ``intake_source``
-                                                                                  (packetizer.sv:249, 268-269, 315) and gates
-                                                                                  valid into ``source_take`` (line 247)
+                                                                                  (packetizer.sv:268, 287-288, 334) and gates
+                                                                                  valid into ``source_take`` (line 266)
 Housekeeping ready                          packetizer, housekeeping, flash unit  No. ``hs_ready`` is a gate of ``intake_state``
-                                                                                  and ``intake_source`` (packetizer.sv:245-246).
+                                                                                  and ``intake_source`` (packetizer.sv:264-265).
                                                                                   It enters ``advance`` (hk_unit.sv:233) and the
                                                                                   reply sequence (flash_unit.sv:593, 604)
 Register settings                           register file, every unit             Sender yes (registers.sv:169-252, 300-305).
@@ -291,7 +293,7 @@ Register settings                           register file, every unit           
                                                                                   directly (filter_side.sv:157-165). Logic
                                                                                   follows at the kernel check
                                                                                   (filter_side.sv:134) and the dump mask select
-                                                                                  (packetizer.sv:127, 161). Other loads were not
+                                                                                  (packetizer.sv:146, 180). Other loads were not
                                                                                   read for this table
 Register read sources                       every unit, register file             No at the receiver. The group muxes and the
                                                                                   tag drop select (registers.sv:309-377, 397)
@@ -305,36 +307,38 @@ Register write and read strobes             command receiver, register file     
                                                                                   register (lines 401-412)
 Payload valid, opcode, data, first, last    command receiver, flash unit,         Sender yes, the skid register
                                             threshold table, terrain              (skid_buffer.sv:27-53). The top level decodes
-                                                                                  ``pl_opcode`` into each unit's valid
-                                                                                  (altimeter_top.sv:268-270). The units take
-                                                                                  data, first and last into their byte decode
-                                                                                  and registers (terrain.sv:45-90,
+                                                                                  ``pl_opcode`` into each input stage's valid
+                                                                                  (altimeter_top.sv:285-288), and the stages
+                                                                                  load the rest directly. From the stage the
+                                                                                  units take data, first and last into their
+                                                                                  byte decode and registers (terrain.sv:45-90,
                                                                                   threshold_table.sv:110-151,
                                                                                   flash_unit.sv:180-186, 389-440)
-Payload ready                               flash unit, threshold table,          No. Each unit's ``pl_ready`` is a gate of its
-                                            terrain, command receiver             own state (terrain.sv:44,
-                                                                                  threshold_table.sv:109,
-                                                                                  flash_unit.sv:183-184). The flash gate also
-                                                                                  takes ``pl_first`` and the SPI ``tx_ready``
-                                                                                  (flash_spi.sv:47). The three are selected by
-                                                                                  ``pl_opcode`` (altimeter_top.sv:272-277) into
-                                                                                  the skid register enables
+Payload ready                               flash unit, threshold table,          Yes at the sender. Each unit takes the payload
+                                            terrain, command receiver             through its own input stage, a ``skid_buffer``
+                                                                                  beside it (altimeter_top.sv:298-330), whose
+                                                                                  ``in_ready`` is ``!rst && !held_valid``. The
+                                                                                  three are selected by ``pl_opcode``
+                                                                                  (altimeter_top.sv:290-296) into the command
+                                                                                  receiver's skid register enables
                                                                                   (skid_buffer.sv:32-52)
 Core reset                                  reset synchronizer, every unit        One release flop per unit group, all on one
                                                                                   first stage (section 2.5)
 ==========================================  ====================================  ==============================================
 
-Every stream read for this table has logic at one end or both, in its
-ready if not in its data. Five ready signals return combinationally
-across regions: the dump ready (top to the left or right region and back
-into the filter's output enables), the record ready (top to the left,
-right and core regions), the tag and descriptor pops (top to the left
-and right regions, through ``tg_ready``), the housekeeping ready (top to
-bank8) and the payload ready (core and bank8 back to bank3). The tag pop
-runs from one band selector's FIFO output through the packer and back
-into another band selector's FIFO, and it is the critical core path of
-run 13. The readout ready is combinational as well but stays inside one
-side region.
+Every stream read for this table has logic at one end or both, but no
+ready waits on the valid or data of its own stream from another region,
+so no handshake crosses a region and returns in the same cycle. The dump
+ready and the payload ready come from input stages (``skid_buffer``) at
+the receiving units, and each beam's tag pop sees only its own FIFO's
+valid besides registers of the top region. The record ready
+(``!rst && slots_used != 4``) and the housekeeping ready (a gate of
+``rst``, ``intake_state`` and ``intake_source``) are one gate of
+packetizer registers. The readout ready is combinational but stays inside
+one side region. Up to run 14 the dump, tag pop and payload readies
+returned combinationally across regions, and the tag pop from one edge of
+the die through the packer to the other edge was the critical core path
+of run 13.
 
 Run 13 seed 1 (commit 0c34e2c) meets the core clock at 96.4 MHz against
 90 MHz, so none of these paths fails in that run. Their latest arrivals

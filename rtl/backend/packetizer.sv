@@ -84,6 +84,12 @@ module packetizer (
   logic [1:0]                 dump_done;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
+    logic        dump_valid;
+    logic        dump_ready;
+    logic        dump_status;
+    logic [2:0]  dump_index;
+    logic [2:0]  dump_beam;
+    logic [15:0] dump_data;
     logic        take;
     logic        bin_push;
     logic        bins_dumped;
@@ -109,31 +115,44 @@ module packetizer (
     logic        record_end;
     logic        slot_pop;
 
+    // Dump input stage. The filter unit sits in its side's region, so its
+    // ready comes from this stage's register, not from the decode below.
+    skid_buffer #(.WIDTH(23)) u_dump_stage (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (ro_valid[s]),
+      .in_ready  (ro_ready[s]),
+      .in_data   ({ro_status[s], ro_index[s][2:0], ro_beam[s], ro_data[s][15:0]}),
+      .out_valid (dump_valid),
+      .out_ready (dump_ready),
+      .out_data  ({dump_status, dump_index, dump_beam, dump_data})
+    );
+
     // readout stream: status words set the dump flag, dumped bins are paired
     always_comb begin
-      if (rst)               ro_ready[s] = 1'b0;
-      else if (ro_status[s]) ro_ready[s] = flag_count != 3'd4;
-      else                   ro_ready[s] = !bins_dumped || !ro_index[s][0] || !bin_full[s];
+      if (rst)              dump_ready = 1'b0;
+      else if (dump_status) dump_ready = flag_count != 3'd4;
+      else                  dump_ready = !bins_dumped || !dump_index[0] || !bin_full[s];
     end
 
-    assign take       = ro_valid[s] && ro_ready[s];
-    assign status_end = take && ro_status[s] && ro_index[s][2:0] == 3'd4;
-    assign bin_push   = take && !ro_status[s] && bins_dumped && ro_index[s][0];
+    assign take       = dump_valid && dump_ready;
+    assign status_end = take && dump_status && dump_index == 3'd4;
+    assign bin_push   = take && !dump_status && bins_dumped && dump_index[0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         bins_dumped <= 1'b0;
       end else begin
-        if (status_end) bins_dumped <= dump_mask[ro_beam[s]];
+        if (status_end) bins_dumped <= dump_mask[dump_beam];
       end
-      if (take && !ro_status[s] && !ro_index[s][0]) bin_even <= ro_data[s][15:0];
+      if (take && !dump_status && !dump_index[0]) bin_even <= dump_data;
     end
 
     sync_fifo #(.WIDTH(32), .ADDR_WIDTH(11)) u_bins (
       .clk       (clk),
       .rst       (rst),
       .push      (bin_push),
-      .push_data ({bin_even, ro_data[s][15:0]}),
+      .push_data ({bin_even, dump_data}),
       .full      (bin_full[s]),
       .out_valid (bin_valid[s]),
       .out_data  (bin_word[s]),
@@ -158,7 +177,7 @@ module packetizer (
           default: ;
         endcase
       end
-      if (flag_push) flag_bits[flag_tail] <= dump_mask[ro_beam[s]];
+      if (flag_push) flag_bits[flag_tail] <= dump_mask[dump_beam];
     end
 
     // record stream into the slots

@@ -309,9 +309,19 @@ module band_select (
     logic [3:0]  desc_tail;
     logic [4:0]  desc_count;
     logic        desc_take;
+    logic [4:0]  desc_count_next;
+
+    // desc_valid is a register, because the packer's round robin reads all
+    // eight from the top of the die
+    always_comb begin
+        case ({write_desc, desc_take})
+            2'b10:   desc_count_next = desc_count + 5'd1;
+            2'b01:   desc_count_next = desc_count - 5'd1;
+            default: desc_count_next = desc_count;
+        endcase
+    end
 
     assign desc_full  = desc_count == 5'd16;
-    assign desc_valid = desc_count != 5'd0;
     assign desc_take  = desc_pop && desc_valid;
     assign desc_data  = desc_memory[desc_head];
 
@@ -324,14 +334,12 @@ module band_select (
             desc_head  <= '0;
             desc_tail  <= '0;
             desc_count <= '0;
+            desc_valid <= 1'b0;
         end else begin
             if (write_desc) desc_tail <= desc_tail + 4'd1;
             if (desc_take)  desc_head <= desc_head + 4'd1;
-            case ({write_desc, desc_take})
-                2'b10:   desc_count <= desc_count + 5'd1;
-                2'b01:   desc_count <= desc_count - 5'd1;
-                default: ;
-            endcase
+            desc_count <= desc_count_next;
+            desc_valid <= desc_count_next != 5'd0;
         end
     end
 

@@ -27,6 +27,8 @@ module tag_packer (
     state_t      state;
     logic [2:0]  beam;
     logic [7:0]  beam_select;
+    logic [7:0]  take_select;
+    logic [7:0]  body_select;
     logic [2:0]  last_beam;
     logic [23:0] first_shot;
     logic [7:0]  dropped;
@@ -62,10 +64,13 @@ module tag_packer (
     assign descriptor = desc_data[beam];
     assign tag_word   = tag_data[beam];
     assign load       = !tg_valid || tg_ready;
-    assign load_tag   = state == BODY && load && |(tag_valid & beam_select);
+    assign load_tag   = load && |(tag_valid & body_select);
 
-    assign desc_pop = (state == TAKE) ? beam_select : 8'd0;
-    assign tag_pop  = load_tag ? beam_select : 8'd0;
+    // Each beam's pop sees only its own FIFO's valid. take_select and
+    // body_select are beam_select held in TAKE and BODY, so a pop never waits
+    // on another beam's FIFO across the die.
+    assign desc_pop = take_select;
+    assign tag_pop  = load ? (tag_valid & body_select) : 8'd0;
 
     // ------------------------------------------------------------------------
     // Packet sequence
@@ -76,6 +81,8 @@ module tag_packer (
             state       <= PICK;
             beam        <= '0;
             beam_select <= '0;
+            take_select <= '0;
+            body_select <= '0;
             last_beam   <= 3'd7;
             first_shot  <= '0;
             dropped     <= '0;
@@ -86,23 +93,31 @@ module tag_packer (
                     if (any_waiting) begin
                         beam        <= next_beam;
                         beam_select <= 8'd1 << next_beam;
+                        take_select <= 8'd1 << next_beam;
                         last_beam   <= next_beam;
                         state       <= TAKE;
                     end
                 end
                 TAKE: begin
-                    first_shot <= descriptor[39:16];
-                    dropped    <= descriptor[15:8];
-                    left       <= descriptor[7:0];
-                    state      <= HEAD;
+                    first_shot  <= descriptor[39:16];
+                    dropped     <= descriptor[15:8];
+                    left        <= descriptor[7:0];
+                    take_select <= '0;
+                    state       <= HEAD;
                 end
                 HEAD: begin
-                    if (load) state <= BODY;
+                    if (load) begin
+                        body_select <= beam_select;
+                        state       <= BODY;
+                    end
                 end
                 default: begin
                     if (load_tag) begin
                         left <= left - 8'd1;
-                        if (left == 8'd1) state <= PICK;
+                        if (left == 8'd1) begin
+                            body_select <= '0;
+                            state       <= PICK;
+                        end
                     end
                 end
             endcase

@@ -258,24 +258,77 @@ module altimeter_top #(
   localparam logic [7:0] OP_FLASH = 8'h05;
   localparam logic [7:0] OP_TABLE = 8'h06;
 
-  logic terrain_pl_valid;
-  logic terrain_pl_ready;
-  logic table_pl_valid;
-  logic table_pl_ready;
-  logic flash_pl_valid;
-  logic flash_pl_ready;
+  logic [2:0]  stage_valid;
+  logic [2:0]  stage_ready;
+  logic [17:0] stage_data;
 
-  assign terrain_pl_valid = pl_valid && pl_opcode != OP_TABLE && pl_opcode != OP_FLASH;
-  assign table_pl_valid   = pl_valid && pl_opcode == OP_TABLE;
-  assign flash_pl_valid   = pl_valid && pl_opcode == OP_FLASH;
+  logic        terrain_pl_valid;
+  logic        terrain_pl_ready;
+  logic [7:0]  terrain_pl_opcode;
+  logic [7:0]  terrain_pl_data;
+  logic        terrain_pl_first;
+  logic        terrain_pl_last;
+  logic        table_pl_valid;
+  logic        table_pl_ready;
+  logic [7:0]  table_pl_data;
+  logic        table_pl_first;
+  logic        table_pl_last;
+  logic        flash_pl_valid;
+  logic        flash_pl_ready;
+  logic [7:0]  flash_pl_opcode;
+  logic [7:0]  flash_pl_data;
+  logic        flash_pl_first;
+  logic        flash_pl_last;
+
+  logic [7:0]  unused_table_opcode;
+
+  assign stage_valid[0] = pl_valid && pl_opcode != OP_TABLE && pl_opcode != OP_FLASH;
+  assign stage_valid[1] = pl_valid && pl_opcode == OP_TABLE;
+  assign stage_valid[2] = pl_valid && pl_opcode == OP_FLASH;
+  assign stage_data     = {pl_opcode, pl_data, pl_first, pl_last};
 
   always_comb begin
     case (pl_opcode)
-      OP_TABLE: pl_ready = table_pl_ready;
-      OP_FLASH: pl_ready = flash_pl_ready;
-      default:  pl_ready = terrain_pl_ready;
+      OP_TABLE: pl_ready = stage_ready[1];
+      OP_FLASH: pl_ready = stage_ready[2];
+      default:  pl_ready = stage_ready[0];
     endcase
   end
+
+  // One input stage beside each payload unit. The units lie apart on the
+  // die, so the ready back to the command receiver comes from a register.
+  skid_buffer #(.WIDTH(18)) u_terrain_stage (
+    .clk       (core_clk),
+    .rst       (core_rst_track),
+    .in_valid  (stage_valid[0]),
+    .in_ready  (stage_ready[0]),
+    .in_data   (stage_data),
+    .out_valid (terrain_pl_valid),
+    .out_ready (terrain_pl_ready),
+    .out_data  ({terrain_pl_opcode, terrain_pl_data, terrain_pl_first, terrain_pl_last})
+  );
+
+  skid_buffer #(.WIDTH(18)) u_table_stage (
+    .clk       (core_clk),
+    .rst       (core_rst_track),
+    .in_valid  (stage_valid[1]),
+    .in_ready  (stage_ready[1]),
+    .in_data   (stage_data),
+    .out_valid (table_pl_valid),
+    .out_ready (table_pl_ready),
+    .out_data  ({unused_table_opcode, table_pl_data, table_pl_first, table_pl_last})
+  );
+
+  skid_buffer #(.WIDTH(18)) u_flash_stage (
+    .clk       (core_clk),
+    .rst       (core_rst_board),
+    .in_valid  (stage_valid[2]),
+    .in_ready  (stage_ready[2]),
+    .in_data   (stage_data),
+    .out_valid (flash_pl_valid),
+    .out_ready (flash_pl_ready),
+    .out_data  ({flash_pl_opcode, flash_pl_data, flash_pl_first, flash_pl_last})
+  );
 
   // ==========================================================================
   // Tag link receivers
@@ -574,9 +627,9 @@ module altimeter_top #(
     .tl_error     (tl_error),
     .pl_valid     (table_pl_valid),
     .pl_ready     (table_pl_ready),
-    .pl_data      (pl_data),
-    .pl_first     (pl_first),
-    .pl_last      (pl_last),
+    .pl_data      (table_pl_data),
+    .pl_first     (table_pl_first),
+    .pl_last      (table_pl_last),
     .kernel       (kernel),
     .centre       (centre),
     .table_status (table_status)
@@ -597,10 +650,10 @@ module altimeter_top #(
     .core_rst       (core_rst_track),
     .pl_valid       (terrain_pl_valid),
     .pl_ready       (terrain_pl_ready),
-    .pl_opcode      (pl_opcode),
-    .pl_data        (pl_data),
-    .pl_first       (pl_first),
-    .pl_last        (pl_last),
+    .pl_opcode      (terrain_pl_opcode),
+    .pl_data        (terrain_pl_data),
+    .pl_first       (terrain_pl_first),
+    .pl_last        (terrain_pl_last),
     .acq_margin     (acq_margin),
     .range_offset   (range_offset),
     .beam_scale     (beam_scale),
@@ -668,10 +721,10 @@ module altimeter_top #(
     .rst          (core_rst_board),
     .pl_valid     (flash_pl_valid),
     .pl_ready     (flash_pl_ready),
-    .pl_opcode    (pl_opcode),
-    .pl_data      (pl_data),
-    .pl_first     (pl_first),
-    .pl_last      (pl_last),
+    .pl_opcode    (flash_pl_opcode),
+    .pl_data      (flash_pl_data),
+    .pl_first     (flash_pl_first),
+    .pl_last      (flash_pl_last),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),
     .fr_data      (fr_data),

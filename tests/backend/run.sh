@@ -35,7 +35,7 @@ sdram=$(pick sim/models/sdram_model.sv sdram_model.sv)
 echo "shared blocks: $common $oddr $sdram"
 
 cmd_sources="$(pick rtl/common/sync2.sv sync2.sv) rtl/common/skid_buffer.sv rtl/backend/crc16.sv rtl/backend/cmd_rx.sv rtl/backend/registers.sv"
-packet_sources="sim/prims/pdpw16kd.sv sim/prims/dp16kd.sv rtl/backend/crc32.sv rtl/backend/sync_fifo.sv rtl/backend/packetizer.sv"
+packet_sources="sim/prims/pdpw16kd.sv sim/prims/dp16kd.sv rtl/common/skid_buffer.sv rtl/backend/crc32.sv rtl/backend/sync_fifo.sv rtl/backend/packetizer.sv"
 ring_sources="$common $oddr $sdram sim/models/sdram_board.sv rtl/common/skid_buffer.sv rtl/backend/cdc_handshake.sv rtl/backend/sdram_ctrl.sv rtl/backend/sdram_ring.sv rtl/backend/sci_tx.sv"
 
 # ============================================================================

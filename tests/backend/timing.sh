@@ -40,7 +40,7 @@ place_ooc() {
 
 pids=()
 
-synth_ooc packetizer rtl/prims/ecp5_blackbox.sv rtl/backend/crc32.sv rtl/backend/sync_fifo.sv rtl/backend/packetizer.sv || status=1
+synth_ooc packetizer rtl/prims/ecp5_blackbox.sv rtl/common/skid_buffer.sv rtl/backend/crc32.sv rtl/backend/sync_fifo.sv rtl/backend/packetizer.sv || status=1
 place_ooc packetizer 120 1 & pids+=($!)
 place_ooc packetizer 120 2 & pids+=($!)
 

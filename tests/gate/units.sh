@@ -83,7 +83,7 @@ for unit in "${units[@]}"; do
   case $unit in
     sci_tx)      bash tests/gate/unit.sh sci_tx rtl/backend/sci_tx.sv $common > "$dir/synth.log" ;;
     sdram_ring)  bash tests/gate/unit.sh sdram_ring -G RING_WORDS=49152 $ring_rtl $common > "$dir/synth.log" ;;
-    packetizer)  bash tests/gate/unit.sh packetizer rtl/backend/packetizer.sv rtl/backend/crc32.sv \
+    packetizer)  bash tests/gate/unit.sh packetizer rtl/backend/packetizer.sv rtl/backend/crc32.sv rtl/common/skid_buffer.sv \
                    rtl/backend/sync_fifo.sv > "$dir/synth.log" ;;
     cmd_rx)      bash tests/gate/unit.sh cmd_rx rtl/backend/cmd_rx.sv rtl/backend/crc16.sv $common \
                    > "$dir/synth.log" ;;

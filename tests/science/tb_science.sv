@@ -76,6 +76,15 @@ module tb_science;
                 $fdisplay(log_file, "E %0d offered word changed before its transfer", cycle);
                 errors = errors + 1;
             end
+            // The packer's per-beam pops equal the pop of the selected beam
+            // only while its select registers follow beam_select
+            if (!core_rst && (dut.packer.body_select != (dut.packer.state == 2'd3 ? dut.packer.beam_select : 8'd0)
+                              || dut.packer.take_select != (dut.packer.state == 2'd1 ? dut.packer.beam_select : 8'd0)
+                              || !$onehot0(dut.packer.beam_select)
+                              || (dut.packer.state != 2'd0 && !$onehot(dut.packer.beam_select)))) begin
+                $fdisplay(log_file, "E %0d packer select registers out of step", cycle);
+                errors = errors + 1;
+            end
             if (!core_rst && tg_valid && tg_ready)
                 $fdisplay(log_file, "W %0d %0d %03x %0d %08x", cycle, tg_beam, tg_length, tg_last, tg_data);
             held      <= !core_rst && tg_valid && !tg_ready;

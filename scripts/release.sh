@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# release.sh : every release check from a clean checkout
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=build/release
+mkdir -p "$OUT"
+: > "$OUT/steps.txt"
+
+# A release is made from committed files only
+if [ -n "$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then
+  echo "FAIL release: the checkout has changes, commit or remove them first"
+  git status --short | head -20
+  exit 1
+fi
+commit=$(git rev-parse --short HEAD)
+echo "release of $commit, started $(date -u '+%Y-%m-%d %H:%M:%S') UTC" | tee "$OUT/summary.txt"
+
+# step NAME COMMAND... : run one make target, log it and time it
+step() {
+  local name=$1
+  shift
+  local start end status
+  start=$(date +%s)
+  "$@" > "$OUT/$name.log" 2>&1
+  status=$?
+  end=$(date +%s)
+  echo "$name $status $((end - start))" >> "$OUT/steps.txt"
+  echo "$(date -u '+%H:%M:%S') $name exit $status after $((end - start)) s"
+}
+
+# ============================================================================
+# Long single runs, from the start
+# ============================================================================
+step long-stall        make long-stall &
+step science-rate-long make science-rate-long &
+step tag-stop          make tag-stop &
+step model             make model &
+step acceptance        make acceptance ACCEPTANCE_JOBS=3 &
+
+# ============================================================================
+# CI set, then the netlist runs, then the remaining simulations
+# ============================================================================
+# seeds runs pnr for seed 1, so bitstream follows it and finds the stage done
+(
+  step ci make -j4 --output-sync=target ci
+  step seeds make seeds &
+  step gate make gate &
+  wait
+  step bitstream make bitstream
+  step tb-all env TB_JOBS=4 make tb-all &
+  step coverage make coverage JOBS=4 &
+  step unit-full make unit-full &
+  step icarus make icarus &
+  step science-rate make science-rate &
+  wait
+) &
+wait
+
+# ============================================================================
+# Summary
+# ============================================================================
+echo "finished $(date -u '+%Y-%m-%d %H:%M:%S') UTC" | tee -a "$OUT/summary.txt"
+failed=0
+while read -r name status seconds; do
+  if [ "$status" -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$((failed + 1)); fi
+  printf '%-20s %-5s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$OUT/summary.txt"
+done < "$OUT/steps.txt"
+
+expected=15
+steps=$(wc -l < "$OUT/steps.txt")
+if [ "$steps" -ne "$expected" ]; then
+  echo "FAIL release: $steps of $expected steps reported" | tee -a "$OUT/summary.txt"
+  exit 1
+fi
+echo "$((expected - failed)) passed, $failed failed" | tee -a "$OUT/summary.txt"
+[ "$failed" -eq 0 ]
