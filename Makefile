@@ -140,9 +140,11 @@ pnr: synth
 	$(STAGE) pnr-$(SEED)-$(PNR_MODE) --inputs build/synth/$(TOP).json $(LPF) scripts/pnr.sh scripts/floorplan.py scripts/units.py scripts/report_timing.py \
 	  --outputs build/pnr/seed$(SEED)/$(TOP).config -- bash scripts/pnr.sh $(SEED) $(PNR_MODE)
 
+# Sign-off needs the committed seed 1 and at least one of seeds 2 to 4
 seeds: synth
 	for seed in 1 2 3 4; do $(MAKE) --no-print-directory pnr SEED=$$seed > build/seed$$seed.out 2>&1 & done; wait
-	$(PYTHON) scripts/report_timing.py build/pnr/seed*/report.json
+	for seed in 1 2 3 4; do echo "== seed $$seed"; tail -n 2 build/seed$$seed.out; done
+	$(PYTHON) scripts/check_seeds.py build/pnr
 	$(PYTHON) scripts/check_cdc.py --netlist build/synth/$(TOP).json --report build/pnr/seed1/report.json
 
 bitstream: pnr

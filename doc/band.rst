@@ -301,8 +301,11 @@ the one served last. The descriptor pop and the enable of the tag pops are
 registers that hold the served beam's select bit while its descriptor and
 its tag words are taken. Each beam's ``tag_pop`` is therefore its own
 ``tag_valid`` with that enable and the output load, and never waits on
-another beam's FIFO. The band selector FIFOs sit together in the middle
-of the die and the packer at the top (Floorplan, section 2.4). The science testbench checks in every cycle that
+another beam's FIFO. The band selector FIFOs sit at the two edges of the
+die, in their own side's half, and the packer at the top (Floorplan,
+section 2.4). ``desc_valid`` and the full flag of the descriptor queue are
+registers, each one gate after the descriptor write, so the packer's
+round robin starts at a register. The science testbench checks in every cycle that
 the two select registers follow the served beam, on which the equality of
 this pop with a pop of the served beam alone rests.
 

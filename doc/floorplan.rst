@@ -130,11 +130,15 @@ read-modify-write loop, the readout mux and the core reset then crossed
 the die, and the bottom row was the most congested part of the device in
 the router's own congestion map (run 13 record). The site plan keeps each
 beam on eight neighbouring sites, each side in its own half and every
-unit next to the units it talks to. The band selector FIFOs of both sides
-sit together in the middle of the die, because the tag packer reads all
-eight of them. Runs 13 and earlier had them at the two edges, and the tag
-pop across the die was the critical core path (review row X11). The plan
-is listed in the following table. Rows of 52 block RAM sites run at 22, 46, 70 and 82, with
+unit next to the units it talks to. The band selector FIFOs sit at the
+edges of row 46 in their own side's half. In run 13 the tag pop from one
+edge through the packer to the other edge was the critical core path
+(review row X11), and each beam's pop now depends only on its own FIFO
+(section 3). Run 15 put the eight FIFOs together in the middle of the die
+instead. The band selector logic then spread between its side, its FIFO
+and the register file, and its descriptor count became the worst core
+path on three seeds, so the edge sites were kept. The plan is listed in
+the following table. Rows of 52 block RAM sites run at 22, 46, 70 and 82, with
 columns 4 to 64 in the left half and 69 to 120 in the right half.
 
 ====  ==================================================  ==========================
@@ -144,12 +148,14 @@ Row   Left half                                           Right half
       packetizer bins of the left side (44 to 51),        right side (69 to 75),
       source words (53), ring FIFOs (55, 58)              receiver FIFOs of beams 4
                                                           to 7 (114 to 120)
-46    Histogram beams 0 and 1 (22 to 37, 40 to 55),       Histogram beams 4 and 5
-      band selector FIFOs of beams 0 to 3 (58 to 64)      (69 to 84, 87 to 102)
+46    Band selector FIFOs of beams 0 to 3 (4 to 10),      Histogram beams 4 and 5
+      histogram beams 0 and 1 (22 to 37, 40 to 55)        (69 to 84, 87 to 102), band
+                                                          selector FIFOs of beams 4
+                                                          to 7 (114 to 120)
 58    Left filter multipliers (40 to 54)                  Right filter multipliers
                                                           (69 to 83)
-70    Histogram beams 2 and 3 (22 to 37, 40 to 55),       Histogram beams 6 and 7
-      band selector FIFOs of beams 4 to 7 (58 to 64)      (69 to 84, 87 to 102)
+70    Histogram beams 2 and 3 (22 to 37, 40 to 55)        Histogram beams 6 and 7
+                                                          (69 to 84, 87 to 102)
 82    Flash reply buffer (4), threshold table (40 to 64)  Threshold table (69, 71),
                                                           terrain (73 to 89), command
                                                           buffer (120)
@@ -198,6 +204,10 @@ Sum start, shot tick, next start            scheduler, each mapper              
                                                                                   section 8.2)
 Delay LOADN, MOVE, DIRECTION                receiver sequencer, each lane         Yes. One register per lane beside its pad
                                                                                   (Tag Link Receiver, section 6)
+Lane delay targets                          register file, receiver sequencer     Yes. ``LANE_DELAY`` leaves its register and
+                                                                                  is held in ``target_held`` beside the tap
+                                                                                  ring before the compare
+                                                                                  (rx_delay_control.sv:46-47)
 Window and mode                             trackers, mappers                     Yes. The trackers hold them in registers and
                                                                                   each side takes them through its input
                                                                                   stage (Histogram Side Specification, 8.2)
@@ -252,8 +262,8 @@ Record ready                                packetizer, filter unit and trackers
                                                                                   (filter_side.sv:534, 545-556) and the
                                                                                   trackers' ``transfer`` (tracker_bank.sv:204)
 Tag descriptors                             band selectors, tag packer            Valid yes at the sender, ``desc_valid`` is a
-                                                                                  register (band_select.sv:342). ``desc_data`` is
-                                                                                  a LUT RAM read at ``desc_head`` (line 326).
+                                                                                  register (band_select.sv:339). ``desc_data`` is
+                                                                                  a LUT RAM read at ``desc_head`` (line 314).
                                                                                   The packer takes them through its round robin
                                                                                   and an 8-way select (tag_packer.sv:47-56, 62)
 Tag words                                   band selectors, tag packer            Sender yes, the FIFO output registers

@@ -318,6 +318,9 @@ three lanes of one beam per core cycle, so every lane moves one tap per
 4 core cycles (``DIRECTION`` set, ``MOVE`` high for two cycles, ``MOVE``
 low). Until the first reload after a core reset ``LOADN`` stays low. A
 change of ``lane_delay`` is stepped the same way without a restart. The
+sequencer compares the taps with a copy of ``lane_delay`` registered
+beside its tap ring, so a change reaches it one core cycle after the
+register write. The
 lock search starts only after a sweep of all four beams finds every lane
 at its value, which takes at most 5.7 us.
 

@@ -28,20 +28,17 @@ PLAN = [
     (r"u_pkt\.g_side\[1\]\.u_bins\.",                  22, [69, 71, 73, 75]),
     (r"u_rx_right\.g_beam\[\d\]\.u_fifo\.",            22, [114, 116, 118, 120]),
 
-    # histogram engines
+    # histogram engines and band selector FIFOs
+    (r"u_science\.g_beam\[[0-3]\]\.",                  46, [4, 6, 8, 10]),
     (r"u_hist_left\.g_beam\[0\]\.",                    46, LEFT_A),
     (r"u_hist_left\.g_beam\[1\]\.",                    46, LEFT_B),
     (r"u_hist_right\.g_beam\[0\]\.",                   46, RIGHT_A),
     (r"u_hist_right\.g_beam\[1\]\.",                   46, RIGHT_B),
+    (r"u_science\.g_beam\[[4-7]\]\.",                  46, [114, 116, 118, 120]),
     (r"u_hist_left\.g_beam\[2\]\.",                    70, LEFT_A),
     (r"u_hist_left\.g_beam\[3\]\.",                    70, LEFT_B),
     (r"u_hist_right\.g_beam\[2\]\.",                   70, RIGHT_A),
     (r"u_hist_right\.g_beam\[3\]\.",                   70, RIGHT_B),
-
-    # The tag packer reads all eight band selectors, so their FIFOs sit
-    # together at the middle of the die.
-    (r"u_science\.g_beam\[[0-3]\]\.",                  46, [58, 60, 62, 64]),
-    (r"u_science\.g_beam\[[4-7]\]\.",                  70, [58, 60, 62, 64]),
 
     # bottom row: flash by bank 8, table and terrain in the middle, command
     # buffer by bank 3

@@ -41,13 +41,14 @@ step model             make model &
 step acceptance        make acceptance ACCEPTANCE_JOBS=3 &
 
 # ============================================================================
-# CI set, then the netlist runs, then the remaining simulations
+# Netlist runs beside the CI set, then the remaining simulations
 # ============================================================================
 # seeds runs pnr for seed 1, so bitstream follows it and finds the stage done
 (
-  step ci make -j4 --output-sync=target ci
+  step synth make synth
   step seeds make seeds &
   step gate make gate &
+  step ci make -j4 --output-sync=target ci
   wait
   step bitstream make bitstream
   step tb-all env TB_JOBS=4 make tb-all &
@@ -69,7 +70,7 @@ while read -r name status seconds; do
   printf '%-20s %-5s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$OUT/summary.txt"
 done < "$OUT/steps.txt"
 
-expected=15
+expected=16
 steps=$(wc -l < "$OUT/steps.txt")
 if [ "$steps" -ne "$expected" ]; then
   echo "FAIL release: $steps of $expected steps reported" | tee -a "$OUT/summary.txt"

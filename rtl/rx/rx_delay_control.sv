@@ -38,6 +38,14 @@ module rx_delay_control (
     logic [2:0]      lower;
     logic [2:0][6:0] head_next;
 
+    // The targets are held beside the tap ring, so the compare is placed
+    // with the ring and not with the register file. A LANE_DELAY write
+    // reaches the sequencer one cycle later.
+    logic [3:0][2:0][6:0] target_held;
+
+    always_ff @(posedge core_clk)
+        target_held <= target;
+
     for (genvar j = 0; j < 3; j++) begin : g_stepper
         logic [6:0] taps;
         logic [6:0] goal;
@@ -46,10 +54,10 @@ module rx_delay_control (
 
         always_comb
             case (beam)
-                2'd0:    goal = target[0][j];
-                2'd1:    goal = target[1][j];
-                2'd2:    goal = target[2][j];
-                default: goal = target[3][j];
+                2'd0:    goal = target_held[0][j];
+                2'd1:    goal = target_held[1][j];
+                2'd2:    goal = target_held[2][j];
+                default: goal = target_held[3][j];
             endcase
 
         assign stepping[j]  = (taps != goal);

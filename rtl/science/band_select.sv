@@ -309,19 +309,7 @@ module band_select (
     logic [3:0]  desc_tail;
     logic [4:0]  desc_count;
     logic        desc_take;
-    logic [4:0]  desc_count_next;
 
-    // desc_valid is a register, because the packer's round robin reads all
-    // eight from the top of the die
-    always_comb begin
-        case ({write_desc, desc_take})
-            2'b10:   desc_count_next = desc_count + 5'd1;
-            2'b01:   desc_count_next = desc_count - 5'd1;
-            default: desc_count_next = desc_count;
-        endcase
-    end
-
-    assign desc_full  = desc_count == 5'd16;
     assign desc_take  = desc_pop && desc_valid;
     assign desc_data  = desc_memory[desc_head];
 
@@ -335,11 +323,22 @@ module band_select (
             desc_tail  <= '0;
             desc_count <= '0;
             desc_valid <= 1'b0;
+            desc_full  <= 1'b0;
         end else begin
             if (write_desc) desc_tail <= desc_tail + 4'd1;
             if (desc_take)  desc_head <= desc_head + 4'd1;
-            desc_count <= desc_count_next;
-            desc_valid <= desc_count_next != 5'd0;
+            case ({write_desc, desc_take})
+                2'b10:   desc_count <= desc_count + 5'd1;
+                2'b01:   desc_count <= desc_count - 5'd1;
+                default: ;
+            endcase
+
+            // count != 0 and count == 16 one cycle ahead, one gate after
+            // write_desc, because the packer's round robin reads desc_valid
+            // from the top of the die and the intake decode reads desc_full
+            desc_valid <= write_desc || (desc_valid && !(desc_take && desc_count == 5'd1));
+            desc_full  <= (desc_full && write_desc == desc_take)
+                       || (write_desc && !desc_take && desc_count == 5'd15);
         end
     end
 

@@ -188,3 +188,33 @@ def test_coverage_waiver_on_file_with_points_fails(tmp_path):
     result = run("report_coverage.py", *coverage_tree(tmp_path, waivers), cwd=tmp_path)
     assert result.returncode == 1
     assert "waived file rtl/logic.sv has coverage points" in result.stderr
+
+
+# Four-seed verdict
+
+def write_seeds(root, results):
+    for seed, text in results.items():
+        folder = root / f"seed{seed}"
+        folder.mkdir()
+        if text is not None:
+            (folder / "summary.txt").write_text(f"mode: signoff, seed: {seed}\n{text}\n")
+
+
+def test_seeds_committed_and_one_other_pass(tmp_path):
+    write_seeds(tmp_path, {1: "timing: PASS", 2: "timing: FAIL", 3: "timing: PASS", 4: None})
+    assert run("check_seeds.py", tmp_path).returncode == 0
+
+
+def test_seeds_committed_seed_failing_fails(tmp_path):
+    write_seeds(tmp_path, {1: "timing: FAIL", 2: "timing: PASS", 3: "timing: PASS", 4: "timing: PASS"})
+    assert run("check_seeds.py", tmp_path).returncode == 1
+
+
+def test_seeds_committed_alone_fails(tmp_path):
+    write_seeds(tmp_path, {1: "timing: PASS", 2: "timing: FAIL", 3: "timing: FAIL", 4: "no verdict"})
+    assert run("check_seeds.py", tmp_path).returncode == 1
+
+
+def test_seeds_missing_summary_fails(tmp_path):
+    write_seeds(tmp_path, {1: None, 2: "timing: PASS", 3: "timing: PASS", 4: "timing: PASS"})
+    assert run("check_seeds.py", tmp_path).returncode == 1

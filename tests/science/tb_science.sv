@@ -47,6 +47,15 @@ module tb_science;
     // Log and stream checks
     // ========================================================================
 
+    // desc_valid and desc_full are registers kept equal to their count
+    logic [7:0]  desc_flags_wrong;
+
+    for (genvar b = 0; b < 8; b++) begin : g_desc_check
+        assign desc_flags_wrong[b] =
+            dut.g_beam[b].select.desc_valid != (dut.g_beam[b].select.desc_count != 5'd0)
+            || dut.g_beam[b].select.desc_full != (dut.g_beam[b].select.desc_count == 5'd16);
+    end
+
     integer      log_file;
     integer      cycle = 0;
     integer      errors = 0;
@@ -83,6 +92,10 @@ module tb_science;
                               || !$onehot0(dut.packer.beam_select)
                               || (dut.packer.state != 2'd0 && !$onehot(dut.packer.beam_select)))) begin
                 $fdisplay(log_file, "E %0d packer select registers out of step", cycle);
+                errors = errors + 1;
+            end
+            if (!core_rst && desc_flags_wrong != 8'd0) begin
+                $fdisplay(log_file, "E %0d descriptor flags differ from the count, beams %b", cycle, desc_flags_wrong);
                 errors = errors + 1;
             end
             if (!core_rst && tg_valid && tg_ready)
