@@ -15,6 +15,17 @@ if [ -n "$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; t
   git status --short | head -20
   exit 1
 fi
+# Packages, as for CI, and rumur for the protocol models
+apt-get update -qq
+DEBIAN_FRONTEND=noninteractive apt-get install -y -qq make g++ ccache rumur > /dev/null
+python3 -m pip install -q --disable-pip-version-check pytest numpy
+for tool in yosys nextpnr-ecp5 ecppack verilator iverilog rumur python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL release: missing tool $tool"
+    exit 1
+  fi
+done
+
 commit=$(git rev-parse --short HEAD)
 echo "release of $commit, started $(date -u '+%Y-%m-%d %H:%M:%S') UTC" | tee "$OUT/summary.txt"
 
