@@ -444,6 +444,11 @@ Unit              Seed 1       Seed 2       Seed 3
 ``science_path``  127.6 MHz    127.8 MHz    130.2 MHz
 ================  ===========  ===========  ===========
 
+On commit 3ec604b, with the per-beam pops and the descriptor flags as
+registers (section 6.2), ``science_path`` reached 141.1 MHz on seed 1 and
+138.9 MHz on seed 2. Seed 1 ends at ``desc_valid`` of beam 7, seed 2 at
+the FIFO RAM enable of beam 7.
+
 In the first version of ``science_path`` the packet stage took the shot
 distance from the packet's first shot in its own cycle, and the path ran
 from ``d_shot`` through the 24-bit subtraction, the overflow test and the

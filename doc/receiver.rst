@@ -541,10 +541,12 @@ Before                          177.1 MHz     171.7 MHz     154.3 MHz     149.8 
 After                           167.2 MHz     171.4 MHz     154.2 MHz     145.2 MHz
 After, FIFO full registered     203.5 MHz     209.3 MHz     148.7 MHz     148.1 MHz
 Lane copies (0c34e2c)           198.3 MHz     204.3 MHz     140.3 MHz     150.9 MHz
+Held targets (3ec604b)          207.5 MHz     197.3 MHz     149.4 MHz     151.1 MHz
 ==============================  ============  ============  ============  ============
 
-The last row is the unit with the delay control registers per lane
-(section 6) on commit 0c34e2c. A third seed gave 195.0 MHz for sclk and
+The row of 0c34e2c is the unit with the delay control registers per lane
+(section 6). The last row adds the copy of ``LANE_DELAY`` held beside the
+tap ring (section 6). A third seed gave 195.0 MHz for sclk and
 150.0 MHz for core, so the 200 MHz goal is met on one seed of three. Seed
 1 is limited by a FIFO write enable that takes the read-side live flag of
 beam 0, because synthesis merged the equal synchronizers of the four

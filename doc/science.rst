@@ -1114,8 +1114,8 @@ The results are given in the following table.
 =========================  ======  ===========  ==========
 Block and clock            Seed    Target       Fmax
 =========================  ======  ===========  ==========
-packetizer                 1       120 MHz      131.0 MHz
-packetizer                 2       120 MHz      138.9 MHz
+packetizer                 1       120 MHz      137.1 MHz
+packetizer                 2       120 MHz      133.2 MHz
 cmd_rx                     1       120 MHz      151.5 MHz
 registers                  1       120 MHz      140.4 MHz
 sci_tx                     1       133 MHz      284.3 MHz
@@ -1124,8 +1124,10 @@ sdram_ring, core           1, 2    120 MHz      177.5, 175.2 MHz
 sdram_ring, dhb            1, 2    133 MHz      158.8, 156.5 MHz
 =========================  ======  ===========  ==========
 
-The table is from one run of ``timing.sh`` on the sources with the
-payload and DHB output stages (``skid_buffer``) and the source FIFO on
+The packetizer rows are from its steps of ``timing.sh`` on commit
+9c89445, with the dump input stages (section 2.1). Before them it reached
+131.0 and 138.9 MHz. The other rows are from one run of ``timing.sh`` on
+the sources with the payload and DHB output stages (``skid_buffer``) and the source FIFO on
 the PDPW16KD. Before those stages ``cmd_rx`` reached 205.8 MHz alone,
 because the payload buffer's read port drove its outputs, which are not
 timed out of context. In the whole design that path ran on to the flash
