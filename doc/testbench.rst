@@ -689,7 +689,9 @@ against a stand-in top level with idle outputs, and ``--replay`` against a
 stand-in that sends the model's own sums and packets. Neither is a test
 of the design. Option ``--netlist <file>`` builds against a gate-level
 netlist of ``altimeter_top`` instead of the RTL, with ``GATE_LEVEL``
-defined, into ``obj_gate`` at ``-O1``. The taps that the flat netlist
+defined, into ``obj_gate`` at ``-O1``. The tap module that
+``tests/gate/taps.py`` writes from the same netlist must lie beside it
+(``<file>_taps.sv``), or the build stops. The taps that the flat netlist
 keeps and the checks it loses are given in the Verification Plan,
 section 6.
 

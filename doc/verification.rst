@@ -356,9 +356,14 @@ then ``tests/gate/run.sh``. The script takes the following steps.
    stops. There is no blackbox stand-in, so Verilator also stops on a cell
    without a model. The two ``$scopeinfo`` records of the flattened
    hierarchy are not written to the netlist.
-3. ``tests/tb/run.sh --netlist`` builds the top-level testbench around the
-   netlist with ``GATE_LEVEL`` defined and runs the ``smoke`` case with a
-   time-out of 4 hours (``GATE_TIMEOUT`` in seconds). Another case can be
+3. ``tests/gate/taps.py`` checks the testbench taps against the JSON
+   netlist and writes the readout taps to
+   ``build/gate/altimeter_top_gate_taps.sv`` (section 6.2). The script
+   stops when a tap cannot be resolved.
+4. ``tests/tb/run.sh --netlist`` builds the top-level testbench around the
+   netlist and the tap file beside it, with ``GATE_LEVEL`` defined, and
+   runs the ``smoke`` case with a time-out of 4 hours (``GATE_TIMEOUT`` in
+   seconds). It stops when the tap file is missing. Another case can be
    named on the command line.
 
 ``tests/gate/run.sh --plant`` runs the same case on a copy of the netlist
@@ -420,17 +425,43 @@ USRMCLK              1
 
 The netlist is flat, and Yosys keeps a net of the RTL under its
 hierarchical name (``\u_hist_left.ro_data``) only where it survives
-optimisation. The taps of the top-level testbench are handled as listed
-in the following table.
+optimisation. A kept name is not always driven. In the netlist of commit
+e4a57da the names ``ro_index[11:3]`` and ``ro_last`` of both histogram
+sides, with every alias of those bits, sit on wires without a driver,
+while the buffer RAM outputs that hold the bits carry generated names
+only (section 6.3).
+
+``tests/gate/taps.py`` therefore works on the JSON netlist, by bit and not
+by name. It takes the following steps.
+
+1. Every net that ``tb_top.sv`` or ``tb_board.sv`` reads from the netlist
+   inside a ``GATE_LEVEL`` branch must exist and have a driver or a
+   constant on every bit. An instance name (the USRMCLK model) is
+   accepted as it is.
+2. For each side, every bit of the readout word (``head[71:24]`` of
+   ``hist_readout``) is taken from the output of the TRELLIS_DPR16X4 cell
+   whose input at the same position is the matching bit of
+   ``push_entry``. All buffer cells must share one read address, write
+   address, write enable and clock. A bit held by no buffer cell is taken
+   from its RTL name when that name is driven, and otherwise the script
+   stops.
+3. The module ``tb_gate_taps`` is written with those bits, named by a
+   declared wire of the netlist, together with the readout ``pop`` net
+   and the constant beam bit 2.
+
+The taps of the top-level testbench are handled as listed in the
+following table.
 
 ===================================================  ==================================================
 RTL tap                                              Gate-level build
 ===================================================  ==================================================
-``u_hist_<side>.core_clk``, ``ro_status``,           Same nets under their flat names
-``ro_index``, ``ro_beam``, ``ro_data``, ``ro_last``
-``u_hist_<side>.ro_valid``, ``ro_ready``             Merged into LUTs. The filter's ``accept`` net
-                                                     (``g_filter[n].u_filter.accept``), their AND, is
-                                                     read as valid with ready held high
+``u_hist_<side>.core_clk``                           Same net under its flat name
+``u_hist_<side>.ro_valid``, ``ro_ready``             Merged into LUTs. The buffer ``pop`` net
+                                                     (``u_hist_<side>.readout.pop``), their AND, is
+                                                     read as valid with ready held high. It is the
+                                                     same net as the filter's ``accept``
+``u_hist_<side>.ro_status``, ``ro_index``,           Outputs of the readout buffer RAM cells, through
+``ro_beam``, ``ro_data``, ``ro_last``                ``tb_gate_taps``
 ``u_ring.u_ctrl.g_dq[i].out``, ``hiz``               Same registers under their flat names
 ``u_clocks.core_clk``, ``core_rst``,                 Same nets under their flat names
 ``u_flash.power_up_done``, ``i2c_scl_low``,
@@ -465,8 +496,9 @@ dump against the model, the register replies, the periodic reports, the
 pins, the SDRAM model and the flash model.
 
 Note that the taps by flat name hold only as long as Yosys keeps those
-names. A name that a later synthesis drops stops the build, and the tap
-must then be moved to a net that is kept.
+names with their drivers. A name that a later synthesis drops or leaves
+undriven stops the run at the tap check, and the tap must then be moved
+to a net that is kept.
 
 6.3 Results
 -----------
@@ -537,17 +569,75 @@ register at its ``REGSET`` value (Primitive Simulation Models, section
 
 A third run with both corrections (same tree, seed and flags, 1,183 s
 wall time for the case) ended at 3,017.3 us with 208 checks passed and
-196,888 failed. The DHB side now passes: 64 packets good, 4 replies, 50 of
-50 listed packets matched and none outstanding. Both readout monitors
-still fail from the first sum exactly as in the first runs (status word
-1240 out of order on the right side, 3296 on the left) and read out no
-sum. Because every record and dump built from those sums matched the
-model, the histograms are read out correctly, and the fault most likely
-sits in the gate-level readout taps of section 6.2 (``accept`` read as
-valid with ready held high). That tap has not been checked or fixed, so
-the smoke case stays a listed miss.
+196,888 failed. The DHB side passed with 64 packets good, 4 replies and
+50 of 50 listed packets matched. Both readout monitors failed from the
+first sum on (status word 1240 out of order on the right side, 3296 on
+the left) and read out no sum, while every record and dump built from
+those sums matched the model.
 
-The planted LUT4 fault of the whole run (``--plant``) has not been run,
-because the netlist itself still fails. The collision counts of the
-histogram RAMs, which the science-tap test sees once or twice, were not
-analysed.
+The fault was in the readout field taps, not in the netlist. The
+``accept`` tap was correct, because in the netlist it is the same net as
+``u_hist_<side>.readout.pop``, the AND of readout valid and ready. The
+names ``ro_index[11:3]`` and ``ro_last`` of both sides, with every alias
+of those bits (``readout.head``, the filter's ``ro_index``, ``in_word``
+and ``ro_last``), have neither a driver nor a load in the JSON netlist.
+The buffer RAM cells hold those bits, but their outputs carry generated
+names only (``u_hist_left.readout.buffer.0.17_DO``), and the filter logic
+reads those outputs. The monitors thus read the start value that
+Verilator gives an undriven wire in index bits [11:3], with bits [2:0]
+correct, which gives status words 1240 and 3296, and never saw
+``ro_last``. The
+``hist_side`` unit netlist does not show the fault, because there the
+readout fields are top-level ports. The synthesis pass that detaches the
+names was not traced.
+
+The readout taps are now resolved by bit (section 6.2). The tap check
+fails on the testbench of commit e4a57da with exit status 1 and four
+findings, one per side for each of the following lines.
+
+.. code-block:: text
+
+   FAIL taps: tests/tb/tb_top.sv: u_hist_left.ro_index has no driver on bit 3,4,5,6,7,8,9,10,11
+   FAIL taps: tests/tb/tb_top.sv: u_hist_left.ro_last has no driver on bit 0
+
+The bit resolution was checked on a copy of the JSON netlist with one
+left buffer cell removed and the write address of one right buffer cell
+wired to its read address. The script stopped with exit status 1, four
+left readout bits held by no buffer cell and the right buffer cells
+reported as differing in address.
+
+A fourth run used the netlist of commit e4a57da, which has the RTL of
+commit 3c872c7, with the new taps (Verilator 5.046, three build jobs,
+seed 30643), and ``tests/gate/run.sh --plant`` was then run once on the
+same netlist. Build times include the netlist and tap checks. The three
+runs are compared in the following table.
+
+======================  =============================  ===========================  ===========================
+Measure                 Third run, taps by name        Fourth run, taps by bit      Planted LUT4 fault
+======================  =============================  ===========================  ===========================
+Verilator build         about 1,400 s, 2 jobs          about 1,270 s, 3 jobs        about 1,270 s, 3 jobs
+Case wall time          1,183 s                        851 s                        963 s
+Case end                3,017.3 us                     3,017.3 us                   6,047.3 us, drain limit
+Checks                  208 passed, 196,888 failed     248 passed, 0 failed         22 passed, 99 failed
+DHB packets             64 good, 50 of 50 listed       64 good, 50 of 50 listed     0 good, 0 of 50 listed
+Sums read out           0 of 40 listed                 40 of 40 listed              0 of 40 listed
+Unlisted bad sums       none                           8, noted                     none
+Result                  fail, exit 1                   pass, exit 0                 fail, fault caught
+======================  =============================  ===========================  ===========================
+
+The eight unlisted bad sums are the first sum of each beam after the core
+reset (one shot, flags 102). The monitors note them and do not count
+them. An RTL run of the smoke case on the same tree (``tests/tb/run.sh
+smoke``, 149 s for the case) passed with the same 248 checks and the same
+eight notes. The planted run failed from 20.1 us on, first on the flash
+model timing (select high for 11.1 ns, below 50 ns), and
+``tests/gate/run.sh --plant`` reported ``planted LUT4 fault caught`` with
+exit status 0.
+
+The smoke case therefore passes on the synthesized netlist. The taps
+resolved by bit were checked on this one netlist only. The netlist of a
+later synthesis needs a new run, and ``tests/gate/taps.py`` stops that run
+when a readout bit cannot be resolved.
+
+The collision counts of the histogram RAMs, which the science-tap test
+sees once or twice, were not analysed.

@@ -83,6 +83,14 @@ sys.exit(1 if missing else 0)
 PY
 
 # ============================================================================
+# Bench taps: every one driven, readout taps from the buffer RAMs
+# ============================================================================
+taps=${netlist%.v}_taps.sv
+rm -f "$taps"
+python3 tests/gate/taps.py "$JSON" "$netlist" "$taps" tests/tb/tb_top.sv tests/tb/tb_board.sv \
+  || fail "testbench taps not resolved"
+
+# ============================================================================
 # Planted fault: every LUT4 reads one INIT bit inverted
 # ============================================================================
 if [ $PLANT = 1 ]; then
@@ -102,6 +110,7 @@ lut = lut.replace(original, "wire [7:0] by_d = D ? INIT[15:8] : (INIT[7:0] ^ 8'h
 open(planted, "w").write(text + "\n" + lut)
 print(f"planted: INIT bit 0 inverted in {count} LUT4 instances")
 PY
+  cp "$taps" "${planted%.v}_taps.sv"
   netlist=$planted
   export TB_BUILD=$BUILD/plant/tb
 else

@@ -92,7 +92,13 @@ elif [ "$TOP_SOURCE" = replay ]; then
   defines+=(+define+STUB_TOP)
 elif [ "$TOP_SOURCE" = gate ]; then
   echo "gate-level top level: $netlist"
-  sources+=("$netlist")
+  taps=${netlist%.v}_taps.sv
+  if [ ! -s "$taps" ]; then
+    echo "no tap file '$taps', written by tests/gate/taps.py"
+    echo "0 passed, ${#cases[@]} failed"
+    exit 1
+  fi
+  sources+=("$netlist" "$taps")
   defines+=(+define+GATE_LEVEL)
 else
   mapfile -t rtl < <(grep -v '^\s*#' "${TB_RTL_LIST:-rtl/files.f}" | grep -v '^\s*$')

@@ -212,32 +212,49 @@ module tb_top;
   );
 
 `ifdef GATE_LEVEL
-  // The readout valid and ready are merged into LUTs in the flat netlist.
-  // The filter's accept net is their AND, so ready is held high here.
+  // Readout taps are resolved from the netlist by tests/gate/taps.py. Valid
+  // and ready are merged into LUTs, so the buffer pop (their AND) is read as
+  // valid with ready held high.
+  logic [1:0]       tap_pop;
+  logic [1:0]       tap_status;
+  logic [1:0][11:0] tap_index;
+  logic [1:0][2:0]  tap_beam;
+  logic [1:0][31:0] tap_data;
+  logic [1:0]       tap_last;
+
+  tb_gate_taps u_gate_taps (
+    .pop      (tap_pop),
+    .status   (tap_status),
+    .index    (tap_index),
+    .beam     (tap_beam),
+    .data     (tap_data),
+    .last     (tap_last)
+  );
+
   tb_readout_monitor #(.SIDE(0)) u_readout_left (
     .enable      (monitors_on),
     .reset_epoch (core_resets),
     .core_clk    (dut.\u_hist_left.core_clk ),
-    .ro_valid    (dut.\g_filter[0].u_filter.accept ),
+    .ro_valid    (tap_pop[0]),
     .ro_ready    (1'b1),
-    .ro_status   (dut.\u_hist_left.ro_status ),
-    .ro_index    (dut.\u_hist_left.ro_index ),
-    .ro_beam     (dut.\u_hist_left.ro_beam ),
-    .ro_data     (dut.\u_hist_left.ro_data ),
-    .ro_last     (dut.\u_hist_left.ro_last )
+    .ro_status   (tap_status[0]),
+    .ro_index    (tap_index[0]),
+    .ro_beam     (tap_beam[0]),
+    .ro_data     (tap_data[0]),
+    .ro_last     (tap_last[0])
   );
 
   tb_readout_monitor #(.SIDE(1)) u_readout_right (
     .enable      (monitors_on),
     .reset_epoch (core_resets),
     .core_clk    (dut.\u_hist_right.core_clk ),
-    .ro_valid    (dut.\g_filter[1].u_filter.accept ),
+    .ro_valid    (tap_pop[1]),
     .ro_ready    (1'b1),
-    .ro_status   (dut.\u_hist_right.ro_status ),
-    .ro_index    (dut.\u_hist_right.ro_index ),
-    .ro_beam     (dut.\u_hist_right.ro_beam ),
-    .ro_data     (dut.\u_hist_right.ro_data ),
-    .ro_last     (dut.\u_hist_right.ro_last )
+    .ro_status   (tap_status[1]),
+    .ro_index    (tap_index[1]),
+    .ro_beam     (tap_beam[1]),
+    .ro_data     (tap_data[1]),
+    .ro_last     (tap_last[1])
   );
 `else
   tb_readout_monitor #(.SIDE(0)) u_readout_left (
