@@ -106,8 +106,9 @@ instead (section 3). With those registers the design met every clock
 without a floorplan on seeds 1, 2 and 3 of run 11 and on seeds 2 and 4 of
 run 12, but seed 4 of run 11 and seeds 1 and 3 of run 12 did not route.
 With the sites of section 2.4 and the reset tree of section 2.5 every seed
-routes, and seeds 1, 2 and 3 of run 13 (the design as committed) meet
-every clock (section 4).
+routes, and seeds 1, 2 and 3 of run 13 met every clock. With the readies
+of section 3 taken from registers, all four seeds of the release run (the
+design as released) meet every clock and hold (section 4).
 
 2.4 Block RAM and multiplier sites
 ----------------------------------
@@ -350,49 +351,45 @@ returned combinationally across regions, and the tag pop from one edge of
 the die through the packer to the other edge was the critical core path
 of run 13.
 
-Run 13 seed 1 (commit 0c34e2c) meets the core clock at 96.4 MHz against
-90 MHz, so none of these paths fails in that run. Their latest arrivals
-at the receiving register are listed in the following table, taken from
-the detailed net timings of that run's report. Each is measured from the
-launching clock edge, without setup, against the 11.1 ns period. An
-arrival covers every path through the named net, so it can include
-sources outside the stream. The report lists only nets that end at a
-register or RAM input, so a crossing that ends in a gate is seen at the
-register after it, and gates carry names given in synthesis, which can
-be those of the unit at the other end.
+Seed 1 of the release run (commit f7b56eb, ``runs/2026-12-23-release-1.0.md``)
+meets the core clock at 93.6 MHz against 90 MHz. The latest arrivals of
+the crossings at their receiving registers are listed in the following
+table, taken from the detailed net timings of that seed's report. Each is
+measured from the launching clock edge, without setup, against the 11.1 ns
+period, and covers every path into the named registers, so it can include
+sources outside the stream. The figures of run 13 seed 1, before the
+input stages and the per-beam pops, are given beside them.
 
-==========================================  ======================================================================  ============
-Path                                        Receiving register                                                      Arrival (ns)
-==========================================  ======================================================================  ============
-Tag pop, right to left                      beam 1 tag FIFO ``stored``, the core clock's critical path (beam 7      10.37
-                                            ``tags.out_valid`` to beam 1 ``tags.stored``, 8 LUTs, 8.53 ns of
-                                            routing)
-Payload ready                               command receiver skid register enables                                  10.14
-Tag pop                                     beam 1 tag FIFO ``read_address`` enable (``fetch``)                     9.78
-Tag descriptor valid                        tag packer ``beam`` (``next_beam``)                                     9.66
-Register read sources                       register file ``global_held``                                           9.47
-Tag word select                             tag packer ``tg_data``                                                  9.15
-Record ready, left and right                filter record shift enables                                             7.63, 8.97
-Payload valid decode                        terrain navigation byte enables                                         8.73
-Dump ready, left and right                  filter output and skid enables                                          8.08, 8.53
-Dump valid, status and index                packetizer bin FIFO counters (right side)                               8.41
-Housekeeping and flash reply valid, last    packetizer ``intake_count`` enable                                      8.15
-Record valid and ready                      tracker record parse enables                                            7.93
-Readout valid and ready, left and right     histogram readout ``fill``                                              6.88, 6.65
-Register write strobes                      register file ``lane_delay_held`` enables                               6.29
-Readout data, left and right                filter unit ``status_word`` and ``skid_word``                           5.01, 4.43
-Housekeeping ready                          housekeeping ``advance`` into the report registers                      3.99
-Record last                                 tracker record parse registers                                          1.71
-==========================================  ======================================================================  ============
+==========================================  ======================================================================  ==========  ==========
+Path                                        Receiving register                                                      Release     Run 13
+==========================================  ======================================================================  ==========  ==========
+Register read sources                       register file ``global_held``                                           10.32       9.47
+Tag descriptor valid                        tag packer ``beam_select`` (``next_beam``)                              9.39        9.66
+Record ready, left and right                filter record shift enables                                             9.14        8.97
+Housekeeping and flash reply valid, last    packetizer ``intake_count`` enable                                      8.31        8.15
+Tag word select                             tag packer ``tg_data``                                                  8.60        9.15
+Tag pop                                     band selector tag FIFO ``stored``                                       8.25        10.37
+Payload valid, flash                        flash unit input stage                                                  8.54        8.73
+Dump valid, status and index                packetizer dump input stage                                             7.78        8.41
+Dump ready, left and right                  filter output and skid enables                                          7.64        8.53
+Payload ready                               command receiver skid register enables                                  7.38        10.14
+Register write strobes                      register file ``lane_delay_held`` enables                               7.31        6.29
+Readout data, left and right                filter unit ``status_word``                                             7.14        5.01
+Readout valid and ready, left and right     histogram readout ``fill``                                              6.94, 6.65  6.88, 6.65
+Payload valid, terrain and table            terrain and table input stages                                          5.80, 5.49  8.73
+==========================================  ======================================================================  ==========  ==========
 
 4 Placement of the sign-off runs
 ================================
 
 The sign-off runs and their placement pictures are in ``runs/``: run 11
 (``runs/2026-12-22-pnr-run11-four-seeds.md``), run 12
-(``runs/2026-12-22-pnr-run12-four-seeds.md``) and run 13
+(``runs/2026-12-22-pnr-run12-four-seeds.md``), run 13
 (``runs/2026-12-23-pnr-run13-four-seeds.md``), the first with bound
-sites. Each picture shows every top-level unit in its own colour with a
+sites, run 15 (``runs/2026-12-23-pnr-run15-four-seeds.md``), with the
+band selector FIFOs in the middle, and the four seeds of the release run
+(``runs/2026-12-23-release-1.0.md``), the design as released, on which
+every seed meets every clock and hold. Each picture shows every top-level unit in its own colour with a
 legend, the bound block RAM and multiplier sites, and the outlines of the
 regions of section 2 for comparison, although the regions were not
 applied. In run 13 the two histogram sides lie in their own halves, each
