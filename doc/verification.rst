@@ -289,6 +289,15 @@ one, and stops unless the copy equals the source once the added casts are
 taken out; on the current RTL it reports 0 cast lines. The runs below were
 made on commit d4552d5 with the two casts added by the script, which is
 the same source as the current file.
+Since commit 0c34e2c, which gave each filter unit the reset copy of its
+side through a conditional on the loop's genvar, Icarus 13 refuses that
+genvar as the select of the filter units' output ports (``not allowed in
+a constant expression``). The script therefore also compiles a copy of
+``altimeter_top.sv`` in which the filter loop reads the genvar through a
+localparam ``FILTER_SIDE``, and stops unless the copy equals the source
+once that line is taken out and the name changed back. A first version of
+the rewrite that also renamed the receivers' ``SIDE`` parameter was
+stopped by that comparison.
 Icarus also reports 362 notices that
 an ``always_comb`` with a constant select is sensitive to the whole
 vector, which changes no value.
