@@ -302,12 +302,14 @@ registers that hold the served beam's select bit while its descriptor and
 its tag words are taken. Each beam's ``tag_pop`` is therefore its own
 ``tag_valid`` with that enable and the output load, and never waits on
 another beam's FIFO. The band selector FIFOs sit at the two edges of the
-die, in their own side's half, and the packer at the top (Floorplan,
-section 2.4). ``desc_valid`` and the full flag of the descriptor queue are
-registers, each one gate after the descriptor write, so the packer's
-round robin starts at a register. The science testbench checks in every cycle that
-the two select registers follow the served beam, on which the equality of
-this pop with a pop of the served beam alone rests.
+die, each in its own side's half (Floorplan, section 2.4), and the packer
+is placed freely. ``desc_valid`` and the full flag of the descriptor queue
+are registers, each one gate after the descriptor write, so the packer's
+round robin starts at a register. The science testbench checks in every
+cycle that the two select registers follow the served beam, that
+``desc_pop``, ``tag_pop`` and ``load_tag`` equal the pops of the served
+beam alone, and that ``desc_valid`` and the full flag equal their
+descriptor count.
 
 6.3 Tap of the mapper
 ---------------------

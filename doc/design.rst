@@ -180,16 +180,20 @@ the threshold table opcode 0x06.
 The receiver holds two payload buffers of 255 bytes in one DP16KD. A
 frame is written into the free buffer while the other is replayed, and is
 replayed only after its CRC has passed. The replay leaves through a
-two-word register stage (``skid_buffer``), because the buffer's read
-port is slow and the payload fans out to three units, so a buffer is
-free once its last byte has entered that stage. Each of the three units
-takes the stream through an input stage of its own beside it, so the
-ready that returns to ``cmd_rx`` comes from a register. A frame whose length
-byte arrives while both buffers are held is dropped and counted in bits 7:0 of
-``CMD_ERRORS``. A frame takes at least 10 bytes (9 us at 10 Mb/s), so a
-frame is lost only when the consumer holds ``pl_ready`` low for about a
-frame time. The terrain unit holds it low for at most 29 cycles per
-prior, and a threshold table reload for at most about 1,030 cycles.
+two-word register stage (``skid_buffer``), because the buffer's read port
+is slow and the payload fans out to three units, so a buffer is free once
+its last byte has entered that stage. Each of the three units takes the
+stream through a two-word input stage of its own, reset with the unit, so
+the ready that returns to ``cmd_rx`` comes from a register. Up to two
+bytes of a frame can therefore wait in one unit's stage while the next
+frame, for another unit, is replayed and used, so frames for different
+units are replayed in order but can be used out of order. A frame whose
+length byte arrives while both buffers are held is dropped and counted in
+bits 7:0 of ``CMD_ERRORS``. A frame takes at least 10 bytes (9 us at 10
+Mb/s), so a frame is lost only when the consumer holds ``pl_ready`` low
+for about a frame time. The terrain unit holds it low for at most 29
+cycles per prior, and a threshold table reload for at most about 1,030
+cycles.
 
 2.3.4 Register bus
 ------------------

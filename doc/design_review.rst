@@ -313,9 +313,23 @@ and multiplier is bound to a site before placement (Floorplan, sections
 2.4 and 2.5). Its reset was worked through for a copy released a cycle
 late, an asynchronous assertion and the units that moved to other copies.
 Its sites were worked through for renamed and added RAMs and for RAMs
-placed away from the unit that reads them. The findings are listed in the
-following table. Rows of severity None found no fault and are kept with
-the test that covers the case.
+placed away from the unit that reads them.
+
+Rows X13 to X22 review the next change. The packetizer takes each side's
+readout stream through an input stage, and each payload unit takes the
+command payload through an input stage reset by its own copy. The tag
+packer pops each beam from registers that hold the served beam,
+``desc_valid`` is a band selector register, and the eight band selector
+FIFOs were bound to columns 58 to 64 of rows 46 and 70 (commit 9c89445).
+Commit 3ec604b later returned the FIFOs to the edges and set
+``desc_valid`` and the queue's full flag one gate after the descriptor
+write, after run 15, and rows X14, X21 and X22 are brought up to it. These were worked
+through cycle by cycle for a packet's last word taken after a stall, a
+FIFO run empty, a descriptor written and taken in one cycle, a full dump
+flag queue, reset copies set an edge apart and payload frames for two
+units back to back. The findings are listed in the following table. Rows
+of severity None found no fault and are kept with the test that covers
+the case.
 
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
@@ -395,11 +409,12 @@ X8     None      ``board_reset_n`` falls, or PLL ULC or URC loses lock, in   Non
                  values. The only core writes that outlast a core reset are
                  the payloads of ``cmd_rx`` (copy 0) into the threshold
                  table and terrain (copy 9) and the flash unit (copy 8).
-                 Their ``pl_ready`` is 0 while their own copy is set, and
-                 ``pl_valid`` leaves a register of ``cmd_rx``, so a byte
-                 taken at that edge is a whole byte of the frame. A reset
-                 during a load leaves a partly written table with one copy
-                 as with ten.
+                 Each unit takes the payload through an input stage reset
+                 by its own copy. The stage's ``in_ready`` is 0 while that
+                 copy is set, and a byte that a stage takes at that edge
+                 leaves a register of ``cmd_rx``, so it is a whole byte of
+                 the frame (X19). A reset during a load leaves a partly
+                 written table with one copy as with ten.
 X9     None      Units that talk across copies after the change: ``cmd_rx``  None                                              Cases ``reset_core`` (242 checks) and              Passes
                  and the registers (0) with every unit, the receivers (1,                                                      ``first_core`` (243 checks), both passed on this
                  2) with the sides and the scheduler, the sides (3, 4) with                                                    tree. Copy 0 is the only copy that the testbench
@@ -426,11 +441,11 @@ X10    None      Synthesis renames a block RAM, or adds one as a new FIFO    Non
                  sites. The filter multipliers are named after the flops
                  they feed, so a change to the filter can reorder them in
                  this way.
-X11    Minor     The band selector FIFOs of beams 0 to 3 are bound to        Proposed: bind the eight band selector FIFOs to   Routed timing of seeds 1 and 2 of 0c34e2c, both    Open
-                 columns 4 to 10 and those of beams 4 to 7 to columns 114    the free sites at columns 58 to 64 of rows 46     met. Not routed with the proposed sites
-                 to 120 of row 46, but their only reader is the one tag      and 70, beside the packetizer bins and the ring,
-                 packer, which serves all eight. The packer picks a beam     and route again. A register in the packer's pick
-                 from the valid flags of all eight and pops it in the same   is the fallback, which changes the RTL.
+X11    Minor     The band selector FIFOs of beams 0 to 3 are bound to        Each beam's pop now depends on its own FIFO       Release run of f7b56eb: every seed meets, tag pop  Fixed
+                 columns 4 to 10 and those of beams 4 to 7 to columns 114    valid and packer registers only (commit           8.25 ns on seed 1, the packer's pick of the next
+                 to 120 of row 46, but their only reader is the one tag      9c89445), and ``desc_valid`` is a register.       beam at up to 10.51 ns (seed 2)
+                 packer, which serves all eight. The packer picks a beam     The middle sites were tried in run 15 and
+                 from the valid flags of all eight and pops it in the same   dropped (X21), so the FIFOs stay at the edges.
                  cycle, so the loop runs from one edge of the die to the
                  middle and back out to the other edge. It is the worst
                  core path of both routes: beam 7 at column 112 through the
@@ -449,6 +464,126 @@ X12    None      The ring's DHB FIFO is bound at column 58 of row 22, while  Non
                  dhb reset from its synchronizer at the bottom to
                  ``tx_buffered`` at the top, 8.47 ns and 8.45 ns of 10 ns
                  in the two routes, against 7.0 ns and 7.5 ns in run 12.
+X13    None      Beam 3 is in BODY with ``left`` at 1 and its last word in   None                                              Science bench, every case: ``desc_pop``,           Passes
+                 the FIFO. In cycle c ``tg_valid`` is high and ``tg_ready``                                                    ``tag_pop`` and ``load_tag`` compared in every
+                 low, and beam 5's descriptor waits. In c ``load`` is low,                                                     cycle with the pops made from ``state`` and
+                 so no pop. In c+1 ``tg_ready`` rises, beam 3's ``tag_pop``                                                    ``beam_select``. Cases ``random`` and ``reset``
+                 is its ``tag_valid`` with ``body_select[3]``, ``load_tag``                                                    take 311 and 294 last words after a stall cycle,
+                 is set and the packer clears ``body_select`` and returns                                                      232 and 158 of them with another descriptor
+                 to PICK. It picks beam 5 in c+2, ``take_select`` holds bit                                                    waiting. A copy whose ``tag_pop`` ignores
+                 5 in the one TAKE cycle, and no tag FIFO is popped in                                                         ``load`` fails it. Top-level ``science_tags``,
+                 PICK, TAKE or HEAD. From reset on, ``take_select`` is                                                         ``tags_drops``, ``tags_reset_core``
+                 ``beam_select`` in TAKE and 0 elsewhere, ``body_select``
+                 is ``beam_select`` in BODY and 0 elsewhere, and
+                 ``beam_select`` is one-hot out of PICK, so every pop
+                 equals the old pop of the served beam in every cycle.
+X14    None      ``desc_valid`` is now a register, set one gate after        None                                              Science bench, every case: each ``desc_valid``     Passes
+                 ``write_desc`` (commit 3ec604b; first loaded with                                                             and full flag compared in every cycle with its
+                 ``desc_count_next != 0`` in 9c89445). With                                                                    descriptor count. A copy that loads ``desc_valid``
+                 ``desc_count`` at 1, a descriptor written and one taken in                                                    from the present count fails it in case ``reset``
+                 the same cycle leave the count at 1 and ``desc_valid`` set,                                                    (1,824 errors), while its packets still match the
+                 and the packer finds the new head at ``desc_head`` + 1 in                                                     model, and one that clears it at a count of 2
+                 its next PICK. A take alone clears ``desc_valid`` at the                                                      fails cases ``burst`` and ``random``
+                 edge where the old ``desc_count != 0`` fell, and a reset
+                 clears both at the same edge. The full flag of the queue
+                 follows the same rule. Both registers always equal the old
+                 compares.
+X15    None      A served beam's FIFO runs empty in BODY. A descriptor is    None. ``side_rst`` must never be set without      Science bench: BODY cycles with ``load`` high and  Passes
+                 written with the last tag word of its packet at edge e,     ``core_rst`` of the packer. Note that the port    no word of the served beam counted in every case,
+                 and that word reaches the FIFO output by e+2.               name suggests a side reset of its own, which no   0 in all eight. Top-level ``tags_reset_core``.
+                 ``desc_valid`` rises at e, the packer picks the beam at     reset request drives.                             The one-edge split is read, not simulated, and
+                 e+1 and enters BODY at e+3 at the earliest, and the FIFO                                                      ``tb_science`` ties ``side_rst`` to ``core_rst``
+                 then gives one word per cycle. A served FIFO therefore
+                 never runs empty in BODY, as before the change. It can
+                 only do so after a reset of its band selector alone.
+                 ``side_rst`` is then taken while the packer waits in BODY
+                 with ``left`` at, say, 40. The packer takes the first 40
+                 words of the beam's next packet as the rest of the old
+                 one, and that beam's packets stay misframed until the
+                 packer resets, with the old pop as with the new. Copies 5,
+                 6 and 7 leave one ``reset_tree``, and at an asynchronous
+                 assertion they can enter reset an edge apart (X8). In both
+                 orders at most one whole word moves or is dropped at that
+                 edge, and the other unit enters reset at the next one, so
+                 nothing is left after the release.
+X16    None      Side 0 holds four dump flags, its records waiting behind    None                                              ``tb_packetizer``: new count of cycles with a      Passes
+                 side 1 dumps at a slow port, when the next status word                                                        status word held behind a full flag queue and the
+                 leaves the filter unit. The word waits in the stage's                                                         stage full, 5,481 cycles on side 0, checked to be
+                 output register (``dump_ready`` low), the stage takes the                                                     nonzero. The count fails on a copy that takes a
+                 next word into its second register, and ``ro_ready`` falls                                                    status word into a full queue (X17)
+                 from that register one cycle later. Nothing is decoded out
+                 of order, and ``bins_dumped`` and the sum's flag are both
+                 taken from ``dump_mask`` at one ``status_end``, so a
+                 ``DUMP_MASK`` write while the word waits applies to that
+                 sum, as row H4 states. The filter runs up to two words
+                 further ahead than before. A record follows all 4,096 bins
+                 of its sum, so it still cannot end before its own status
+                 word is decoded.
+X17    Minor     The bench does not see a status word taken into a full      Proposed: a phase in which the oldest waiting     X16 count only                                     Open
+                 flag queue. In the phase that fills side 0's queue every    flag and the incoming one differ. Two tries did
+                 side 0 beam has the same ``DUMP_MASK`` bit and the beams    not fill the queue. Mask 0xF8 in the existing
+                 repeat every four sums, so the flag that an overflow        phase slowed side 0 with its dump, and sums of
+                 overwrites equals the new one. A copy of the packetizer     beams 1, 2, 3, 1, then four of beam 0, against
+                 with ``dump_ready`` set for every status word passed all    side 1 dumps did not drain within the bench's
+                 894,678 checks of the bench, and only the X16 count (0      400,000-cycle limit.
+                 cycles) failed.
+X18    None      The packetizer's copy 7 enters reset one edge before the    None                                              ``tb_packetizer`` reset phase (``ro_ready`` low    Passes
+                 filter's copy 3. The stage's ``in_ready`` is                                                                  in reset, a status word taken in the first cycle
+                 ``!rst && !held_valid``, so it falls with copy 7 and the                                                      after it). Top-level ``reset_core`` and
+                 filter unit moves no word at that edge, then enters reset                                                     ``first_core``
+                 at the next one. In the other order the stage takes at
+                 most one whole word from the filter's output register at
+                 that edge and clears at the next. The stage resets its two
+                 valid flags, so no word survives a core reset, and its
+                 ``in_ready`` is high in the first cycle after the release.
+X19    None      A flash frame has two bytes in the flash stage when copy 8  None                                              Top-level ``flash_refused`` (core reset 34 us      Passes
+                 is set one edge before copy 0. The stage clears and drops                                                     into a sector erase), ``flash_update``,
+                 them, and its ``in_ready`` falls with copy 8, so the                                                          ``track_load``, ``parity_table`` and
+                 command receiver keeps its byte, and it enters reset at                                                       ``payload_overlap``, with a new check that each
+                 the next edge. In the other order the stage takes one                                                         byte that the receiver hands on enters the stage
+                 whole byte from the receiver's output register and the                                                        of its opcode's unit and reaches that unit once
+                 flash unit can take one whole byte from the stage's,                                                          and in order. A copy that also hands flash bytes
+                 before both enter reset. The payload now changes reset                                                        to the table stage fails it in ``flash_update``,
+                 copy only between the receiver's stage and each unit's                                                        whose other 358 checks pass
+                 input stage, and each input stage takes its unit's copy,
+                 so the reasoning of X8 holds with the input stage as the
+                 unit's first register.
+X20    Minor     A one-byte flash Status frame is followed by a table        Proposed: the Interface, section 5.2, states      New top-level case ``payload_overlap``: a table    Open
+                 write. The flash unit is sending a reply and holds its      that a frame for one unit can be used before the  write right behind a 128-byte flash program
+                 ready low, so the Status byte waits in the flash stage.     last two bytes of an earlier frame for another    frame, both landing and the program read back.
+                 The table frame leaves the receiver's stage into the table  unit.                                             The count of frames started while another input
+                 stage and is written whole before the flash unit takes its                                                    stage held bytes is 1 there and 0 in the other
+                 byte. Before the change the table's first byte waited in                                                      nine cases run. The order itself is not checked
+                 the receiver until the flash unit had taken the last flash
+                 byte. The last two bytes of any frame can wait in this
+                 way, for example the end of a program frame, which the
+                 flash unit takes at the SPI rate. The Interface, section
+                 5.2, says that payload frames are replayed in arrival
+                 order, one at a time, which is no longer true of their
+                 use. The units do not depend on each other's payloads, so
+                 no wrong result follows. The rule that refuses a frame
+                 whose length byte finds both buffers held keeps its form,
+                 but a held frame can free its buffer up to two bytes
+                 earlier. Row H2's window grows by the stage's one cycle.
+X21    Minor     ``scripts/units.py`` gives the band selectors of beams 0    Commit 3ec604b returns the FIFOs to columns 4     Floorplan checks, every cell bound on the edge     Fixed
+                 to 3 the left region (columns 2 to 60) and those of beams   to 10 and 114 to 120 of row 46, inside their      sites. No run with ``FLOORPLAN=1`` was made
+                 4 to 7 the right region (66 to 124), while commit 9c89445   side's region, because run 15 showed the band
+                 bound their FIFOs at columns 58 to 64. Beams 2 and 3 had    selector logic spread around the middle sites.
+                 their RAM outside their box at 62 and 64, and beams 4 to 7
+                 at 58 to 64, so a run with ``FLOORPLAN=1`` would have
+                 constrained each of them away from its own RAM. The
+                 sign-off runs apply no region.
+X22    None      Readers and writers of the band selector FIFOs. Each band   None                                              Release run of f7b56eb, four seeds, every clock    Passes
+                 selector takes the mapper's ``sci_*`` registers into its                                                      and hold met: the tag pop arrives at the FIFO at
+                 own input registers, so its FIFO can sit away from the                                                        8.25 ns on seed 1 (10.37 ns in run 13). Run 15
+                 histogram rows, and the write loop (``full``, ``room``,                                                       with the middle sites met on two seeds of four
+                 ``write_tag``, ``stored``) stays in the band selector.
+                 Toward the packer every net now goes one way, from
+                 registers and the descriptor RAM read, and the pops come
+                 back from ``take_select`` and from ``load`` with
+                 ``body_select``. The longest reach is the tag pop from the
+                 packer and ``tg_ready`` to the FIFOs at the two edges of
+                 row 46.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 
 The planted late copy of X2 was caught as intended. Beam 2 led the first
@@ -477,3 +612,22 @@ derives from the flops they feed. Each of the three stop cases reported a
 failure when the site script was run with its final error removed. The
 Clock and Reset Plan, section 6.1, still gives the core reset as the two
 flops of ``reset_sync`` and does not mention the copies.
+
+For rows X13 to X22 the science bench (17 of 17), the back-end set (26 of
+26), the floorplan checks (9 of 9) and the top-level cases
+``science_tags``, ``tags_drops``, ``tags_reset_core``, ``reset_core``,
+``first_core``, ``flash_update``, ``flash_refused``, ``track_load``,
+``parity_table`` and ``payload_overlap`` were run on this tree and passed.
+Each new check was seen to fail on a copy of the RTL with one fault. The
+pop check failed on a packer whose ``tag_pop`` ignores ``load`` (1,996
+errors in case ``reset``), the select check on a packer that sets
+``body_select`` in HEAD before ``load``, the ``desc_valid`` check on a band
+selector that loads it from the present count, the flag queue count on a
+packetizer that takes a status word into a full queue, and the payload
+check on a top level that also hands flash bytes to the table stage. On
+the last three only the new check failed. The payload check first kept
+its bytes in an array of queues and failed on the unchanged design,
+because the simulator popped a copy of the element, so it keeps flat
+rings. No route was made for this review. The timing of the stages and
+of the FIFO sites comes from run 15 and from the release run (X22). The
+Interface, section 5.2, still states what row X20 finds.

@@ -266,12 +266,12 @@ Tag descriptors                             band selectors, tag packer          
                                                                                   register (band_select.sv:339). ``desc_data`` is
                                                                                   a LUT RAM read at ``desc_head`` (line 314).
                                                                                   The packer takes them through its round robin
-                                                                                  and an 8-way select (tag_packer.sv:47-56, 62)
+                                                                                  and an 8-way select (tag_packer.sv:49-58, 64)
 Tag words                                   band selectors, tag packer            Sender yes, the FIFO output registers
                                                                                   (sync_fifo.sv:134-135, 159-160). The packer
-                                                                                  selects ``tag_data[beam]`` (tag_packer.sv:63)
-                                                                                  into ``tg_data`` and gates ``tag_valid`` into
-                                                                                  ``load_tag`` (line 65)
+                                                                                  selects ``tag_data[beam]`` (tag_packer.sv:65)
+                                                                                  into ``tg_data`` and gates ``tag_valid`` with
+                                                                                  ``body_select`` into ``load_tag`` (line 67)
 Tag and descriptor pops                     tag packer, band selectors            ``desc_pop`` is the register ``take_select``
                                                                                   (tag_packer.sv:72). Each beam's ``tag_pop`` is
                                                                                   its own ``tag_valid`` gated by the register
@@ -283,7 +283,7 @@ Tag and descriptor pops                     tag packer, band selectors          
                                                                                   (sync_fifo.sv:42-43)
 Tag packets                                 tag packer, packetizer                Sender yes, ``tg_valid``, ``tg_data``,
                                                                                   ``tg_last``, ``tg_length`` and ``tg_beam``
-                                                                                  (tag_packer.sv:118-138). They load the two
+                                                                                  (tag_packer.sv:133-153). They load the two
                                                                                   entries through their shift mux under
                                                                                   ``tag_push`` (packetizer.sv:358-386).
                                                                                   ``tg_ready`` is ``tag_count != 2`` (line 357).
@@ -327,9 +327,10 @@ Payload valid, opcode, data, first, last    command receiver, flash unit,       
                                                                                   flash_unit.sv:180-186, 389-440)
 Payload ready                               flash unit, threshold table,          Yes at the sender. Each unit takes the payload
                                             terrain, command receiver             through its own input stage, a ``skid_buffer``
-                                                                                  beside it (altimeter_top.sv:298-330), whose
-                                                                                  ``in_ready`` is ``!rst && !held_valid``. The
-                                                                                  three are selected by ``pl_opcode``
+                                                                                  (altimeter_top.sv:298-331) reset with the
+                                                                                  unit, whose ``in_ready`` is
+                                                                                  ``!rst && !held_valid``. The three are
+                                                                                  selected by ``pl_opcode``
                                                                                   (altimeter_top.sv:290-296) into the command
                                                                                   receiver's skid register enables
                                                                                   (skid_buffer.sv:32-52)
@@ -340,16 +341,17 @@ Core reset                                  reset synchronizer, every unit      
 Every stream read for this table has logic at one end or both, but no
 ready waits on the valid or data of its own stream from another region,
 so no handshake crosses a region and returns in the same cycle. The dump
-ready and the payload ready come from input stages (``skid_buffer``) at
+ready and the payload ready come from input stages (``skid_buffer``) of
 the receiving units, and each beam's tag pop sees only its own FIFO's
-valid besides registers of the top region. The record ready
+valid besides packer and packetizer registers. The record ready
 (``!rst && slots_used != 4``) and the housekeeping ready (a gate of
 ``rst``, ``intake_state`` and ``intake_source``) are one gate of
 packetizer registers. The readout ready is combinational but stays inside
-one side region. Up to run 14 the dump, tag pop and payload readies
-returned combinationally across regions, and the tag pop from one edge of
-the die through the packer to the other edge was the critical core path
-of run 13.
+one side region. In the designs of runs 13 and 14 the dump, tag pop and
+payload readies returned combinationally across regions, and the tag pop
+from one edge of the die through the packer to the other edge was the
+critical core path of run 13. Nothing binds the input stages or the
+packer to a site, so where they sit is left to the placer.
 
 Seed 1 of the release run (commit f7b56eb, ``runs/2026-12-23-release-1.0.md``)
 meets the core clock at 93.6 MHz against 90 MHz. The latest arrivals of
@@ -358,7 +360,10 @@ table, taken from the detailed net timings of that seed's report. Each is
 measured from the launching clock edge, without setup, against the 11.1 ns
 period, and covers every path into the named registers, so it can include
 sources outside the stream. The figures of run 13 seed 1, before the
-input stages and the per-beam pops, are given beside them.
+input stages and the per-beam pops, are given beside them. The report
+lists only nets that end at a register or RAM input, so a crossing that
+ends in a gate is seen at the register after it, and gates carry names
+given in synthesis, which can be those of the unit at the other end.
 
 ==========================================  ======================================================================  ==========  ==========
 Path                                        Receiving register                                                      Release     Run 13

@@ -45,11 +45,12 @@ stream the ``DUMP_MASK`` bit of the sum's beam is sampled with the last
 status word and pushed into a queue of four dump flags. The status words
 are not kept. The bins of a dumped beam are paired (bin 2i in bits 31:16)
 into a 2,048-word FIFO per side, which holds one dump. The bins of a beam
-that is not dumped are taken at one per cycle and discarded. A status word
-waits while the flag queue is full. The readout stream enters through a
-two-word input stage (``skid_buffer``), so the filter unit, which lies in
-its side's region, sees a ready from a register and not from the flag and
-FIFO decode.
+that is not dumped are taken at one per cycle and discarded. The readout
+stream enters through a two-word input stage (``skid_buffer``), so the
+ready that the filter unit sees comes from a register and not from the
+flag and FIFO decode. A status word waits in that stage while the flag
+queue is full, and the stage takes one more word before its ready falls.
+The mask bit is sampled as the last status word leaves the stage.
 
 Each record is written into one of four slots of 16 words per side, held
 in distributed RAM. Its last word takes the oldest dump flag. A slot is

@@ -620,6 +620,12 @@ Case                 Steps, in order
                      bits, a read after the erase answered with erased bytes, and a
                      reload refused as not armed. PROGRAMN never pulled. The sensor at
                      0x48 never acknowledges
+``payload_overlap``  A table write 12 us behind a 128-byte program frame, so the
+                     table takes its frame while the last program bytes wait in the
+                     flash unit's input stage. The program read back whole. Every
+                     byte that the command receiver hands on is checked to enter the
+                     input stage of its opcode's unit and to reach that unit once and
+                     in order, in every case of the testbench
 ===================  ==============================================================
 
 ``tests/tb/board_selftest.sh`` shows each check fail. It runs the two

@@ -74,6 +74,26 @@ module tb_packetizer;
 
   `include "crc32_ref.svh"
 
+  // Status word held in each dump stage behind a full flag queue, with the
+  // stage's second word taken as well, so that ro_ready has fallen
+  int status_held [2];
+  int stage_full  [2];
+
+  initial begin
+    status_held[0] = 0; status_held[1] = 0; stage_full[0] = 0; stage_full[1] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && u_dut.g_side[0].dump_valid && u_dut.g_side[0].dump_status && u_dut.g_side[0].flag_count == 3'd4) begin
+      status_held[0]++;
+      if (u_dut.g_side[0].u_dump_stage.held_valid) stage_full[0]++;
+    end
+    if (!rst && u_dut.g_side[1].dump_valid && u_dut.g_side[1].dump_status && u_dut.g_side[1].flag_count == 3'd4) begin
+      status_held[1]++;
+      if (u_dut.g_side[1].u_dump_stage.held_valid) stage_full[1]++;
+    end
+  end
+
   // ==========================================================================
   // Readout drivers
   // ==========================================================================
@@ -949,6 +969,9 @@ module tb_packetizer;
     check("sequence restarts", {16'd0, last_word1[31:16]}, 32'd5);
     check("no second source or tag packet in a row while a record is held", 32'(source_twice), 32'd0);
 
+    $display("status word held behind a full flag queue: side 0 %0d cycles (%0d with the stage full), side 1 %0d (%0d)",
+             status_held[0], stage_full[0], status_held[1], stage_full[1]);
+    check("status word held in the dump stage behind a full flag queue, stage full", {31'd0, stage_full[0] > 0 || stage_full[1] > 0}, 32'd1);
     $display("RESULT tb_packetizer %0d checks %0d errors %0d packets", checks, errors, received);
     $finish;
   end

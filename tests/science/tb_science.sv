@@ -63,6 +63,20 @@ module tb_science;
     logic [47:0] held_word;
     logic        checking = 1'b0;
 
+    // Served beam's pop
+    logic [7:0]  served_desc_pop;
+    logic [7:0]  served_tag_pop;
+    logic        served_load_tag;
+    logic        ready_before = 1'b1;
+    integer      last_after_stall = 0;
+    integer      last_after_stall_waiting = 0;
+    integer      body_empty = 0;
+
+    assign served_desc_pop = dut.packer.state == 2'd1 ? dut.packer.beam_select : 8'd0;
+    assign served_load_tag = dut.packer.state == 2'd3 && dut.packer.load
+                             && (dut.tag_valid & dut.packer.beam_select) != 8'd0;
+    assign served_tag_pop  = served_load_tag ? dut.packer.beam_select : 8'd0;
+
     always @(posedge core_clk) begin
         cycle <= cycle + 1;
         if (checking) begin
@@ -98,6 +112,19 @@ module tb_science;
                 $fdisplay(log_file, "E %0d descriptor flags differ from the count, beams %b", cycle, desc_flags_wrong);
                 errors = errors + 1;
             end
+            // Pops and tag load against the served beam's pop alone, as the
+            // packer made them with beam_select and state
+            if (!core_rst && (dut.desc_pop != served_desc_pop || dut.tag_pop != served_tag_pop
+                              || dut.packer.load_tag != served_load_tag)) begin
+                $fdisplay(log_file, "E %0d packer pop differs from the served beam's pop", cycle);
+                errors = errors + 1;
+            end
+            if (!core_rst && dut.packer.state == 2'd3 && dut.packer.left == 8'd1 && served_load_tag) begin
+                if (!ready_before) last_after_stall++;
+                if (!ready_before && (dut.desc_valid & ~dut.packer.beam_select) != 8'd0) last_after_stall_waiting++;
+            end
+            if (!core_rst && dut.packer.state == 2'd3 && dut.packer.load && !served_load_tag) body_empty++;
+            ready_before <= tg_ready;
             if (!core_rst && tg_valid && tg_ready)
                 $fdisplay(log_file, "W %0d %0d %03x %0d %08x", cycle, tg_beam, tg_length, tg_last, tg_data);
             held      <= !core_rst && tg_valid && !tg_ready;
@@ -177,6 +204,8 @@ module tb_science;
         sci_tag = '0; sci_marker = '0; sci_open = '0; sci_close = '0;
         repeat (5000) @(negedge core_clk);
 
+        $display("INFO last words taken after a stall %0d, with another descriptor waiting %0d, body cycles without a word %0d",
+                 last_after_stall, last_after_stall_waiting, body_empty);
         for (int b = 0; b < 8; b++) $fdisplay(log_file, "D %0d %08x", b, tag_drops[b]);
         $fdisplay(log_file, "END %0d errors", errors);
         $fclose(log_file);

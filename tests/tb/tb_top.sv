@@ -350,6 +350,87 @@ module tb_top;
 `endif
 `endif
 
+`ifndef TB_NO_HIERARCHY
+  // ==========================================================================
+  // Payload input stages
+  // ==========================================================================
+  // Each byte that the command receiver hands on must enter exactly the
+  // stage of its opcode's unit and reach that unit once and in order. Any
+  // core reset copy empties the rings, because a frame cut by the reset is
+  // lost.
+  logic [17:0] stage_bytes [3][8];
+  int          stage_head [3];
+  int          stage_tail [3];
+  int          stage_in [3];
+  int          stage_errors = 0;
+  int          stage_overlaps = 0;
+  logic [2:0]  stage_taken;
+  logic [2:0]  stage_held;
+  logic [17:0] unit_byte [3];
+  logic [2:0]  stage_expected;
+  logic [2:0]  stage_pushed;
+
+  assign stage_pushed   = dut.stage_valid & dut.stage_ready;
+  assign stage_expected = !(dut.pl_valid && dut.pl_ready) ? 3'b000
+                        : dut.pl_opcode == 8'h06 ? 3'b010 : dut.pl_opcode == 8'h05 ? 3'b100 : 3'b001;
+  assign stage_taken    = {dut.flash_pl_valid && dut.flash_pl_ready, dut.table_pl_valid && dut.table_pl_ready,
+                           dut.terrain_pl_valid && dut.terrain_pl_ready};
+  assign stage_held     = {dut.flash_pl_valid, dut.table_pl_valid, dut.terrain_pl_valid};
+  assign unit_byte[0]   = {dut.terrain_pl_opcode, dut.terrain_pl_data, dut.terrain_pl_first, dut.terrain_pl_last};
+  assign unit_byte[1]   = {dut.unused_table_opcode, dut.table_pl_data, dut.table_pl_first, dut.table_pl_last};
+  assign unit_byte[2]   = {dut.flash_pl_opcode, dut.flash_pl_data, dut.flash_pl_first, dut.flash_pl_last};
+
+  // Flat rings rather than an array of queues, whose element methods the
+  // simulator can apply to a copy
+  initial begin
+    stage_in   = '{0, 0, 0};
+    stage_head = '{0, 0, 0};
+    stage_tail = '{0, 0, 0};
+  end
+
+  // The handshakes are sampled at the falling edge, where they are settled
+  // for the next rising edge whatever order the simulator runs the rising
+  // edge's processes in.
+  always @(negedge dut.u_track.core_clk) begin
+    if (dut.core_rst_unit !== '0) begin
+      stage_head = stage_tail;
+    end else begin
+      if (stage_pushed !== stage_expected) begin
+        if (stage_errors == 0)
+          $display("FAIL top: payload byte of opcode %h entered stages %b, not %b, at %0t",
+                   dut.pl_opcode, stage_pushed, stage_expected, $time);
+        stage_errors++;
+      end
+      for (int unit = 0; unit < 3; unit++) begin
+        if (stage_pushed[unit]) begin
+          if (stage_tail[unit] - stage_head[unit] == 8) begin
+            if (stage_errors == 0)
+              $display("FAIL top: payload unit %0d holds more than 8 bytes at %0t", unit, $time);
+            stage_errors++;
+          end else begin
+            stage_bytes[unit][stage_tail[unit] % 8] = dut.stage_data;
+            stage_tail[unit]++;
+          end
+          stage_in[unit]++;
+        end
+        if (stage_taken[unit]) begin
+          if (stage_head[unit] == stage_tail[unit] || stage_bytes[unit][stage_head[unit] % 8] !== unit_byte[unit]) begin
+            if (stage_errors == 0)
+              $display("FAIL top: payload unit %0d took %h, not the next byte handed to its stage, at %0t",
+                       unit, unit_byte[unit], $time);
+            stage_errors++;
+          end
+          if (stage_head[unit] != stage_tail[unit])
+            stage_head[unit]++;
+          // a unit starts a frame while another unit's stage holds bytes
+          if (unit_byte[unit][1] && (stage_held & ~(3'b001 << unit)) != 3'b000)
+            stage_overlaps++;
+        end
+      end
+    end
+  end
+`endif
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -1132,6 +1213,14 @@ module tb_top;
           $sformatf("%0d of %0d parity faults applied", parity_done, parity_ram.size()));
     check(pin_x == 0, $sformatf("no unknown output pin (%0d events)", pin_x));
     check(sdram_errors == 0, $sformatf("SDRAM model timing and protocol (%0d errors)", sdram_errors));
+`ifndef TB_NO_HIERARCHY
+    $display("INFO top: payload bytes into the terrain, table and flash stages %0d, %0d, %0d, frames started while another stage held bytes %0d",
+             stage_in[0], stage_in[1], stage_in[2], stage_overlaps);
+    check(stage_errors == 0 && stage_head[0] == stage_tail[0] && stage_head[1] == stage_tail[1]
+          && stage_head[2] == stage_tail[2],
+          $sformatf("payload bytes reach their unit once and in order (%0d errors, %0d, %0d, %0d left)", stage_errors,
+                    stage_tail[0] - stage_head[0], stage_tail[1] - stage_head[1], stage_tail[2] - stage_head[2]));
+`endif
 
     total_passes   = passes + u_front_left.passes + u_front_right.passes + u_dhb.passes
                    + u_readout_left.passes + u_readout_right.passes + u_bank8.passes;
