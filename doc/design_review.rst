@@ -548,10 +548,10 @@ X19    None      A flash frame has two bytes in the flash stage when copy 8  Non
                  input stage, and each input stage takes its unit's copy,
                  so the reasoning of X8 holds with the input stage as the
                  unit's first register.
-X20    Minor     A one-byte flash Status frame is followed by a table        Proposed: the Interface, section 5.2, states      New top-level case ``payload_overlap``: a table    Open
-                 write. The flash unit is sending a reply and holds its      that a frame for one unit can be used before the  write right behind a 128-byte flash program
-                 ready low, so the Status byte waits in the flash stage.     last two bytes of an earlier frame for another    frame, both landing and the program read back.
-                 The table frame leaves the receiver's stage into the table  unit.                                             The count of frames started while another input
+X20    Minor     A one-byte flash Status frame is followed by a table        The Interface, section 5.2, now states that a     New top-level case ``payload_overlap``: a table    Fixed
+                 write. The flash unit is sending a reply and holds its      frame for one unit can be used before the last    write right behind a 128-byte flash program
+                 ready low, so the Status byte waits in the flash stage.     two bytes of an earlier frame for another unit,   frame, both landing and the program read back.
+                 The table frame leaves the receiver's stage into the table  and that frames for one unit keep their order.    The count of frames started while another input
                  stage and is written whole before the flash unit takes its                                                    stage held bytes is 1 there and 0 in the other
                  byte. Before the change the table's first byte waited in                                                      nine cases run. The order itself is not checked
                  the receiver until the flash unit had taken the last flash
@@ -630,4 +630,4 @@ its bytes in an array of queues and failed on the unchanged design,
 because the simulator popped a copy of the element, so it keeps flat
 rings. No route was made for this review. The timing of the stages and
 of the FIFO sites comes from run 15 and from the release run (X22). The
-Interface, section 5.2, still states what row X20 finds.
+Interface, section 5.2, was brought up to row X20 afterwards.

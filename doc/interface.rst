@@ -404,7 +404,10 @@ Two register frames back to back             Served in arrival order, one access
                                              ``CMD_ERRORS``
 Payload frames back to back                  Replayed to their units in arrival order, one at a time. A frame
                                              whose length byte arrives while both payload buffers are held is
-                                             dropped and counted in ``CMD_ERRORS`` bits 7:0
+                                             dropped and counted in ``CMD_ERRORS`` bits 7:0. Each unit takes
+                                             its bytes through a two-byte input stage, so a frame for one unit
+                                             can be used before the last two bytes of an earlier frame for
+                                             another unit. Frames for one unit are used in arrival order
 A register frame follows a payload frame     The order is not kept. The register access is made at the end
                                              of its own frame, even while the earlier payload is still held
                                              in its buffer, for example behind a table reload or a flash
