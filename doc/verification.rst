@@ -643,10 +643,15 @@ model timing (select high for 11.1 ns, below 50 ns), and
 ``tests/gate/run.sh --plant`` reported ``planted LUT4 fault caught`` with
 exit status 0.
 
-The smoke case therefore passes on the synthesized netlist. The taps
-resolved by bit were checked on this one netlist only. The netlist of a
-later synthesis needs a new run, and ``tests/gate/taps.py`` stops that run
-when a readout bit cannot be resolved.
+The smoke case therefore passes on the synthesized netlist. A fifth run
+used the netlist of the release run (commit f7b56eb, with the input
+stages and per-beam pops) and the taps of commit bda4044. It resolved 72
+bench taps and passed with the same 248 checks, 64 DHB packets good, 50
+of 50 listed packets matched and 24 sums read on each side, of which 20
+listed (case 3,017.3 us, 1,994 s for the whole run). The release run's
+own gate step used the taps by name and was stopped during its build.
+``tests/gate/taps.py`` stops a run when a readout bit cannot be resolved
+in a later netlist.
 
 The collision counts of the histogram RAMs, which the science-tap test
 sees once or twice, were not analysed.
