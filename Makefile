@@ -77,8 +77,10 @@ unit-flash:
 tb:
 	bash tests/tb/run.sh
 
+# The longest cases take up to 15 minutes alone, so a loaded machine gets
+# more time before a case counts as hung
 tb-all:
-	bash tests/tb/run.sh --all
+	TB_TIMEOUT=$${TB_TIMEOUT:-2400} bash tests/tb/run.sh --all
 
 long-stall:
 	bash tests/backend/long_stall.sh

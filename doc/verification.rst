@@ -648,8 +648,10 @@ used the netlist of the release run (commit f7b56eb, with the input
 stages and per-beam pops) and the taps of commit bda4044. It resolved 72
 bench taps and passed with the same 248 checks, 64 DHB packets good, 50
 of 50 listed packets matched and 24 sums read on each side, of which 20
-listed (case 3,017.3 us, 1,994 s for the whole run). The release run's
-own gate step used the taps by name and was stopped during its build.
+listed (case 3,017.3 us, 1,994 s for the whole run). ``tests/gate/run.sh --plant`` on the same
+netlist failed the case with 22 checks passed and 99 failed and reported
+the fault caught. The release run's own gate step used the taps by name
+and was stopped during its build.
 ``tests/gate/taps.py`` stops a run when a readout bit cannot be resolved
 in a later netlist.
 

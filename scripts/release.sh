@@ -81,7 +81,7 @@ while read -r name status seconds; do
   printf '%-20s %-5s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$OUT/summary.txt"
 done < "$OUT/steps.txt"
 
-expected=16
+expected=15
 steps=$(wc -l < "$OUT/steps.txt")
 if [ "$steps" -ne "$expected" ]; then
   echo "FAIL release: $steps of $expected steps reported" | tee -a "$OUT/summary.txt"

@@ -57,7 +57,7 @@ Full-size runs are make targets outside CI:
 | `make coverage` | Line coverage of rtl/ by the top-level testbench, with the waivers of `scripts/coverage_waivers.txt` |
 | `make model` | The Murphi models (rumur) |
 | `make acceptance` | The model acceptance run over all scenes |
-| `make release` | All of the above from a clean checkout |
+| `make release` | All of the above from a clean checkout (`scripts/release.sh`), with the time of each step |
 
 `make pnr` binds every block RAM and multiplier to its site
 (`scripts/ram_sites.py`) and places the rest without regions;
@@ -68,75 +68,74 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The design figures come from run 13, four seeds of commit 0c34e2c
-(`runs/2026-12-23-pnr-run13-four-seeds.md`). Commit 3c872c7 adds two enum
-casts to the flash unit and synthesizes to the same netlist (same MD5
-sum), and every later commit changes tests, documents, simulation models
-and records only, so run 13 is the design as committed. The test figures
-come from a run of `.ci/run` on the commit named in the last row of the
-table below. The unit timing figures come from each unit placed and
-routed alone, as its specification records. Other figures name their run
-records.
+This is release 1.0, commit f7b56eb. Its release run (`make release` from
+a fresh clone) is recorded in `runs/2026-12-23-release-1.0.md`, and every
+design figure below comes from that run unless another record is named.
+The later commits change tests, documents, records and two flow
+settings only (the long-case limit of `make tb-all` and the release
+script's step count): the gate-level readout taps, the Icarus build of the top level, the review
+checks of rows X13 to X22 with case `payload_overlap`, and the run
+records. The gate-level and Icarus rows were run again with those bench
+changes on the release RTL, as their rows say.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route of the committed design, no `--timing-allow-fail` | the committed seed 1 and seeds 2 and 3 meet every clock and hold: core 96.44, 91.32 and 92.52 MHz (90), sdram 107.8, 123.0 and 113.2 (100), sclk_left 186.9, 188.5 and 208.4 and sclk_right 168.7, 172.2 and 168.4 (150), dhb 118.0, 118.4 and 118.4 (100), no hold violation; every seed routes in about 30 minutes | run 13 |
-| Block RAM and multiplier sites, core reset by unit group | all 131 cells bound by `scripts/ram_sites.py`, which stops on a renamed, added or unplanned cell (floorplan cases 9 of 9); ten reset release flops on one first stage | `doc/floorplan.rst` sections 2.4 and 2.5, review rows X7 to X12 |
-| Bitstream packs and fits its slot | 1,369,614 bytes, seed 1, 32.7% of the 4 MiB golden slot below 0x400000 | run 13 |
-| Clock crossings | 279 crossings each matched to one of 38 listed rows with its synchronizer, in CI; after routing the 97 bounded ones within their bounds on all four seeds of run 13 (seed 1 closest: 5.75 of 6.67 ns, a receiver FIFO read reset) | CI run, run 13, `doc/cdc_crossings.rst` |
-| Top-level testbench against the model, full width, 8 beams | 37 of 37 cases of the default set in CI; `late_record` now makes a record late and passes (472 checks), `track_widen` passes; of the other long cases the scene and tracking cases passed on earlier commits | CI run, `doc/testbench.rst` |
-| Late record (review row D5) | a two-beam band burst holds the science port so that beam 3's record ends 774 cycles after its step tick: `TRACK_LATE` 1, the tracker coasts, every record, dump and tag packet equal to the model | `make tb-all` case `late_record`, `doc/testbench.rst` section 6.5 |
-| Stated rates over 100 ms, every beam at its full link rate, full daytime background | mean 119.958 Mb/s (limit 120), highest 10 ms window 123.178 Mb/s, 1,523 of 1,523 tag packets and 160 of 160 records equal to the model, 5,287 checks passed | `runs/2026-12-23-science-rate-100ms.md` |
-| Tag limit and room kept for records at full ring size, tag packets in the load | tag packets refused from 12,320,629 words (limit 12,320,768), 351 records accepted above it, 4,503 refusals equal to `RING_DROPPED`, all 94,849 accepted packets received in order | `runs/2026-12-22-tag-stop.md` |
-| 3 s DHB stall at 120 Mb/s (review row R12) | peak fill 38.77 MiB of 48 MiB, drained in 1,129.5 ms, every record and filler packet once and in order | `runs/2026-12-22-long-stall-3s.md` (earlier commit) |
+| Place and route of the released design, no `--timing-allow-fail` | all four seeds meet every clock and hold: core 93.60, 92.75, 91.95 and 92.40 MHz (90), sdram 120.0, 117.6, 121.2 and 121.3 (100), sclk_left 191.0, 185.4, 198.9 and 193.7 and sclk_right 169.1, 175.3, 164.9 and 171.4 (150), dhb 124.3, 118.2, 123.2 and 123.0 (100), no hold violation; each seed routed in 56 to 61 minutes beside the other release steps | release run |
+| Registered readies across regions | the dump and payload readies leave input stages, each beam's tag pop depends on its own FIFO only, the descriptor flags are registers; on seed 1 the tag pop arrives at 8.25 ns (10.37 in run 13) and the payload ready at 7.38 ns (10.14) | `doc/floorplan.rst` section 3, release run |
+| Block RAM and multiplier sites, core reset by unit group | all 131 cells bound by `scripts/ram_sites.py`, which stops on a renamed, added or unplanned cell (floorplan cases 9 of 9); ten reset release flops on one first stage | `doc/floorplan.rst` sections 2.4 and 2.5 |
+| Bitstream packs and fits its slot | 1,371,010 bytes, seed 1, 32.7% of the 4 MiB golden slot below 0x400000 | release run |
+| Clock crossings | 279 crossings each matched to one of 38 listed rows, in CI; after routing the bounded ones within their bounds on seed 1 (closest: 5.94 of 6.67 ns, a right receiver FIFO read reset) | release run, `doc/cdc_crossings.rst` |
+| Top-level testbench against the model, full width, 8 beams | 37 of 37 cases of the default set in the release run's CI step; with `make tb-all` 44 of 47 in the release run, and the three that hit the 900 s case limit on the loaded machine (`late_record`, `track_stale`, `track_widen`) passed when run again on the same build with a longer limit (472, 4,616 and 1,616 checks, 684 to 1,674 s); the scene, tracking and tag cases all pass | release run, `doc/testbench.rst` |
+| Late record (review row D5) | `late_record`: a two-beam band burst holds the science port so that beam 3's record ends 774 cycles after its step tick: `TRACK_LATE` 1, the tracker coasts, every record, dump and tag packet equal to the model | release run, case run again with a longer limit; `doc/testbench.rst` section 6.5 |
+| Stale navigation message and widened search (review row D2) | flag 11 from the 128th step without a message, the search opened to 4,096 bins after two failed searches; tracker bench 49 of 49 | release run (CI step), `doc/tracker.rst` |
+| Stated rates over 100 ms, every beam at its full link rate, full daytime background | mean 119.958 Mb/s over 100 ms, 20 sums (limit 120), highest 10 ms window 123.178 Mb/s, 1,523 of 1,523 tag packets and 160 of 160 records equal to the model, 5,287 checks passed, `RING_DROPPED` 0 | release run |
+| Tag limit and room kept for records at full ring size, tag packets in the load | tag packets refused from 12,320,629 words (limit 12,320,768), 351 records accepted above it, 4,503 refusals equal to `RING_DROPPED`, all 94,849 accepted packets received in order; both negative runs fail as they must | release run |
+| 3 s DHB stall at 120 Mb/s (review row R12) | peak fill 38.77 MiB of 48 MiB, drained in 1,129.5 ms, 692 dumps refused at the dump limit and counted in `RING_DROPPED`, no record lost; both negative runs fail as they must | release run |
 | DHB clock stopped 1 ms (review row R13) | the cut dump sent again whole, no sequence gap | CI case `dhb_stop` |
-| A later core reset keeps the lane delays (review row X1) | receiver test `warm_reset`: no tap moves after a 17-cycle core reset | CI run, `doc/design_review.rst` section 7 |
-| Stale navigation message and widened search (review row D2) | flag 11 from the 128th step without a message, the search opened to 4,096 bins after two failed searches; tracker bench 49 of 49 | CI run, `doc/tracker.rst` |
-| Unit benches | every unit set of CI passes: tracker 49 of 49, histogram quick set 23 of 23, receiver quick set 18 of 18, back end 26 of 26, science 17 of 17, housekeeping 67 of 67 | CI run |
-| Unit timing alone, 120 MHz aim for core units | filter 155, table 154, terrain 188 to 190, trackers 148.2 to 148.9, histogram side 132.1 and 132.9 after the schedule copies, scheduler 135 to 139, band selector 185, packetizer 131 to 139, command receiver 151, flash 135 to 148, housekeeping 125 MHz; SDRAM ring 150 to 152 (133); receiver sclk 204.3 on one seed of three (known issue 3) | unit specifications |
-| Utilization after place and route | 49,603 LUT4 (TRELLIS_COMB), 36,472 flip-flops, 115 block RAMs and 16 multipliers (seed 1), against an estimate of 49,500 LUT4, 138 block RAMs and 28 multipliers; per unit in the run record | run 13 |
-| Interface timing budgets with routed pad delays | lane, SDRAM and science-lane registers in their I/O cells (no fabric route), command input 4.49 ns on both edges, flash register to pad 2.34 to 2.59 ns, MISO setup slack 10.38 ns; `scripts/report_pins.py` fails on a missing pad or net (flow tests) | `doc/timing_budgets.rst` section 7 (run 12, seed 2) |
-| Four-state Icarus run | no unknown value on 24 control outputs and the reply path after reset, 1,091,904 checks; a planted X and a removed reset each fail it | `make icarus`, `doc/verification.rst` section 5 |
-| Planted bugs | 14 active rows caught (12 RTL, 1 constraint, 1 flow), 4 equivalent and 1 retired rows listed | CI run, `doc/planted_bugs.rst` |
-| Model acceptance | surface within one bin, lower 95% bound 0.9786 to 0.9993 over six scenes on seed 1 and held-out seeds 101 to 104, at most 5 false surfaces in 4,000 empty sums, after the D2 change | `runs/2026-12-23-model-acceptance-after-d2.md` |
-| Line coverage of rtl/ by the default top-level set | 95.8% of 4,438 lines with points, target 90%, eight wiring-only files waived with a reason | `runs/2026-12-23-line-coverage.md` |
-| Murphi models | update pipeline 4,178,034 states, side restart 1,602 states, both bad variants fail | `make model`, `doc/protocols.rst` |
-| Pin plan and constraint check | 99 port bits on 130 pins, every pin compared with the device database in the hand-off reading, the open-drain pins without pull-down | CI run, `doc/pins.rst`, `doc/design_review.rst` section 6 |
-| Lint | 0 errors, 0 unwaived warnings, 31 waived with a reason each | CI run, `scripts/lint_waivers.txt` |
-| Other unit tests | primitives 69 of 69, model 210 of 210, flow scripts 30 of 30, floorplan 9 of 9 | CI run |
-| CI | `.ci/run` passed every step from a fresh clone with an empty HOME on commit d6f4692 in 29 min 42 s (25 min 11 s on 0740964 with nothing else running); the later commits change documents only | CI run |
+| A later core reset keeps the lane delays (review row X1) | receiver test `warm_reset`: no tap moves after a 17-cycle core reset | CI, `doc/design_review.rst` section 7 |
+| Unit benches | every unit set passes at full length: primitives 69 of 69, receiver 30 of 30, histogram 25 of 25, back end 27 of 27, filter 11 of 11, tracker 66 of 66, science 17 of 17, housekeeping 67 of 67, flash 39 of 39; in the CI step also the model's 210 tests and the flow scripts | release run |
+| Unit timing alone, 120 MHz aim for core units | science path 141.1 and 138.9 after the per-beam pops, packetizer 137.1 and 133.2 with the dump stages, filter 155, table 154, terrain 188 to 190, trackers 148.2 to 148.9, histogram side 132.1 and 132.9, scheduler 135 to 139, command receiver 151, flash 135 to 148, housekeeping 125 MHz; SDRAM ring 150 to 152 (133); receiver sclk 207.5 and 197.3 with the held lane targets (known issue 3) | unit specifications |
+| Utilization after place and route | 49,754 LUT4 (TRELLIS_COMB), 36,864 flip-flops, 115 block RAMs and 16 multipliers (seed 1), against an estimate of 49,500 LUT4, 138 block RAMs and 28 multipliers; per unit in the release record | release run |
+| Interface timing budgets with routed pad delays | lane, SDRAM and science-lane registers in their I/O cells, command input 1.111 ns, flash register to pad 1.085 to 1.338 ns, MISO setup slack 12.92 ns; `scripts/report_pins.py` fails on a missing pad or net (flow tests) | `doc/timing_budgets.rst` section 7 (release run, seed 1) |
+| Gate-level smoke case | the smoke case on the release netlist with the project's cell models passes with the same checks as the RTL: 248 passed, 64 DHB packets good, 50 of 50 listed matched, 24 sums read per side of which 20 listed; the same netlist with every LUT4 reading one `INIT` bit inverted fails it (22 passed, 99 failed) | `tests/gate/run.sh` of bda4044 on the release run's netlist, `doc/verification.rst` section 6 |
+| Four-state Icarus run | no unknown value on 24 control outputs and the reply path after reset, 1,091,904 checks; a planted X and a removed reset each fail it (`doc/verification.rst` section 5) | `make icarus` on 1af321f, release RTL; in the release run the step stopped at compilation (known issue 5) |
+| Planted bugs | 14 active rows caught (12 RTL, 1 constraint, 1 flow), 4 equivalent and 1 retired rows listed | release run (CI step), `doc/planted_bugs.rst` |
+| Model acceptance | surface within one bin, lower 95% bound 0.9815 to 0.9985 over six scenes on seed 1, at most 4 false surfaces in 4,000 empty sums; the held-out seeds 101 to 104 met every target on the same model (`runs/2026-12-23-model-acceptance-after-d2.md`) | release run |
+| Line coverage of rtl/ by the default top-level set | 95.8% of 4,452 lines with points with the 37 default cases (target 90%), eight wiring-only files waived with a reason; per file in the release record | release run |
+| Murphi models | update pipeline 4,178,034 states, side restart 1,602 states, both bad variants fail | release run |
+| Pin plan and constraint check | 99 port bits on 130 pins, every pin compared with the device database in the hand-off reading, the open-drain pins without pull-down | CI, `doc/pins.rst`, `doc/design_review.rst` section 6 |
+| Lint | 0 errors, 0 unwaived warnings, 31 waived with a reason each | release run (CI step), `scripts/lint_waivers.txt` |
+| Review of the registered readies (rows X13 to X22) | no RTL fault; each new check (pops against the served beam, descriptor flags, flag queue cover, payload routing) failed once on a copy with one fault; X11, X20 and X21 fixed | `doc/design_review.rst` section 7 |
+| CI | `.ci/run` passed every step from a fresh clone with an empty HOME on commit e42d1f9 in 36 min 57 s, with the release run on the same machine; the later commits change documents, records, the Makefile's long-case limit and the release script only | CI run |
 
 ### Known issues
 
 Each open item is listed once, with its reason.
 
-1. Seed 4 of run 13 routes but misses the core clock by 0.5% (89.53
-   MHz), and the core clock closes with 1.5 to 7.2% margin where it
-   closes, not the third a unit alone is timed to. The worst path of
-   every seed is the tag packer's pick across the eight band selector
-   FIFOs, which the site plan put at both edges of the die (review row
-   X11); run 14 moved them to the middle, where that path was no longer
-   the worst, but that trial also held the H2 and H14 fixes and missed the
-   core clock, so the move is not taken. The ten reset copies were placed
-   together in the middle of the die rather than beside their units (row
-   X7). Five readies return combinationally across the intended regions
-   (dump, record, tag pop, housekeeping and command payload), so those
-   streams are not registered at both ends (Floorplan, section 3); the
-   tag pop and the payload ready leave less than 1 ns of the core period
-   on seed 1. The placement regions are written but not applied, because
-   neither placer of nextpnr 0.11.1 finishes strict legalisation with
-   them (runs 9 and 10).
-2. The highest 10 ms window of the 100 ms rate run is 123.18 Mb/s,
-   above the 15 MB/s the ring budget assumes, while the mean is within
-   120. The histogram RAMs show one or two port collisions in the
-   histogram side's runs, which were not analysed.
-3. The receiver alone meets its 200 MHz sclk goal on one seed of three
-   (198.3, 204.3 and 195.0 MHz), because synthesis merges the four beams'
-   equal FIFO synchronizers and the lock search has six LUT levels
-   (Tag Link Receiver, section 9.2). In the whole design sclk met at
-   165.6 to 208.4 MHz against 150.
+1. The core clock closes with 2.2 to 4.0% margin on the four seeds, not
+   the third a unit alone is timed to. The worst core path of every seed
+   is the right receiver's tap compare into its settled flag (10.68 to
+   10.88 ns of 11.11, about 9.2 ns of it routing), next the register
+   file's read mux (`global_held`) and the packer's pick of the next beam
+   (10.06 to 10.51 ns). The placement regions are written but not
+   applied, because neither placer of nextpnr 0.11.1 finishes strict
+   legalisation with them (runs 9 and 10), so the reset copies were placed
+   together in the middle of the die (row X7) and the input stages and
+   the packer are placed freely. Data still enters logic at the receiving
+   end of most crossings (Floorplan, section 3). Run 15, with the band
+   selector FIFOs in the middle of the die, met on two seeds of four
+   (`runs/2026-12-23-pnr-run15-four-seeds.md`).
+2. The highest 10 ms window of the 100 ms rate run is above 120 Mb/s
+   (123.18 Mb/s) and above the 15 MB/s the ring budget assumes, while the
+   mean is within 120. The histogram RAMs show one or two port collisions
+   in the histogram side's runs, which were not analysed.
+3. The receiver alone meets its 200 MHz sclk goal on one seed of two
+   (207.5 and 197.3 MHz), because synthesis merges the four beams' equal
+   FIFO synchronizers and the lock search has six LUT levels (Tag Link
+   Receiver, section 9.2). In the whole design sclk met at 164.9 to
+   198.9 MHz against 150.
 4. The lane delay controls come from core flops. Lattice's own
    simulation model of `DELAYF` is read to take `DIRECTION` from the
    previous `MOVE` fall, while the project model and the sequencer take it
@@ -144,37 +143,45 @@ Each open item is listed once, with its reason.
    `LANE_DELAY` write that reverses direction goes the wrong way (Clock
    and Reset Plan, section 5.1). The skew between `MOVE` and `DIRECTION`
    and the minimum `MOVE` width are not known.
-5. The gate-level smoke case fails: with the corrected block RAM and
-   flip-flop models it receives 64 good DHB packets and 50 of 50 listed
-   ones match, but both readout monitors report status words out of order
-   and no sum is read out (208 checks passed, 196,888 failed). Every
-   record and dump built from those sums matched, so the gate-level tap of
-   the readout is the likely cause; it was not confirmed. The planted-fault
-   gate run was not made.
+5. Three steps of the release run did not pass as made, none from a
+   fault of the design, and the release script's own summary expected 16
+   steps where it runs 15, so `make release` ended with a failure; the
+   count is fixed. The three longest top-level cases hit the 900 s case
+   limit on the loaded machine and passed when run again, and `make
+   tb-all` now allows 2,400 s a case. The other two steps failed from
+   bench faults fixed after the release commit. The gate-level step was stopped
+   by hand, because the readout taps of f7b56eb's bench read undriven
+   names of the flat netlist (`doc/verification.rst` section 6.3); with the fixed taps the smoke case passes on the release netlist.
+   The Icarus step stopped at compilation, because Icarus 13 refuses the
+   filter loop's genvar as an output port select since commit 0c34e2c; the
+   bench now compiles a checked copy of the top level and passes on the
+   release RTL.
 6. The late record of `late_record` depends on the 20 us test shots; at
    the interface's 50 us shot the stated loads cannot make a record late.
    A record ending exactly in the tick cycle is covered only by the
    tracker bench. The case takes 608 to 859 s, near the 900 s case limit.
 7. In the cloud scene the widened search locks onto the cloud top, and a
-   surface is accepted in 853 to 895 of 1,600 sums with the ground
-   hidden, which the acceptance verdicts do not count.
+   surface is accepted in 853 of 1,600 sums with the ground hidden, which
+   the acceptance verdicts do not count.
 8. Hand-off findings not fixed (`doc/design_review.rst` section 6): a
-   register frame can overtake a held payload frame (H2); a lost SDRAM
+   register frame can overtake a held payload frame (H2), and the payload
+   input stages widen that window by one cycle (row X20); a lost SDRAM
    PLL lock resets the core too (H11); a core reset leaves PLL LRC at its
-   old DHB phase (H14). The H2 and H14 fix of run 14 passed its benches
-   but is not taken (known issue 1). A TAG word that fails its link check
-   while the beam is locked leaves in a tag packet unmarked (Science Band
-   Selector Specification, section 3.4). Review row X8 rests on reading
-   the RTL only.
-9. Line coverage is 95.8% of the lines with points with the default set
-   on the committed RTL; the long cases were not added to that figure, and
-   the register file (70.4%), clock unit (83.3%) and I2C master (90.2%)
-   keep uncovered branches (`runs/2026-12-23-line-coverage.md`).
-10. The release run (`make release`) was not made from a clean checkout;
-    its parts were run one by one as the rows above say. The long cases
-    `track_stale` and the seven scene and tracking cases were not rerun
-    on the committed RTL. The four-state run attaches no flash or sensor
-    model, and covers no mid-traffic reset, clock loss or flash command.
+   old DHB phase (H14). A fix of H14 that steps the PLL back to phase 0
+   after a core reset passed its benches but was ready only after the
+   release run had started, so it is not in this release. A TAG word that
+   fails its link check while the beam is locked leaves in a tag packet
+   unmarked (Science Band Selector Specification, section 3.4). Review
+   row X8 rests on reading the RTL only. Row X17: the packetizer bench
+   cannot observe a status word taken into a full dump flag queue.
+9. Line coverage is 95.8% of the lines with points with the default set;
+   the long cases were not added to that figure, and the register file
+   (70.4%), clock unit (83.3%) and I2C master (90.2%) keep uncovered
+   branches (release run, coverage step).
+10. The release run took 3 h 2 min (07:19 to 10:21 UTC) on one machine with every step side by
+    side, so its run times are not those of a step alone. The four-state
+    run attaches no flash or sensor model, and covers no mid-traffic
+    reset, clock loss or flash command.
 11. The third surface per beam is not added: the filter unit passes its
     bench with three surfaces, but the design is built with two.
 12. What the device does after a failed load of the update image is an
@@ -185,19 +192,17 @@ Each open item is listed once, with its reason.
 13. A written but wrong tile is not detected (Interface, section 5.3).
     The stale-message age is counted in steps, so at 12 shots per sum it
     is 77 ms.
-14. Utilization against the estimate: the receiver is 9,355 LUT4 for
+14. Utilization against the estimate: the receiver is 9,289 LUT4 for
     both sides against 6,400, the band selectors with the packetizer
-    7,016 against 5,500, and the links, registers and housekeeping 6,133
-    against 3,500 (run 13, seed 1).
-15. CI aims at 20 minutes and took 25 min 11 s on an idle machine and
-    29 min 42 s on d6f4692 (37 top-level cases, whole-design synthesis and
-    the planted-bug step). The ten long
-    top-level cases run with `make tb-all`, not in CI. The testbench
-    self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
-    `board_selftest.sh`) are run by hand. The sdram first-cycle variant
-    is observed only. Tag packet words inside a free span of a reset,
-    gap or slip are not compared, and the 150 us window for optional
-    packets near a core or sdram reset is a judgement.
+    7,095 against 5,500, and the links, registers and housekeeping 6,235
+    against 3,500 (release run, seed 1).
+15. CI aims at 20 minutes and took 36 min 57 s on e42d1f9 beside the release run and 28 min 5 s for the previous submission's check; the default set is now 38 cases with `payload_overlap`. The ten long top-level cases
+    run with `make tb-all`, not in CI. The testbench self-tests
+    (`tests/tb/selftest.sh`, `tags_selftest.sh`, `board_selftest.sh`) are
+    run by hand. The sdram first-cycle variant is observed only. Tag
+    packet words inside a free span of a reset, gap or slip are not
+    compared, and the 150 us window for optional packets near a core or
+    sdram reset is a judgement.
 16. Routed crossing delays and pad delays are read only where a run
     produced a routed report, not in CI. nextpnr gives route delays of one
     speed model with no corners, and the board, far-device and I/O buffer
