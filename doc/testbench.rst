@@ -672,7 +672,7 @@ model once into ``build/tb/obj_real`` and rebuilds it only when the
 SHA-256 digest of its inputs (every source file, the flags and the
 Verilator version) changes. It expands each case with the model into
 ``build/cases/<case>``, runs up to 14 cases in parallel with a time-out
-of 900 s each, writes ``build/tb/logs/<case>.log`` and ends with
+of 900 s each (``TB_TIMEOUT``; ``make tb-all`` sets 2,400 s), writes ``build/tb/logs/<case>.log`` and ends with
 ``<n> passed, <m> failed`` over cases.
 
 .. code-block:: sh
@@ -824,7 +824,9 @@ sums to lock, two or more sums of fault and four sums to lock again, at
 300 us a sum. ``late_record`` sends 40 dumps of 2,056 words on the DHB
 lanes, so it simulates about 9 ms and took 608 to 859 s in the runs of
 section 6.5, which can reach the 900 s time-out of ``run.sh`` on a
-loaded machine. ``track_stale`` and
+loaded machine. In the release run it did, with ``track_stale`` and
+``track_widen``, and all three passed when run again with a longer
+limit (684, 1,674 and 769 s), so ``make tb-all`` allows 2,400 s a case. ``track_stale`` and
 ``track_widen`` cover review row D2.
 A message is stale only after 128 steps, so ``track_stale`` runs 142
 sums of 280 us, and ``track_widen`` needs 32 steps before its search

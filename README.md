@@ -159,7 +159,10 @@ Each open item is listed once, with its reason.
 6. The late record of `late_record` depends on the 20 us test shots; at
    the interface's 50 us shot the stated loads cannot make a record late.
    A record ending exactly in the tick cycle is covered only by the
-   tracker bench. The case takes 608 to 859 s, near the 900 s case limit.
+   tracker bench. The case takes 608 to 859 s alone and 684 s in the
+   release rerun, near the 900 s limit of the default set; `make tb-all`
+   allows 2,400 s a case, because `track_stale` took 1,674 s on the loaded
+   machine.
 7. In the cloud scene the widened search locks onto the cloud top, and a
    surface is accepted in 853 of 1,600 sums with the ground hidden, which
    the acceptance verdicts do not count.
