@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 OUT=build/release
 mkdir -p "$OUT"
 : > "$OUT/steps.txt"
+: > "$OUT/started.txt"
 
 # A release is made from committed files only
 if [ -n "$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then
@@ -34,6 +35,7 @@ step() {
   local name=$1
   shift
   local start end status
+  echo "$name" >> "$OUT/started.txt"
   start=$(date +%s)
   "$@" > "$OUT/$name.log" 2>&1
   status=$?
@@ -81,11 +83,12 @@ while read -r name status seconds; do
   printf '%-20s %-5s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$OUT/summary.txt"
 done < "$OUT/steps.txt"
 
-expected=15
-steps=$(wc -l < "$OUT/steps.txt")
-if [ "$steps" -ne "$expected" ]; then
-  echo "FAIL release: $steps of $expected steps reported" | tee -a "$OUT/summary.txt"
+# A step that started and never reported counts as failed
+started=$(wc -l < "$OUT/started.txt")
+missing=$(sort "$OUT/started.txt" | comm -23 - <(cut -d' ' -f1 "$OUT/steps.txt" | sort))
+if [ -n "$missing" ]; then
+  echo "FAIL release: no result from" $missing | tee -a "$OUT/summary.txt"
   exit 1
 fi
-echo "$((expected - failed)) passed, $failed failed" | tee -a "$OUT/summary.txt"
+echo "$((started - failed)) passed, $failed failed" | tee -a "$OUT/summary.txt"
 [ "$failed" -eq 0 ]

@@ -146,8 +146,9 @@ Each open item is listed once, with its reason.
 5. Three steps of the release run did not pass as made, none from a
    fault of the design, and the release script's own summary expected 16
    steps where it runs 15, so `make release` ended with a failure; the
-   count is fixed. The three longest top-level cases hit the 900 s case
-   limit on the loaded machine and passed when run again, and `make
+   script now checks that every step it started reported. The three
+   longest top-level cases hit the 900 s case limit on the loaded machine
+   and passed when run again, and `make
    tb-all` now allows 2,400 s a case. The other two steps failed from
    bench faults fixed after the release commit. The gate-level step was stopped
    by hand, because the readout taps of f7b56eb's bench read undriven

@@ -33,7 +33,8 @@ alone.
 
 The run finished at 10:21:29 UTC, 3 h 2 min after it started. Its
 summary then failed on its own count, because `scripts/release.sh`
-expected 16 steps where it runs 15; the count is fixed. Three steps did
+expected 16 steps where it runs 15. The script now checks instead
+that every step it started reported a result. Three steps did
 not pass as made, none from a fault of the design:
 
 - `tb-all`: `late_record`, `track_stale` and `track_widen` reached the
