@@ -108,7 +108,7 @@ changes on the release RTL, as their rows say.
 | Pin plan and constraint check | 99 port bits on 130 pins, every pin compared with the device database in the hand-off reading, the open-drain pins without pull-down | CI, `doc/pins.rst`, `doc/design_review.rst` section 6 |
 | Lint | 0 errors, 0 unwaived warnings, 31 waived with a reason each | release run (CI step), `scripts/lint_waivers.txt` |
 | Review of the registered readies (rows X13 to X22) | no RTL fault; each new check (pops against the served beam, descriptor flags, flag queue cover, payload routing) failed once on a copy with one fault; X11, X20 and X21 fixed | `doc/design_review.rst` section 7 |
-| CI | `.ci/run` passed every step from a fresh clone with an empty HOME on commit e42d1f9 in 36 min 57 s, with the release run on the same machine; the later commits change documents, records, the Makefile's long-case limit and the release script only | CI run |
+| CI | `.ci/run` passed every step from a fresh clone with an empty HOME on commit 2efab28 in 23 min 30 s with nothing else running (36 min 57 s on e42d1f9 beside the release run); the later commit changes this README only | CI run |
 
 ### Known issues
 
@@ -200,7 +200,7 @@ Each open item is listed once, with its reason.
     both sides against 6,400, the band selectors with the packetizer
     7,095 against 5,500, and the links, registers and housekeeping 6,235
     against 3,500 (release run, seed 1).
-15. CI aims at 20 minutes and took 36 min 57 s on e42d1f9 beside the release run and 28 min 5 s for the previous submission's check; the default set is now 38 cases with `payload_overlap`. The ten long top-level cases
+15. CI aims at 20 minutes and took 23 min 30 s on 2efab28 with nothing else running (36 min 57 s on e42d1f9 beside the release run); the default set is now 38 cases with `payload_overlap`. The ten long top-level cases
     run with `make tb-all`, not in CI. The testbench self-tests
     (`tests/tb/selftest.sh`, `tags_selftest.sh`, `board_selftest.sh`) are
     run by hand. The sdram first-cycle variant is observed only. Tag
