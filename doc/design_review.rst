@@ -253,13 +253,15 @@ H13    Stated    ``PHASEDIR`` against ``PHASESTEP``.                 The plan as
                                                                      with the rising edge, holds the pulse 4 cycles high and 4 low,
                                                                      and so keeps 4 cycles either side of the falling edge, the
                                                                      edge the model steps on.
-H14    Finding   A core reset while ``DHB_PHASE`` is not 0.          ``DHB_PHASE`` and the step count clear (``registers``, line     Clock and Reset Plan, section
-                                                                     180, ``clock_reset``, line 265) but PLL LRC keeps its phase,    2.3
-                                                                     so the launch phase is off by the old value until a DHB clock
-                                                                     loss or board reset. Writing 0 before a commanded core reset
-                                                                     avoids it. A reset from a PLL lock loss cannot.
-                                                                     The fix tried with H2 (count cleared only with the PLL, a
-                                                                     ``PHASELOADREG`` pulse after each lock) is not taken with it.
+H14    Finding   A core reset while ``DHB_PHASE`` is not 0.          ``DHB_PHASE`` and the step count cleared but PLL LRC kept its   Clock and Reset Plan, section
+                                                                     phase, so the launch phase was off by the old value until a     2.3
+                                                                     DHB clock loss or board reset. Fixed: ``clock_reset`` clears
+                                                                     the count only with the PLL (``RST`` or no lock), pulses
+                                                                     ``PHASELOADREG`` after each lock with the dhb domain held in
+                                                                     reset, and so steps CLKOS back to 0 within 4.2 us of a core
+                                                                     reset. Covered by ``tb_dhb_phase`` and the top-level case
+                                                                     ``reset_core_phase``, which fail on the old ``clock_reset``
+                                                                     (22 of 50 and 1 of 245 checks).
 H15    Finding   ``SHOT_PERIOD`` written below the real shot         Not checked in ``sum_scheduler`` (lines 289 to 294), so the     Interface, sections 4 and 5.2
                  period.                                             core shot counter coasts ahead between MARKERs, in every cycle
                                                                      for 0 or 1. The receivers clamp at 16 (``rx_side``, line 146).

@@ -25,7 +25,8 @@ IDDRX2F            ``sim/prims/iddrx2f.sv``            ``timing_violations``, ``
 ECLKSYNCB          ``sim/prims/eclksyncb.sv``          none
 CLKDIVF            ``sim/prims/clkdivf.sv``            none
 DELAYF             ``sim/prims/delayf.sv``             ``tap_changes``
-EHXPLLL            ``sim/prims/ehxplll.sv``            ``lock_count``, ``range_errors``, ``feedback_errors``
+EHXPLLL            ``sim/prims/ehxplll.sv``            ``lock_count``, ``range_errors``,
+                                                       ``feedback_errors``, ``phase_errors``
 ODDRX1F            ``sim/prims/oddrx1f.sv``            none
 LUT4               ``sim/prims/lut4.sv``               none
 TRELLIS_FF         ``sim/prims/trellis_ff.sv``         none
@@ -342,10 +343,35 @@ With ``DPHASE_SOURCE`` ``"ENABLED"``, each falling edge of ``PHASESTEP``
 moves the output chosen by ``{PHASESEL1, PHASESEL0}`` by one eighth of a
 VCO period (0 ``CLKOS``, 1 ``CLKOS2``, 2 ``CLKOS3``, 3 ``CLKOP``), later
 for ``PHASEDIR`` 0 and earlier for 1. Stepping the feedback output moves
-every other output the opposite way. ``PHASELOADREG`` returns all outputs
-to their static phase. The selection code, the edge and the sense of
-``PHASEDIR`` are assumptions. With a 600 MHz VCO the step is 208 ps,
-which is one ``DHB_PHASE`` count (Interface, section 4).
+every other output the opposite way. A step moves the next edge of the
+output, so a step to a later phase lengthens one half period by an eighth
+of a VCO period and a step to an earlier phase shortens one, and no cycle
+is lost or added. The falling edge of ``PHASELOADREG`` returns every
+output to its static phase. ``RST`` and a loss of lock leave the dynamic
+phase as it was, so a design that needs a known phase after a relock
+must pulse ``PHASELOADREG``. With a 600 MHz VCO the step is 208 ps, which
+is one ``DHB_PHASE`` count (Interface, section 4).
+
+The model checks the pulse rules in the following table, which are the
+minimums that the Project Trellis ``ecppll`` tool writes beside the
+ports it generates. A break is reported with ``$error`` and counted in
+``phase_errors``. The step it belongs to then moves a random output by
+-1, 0 or +1, and a short ``PHASELOADREG`` reloads or not at random,
+because the silicon gives no defined result. An unknown ``PHASEDIR`` or
+``PHASESEL`` at the falling edge counts as a break.
+
+==================================================================  =======
+Rule                                                                Minimum
+==================================================================  =======
+``PHASESTEP`` high                                                  5 ns
+``PHASEDIR`` and ``PHASESEL`` steady before the ``PHASESTEP`` fall  5 ns
+``PHASELOADREG`` high                                               10 ns
+==================================================================  =======
+
+The selection code, the edges, the sense of ``PHASEDIR``, the minimums
+and a step free of runt pulses are assumptions, because the Lattice
+sysCLOCK PLL/DLL design guide was not read. No hold time after the
+falling edge is checked.
 
 8.4 Left out
 ------------
@@ -470,8 +496,10 @@ Testbench              Covers
 ``iddrx2f_tb``         Gearing order, ALIGNWD, CLKDIVF slip, edge-aligned data, a
                        foreign SCLK, reset
 ``ehxplll_tb``         No output before lock, lock time, ratio, alignment, static and
-                       dynamic phase, drift, reference loss and return, reset, internal
-                       and missing feedback, VCO range
+                       dynamic phase, ``PHASELOADREG`` acting at its falling edge, a
+                       step to an earlier phase that is already due, three pulse rule
+                       breaks, drift, reference loss and return, reset, internal and
+                       missing feedback, VCO range
 ``oddrx1f_tb``         Bit order and latency, reset
 ``sdram_model_tb``     Power-up, burst write and read, output window, both DQM
                        latencies, unwritten words, and 13 rule breaks
@@ -488,16 +516,21 @@ fails. An edit whose text is not found once counts as a failure.
 10.3 Results
 ------------
 
-The run of ``tests/prims/run.sh`` on the model with the bit overlap
-collision rule (section 2.2), Verilator 5.046, gave the results in the
-following table. The new x9 and byte-enable checks of ``dp16kd_tb`` fail
-on the model with the row-wide rule (five failures in Icarus), which was
-run once for that purpose. The run came before the ``REGSET`` start rule
-of section 10.2. After that change ``trellis_ff_tb`` was run alone in
-Icarus and Verilator and passed, it failed on the earlier model (three
+The run of ``tests/prims/run.sh`` on the EHXPLLL model with the
+``PHASELOADREG`` falling edge, the step pulse rules and the step to an
+earlier phase of section 8.3, Verilator 5.046 and Icarus 13.0, gave the
+results in the following table. The four EHXPLLL kinder variants were
+added with it. The new ``ehxplll_tb`` checks read ``phase_errors``, which
+the earlier model lacks, so they were not run against that model, and
+the variants stand in for that run.
+
+The run before it, on the model with the bit overlap collision rule
+(section 2.2), gave 69 passes of 69. The x9 and byte-enable checks of
+``dp16kd_tb`` fail on the model with the row-wide rule (five failures in
+Icarus), which was run once for that purpose. ``trellis_ff_tb`` failed on
+the model before the ``REGSET`` start rule of section 10.2 (three
 power-up checks and one follow-on check in Icarus), and the kinder
-variant ``trellis_ff_starts_reset`` made it fail. The whole script was
-then run again on the final models and gave the same 69 passes.
+variant ``trellis_ff_starts_reset`` makes it fail.
 
 =============================  ======  ======
 Group                          Passed  Failed
@@ -505,8 +538,8 @@ Group                          Passed  Failed
 Verilator lint of the models   17      0
 Icarus testbenches             15      0
 Verilator testbenches          15      0
-Kinder variants caught         22      0
-Total                          69      0
+Kinder variants caught         26      0
+Total                          73      0
 =============================  ======  ======
 
 The models have not been run inside the top-level testbench. No figure in

@@ -124,8 +124,12 @@ module clock_reset #(
   logic dhb_feedback;
   logic dhb_lock_raw;
   logic dhb_pll_reset;
-  logic phase_step;
-  logic phase_dir;
+  // PLL controls start low, as configuration leaves them, so that no step
+  // or reload is seen before the first core clock edge
+  logic phase_step  = 1'b0;
+  logic phase_dir   = 1'b0;
+  logic phase_load  = 1'b0;
+  logic phase_ready = 1'b0;
 
   (* keep *)
   EHXPLLL #(
@@ -149,7 +153,7 @@ module clock_reset #(
     .PHASESEL0     (1'b0),
     .PHASEDIR      (phase_dir),
     .PHASESTEP     (phase_step),
-    .PHASELOADREG  (1'b0),
+    .PHASELOADREG  (phase_load),
     .STDBY         (1'b0),
     .PLLWAKESYNC   (1'b0),
     .RST           (dhb_pll_reset),
@@ -250,7 +254,7 @@ module clock_reset #(
   assign plls_down    = !board_reset_n || !core_lock_raw || !sdram_lock_raw;
   assign core_rst_in  = plls_down || core_soft != 0;
   assign sdram_rst_in = plls_down || sdram_soft != 0;
-  assign dhb_rst_in   = plls_down || !dhb_lock_raw || !dhb_clock_ok || dhb_soft != 0;
+  assign dhb_rst_in   = plls_down || !dhb_lock_raw || !dhb_clock_ok || !phase_ready || dhb_soft != 0;
 
   // The core reset leaves one release flop per unit group, so that no single
   // flop drives the whole die. Copy 0 is core_rst itself.
@@ -269,21 +273,37 @@ module clock_reset #(
   // DHB launch phase
   // ==========================================================================
   // One PHASESTEP pulse moves CLKOS by one eighth of a VCO cycle, 1/48 of the
-  // output period. The count returns to 0 whenever the PLL relocks.
+  // output period. phase_now counts the steps that the PLL holds and is
+  // cleared only with the PLL. A core reset leaves CLKOS where it was, so the
+  // stepping then walks it back to the cleared DHB_PHASE.
+  //
+  // After every lock a PHASELOADREG pulse returns CLKOS to its static phase
+  // before the first step, because the PLL may keep a stepped phase through
+  // RST or a loss of lock. The PLL applies the pulse at its falling edge, and
+  // the dhb domain stays in reset until 3 cycles after it.
   logic [5:0] phase_now;
   logic [2:0] step_timer;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || !dhb_pll_locked) begin
-      phase_now  <= 6'd0;
-      step_timer <= 3'd0;
-      phase_step <= 1'b0;
-      phase_dir  <= 1'b0;
-    end else if (step_timer != 0) begin
+    if (dhb_pll_reset || !dhb_pll_locked) begin
+      phase_now   <= 6'd0;
+      step_timer  <= 3'd0;
+      phase_step  <= 1'b0;
+      phase_dir   <= 1'b0;
+      phase_load  <= 1'b0;
+      phase_ready <= 1'b0;
+    end else if (step_timer != 3'd0) begin
       step_timer <= step_timer - 3'd1;
       if (step_timer == 3'd4) begin
         phase_step <= 1'b0;
+        phase_load <= 1'b0;
       end
+      if (step_timer == 3'd1) begin
+        phase_ready <= 1'b1;
+      end
+    end else if (!phase_ready) begin
+      phase_load <= 1'b1;
+      step_timer <= 3'd7;
     end else if (dhb_phase != phase_now && dhb_phase < 6'd48) begin
       phase_dir  <= dhb_phase < phase_now;
       phase_now  <= dhb_phase < phase_now ? phase_now - 6'd1 : phase_now + 6'd1;

@@ -337,9 +337,59 @@ module EHXPLLL #(
     // ------------------------------------------------------------------------
     // Each PHASESTEP falling edge moves the selected output one eighth of a
     // VCO period, later for PHASEDIR 0. Stepping the feedback output moves
-    // every other output the other way once the loop settles.
+    // every other output the other way once the loop settles. The falling
+    // edge of PHASELOADREG returns every output to its static phase. RST and
+    // a loss of lock leave the dynamic phase as it was.
+    //
+    // An output moved earlier can find its next edge at or before the last
+    // grid point already generated. That edge is made at once, which
+    // shortens one half period, and the pending edge is scheduled again
+    // from the new phase, so a step never loses a cycle.
+    localparam real STEP_HIGH_NS = 5.0;
+    localparam real LOAD_HIGH_NS = 10.0;
+    localparam real SETUP_NS     = 5.0;
+
+    int      phase_errors   = 0;
+    int      offset_before [4];
+    realtime step_rise      = -1.0;
+    realtime load_rise      = -1.0;
+    realtime control_change = -1.0e9;
+
+    task automatic phase_moved();
+        if (running)
+            for (int o = 0; o < 4; o++)
+                if (enabled(o) && offset(o) < offset_before[o])
+                    level[o] = enable_pin(o)
+                            && modulo(current_index - longint'(offset(o)), 8 * divider(o)) < 4 * divider(o);
+        epoch++;
+    endtask
+
+    // A pulse that breaks a rule is reported, and its effect is then drawn
+    // at random, because the silicon gives no defined result.
+    function automatic bit phase_rule(input bit ok, input string rule);
+        if (!ok) begin
+            phase_errors++;
+            $error("EHXPLLL %m: %s at %0t", rule, $time);
+        end
+        return ok;
+    endfunction
+
+    // Listed as edges, because Verilator 5.046 missed PHASEDIR changes with
+    // a plain level list here.
+    always @(posedge PHASEDIR or negedge PHASEDIR or posedge PHASESEL1 or negedge PHASESEL1
+             or posedge PHASESEL0 or negedge PHASESEL0)
+        control_change = $realtime;
+
+    always @(posedge PHASESTEP)
+        step_rise = $realtime;
+
+    always @(posedge PHASELOADREG)
+        load_rise = $realtime;
+
     always @(negedge PHASESTEP) begin
-        int selected;
+        int  selected;
+        int  direction;
+        bit  legal;
         if (DYNAMIC_USED) begin
             case ({PHASESEL1, PHASESEL0})
                 2'b00:   selected = OS;
@@ -347,14 +397,43 @@ module EHXPLLL #(
                 2'b10:   selected = OS3;
                 default: selected = OP;
             endcase
-            dynamic_phase[selected] += (PHASEDIR === 1'b1) ? -1 : 1;
+            direction = (PHASEDIR === 1'b1) ? -1 : 1;
+
+            legal = 1'b1;
+            if (step_rise >= 0.0) begin
+                legal &= phase_rule($realtime - step_rise >= STEP_HIGH_NS, "PHASESTEP high for less than 5 ns");
+                legal &= phase_rule($realtime - control_change >= SETUP_NS,
+                                    "PHASEDIR or PHASESEL changed within 5 ns of the PHASESTEP falling edge");
+            end
+            legal &= phase_rule((^{PHASEDIR, PHASESEL1, PHASESEL0}) !== 1'bx,
+                                "PHASEDIR or PHASESEL unknown at the PHASESTEP falling edge");
+            if (!legal) begin
+                selected  = int'($urandom_range(3));
+                direction = int'($urandom_range(2)) - 1;
+            end
+
+            for (int o = 0; o < 4; o++)
+                offset_before[o] = offset(o);
+            dynamic_phase[selected] += direction;
+            phase_moved();
         end
     end
 
-    always @(posedge PHASELOADREG)
-        if (DYNAMIC_USED)
-            for (int o = 0; o < 4; o++)
-                dynamic_phase[o] = 0;
+    always @(negedge PHASELOADREG) begin
+        bit legal;
+        if (DYNAMIC_USED) begin
+            legal = 1'b1;
+            if (load_rise >= 0.0)
+                legal = phase_rule($realtime - load_rise >= LOAD_HIGH_NS, "PHASELOADREG high for less than 10 ns");
+            if (legal || $urandom_range(1) == 0) begin
+                for (int o = 0; o < 4; o++)
+                    offset_before[o] = offset(o);
+                for (int o = 0; o < 4; o++)
+                    dynamic_phase[o] = 0;
+                phase_moved();
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Output generation on a grid of eighth VCO periods

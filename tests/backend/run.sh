@@ -129,6 +129,14 @@ payload_sources="$(pick rtl/common/sync2.sv sync2.sv) rtl/common/skid_buffer.sv 
 } &
 job "tb_cmd_payload (Icarus)" pass $build/payload/run.log
 
+phase_sources="$(pick rtl/common/sync2.sv sync2.sv) $(pick rtl/common/reset_sync.sv reset_sync.sv) rtl/common/reset_tree.sv sim/prims/ehxplll.sv rtl/top/clock_reset.sv"
+{
+  build_verilator $build/phase tb_dhb_phase $phase_sources tests/backend/tb_dhb_phase.sv &&
+    run $build/phase/run.log $build/phase/obj/sim +ehxplll_lock_us=20
+  result_of $build/phase/run.log > $build/phase/run.log.outcome
+} &
+job "tb_dhb_phase (Verilator)" pass $build/phase/run.log
+
 {
   build_verilator $build/packet tb_packetizer $packet_sources tests/backend/tb_packetizer.sv &&
     run $build/packet/run.log $build/packet/obj/sim
@@ -281,6 +289,34 @@ dir=$build/mutants/payloadroom
   result_of $dir/run.log > $dir/run.log.outcome
 } &
 job "mutant: third payload frame taken with both buffers held caught by tb_cmd_payload" fail $dir/run.log
+
+copy=$(mutant noreload rtl/top/clock_reset.sv ".PHASELOADREG  (phase_load)," ".PHASELOADREG  (1'b0),") || copy=missing
+dir=$build/mutants/noreload
+{
+  build_verilator $dir tb_dhb_phase $(swap "$phase_sources" rtl/top/clock_reset.sv "$copy") tests/backend/tb_dhb_phase.sv &&
+    run $dir/run.log $dir/obj/sim +ehxplll_lock_us=20
+  result_of $dir/run.log > $dir/run.log.outcome
+} &
+job "mutant: no PHASELOADREG after a relock caught by tb_dhb_phase" fail $dir/run.log
+
+copy=$(mutant resetcount rtl/top/clock_reset.sv "if (dhb_pll_reset || !dhb_pll_locked) begin" "if (dhb_pll_reset || !dhb_pll_locked || core_rst) begin") || copy=missing
+dir=$build/mutants/resetcount
+{
+  build_verilator $dir tb_dhb_phase $(swap "$phase_sources" rtl/top/clock_reset.sv "$copy") tests/backend/tb_dhb_phase.sv &&
+    run $dir/run.log $dir/obj/sim +ehxplll_lock_us=20
+  result_of $dir/run.log > $dir/run.log.outcome
+} &
+job "mutant: step count cleared by a core reset caught by tb_dhb_phase" fail $dir/run.log
+
+# dhb domain released at the PHASELOADREG falling edge, the edge the PLL acts on
+copy=$(mutant earlyrelease rtl/top/clock_reset.sv "if (step_timer == 3'd1) begin" "if (step_timer == 3'd4) begin") || copy=missing
+dir=$build/mutants/earlyrelease
+{
+  build_verilator $dir tb_dhb_phase $(swap "$phase_sources" rtl/top/clock_reset.sv "$copy") tests/backend/tb_dhb_phase.sv &&
+    run $dir/run.log $dir/obj/sim +ehxplll_lock_us=20
+  result_of $dir/run.log > $dir/run.log.outcome
+} &
+job "mutant: dhb reset released with the PHASELOADREG falling edge caught by tb_dhb_phase" fail $dir/run.log
 
 copy=$(mutant rewind rtl/backend/sdram_ring.sv "read_next <= committed_next;" "read_next <= read_next;") || copy=missing
 dir=$build/mutants/rewind

@@ -13,6 +13,8 @@ module ehxplll_tb;
     logic reference_on   = 1'b1;
     logic reset          = 1'b0;
     logic step           = 1'b0;
+    logic direction      = 1'b0;
+    logic load           = 1'b0;
 
     always #(reference_half) reference = reference_on ? ~reference : 1'b0;
 
@@ -28,8 +30,8 @@ module ehxplll_tb;
         .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED"), .PLLRST_ENA("ENABLED"),
         .LOCK_TIME_US(20.0)
     ) core (
-        .CLKI(reference), .CLKFB(core_op), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
-        .PHASESTEP(step), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(reset),
+        .CLKI(reference), .CLKFB(core_op), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(direction),
+        .PHASESTEP(step), .PHASELOADREG(load), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(reset),
         .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
         .CLKOP(core_op), .CLKOS(core_os), .CLKOS2(core_os2), .CLKOS3(core_os3), .LOCK(core_lock),
         .INTLOCK(), .REFCLK(), .CLKINTFB());
@@ -86,6 +88,16 @@ module ehxplll_tb;
         op_edges++;
     end
     always @(posedge core_os) os_rise = $realtime;
+
+    // longest CLKOS period since the last clear
+    realtime os_last    = -1.0;
+    real     os_longest = 0.0;
+
+    always @(posedge core_os) begin
+        if (os_last >= 0.0 && $realtime - os_last > os_longest)
+            os_longest = $realtime - os_last;
+        os_last = $realtime;
+    end
     always @(posedge internal_op) internal_edges++;
 
     int checks   = 0;
@@ -136,6 +148,14 @@ module ehxplll_tb;
     real     period, vco_ns, shift_before;
     realtime lock_seen;
     int      edges_before;
+    int      errors_before;
+
+    // one legal step, 10 ns high, direction set long before
+    task automatic pulse_step();
+        @(posedge core_op);
+        #1 step = 1'b1;
+        #10 step = 1'b0;
+    endtask
 
     initial begin
         vco_ns = 1000.0 / 630.0;
@@ -161,6 +181,57 @@ module ehxplll_tb;
         repeat (20) @(posedge core_op);
         @(posedge core_os);
         #0.001 expect_near("one PHASESTEP, ns", os_rise - op_rise - shift_before, vco_ns / 8.0, 0.002);
+
+        // PHASELOADREG acts at its falling edge
+        @(posedge core_op);
+        #1 load = 1'b1;
+        repeat (3) @(posedge core_os);
+        #0.001 expect_near("CLKOS still stepped while PHASELOADREG is high, ns", os_rise - op_rise,
+                           2.5 * vco_ns + vco_ns / 8.0, 0.002);
+        load = 1'b0;
+        repeat (3) @(posedge core_os);
+        #0.001 expect_near("CLKOS back to static phase after PHASELOADREG, ns", os_rise - op_rise,
+                           2.5 * vco_ns, 0.002);
+
+        // Steps to an earlier phase. After 19 steps CLKOS rises one eighth
+        // after CLKOP, and the next step falls just after a CLKOP edge, so the
+        // CLKOS edge it moves is already due.
+        direction = 1'b1;
+        repeat (19) pulse_step();
+        repeat (3) @(posedge core_os);
+        #0.001 expect_near("19 steps earlier, ns", os_rise - op_rise, vco_ns / 8.0, 0.002);
+        os_longest = 0.0;
+        @(posedge core_op);
+        #1 step = 1'b1;
+        @(posedge core_op);
+        #0.05 step = 1'b0;
+        repeat (20) @(posedge core_op);
+        expect_true($sformatf("no CLKOS cycle lost to a step, longest period %0.3f ns", os_longest),
+                    os_longest < 1000.0 / 90.0 + 0.01);
+
+        // Rule breaks: a short PHASESTEP, PHASEDIR changed 2 ns before the
+        // falling edge and a short PHASELOADREG are each counted
+        errors_before = core.phase_errors;
+        @(posedge core_op);
+        #1 step = 1'b1;
+        #3 step = 1'b0;
+        @(posedge core_op);
+        #1 step = 1'b1;
+        #8 direction = 1'b0;
+        #2 step = 1'b0;
+        @(posedge core_op);
+        #1 load = 1'b1;
+        #5 load = 1'b0;
+        #20 expect_true($sformatf("three phase rule breaks counted, %0d", core.phase_errors - errors_before),
+                        core.phase_errors - errors_before == 3);
+
+        // a legal PHASELOADREG restores the static phase
+        @(posedge core_op);
+        #1 load = 1'b1;
+        #12 load = 1'b0;
+        repeat (3) @(posedge core_os);
+        #0.001 expect_near("static phase after a legal PHASELOADREG, ns", os_rise - op_rise, 2.5 * vco_ns, 0.002);
+        expect_true("no rule break counted for legal pulses", core.phase_errors - errors_before == 3);
 
         // slow drift of the reference is tracked
         reference_half = 10.0 * (1.0 + 200.0e-6);

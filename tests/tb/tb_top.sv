@@ -857,6 +857,7 @@ module tb_top;
     if (domain == "core") begin
       u_dhb.add_core_reset(end_ns);
       core_resets++;
+      check_launch_phase("before the core reset");
     end
 
     u_command.write_reg(16'h0018, bits);
@@ -927,7 +928,40 @@ module tb_top;
     first_cycle_runs++;
     $display("INFO top: %s link words run through the side reset", domain);
   endtask
+`endif
+
+  // ==========================================================================
+  // DHB launch phase
+  // ==========================================================================
+  // The phase applied to PLL LRC cannot be seen at the pins, so it is read
+  // from the PLL model (CLKOS, one step per PHASESTEP pulse) and compared
+  // with DHB_PHASE whenever the stepping has had time to finish.
+  function automatic bit writes_dhb_phase();
+    foreach (timed_opcode[i])
+      if (timed_opcode[i] == 8'h01 && timed_hex[i].substr(0, 3).toupper() == "001C")
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+`ifndef TB_NO_HIERARCHY
+  task automatic check_launch_phase(input string when);
+    int applied;
+    int written;
+    applied = dut.u_clocks.u_dhb_pll.dynamic_phase[1];
+    written = int'(dut.u_clocks.dhb_phase);
+    check(applied == written, $sformatf("PLL LRC CLKOS stepped %0d, DHB_PHASE %0d, %s",
+                                        applied, written, when));
+    if (writes_dhb_phase())
+      $display("INFO top: launch phase %0d steps %s", applied, when);
+  endtask
 `else
+  task automatic check_launch_phase(input string when);
+    if (writes_dhb_phase())
+      check(0, "launch phase check needs the RTL hierarchy");
+  endtask
+`endif
+
+`ifdef TB_NO_HIERARCHY
   task automatic first_cycle_core();
     check(0, "first-cycle access needs the RTL hierarchy");
   endtask
@@ -1211,6 +1245,7 @@ module tb_top;
     u_bank8.finish();
     check(parity_done == parity_ram.size(),
           $sformatf("%0d of %0d parity faults applied", parity_done, parity_ram.size()));
+    check_launch_phase("at the end of the case");
     check(pin_x == 0, $sformatf("no unknown output pin (%0d events)", pin_x));
     check(sdram_errors == 0, $sformatf("SDRAM model timing and protocol (%0d errors)", sdram_errors));
 `ifndef TB_NO_HIERARCHY
