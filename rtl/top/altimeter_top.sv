@@ -581,39 +581,42 @@ module altimeter_top #(
   logic [1:0]       tl_error;
 
   for (genvar side = 0; side < 2; side++) begin : g_filter
+    // Icarus takes a genvar in an output port select as non-constant
+    localparam int FILTER_SIDE = side;
+
     filter_side #(.SURFACES(2)) u_filter (
       .core_clk       (core_clk),
-      .core_rst       (side == 0 ? core_rst_hist_left : core_rst_hist_right),
-      .ro_valid       (ro_valid[side]),
-      .ro_ready       (ro_ready[side]),
-      .ro_status      (ro_status[side]),
-      .ro_index       (ro_index[side]),
-      .ro_beam        (ro_beam[side]),
-      .ro_data        (ro_data[side]),
-      .ro_last        (ro_last[side]),
-      .ro_search      (ro_search[side]),
-      .fo_valid       (fo_valid[side]),
-      .fo_ready       (fo_ready[side]),
-      .fo_status      (fo_status[side]),
-      .fo_index       (fo_index[side]),
-      .fo_beam        (fo_beam[side]),
-      .fo_data        (fo_data[side]),
-      .fo_last        (fo_last[side]),
-      .rec_valid      (rec_valid[side]),
-      .rec_ready      (rec_ready[side]),
-      .rec_data       (rec_data[side]),
-      .rec_beam       (rec_beam[side]),
-      .rec_last       (rec_last[side]),
+      .core_rst       (FILTER_SIDE == 0 ? core_rst_hist_left : core_rst_hist_right),
+      .ro_valid       (ro_valid[FILTER_SIDE]),
+      .ro_ready       (ro_ready[FILTER_SIDE]),
+      .ro_status      (ro_status[FILTER_SIDE]),
+      .ro_index       (ro_index[FILTER_SIDE]),
+      .ro_beam        (ro_beam[FILTER_SIDE]),
+      .ro_data        (ro_data[FILTER_SIDE]),
+      .ro_last        (ro_last[FILTER_SIDE]),
+      .ro_search      (ro_search[FILTER_SIDE]),
+      .fo_valid       (fo_valid[FILTER_SIDE]),
+      .fo_ready       (fo_ready[FILTER_SIDE]),
+      .fo_status      (fo_status[FILTER_SIDE]),
+      .fo_index       (fo_index[FILTER_SIDE]),
+      .fo_beam        (fo_beam[FILTER_SIDE]),
+      .fo_data        (fo_data[FILTER_SIDE]),
+      .fo_last        (fo_last[FILTER_SIDE]),
+      .rec_valid      (rec_valid[FILTER_SIDE]),
+      .rec_ready      (rec_ready[FILTER_SIDE]),
+      .rec_data       (rec_data[FILTER_SIDE]),
+      .rec_beam       (rec_beam[FILTER_SIDE]),
+      .rec_last       (rec_last[FILTER_SIDE]),
       .kernel         (kernel),
       .centre         (centre),
       .min_count      (min_count),
       .min_separation (min_separation),
       .bg_scale       (bg_scale),
-      .tl_valid       (tl_valid[side]),
-      .tl_address     (tl_address[side]),
-      .tl_done        (tl_done[side]),
-      .tl_data        (tl_data[side]),
-      .tl_error       (tl_error[side])
+      .tl_valid       (tl_valid[FILTER_SIDE]),
+      .tl_address     (tl_address[FILTER_SIDE]),
+      .tl_done        (tl_done[FILTER_SIDE]),
+      .tl_data        (tl_data[FILTER_SIDE]),
+      .tl_error       (tl_error[FILTER_SIDE])
     );
   end
 

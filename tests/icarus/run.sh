@@ -45,37 +45,11 @@ casts=$(diff "$flash_source" "$flash_copy" | grep -c '^>')
 echo "flash_unit.sv: $casts lines compiled with a state_t' cast"
 
 # ============================================================================
-# Top level copy
-# ============================================================================
-# Icarus 13 refuses the genvar of the filter loop as the select of an
-# output port ("not allowed in a constant expression"). The copy reads it
-# through a localparam of the same value, and must equal the source once
-# that line is taken out and the name changed back.
-top_source=rtl/top/altimeter_top.sv
-top_copy=$build/altimeter_top.sv
-python3 - "$top_source" "$top_copy" <<'PY' || fail "cannot write $top_copy"
-import re
-import sys
-
-source, copy = sys.argv[1:]
-text = open(source).read()
-head = "for (genvar side = 0; side < 2; side++) begin : g_filter"
-start = text.index(head)
-end = text.index("\n  end\n", start)
-body = re.sub(r"\bside\b", "FILTER_SIDE", text[start + len(head):end])
-block = head + "\n    localparam int FILTER_SIDE = side;" + body
-open(copy, "w").write(text[:start] + block + text[end:])
-PY
-cmp -s <(sed -e '/^    localparam int FILTER_SIDE = side;$/d' -e 's/\bFILTER_SIDE\b/side/g' "$top_copy") "$top_source" \
-  || fail "$top_copy differs from $top_source in more than the filter loop's localparam"
-
-# ============================================================================
 # Build
 # ============================================================================
 sources=()
 while read -r file; do
   [ "$file" = "$flash_source" ] && file=$flash_copy
-  [ "$file" = "$top_source" ] && file=$top_copy
   sources+=("$file")
 done < <(grep -v '^#' rtl/files.f | grep -v '^\s*$')
 
