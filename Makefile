@@ -17,6 +17,13 @@ UNITS    := unit-prims unit-rx unit-hist unit-backend unit-filter unit-track uni
 export PYTHONPATH := $(CURDIR)/model
 export TMPDIR     := /tmp
 
+# Verilator's C++ compiles go through ccache when it is installed. The many
+# bench and mutant builds share the runtime and most model files, so a clean
+# CI run compiles each of those once.
+export OBJCACHE       := $(shell command -v ccache)
+export CCACHE_DIR     := $(CURDIR)/build/ccache
+export CCACHE_BASEDIR := $(CURDIR)
+
 .PHONY: ci cdc unit-full tb-all long-stall tag-stop science-rate science-rate-long icarus gate $(UNITS) flow-tests lint planted constraints model-tests unit-tests tb synth pack pnr seeds bitstream model acceptance coverage release clean
 
 # ============================================================================

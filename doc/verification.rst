@@ -438,7 +438,15 @@ optimisation. A kept name is not always driven. In the netlist of commit
 e4a57da the names ``ro_index[11:3]`` and ``ro_last`` of both histogram
 sides, with every alias of those bits, sit on wires without a driver,
 while the buffer RAM outputs that hold the bits carry generated names
-only (section 6.3).
+only (section 6.3). The release 1.0 netlist was traced bit by bit. Each
+of those bits is the output of a TRELLIS_DPR16X4 cell of the readout
+buffer (for example ``buffer.0.15_DO[3]`` for ``ro_index[3]`` of the left
+side), and that output drives the filter's status compare and the
+packetizer logic directly. The net that keeps the RTL name has neither a
+driver nor a load. The name was therefore left on an orphaned copy when
+the buffer was mapped to LUT RAM. No bit is a constant, and no logic
+reads an undriven net. The filter's ``fo_index[11:3]`` are constant x in
+the netlist, because the packetizer reads only ``fo_index[2:0]``.
 
 ``tests/gate/taps.py`` therefore works on the JSON netlist, by bit and not
 by name. It takes the following steps.
