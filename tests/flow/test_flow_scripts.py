@@ -218,3 +218,34 @@ def test_seeds_committed_alone_fails(tmp_path):
 def test_seeds_missing_summary_fails(tmp_path):
     write_seeds(tmp_path, {1: None, 2: "timing: PASS", 3: "timing: PASS", 4: "timing: PASS"})
     assert run("check_seeds.py", tmp_path).returncode == 1
+
+
+# Routed arrival reader
+
+def arrival_report(path, cell, port="CE", delay=9.1):
+    net = {"driver": "lut", "net": "n", "endpoints": [
+        {"cell": cell, "port": port, "delay": [delay - 0.4, delay], "event": "posedge $glbnet$core_clk"}]}
+    path.write_text(json.dumps({"detailed_net_timings": [net]}))
+    return path
+
+
+def test_arrival_found(tmp_path):
+    report = arrival_report(tmp_path / "report.json", "g_filter[1].u_filter.record_word[3]_FF")
+    result = run("report_arrivals.py", report, "--cell", r"u_filter\.record_word")
+    assert result.returncode == 0 and "9.10 ns" in result.stdout
+
+
+def test_arrival_no_match_fails(tmp_path):
+    report = arrival_report(tmp_path / "report.json", "u_pkt.slots_used_FF")
+    assert run("report_arrivals.py", report, "--cell", r"u_filter\.record_word").returncode == 1
+
+
+def test_arrival_other_port_fails(tmp_path):
+    report = arrival_report(tmp_path / "report.json", "g_filter[1].u_filter.record_word[3]_FF", port="DI")
+    assert run("report_arrivals.py", report, "--cell", r"u_filter\.record_word").returncode == 1
+
+
+def test_arrival_no_net_timings_fails(tmp_path):
+    report = tmp_path / "report.json"
+    report.write_text(json.dumps({"fmax": {}}))
+    assert run("report_arrivals.py", report, "--cell", "x").returncode == 1
