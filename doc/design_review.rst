@@ -192,7 +192,8 @@ were read from the pack test configuration. "Stated" rows were missing or vague 
 contradicted the RTL where the RTL does what a user would expect, and
 the text now follows the RTL. "Finding" rows are RTL behaviour that a
 user would not expect, or documents outside this reading that disagree.
-No RTL was changed for them. The rows are listed in the following table.
+No RTL was changed for them, except for row H2. The rows are listed in
+the following table.
 
 =====  ========  ==================================================  ==============================================================  ==============================
 ID     Kind      Case                                                Outcome or finding                                              Stated in
@@ -201,17 +202,20 @@ H1     Stated    Two register accesses in one cycle, a read that     Each regist
                  clears, a count read while it changes.              core cycles after the last byte, a read samples 2 cycles after
                                                                      it starts. No read clears. Counts are core-domain registers,
                                                                      so a read returns the value before or after a change.
-H2     Finding   A register frame sent after a payload frame that    The text said frames are served in arrival order. ``cmd_rx``    Interface, sections 5.2 and 7
-                 is still held (table reload, flash command).        acts on a register frame at its own end (lines 329 to 338)
-                                                                     while payloads wait in their buffers (lines 275 to 296), so
-                                                                     the register access can come first. The table load order
-                                                                     (kernel register last) can then be reversed, which gives flag
-                                                                     10 until the table words land, not a wrong good record. No
-                                                                     register shows that a tile or table write has been stored.
-                                                                     A fix that holds a register frame until the payload ahead is
-                                                                     taken was built and passed its bench, but its hold logic put
-                                                                     the payload handshake with the flash unit on a path across
-                                                                     the die (88.51 MHz on seed 1, run 14), so it is not taken.
+H2     Finding   A register frame sent after a payload frame that    ``cmd_rx`` acted on a register frame at its own end while       Interface, sections 4, 5.2
+                 is still held (table reload, flash command).        earlier payloads waited in their buffers, so the table load     and 7. ``tb_cmd_order``, its
+                                                                     order (kernel register last) could be reversed, and no          two mutants, and the case
+                                                                     register showed that a tile or table write had been stored.     ``frame_order``
+                                                                     Unlike the other rows this one changed the RTL. ``cmd_rx``
+                                                                     holds a register frame, up to four, until ``PAYLOAD_DONE``
+                                                                     (0x00B0) counts every payload frame that arrived before it,
+                                                                     and keeps a later payload frame in its buffer until the held
+                                                                     access is made. Each unit raises a strobe the cycle after it
+                                                                     stores a frame. The strobes and the counts are registered at
+                                                                     both ends, and ``pl_valid`` is still a register output, so
+                                                                     the flash handshake of the trial in run 14 is not on the
+                                                                     path. Seed 1 met every clock with it, core 97.23 MHz, and the
+                                                                     new nets route in at most 2.78 ns. Seeds 2 to 4 not run.
 H3     Stated    ``SHOTS_PER_SUM`` written as a sum opens.           The next sum to open takes the value, and within 3 core cycles  Interface, sections 4 and 5.2
                                                                      of that opening the order is free (``sum_scheduler`` takes it
                                                                      through three registers).
@@ -550,14 +554,14 @@ X19    None      A flash frame has two bytes in the flash stage when copy 8  Non
                  input stage, and each input stage takes its unit's copy,
                  so the reasoning of X8 holds with the input stage as the
                  unit's first register.
-X20    Minor     A one-byte flash Status frame is followed by a table        The Interface, section 5.2, now states that a     New top-level case ``payload_overlap``: a table    Fixed
-                 write. The flash unit is sending a reply and holds its      frame for one unit can be used before the last    write right behind a 128-byte flash program
-                 ready low, so the Status byte waits in the flash stage.     two bytes of an earlier frame for another unit,   frame, both landing and the program read back.
-                 The table frame leaves the receiver's stage into the table  and that frames for one unit keep their order.    The count of frames started while another input
-                 stage and is written whole before the flash unit takes its                                                    stage held bytes is 1 there and 0 in the other
-                 byte. Before the change the table's first byte waited in                                                      nine cases run. The order itself is not checked
-                 the receiver until the flash unit had taken the last flash
-                 byte. The last two bytes of any frame can wait in this
+X20    Minor     A one-byte flash Status frame is followed by a table        The Interface, section 5.2, states that a         Case ``payload_overlap``: a table write right      Fixed
+                 write. The flash unit is sending a reply and holds its      frame for one unit can be stored before the       behind a 128-byte flash program frame, both
+                 ready low, so the Status byte waits in the flash stage.     last two bytes of an earlier frame for another    landing and the program read back. Case
+                 The table frame leaves the receiver's stage into the table  unit, and that frames for one unit keep their     ``frame_order``: the same pair with a
+                 stage and is written whole before the flash unit takes its  order. A register frame behind either is held     ``PAYLOAD_DONE`` read behind it, which must
+                 byte. Before the change the table's first byte waited in    until both are stored (H2), and its read of       count both, and the same behind a program frame
+                 the receiver until the flash unit had taken the last flash  ``PAYLOAD_DONE`` counts both. The window of H2    and a tile write. ``tb_cmd_order`` checks the
+                 byte. The last two bytes of any frame can wait in this      no longer exists.                                 order at every access and every frame start
                  way, for example the end of a program frame, which the
                  flash unit takes at the SPI rate. The Interface, section
                  5.2, says that payload frames are replayed in arrival

@@ -138,9 +138,9 @@ of 4, returns 0xDEADBEEF. ``RESET`` reads 0.
 Every register frame makes exactly one access, so two accesses never
 meet in one cycle. A write takes effect 3 core cycles after the frame's
 last byte is decoded, which is within 0.1 us of the middle of its last
-stop bit. A read samples its register 2 core cycles after the access
-starts, and the reply carries that value. No register is cleared by a
-read. Every count is cleared only by a core reset. Every count is held
+stop bit, unless the frame is held behind a payload frame (7). A read
+samples its register 2 core cycles after the access starts, and the
+reply carries that value. No register is cleared by a read. Every count is cleared only by a core reset. Every count is held
 in a core-domain register, so a count read while it changes returns the
 value before or after the change, never a mix of the two.
 ``RING_FILL`` and ``STATUS`` bit 6 come from the sdram domain through a
@@ -183,7 +183,8 @@ Address   Name                Acc   Reset       Function
                                                 cleared only by a core reset
 0x0028    ``SHOT_COUNT``      RO    0           Core shot counter, bits 23:0
 0x002C    ``CMD_ERRORS``      RO    0           Bits 7:0 frames dropped for CRC, framing or time-out,
-                                                or refused with both payload buffers held (7).
+                                                or refused with both payload buffers or all four
+                                                register holds taken (7).
                                                 Bits 15:8 frames dropped for opcode or length. Bits
                                                 23:16 read replies lost with the reply queue full.
                                                 Each field saturates at 255
@@ -233,6 +234,9 @@ Address   Name                Acc   Reset       Function
 0x0090    ``TAG_DROPS0``      RO    0           Beam b tags dropped at a full tag FIFO, at
 + 4b      to ``TAG_DROPS7``                     ``0x0090 + 4 * b``, saturating, cleared only by a
                                                 core reset
+0x00B0    ``PAYLOAD_DONE``    RO    0           Payload frames stored, each field modulo 256: bits
+                                                7:0 tile writes, 15:8 table writes, 23:16
+                                                navigation messages, 31:24 flash frames (7)
 ========  ==================  ====  ==========  =====================================================
 
 A kernel write whose taps are all 0 or add up to more than 16 is ignored,
@@ -406,14 +410,16 @@ Payload frames back to back                  Replayed to their units in arrival 
                                              whose length byte arrives while both payload buffers are held is
                                              dropped and counted in ``CMD_ERRORS`` bits 7:0. Each unit takes
                                              its bytes through a two-byte input stage, so a frame for one unit
-                                             can be used before the last two bytes of an earlier frame for
-                                             another unit. Frames for one unit are used in arrival order
-A register frame follows a payload frame     The order is not kept. The register access is made at the end
-                                             of its own frame, even while the earlier payload is still held
-                                             in its buffer, for example behind a table reload or a flash
-                                             command. Software that needs the order must leave time for the
-                                             payload to be used. A flash command is seen done by its reply.
-                                             No register shows that a tile or table write has been stored
+                                             can be stored before the last two bytes of an earlier frame for
+                                             another unit. Frames for one unit are stored in arrival order
+A register frame follows a payload frame     The register access is made only once every payload frame that
+                                             arrived before it has been stored (7) and counted in
+                                             ``PAYLOAD_DONE``, so a read of ``PAYLOAD_DONE`` counts every
+                                             earlier payload frame. A payload frame that arrives after a
+                                             held register frame stays in its buffer until that access is
+                                             made. Up to four register frames are held, and a fifth that ends
+                                             while four are held is dropped and counted in ``CMD_ERRORS``
+                                             bits 7:0. The added latency is given in section 7
 A command frame meets a core reset           Bytes that arrive during the reset are lost, and the counts of
                                              ``CMD_ERRORS`` restart from 0. A frame cut by the reset is not
                                              answered. The decoder then hunts for the next 0x7E (7)
@@ -649,11 +655,48 @@ times out and is counted. A sender that sees no reply or a new count in
 ``CMD_ERRORS`` and wants a clean start leaves the line idle for at least
 46 us, after which the decoder is always hunting.
 
-Register frames are acted on at their end (section 4). Payload frames
-are held in one of two 255-byte buffers until their unit has taken them,
-so a register frame can act before an earlier payload frame (section
-5.2). A frame whose length byte arrives while both buffers are held is
-refused at its end and counted in ``CMD_ERRORS`` bits 7:0.
+Frames take effect in arrival order. Payload frames are held in one of
+two 255-byte buffers until their unit has taken them. A register frame
+that ends while no payload frame is waiting is acted on at its end
+(section 4). Otherwise it is held until every earlier payload frame has
+been stored by its unit, and the frames held are acted on in order at
+least 4 core cycles apart. A frame whose length byte arrives while both
+buffers are held is refused at its end and counted in ``CMD_ERRORS``
+bits 7:0, and so is a register frame that ends while four are held.
+
+A payload frame is stored at the point listed in the following table.
+``PAYLOAD_DONE`` steps 2 core cycles after that point, and a held
+register frame is made at least 3 cycles after the step.
+
+==============  ==============================================================
+Frame           Stored when
+==============  ==============================================================
+Tile write      The last height of the frame has been written to the tile RAM
+Table write     The last word has been written to the working and the backup
+                copy. A last word past address 3,327 is dropped, and the frame
+                is then stored when its last byte is taken
+Navigation      The whole message is held for the next tracker step (Tracker
+                Specification, section 3)
+Flash           The flash unit has taken the last byte of the frame. The
+                command it carries may still be running, and its reply tells
+                when it has ended
+==============  ==============================================================
+
+A register frame ends at least 7 us after the payload frame in front of
+it, so it waits only when a unit takes longer than that to store the
+frame. The table unit stores a 126-word frame in about 380 core cycles
+(4.2 us), one word in 3 cycles, and a reload of the working copy can
+hold the writes for up to 1,030 cycles (11.4 us), so a register frame
+behind a full table write waits at most about 9 us. The flash unit takes
+program data at the SPI rate, about 48 core cycles a byte, so a register
+frame behind a 253-byte program frame waits up to about 130 us. If the flash
+unit is still sending the reply of an earlier command or reading a chunk
+of a check, that time adds. These figures are derived from the RTL and
+the 90 MHz core clock. While the flash unit waits to pulse ``PROGRAMN``
+after a reload command, it takes no frame, so every register frame
+behind a later flash frame is held until the device is configured again.
+The DHB can write a payload frame and then read ``PAYLOAD_DONE``, and
+the reply counts the frame.
 
 The opcodes are listed in the following table.
 

@@ -142,9 +142,12 @@ lines follow once every listed packet has arrived, before
 ``RING_DROPPED``.
 
 A case adds a timed read with ``command read at_us=<end>
-address=<register>`` of a ``TRACK_`` or ``TERRAIN_`` state register. The
-model gives the expected value from its state after the last step before
-the read, and the read must end clear of every step. A line ``expect
+address=<register>`` of a ``TRACK_`` or ``TERRAIN_`` state register or of
+``PAYLOAD_DONE``. For a state register the model gives the expected value
+from its state after the last step before the read. For ``PAYLOAD_DONE``
+it counts the payload frames that ended before the read since the last
+core reset, because the read is held until they are stored. Every read
+must end clear of every step. A line ``expect
 late beam=<b> shot=<first shot>`` names a record that the case expects to
 reach the trackers after its step. The model then leaves that record out
 of the step, as the Tracker Specification (section 7.2) requires, and
@@ -626,6 +629,12 @@ Case                 Steps, in order
                      byte that the command receiver hands on is checked to enter the
                      input stage of its opcode's unit and to reach that unit once and
                      in order, in every case of the testbench
+``frame_order``      ``PAYLOAD_DONE`` read before any payload. A table write right
+                     behind a 128-byte program frame, then a ``BAND_HALF`` write and
+                     a ``PAYLOAD_DONE`` read right behind it, which must count the
+                     erase, the program and the table write. The same write and read
+                     right behind a 64-byte program frame and behind a tile write.
+                     The 32 bytes across the join of the two programs read back
 ===================  ==============================================================
 
 ``tests/tb/board_selftest.sh`` shows each check fail. It runs the two

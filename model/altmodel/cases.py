@@ -229,10 +229,10 @@ def _read_command(line, where):
                                 and 0 <= command["address"] < surface_filter.TABLE_WORDS):
         raise CaseError(f"{where}: table needs mode 0 or 1 and an address below "
                         f"{surface_filter.TABLE_WORDS}")
-    if kind == "read" and not (command["address"] in (TERRAIN_STATUS, TERRAIN_FAULT)
+    if kind == "read" and not (command["address"] in (TERRAIN_STATUS, TERRAIN_FAULT, PAYLOAD_DONE)
                                or TRACK_STATE <= command["address"] < TRACK_STATE + 0x80
                                and command["address"] % 4 == 0):
-        raise CaseError(f"{where}: read takes a TRACK_ or TERRAIN_ state register")
+        raise CaseError(f"{where}: read takes PAYLOAD_DONE or a TRACK_ or TERRAIN_ state register")
     if kind == "write" and not (0 <= command["address"] <= 0xFFFF and 0 <= command["data"] <= 0xFFFFFFFF):
         raise CaseError(f"{where}: write needs a 16-bit address and 32-bit data")
     if command["at_us"] <= 0:
@@ -299,8 +299,9 @@ def _check_case(case, path):
                         f"which a tracker case cannot take")
     if case["late"] and case["tracker"] != "on":
         raise CaseError(f"{path}: expect late needs tracker on")
-    if any(command["kind"] == "read" for command in case["commands"]) and case["tracker"] != "on":
-        raise CaseError(f"{path}: command read needs tracker on")
+    if any(command["kind"] == "read" and command["address"] != PAYLOAD_DONE
+           for command in case["commands"]) and case["tracker"] != "on":
+        raise CaseError(f"{path}: command read of a tracker or terrain register needs tracker on")
 
 
 def parse_modes(text, path):
@@ -546,6 +547,8 @@ TERRAIN_STATUS   = 0x0060
 TRACK_LATE       = 0x0064
 TERRAIN_FAULT    = 0x0068
 TRACK_STATE      = 0x0200
+PAYLOAD_DONE     = 0x00B0
+PAYLOAD_KINDS    = {0x03: 0, 0x06: 1, 0x04: 2, 0x05: 3}
 
 
 def frame_us(payload):
@@ -695,6 +698,23 @@ class Timeline:
         self.busy = []
         self.lines = []
         self.events = {}
+        self.payloads = []
+        self.core_resets = []
+
+    def payload_done(self, time_us):
+        """PAYLOAD_DONE read by a frame ending at time_us.
+
+        A register frame is made once every payload frame ahead of it has
+        been stored, so the read counts every payload frame that ended
+        before it since the last core reset.
+        """
+        cleared = max([reset for reset in self.core_resets if reset < time_us], default=None)
+        value = 0
+        for end_us, opcode in self.payloads:
+            if end_us < time_us and (cleared is None or end_us > cleared):
+                shift = 8 * PAYLOAD_KINDS[opcode]
+                value = (value & ~(0xFF << shift)) | ((((value >> shift) & 0xFF) + 1) & 0xFF) << shift
+        return value
 
     def occupy(self, first_us, last_us, what):
         for begin, end, other in self.busy:
@@ -710,6 +730,8 @@ class Timeline:
 
     def frame(self, time_us, opcode, payload, what, checked=True):
         self.occupy(time_us - frame_us(payload), time_us, what)
+        if opcode in PAYLOAD_KINDS:
+            self.payloads.append((time_us, opcode))
         if checked:
             conflict = step_conflict(time_us, self.steps, self.case, opcode == OPCODE_WRITE)
             if conflict is not None:
@@ -1125,6 +1147,8 @@ def expand(case_path, out_dir, quiet=False):
     for opcode, payload in setup:
         timeline.apply(-COMMAND_APPLY_US, ("frame", opcode, payload) if opcode != OPCODE_WRITE
                        else ("register", hist.TRACK_ENABLE, case["track_enable"]))
+        if opcode in PAYLOAD_KINDS:
+            timeline.payloads.append((-PRELINK_US, opcode))
     for fault in case["faults"]:
         if fault["kind"] != "reset":
             continue
@@ -1132,6 +1156,7 @@ def expand(case_path, out_dir, quiet=False):
         timeline.occupy(time_us - WRITE_US, time_us, f"reset {fault['domain']} frame")
         if fault["domain"] != "core":
             continue
+        timeline.core_resets.append(time_us)
         time_us += REWRITE_WAIT_US
         for address, data in writes:
             time_us += WRITE_US
@@ -1257,7 +1282,10 @@ def expand(case_path, out_dir, quiet=False):
         for line in timeline.lines:
             handle.write(line + "\n")
         for time_us, address in sorted(read_plan):
-            data, mask = reads_at(loop, time_us, address)
+            if address == PAYLOAD_DONE:
+                data, mask = timeline.payload_done(time_us), 0xFFFFFFFF
+            else:
+                data, mask = reads_at(loop, time_us, address)
             handle.write(f"read {time_us:.3f} {address:04X} {data:08X} {mask:08X}\n")
         if loop is not None:
             handle.write(f"read end {TABLE_STATUS:04X} {loop.table_status():08X} FFFFFFFF\n")
@@ -1451,6 +1479,7 @@ def place_flash_frames(case, timeline):
         timeline.occupy(time_us - frame_us(payload), time_us,
                         f"flash frame {command['sub']:02X} at {time_us:.1f} us")
         timeline.lines.append(f"at {time_us:.3f} {OPCODE_FLASH:02X} {payload.hex().upper()}")
+        timeline.payloads.append((time_us, OPCODE_FLASH))
         replies.append((time_us, command["sub"], words))
     return board, replies
 

@@ -11,6 +11,9 @@ module cmd_rx (
   output logic [15:0] reg_addr,
   output logic [31:0] reg_wr_data,
   input  logic [31:0] reg_rd_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] payload_done,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic        hk_valid,
   input  logic        hk_ready,
@@ -140,6 +143,8 @@ module cmd_rx (
   logic         stream_length_ok;
   logic [1:0]   slot_full;
   logic         write_slot;
+  logic         register_room;
+  logic [3:0]   accepted;
 
   assign stream_frame     = opcode == OP_TILE || opcode == OP_NAVIGATION || opcode == OP_FLASH || opcode == OP_TABLE;
 
@@ -211,7 +216,9 @@ module cmd_rx (
             if ({crc_high, byte_data} != crc) begin
               crc_error <= 1'b1;
             end else if ((opcode == OP_WRITE && length == 8'd6) || (opcode == OP_READ && length == 8'd2)) begin
-              frame_good <= 1'b1;
+              // four register frames already held behind payloads
+              if (register_room) frame_good <= 1'b1;
+              else               crc_error  <= 1'b1;
             end else if (!(stream_frame && stream_length_ok)) begin
               opcode_error <= 1'b1;
             end else if (payload_room) begin
@@ -254,7 +261,13 @@ module cmd_rx (
   logic       buf_first;
   logic       buf_last;
 
-  assign read_more   = slot_full[read_slot] && read_index != slot_length[read_slot];
+  // A frame that arrived after the oldest held register frame stays in its
+  // buffer until that access is made, so no later payload can be counted
+  // before it.
+  logic [3:0] slot_sequence [2];
+  logic       slot_behind;
+
+  assign read_more   = slot_full[read_slot] && read_index != slot_length[read_slot] && !slot_behind;
   assign read_enable = read_more && (!buf_valid || buf_ready);
 
   always_ff @(posedge clk) begin
@@ -273,10 +286,11 @@ module cmd_rx (
       buf_opcode <= '0;
     end else begin
       if (payload_good) begin
-        slot_full[write_slot]   <= 1'b1;
-        slot_opcode[write_slot] <= opcode;
-        slot_length[write_slot] <= length;
-        write_slot              <= !write_slot;
+        slot_full[write_slot]     <= 1'b1;
+        slot_opcode[write_slot]   <= opcode;
+        slot_length[write_slot]   <= length;
+        slot_sequence[write_slot] <= accepted;
+        write_slot                <= !write_slot;
       end
 
       if (buf_valid && buf_ready) buf_valid <= 1'b0;
@@ -287,7 +301,7 @@ module cmd_rx (
         buf_first   <= read_index == 8'd0;
         buf_last    <= read_index + 8'd1 == slot_length[read_slot];
         read_index <= read_index + 8'd1;
-      end else if (slot_full[read_slot] && !read_more && (!buf_valid || buf_ready)) begin
+      end else if (slot_full[read_slot] && read_index == slot_length[read_slot] && (!buf_valid || buf_ready)) begin
         slot_full[read_slot] <= 1'b0;
         read_slot            <= !read_slot;
         read_index           <= '0;
@@ -309,10 +323,78 @@ module cmd_rx (
   );
 
   // ==========================================================================
+  // Arrival order
+  // ==========================================================================
+  // accepted counts payload frames into the buffers, stored counts those
+  // that PAYLOAD_DONE has counted, both modulo 16. The register file's
+  // counts are registered here before any logic, because the file sits on
+  // the far side of the die.
+  logic [15:0] done_seen;
+  logic [3:0]  stored;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted  <= '0;
+      done_seen <= '0;
+      stored    <= '0;
+    end else begin
+      if (payload_good) accepted <= accepted + 4'd1;
+      done_seen <= {payload_done[27:24], payload_done[19:16], payload_done[11:8], payload_done[3:0]};
+      stored    <= done_seen[3:0] + done_seen[7:4] + done_seen[11:8] + done_seen[15:12];
+    end
+  end
+
+  // Held register frames, oldest at the head. Each keeps the count of
+  // payload frames accepted before it and is made once that many are stored.
+  logic [48:0] held_frame [4];
+  logic [3:0]  held_mark  [4];
+  logic [1:0]  held_head;
+  logic [1:0]  held_tail;
+  logic [2:0]  held_count;
+  logic        held_issue;
+  logic        direct_issue;
+  logic        read_pending;
+  logic [1:0]  read_wait;
+  logic [3:0]  head_distance;
+
+  // Accesses are kept 4 cycles apart, because a read reply takes its
+  // address from reg_addr 3 cycles after the read starts.
+  logic access_quiet;
+
+  assign access_quiet  = !reg_wr_en && !reg_rd_en && read_wait == 2'd0;
+  assign register_room = held_count != 3'd4;
+  assign held_issue    = held_count != 3'd0 && stored == held_mark[held_head] && access_quiet;
+  assign direct_issue  = frame_good && held_count == 3'd0 && stored == accepted && access_quiet;
+  assign head_distance = held_mark[held_head] - slot_sequence[read_slot] - 4'd1;
+  assign slot_behind   = held_count != 3'd0 && head_distance >= 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_head  <= '0;
+      held_tail  <= '0;
+      held_count <= '0;
+    end else begin
+      if (frame_good && !direct_issue) begin
+        held_frame[held_tail] <= {opcode == OP_WRITE, payload};
+        held_mark[held_tail]  <= accepted;
+        held_tail             <= held_tail + 2'd1;
+      end
+      if (held_issue) held_head <= held_head + 2'd1;
+
+      case ({frame_good && !direct_issue, held_issue})
+        2'b10:   held_count <= held_count + 3'd1;
+        2'b01:   held_count <= held_count - 3'd1;
+        default: ;
+      endcase
+    end
+  end
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
-  logic read_pending;
-  logic [1:0]  read_wait;
+  logic [48:0] access;
+
+  assign access = held_issue ? held_frame[held_head] : {opcode == OP_WRITE, payload};
 
   always_ff @(posedge clk) begin
     reg_wr_en <= 1'b0;
@@ -326,13 +408,13 @@ module cmd_rx (
     end else begin
       read_wait    <= {read_wait[0], reg_rd_en};
       read_pending <= read_wait[1];
-      if (frame_good) begin
-        if (opcode == OP_WRITE) begin
-          reg_addr    <= payload[47:32];
-          reg_wr_data <= payload[31:0];
+      if (held_issue || direct_issue) begin
+        if (access[48]) begin
+          reg_addr    <= access[47:32];
+          reg_wr_data <= access[31:0];
           reg_wr_en   <= 1'b1;
         end else begin
-          reg_addr  <= payload[15:0];
+          reg_addr  <= access[15:0];
           reg_rd_en <= 1'b1;
         end
       end

@@ -62,7 +62,9 @@ module registers (
   input  logic [31:0]       i2c_errors,
   input  logic [31:0]       i2c_status,
   input  logic [31:0]       flash_status,
-  input  logic [7:0][31:0]  tag_drops
+  input  logic [7:0][31:0]  tag_drops,
+  input  logic [3:0]        payload_stored,
+  output logic [31:0]       payload_done
 );
 
   // ==========================================================================
@@ -105,6 +107,7 @@ module registers (
   localparam logic [15:0] ADDR_BAND_HALF     = 16'h0088;
   localparam logic [15:0] ADDR_BAND_ENABLE   = 16'h008C;
   localparam logic [15:0] ADDR_TAG_DROPS     = 16'h0090;
+  localparam logic [15:0] ADDR_PAYLOAD_DONE  = 16'h00B0;
 
   localparam logic [4:0]  OFFSET_WIN_START   = 5'h00;
   localparam logic [4:0]  OFFSET_WIN_MODE    = 5'h04;
@@ -252,6 +255,25 @@ module registers (
   end
 
   // ==========================================================================
+  // Payload frames stored
+  // ==========================================================================
+  // The strobes come from units across the die and are registered before
+  // the counters. The command receiver holds register frames on these
+  // counts, so a read behind a payload always sees it counted.
+  logic [3:0] stored_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored_seen  <= '0;
+      payload_done <= '0;
+    end else begin
+      stored_seen <= payload_stored;
+      for (int kind = 0; kind < 4; kind++)
+        if (stored_seen[kind]) payload_done[8 * kind +: 8] <= payload_done[8 * kind +: 8] + 8'd1;
+    end
+  end
+
+  // ==========================================================================
   // Reads, three cycles after rd_en
   // ==========================================================================
   // The address is registered, each group of the map is selected into a
@@ -372,6 +394,7 @@ module registers (
       ADDR_TERRAIN_FAULT: global_value = terrain_fault;
       ADDR_BAND_HALF:     global_value = {12'd0, band_half};
       ADDR_BAND_ENABLE:   global_value = {24'd0, band_enable};
+      ADDR_PAYLOAD_DONE:  global_value = payload_done;
       default: ;
     endcase
   end

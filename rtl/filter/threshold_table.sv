@@ -21,7 +21,8 @@ module threshold_table (
     input  logic [1:0][31:0] kernel,
     input  logic [1:0][2:0]  centre,
 
-    output logic [31:0]      table_status
+    output logic [31:0]      table_status,
+    output logic             table_stored
 );
 
     localparam int          BLOCKS      = threshold_init::BLOCKS;
@@ -153,6 +154,31 @@ module threshold_table (
             end
         end
     end
+
+    // Frame stored, the cycle after its last word is written to both
+    // copies. A last word past the mode's table is dropped, so such a frame
+    // is stored once its last byte is taken.
+    logic       last_write;
+    logic       last_kept;
+    logic [1:0] stored_stage;
+
+    assign last_kept = position == WORD_LOW && write_index < MODE_WORDS;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            last_write   <= 1'b0;
+            stored_stage <= '0;
+        end else begin
+            if (take_byte && pl_last)
+                last_write <= last_kept && !pl_first;
+            else if (issue_write)
+                last_write <= 1'b0;
+            stored_stage <= {stored_stage[0], (issue_write && last_write) ||
+                                              (take_byte && pl_last && !(last_kept && !pl_first))};
+        end
+    end
+
+    assign table_stored = stored_stage[1];
 
     // ========================================================================
     // Kernel words

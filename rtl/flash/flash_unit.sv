@@ -34,7 +34,8 @@ module flash_unit #(
   // verilator lint_on UNUSEDSIGNAL
   output logic        programn_n,
 
-  output logic [31:0] flash_status
+  output logic [31:0] flash_status,
+  output logic        frame_taken
 );
 
   localparam logic [7:0]  FLASH_OPCODE = 8'h05;
@@ -184,6 +185,11 @@ module flash_unit #(
                                  (state == ST_IDLE && !pl_first));
   assign fr_valid     = reply_valid && !rst;
   assign take_byte    = our_byte && pl_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) frame_taken <= 1'b0;
+    else     frame_taken <= take_byte && pl_last;
+  end
 
   // Protection read from BP2:0 and TB with SEC and CMP clear. The golden
   // region is locked when the protected lower part reaches UPDATE_BASE.

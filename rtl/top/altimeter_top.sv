@@ -153,6 +153,8 @@ module altimeter_top #(
   logic [15:0]       reg_addr;
   logic [31:0]       reg_wr_data;
   logic [31:0]       reg_rd_data;
+  logic [3:0]        payload_stored;
+  logic [31:0]       payload_done;
 
   registers u_regs (
     .clk             (core_clk),
@@ -211,7 +213,9 @@ module altimeter_top #(
     .i2c_errors      (i2c_errors),
     .i2c_status      (i2c_status),
     .flash_status    (flash_status),
-    .tag_drops       (tag_drops)
+    .tag_drops       (tag_drops),
+    .payload_stored  (payload_stored),
+    .payload_done    (payload_done)
   );
 
   for (genvar beam = 0; beam < 8; beam++) begin : g_link_status
@@ -241,6 +245,7 @@ module altimeter_top #(
     .reg_addr    (reg_addr),
     .reg_wr_data (reg_wr_data),
     .reg_rd_data (reg_rd_data),
+    .payload_done (payload_done),
     .hk_valid    (hk_valid),
     .hk_ready    (hk_ready),
     .hk_addr     (hk_addr),
@@ -294,6 +299,15 @@ module altimeter_top #(
       default:  pl_ready = stage_ready[0];
     endcase
   end
+
+  // Frames stored by the units, in PAYLOAD_DONE order. Each strobe leaves
+  // a flop in its unit and enters one in the register file.
+  logic tile_stored;
+  logic table_stored;
+  logic navigation_taken;
+  logic flash_taken;
+
+  assign payload_stored = {flash_taken, navigation_taken, table_stored, tile_stored};
 
   // One input stage beside each payload unit. The units lie apart on the
   // die, so the ready back to the command receiver comes from a register.
@@ -635,7 +649,8 @@ module altimeter_top #(
     .pl_last      (table_pl_last),
     .kernel       (kernel),
     .centre       (centre),
-    .table_status (table_status)
+    .table_status (table_status),
+    .table_stored (table_stored)
   );
 
   // ==========================================================================
@@ -667,7 +682,9 @@ module altimeter_top #(
     .prior_last     (prior_last),
     .prior_bad      (prior_bad),
     .terrain_status (terrain_status),
-    .terrain_fault  (terrain_fault)
+    .terrain_fault  (terrain_fault),
+    .tile_stored    (tile_stored),
+    .navigation_taken (navigation_taken)
   );
 
   tracker_bank u_track (
@@ -738,7 +755,8 @@ module altimeter_top #(
     .flash_io_oe  (flash_io_oe),
     .flash_io_in  (flash_io),
     .programn_n   (programn_release),
-    .flash_status (flash_status)
+    .flash_status (flash_status),
+    .frame_taken  (flash_taken)
   );
 
   for (genvar pin = 0; pin < 4; pin++) begin : g_flash_io

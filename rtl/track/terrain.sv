@@ -24,7 +24,9 @@ module terrain (
     output logic [23:0]      prior_last,
     output logic             prior_bad,
     output logic [31:0]      terrain_status,
-    output logic [31:0]      terrain_fault
+    output logic [31:0]      terrain_fault,
+    output logic             tile_stored,
+    output logic             navigation_taken
 );
 
     localparam logic [7:0]  OP_TILE       = 8'h03;
@@ -93,6 +95,19 @@ module terrain (
         end
     end
 
+    // Frame stored, the cycle after its last post is written
+    logic last_post;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            last_post   <= 1'b0;
+            tile_stored <= 1'b0;
+        end else begin
+            last_post   <= take && pl_opcode == OP_TILE && pl_last;
+            tile_stored <= last_post;
+        end
+    end
+
     // The written bits follow the tile RAM, which a core reset leaves as it
     // is, so they take their power-up value from GSR and have no reset.
     // verilator lint_off PROCASSINIT
@@ -119,6 +134,11 @@ module terrain (
     logic             start;
 
     assign nav_done = take && pl_opcode == OP_NAVIGATION && pl_last;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) navigation_taken <= 1'b0;
+        else          navigation_taken <= nav_done;
+    end
 
     always_ff @(posedge core_clk) begin
         if (take && pl_opcode == OP_NAVIGATION && index < 8'd19)

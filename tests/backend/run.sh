@@ -108,9 +108,11 @@ swap() {
 # ============================================================================
 declare -a labels wants logs
 
+# BACKEND_JOBS caps the jobs running at once on a shared machine, 0 for none
 job() {
   local label=$1 want=$2 log=$3
   labels+=("$label"); wants+=("$want"); logs+=("$log")
+  while [ "${BACKEND_JOBS:-0}" -gt 0 ] && [ "$(jobs -rp | wc -l)" -ge "${BACKEND_JOBS:-0}" ]; do sleep 1; done
 }
 
 # unit tests
@@ -128,6 +130,14 @@ payload_sources="$(pick rtl/common/sync2.sv sync2.sv) rtl/common/skid_buffer.sv 
   result_of $build/payload/run.log > $build/payload/run.log.outcome
 } &
 job "tb_cmd_payload (Icarus)" pass $build/payload/run.log
+
+order_sources="$(pick rtl/common/sync2.sv sync2.sv) rtl/common/skid_buffer.sv rtl/backend/crc16.sv rtl/backend/cmd_rx.sv rtl/backend/registers.sv"
+{
+  build_icarus $build/order tb_cmd_order $order_sources tests/backend/tb_cmd_order.sv &&
+    run $build/order/run.log vvp -n $build/order/tb_cmd_order.vvp
+  result_of $build/order/run.log > $build/order/run.log.outcome
+} &
+job "tb_cmd_order (Icarus)" pass $build/order/run.log
 
 phase_sources="$(pick rtl/common/sync2.sv sync2.sv) $(pick rtl/common/reset_sync.sv reset_sync.sv) rtl/common/reset_tree.sv sim/prims/ehxplll.sv rtl/top/clock_reset.sv"
 {
@@ -289,6 +299,26 @@ dir=$build/mutants/payloadroom
   result_of $dir/run.log > $dir/run.log.outcome
 } &
 job "mutant: third payload frame taken with both buffers held caught by tb_cmd_payload" fail $dir/run.log
+
+# register frames made at their end whatever payload is still held
+copy=$(mutant nohold rtl/backend/cmd_rx.sv "frame_good && held_count == 3'd0 && stored == accepted && access_quiet" "frame_good && held_count == 3'd0 && access_quiet") || copy=missing
+dir=$build/mutants/nohold
+{
+  build_icarus $dir tb_cmd_order $(swap "$order_sources" rtl/backend/cmd_rx.sv "$copy") tests/backend/tb_cmd_order.sv &&
+    run $dir/run.log vvp -n $dir/tb_cmd_order.vvp
+  result_of $dir/run.log > $dir/run.log.outcome
+} &
+job "mutant: register frame not held behind a payload caught by tb_cmd_order" fail $dir/run.log
+
+# PAYLOAD_DONE counted on the strobe as it arrives, one cycle early
+copy=$(mutant earlycount rtl/backend/registers.sv "if (stored_seen[kind])" "if (payload_stored[kind])") || copy=missing
+dir=$build/mutants/earlycount
+{
+  build_icarus $dir tb_cmd_order $(swap "$order_sources" rtl/backend/registers.sv "$copy") tests/backend/tb_cmd_order.sv &&
+    run $dir/run.log vvp -n $dir/tb_cmd_order.vvp
+  result_of $dir/run.log > $dir/run.log.outcome
+} &
+job "mutant: PAYLOAD_DONE counted a cycle early caught by tb_cmd_order" fail $dir/run.log
 
 copy=$(mutant noreload rtl/top/clock_reset.sv ".PHASELOADREG  (phase_load)," ".PHASELOADREG  (1'b0),") || copy=missing
 dir=$build/mutants/noreload

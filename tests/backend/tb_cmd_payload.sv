@@ -36,6 +36,7 @@ module tb_cmd_payload;
     .reg_addr    (reg_addr),
     .reg_wr_data (reg_wr_data),
     .reg_rd_data (32'd0),
+    .payload_done (32'd0),
     .hk_valid    (hk_valid),
     .hk_ready    (1'b1),
     .hk_addr     (hk_addr),

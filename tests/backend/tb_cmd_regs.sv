@@ -41,6 +41,8 @@ module tb_cmd_regs;
   logic [7:0][31:0] tag_drops;
   logic [19:0]      band_half;
   logic [7:0]       band_enable;
+  logic [3:0]       payload_stored = '0;
+  logic [31:0]      payload_done;
 
   for (genvar b = 0; b < 8; b++) begin : g_beam_inputs
     assign track_views[b] = 32'h4000 + 32'(b);
@@ -60,6 +62,7 @@ module tb_cmd_regs;
     .reg_addr    (reg_addr),
     .reg_wr_data (reg_wr_data),
     .reg_rd_data (reg_rd_data),
+    .payload_done (payload_done),
     .hk_valid    (hk_valid),
     .hk_ready    (hk_ready),
     .hk_addr     (hk_addr),
@@ -123,8 +126,22 @@ module tb_cmd_regs;
     .track_window    (track_views),
     .band_half       (band_half),
     .band_enable     (band_enable),
-    .tag_drops       (tag_drops)
+    .tag_drops       (tag_drops),
+    .payload_stored  (payload_stored),
+    .payload_done    (payload_done)
   );
+
+  // Every replayed frame counts as stored the cycle after its last byte
+  always @(posedge clk) begin
+    payload_stored <= '0;
+    if (pl_valid && pl_last)
+      case (pl_opcode)
+        8'h03:   payload_stored[0] <= 1'b1;
+        8'h06:   payload_stored[1] <= 1'b1;
+        8'h04:   payload_stored[2] <= 1'b1;
+        default: payload_stored[3] <= 1'b1;
+      endcase
+  end
 
   // ==========================================================================
   // Checks, CRC-16 and line driver
@@ -335,7 +352,8 @@ module tb_cmd_regs;
     write_reg(16'h0094, 32'h1234_5678);
     read_reg(16'h0094, value);  check("TAG_DROPS1 ignores writes", value, 32'h5000_0001);
     read_reg(16'h0092, value);  check("unaligned 0x0092", value, 32'hDEADBEEF);
-    read_reg(16'h00B0, value);  check("above TAG_DROPS7", value, 32'hDEADBEEF);
+    read_reg(16'h00B0, value);  check("PAYLOAD_DONE before any payload", value, 32'd0);
+    read_reg(16'h00B4, value);  check("above PAYLOAD_DONE", value, 32'hDEADBEEF);
 
     // RESET pulses one cycle per write
     write_reg(16'h0018, 32'h0000_0002);
@@ -374,6 +392,8 @@ module tb_cmd_regs;
     repeat (20) @(posedge clk);
     check("flash length 0 counted as opcode error", (cmd_errors >> 8) & 32'hFF, 32'd3);
     check_replay("flash length 0", 8'h05, 0);
+    read_reg(16'h00B0, value);
+    check("PAYLOAD_DONE counts three flash frames", value, 32'h0300_0000);
 
     // noise replies_before a flag, then a good frame
     send_byte(8'h55);
