@@ -485,15 +485,14 @@ X13    None      Beam 3 is in BODY with ``left`` at 1 and its last word in   Non
                  equals the old pop of the served beam in every cycle.
 X14    None      ``desc_valid`` is now a register, set one gate after        None                                              Science bench, every case: each ``desc_valid``     Passes
                  ``write_desc`` (commit 3ec604b; first loaded with                                                             and full flag compared in every cycle with its
-                 ``desc_count_next != 0`` in 9c89445). With                                                                    descriptor count. A copy that loads ``desc_valid``
-                 ``desc_count`` at 1, a descriptor written and one taken in                                                    from the present count fails it in case ``reset``
-                 the same cycle leave the count at 1 and ``desc_valid`` set,                                                    (1,824 errors), while its packets still match the
-                 and the packer finds the new head at ``desc_head`` + 1 in                                                     model, and one that clears it at a count of 2
-                 its next PICK. A take alone clears ``desc_valid`` at the                                                      fails cases ``burst`` and ``random``
-                 edge where the old ``desc_count != 0`` fell, and a reset
-                 clears both at the same edge. The full flag of the queue
-                 follows the same rule. Both registers always equal the old
-                 compares.
+                 ``desc_count_next != 0`` in 9c89445). With ``desc_count``                                                     descriptor count. A copy that loads
+                 at 1, a descriptor written and one taken in the same cycle                                                    ``desc_valid`` from the present count fails it in
+                 leave the count at 1 and ``desc_valid`` set, and the                                                          case ``reset`` (1,824 errors), while its packets
+                 packer finds the new head at ``desc_head`` + 1 in its next                                                    still match the model, and one that clears it at
+                 PICK. A take alone clears ``desc_valid`` at the edge where                                                    a count of 2 fails cases ``burst`` and ``random``
+                 the old ``desc_count != 0`` fell, and a reset clears both
+                 at the same edge. The full flag of the queue follows the
+                 same rule. Both registers always equal the old compares.
 X15    None      A served beam's FIFO runs empty in BODY. A descriptor is    None. ``side_rst`` must never be set without      Science bench: BODY cycles with ``load`` high and  Passes
                  written with the last tag word of its packet at edge e,     ``core_rst`` of the packer. Note that the port    no word of the served beam counted in every case,
                  and that word reaches the FIFO output by e+2.               name suggests a side reset of its own, which no   0 in all eight. Top-level ``tags_reset_core``.

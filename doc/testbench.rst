@@ -734,9 +734,8 @@ Case              Shows                                                         
                   flagged or correct, the right side counts on                    N4
 ``reset_core``    Core reset in mid-sum: stale counts never appear, the first     R2, R4, N1
                   sum after it is flagged
-reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back     H14
-                  to the cleared register, checked before the reset and at
-                  the end
+reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back      H14
+                  the cleared register, checked before the reset and at the end
 ``reset_sdram``   SDRAM domain reset in mid-traffic, packets stay whole           R2, N1
 ``reset_dhb``     DHB domain reset in mid-traffic, interrupted packet resent      R2, N1, R13
 ``reset_left``    Left side reset alone, right side counts on                     R2, N4

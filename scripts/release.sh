@@ -19,7 +19,7 @@ fi
 # Packages, as for CI, and rumur for the protocol models
 apt-get update -qq
 DEBIAN_FRONTEND=noninteractive apt-get install -y -qq make g++ ccache rumur > /dev/null
-python3 -m pip install -q --disable-pip-version-check pytest numpy
+python3 -m pip install -q --disable-pip-version-check pytest numpy docutils
 for tool in yosys nextpnr-ecp5 ecppack verilator iverilog rumur python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL release: missing tool $tool"
