@@ -95,11 +95,13 @@ long-stall:
 tag-stop:
 	bash tests/backend/tag_stop.sh
 
+RATE_SCENE ?= empty
+
 science-rate:
-	bash tests/science/rate.sh
+	RATE_SCENE=$(RATE_SCENE) bash tests/science/rate.sh
 
 science-rate-long:
-	RATE_SUMS=20 bash tests/science/rate.sh
+	RATE_SCENE=$(RATE_SCENE) RATE_SUMS=20 bash tests/science/rate.sh
 
 icarus:
 	bash tests/icarus/run.sh

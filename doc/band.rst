@@ -134,38 +134,73 @@ no mark of it. Only the sum's record shows the fault.
 ----------------
 
 At full daytime background every link slot carries a TAG, 2,999 per 50 us
-shot spread evenly over the shot's 800,000 tag units. A band of ``2H``
-units therefore holds ``2,999 x 2H / 800,000`` tags per shot on every
-beam, in lock and in acquisition alike. The science rate of
-120 Mb/s includes every word on the lanes. A tag packet of ``n`` tags
-takes ``n + 5`` lane words: the sync word, two header words, word 2 and
-the CRC. Records and housekeeping share the rate. A record takes 10 + K
-lane words, counted with K = 3 to leave room for the third surface, and a
-periodic housekeeping packet 28 words once a second.
+shot spread over the shot's 800,000 tag units. The band is sized for the
+acceptance condition with three surfaces in it: 0.5 signal photons per shot
+on each surface (``S`` = 1.5 per shot) beside that background. A signal
+photon takes the slot of a background tag, so each shot holds 2,999 - S
+background tags spread evenly and a band of ``2H`` units holds
+``S + (2,999 - S) x 2H / 800,000`` tags per shot on every beam, in lock
+and in acquisition alike.
 
-The rate at the default band (``H`` = 3,040, 190 ns) and the default sum of
-100 shots is derived in the following table.
+The science rate of 120 Mb/s includes every word on the lanes. A tag
+packet of ``n`` tags takes ``n + 5`` lane words: the sync word, two header
+words, word 2 and the CRC. The tags of a sum are Poisson with a mean near
+2,280, so a sum needs a tenth packet whenever it holds more than 2,295
+tags, and the mean packet count is taken over that distribution. Records
+and housekeeping share the rate. A record takes 10 + K lane words, counted
+with K = 3 in every record, and the periodic housekeeping report 28 words
+once a second. Dumps are off by default (``DUMP_MASK`` 0).
 
-==================================  =======================================  =============
-Quantity                            Derivation                               Value
-==================================  =======================================  =============
-Tags in the band per shot           2,999 x 6,080 / 800,000                  22.79
-Tags per sum and beam               100 x 22.79                              2,279.2
-Tag packets per sum and beam        2,279.2 / 255, rounded up                9
-Tag lane words per sum and beam     2,279.2 + 9 x 5                          2,324.2
-Sums per second                     8 beams x 20 kHz / 100                   1,600
-Tag packets                         2,324.2 x 1,600 x 32 bits                119.00 Mb/s
-Records                             13 words x 1,600 x 32 bits               0.67 Mb/s
-Periodic housekeeping               28 words x 32 bits per second            0.001 Mb/s
-Total                                                                        119.67 Mb/s
-Left for register replies           120 - 119.67 Mb/s, 6 lane words each     1,700 per s
-==================================  =======================================  =============
+The rate at the default band (``H`` = 2,840, 177.5 ns) and the default sum
+of 100 shots is derived in the following table.
 
-A half width of 3,050 passes 120 Mb/s, so 3,040 is the widest multiple of
-ten that fits. The band is 380 ns wide, 57 m of range, about 760 locked
-bins around the predicted ground. At the shortest sum of 12 shots the
-records and the packets cut at each sum close raise the total to 126.5
-Mb/s, still well inside the 400 Mb/s of the output lanes.
+==================================  ===========================================  =============
+Quantity                            Derivation                                   Value
+==================================  ===========================================  =============
+Signal photons in the band          3 surfaces x 0.5 per shot                    1.5 per shot
+Background tags in the band         2,997.5 x 5,680 / 800,000                    21.28 per shot
+Tags in the band                    1.5 + 21.28                                  22.78 per shot
+Tags per sum and beam               100 x 22.78                                  2,278.2
+Tag packets per sum and beam        9, and a tenth in the 35.8% of sums          9.36
+                                    above 2,295 tags
+Tag lane words per sum and beam     2,278.2 + 9.36 x 5                           2,325.0
+Sums per second                     8 beams x 20 kHz / 100                       1,600
+Tag packets                         2,325.0 x 1,600 x 32 bits                    119.04 Mb/s
+Records, K = 3                      13 words x 1,600 x 32 bits                   0.67 Mb/s
+Periodic housekeeping               28 words x 32 bits per second                0.001 Mb/s
+Total                                                                            119.71 Mb/s
+Margin                              120 - 119.71 Mb/s                            0.29 Mb/s
+==================================  ===========================================  =============
+
+``H`` is the widest multiple of ten that keeps the mean at or below
+120 Mb/s. A half width of 2,850 gives 120.11 Mb/s. The margin of 0.29
+Mb/s carries about 1,500 register replies per second of 6 lane words
+each. It is 1.5 standard deviations of a 100 ms mean, which the Poisson
+count of the band spreads by 0.20 Mb/s, so about 7% of 100 ms intervals
+have a mean above 120 Mb/s. The band is 355 ns wide, 53 m of range, about
+710 locked bins around the predicted ground. At the shortest sum of 12
+shots the records and the packets cut at each sum close raise the total to
+126.2 Mb/s, still well inside the 400 Mb/s of the output lanes.
+
+The band rate of the synthetic scenes at this half width is listed in the
+following table. All their surfaces lie inside the band.
+
+==========================  ==========================  ==============
+Scene                       Signal photons in the band  Total
+==========================  ==========================  ==============
+``empty``                   0                           111.98 Mb/s
+``flat``                    0.5 per shot                114.53 Mb/s
+``canopy``                  1.0 per shot                117.09 Mb/s
+``layers``                  1.5 per shot                119.71 Mb/s
+==========================  ==========================  ==============
+
+The two-sum rate runs at this half width measured 112.86, 114.83, 117.33
+and 119.90 Mb/s on the four scenes with every record counted at 13 words
+(Science Path and Command Link, section 7.5).
+
+The earlier half width of 3,040 was sized on the background alone. It
+gives 119.76 Mb/s on the empty scene, and 122.40, 124.99 and 127.55 Mb/s
+with one, two and three surfaces in the band.
 
 4.2 Packet size
 ---------------
@@ -173,7 +208,8 @@ Mb/s, still well inside the 400 Mb/s of the output lanes.
 The limit of 255 tags makes the payload at most 256 words, half the
 512-word FIFO of a beam, so a complete packet and the next one fit
 together. The overhead is then 5 words in 260 (1.9%). A limit of 127 would
-cost 3.8% and take the widest fitting band down to about 2,985.
+cost 3.8%, 2.3 Mb/s at the default band, and take the widest fitting band
+down to about 2,785.
 
 4.3 FIFO and wait
 -----------------
@@ -188,7 +224,7 @@ The tolerable wait is derived in the following table.
 Quantity                                   Derivation                       Value
 =========================================  ===============================  ==============
 Room behind a complete packet              514 - 255                        259 tags
-Wait at full background                    259 / 22.79 per shot x 50 us     568 us
+Wait at full background                    259 / 22.78 per shot x 50 us     568 us
 Whole link in the band                     60 M/s / 90 MHz                  0.67 tags per
                                                                             cycle
 Wait with the whole link in the band       259 / 0.67                       389 cycles
@@ -203,10 +239,48 @@ the next fills, so that beam loses nothing as long as the port gives it a
 packet within 389 cycles of its completion. All eight beams can never be
 carried at that rate, because 8 x 60 M tags/s is far beyond the ring and
 the lanes, and the FIFOs then fill and drop. At full daytime background
-the tags take about 4% of the port, and a packet can wait 568 us, longer
+and three surfaces the tags take about 4% of the port, and a packet can wait 568 us, longer
 than any dump (23 us) or record hold of the packetizer. A slower
 packetizer fills the FIFOs, the tags that find them full are dropped and
 counted, and the histogram path is never stalled.
+
+4.4 Stronger returns
+--------------------
+
+Stronger returns than the acceptance condition raise the rate above 120
+Mb/s, because every signal photon in the band adds a tag. The rate with
+three surfaces at the default band is given in the following table.
+
+===================  ===============  ============  ============  =================  ===============
+Photons per shot     Tags in the      Total         Excess over   Ring full, DHB     DHB stall
+and surface          band per shot                  120 Mb/s      at 120 Mb/s        ridden out
+===================  ===============  ============  ============  =================  ===============
+0.5                  22.78            119.71 Mb/s   none          never              3.29 s
+1                    24.27            127.50 Mb/s   7.50 Mb/s     52.6 s             3.09 s
+2                    27.25            143.02 Mb/s   23.02 Mb/s    17.1 s             2.76 s
+4                    33.21            174.15 Mb/s   54.15 Mb/s    7.3 s              2.26 s
+===================  ===============  ============  ============  =================  ===============
+
+The design carries these rates up to the ring. At 4 photons the tags take
+about 6% of the packetizer port, a packet can wait 390 us before its FIFO
+fills, and the SDRAM carries 21.8 MB/s of writes and as much of reads
+against about 280 MB/s. The output lanes carry
+400 Mb/s, so nothing is lost while the DHB takes every word.
+
+The ring is what limits a DHB that takes only its specified 120 Mb/s on
+average. The excess then stays in the ring, which refuses tag packets once
+the fill would pass 47 MiB (394.3 Mbit, Interface Specification, section
+6.2). From an empty ring that takes 394.3 Mbit divided by the excess, as
+listed under "Ring full" above. From then on tag packets are refused at
+the excess rate and counted in ``RING_DROPPED`` and in word 1 of the next
+header, while records and housekeeping keep the last 1 MiB. A DHB stall
+is ridden out for 394.3 Mbit divided by the whole rate before tag packets
+are refused, as listed in the last column. The 3 s of the requirement are held up to
+about 1.25 photons per shot and surface with three surfaces in the band. A
+narrower ``BAND_HALF`` brings the rate back to 120 Mb/s where stronger
+returns are expected, by about 133 tag units for every further signal
+photon per shot (2,640 at 1 photon per shot and surface, 2,250 at 2 and
+1,450 at 4).
 
 5 Pipeline
 ==========

@@ -915,14 +915,18 @@ within 8 us of an opening MARKER.
 ``tests/science/rate.sh`` measures the science rate of the whole design at
 full daytime background. ``make science-rate`` runs two sums and ``make
 science-rate-long`` runs twenty (100 ms), both outside CI, and
-``RATE_SUMS`` sets any other number. For ``N`` sums the script writes
-``tests/cases/science/rate.case`` into its build folder with ``100 N + 24``
-shots and runs the top-level testbench on it: 3,000 slots per shot on all
-eight beams with a TAG in every slot but the MARKER's (the ``empty`` scene
-at background 1.0), sums of 100 shots, locked windows, ``BAND_ENABLE``
-0xFF at the default ``BAND_HALF`` of 3,040, no dumps and no DHB stall. The
-case keeps the name ``rate`` at every length, so the flops start from the
-same seed. Every histogram is compared with the model at the readout
+``RATE_SUMS`` sets any other number. ``RATE_SCENE`` picks the scene, as an
+environment or make variable (``make science-rate-long
+RATE_SCENE=layers``): ``empty`` (the default), ``flat``, ``canopy`` or
+``layers``, with 0.5 signal photons per shot on each surface. For ``N``
+sums the script writes ``tests/cases/science/rate.case`` into
+``build/science_rate/<scene>/sums_<N>`` with ``100 N + 24`` shots and the
+scene, and runs the top-level testbench on it: 3,000 slots per shot on all
+eight beams with a TAG in every slot but the MARKER's (background 1.0),
+sums of 100 shots, locked windows centred on the scene's ground,
+``BAND_ENABLE`` 0xFF at the default ``BAND_HALF``, no dumps and no DHB
+stall. The case keeps the name ``rate`` at every length and scene, so the
+flops start from the same seed. Every histogram is compared with the model at the readout
 stream (Top-Level Testbench, section 3.1), and every record and tag packet
 on the lanes. Every link carries 60 M words/s, the full link rate.
 
@@ -949,24 +953,37 @@ run when all of the following hold:
 * every listed tag packet and every listed record was matched,
 * nothing is dropped and every lane word belongs to a packet,
 * the bins add up to the total of the interval,
-* the mean lies within three standard deviations of the 119.67 Mb/s
-  derived in the Science Band Selector Specification, section 4.1,
-* from 20 sums on, the mean is at most 120 Mb/s.
+* every record holds 10 to 13 words, and the interval is a whole number
+  of sums,
+* every surface of the scene lies at least 10 ns inside the band at the
+  first and the last shot of the case,
+* the mean, with every record counted at 13 words (K = 3), lies within
+  three standard deviations of the rate derived for the scene's signal in
+  the Science Band Selector Specification, section 4.1,
+* from 20 sums on, that mean is at most 120 Mb/s.
 
 The deviation comes from the Poisson count of the tags in the band, 0.62
-Mb/s over 10 ms and 0.20 Mb/s over 100 ms. Over two sums the mean lies
-above 120 Mb/s for about 30% of all seeds, so the 120 Mb/s limit is
-held only from 20 sums on. The highest window is reported and not
-limited. A missing or unparsed line, a missing bin and a log that ends
-early fail the run. The script first runs the self-test of the checker,
-in which 2 good logs must pass and 12 bad logs must fail (a low rate, tag
-drops, a mean of 120.2 Mb/s over 20 sums, a missing ring fill line, a
-failed case, a missing and a corrupted line of bins, bins that do not add
-up to the total, a sum not read out, a tag packet not matched, a log cut
-short and a missing log).
+Mb/s over 10 ms and 0.20 Mb/s over 100 ms. Over two sums the mean of the
+``layers`` scene lies above 120 Mb/s for about 30% of all seeds, so the
+120 Mb/s limit is held only from 20 sums on, and there it is exceeded by
+about 7% of seeds (section 4.1 of the Science Band Selector
+Specification). The rate of each sum, over its 5 ms of the interval, and
+the highest window are reported and not limited. A missing or unparsed
+line, a missing bin and a log that ends early fail the run. The script
+first runs the self-test of the checker, in which 2 good logs must pass
+and 16 bad logs must fail (a low rate, a good log judged as the ``empty``
+scene, tag drops, a mean of 120.2 Mb/s over 20 sums, a mean of 119.9 Mb/s
+over 20 sums whose 10-word records take it above 120 Mb/s at 13 words,
+records of 14 words, an interval one bin longer than two sums, a missing
+ring fill line, a failed case, a missing and a corrupted line of bins,
+bins that do not add up to the total, a sum not read out, a tag packet
+not matched, a log cut short and a missing log). The canopy must fit the
+default band and fail a half width of 1,500, and the ``cloud`` scene and
+acquisition windows must be refused.
 
-The results of the last runs are given in the following table. The
-20-sum run also has a run record.
+The results of the last runs on the ``empty`` scene at a ``BAND_HALF`` of
+3,040 are given in the following table. The 20-sum run also has a run
+record.
 
 =====================================  ======================  ======================
 Quantity                               2 sums                  20 sums
@@ -1034,6 +1051,26 @@ beam, with locked windows only. They do not cover a DHB stall, dumps,
 register replies, acquisition windows, the ring near its tag limit or
 the shortest sum, and the SDRAM is reached through the board model with
 no flight time variation. Only one seed was run at each length.
+
+The two-sum runs at the default ``BAND_HALF`` of 2,840 on commit 8566fdf
+are given in the following table, one for each scene. The top level
+builds records with up to two surfaces, so the checker counts each record
+at 13 words as the derivation does. Every run passed, with every tag
+packet and record matched and nothing dropped.
+
+===================================  ============  ============  ============  ============
+Quantity                             ``empty``     ``flat``      ``canopy``    ``layers``
+===================================  ============  ============  ============  ============
+Derived rate                         111.98 Mb/s   114.53 Mb/s   117.09 Mb/s   119.71 Mb/s
+Mean on the lanes                    112.71 Mb/s   114.72 Mb/s   117.24 Mb/s   119.85 Mb/s
+Mean with 13-word records            112.86 Mb/s   114.83 Mb/s   117.33 Mb/s   119.90 Mb/s
+First sum                            112.53 Mb/s   114.94 Mb/s   117.51 Mb/s   120.17 Mb/s
+Second sum                           112.88 Mb/s   114.51 Mb/s   116.97 Mb/s   119.52 Mb/s
+Tag packets matched                  160 of 160    160 of 160    160 of 160    166 of 166
+Simulation                           717 s         472 s         478 s         847 s
+===================================  ============  ============  ============  ============
+
+No 20-sum run has been made at this half width.
 
 7.6 Tag limit at full ring size
 -------------------------------

@@ -47,11 +47,12 @@ step() {
 # ============================================================================
 # Long single runs, from the start
 # ============================================================================
-step long-stall        make long-stall &
-step science-rate-long make science-rate-long &
-step tag-stop          make tag-stop &
-step model             make model &
-step acceptance        make acceptance ACCEPTANCE_JOBS=3 &
+step long-stall               make long-stall &
+step science-rate-long        make science-rate-long &
+step science-rate-long-layers make science-rate-long RATE_SCENE=layers &
+step tag-stop                 make tag-stop &
+step model                    make model &
+step acceptance               make acceptance ACCEPTANCE_JOBS=3 &
 
 # ============================================================================
 # Netlist runs beside the CI set, then the remaining simulations

@@ -15,7 +15,7 @@ from . import frontend, hist, packets, science, terrain
 # Case file
 # ----------------------------------------------------------------------------
 
-SCENES = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "empty", "bins")
+SCENES = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "empty", "bins", "layers")
 OWN_SCENES = ("empty", "bins")
 
 SETTINGS = {

@@ -11,7 +11,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------------
 
-SCENES          = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "empty")
+SCENES          = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "empty", "layers")
 
 LIGHT_SPEED     = 299_792_458.0
 TAG_LSB         = 62.5e-12
@@ -42,6 +42,9 @@ CLOUD_THIN_END  = 225.0
 CLIFF_HEIGHT    = 250.0
 CLIFF_SPACING   = 300.0
 CLIFF_OFFSET    = 60.0
+LAYER_CANOPY    = 18.0
+LAYER_SHRUBS    = 6.0
+LAYER_DEPTH     = 0.05
 
 
 def shot_period(slots_per_shot):
@@ -141,7 +144,7 @@ class Scene:
 
         if self.name == "sloped":
             return base + SLOPE_ALONG * (x - self.x0) + SLOPE_ACROSS * (y - self.y0)
-        if self.name == "canopy":
+        if self.name in ("canopy", "layers"):
             return base + 2.0 * np.sin(2.0 * math.pi * x / 200.0 + self.phases[0])
         if self.name == "ocean":
             phase = 2.0 * math.pi * (x / SWELL_LENGTH - seconds / SWELL_PERIOD) + self.phases[0]
@@ -157,6 +160,10 @@ class Scene:
         crown = 4.0 * np.sin(2.0 * math.pi * x / 37.0 + self.phases[1])
         crown = crown + 2.0 * np.sin(2.0 * math.pi * y / 23.0 + self.phases[2])
         return self.ground_height(x, y) + CANOPY_HEIGHT + crown
+
+    @staticmethod
+    def layer_height(kind):
+        return LAYER_CANOPY if kind == "canopy" else LAYER_SHRUBS
 
     def cloud_state(self, x):
         """0 clear, 1 thin (adds a return), 2 thick (hides the ground)."""
@@ -178,6 +185,10 @@ class Scene:
             return []
         if self.name == "canopy":
             return [("canopy", signal, float(self.canopy_top(x, y))), ("ground", signal, ground)]
+        if self.name == "layers":
+            return [("canopy", signal, ground + LAYER_CANOPY),
+                    ("understory", signal, ground + LAYER_SHRUBS),
+                    ("ground", signal, ground)]
         if self.name == "cloud":
             state = self.cloud_state(x)
             top = ground + CLOUD_HEIGHT
@@ -209,6 +220,10 @@ class Scene:
             if self.name == "ocean":
                 heights = heights + rng.normal(0.0, OCEAN_ROUGH, count)
             return heights
+
+        if self.name == "layers" and kind != "ground":
+            top = self.ground_height(px, py) + self.layer_height(kind)
+            return top - rng.exponential(LAYER_DEPTH, count)
 
         if kind == "canopy":
             top = self.canopy_top(px, py)

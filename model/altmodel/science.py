@@ -2,6 +2,7 @@
 # science.py : band selection and tag packet payloads
 # ----------------------------------------------------------------------------
 
+import math
 from typing import NamedTuple
 
 from . import hist, packets
@@ -14,7 +15,7 @@ BINS             = 4096
 WIDTH_ACQUIRE    = 160
 WIDTH_LOCKED     = 8
 HALF_WIDTH_MASK  = 0xFFFFF
-HALF_WIDTH_RESET = 3040
+HALF_WIDTH_RESET = 2840
 ENABLE_RESET     = 0x00
 ENABLE_ALL       = 0xFF
 PACKET_TAGS      = 255
@@ -26,6 +27,10 @@ DROP_MAX         = 0xFF
 # Lane words of one packet outside its tags: sync word, header (2), first
 # shot word and CRC.
 PACKET_OVERHEAD  = 5
+
+# Signal photons per shot in the band that the default band is sized for:
+# three surfaces at 0.5 photons per shot each.
+SIGNAL_IN_BAND   = 1.5
 
 BAND_HALF_WIDTH  = 0x0088
 BAND_ENABLE      = 0x008C
@@ -306,21 +311,31 @@ def edge_tags(events):
 # ----------------------------------------------------------------------------
 
 
-def lane_words_per_sum(tags):
-    """Lane words of the tag packets of one sum holding the given tags."""
-    packets_needed = -(-tags // PACKET_TAGS)
-    return tags + PACKET_OVERHEAD * packets_needed
+def packets_expected(mean_tags):
+    """Mean packet count of one sum whose tag count is Poisson with the given mean."""
+    if mean_tags <= 0:
+        return 0.0
+    last = int(mean_tags + 15 * math.sqrt(mean_tags) + 20)
+    log_mean = math.log(mean_tags)
+    total = 0.0
+    for count in range(1, last + 1):
+        probability = math.exp(count * log_mean - mean_tags - math.lgamma(count + 1))
+        total += probability * -(-count // PACKET_TAGS)
+    return total
 
 
-def science_rate(half_width=HALF_WIDTH_RESET, tags_per_shot=2999, shot_units=800000,
-                 shots_per_sum=100, shot_rate=20000, beams=8, surfaces=3,
+def science_rate(half_width=HALF_WIDTH_RESET, signal=SIGNAL_IN_BAND, tags_per_shot=2999,
+                 shot_units=800000, shots_per_sum=100, shot_rate=20000, beams=8, surfaces=3,
                  housekeeping_words=28, housekeeping_period=1.0):
-    """Lane bits per second at a uniform full background, all overheads in."""
-    tags = shots_per_sum * tags_per_shot * 2 * half_width / shot_units
-    whole = int(tags)
-    fraction = tags - whole
-    words = ((1 - fraction) * lane_words_per_sum(whole)
-             + fraction * lane_words_per_sum(whole + 1))
+    """Mean lane bits per second at a full link, all overheads in.
+
+    signal is the count of signal photons per shot inside the band. Each one
+    takes the slot of a background tag, which lands in the band with the
+    band's share of the shot.
+    """
+    background = (tags_per_shot - signal) * 2 * half_width / shot_units
+    tags = shots_per_sum * (signal + background)
+    words = tags + PACKET_OVERHEAD * packets_expected(tags)
     sums = shot_rate / shots_per_sum
     record_words = 1 + 2 + 5 + 1 + surfaces + 1
     per_second = beams * sums * (words + record_words) + housekeeping_words / housekeeping_period

@@ -2,6 +2,7 @@
 # test_science.py : band selection and tag packet payloads
 # ----------------------------------------------------------------------------
 
+import numpy as np
 import pytest
 
 from altmodel import packets, science
@@ -157,7 +158,15 @@ def test_next_wider_band_step_of_ten_passes_the_rate():
 
 
 def test_rate_counts_every_overhead():
-    # 2,279.24 tags a sum in 9 packets of 5 overhead words, 13-word records
-    tags = 100 * 2999 * 6080 / 800000
-    words = 200 * 8 * (tags + 45 + 13) + 28
+    # 1.5 signal photons and 21.28 background tags a shot in the band, 9.36
+    # packets of 5 overhead words on average, 13-word records
+    tags = 100 * (1.5 + 2997.5 * 5680 / 800000)
+    words = 200 * 8 * (tags + 5 * science.packets_expected(tags) + 13) + 28
     assert science.science_rate() == pytest.approx(words * 32)
+
+
+def test_packet_count_follows_the_poisson_tag_count():
+    assert science.packets_expected(0) == 0
+    assert science.packets_expected(4.5 * 255) == pytest.approx(5, abs=1e-3)
+    counts = np.random.default_rng(5).poisson(2278.2, 200000)
+    assert science.packets_expected(2278.2) == pytest.approx(np.mean(-(-counts // 255)), abs=0.01)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# rate.sh : science rate of the top level at full background
+# rate.sh : science rate of the top level on a full link
 # ----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -10,7 +10,12 @@ if ! [[ "$SUMS" =~ ^[1-9][0-9]*$ ]]; then
   echo "RATE_SUMS must be a whole number of sums, not '$SUMS'"
   exit 1
 fi
-BUILD=${RATE_BUILD:-build/science_rate/sums_$SUMS}
+SCENE=${RATE_SCENE:-empty}
+case "$SCENE" in
+  empty|flat|canopy|layers) ;;
+  *) echo "RATE_SCENE must be empty, flat, canopy or layers, not '$SCENE'"; exit 1 ;;
+esac
+BUILD=${RATE_BUILD:-build/science_rate/$SCENE/sums_$SUMS}
 mkdir -p "$BUILD/selftest"
 
 # ============================================================================
@@ -33,12 +38,14 @@ SHOTS=$((100 * SUMS + 24))
 FROM_US=${RATE_FROM_US:-433.333}
 TO_US=${RATE_TO_US:-$(python3 -c "print(f'{$FROM_US + 5000 * $SUMS:.3f}')")}
 
-# The case keeps the name rate, so every length starts its flops from the
-# same seed.
+# The case keeps the name rate, so every length and scene starts its flops
+# from the same seed.
 mkdir -p "$BUILD/case"
-sed "s/^shots .*/shots          = $SHOTS/" tests/cases/science/rate.case > "$BUILD/case/rate.case"
-if ! grep -qx "shots          = $SHOTS" "$BUILD/case/rate.case"; then
-  echo "no shots line in tests/cases/science/rate.case"
+sed -e "s/^shots .*/shots          = $SHOTS/" -e "s/^scene .*/scene          = $SCENE/" \
+  tests/cases/science/rate.case > "$BUILD/case/rate.case"
+if ! grep -qx "shots          = $SHOTS" "$BUILD/case/rate.case" ||
+   ! grep -qx "scene          = $SCENE" "$BUILD/case/rate.case"; then
+  echo "no shots or scene line in tests/cases/science/rate.case"
   exit 1
 fi
 
@@ -55,4 +62,4 @@ TB_BUILD=$BUILD TB_CASES=$BUILD/cases TB_RTL_LIST=$BUILD/files.f TB_JOBS=1 \
   bash tests/tb/run.sh "$BUILD/case/rate.case"
 
 grep -E '^RATE|^INFO (dhb|readout)|passed, .* failed$|^exit status' "$BUILD/logs/rate.log" | grep -v '^RATE bin '
-python3 tests/science/rate_check.py --sums "$SUMS" "$BUILD/logs/rate.log"
+python3 tests/science/rate_check.py --sums "$SUMS" --case "$BUILD/case/rate.case" "$BUILD/logs/rate.log"

@@ -190,8 +190,8 @@ module tb_rate_monitor #(
     $display("RATE total %0.3f Mb/s, %0d bits", real'(bits) / seconds * 1.0e-6, bits);
     $display("RATE tags %0.3f Mb/s in %0d packets", real'(interval_bits[2]) / seconds * 1.0e-6,
              interval_packets[2]);
-    $display("RATE records %0.3f Mb/s in %0d packets", real'(interval_bits[1]) / seconds * 1.0e-6,
-             interval_packets[1]);
+    $display("RATE records %0.3f Mb/s in %0d packets, %0d bits", real'(interval_bits[1]) / seconds * 1.0e-6,
+             interval_packets[1], interval_bits[1]);
     $display("RATE dumps %0.3f Mb/s in %0d packets", real'(interval_bits[3]) / seconds * 1.0e-6,
              interval_packets[3]);
     $display("RATE housekeeping %0.3f Mb/s in %0d packets", real'(interval_bits[4]) / seconds * 1.0e-6,

@@ -50,8 +50,8 @@ Full-size runs are make targets outside CI:
 | `make unit-full` | Every unit testbench at full length |
 | `make tb-all` | The top-level testbench on every case, the long ones included |
 | `make long-stall` | The science path with a 3 s DHB stall (about 2 hours) |
-| `make science-rate` | The top level at full daytime background with every band enabled, rate on the lanes (about 15 minutes) |
-| `make science-rate-long` | The same for twenty sums (100 ms), mean and highest 10 ms window (about 90 minutes) |
+| `make science-rate` | The top level at full daytime background with every band enabled, rate on the lanes, on the scene of `RATE_SCENE` (`empty` by default, `flat`, `canopy` or `layers`) (about 15 minutes) |
+| `make science-rate-long` | The same for twenty sums (100 ms), mean and highest 10 ms window, for example `make science-rate-long RATE_SCENE=layers` (about 90 minutes) |
 | `make tag-stop` | The back end at its full ring with tag packets in the load: the tag limit and the room kept for records (about 35 minutes) |
 | `make gate` | The top-level smoke case on the synthesized netlist with the project's cell models |
 | `make coverage` | Line coverage of rtl/ by the top-level testbench, with the waivers of `scripts/coverage_waivers.txt` |
