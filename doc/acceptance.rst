@@ -80,6 +80,9 @@ lossoflock      Ground stepping between 200 and 450 m every 300 m. Each 250 m
                 cliff puts the ground outside the 153 m half-window, at sums
                 160, 560 and 960 of a track
 empty           Background only
+layers          Ground as in canopy. An understory 6 m and a canopy 18 m
+                above it, each a layer with 0.5 photons per shot spread
+                exponentially 0.05 m below its top
 ==============  ===========================================================
 
 The ocean scene is run at 0.5 photons per shot like the others, and its
@@ -128,7 +131,25 @@ rate when the upper end is below 1%. With 8,000 sums, placement needs at
 least 7,640 hits (95.5%), and with 4,000 empty sums at most 27 false
 surfaces (0.68%) are allowed.
 
-3.4 Checks of the run
+3.4 Three surfaces
+------------------
+
+Every record keeps up to three surfaces (K = 3). In the layers scene each
+layer is also judged alone. The truth of a layer is the mean over the sum
+of its top at the footprint centre. The canopy is matched with the first
+surface of the record, the ground with the last and the understory with
+the middle one, which a record holds only when K = 3. A layer is placed
+when its surface is within one bin of its truth bin, against the
+placement bar. At 0.5 ns bins the understory lies 160 bins below the
+canopy and 80 above the ground, against a ``MIN_SEP`` of 8 and a kernel
+of 5 taps.
+
+A false middle surface is a record with K = 3 in a sum of a scene that
+has exactly two surfaces on every shot of the sum. These are the canopy
+scene and the thin cloud of the cloud scene. Their rate has the
+false-surface bar.
+
+3.5 Checks of the run
 ---------------------
 
 Every run first checks its own arithmetic and stops with status 2 if any
@@ -149,8 +170,8 @@ targets.
 4 Results
 =========
 
-The placement results of the full run with seed 1 are given in the
-following table.
+The placement results of the full run with seed 1 and three surfaces a
+record (model of commit 1bb524b) are given in the following table.
 
 ==============  =====  =====  ======  =======  ========  ========  ======
 Scene           Sums   Hits   Rate    Lower    Acq sums  Acq hits  Result
@@ -159,8 +180,9 @@ flat            8000   7994   0.9992  0.9984   25        24        Met
 sloped          8000   7992   0.9990  0.9980   30        25        Met
 canopy          8000   7995   0.9994  0.9985   28        25        Met
 ocean           8000   7957   0.9946  0.9928   48        29        Met
-cloud           6400   6391   0.9986  0.9973   80        73        Met
+cloud           6400   6395   0.9992  0.9982   60        58        Met
 lossoflock      8000   7876   0.9845  0.9815   100       96        Met
+layers          8000   7997   0.9996  0.9989   24        24        Met
 ==============  =====  =====  ======  =======  ========  ========  ======
 
 The false-surface results are given in the following table.
@@ -171,18 +193,39 @@ Background  Search   Sums   False  Rate    Upper    Result
 100%        locked   4000   4      0.0010  0.0026   Met
 100%        tracked  4000   2      0.0005  0.0018   Met
 20%         locked   4000   2      0.0005  0.0018   Met
-20%         tracked  4000   1      0.0003  0.0014   Met
+20%         tracked  4000   0      0.0000  0.0009   Met
 10%         locked   4000   1      0.0003  0.0014   Met
-10%         tracked  4000   1      0.0003  0.0014   Met
+10%         tracked  4000   0      0.0000  0.0009   Met
 3%          locked   4000   1      0.0003  0.0014   Met
-3%          tracked  4000   1      0.0003  0.0014   Met
+3%          tracked  4000   2      0.0005  0.0018   Met
 ==========  =======  =====  =====  ======  =======  ======
+
+The layers of the layers scene are given in the following table.
+
+==========  =====  =====  ======  =======  ======
+Layer       Sums   Hits   Rate    Lower    Result
+==========  =====  =====  ======  =======  ======
+canopy      8000   7990   0.9988  0.9977   Met
+understory  8000   7987   0.9984  0.9972   Met
+ground      8000   7997   0.9996  0.9989   Met
+==========  =====  =====  ======  =======  ======
+
+The false middle surfaces are given in the following table.
+
+==========  =====  =====  ======  =======  ======
+Scene       Sums   False  Rate    Upper    Result
+==========  =====  =====  ======  =======  ======
+canopy      8000   2      0.0003  0.0009   Met
+cloud       1600   0      0.0000  0.0023   Met
+==========  =====  =====  ======  =======  ======
 
 The loss-of-lock misses are the sums whose ground had left the window,
 five per cliff (the jump sum, then four coasting sums up to the coast
-limit), 120 in all for 24 cliffs. The 1,600 cloud sums with the ground
-hidden caused 16 lock losses and no accepted false ground. Two surfaces
-were reported in 2,905 of the 8,000 canopy sums, and an open search of
+limit), 120 in all for 24 cliffs. The cloud scene lost lock 37 times,
+and in 853 of its 1,600 sums with the ground hidden a surface was
+accepted as the ground (the cloud top, found by the widened search). Two
+or more surfaces were reported in 2,905 of the 8,000 canopy sums, and an
+open search of
 all 4,096 acquisition bins placed the flat ground in 1,387 of 2,000 sums
 (69%), which is why acquisition searches only the terrain prior.
 
@@ -192,10 +235,12 @@ all 4,096 acquisition bins placed the flat ground in 1,387 of 2,000 sums
 The run uses the model alone and says nothing about the RTL, which is
 compared with the model by the top-level testbench. Its sums are all
 good, so bad sums and missing records are not exercised by it. The terrain tile is loaded directly, not through
-the tile write and navigation payloads. Placement at reduced background,
-canopy placement and a third surface (K = 3) were not measured.
+the tile write and navigation payloads. Placement at reduced background and
+the placement of the crown top in the canopy scene were not measured.
 
 Seed 1 was used in the quick runs that set ``LOCK_SUMS`` and the crown
-depth. The held-out seeds 101 to 104, used by no test case, met every
-target in a full run on commit e3aa048 (lowest placement bound 0.9786,
-lossoflock on seed 101, and highest false-surface bound 0.0029).
+depth, and in the checks of the layer heights. The held-out seeds 101 to
+104, used by no test case, met every target with three surfaces in a full
+run on commit 1bb524b (lowest placement bound 0.9786, lossoflock on seed
+101, lowest layer bound 0.9947, the understory on seed 101, highest
+false-surface bound 0.0029 and highest false-middle bound 0.0013).

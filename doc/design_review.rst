@@ -636,3 +636,54 @@ because the simulator popped a copy of the element, so it keeps flat
 rings. No route was made for this review. The timing of the stages and
 of the FIFO sites comes from run 15 and from the release run (X22). The
 Interface, section 5.2, was brought up to row X20 afterwards.
+
+8 Review of the Third Surface
+=============================
+
+The change that keeps a third surface per beam (Filter Unit
+Specification, section 7) was reviewed against the requirement, the plan
+and release 1.0 as built, by reading only. The middle-group selection of
+the streaming search, the record length, the packetizer's record slots,
+the trackers' use of the last surface, the resource cost and the margin
+of a late record were worked through without a fault. The findings are
+listed in the following table.
+
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+T1     Serious   The band budget counts background tags alone, and the rate  The band half-width is derived with the signal    ``make science-rate-long`` on the ``layers``       Open, run
+                 runs fly the empty scene. A full link carries 2,999 tags    of the acceptance condition inside it (0.5        scene (records with K = 3, signal in the band)     at the
+                 per shot, so each signal photon takes the slot of a         photons per shot on each of three surfaces) and   and on the empty scene, each at most 120 Mb/s      release
+                 background tag that would have fallen outside the band.     with three-surface records, which gives about     averaged over 100 ms
+                 With the default band (+/-190 ns, 22.79 background tags     2,840 tag units (+/-177.5 ns). The Science Band
+                 per shot) and 0.5 photons per shot on each of three         Selector Specification states the rate at
+                 surfaces, 24.28 tags per shot fall in the band: 2,491 lane  stronger returns and what then limits it.
+                 words per sum and beam with a three-surface record, 127.5
+                 Mb/s against 120. Release 1.0 is already over in the
+                 canopy (125.0 Mb/s) and flat (122.4 Mb/s) scenes, and its
+                 rate run (119.958 Mb/s with K = 0 records) gives 120.11
+                 Mb/s with three-surface records.
+T2     Minor     ``VERSION`` kept release 1.0's value, while every power-up  ``VERSION`` is 0x00030000 and changes with every  Cases ``layers`` and ``middle_empty`` read         asses
+                 loads the golden image first. A record with two surfaces    release that changes what the ports show          P ``VERSION`` and require 0x00030000
+                 could then mean either "no middle group" or "the golden     (Interface, section 6.1.1).
+                 image is running".
+T3     Minor     The planted rows of the filter unit were checked with two   The unit bench's ``--tests-only`` set, which the  Row P020, drawn in the middle-slot lines           Fixed
+                 surfaces only, so a fault in the middle-slot lines passed.  planted rows run, uses the three-surface build.   (``--containing middle``)
+T4     Minor     The extra record word adds 32 flops to the record shift     The path is read on every seed of the closing     Closing run of four seeds, with the path listed    Open, run
+                 register, whose shift enable (the packetizer's record       run, and the enable is registered per group of    in its record                                      at the
+                 ready) already arrives at 9.14 ns of 11.11 on seed 1.       words if its slack shrinks.                                                                          release
+                 Timing the filter unit alone cannot see it.
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+
+For rows T2 and T3 the unit bench of the filter (7 of 7, both builds),
+the gate-level run of ``filter_side`` with three surfaces, and the
+top-level cases ``layers``, ``middle_empty``, ``smoke``, ``track_flat``,
+``track_load``, ``first_core``, ``track_canopy`` and ``track_cloud`` were
+run on this tree and passed. The ``VERSION`` check of ``layers`` failed
+when the expected value was set to release 1.0's 0x00020000 (176 passed,
+1 failed, ``register read 0004 returned 0004 = 00030000, expected
+00020000``). No copy of the design with the old value was built for it.
+P020 is caught by the three-surface bench and would pass the two-surface
+one unchanged, because the middle slot is never written with
+``SURFACES`` = 2 (Planted Fault Check, section 9). No route was made for
+this review.

@@ -55,7 +55,7 @@ Port                   Width  Dir  Meaning
 =====================  =====  ===  ===============================================
 
 Mode 0 is acquire and mode 1 is locked. ``SURFACES`` is a parameter from
-1 to 3.
+1 to 3, and the top level builds both units with 3.
 
 1.2 Stream order
 ----------------
@@ -91,13 +91,16 @@ Transfer of status word 4 to ``tl_valid``          25
 ``tl_done`` to the transfer of bin 0               1
 Transfer of the last bin to ``rec_valid``          15 - ``CENTRE``
 Record                                             6 + K words
-Status word 0 of one histogram to the next         4,146 to 4,156
+Status word 0 of one histogram to the next         4,146 to 4,157
 =================================================  ==================
 
-A histogram therefore costs its 4,101 words plus 45 to 55 cycles when
-no table write or reload meets its lookup. Four
-beams take at most 16,624 cycles (185 µs at 90 MHz) of a sum, against the
-49,152 cycles that the sum schedule allows for a side.
+A histogram therefore costs its 4,101 words plus 45 to 56 cycles when
+no table write or reload meets its lookup. Four beams take at most
+16,628 cycles (185 µs at 90 MHz) of a sum, against the 49,152 cycles that
+the sum schedule allows for a side. The third surface adds one record
+word, so one cycle per histogram. The unit bench measured at most 4,153
+cycles per histogram with K = 2 and 4,154 with K = 3, with no stall or
+backpressure.
 
 1.4 Resources and timing
 ------------------------
@@ -105,17 +108,44 @@ beams take at most 16,624 cycles (185 µs at 90 MHz) of a sum, against the
 Each unit was placed and routed alone with ``nextpnr-ecp5
 --out-of-context`` at 120 MHz (seed 1) by ``tests/filter/timing.sh``.
 The results are listed in the following table, with the customer
-estimate for the two filter units and the table together.
+estimate for the two filter units and the table together. The
+``filter_side`` rows come from the runs of commit 828f123
+(``SURFACES=2`` and ``SURFACES=3``), and the ``threshold_table`` row from
+the earlier run.
 
 =========================  ==========  =====  ======  ======  ==========
 Unit                       Fmax (MHz)  LUT4   FF      DP16KD  MULT18X18D
 =========================  ==========  =====  ======  ======  ==========
-``filter_side``, K = 2     155.0       1,621  1,740   0       8
-``filter_side``, K = 3     153.6       1,676  1,805   0       8
+``filter_side``, K = 2     144.2       1,623  1,741   0       8
+``filter_side``, K = 3     142.5       1,729  1,806   0       8
 ``threshold_table``        152.7       1,431  964     14      0
-Two units (K = 2), table               4,673  4,444   14      16
+Two units (K = 3), table               4,889  4,576   14      16
 Customer estimate                      8,000          32      16
 =========================  ==========  =====  ======  ======  ==========
+
+The requirement allows the third surface a tenth of the release 1.0
+cost of the filter, threshold and surface-search units. Both figures
+were counted per unit in the synthesized netlist (``scripts/unit_cells.py``,
+before placement), from the release 1.0 netlist and from that of commit
+828f123, as recorded in the run record "Model acceptance with three
+surfaces a record" of 2026-12-23. They are listed in the following table with the
+most cycles per histogram that the unit bench measured with K = 2 (the
+release 1.0 build) and K = 3.
+
+==================  ===========  =======  ======  =====
+Item                Release 1.0  K = 3    Growth  Limit
+==================  ===========  =======  ======  =====
+LUT4                3,427        3,605    5.2%    10%
+CCU2C               536          551      2.8%    10%
+Flip-flops          4,745        4,878    2.8%    10%
+DP16KD              14           14       0       10%
+MULT18X18D          16           16       0       10%
+Cycles a histogram  4,153        4,154    0.02%   10%
+==================  ===========  =======  ======  =====
+
+The release 1.0 figure of the routed design for these units is 4,153
+logic cells, 14 DP16KD and 16 MULT18X18D (seed 1). The routed figure of
+the change is not measured here, because the design was not placed.
 
 LUT4 counts the logic cells of the nextpnr report, carry cells included.
 The slowest path of ``filter_side`` closes a group (the below-threshold

@@ -156,7 +156,7 @@ The global registers are listed in the following table.
 Address   Name                Acc   Reset       Function
 ========  ==================  ====  ==========  =====================================================
 0x0000    ``ID``              RO    0x414C5431  Design identifier
-0x0004    ``VERSION``         RO    0x00020000  Register map version
+0x0004    ``VERSION``         RO    0x00030000  Register map and record version, see 6.1.1
 0x0008    ``SHOTS_PER_SUM``   RW    100         Shots per sum S, bits 7:0. A write below 12 stores 12.
                                                 Sets the length of the next sum to open (5.2)
 0x000C    ``SHOT_PERIOD``     RW    4500        Core cycles per shot, bits 15:0, for the coasting
@@ -575,10 +575,10 @@ The payloads are listed in the following table.
 Type             Payload
 ===============  ==========================================================
 Record           Sum status (5 words), the search word, then K words each
-                 ``{bin[11:0] << 20 | filtered value[19:0]}``. The search word
-                 holds the last bin searched in bits 27:16, the first in
-                 bits 15:4 and K in bits 3:0. Surfaces are in bin order and
-                 the ground is the last
+                 ``{bin[11:0] << 20 | filtered value[19:0]}``, K from 0 to
+                 3. The search word holds the last bin searched in bits
+                 27:16, the first in bits 15:4 and K in bits 3:0. Surfaces
+                 are in bin order and the ground is the last (6.1.1)
 Tags             Word 2: bits 31:24 tags of the beam dropped since its
                  previous tag packet, saturating at 255, bits 23:0 the shot
                  number of the first tag. Then 1 to 255 words, each the
@@ -594,6 +594,32 @@ Housekeeping     Register reply: address (bits 15:0, bits 31:16 clear), data.
                  bits 31:16 = 0x0001). Periodic report: 24 words, word 0 bits
                  31:16 = 0x0002 (Housekeeping Unit Specification, section 5.2)
 ===============  ==========================================================
+
+6.1.1 Record surfaces
+^^^^^^^^^^^^^^^^^^^^^
+
+The filter unit closes a group of above-threshold bins after ``MIN_SEP``
+bins below threshold and keeps at most three groups: the first, the last
+(the ground) and, between them, the group with the largest peak, the
+lowest bin on equal peaks (Filter Unit Specification, section 7). What
+the DHB receives for each K is listed in the following table, with the
+length field N of the record packet.
+
+===  ==================================  ==  ==============================================
+K    Surface words, in bin order         N   Groups found in the search
+===  ==================================  ==  ==============================================
+0    None                                8   None, or no bin searched
+1    Ground                              9   One
+2    First, ground                       10  Two
+3    First, middle, ground               11  Three or more
+===  ==================================  ==  ==============================================
+
+A record with K = 2 from this design therefore means that no third group
+was found. Release 1.0 kept at most two groups, and its records carry
+K = 2 whenever two or more groups were found. That image reads
+``VERSION`` 0x00020000 and this one 0x00030000, so the DHB reads
+``VERSION`` after every configuration load (the golden image can be
+running after any power-up) before it interprets K.
 
 6.2 SDRAM ring
 --------------

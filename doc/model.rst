@@ -142,8 +142,8 @@ specifications, not from this code.
 
 Each beam draws its tags from its own generator,
 ``numpy.random.default_rng([seed, beam])``, one shot after another. The
-scenes ``flat``, ``sloped``, ``canopy``, ``ocean``, ``cloud`` and
-``lossoflock`` come from ``scenes.shot_tags``. If that module is missing,
+scenes ``flat``, ``sloped``, ``canopy``, ``ocean``, ``cloud``,
+``lossoflock`` and ``layers`` come from ``scenes.shot_tags``. If that module is missing,
 the expansion stops with an error rather than fall back on another
 generator. Two scenes are made by ``cases`` itself.
 
@@ -341,8 +341,8 @@ CRC word as wildcards, and are compared per beam in order (Top-Level
 Testbench, section 3.5).
 
 The record surfaces come from ``filter.search`` with
-``FilterConfig.default(slots_per_shot)`` over the sum's search region
-(Filter Unit Specification, section 8). Records and dumps carry the
+``FilterConfig.default(slots_per_shot)``, which keeps three surfaces,
+over the sum's search region (Filter Unit Specification, section 8). Records and dumps carry the
 record's status words. A record whose threshold read met a parity error
 is listed up to its search word only, because the threshold it used is
 not decided.

@@ -147,7 +147,9 @@ address=<register>`` of a ``TRACK_`` or ``TERRAIN_`` state register or of
 from its state after the last step before the read. For ``PAYLOAD_DONE``
 it counts the payload frames that ended before the read since the last
 core reset, because the read is held until they are stored. Every read
-must end clear of every step. A line ``expect
+must end clear of every step. A read of ``VERSION`` (address 0x0004) is
+placed among the ``read end`` lines instead, needs no tracker and must
+return 0x00030000. A line ``expect
 late beam=<b> shot=<first shot>`` names a record that the case expects to
 reach the trackers after its step. The model then leaves that record out
 of the step, as the Tracker Specification (section 7.2) requires, and
@@ -766,6 +768,10 @@ reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back    
 ``tags_drops``    Beam 0 overflows its tag FIFO behind its own dumps.             none
                   ``TAG_DROPS0`` equals the tags its packets left out, and
                   ``TAG_DROPS4`` is 0
+``layers``        Three-layer scene on fixed locked windows: every record         T2
+                  carries three surfaces, and ``VERSION`` reads 0x00030000
+``middle_empty``  Canopy scene with the same settings: the middle slot stays      T2
+                  empty (K = 2), and ``VERSION`` reads 0x00030000
 ``track_flat``    All eight trackers acquire from the terrain seed and lock       none
                   on flat ground, and their state reads back as the model's
 ``track_load``    A tile and a navigation message naming it arrive in             none

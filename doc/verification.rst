@@ -393,7 +393,7 @@ Unit               Bench                               Simulator
 ``packetizer``     ``tb_packetizer``                   Verilator
 ``cmd_rx``         ``tb_cmd_payload``                  Icarus
 ``hist_side``      ``tb_hist_side``, random and reset  Verilator, random start
-``filter_side``    ``tb_filter_side``, two surfaces    Verilator, random start
+``filter_side``    ``tb_filter_side``, three surfaces  Verilator, random start
 =================  ==================================  ==========================
 
 The benches run from copies in the build folder. Parameters that the flat

@@ -737,7 +737,7 @@ def next_id(rows):
     return max(numbers, default=0) + 1
 
 
-def draw_row(root, kind, draw_number, taken, check=None, under=None):
+def draw_row(root, kind, draw_number, taken, check=None, under=None, containing=None):
     rng = random.Random(f"{SEED}/{draw_number}")
     candidates = []
     for name in kind_files(root, kind):
@@ -746,6 +746,8 @@ def draw_row(root, kind, draw_number, taken, check=None, under=None):
         source = SourceFile(root, name, kind)
         for i in range(len(source.lines)):
             if (name, normalize(source.lines[i])) in taken:
+                continue
+            if containing and containing not in source.lines[i]:
                 continue
             sites = source.sites(i)
             if sites:
@@ -793,7 +795,8 @@ def command_draw(args):
     for _ in range(args.add):
         draw_number += 1
         row = {"row": f"P{next_id(rows):03d}"}
-        row.update(draw_row(root, args.kind, draw_number, taken, args.check, getattr(args, "under", None)))
+        row.update(draw_row(root, args.kind, draw_number, taken, args.check, getattr(args, "under", None),
+                            getattr(args, "containing", None)))
         rows.append(row)
         taken.add((row["file"], row["line"]))
         print(f"drew {row['row']}: {row['file']} {row['operator']} ({row['choice']}) -> {row['check']}")
@@ -1191,6 +1194,7 @@ def main():
     draw.add_argument("--kind", choices=KINDS, required=True)
     draw.add_argument("--check", choices=sorted(CHECKS))
     draw.add_argument("--under", nargs="+", help="draw only from files in these folders")
+    draw.add_argument("--containing", help="draw only from lines that contain this text")
 
     equiv = commands.add_parser("equiv")
     equiv.add_argument("id")

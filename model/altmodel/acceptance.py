@@ -14,7 +14,7 @@ import numpy as np
 
 from . import hist
 from .filter import ACQUIRE, BINS, COUNT_MAX, LOCKED, WIDTH, FilterConfig, search, table_hex
-from .scenes import BEAMS, SCENES, Scene, ground_truth, sum_times
+from .scenes import BEAMS, SCENES, Scene, ground_truth, sum_times, truth
 from .terrain import Terrain, TerrainSettings
 from .tracker import Record, Tracker, Window, seeded_window
 
@@ -23,7 +23,9 @@ from .tracker import Record, Tracker, Window, seeded_window
 # ----------------------------------------------------------------------------
 
 SHOTS_PER_SUM    = 100
-PLACEMENT_SCENES = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock")
+PLACEMENT_SCENES = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "layers")
+LAYERS           = ("canopy", "understory", "ground")
+MIDDLE_SCENES    = ("canopy", "cloud")
 BACKGROUNDS      = (1.0, 0.2, 0.1, 0.03)
 PLACEMENT_TARGET = 0.95
 FALSE_TARGET     = 0.01
@@ -158,6 +160,26 @@ def _sum_truth(scene, beam, first):
     return mean, visible
 
 
+def _sum_layers(scene, beam, first):
+    """Mean truth of each layer over a sum, top first."""
+    return np.mean([truth(scene, beam, shot) for shot in range(first, first + SHOTS_PER_SUM)], axis=0)
+
+
+def _two_surfaces(scene, beam, first):
+    return all(len(scene.components(beam, shot)) == 2 for shot in range(first, first + SHOTS_PER_SUM))
+
+
+def _score_layers(tally, result, scene, beam, first, window):
+    bins = [math.floor((time - window.start) / WIDTH[window.mode]) for time in _sum_layers(scene, beam, first)]
+    surfaces = result.surfaces
+    placed = [surfaces[0] if surfaces else None,
+              surfaces[1] if len(surfaces) == 3 else None,
+              surfaces[-1] if surfaces else None]
+    tally["layer_sums"] += 1
+    for index, (found, truth_bin) in enumerate(zip(placed, bins)):
+        tally[f"layer_hits_{index}"] += found is not None and abs(found[0] - truth_bin) <= 1
+
+
 def run_track(task):
     """One beam flying one scene from a cold start, tracker closing the loop."""
     name, beam, background, first_sum, sums, seed, config = task
@@ -169,7 +191,9 @@ def run_track(task):
     first_window = seeded_window(terrain.seed(beam, settings))
     windows = [first_window, first_window]
     tally = {"sums": 0, "hits": 0, "acq_sums": 0, "acq_hits": 0, "hidden": 0,
-             "false_ground": 0, "two_surfaces": 0, "empty_false": 0, "misses": {}}
+             "false_ground": 0, "two_surfaces": 0, "empty_false": 0, "misses": {},
+             "layer_sums": 0, "layer_hits_0": 0, "layer_hits_1": 0, "layer_hits_2": 0,
+             "middle_sums": 0, "middle_false": 0}
 
     for k in range(sums):
         window = windows[k]
@@ -197,6 +221,11 @@ def run_track(task):
         tally["sums"] += 1
         tally["hits"] += hit
         tally["two_surfaces"] += len(result.surfaces) >= 2
+        if name == "layers":
+            _score_layers(tally, result, scene, beam, first, window)
+        if name in MIDDLE_SCENES and _two_surfaces(scene, beam, first):
+            tally["middle_sums"] += 1
+            tally["middle_false"] += len(result.surfaces) == 3
         if window.mode == ACQUIRE:
             tally["acq_sums"] += 1
             tally["acq_hits"] += hit
@@ -296,10 +325,31 @@ def summarize(results, quick=False):
         met = rate <= FALSE_TARGET if quick else false_met(false, tally["sums"])
         false_rows.append({"background": background, "search": search_kind, "sums": tally["sums"],
                            "false": false, "rate": rate, "upper": upper, "met": met})
-    return rows, false_rows, open_search
+    return rows, false_rows, open_search, surface_rows(placement, quick)
 
 
-def report_text(rows, false_rows, open_search, header, quick=False):
+def surface_rows(placement, quick=False):
+    """Each layer of the layers scene placed, and false middle surfaces of the two-surface scenes."""
+    layer_rows, middle_rows = [], []
+    tally = placement.get("layers")
+    if tally is not None:
+        for index, layer in enumerate(LAYERS):
+            hits, sums = tally[f"layer_hits_{index}"], tally["layer_sums"]
+            met = hits / sums >= PLACEMENT_TARGET if quick else placement_met(hits, sums)
+            layer_rows.append({"layer": layer, "sums": sums, "hits": hits, "rate": hits / sums,
+                               "lower": clopper_pearson(hits, sums)[0], "met": met})
+    for name in MIDDLE_SCENES:
+        tally = placement.get(name)
+        if tally is None:
+            continue
+        false, sums = tally["middle_false"], tally["middle_sums"]
+        met = false / sums <= FALSE_TARGET if quick else false_met(false, sums)
+        middle_rows.append({"scene": name, "sums": sums, "false": false, "rate": false / sums,
+                            "upper": clopper_pearson(false, sums)[1], "met": met})
+    return {"layers": layer_rows, "middle": middle_rows}
+
+
+def report_text(rows, false_rows, open_search, surfaces, header, quick=False):
     passed, failed = ("ok", "below") if quick else ("met", "MISSED")
     lines = list(header) + [""]
     lines.append("Placement within one bin, 0.5 signal photons per shot, full background")
@@ -316,6 +366,18 @@ def report_text(rows, false_rows, open_search, header, quick=False):
     for row in false_rows:
         lines.append(f"{row['background']:>10.2f} {row['search']:<8} {row['sums']:>6} {row['false']:>6} "
                      f"{row['rate']:>8.4f} {row['upper']:>8.4f}  {passed if row['met'] else failed}")
+    lines.append("")
+    lines.append("Layers scene, each surface within one bin")
+    lines.append(f"{'surface':<11} {'sums':>6} {'hits':>6} {'rate':>8} {'lower95':>8}  verdict")
+    for row in surfaces["layers"]:
+        lines.append(f"{row['layer']:<11} {row['sums']:>6} {row['hits']:>6} {row['rate']:>8.4f} "
+                     f"{row['lower']:>8.4f}  {passed if row['met'] else failed}")
+    lines.append("")
+    lines.append("False middle surface on sums of two surfaces")
+    lines.append(f"{'scene':<11} {'sums':>6} {'false':>6} {'rate':>8} {'upper95':>8}  verdict")
+    for row in surfaces["middle"]:
+        lines.append(f"{row['scene']:<11} {row['sums']:>6} {row['false']:>6} {row['rate']:>8.4f} "
+                     f"{row['upper']:>8.4f}  {passed if row['met'] else failed}")
     lines.append("")
     lines.append("Misses by cause")
     for name, tally in rows:
@@ -376,18 +438,17 @@ def main(argv=None):
     began = time.time()
     seeds = args.seeds or [args.seed]
     tasks = [build_tasks(size, seed, config) for seed in seeds]
-    with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(run_task, [task for group in tasks for task in group], chunksize=1)
-    elapsed = time.time() - began
-
-    # Judge every seed alone
+    # Judge every seed alone, as soon as its last task is back
     missed = []
-    for index, seed in enumerate(seeds):
-        first = sum(len(group) for group in tasks[:index])
-        seed_results = results[first:first + len(tasks[index])]
-        out = args.out if args.seeds is None else os.path.join(args.out, f"seed_{seed}")
-        missed += [(seed, name) for name in report_seed(args, seed, seeds, seed_results, size, config,
-                                                      elapsed, out)]
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.imap(run_task, [task for group in tasks for task in group], chunksize=1)
+        for index, seed in enumerate(seeds):
+            seed_results = [next(results) for _ in tasks[index]]
+            elapsed = time.time() - began
+            out = args.out if args.seeds is None else os.path.join(args.out, f"seed_{seed}")
+            missed += [(seed, name) for name in report_seed(args, seed, seeds, seed_results, size, config,
+                                                          elapsed, out)]
+            sys.stdout.flush()
 
     if args.quick:
         print(f"quick run complete, below target on rates: "
@@ -403,7 +464,7 @@ def main(argv=None):
 
 def report_seed(args, seed, seeds, results, size, config, elapsed, out):
     os.makedirs(out, exist_ok=True)
-    rows, false_rows, open_search = summarize(results, args.quick)
+    rows, false_rows, open_search, surfaces = summarize(results, args.quick)
     run = f"seed {seed}" if len(seeds) == 1 else f"seed {seed} of {', '.join(map(str, seeds))}"
     header = [f"run       {'quick' if args.quick else 'full'}, {run}, {args.jobs} processes, "
               f"{elapsed:.1f} s",
@@ -415,13 +476,14 @@ def report_seed(args, seed, seeds, results, size, config, elapsed, out):
               f"table     design false rate {config.false_rate:.6g} per sum"]
     if args.quick:
         header.append("verdicts  quick run, rates only and not binding. Only a full run judges the bounds")
-    text = report_text(rows, false_rows, open_search, header, args.quick)
+    text = report_text(rows, false_rows, open_search, surfaces, header, args.quick)
     print(text, end="")
 
     with open(os.path.join(out, "acceptance.txt"), "w") as handle:
         handle.write(text)
     with open(os.path.join(out, "acceptance.json"), "w") as handle:
         json.dump({"placement": dict(rows), "false": false_rows, "open_search": open_search,
+                   "layers": surfaces["layers"], "false_middle": surfaces["middle"],
                    "elapsed_s": elapsed, "quick": args.quick, "seed": seed}, handle, indent=1)
     for mode, label in ((ACQUIRE, "acquire"), (LOCKED, "locked")):
         with open(os.path.join(out, f"threshold_{label}.hex"), "w") as handle:
@@ -430,6 +492,8 @@ def report_seed(args, seed, seeds, results, size, config, elapsed, out):
 
     missed = [name for name, tally in rows if not tally["met"]]
     missed += [f"false {row['background']} {row['search']}" for row in false_rows if not row["met"]]
+    missed += [f"layers {row['layer']}" for row in surfaces["layers"] if not row["met"]]
+    missed += [f"false middle {row['scene']}" for row in surfaces["middle"] if not row["met"]]
     return missed
 
 

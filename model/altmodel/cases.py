@@ -15,7 +15,7 @@ from . import frontend, hist, packets, science, terrain
 # Case file
 # ----------------------------------------------------------------------------
 
-SCENES = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "empty", "bins", "layers")
+SCENES = ("flat", "sloped", "canopy", "ocean", "cloud", "lossoflock", "empty", "layers", "bins")
 OWN_SCENES = ("empty", "bins")
 
 SETTINGS = {
@@ -229,10 +229,10 @@ def _read_command(line, where):
                                 and 0 <= command["address"] < surface_filter.TABLE_WORDS):
         raise CaseError(f"{where}: table needs mode 0 or 1 and an address below "
                         f"{surface_filter.TABLE_WORDS}")
-    if kind == "read" and not (command["address"] in (TERRAIN_STATUS, TERRAIN_FAULT, PAYLOAD_DONE)
+    if kind == "read" and not (command["address"] in (VERSION, TERRAIN_STATUS, TERRAIN_FAULT, PAYLOAD_DONE)
                                or TRACK_STATE <= command["address"] < TRACK_STATE + 0x80
                                and command["address"] % 4 == 0):
-        raise CaseError(f"{where}: read takes PAYLOAD_DONE or a TRACK_ or TERRAIN_ state register")
+        raise CaseError(f"{where}: read takes VERSION, PAYLOAD_DONE or a TRACK_ or TERRAIN_ state register")
     if kind == "write" and not (0 <= command["address"] <= 0xFFFF and 0 <= command["data"] <= 0xFFFFFFFF):
         raise CaseError(f"{where}: write needs a 16-bit address and 32-bit data")
     if command["at_us"] <= 0:
@@ -299,9 +299,9 @@ def _check_case(case, path):
                         f"which a tracker case cannot take")
     if case["late"] and case["tracker"] != "on":
         raise CaseError(f"{path}: expect late needs tracker on")
-    if any(command["kind"] == "read" and command["address"] != PAYLOAD_DONE
+    if any(command["kind"] == "read" and command["address"] not in (VERSION, PAYLOAD_DONE)
            for command in case["commands"]) and case["tracker"] != "on":
-        raise CaseError(f"{path}: command read of a tracker or terrain register needs tracker on")
+        raise CaseError(f"{path}: command read of a state register needs tracker on")
 
 
 def parse_modes(text, path):
@@ -539,6 +539,8 @@ PRELINK_US       = 350.0
 SWAP_US          = 3.0
 READOUT_MHZ      = 90.0
 OPCODE_WRITE     = 0x01
+VERSION          = 0x0004
+VERSION_VALUE    = 0x00030000
 OPCODE_TABLE     = 0x06
 ACQ_BG_SCALE     = 0x004C
 LOCK_BG_SCALE    = 0x0058
@@ -1175,7 +1177,7 @@ def expand(case_path, out_dir, quiet=False):
     # tracker reads, clear of every step, before the last MARKER
     read_plan = []
     for command in case["commands"]:
-        if command["kind"] != "read":
+        if command["kind"] != "read" or command["address"] == VERSION:
             continue
         time_us = command["at_us"]
         if step_conflict(time_us, steps, case) is not None:
@@ -1287,6 +1289,10 @@ def expand(case_path, out_dir, quiet=False):
             else:
                 data, mask = reads_at(loop, time_us, address)
             handle.write(f"read {time_us:.3f} {address:04X} {data:08X} {mask:08X}\n")
+        # VERSION is constant, so its read is placed after the traffic
+        for command in case["commands"]:
+            if command["kind"] == "read" and command["address"] == VERSION:
+                handle.write(f"read end {VERSION:04X} {VERSION_VALUE:08X} FFFFFFFF\n")
         if loop is not None:
             handle.write(f"read end {TABLE_STATUS:04X} {loop.table_status():08X} FFFFFFFF\n")
         if case["tracker"] == "on":

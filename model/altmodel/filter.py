@@ -73,7 +73,7 @@ class ModeSettings:
 class FilterConfig:
     acquire: ModeSettings
     locked: ModeSettings
-    surfaces: int = 2
+    surfaces: int = 3
     false_rate: float = FALSE_RATE
     tables: dict = field(default=None, compare=False, hash=False)
 
@@ -82,7 +82,7 @@ class FilterConfig:
             raise ValueError(f"{self.surfaces} surfaces kept, 1 to 3 supported")
 
     @classmethod
-    def default(cls, slots_per_shot=3000, surfaces=2):
+    def default(cls, slots_per_shot=3000, surfaces=3):
         period = slots_per_shot * 800 // 3
         acquire = ModeSettings(kernel=(1,), centre=0, min_count=6, min_separation=2,
                                bg_scale=background_scale(ACQUIRE, period))

@@ -124,7 +124,7 @@ module registers (
   localparam logic [3:0]  OFFSET_TRACK_WINDOW   = 4'hC;
 
   localparam logic [31:0] ID_VALUE           = 32'h414C_5431;
-  localparam logic [31:0] VERSION_VALUE      = 32'h0002_0000;
+  localparam logic [31:0] VERSION_VALUE      = 32'h0003_0000;
   localparam logic [31:0] UNMAPPED           = 32'hDEAD_BEEF;
   localparam logic [7:0]  MIN_SHOTS          = 8'd12;
   localparam logic [17:0] NADIR_SCALE        = 18'd109302;

@@ -598,7 +598,7 @@ module altimeter_top #(
     // Icarus takes a genvar in an output port select as non-constant
     localparam int FILTER_SIDE = side;
 
-    filter_side #(.SURFACES(2)) u_filter (
+    filter_side #(.SURFACES(3)) u_filter (
       .core_clk       (core_clk),
       .core_rst       (FILTER_SIDE == 0 ? core_rst_hist_left : core_rst_hist_right),
       .ro_valid       (ro_valid[FILTER_SIDE]),

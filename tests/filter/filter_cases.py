@@ -1296,7 +1296,7 @@ def main():
     parser.add_argument("action", choices=["case", "check", "selftest"])
     parser.add_argument("case")
     parser.add_argument("log", nargs="?")
-    parser.add_argument("--surfaces", type=int, default=2)
+    parser.add_argument("--surfaces", type=int, default=3)
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--histograms", type=int, help="first histograms of the plan alone, no table tests")

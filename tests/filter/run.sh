@@ -11,14 +11,14 @@ out=${FILTER_TB_BUILD:-$root/build/filter_tb}
 passed=0
 failed=0
 
-# --tests-only runs the two-surface case alone, for the planted-fault check
+# --tests-only runs the three-surface case alone, for the planted-fault check
 full=""
 surface_counts="2 3"
 tests_only=0
 case "${1:-}" in
     "")           ;;
     --full)       full="--full" ;;
-    --tests-only) surface_counts="2"; tests_only=1 ;;
+    --tests-only) surface_counts="3"; tests_only=1 ;;
     *)            echo "usage: $0 [--full | --tests-only]" >&2; exit 2 ;;
 esac
 mkdir -p "$out"
@@ -87,8 +87,8 @@ for surfaces in $surface_counts; do
         fi
         echo $status > "$dir/status"
 
-        # the checks of the checks run on the two-surface build, beside the other run
-        if [ $surfaces -eq 2 ] && [ $tests_only -eq 0 ]; then
+        # the checks of the checks run on the three-surface build, beside the other run
+        if [ $surfaces -eq 3 ] && [ $tests_only -eq 0 ]; then
             (
             selftest=1
             if [ -f "$dir/log.txt" ]; then
@@ -100,7 +100,7 @@ for surfaces in $surface_counts; do
 
             hold=1
             if [ -x "$dir/obj/sim" ] &&
-               python3 "$tests/filter_cases.py" case "$dir/small.txt" --surfaces 2 --histograms 3 > /dev/null 2>&1 &&
+               python3 "$tests/filter_cases.py" case "$dir/small.txt" --surfaces 3 --histograms 3 > /dev/null 2>&1 &&
                timeout 300 "$dir/obj/sim" +case="$dir/small.txt" +log="$dir/small.log" > /dev/null 2>&1 &&
                python3 "$tests/filter_cases.py" check "$dir/small.txt" "$dir/small.log" > "$dir/small.check" 2>&1 &&
                timeout 300 "$dir/obj/sim" +case="$dir/small.txt" +log="$dir/glitch.log" +glitch=200 \
@@ -121,9 +121,9 @@ rm -f "$out/icarus/status" "$out/icarus/check.log"
 [ $tests_only -eq 1 ] || (
     status=1
     if [ $sources -eq 0 ] && [ $tools -eq 0 ] &&
-       python3 "$tests/filter_cases.py" case "$out/icarus/case.txt" --surfaces 2 --seed 5 --histograms 2 \
+       python3 "$tests/filter_cases.py" case "$out/icarus/case.txt" --surfaces 3 --seed 5 --histograms 2 \
            > /dev/null 2>&1 &&
-       iverilog -g2012 -s tb_filter_side -o "$out/icarus/tb.vvp" "$tests/tb_filter_side.sv" $rtl $prims \
+       iverilog -g2012 -s tb_filter_side -P tb_filter_side.SURFACES=3 -o "$out/icarus/tb.vvp" "$tests/tb_filter_side.sv" $rtl $prims \
            > "$out/icarus/build.log" 2>&1 &&
        timeout 900 vvp -n "$out/icarus/tb.vvp" +case="$out/icarus/case.txt" +log="$out/icarus/log.txt" \
            > "$out/icarus/sim.log" 2>&1; then
@@ -148,7 +148,7 @@ for surfaces in $surface_counts; do
 done
 
 if [ $tests_only -eq 1 ]; then
-    echo "NOT RUN three surfaces, four-state run and checks of the checks: --tests-only"
+    echo "NOT RUN two surfaces, four-state run and checks of the checks: --tests-only"
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
     exit
@@ -176,8 +176,8 @@ result bench_hold_check_catches_error $status
 # Planted faults, full runs only
 # ============================================================================
 
-# Each copy of filter_side carries one fault and must fail the two-surface
-# case, or the three-surface case for the middle slot.
+# Each copy of filter_side carries one fault and must fail the three-surface
+# case of the top-level build.
 if [ -n "$full" ]; then
     mkdir -p "$out/planted"
     plant() {
@@ -203,10 +203,10 @@ if [ -n "$full" ]; then
             echo $status > "$dir/status"
         ) &
     }
-    plant threshold_equal 2 "p5_above  <= p4_value >= 20'(threshold);" "p5_above  <= p4_value > 20'(threshold);"
-    plant tie_highest    2 "assign new_peak   = !open || p5_value > peak_value;" \
+    plant threshold_equal 3 "p5_above  <= p4_value >= 20'(threshold);" "p5_above  <= p4_value > 20'(threshold);"
+    plant tie_highest    3 "assign new_peak   = !open || p5_value > peak_value;" \
                            "assign new_peak   = !open || p5_value >= peak_value;"
-    plant separation     2 "if (below + 9'd1 >= {1'b0, separation} || p5_high) begin" \
+    plant separation     3 "if (below + 9'd1 >= {1'b0, separation} || p5_high) begin" \
                            "if (below >= {1'b0, separation} || p5_high) begin"
     plant middle_tie     3 "(!have_middle || last_value > middle_value)" "(!have_middle || last_value >= middle_value)"
     wait

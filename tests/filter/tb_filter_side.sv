@@ -6,7 +6,7 @@
 
 module tb_filter_side;
 
-    parameter int SURFACES = 2;
+    parameter int SURFACES = 3;
 
     localparam real CORE_PERIOD = 100.0 / 9.0;
     localparam int  STALL_LIMIT = 200_000;

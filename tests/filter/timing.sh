@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 top=${TOP:-filter_side}
 seed=${SEED:-1}
 target=${TARGET_MHZ:-120}
-surfaces=${SURFACES:-2}
+surfaces=${SURFACES:-3}
 
 case $top in
     filter_side)

@@ -88,7 +88,7 @@ for unit in "${units[@]}"; do
     cmd_rx)      bash tests/gate/unit.sh cmd_rx rtl/backend/cmd_rx.sv rtl/backend/crc16.sv $common \
                    > "$dir/synth.log" ;;
     hist_side)   bash tests/gate/unit.sh hist_side rtl/hist/sum_scheduler.sv $hist_rtl > "$dir/synth.log" ;;
-    filter_side) bash tests/gate/unit.sh filter_side -G SURFACES=2 $filter_rtl > "$dir/synth.log" ;;
+    filter_side) bash tests/gate/unit.sh filter_side -G SURFACES=3 $filter_rtl > "$dir/synth.log" ;;
     *)           result "$unit" fail "no such unit"; continue ;;
   esac
   if [ $? -ne 0 ] || [ ! -s "$netlist" ]; then
@@ -193,10 +193,10 @@ PY
     filter_side)
       sed 's/filter_side #(.SURFACES(SURFACES)) u_filter/filter_side u_filter/' tests/filter/tb_filter_side.sv \
         > "$dir/tb_filter_side.sv"
-      verilate "$dir" tb_filter_side --unroll-count 4 -GSURFACES=2 "$dir/tb_filter_side.sv" \
+      verilate "$dir" tb_filter_side --unroll-count 4 -GSURFACES=3 "$dir/tb_filter_side.sv" \
           rtl/filter/threshold_init.sv rtl/common/bram_dp16kd.sv rtl/filter/threshold_ram.sv \
           rtl/filter/threshold_table.sv "$netlist" sim/prims/*.sv &&
-        python3 tests/filter/filter_cases.py case "$dir/case.txt" --surfaces 2 --seed 2 > /dev/null &&
+        python3 tests/filter/filter_cases.py case "$dir/case.txt" --surfaces 3 --seed 2 > /dev/null &&
         timeout 1800 "$dir/obj/sim" +case="$dir/case.txt" +log="$dir/log.txt" +verilator+rand+reset+2 \
           > "$log" 2>&1 &&
         python3 tests/filter/filter_cases.py check "$dir/case.txt" "$dir/log.txt" >> "$log" 2>&1 && status=pass

@@ -102,7 +102,7 @@ changes on the release RTL, as their rows say.
 | Gate-level smoke case | the smoke case on the release netlist with the project's cell models passes with the same checks as the RTL: 248 passed, 64 DHB packets good, 50 of 50 listed matched, 24 sums read per side of which 20 listed; the same netlist with every LUT4 reading one `INIT` bit inverted fails it (22 passed, 99 failed) | `tests/gate/run.sh` of bda4044 on the release run's netlist, `doc/verification.rst` section 6 |
 | Four-state Icarus run | no unknown value on 24 control outputs and the reply path after reset, 1,091,904 checks; a planted X and a removed reset each fail it (`doc/verification.rst` section 5) | `make icarus` on 1af321f, release RTL; in the release run the step stopped at compilation (known issue 5) |
 | Planted bugs | 14 active rows caught (12 RTL, 1 constraint, 1 flow), 4 equivalent and 1 retired rows listed | release run (CI step), `doc/planted_bugs.rst` |
-| Model acceptance | surface within one bin, lower 95% bound 0.9815 to 0.9985 over six scenes on seed 1, at most 4 false surfaces in 4,000 empty sums; the held-out seeds 101 to 104 met every target on the same model (`runs/2026-12-23-model-acceptance-after-d2.md`) | release run |
+| Model acceptance | surface within one bin, lower 95% bound 0.9815 to 0.9989 over seven scenes on seed 1 with three surfaces a record, each layer of the layers scene 0.9972 or more, at most 4 false surfaces in 4,000 empty sums and 2 false middle surfaces in 8,000 canopy sums; the held-out seeds 101 to 104 met every target on the same model (`runs/2026-12-23-model-acceptance-three-surfaces.md`) | model run of 1bb524b, after the release |
 | Line coverage of rtl/ by the default top-level set | 95.8% of 4,452 lines with points with the 37 default cases (target 90%), eight wiring-only files waived with a reason; per file in the release record | release run |
 | Murphi models | update pipeline 4,178,034 states, side restart 1,602 states, both bad variants fail | release run |
 | Pin plan and constraint check | 99 port bits on 130 pins, every pin compared with the device database in the hand-off reading, the open-drain pins without pull-down | CI, `doc/pins.rst`, `doc/design_review.rst` section 6 |
@@ -186,8 +186,11 @@ Each open item is listed once, with its reason.
     side, so its run times are not those of a step alone. The four-state
     run attaches no flash or sensor model, and covers no mid-traffic
     reset, clock loss or flash command.
-11. The third surface per beam is not added: the filter unit passes its
-    bench with three surfaces, but the design is built with two.
+11. The third surface per beam is built (K = 3, `VERSION` 0x00030000)
+    and checked by the model, the unit benches and the top-level cases,
+    but the design with it has not been placed and routed. Review rows
+    T1 (science rate with the signal in the band) and T4 (record shift
+    enable on every seed) wait for the release run.
 12. What the device does after a failed load of the update image is an
     assumption (Flash Unit Specification, section 3). At the top level
     the 11.7 ms reload wait is shortened from the testbench. The sensor
