@@ -59,8 +59,9 @@ payload words are listed in the following table.
 =====  ======  ============================================================
 Word   Bits    Field
 =====  ======  ============================================================
-2      31:24   Tags of the beam dropped since the previous tag packet of the
-               beam closed, saturating at 255
+2      31      Link fault mark (section 3.5)
+2      30:24   Tags of the beam dropped since the previous tag packet of the
+               beam closed, saturating at 127
 2      23:0    Shot number of the first tag selected into the packet
 3 ..   31:24   Shot of the tag less the first shot, 0 to 255
 3 ..   23:0    Tag time, 62.5 ps units
@@ -97,7 +98,8 @@ A selected tag is dropped when the beam's tag FIFO is full, or when it
 would be the first kept tag of a packet and the beam's descriptor queue
 (16 packets) is full. Every drop is counted in the beam's ``tag_drops``
 (read as ``TAG_DROPS``, 32 bits, saturating, cleared by a core reset) and
-in word 2 of the next packet sent for the beam. Drops happen only when the
+in word 2 of the next packet sent for the beam, where the count saturates
+at 127. ``TAG_DROPS`` keeps the full count. Drops happen only when the
 packetizer has not taken the beam's packets for a long time (section 4.3).
 
 3.4 Resets and link faults
@@ -116,16 +118,37 @@ Core reset             The selectors, their FIFOs and descriptor queues, ``tag_p
                        so no tag is selected until they are written again
 Side reset, clock      The mapper closes the open sum when the beam's lock or its side clock
 loss, lane slip        is lost, which closes the open packet (section 3.2). That packet is
-                       sent with the tags it holds. No tag is selected again until the next
-                       scheduled opening, because no sum is open in between
+                       sent with the tags it holds and the link fault mark. No tag is
+                       selected again until the next scheduled opening, because no sum is
+                       open in between
 SDRAM reset            Tag packets are lost and counted like every other packet (Science Path
                        and Command Link, section 5)
 DHB reset              Nothing is lost. A packet cut on the lanes is sent again from its start
 =====================  =====================================================================
 
-Note that a TAG word that fails its link check while the beam is still
-locked reaches the selector like any other TAG, and a tag packet carries
-no mark of it. Only the sum's record shows the fault.
+3.5 Link fault mark
+-------------------
+
+A word that fails its link check while the beam is locked never reaches
+the mapper. The receiver reports the failure with the beam's next TAG or
+MARKER (``word_fault``), and the mapper sets flag 1 of the open sum
+(Interface, section 5.1). A tag packet can therefore lack a tag of its
+band without any drop being counted. Bit 31 of word 2 marks such a
+packet. It is set exactly when flag 1 of the packet's sum is set by the
+event that closes the packet, which is the case when one of the
+following happened from the sum's opening MARKER up to that event:
+
+1. a TAG or MARKER of the sum, in the band or not, arrived with
+   ``word_fault``, the MARKER that closes the packet included,
+2. the sum closed on a loss of lock or of the side clock, which closes
+   the packet too.
+
+A fault that arrives with the MARKER opening the next sum belongs to the
+sum that this MARKER closes, as it does in the record. Every packet of a
+sum that closes after the fault carries the mark, also those whose own
+tags were all received. A failure in the same sum after a packet's close
+leaves that packet unmarked and shows only in flag 1 of the sum's record
+and in the later packets of the sum.
 
 4 Rates and Sizes
 =================
@@ -293,7 +316,8 @@ Stage  Name       Work
 =====  =========  ==============================================================
 A      Input      Tap signals, ``BAND_HALF_WIDTH`` and ``BAND_ENABLE`` registered.
                   At an opening the window centre, half width, enable and
-                  first shot of the sum are copied
+                  first shot of the sum are copied. The sum's link fault
+                  state is updated, and each event leaves with it
 B      Distance   Tag time less the band's low edge (26 bits), MARKER shot
                   number less the sum's first shot (12 bits)
 C      Test       Band test, 24-bit shot number of a MARKER
@@ -307,8 +331,9 @@ tag of a sum reaches B two cycles after its opening reached A, so every
 tag meets the limits of its own sum, and a tag of the previous sum still in
 B meets the old ones.
 
-A descriptor holds the packet's first shot, its drop count and the number
-of tags kept. It is written after the packet's last tag word, so every
+A descriptor holds the packet's first shot, its link fault mark, its drop
+count and the number of tags kept. The mark is the link fault state that
+the closing event carries from stage A. It is written after the packet's last tag word, so every
 word of a described packet is in the FIFO. ``tag_packer`` picks the
 beams with a descriptor waiting in round-robin order from the beam after
 the one served last, offers word 2 from the descriptor and then the tag
@@ -333,6 +358,8 @@ Port                   Width  Dir  Function
 ``sci_marker``         1      in   MARKER of the open sum, the opening one included
 ``sci_open``           1      in   A sum opens with this MARKER
 ``sci_close``          1      in   The open sum closes, before any opening
+``sci_fault``          1      in   A word failed its link check since the previous
+                                   word, valid with ``sci_tag`` and ``sci_marker``
 ``sci_payload``        24     in   Word payload (tag time, or MARKER shot in 23:12)
 ``sci_sum_start``      24     in   First shot of the open sum, valid with
                                    ``sci_open``
@@ -341,7 +368,8 @@ Port                   Width  Dir  Function
 ``band_half_width``    20     in   ``BAND_HALF_WIDTH`` register
 ``band_enable``        1      in   The beam's ``BAND_ENABLE`` bit
 ``desc_valid``         1      out  A complete packet is waiting, from a register
-``desc_data``          40     out  First shot 39:16, drops 15:8, tags kept 7:0
+``desc_data``          40     out  First shot 39:16, link fault mark 15, drops 14:8,
+                                   tags kept 7:0
 ``desc_pop``           1      in   Descriptor taken
 ``tag_valid``          1      out  Tag word at the FIFO head
 ``tag_data``           32     out  Tag payload word
@@ -403,6 +431,8 @@ Tap signal          Mapper source
 ``sci_sum_start``   ``open_first_shot``
 ``sci_win_start``   ``window_start``
 ``sci_win_mode``    ``window_mode``
+``sci_fault``       ``word_fault`` of the beam's receiver, held back seven core cycles
+                    in ``altimeter_top``
 ==================  ================================================================
 
 ``open_first_shot``, ``window_start`` and ``window_mode`` are loaded on
@@ -412,6 +442,12 @@ beams on as ``sci_tag[3:0]``, ``sci_marker[3:0]``, ``sci_open[3:0]``,
 ``sci_close[3:0]``, ``sci_payload[95:0]``, ``sci_sum_start[95:0]``,
 ``sci_win_start[95:0]`` and ``sci_win_mode[3:0]``, beam ``b`` of the side
 in bit ``b`` and bits ``24b+23:24b``.
+
+``sci_fault`` does not pass through the mapper. ``altimeter_top`` delays
+the receivers' ``word_fault`` by the three input stages of ``hist_side``
+and the stages M0 to M3 of the mapper, so a change of either depth must be
+made there too. The top-level testbench checks in every cycle that each
+TAG and MARKER of the tap carries the fault that the mapper took with it.
 
 7 Verification
 ==============
@@ -437,13 +473,13 @@ and the model restarts after it.
 -----------
 
 The tests and the last full run are listed in the following table. All
-17 passed.
+20 passed, in 15 minutes with two simulations at a time.
 
 =================================  ====================================================================
 Test                               What is covered
 =================================  ====================================================================
 ``lint``                           Verilator ``-Wall`` on ``rtl/science``
-``model_science``                  22 model tests (``tests/model/test_science.py``)
+``model_science``                  27 model tests (``tests/model/test_science.py``)
 ``case_edges``                     Tags at and beside both band edges, both modes, windows at 0 and
                                    near 2^24, half widths 0, 1, 77 and up to 0xFFFFF, an enable mask
 ``case_boundaries``                Packets of 255, a 600-shot sum across the 4,096 wrap, MARKERs
@@ -457,8 +493,14 @@ Test                               What is covered
 ``case_stall``                     ``tg_ready`` low for 20 shots of full background: 3,182 drops, every
                                    packet and drop count as the model gives them
 ``case_reset``                     Core reset in mid-traffic, an opening in the first cycle after it
-Four planted RTL faults            Band high edge inclusive, packets of 254, shot offset limit 512,
-                                   ``tg_valid`` dropped without ``tg_ready``: each makes its case fail
+``case_fault``                     ``sci_fault`` with a TAG in and out of the band, with the 255th
+                                   tag and the one after it, with a MARKER in and past the offset
+                                   range, with an opening MARKER with and without an open sum, in the
+                                   first cycle of a sum, closes on a loss of lock, random faults on
+                                   two beams. Every beam must send packets with and without the mark
+Six planted RTL faults             Band high edge inclusive, packets of 254, shot offset limit 512,
+                                   ``tg_valid`` dropped without ``tg_ready``, the link fault mark
+                                   never set, a loss close not marked: each makes its case fail
 ``checker_catches_errors``         Seven corruptions of a good log, each caught
 ``settings_latch_rule_checked``    The settings case fails with the settings taken a cycle early or late
 ``model_fault_caught``             A model with the high band edge one unit wider fails the checker and
@@ -501,7 +543,9 @@ the ``tags_*`` cases across each reset, a clock gap and a lane slip, and
 in ``tags_drops`` with a full FIFO (Science Path and Command Link,
 section 7.4). They have not been carried
 through ``tb_ring``. The tap bench runs one
-histogram case and no core reset. No Verilator or gate-level run has been
+histogram case and no core reset, and ties ``sci_fault`` low, so the
+link fault mark behind the real mapper is checked only at the top level
+(``tags_corrupt``). No Verilator or gate-level run has been
 made of these units.
 
 8 Out-of-Context Timing and Resources
@@ -510,20 +554,24 @@ made of these units.
 ``tests/science/timing.sh`` synthesizes ``band_select``, ``tag_packer`` or
 ``science_path`` (``TOP``) with Yosys and places and routes it with
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq
-120``. The results are given in the following table.
+120``. The results of the last runs, made with the link fault mark of
+section 3.5 in place, are given in the following table.
 
 ================  ===========  ===========  ===========
 Unit              Seed 1       Seed 2       Seed 3
 ================  ===========  ===========  ===========
-``band_select``   169.7 MHz    191.1 MHz    195.8 MHz
-``tag_packer``    179.5 MHz    193.3 MHz    182.3 MHz
-``science_path``  127.6 MHz    127.8 MHz    130.2 MHz
+``band_select``   194.2 MHz    190.3 MHz    172.5 MHz
+``tag_packer``    186.0 MHz    179.7 MHz    185.6 MHz
+``science_path``  142.1 MHz    143.6 MHz    138.8 MHz
 ================  ===========  ===========  ===========
 
-On commit 3ec604b, with the per-beam pops and the descriptor flags as
-registers (section 6.2), ``science_path`` reached 141.1 MHz on seed 1 and
-138.9 MHz on seed 2. Seed 1 ends at ``desc_valid`` of beam 7, seed 2 at
-the FIFO RAM enable of beam 7.
+Seed 1 of ``science_path`` ends at ``desc_valid`` of beam 0, through the
+close decision of stage E and ``write_desc`` (7.04 ns). Seeds 2 and 3 end
+at the FIFO of beams 7 and 5. The mark adds one register per stage from
+A to E and one bit of the descriptor, and no path of its own appears
+among the worst. Before the mark, on commit 3ec604b with the per-beam
+pops and the descriptor flags as registers (section 6.2),
+``science_path`` reached 141.1 MHz on seed 1 and 138.9 MHz on seed 2.
 
 In the first version of ``science_path`` the packet stage took the shot
 distance from the packet's first shot in its own cycle, and the path ran
@@ -542,17 +590,19 @@ following table. A CCU2C holds two LUT4 of carry logic.
 ================================  ==========  ===========  ========  ======
 Figure                            LUT4        CCU2C        DP16KD    MULT18
 ================================  ==========  ===========  ========  ======
-``science_path``                  1,960       1,033        8         0
-``science_path``, TRELLIS_COMB    5,060       n/a          n/a       n/a
+``science_path``                  2,055       1,033        8         0
+``science_path``, TRELLIS_COMB    5,155       n/a          n/a       n/a
 Estimate, selector, packetizer    5,500       n/a          16        0
 ================================  ==========  ===========  ========  ======
 
-Each ``band_select`` takes 192 LUT4, 128 CCU2C, 10 distributed RAMs, 668
-flip-flops and one PDPW16KD, and ``tag_packer`` 658 LUT4, 9 CCU2C and
-104 flip-flops. ``science_path`` uses 5,308 flip-flops. The 5,060 logic
-cells leave 440 of the estimate for the packetizer, which uses 1,453 LUT4
-(Science Path and Command Link, section 8), so the line of the estimate
-is exceeded by about 1,000 once the packetizer is counted. The block RAMs fit: 8 here and 9 in the packetizer make 17
+Each ``band_select`` takes 197 LUT4, 128 CCU2C, 10 distributed RAMs, 675
+flip-flops and one PDPW16KD, and ``tag_packer`` 711 LUT4, 9 CCU2C and
+120 flip-flops. ``science_path`` uses 5,380 flip-flops. Before the mark
+``science_path`` took 1,960 LUT4, 5,060 logic cells and 5,308
+flip-flops. The 5,155 logic cells leave 345 of the estimate for the
+packetizer, which uses 1,453 LUT4 (Science Path and Command Link, section
+8), so the line of the estimate is exceeded by about 1,100 once the
+packetizer is counted. The block RAMs fit: 8 here and 9 in the packetizer make 17
 against 16, one over.
 
 The whole design with ``science_path`` in ``altimeter_top`` was

@@ -579,9 +579,11 @@ Record           Sum status (5 words), the search word, then K words each
                  3. The search word holds the last bin searched in bits
                  27:16, the first in bits 15:4 and K in bits 3:0. Surfaces
                  are in bin order and the ground is the last (6.1.1)
-Tags             Word 2: bits 31:24 tags of the beam dropped since its
-                 previous tag packet, saturating at 255, bits 23:0 the shot
-                 number of the first tag. Then 1 to 255 words, each the
+Tags             Word 2: bit 31 the link fault mark, bits 30:24 tags of
+                 the beam dropped since its previous tag packet, saturating
+                 at 127, bits 23:0 the shot number of the first tag. The
+                 mark is set when flag 1 of the packet's sum is set by the
+                 packet's close. Then 1 to 255 words, each the
                  tag's shot less the first shot (bits 31:24) and the tag
                  time (bits 23:0), in arrival order. A packet closes at its
                  255th tag, at a MARKER 256 or more shots after its first,

@@ -411,12 +411,14 @@ Drops                    ``TAG_DROPS`` of an enabled beam, read at the end of th
                          differs from the tags its packets show left out, which is 0 for
                          a beam without lossy lines. A beam with lossy lines that left out
                          no tag also fails
-File                     ``tags.hex`` is missing, or a line is neither a free span nor a
-                         type 2 packet of beam 0 to 7 with its length
+Link fault mark          A beam named by a ``MARKED`` line sent no tag packet with bit 31
+                         of word 2 set
+File                     ``tags.hex`` is missing, or a line is neither a free span, a
+                         ``MARKED`` line nor a type 2 packet of beam 0 to 7 with its length
 =======================  ==================================================================
 
-A line of ``tags.hex`` is a packet, a packet with a mark, or a free span.
-The kinds are listed in the following table.
+A line of ``tags.hex`` is a packet, a packet with a mark, a free span, or
+a ``MARKED`` line. The kinds are listed in the following table.
 
 ===========  ===========================  ==============================================
 Kind         Line                         Rule
@@ -426,14 +428,16 @@ Optional     ``?``, packet words          May be missing. If it arrives, it must
                                           equal
 Lossy        ``~``, packet words          Must arrive with the line's first shot (word 2
                                           bits 23:0). Its tags are the line's in order
-                                          with some left out, and word 2 bits 31:24
-                                          hold the tags left out since the beam's
-                                          previous packet, lines never received
-                                          included, saturated at 255
+                                          with some left out, word 2 bit 31 equals the
+                                          line's, and bits 30:24 hold the tags left
+                                          out since the beam's previous packet, lines
+                                          never received included, saturated at 127
 Free span    ``FREE <beam> <low>          Any number of packets of the beam in its place
              <high>``                     whose first shot lies from ``low`` to ``high``
                                           (hex). Only header, CRC and sequence are
                                           checked
+Marked beam  ``MARKED <beam>``            The beam must send at least one packet with
+                                          the link fault mark
 ===========  ===========================  ==============================================
 
 The testbench waits for the exact and lossy lines as it waits for the
@@ -451,7 +455,10 @@ or sdram reset to the release (100 us after it for sdram) lists its
 packets as optional, because they can still be in the FIFO, the
 packetizer or the ring. A sum cut by a core reset lists only the packets
 it closed before the reset. A dhb reset changes no line. Every line of a
-beam set in the case setting ``band_drops`` is lossy. The expansion still
+beam set in the case setting ``band_drops`` is lossy. A beam set in
+``band_marks`` gets a ``MARKED`` line, and the expansion fails unless the
+model gives that beam an exact or lossy packet with the link fault mark.
+The expansion still
 refuses a band register write within 8 us of an opening MARKER. At the
 end of the link the front end sends IDLE words, word lock drops after
 four shot periods and the open sum closes, so the tag packets of the last
@@ -464,10 +471,15 @@ and each of six planted faults to fail with its own message: one word
 changed, a packet sent that is not listed, a listed packet never sent,
 two packets swapped, an unparsed line and a missing ``tags.hex``. With
 ``--real`` it also runs ``science_tags`` against the design with one word
-of the third listed packet changed, which must fail. It also plants
-three faults in a copy of the model (``BAND_ENABLE`` reset to all beams,
-the band's high edge inclusive, and no close of the last sum when lock
-drops), each of which ``tests/model/test_tag_expansion.py`` must fail.
+of the third listed packet changed, which must fail. A packet of beam 3
+of ``tags_corrupt`` that carries the link fault mark is replayed as
+listed, which must pass, and with its mark cleared, as a design that
+never sets the mark would send it. The cleared copy must fail on the
+``MARKED`` line, and again as a lossy line on the mark compare. It also
+plants four faults in a copy of the model (``BAND_ENABLE`` reset to all
+beams, the band's high edge inclusive, no close of the last sum when lock
+drops, and no link fault mark), each of which
+``tests/model/test_tag_expansion.py`` must fail.
 
 The science rate run (Science Path and Command Link, section 7.5) applies
 the same checks to ``tests/cases/science/rate.case``. The case lies in a
@@ -772,6 +784,10 @@ reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back    
                   carries three surfaces, and ``VERSION`` reads 0x00030000
 ``middle_empty``  Canopy scene with the same settings: the middle slot stays      T2
                   empty (K = 2), and ``VERSION`` reads 0x00030000
+``tags_corrupt``  A TAG of the band of locked beam 3 fails its link check, and     none
+                  beam 4 fails the word before an opening MARKER. Every tag
+                  packet compared, beam 3 must send a packet with the link
+                  fault mark
 ``track_flat``    All eight trackers acquire from the terrain seed and lock       none
                   on flat ground, and their state reads back as the model's
 ``track_load``    A tile and a navigation message naming it arrive in             none
@@ -794,6 +810,11 @@ The eight ``tags_*`` cases took 148 to 210 s each, three at a time on a
 shared machine, 1,358 s in all, which adds under two minutes to the
 default set on 14 jobs. In the last run of ``tags_drops`` beam 0 dropped
 597 tags, all of them found in its packets and in ``TAG_DROPS0``.
+With the link fault mark in place, ``tags_corrupt``, ``corrupt``,
+``tags_drops``, ``science_tags`` and ``tags_slip`` passed, two at a time
+in 118 to 199 s each. In ``tags_corrupt`` all 17 tag packets matched,
+five of them marked, beam 3 sent three marked packets and two tap words
+carried a fault.
 
 The default set also holds the flash and housekeeping cases
 ``flash_update`` and ``flash_refused`` of section 3.6.
@@ -1007,6 +1028,19 @@ times, among them ``TAG_DROPS0`` read as 597 against 0. ``tags_drops``
 with one tag word of a lossy line changed fails because the received tag
 is not one of the line's in order. These runs are not part of
 ``tags_selftest.sh``.
+
+The top-level check of the link fault on the science tap was shown
+failing once on a copy of the design whose delay in ``altimeter_top``
+is six cycles instead of seven. ``tags_corrupt`` then failed 3 of 254
+checks: ``FAIL top: beam 4 tap word with link fault 0, the mapper's 1``,
+and beam 4's packet ``80000018`` unlisted and missing, because its fault
+fell on the cycle before the opening MARKER. Beam 3's fault fell on
+another tag of the same packet and went unnoticed by the packet compare,
+so the tap check is the one that holds the alignment. A copy of the
+design that never sets the mark failed ``tags_corrupt`` on every marked
+packet (unlisted, then missing) and on ``beam 3 sent no tag packet with
+the link fault mark``. These two runs are not part of any script,
+because each needs a build of its own.
 
 6.2 Design
 ----------

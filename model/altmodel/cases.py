@@ -45,6 +45,7 @@ SETTINGS = {
     "band_half":      (int, science.HALF_WIDTH_RESET),
     "band_enable":    (int, science.ENABLE_RESET),
     "band_drops":     (int, 0),
+    "band_marks":     (int, 0),
 }
 
 FAULT_ARGS = {
@@ -288,6 +289,8 @@ def _check_case(case, path):
         raise CaseError(f"{path}: band_enable must be 0 to 0xFF")
     if not 0 <= case["band_drops"] <= 0xFF:
         raise CaseError(f"{path}: band_drops must be 0 to 0xFF")
+    if not 0 <= case["band_marks"] <= 0xFF:
+        raise CaseError(f"{path}: band_marks must be 0 to 0xFF")
     if case["commands"] and case["filter"] != "on":
         raise CaseError(f"{path}: timed commands need filter on")
     # A working-copy flip leaves flag 10 of its reader open, so in a tracker
@@ -1032,13 +1035,15 @@ def tag_listing(case, core, selector_events):
     sum that overlaps a loss window lists its packets with a leading '?',
     each of which may be missing. A beam of band_drops lists every packet with a
     leading '~': tags may be dropped from it, and the testbench counts them.
+    A beam of band_marks gets a MARKED line, and the testbench then fails
+    unless the beam sends a packet with the link fault mark.
     """
     faults = tag_fault_windows(case)
     losses = tag_loss_windows(case)
     end_slot = max(slot for slots in core.sum_slots for pair in slots for slot in pair
                    if slot is not None) + 1 if any(core.sum_slots) else 0
     lines = []
-    totals = {"packets": 0, "tags": 0, "beams": 0, "free": 0, "optional": 0}
+    totals = {"packets": 0, "tags": 0, "beams": 0, "free": 0, "optional": 0, "marked": 0}
     for beam, events in enumerate(selector_events):
         sent = False
         for item in science.sum_packets(events, core.sum_slots[beam], end_slot):
@@ -1064,8 +1069,16 @@ def tag_listing(case, core, selector_events):
                 lines.append([mark, beam, words])
                 totals["packets"] += 1
                 totals["tags"] += len(packet.tags)
+                totals["marked"] += int(packet.link_fault)
         totals["beams"] += int(sent)
     text = []
+    for beam in range(hist.BEAMS):
+        if not case["band_marks"] >> beam & 1:
+            continue
+        if not any(line[0] in ("", "~") and line[1] == beam and line[2][2] & science.LINK_FAULT
+                   for line in lines):
+            raise CaseError(f"band_marks: beam {beam} lists no packet with the link fault mark")
+        text.append(f"MARKED {beam}")
     for line in lines:
         if line[0] == "FREE":
             text.append(f"FREE {line[1]} {line[2]:06X} {line[3]:06X}")
@@ -1317,8 +1330,9 @@ def expand(case_path, out_dir, quiet=False):
             print(f"  {held_sums} listed sums close while the DHB clock is stopped")
         if tag_totals["tags"] or tag_totals["free"]:
             print(f"  tag packets {tag_totals['packets']} of {tag_totals['tags']} tags on "
-                  f"{tag_totals['beams']} beams, band edge tags: low - 1 {edges[0]}, "
-                  f"low {edges[1]}, high - 1 {edges[2]}, high {edges[3]}")
+                  f"{tag_totals['beams']} beams, {tag_totals['marked']} with the link fault mark, "
+                  f"band edge tags: low - 1 {edges[0]}, low {edges[1]}, high - 1 {edges[2]}, "
+                  f"high {edges[3]}")
         if tag_totals["free"] or tag_totals["optional"]:
             print(f"  tag packets {tag_totals['optional']} may be lost to a reset, "
                   f"{tag_totals['free']} fault spans")

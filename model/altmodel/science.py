@@ -22,7 +22,8 @@ PACKET_TAGS      = 255
 OFFSET_LIMIT     = 256
 SHOT_MASK        = 0xFFF
 COUNTER_MASK     = 0xFFFFFF
-DROP_MAX         = 0xFF
+DROP_MAX         = 0x7F
+LINK_FAULT       = 1 << 31
 
 # Lane words of one packet outside its tags: sync word, header (2), first
 # shot word and CRC.
@@ -66,9 +67,12 @@ def shot_of(sum_start, marker_shot):
 #   ("open", sum_start, win_start, win_mode, half_width, enable)
 #   ("marker", shot)          every MARKER of the open sum, the opening one first
 #   ("tag", time)             every TAG of the open sum
+#   ("fault",)                a failed word is reported with the next event,
+#                             or the sum closes on a loss of lock or clock
 #   ("close",)                the sum closes, with or without a MARKER
 # A sum that closes at the MARKER opening the next one gives "close", then
-# "open" and "marker".
+# "open" and "marker". A fault reported with that MARKER comes before its
+# "close", because it belongs to the sum that closes.
 
 
 def sum_events(sum_start, win_start, win_mode, shots, half_width=HALF_WIDTH_RESET,
@@ -88,10 +92,12 @@ class Packet(NamedTuple):
     first_shot: int
     dropped: int
     tags: tuple
+    link_fault: bool = False
 
     @property
     def payload(self):
-        words = [(min(self.dropped, DROP_MAX) << 24) | self.first_shot]
+        words = [(LINK_FAULT if self.link_fault else 0) | (min(self.dropped, DROP_MAX) << 24)
+                 | self.first_shot]
         words.extend(((offset & 0xFF) << 24) | (time & 0xFFFFFF) for offset, time in self.tags)
         return words
 
@@ -111,6 +117,8 @@ def select_and_pack(events, dropped=()):
     not 0 to 255 shots after its first shot, and at the close of its sum, so
     its boundaries depend on the stream alone. A packet whose tags were all
     dropped is not sent, and its drops are reported by the next packet sent.
+    A packet carries the link fault mark when a "fault" event of its sum
+    came before its close.
     """
     dropped = set(dropped)
     result = []
@@ -122,12 +130,13 @@ def select_and_pack(events, dropped=()):
     selected = 0
     drops = 0
     pending = 0
+    sum_fault = False
 
     def finish():
         nonlocal open_packet, pending
         first_shot, chosen, kept = open_packet
         if kept:
-            result.append(Packet(first_shot, min(pending, DROP_MAX), tuple(kept)))
+            result.append(Packet(first_shot, min(pending, DROP_MAX), tuple(kept), sum_fault))
             pending = 0
         open_packet = None
 
@@ -136,6 +145,9 @@ def select_and_pack(events, dropped=()):
         if kind == "open":
             _, sum_start, win_start, win_mode, half_width, enabled = event
             band = band_of(win_start, win_mode, half_width)
+            sum_fault = False
+        elif kind == "fault":
+            sum_fault = True
         elif kind == "close":
             if open_packet is not None:
                 finish()
@@ -179,11 +191,15 @@ class SelectorEngine(hist.Engine):
 
     def tag(self, payload, fault):
         if self.open is not None:
+            if fault:
+                self.core.selector_events[self.beam].append(("fault",))
             self.core.selector_events[self.beam].append(("tag", payload))
         super().tag(payload, fault)
 
     def marker(self, payload, fault, slot):
         before = self.open
+        if fault and before is not None:
+            self.core.selector_events[self.beam].append(("fault",))
         super().marker(payload, fault, slot)
         current = self.open
         if current is None:
@@ -198,6 +214,8 @@ class SelectorEngine(hist.Engine):
 
     def close(self, slot, flags=0):
         if self.open is not None:
+            if flags & hist.FAULT:
+                self.core.selector_events[self.beam].append(("fault",))
             self.core.selector_events[self.beam].append(("close",))
             self.core.sum_slots[self.beam][-1][1] = slot
         super().close(slot, flags)
@@ -236,7 +254,7 @@ class SelectorCore(hist.Core):
 
     def end_of_link(self):
         """Events of each beam once its lock drops after the last word, which closes its sum."""
-        return [events + [("close",)] if engine.open is not None else list(events)
+        return [events + [("fault",), ("close",)] if engine.open is not None else list(events)
                 for events, engine in zip(self.selector_events, self.engines)]
 
 

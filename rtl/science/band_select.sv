@@ -10,6 +10,7 @@ module band_select (
     input  logic         sci_marker,
     input  logic         sci_open,
     input  logic         sci_close,
+    input  logic         sci_fault,
     input  logic [23:0]  sci_payload,
     input  logic [23:0]  sci_sum_start,
     input  logic [23:0]  sci_win_start,
@@ -32,12 +33,14 @@ module band_select (
     localparam logic [24:0] CENTRE_LOCKED  = 25'd16384;
     localparam logic [24:0] CENTRE_ACQUIRE = 25'd327680;
     localparam logic [7:0]  PACKET_TAGS    = 8'd255;
+    localparam logic [6:0]  DROPS_MAX      = 7'd127;
 
     // ------------------------------------------------------------------------
     // A, input registers
     // ------------------------------------------------------------------------
 
     logic        a_tag, a_marker, a_open, a_close;
+    logic        a_fault;
     logic [23:0] a_payload, a_sum_start, a_win_start;
     logic        a_win_mode;
     logic [19:0] a_half_width;
@@ -55,6 +58,7 @@ module band_select (
             a_open   <= sci_open;
             a_close  <= sci_close;
         end
+        a_fault      <= sci_fault;
         a_payload    <= sci_payload;
         a_sum_start  <= sci_sum_start;
         a_win_start  <= sci_win_start;
@@ -101,10 +105,29 @@ module band_select (
     end
 
     // ------------------------------------------------------------------------
+    // Link fault of the sum
+    // ------------------------------------------------------------------------
+
+    // A fault that arrives with an opening MARKER, and a close without an
+    // opening (loss of lock or clock), belong to the sum that closes there,
+    // so the state is cleared after that event has carried it on to B.
+    logic sum_fault;
+    logic a_failed;
+
+    assign a_failed = (a_fault && (a_tag || a_marker)) || (a_close && !a_open);
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst)
+            sum_fault <= 1'b0;
+        else
+            sum_fault <= !a_open && (sum_fault || a_failed);
+    end
+
+    // ------------------------------------------------------------------------
     // B, distance from the band edge and shot step
     // ------------------------------------------------------------------------
 
-    logic        b_tag, b_marker, b_close;
+    logic        b_tag, b_marker, b_close, b_fault;
     logic [23:0] b_payload;
 
     always_ff @(posedge core_clk) begin
@@ -112,15 +135,17 @@ module band_select (
             b_tag    <= 1'b0;
             b_marker <= 1'b0;
             b_close  <= 1'b0;
+            b_fault  <= 1'b0;
         end else begin
             b_tag    <= a_tag;
             b_marker <= a_marker;
             b_close  <= a_close;
+            b_fault  <= sum_fault || a_failed;
         end
         b_payload <= a_payload;
     end
 
-    logic        c_tag, c_marker, c_close;
+    logic        c_tag, c_marker, c_close, c_fault;
     logic [23:0] c_time;
     logic [25:0] c_distance;
     logic [20:0] c_span;
@@ -132,10 +157,12 @@ module band_select (
             c_tag    <= 1'b0;
             c_marker <= 1'b0;
             c_close  <= 1'b0;
+            c_fault  <= 1'b0;
         end else begin
             c_tag    <= b_tag && band_on;
             c_marker <= b_marker;
             c_close  <= b_close;
+            c_fault  <= b_fault;
         end
         c_time     <= b_payload;
         c_distance <= {2'b00, b_payload} - band_low;
@@ -148,7 +175,7 @@ module band_select (
     // C, band test and shot number
     // ------------------------------------------------------------------------
 
-    logic        d_select, d_marker, d_close;
+    logic        d_select, d_marker, d_close, d_fault;
     logic [23:0] d_time;
     logic [23:0] d_shot;
 
@@ -157,10 +184,12 @@ module band_select (
             d_select <= 1'b0;
             d_marker <= 1'b0;
             d_close  <= 1'b0;
+            d_fault  <= 1'b0;
         end else begin
             d_select <= c_tag && !c_distance[25] && c_distance[24:0] < {4'd0, c_span};
             d_marker <= c_marker;
             d_close  <= c_close;
+            d_fault  <= c_fault;
         end
         d_time <= c_time;
         d_shot <= c_base + {12'd0, c_step};
@@ -180,7 +209,7 @@ module band_select (
     logic        e_select;
     assign first_next = (e_select && !packet_open) ? shot : first_shot;
 
-    logic        e_marker, e_close;
+    logic        e_marker, e_close, e_fault;
     logic [23:0] e_time;
     logic [23:0] e_shot;
     logic [23:0] e_distance;
@@ -190,10 +219,12 @@ module band_select (
             e_select <= 1'b0;
             e_marker <= 1'b0;
             e_close  <= 1'b0;
+            e_fault  <= 1'b0;
         end else begin
             e_select <= d_select;
             e_marker <= d_marker;
             e_close  <= d_close;
+            e_fault  <= d_fault;
         end
         e_time     <= d_time;
         e_shot     <= d_shot;
@@ -207,7 +238,7 @@ module band_select (
     logic [7:0]  shot_offset;
     logic [7:0]  selected;
     logic [7:0]  kept;
-    logic [7:0]  dropped;
+    logic [6:0]  dropped;
 
     logic        fifo_full;
     logic        desc_full;
@@ -219,7 +250,7 @@ module band_select (
     logic        last_tag;
     logic        any_kept;
     logic [7:0]  kept_now;
-    logic [7:0]  dropped_now;
+    logic [6:0]  dropped_now;
     logic [23:0] first_now;
     logic        close_packet;
     logic        write_desc;
@@ -233,7 +264,7 @@ module band_select (
 
     assign any_kept     = (packet_open && kept != 8'd0) || write_tag;
     assign kept_now     = (packet_open ? kept : 8'd0) + {7'd0, write_tag};
-    assign dropped_now  = (drop_tag && dropped != 8'hFF) ? dropped + 8'd1 : dropped;
+    assign dropped_now  = (drop_tag && dropped != DROPS_MAX) ? dropped + 7'd1 : dropped;
     assign first_now    = packet_open ? first_shot : shot;
 
     assign close_packet = (packet_open && (e_close || overflow)) || last_tag;
@@ -266,7 +297,7 @@ module band_select (
                 end
             end
 
-            dropped <= write_desc ? 8'd0 : dropped_now;
+            dropped <= write_desc ? 7'd0 : dropped_now;
         end
     end
 
@@ -303,7 +334,7 @@ module band_select (
     // A descriptor is written after the last tag word of its packet, so the
     // packer finds every word of a described packet in the FIFO. Space for it
     // is checked with the first tag kept, so the write never meets a full
-    // queue.
+    // queue. The link fault mark is that of the event closing the packet.
     logic [39:0] desc_memory [16];
     logic [3:0]  desc_head;
     logic [3:0]  desc_tail;
@@ -314,7 +345,7 @@ module band_select (
     assign desc_data  = desc_memory[desc_head];
 
     always_ff @(posedge core_clk) begin
-        if (write_desc) desc_memory[desc_tail] <= {first_now, dropped_now, kept_now};
+        if (write_desc) desc_memory[desc_tail] <= {first_now, e_fault, dropped_now, kept_now};
     end
 
     always_ff @(posedge core_clk) begin

@@ -31,7 +31,8 @@ module tag_packer (
     logic [7:0]  body_select;
     logic [2:0]  last_beam;
     logic [23:0] first_shot;
-    logic [7:0]  dropped;
+    logic        link_fault;
+    logic [6:0]  dropped;
     logic [7:0]  left;
     logic        load;
     logic        load_tag;
@@ -85,6 +86,7 @@ module tag_packer (
             body_select <= '0;
             last_beam   <= 3'd7;
             first_shot  <= '0;
+            link_fault  <= 1'b0;
             dropped     <= '0;
             left        <= '0;
         end else begin
@@ -100,7 +102,8 @@ module tag_packer (
                 end
                 TAKE: begin
                     first_shot  <= descriptor[39:16];
-                    dropped     <= descriptor[15:8];
+                    link_fault  <= descriptor[15];
+                    dropped     <= descriptor[14:8];
                     left        <= descriptor[7:0];
                     take_select <= '0;
                     state       <= HEAD;
@@ -139,7 +142,7 @@ module tag_packer (
             tg_beam   <= '0;
         end else if (state == HEAD && load) begin
             tg_valid  <= 1'b1;
-            tg_data   <= {dropped, first_shot};
+            tg_data   <= {link_fault, dropped, first_shot};
             tg_last   <= 1'b0;
             tg_length <= {4'd0, left} + 12'd1;
             tg_beam   <= beam;

@@ -548,6 +548,14 @@ module altimeter_top #(
   logic [11:0] tg_length;
   logic [2:0]  tg_beam;
 
+  // The receivers' fault is held back seven cycles, the three input stages
+  // of hist_side and M0 to M3 of the mapper, so that it meets its word on
+  // the science tap. A change of either depth must be made here too.
+  logic [6:0][7:0] sci_fault;
+
+  always_ff @(posedge core_clk)
+    sci_fault <= {sci_fault[5:0], word_fault};
+
   science_path u_science (
     .core_clk        (core_clk),
     .core_rst        (core_rst_back),
@@ -556,6 +564,7 @@ module altimeter_top #(
     .sci_marker      (sci_marker),
     .sci_open        (sci_open),
     .sci_close       (sci_close),
+    .sci_fault       (sci_fault[6]),
     .sci_payload     (sci_payload),
     .sci_sum_start   (sci_sum_start),
     .sci_win_start   (sci_win_start),

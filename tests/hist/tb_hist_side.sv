@@ -206,6 +206,7 @@ module tb_hist_side;
         .sci_marker      ({4'd0, sci_marker}),
         .sci_open        ({4'd0, sci_open}),
         .sci_close       ({4'd0, sci_close}),
+        .sci_fault       (8'd0),
         .sci_payload     ({96'd0, sci_payload}),
         .sci_sum_start   ({96'd0, sci_sum_start}),
         .sci_win_start   ({96'd0, sci_win_start}),

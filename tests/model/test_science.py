@@ -129,12 +129,62 @@ def test_packet_with_every_tag_dropped_is_not_sent_and_the_next_reports_it():
     assert result.drops == 2 and result.pending_drops == 0
 
 
-def test_drop_field_saturates_at_255():
+def test_drop_field_saturates_at_127():
     centre = 0x100000 + 16384
     tags = [centre - 1500 + index for index in range(3 * 255 + 1)]
     result = science.select_and_pack(one_sum([tags]), dropped=set(range(3 * 255)))
-    assert [(item.dropped, len(item.tags)) for item in result.packets] == [(255, 1)]
+    assert [(item.dropped, len(item.tags)) for item in result.packets] == [(127, 1)]
+    assert result.packets[0].payload[0] >> 24 == 127
     assert result.drops == 765
+
+
+# ============================================================================
+# Link fault mark
+# ============================================================================
+
+def with_fault_before(events, index):
+    return events[:index] + [("fault",)] + events[index:]
+
+
+def test_fault_marks_the_open_packet_and_the_rest_of_its_sum():
+    centre = 0x100000 + 16384
+    tags = [centre - 1000 + index for index in range(300)]
+    events = one_sum([tags[:100], tags[100:]])
+    # before the 50th tag of the first shot: both packets of the sum are marked
+    events = with_fault_before(events, 2 + 50)
+    result = science.select_and_pack(events)
+    assert [len(item.tags) for item in result.packets] == [255, 45]
+    assert [item.link_fault for item in result.packets] == [True, True]
+    assert all(item.payload[0] >> 31 == 1 for item in result.packets)
+
+
+def test_fault_after_a_packet_closed_leaves_it_unmarked():
+    centre = 0x100000 + 16384
+    tags = [centre - 1000 + index for index in range(300)]
+    events = with_fault_before(one_sum([tags]), 2 + 280)
+    result = science.select_and_pack(events)
+    assert [item.link_fault for item in result.packets] == [False, True]
+
+
+def test_fault_with_the_closing_marker_marks_the_closing_packet():
+    centre = 0x100000 + 16384
+    events = one_sum([[centre]], close=False) + [("fault",), ("close",)]
+    events += one_sum([[centre + 1]], first=0x200)
+    result = science.select_and_pack(events)
+    assert [(item.first_shot, item.link_fault) for item in result.packets] == [(0x100, True), (0x200, False)]
+
+
+def test_fault_with_a_marker_that_ends_the_packet_by_offset_marks_it():
+    centre = 0x100000 + 16384
+    events = science.sum_events(0x100, 0x100000, 1, [(0x100, [centre]), (0x200, [centre + 1])], 3040, True)
+    events = with_fault_before(events, 3)
+    result = science.select_and_pack(events)
+    assert [(item.first_shot, item.link_fault) for item in result.packets] == [(0x100, True), (0x200, True)]
+
+
+def test_mark_and_drops_share_the_top_byte():
+    packet = science.Packet(0x123456, 200, ((0, 1),), True)
+    assert packet.payload[0] == 0x80000000 | (127 << 24) | 0x123456
 
 
 def test_first_shot_is_that_of_the_first_selected_tag_even_if_dropped():

@@ -71,8 +71,10 @@ def test_enabled_beams_send_every_tag_of_the_band_and_no_other(tmp_path):
         assert int(words[0], 16) & 0xFFFF == len(words) - 1
         times = [int(word, 16) & 0xFFFFFF for word in words[3:-1]]
         assert set(times) == kept
-    # sums open at shots 3, 15 and 27, and the last closes when lock drops
+    # sums open at shots 3, 15 and 27, and the last closes when lock drops,
+    # which marks its packet with the link fault
     first_shots = [int(words[2], 16) for words in packets[:3]]
+    first_shots[2] ^= science.LINK_FAULT
     sizes = [len(words) - 4 for words in packets[:3]]
     assert first_shots == [3, 15, 27]
     assert sizes == [12 * 9, 12 * 9, 3 * 9]
@@ -87,7 +89,7 @@ def test_timed_enable_is_used_from_the_next_opening(tmp_path):
     out_dir = expand(tmp_path, f"band_half = {HALF}\n"
                                "command write at_us=30 address=0x008C data=0x08\n")
     packets = tag_lines(out_dir)
-    assert [int(words[2], 16) for words in packets] == [15, 27]
+    assert [int(words[2], 16) for words in packets] == [15, science.LINK_FAULT | 27]
     assert all(int(words[0], 16) >> 16 & 0xF == 3 for words in packets)
 
 

@@ -11,10 +11,18 @@ out=${BAND_BUILD:-$root/build/band}
 rtl="$root/rtl/backend/sync_fifo.sv $root/rtl/science/band_select.sv $root/rtl/science/tag_packer.sv
      $root/rtl/science/science_path.sv"
 prims="$root/sim/prims/pdpw16kd.sv $root/sim/prims/dp16kd.sv"
-cases=${CASES:-"edges boundaries background burst random settings stall reset"}
+cases=${CASES:-"edges boundaries background burst random settings stall reset fault"}
+jobs_max=${BAND_JOBS:-2}
+launched=0
 passed=0
 failed=0
 mkdir -p "$out"
+
+# pace: wait for the running simulations after every jobs_max launches
+pace() {
+    launched=$((launched + 1))
+    [ $((launched % jobs_max)) -ne 0 ] || wait
+}
 
 result() {
     if [ "$2" -eq 0 ]; then
@@ -61,6 +69,7 @@ for name in $cases; do
     rm -f "$out/$name.status" "$out/$name.check"
     if [ $compiled -eq 0 ]; then
         run_case "$name" "$out" "$out/tb.vvp" &
+        pace
     fi
 done
 
@@ -72,9 +81,13 @@ done
 mutants="band_edge|band_select.sv|edges|c_distance[24:0] < {4'd0, c_span}|c_distance[24:0] <= {4'd0, c_span}
 packet_size|band_select.sv|boundaries|selected == PACKET_TAGS - 8'd1|selected == PACKET_TAGS - 8'd2
 offset_limit|band_select.sv|boundaries|e_distance[23:8] != 16'd0|e_distance[23:9] != 15'd0
-ready_ignored|tag_packer.sv|reset|end else if (tg_ready) begin|end else begin"
+ready_ignored|tag_packer.sv|reset|end else if (tg_ready) begin|end else begin
+mark_never_set|band_select.sv|fault|{first_now, e_fault, dropped_now, kept_now}|{first_now, 1'b0, dropped_now, kept_now}
+loss_close_unmarked|band_select.sv|fault|(a_close && !a_open)|1'b0"
 
-echo "$mutants" | while IFS='|' read -r mutant file name original planted; do
+# The loop reads a here-document, so the simulations it starts are children
+# of this shell and the wait below covers them.
+while IFS='|' read -r mutant file name original planted; do
     mkdir -p "$out/mutant_$mutant"
     rm -f "$out/mutant_$mutant/$name.status"
     (
@@ -101,7 +114,10 @@ PY
             echo 2 > "$out/mutant_$mutant/$name.status"
         fi
     ) &
-done
+    pace
+done <<EOF
+$mutants
+EOF
 wait
 
 for name in $cases; do

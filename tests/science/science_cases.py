@@ -15,14 +15,14 @@ sys.path.insert(0, os.environ.get("ALTMODEL_PATH", str(ROOT / "model")))
 from altmodel import science  # noqa: E402
 
 BEAMS = 8
-TAG, MARKER, OPEN, CLOSE, MODE = 1, 2, 4, 8, 16
+TAG, MARKER, OPEN, CLOSE, MODE, FAULT = 1, 2, 4, 8, 16, 32
 SHOT_CYCLES = 4500
 SHOT_UNITS = 800000
 # The settings of a sum are those on the ports with its opening. The check
 # of the check moves this by a cycle and must then fail.
 LATCH_SHIFT = int(os.environ.get("SCIENCE_LATCH_SHIFT", "0"))
 
-CASES = ("edges", "boundaries", "background", "burst", "random", "settings", "stall", "reset")
+CASES = ("edges", "boundaries", "background", "burst", "random", "settings", "stall", "reset", "fault")
 
 # ============================================================================
 # Stimulus
@@ -101,6 +101,11 @@ class Stimulus:
                     continue
                 flags, payload, sum_start, win_start = self.words[beam][cycle]
                 events = streams[-1]
+                # A fault with an opening MARKER belongs to the sum it closes,
+                # and a close without an opening is a loss of lock or clock.
+                failed = (flags & FAULT and flags & (TAG | MARKER)) or (flags & CLOSE and not flags & OPEN)
+                if failed and (flags & CLOSE or not flags & OPEN):
+                    events.append(("fault",))
                 if flags & CLOSE:
                     events.append(("close",))
                 if flags & OPEN:
@@ -128,20 +133,21 @@ class Beam:
     def step(self, gap):
         self.cycle += 1 + gap
 
-    def open_sum(self, sum_start, win_start, mode, marker_shot=None):
-        flags = OPEN | MARKER | (MODE if mode else 0) | (CLOSE if self.open else 0)
+    def open_sum(self, sum_start, win_start, mode, marker_shot=None, fault=False):
+        flags = OPEN | MARKER | (MODE if mode else 0) | (CLOSE if self.open else 0) | (FAULT if fault else 0)
         shot = sum_start & 0xFFF if marker_shot is None else marker_shot
         self.stimulus.put(self.beam, self.cycle, flags, shot << 12, sum_start, win_start)
         self.open = True
         self.mode = mode
         self.step(0)
 
-    def marker(self, shot):
-        self.stimulus.put(self.beam, self.cycle, MARKER | (MODE if self.mode else 0), (shot & 0xFFF) << 12)
+    def marker(self, shot, fault=False):
+        self.stimulus.put(self.beam, self.cycle, MARKER | (MODE if self.mode else 0) | (FAULT if fault else 0),
+                          (shot & 0xFFF) << 12)
         self.step(0)
 
-    def tag(self, time, gap=0):
-        self.stimulus.put(self.beam, self.cycle, TAG | (MODE if self.mode else 0), time)
+    def tag(self, time, gap=0, fault=False):
+        self.stimulus.put(self.beam, self.cycle, TAG | (MODE if self.mode else 0) | (FAULT if fault else 0), time)
         self.step(gap)
 
     def close(self):
@@ -413,6 +419,107 @@ def case_reset(rng):
     return stimulus, {"drops": False, "reset": True}
 
 
+def case_fault(rng):
+    """Link faults reported with TAGs and MARKERs of locked sums, and closes on a loss of lock."""
+    stimulus = Stimulus(40000)
+    stimulus.set_from(stimulus.half, 0, 0x8000)
+    win = 0x200000
+    centre = win + 16384
+    inside = lambda: rng.randrange(centre - 0x8000, centre + 0x8000)
+    outside = lambda: centre + 0x8000 + rng.randrange(0, 0x1000)
+    for beam in range(BEAMS):
+        unit = Beam(stimulus, beam, 5 + beam, rng)
+        start = 0x3000 + 0x100 * beam
+        if beam == 0:
+            # fault with a TAG in the band, mid packet, then a clean sum
+            unit.open_sum(start, win, 1)
+            for index in range(40):
+                unit.tag(inside(), rng.choice((0, 1)), fault=index == 17)
+            unit.marker(start + 1)
+            for _ in range(30):
+                unit.tag(inside())
+            unit.open_sum(start + 12, win, 1)
+            for _ in range(30):
+                unit.tag(inside())
+            unit.open_sum(start + 24, win, 1)
+        elif beam == 1:
+            # fault with a TAG outside the band, so with no tag of the packet
+            unit.open_sum(start, win, 1)
+            for index in range(60):
+                unit.tag(outside() if index == 30 else inside(), fault=index == 30)
+            unit.open_sum(start + 12, win, 1)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.open_sum(start + 24, win, 1)
+        elif beam == 2:
+            # fault with the 255th selected tag, and one just after it
+            unit.open_sum(start, win, 1)
+            for index in range(300):
+                unit.tag(inside(), fault=index == 254)
+            unit.open_sum(start + 12, win, 1)
+            for index in range(300):
+                unit.tag(inside(), fault=index == 255)
+            unit.open_sum(start + 24, win, 1)
+        elif beam == 3:
+            # fault with a MARKER inside the offset range and one that passes it
+            unit.open_sum(start, win, 1)
+            unit.tag(inside())
+            unit.marker(start + 1, fault=True)
+            unit.tag(inside())
+            unit.open_sum(start + 0x400, win, 1)
+            unit.tag(inside())
+            unit.marker(start + 0x400 + 256, fault=True)
+            unit.tag(inside())
+            unit.open_sum(start + 0x800, win, 1)
+            unit.tag(inside())
+            unit.open_sum(start + 0x800 + 12, win, 1)
+        elif beam == 4:
+            # fault with the opening MARKER: it marks the sum that closes
+            unit.open_sum(start, win, 1)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.open_sum(start + 12, win, 1, fault=True)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.close()
+            unit.step(10)
+            unit.open_sum(start + 24, win, 1, fault=True)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.open_sum(start + 36, win, 1)
+        elif beam == 5:
+            # loss close in mid shot, then a fault in the first cycle of the next sum
+            unit.open_sum(start, win, 1)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.close()
+            unit.step(3)
+            unit.open_sum(start + 12, win, 1)
+            unit.tag(inside(), fault=True)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.open_sum(start + 24, win, 1)
+            for _ in range(20):
+                unit.tag(inside())
+            unit.open_sum(start + 36, win, 1)
+        else:
+            # random faults over dense random sums, in acquisition on beam 7
+            shot = start
+            mode = 1 if beam == 6 else 0
+            wide = 16384 if mode else 327680
+            while unit.cycle < stimulus.cycles - 4000:
+                unit.open_sum(shot, win, mode, fault=rng.random() < 0.2)
+                for index in range(rng.randrange(1, 8)):
+                    if index:
+                        unit.marker(shot + index, fault=rng.random() < 0.05)
+                    for time in shot_tags(rng, rng.randrange(0, 30), 0x12000, win + wide - 0x9000):
+                        unit.tag(time, rng.choice((1, 2, 3)), fault=rng.random() < 0.004)
+                shot += 12
+            unit.open_sum(shot, win, mode)
+        unit.close()
+    return stimulus, {"drops": False, "marks": True}
+
+
 def build(name, seed=1):
     rng = random.Random(f"{name}-{seed}")
     return globals()["case_" + name](rng)
@@ -562,6 +669,12 @@ def check(name, log_path, model=None):
         errors.append(f"tag_drops {drops} differ from the missing tags {total_drops}")
     if options["drops"] and not any(drops):
         errors.append("the stall case dropped no tag")
+    if options.get("marks"):
+        marked = [sum(1 for words in beam_packets if words[0] >> 31) for beam_packets in got]
+        clean = [sum(1 for words in beam_packets if not words[0] >> 31) for beam_packets in got]
+        if not all(marked) or not all(clean):
+            errors.append(f"every beam must send packets with and without the link fault mark, "
+                          f"marked {marked}, unmarked {clean}")
     for line in errors[:20]:
         print(f"  {name}: {line}")
     print(f"  {name}: {total_packets} packets, drops {sum(drops)}, {len(errors)} errors")

@@ -8,7 +8,7 @@ module tb_science;
     logic              core_clk = 1'b0;
     logic              core_rst = 1'b1;
 
-    logic [7:0]        sci_tag, sci_marker, sci_open, sci_close, sci_win_mode;
+    logic [7:0]        sci_tag, sci_marker, sci_open, sci_close, sci_fault, sci_win_mode;
     logic [191:0]      sci_payload, sci_sum_start, sci_win_start;
     logic [19:0]       band_half_width;
     logic [7:0]        band_enable;
@@ -26,6 +26,7 @@ module tb_science;
         .sci_marker      (sci_marker),
         .sci_open        (sci_open),
         .sci_close       (sci_close),
+        .sci_fault       (sci_fault),
         .sci_payload     (sci_payload),
         .sci_sum_start   (sci_sum_start),
         .sci_win_start   (sci_win_start),
@@ -155,6 +156,7 @@ module tb_science;
             sci_marker[b]           = events && flags[b][1];
             sci_open[b]             = events && flags[b][2];
             sci_close[b]            = events && flags[b][3];
+            sci_fault[b]            = events && flags[b][5];
             sci_win_mode[b]         = flags[b][4];
             sci_payload[24*b +: 24] = payload[b][23:0];
             sci_sum_start[24*b +: 24] = sum_start[b][23:0];
@@ -174,7 +176,7 @@ module tb_science;
             $finish;
         end
 
-        sci_tag = '0; sci_marker = '0; sci_open = '0; sci_close = '0; sci_win_mode = '0;
+        sci_tag = '0; sci_marker = '0; sci_open = '0; sci_close = '0; sci_fault = '0; sci_win_mode = '0;
         sci_payload = '0; sci_sum_start = '0; sci_win_start = '0;
         band_half_width = 20'd2840; band_enable = 8'hFF; tg_ready = 1'b1;
         repeat (6) @(negedge core_clk);
@@ -201,7 +203,7 @@ module tb_science;
 
         // drain
         core_rst = 1'b0; tg_ready = 1'b1;
-        sci_tag = '0; sci_marker = '0; sci_open = '0; sci_close = '0;
+        sci_tag = '0; sci_marker = '0; sci_open = '0; sci_close = '0; sci_fault = '0;
         repeat (5000) @(negedge core_clk);
 
         $display("INFO last words taken after a stall %0d, with another descriptor waiting %0d, body cycles without a word %0d",

@@ -26,6 +26,12 @@ if ! PYTHONPATH=model python3 -m altmodel.cases tests/cases/science_tags.case "$
   exit 1
 fi
 
+if ! PYTHONPATH=model python3 -m altmodel.cases tests/cases/tags_corrupt.case "$OUT/tags_corrupt" > /dev/null; then
+  echo "expansion of tags_corrupt fails"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 # Two tag packets of beam 0 and one of beam 4
 grep '^A520' "$OUT/science_tags/tags.hex" | head -2 > "$OUT/tags_sent.hex"
 grep '^A524' "$OUT/science_tags/tags.hex" | head -1 >> "$OUT/tags_sent.hex"
@@ -65,11 +71,11 @@ run_variant() {
 }
 
 expect_pass() {
-  local name=$1 status result
+  local name=$1 count=${2:-3} status result
   status=$(run_variant "$name")
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$OUT/$name.log" | tail -1)
   if [ "$status" -eq 0 ] && [[ "$result" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]] \
-     && grep -q "INFO dhb: 3 tag packets received, 3 of 3 listed matched" "$OUT/$name.log"; then
+     && grep -q "INFO dhb: $count tag packets received, $count of $count listed matched" "$OUT/$name.log"; then
     printf 'PASS  %-20s passes: %s\n' "$name" "$result"
     passed=$((passed + 1))
   else
@@ -120,6 +126,27 @@ variant missing_file "$OUT/tags_sent.hex" "$OUT/tags_sent.hex"
 rm "$OUT/missing_file/case/tags.hex"
 expect_failure missing_file "cannot open .*tags.hex"
 
+# A marked packet of beam 3, sent as listed and with its mark cleared, as
+# the design would send it with the mark never set
+{ echo "MARKED 3"; grep -m1 '^A523[0-9A-F]* -------- 8' "$OUT/tags_corrupt/tags.hex"; } > "$OUT/marked.hex"
+if [ "$(wc -l < "$OUT/marked.hex")" -ne 2 ]; then
+  echo "tags_corrupt lists no packet of beam 3 with the link fault mark"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+grep -v '^MARKED' "$OUT/marked.hex" > "$OUT/marked_sent.hex"
+sed 's/^\(A523[0-9A-F]* -------- \)8/\10/' "$OUT/marked_sent.hex" > "$OUT/unmarked_sent.hex"
+{ echo "MARKED 3"; sed 's/^/~ /' "$OUT/marked_sent.hex"; } > "$OUT/marked_lossy.hex"
+
+variant mark_good "$OUT/marked.hex" "$OUT/marked_sent.hex"
+expect_pass mark_good 1
+
+variant mark_never_set "$OUT/marked.hex" "$OUT/unmarked_sent.hex"
+expect_failure mark_never_set "beam 3 sent no tag packet with the link fault mark"
+
+variant mark_never_set_lossy "$OUT/marked_lossy.hex" "$OUT/unmarked_sent.hex"
+expect_failure mark_never_set_lossy "beam 3 tag packet .* link fault mark 0, model 1"
+
 # Model faults that the expansion tests must catch
 model_fault() {
   local name=$1 old=$2 new=$3 file=$4
@@ -151,7 +178,23 @@ PY
 
 model_fault enable_all "ENABLE_RESET     = 0x00" "ENABLE_RESET     = 0xFF" science.py
 model_fault high_edge "return self.low <= time < self.high" "return self.low <= time <= self.high" science.py
-model_fault no_last_close 'events + [("close",)] if' 'events if' science.py
+model_fault no_last_close 'events + [("fault",), ("close",)] if' 'events if' science.py
+model_fault no_mark '(LINK_FAULT if self.link_fault else 0)' '0' science.py
+
+# The expansion of tags_corrupt must refuse a model that never marks
+if [ -d "$OUT/model_no_mark/altmodel" ]; then
+  if PYTHONPATH=$OUT/model_no_mark python3 -m altmodel.cases tests/cases/tags_corrupt.case \
+       "$OUT/tags_corrupt_no_mark" > "$OUT/tags_corrupt_no_mark.log" 2>&1; then
+    printf 'FAIL  %-20s tags_corrupt expands without a marked packet\n' "band_marks"
+    failed=$((failed + 1))
+  elif grep -q "band_marks: beam 3 lists no packet with the link fault mark" "$OUT/tags_corrupt_no_mark.log"; then
+    printf 'PASS  %-20s caught: %s\n' "band_marks" "$(tail -1 "$OUT/tags_corrupt_no_mark.log")"
+    passed=$((passed + 1))
+  else
+    printf 'FAIL  %-20s expansion failed for another reason\n' "band_marks"
+    failed=$((failed + 1))
+  fi
+fi
 
 # The science case against the design with one expected word wrong
 if [ "${1:-}" = "--real" ]; then

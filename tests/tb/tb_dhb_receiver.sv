@@ -731,7 +731,8 @@ module tb_dhb_receiver #(
   // is a packet that may have lost tags at a full FIFO, whose drops are
   // counted here and later compared with TAG_DROPS. FREE stands for any
   // number of packets of a beam whose first shot lies in a range, sent
-  // while a link fault decided which words reached the mapper.
+  // while a link fault decided which words reached the mapper. MARKED names
+  // a beam that must send at least one packet with the link fault mark.
   localparam int TAG_EXACT    = 0;
   localparam int TAG_OPTIONAL = 1;
   localparam int TAG_LOSSY    = 2;
@@ -750,6 +751,8 @@ module tb_dhb_receiver #(
   int        tag_drops_counted [8] = '{default: 0};
   int        tag_drops_pending [8] = '{default: 0};
   bit        tag_lossy_beam [8]    = '{default: 1'b0};
+  bit        tag_marks_wanted [8]  = '{default: 1'b0};
+  int        tag_marks_seen [8]    = '{default: 0};
 
   task automatic load_tags(input string case_dir);
     string path;
@@ -793,6 +796,17 @@ module tb_dhb_receiver #(
         tag_wild.push_back(1'b0);
         tag_words.push_back(high);
         tag_wild.push_back(1'b0);
+        continue;
+      end
+
+      // beam that must send a marked packet
+      if (n > 0 && fields[0] == "MARKED") begin
+        if (n != 2 || !parse_hex(fields[1], 1, value) || value > 7) begin
+          fail($sformatf("%s line %0d unparsed (marked beam)", path, line_number));
+          ok = 1'b0;
+          break;
+        end
+        tag_marks_wanted[value] = 1'b1;
         continue;
       end
 
@@ -870,7 +884,8 @@ module tb_dhb_receiver #(
   endfunction
 
   // The received tags must be the listed ones less the dropped, in order,
-  // and word 2 must carry the drops since the beam's last packet.
+  // and word 2 must carry the model's link fault mark and the drops since
+  // the beam's last packet.
   function automatic void check_lossy(int beam, int index, bit [31:0] packet[$]);
     int listed;
     int kept;
@@ -892,9 +907,15 @@ module tb_dhb_receiver #(
     dropped = listed - kept;
     tag_drops_counted[beam] += dropped;
     tag_drops_pending[beam] += dropped;
-    if (int'(packet[2][31:24]) != (tag_drops_pending[beam] > 255 ? 255 : tag_drops_pending[beam])) begin
+    if (int'(packet[2][30:24]) != (tag_drops_pending[beam] > 127 ? 127 : tag_drops_pending[beam])) begin
       fail($sformatf("beam %0d tag packet %08h reports %0d drops, %0d counted since the last packet", beam,
-                     packet[2], packet[2][31:24], tag_drops_pending[beam]));
+                     packet[2], packet[2][30:24], tag_drops_pending[beam]));
+      tag_drops_pending[beam] = 0;
+      return;
+    end
+    if (packet[2][31] != tag_words[tag_offset[index] + 2][31]) begin
+      fail($sformatf("beam %0d tag packet %08h link fault mark %0d, model %0d", beam, packet[2], packet[2][31],
+                     tag_words[tag_offset[index] + 2][31]));
       tag_drops_pending[beam] = 0;
       return;
     end
@@ -912,6 +933,8 @@ module tb_dhb_receiver #(
       fail($sformatf("tag packet %08h has no beam or no tag", packet[0]));
       return;
     end
+    if (packet[2][31])
+      tag_marks_seen[beam]++;
     found = tag_line_for(beam, packet);
     if (found < 0) begin
       fail($sformatf("beam %0d tag packet %08h first shot word %08h not listed by the model", beam,
@@ -1001,6 +1024,14 @@ module tb_dhb_receiver #(
           fail($sformatf("beam %0d listed with drops lost no tag", beam));
         $display("INFO dhb: beam %0d dropped %0d tags, counted from its packets", beam,
                  tag_drops_counted[beam]);
+      end
+    for (int beam = 0; beam < 8; beam++)
+      if (tag_marks_wanted[beam]) begin
+        if (tag_marks_seen[beam] > 0)
+          passes++;
+        else
+          fail($sformatf("beam %0d sent no tag packet with the link fault mark", beam));
+        $display("INFO dhb: beam %0d sent %0d tag packets with the link fault mark", beam, tag_marks_seen[beam]);
       end
     $display("INFO dhb: %0d tag packets received, %0d of %0d listed matched, %0d in free spans, %0d optional not received",
              packets_tags, tags_matched, tags_listed, tags_free, optional_missing);

@@ -431,6 +431,41 @@ module tb_top;
   end
 `endif
 
+`ifndef TB_NO_HIERARCHY
+  // ==========================================================================
+  // Link fault on the science tap
+  // ==========================================================================
+  // The band selectors take the receivers' fault through a delay of their
+  // own, so every TAG and MARKER of the tap must carry the fault that the
+  // mapper took with that word (its M2 copy, one cycle earlier).
+  logic [7:0] mapper_fault;
+  logic [7:0] tap_word;
+  int         tap_faults = 0;
+  int         tap_fault_errors = 0;
+
+  for (genvar beam = 0; beam < 4; beam++) begin : g_tap_fault
+    always @(posedge dut.u_track.core_clk) begin
+      mapper_fault[beam]     <= dut.u_hist_left.g_beam[beam].mapper.m2_fault;
+      mapper_fault[beam + 4] <= dut.u_hist_right.g_beam[beam].mapper.m2_fault;
+    end
+  end
+
+  assign tap_word = dut.u_science.sci_tag | dut.u_science.sci_marker;
+
+  always @(negedge dut.u_track.core_clk) begin
+    for (int beam = 0; beam < 8; beam++) begin
+      if (tap_word[beam] && dut.u_science.sci_fault[beam] !== mapper_fault[beam]) begin
+        if (tap_fault_errors == 0)
+          $display("FAIL top: beam %0d tap word with link fault %b, the mapper's %b, at %0t", beam,
+                   dut.u_science.sci_fault[beam], mapper_fault[beam], $time);
+        tap_fault_errors++;
+      end
+      if (tap_word[beam] && dut.u_science.sci_fault[beam] === 1'b1)
+        tap_faults++;
+    end
+  end
+`endif
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -1255,6 +1290,9 @@ module tb_top;
           && stage_head[2] == stage_tail[2],
           $sformatf("payload bytes reach their unit once and in order (%0d errors, %0d, %0d, %0d left)", stage_errors,
                     stage_tail[0] - stage_head[0], stage_tail[1] - stage_head[1], stage_tail[2] - stage_head[2]));
+    $display("INFO top: tap words with a link fault %0d", tap_faults);
+    check(tap_fault_errors == 0,
+          $sformatf("link fault meets its word on the science tap (%0d errors)", tap_fault_errors));
 `endif
 
     total_passes   = passes + u_front_left.passes + u_front_right.passes + u_dhb.passes
