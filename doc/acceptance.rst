@@ -108,6 +108,16 @@ Acquiring sums are counted in the figures like any other and are also
 listed apart. Cloud sums in which the ground is hidden on any shot have no
 ground return to place, so they are left out of the placement figure and
 listed apart, with the number in which the tracker accepted a ground.
+Their records that report a surface are counted in two lines, those
+with flag 12 (ground outside the terrain prior, Tracker Specification,
+section 5.7) and those without it.
+
+Flag 12 is taken from the prior that made each sum's window. A sum with
+the ground visible whose record carries it is a false mark, counted per
+scene over the same sums as the placement. The flag is also counted on
+the tracked empty sums, and the sums from each thick cloud's clearing to
+the first ground that a locked tracker accepts are listed by median,
+best and worst.
 
 3.2 False surfaces
 ------------------
@@ -127,7 +137,8 @@ A false surface is a record with any surface.
 
 Each figure is given with the two-sided 95% Clopper-Pearson interval.
 Placement is met when the lower end is above 95%, and the false-surface
-rate when the upper end is below 1%. With 8,000 sums, placement needs at
+rate and the false-mark rate of each scene when the upper end is below
+1%. With 8,000 sums, placement needs at
 least 7,640 hits (95.5%), and with 4,000 empty sums at most 27 false
 surfaces (0.68%) are allowed.
 
@@ -155,8 +166,10 @@ false-surface bar.
 Every run first checks its own arithmetic and stops with status 2 if any
 check fails. The bound is compared with three known intervals, the
 verdicts are tried on tallies that must fail (940 of 1,000 hits, 20 of
-1,000 false), and the histogram is compared bin by bin with the data
-path's bin rule on 90,000 tags, including one bin that saturates. A full
+1,000 false), the flag 12 rule is tried on both sides of both edges of a
+prior and with no surface or no prior, and the histogram is compared bin
+by bin with the data path's bin rule on 90,000 tags, including one bin
+that saturates. A full
 run with a threshold table made for a 50% false rate
 (``--table-false-rate 0.5``) misses every false-surface target and exits
 with status 1.
@@ -170,8 +183,12 @@ targets.
 4 Results
 =========
 
-The placement results of the full run with seed 1 and three surfaces a
-record (model of commit 1bb524b) are given in the following table.
+The results are those of the full run with seed 1 on the model with three
+surfaces a record (commit 1bb524b), and the flag 12 figures those of the
+full run with seed 1 on the model with flag 12 (commit 3d9c6ed, two
+surfaces a record). Both hold the widened search of Tracker
+Specification, section 5.5. The two changes were not run together. The
+placement results are given in the following table.
 
 ==============  =====  =====  ======  =======  ========  ========  ======
 Scene           Sums   Hits   Rate    Lower    Acq sums  Acq hits  Result
@@ -219,13 +236,33 @@ canopy      8000   2      0.0003  0.0009   Met
 cloud       1600   0      0.0000  0.0023   Met
 ==========  =====  =====  ======  =======  ======
 
+The false marks of flag 12 are given in the following table. No marked
+sum was a hit, so every mark fell on a record whose last surface was not
+the ground.
+
+==============  =====  ======  =======  ======  =======  ======
+Scene           Sums   Marked  Of hits  Rate    Upper    Result
+==============  =====  ======  =======  ======  =======  ======
+flat            8000   3       0        0.0004  0.0011   Met
+sloped          8000   2       0        0.0003  0.0009   Met
+canopy          8000   2       0        0.0003  0.0009   Met
+ocean           8000   1       0        0.0001  0.0007   Met
+cloud           6400   3       0        0.0005  0.0014   Met
+lossoflock      8000   0       0        0.0000  0.0005   Met
+==============  =====  ======  =======  ======  =======  ======
+
+Of the 1,600 cloud sums with the ground hidden, 952 reported a surface,
+the cloud top, and all 952 carried flag 12. A ground was accepted by the
+tracker in 853 of them. After each of the 16 clearings the tracker took
+a median of 5 sums (best 2, worst 6) to accept the ground again while
+locked. Three of the 16,000 tracked empty sums of the four backgrounds
+carried flag 12 on a false surface.
+
 The loss-of-lock misses are the sums whose ground had left the window,
 five per cliff (the jump sum, then four coasting sums up to the coast
-limit), 120 in all for 24 cliffs. The cloud scene lost lock 37 times,
-and in 853 of its 1,600 sums with the ground hidden a surface was
-accepted as the ground (the cloud top, found by the widened search). Two
-or more surfaces were reported in 2,905 of the 8,000 canopy sums, and an
-open search of
+limit), 120 in all for 24 cliffs. The cloud scene lost lock 37 times.
+Two surfaces
+were reported in 2,905 of the 8,000 canopy sums, and an open search of
 all 4,096 acquisition bins placed the flat ground in 1,387 of 2,000 sums
 (69%), which is why acquisition searches only the terrain prior.
 
@@ -243,4 +280,8 @@ depth, and in the checks of the layer heights. The held-out seeds 101 to
 104, used by no test case, met every target with three surfaces in a full
 run on commit 1bb524b (lowest placement bound 0.9786, lossoflock on seed
 101, lowest layer bound 0.9947, the understory on seed 101, highest
-false-surface bound 0.0029 and highest false-middle bound 0.0013).
+false-surface bound 0.0029 and highest false-middle bound 0.0013). With
+flag 12 they met every target again on commit 3d9c6ed, with at most 6
+false marks in a scene (upper bound 0.0018) and 976 to 988 of the hidden
+cloud sums with a surface marked, one unmarked on seeds 101, 103 and 104
+each.

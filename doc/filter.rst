@@ -52,10 +52,15 @@ Port                   Width  Dir  Meaning
 ``tl_done``            1      in   One-cycle answer
 ``tl_data``            16     in   Table word, valid with ``tl_done``
 ``tl_error``           1      in   Parity error in the table word
+``record_prior_*``     n/a    in   Prior of each beam at each tracker step
+                                   (Tracker Specification, section 5.7):
+                                   ``valid``, ``beam`` (3), ``shot`` (24),
+                                   ``first`` (24), ``last`` (24), ``usable``
 =====================  =====  ===  ===============================================
 
 Mode 0 is acquire and mode 1 is locked. ``SURFACES`` is a parameter from
-1 to 3, and the top level builds both units with 3.
+1 to 3, and the top level builds both units with 3. ``SIDE`` (0 left, 1
+right) selects the beams whose priors the unit keeps.
 
 1.2 Stream order
 ----------------
@@ -89,7 +94,10 @@ Transfer of status word 4 to ``tl_valid``          25
                                                    one more when a
                                                    repair write is due
 ``tl_done`` to the transfer of bin 0               1
-Transfer of the last bin to ``rec_valid``          15 - ``CENTRE``
+Transfer of the last bin to ``rec_valid``          15 - ``CENTRE``, up to
+                                                   3 more when a group
+                                                   closes in the last
+                                                   cycles
 Record                                             6 + K words
 Status word 0 of one histogram to the next         4,146 to 4,157
 =================================================  ==================
@@ -110,8 +118,8 @@ Each unit was placed and routed alone with ``nextpnr-ecp5
 The results are listed in the following table, with the customer
 estimate for the two filter units and the table together. The
 ``filter_side`` rows come from the runs of commit 828f123
-(``SURFACES=2`` and ``SURFACES=3``), and the ``threshold_table`` row from
-the earlier run.
+(``SURFACES=2`` and ``SURFACES=3``), before the prior table of section
+7.3, and the ``threshold_table`` row from the earlier run.
 
 =========================  ==========  =====  ======  ======  ==========
 Unit                       Fmax (MHz)  LUT4   FF      DP16KD  MULT18X18D
@@ -148,6 +156,11 @@ logic cells, 14 DP16KD and 16 MULT18X18D (seed 1). The routed figure of
 the change is not measured here, because the design was not placed.
 
 LUT4 counts the logic cells of the nextpnr report, carry cells included.
+With the prior table, ``filter_side`` (K = 2) reached 156.9 MHz with
+3,012 LUT4 and 3,081 FF on the same script and seed, so the two units
+grow by about 2,800 LUT4 and 2,700 FF. Nearly all of it is the table
+(876 flip-flops a side) and its read multiplexer. K = 3 was not run
+again.
 The slowest path of ``filter_side`` closes a group (the below-threshold
 count against ``MIN_SEP``), and that of ``threshold_table`` runs from a
 block RAM's read data through the parity check into the register that
@@ -465,7 +478,23 @@ lookup returned ``tl_error``, or when ``kernel[m]`` or ``centre[m]`` of
 the histogram's mode at the answer differs from the value taken at status
 word 0. The table compares its kernel words with the inputs at the
 lookup, so a kernel written during the search would otherwise pass
-unseen. The other status bits pass unchanged.
+unseen. It sets flag 12 by the rule of Tracker Specification, section
+5.7, and leaves flag 0 as it is. The other status bits pass unchanged.
+
+7.3 Prior table
+---------------
+
+The unit keeps the priors of the last three tracker steps for each beam
+of its side, each entry holding the step's first shot, ``first``,
+``last`` and the usable bit. An entry arrives on the ``record_prior_*``
+bus, which is registered at the input, and is shifted in as the newest
+of its beam. A core reset clears the usable bits. In the cycle after
+status word 4 the unit copies the three entries of the histogram's beam,
+and in the next cycle it picks the usable entry whose first shot equals
+word 0 bits 31:8. With no such entry flag 12 stays clear. The bin of the
+last surface is turned into its first tag time and the end of the bin in
+three register stages behind the kept groups, and the record is held
+until they have settled after the last group closes.
 
 8 Search Region
 ===============

@@ -349,7 +349,8 @@ Word   Bits    Field
 =====  ======  ====================================================
 
 The flags are listed in the following table. Bit 0 set means the sum is
-good, and it is set only when bits 1 to 8, 10 and 11 are all clear.
+good, and it is set only when bits 1 to 8, 10 and 11 are all clear. Bits 9
+and 12 are informative and never clear it.
 
 ====  ==========================================================
 Bit   Meaning
@@ -369,10 +370,14 @@ Bit   Meaning
 11    Terrain seed bad for this sum's window: a tile parity error, no
       navigation message held, a stale navigation message, or a tile
       never written
+12    Ground outside the terrain prior: the last surface of the
+      record lies wholly outside the prior of the sum's window
+      (informative, does not clear Good, records only, Tracker
+      Specification, section 5.7)
 ====  ==========================================================
 
 The readout gives the flags as the histogram engine closed the sum. The
-record carries the final flags: the filter unit adds bit 10, and sets
+record carries the final flags: the filter unit adds bits 10 and 12, and sets
 bit 4 when the readout reports a parity error in a bin word (bit 16 of
 the word), so a parity error found after the status words have left
 still marks the record bad. A histogram dump carries the status words of
@@ -510,8 +515,10 @@ Stale navigation message   Flag 11, Good clear, from the first step at      Next
                            age 128 (Tracker Specification, section 3.1).    it
                            ``TERRAIN_STATUS`` bit 21 set
 Tile well formed but       Good records with no surface, or with a          Search widened after two failed searches (Tracker
-wrong                      surface inside the wrong prior. No flag and no   Specification, section 5.5). A correct tile sent
-                           status bit is set                                by the ground segment
+wrong                      surface inside the wrong prior. No status bit    Specification, section 5.5). A correct tile sent
+                           is set. A ground found outside the prior, by a   by the ground segment
+                           widened search or a beam locked before the
+                           tile was taken, carries flag 12
 =========================  ===============================================  ===================================================
 
 A tile whose CRC and length are right but whose heights are wrong (the
@@ -525,7 +532,8 @@ widened only after the coast limit has ended that lock. After two failed
 searches (32 steps from the first bad prior, 160 ms at ``S`` = 100) the
 beam searches the whole acquisition window, 3,070 m of range each side
 of the prior centre, so a ground within that range is found and locked,
-and the locked beam then no longer uses the prior. The ground segment
+and the locked beam then no longer uses the prior. Its records carry flag
+12 while the ground stays outside the prior. The ground segment
 sees the widened search in the search word of each record (first bin 0,
 last bin 4095, acquiring mode). It can recognize a wrong tile because
 its beams lock with ``TRACK_ESTIMATE`` far from the range it expects, or

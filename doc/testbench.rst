@@ -853,7 +853,13 @@ Case                  Shows                                                     
 ``track_widen``       A message names a tile written for a place below a          13.1
                       250 m cliff, so every prior misses the ground. The
                       search of every beam widens to 4,096 bins after two
-                      failed searches and locks, with no flag set
+                      failed searches and locks. The records of the lock
+                      carry flag 12 (120 listed) and no flag that clears Good
+``track_outside``     Every beam locks on the high side of a 250 m cliff, then    4.0
+                      a message names a tile written for a place below it. The
+                      locked records made from the wrong prior carry flag 12
+                      with Good set, and the receiver fails the case if no
+                      received record carries it (``ground_marks = some``)
 ====================  ==========================================================  ========
 
 The four scene cases are as long as ``track_flat`` and are left out
@@ -868,7 +874,14 @@ limit (684, 1,674 and 769 s), so ``make tb-all`` allows 2,400 s a case. ``track_
 ``track_widen`` cover review row D2.
 A message is stale only after 128 steps, so ``track_stale`` runs 142
 sums of 280 us, and ``track_widen`` needs 32 steps before its search
-widens.
+widens. The case setting ``ground_marks`` (``any``, ``some`` or
+``none``) makes the expansion write a rule for flag 12 into
+``marks.txt``. The receiver counts the record packets that carry the
+flag and fails the case when ``some`` finds none or ``none`` finds one,
+and the expansion refuses a case whose model records break the rule.
+``track_outside`` uses ``some``. It took 438 s alone on the loaded
+host, and it is run by name because its 4.0 ms of link would lengthen
+the default set.
 
 5.2 Not checked
 ---------------

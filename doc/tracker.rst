@@ -282,7 +282,9 @@ coast-out and 16 steps.
 
 The widened search cannot tell a cloud from the ground. A thick cloud
 that hides the ground for longer than a coast-out and 16 steps is found
-120 m above the ground and tracked as the ground until it passes. When
+120 m above the ground and tracked as the ground until it passes. Its
+records carry flag 12 (section 5.7), because the cloud top lies
+12,810 tag units before the ground and the prior allows 3,202. When
 the ground returns, the cloud lock is lost at the coast limit and the
 narrow search finds the ground again, because the confirmed cloud lock
 cleared ``misses``. In the full acceptance run with seed 1 (Acceptance,
@@ -296,7 +298,34 @@ Cloud scene, 8 beams            Narrow only     With widening
 Hits of 6,400 scored sums       6,391           6,395
 Hidden sums with ground taken   0 of 1,600      853 of 1,600
 Lock losses                     16              37
+Hidden sums with a surface      not counted     952 of 1,600,
+                                                all with flag 12
 ==============================  ==============  ==============
+
+The return to the ground after a thick cloud clears was measured in the
+model over the cloud scene (``altmodel.acceptance``, full run). It is
+counted in sums from the first sum with the ground visible in every
+shot to the first sum whose record a locked tracker accepts with the
+ground placed within one bin. The results are given in the following
+table.
+
+==============  ==========  ======  =====  =====  =====
+Seed            Clearings   Median  Best   Worst  Open
+==============  ==========  ======  =====  =====  =====
+1               16          5       2      6      0
+101             16          5       3      7      0
+102             16          5       1      32     0
+103             16          5       1      7      0
+104             16          5       1      19     0
+==============  ==========  ======  =====  =====  =====
+
+A tracker still locked on the cloud at the clearing coasts on the first
+four clear records and then locks on the ground from two acquiring
+records, which gives 6 sums. A tracker that had already lost the cloud
+returns sooner. Of the 80 clearings, 73 returned within 7 sums and 7 took
+9 to 32 sums (seeds 102 and 104), whose cause was not analysed. The
+held-out seeds 101 to 104 were run after the rule was fixed and were not
+used to set it.
 
 5.6 Settings
 ------------
@@ -324,6 +353,52 @@ link retrain without dropping lock. ``GATE_LOCK`` of 16 ns passes the
 first locked record after an acquisition-based lock, whose estimate can
 be up to half an acquisition bin out, and still rejects a canopy or cloud
 return taken for the ground when the ground is missing.
+
+5.7 Ground outside the prior
+----------------------------
+
+The record of a sum carries flag 12 when its last surface lies wholly
+outside the terrain prior ``(first, last)`` that the tracker step which
+made the sum's window received for its beam (section 4). With ``w`` the
+bin width of the sum's mode, ``start`` its window start and ``b`` the bin
+of the last surface, the flag is set when
+
+``start + b * w + w <= first`` or ``start + b * w > last``.
+
+The prior already holds ``ACQ_MARGIN`` on both sides, so the flag marks a
+ground that is further from the terrain relief of its cell than the
+stated uncertainty of the tile and the altitude. In bins the rule is
+``b < floor((first - start) / w)`` or ``b > floor((last - start) / w)``,
+which is the unclamped search region of section 6, so a narrow
+acquisition search never sets it. The rule does not depend on the number
+of surfaces a record can hold.
+
+The rule is the same for acquiring and locked beams. Every step asks the
+terrain unit for the prior of every beam, and a locked beam is compared
+with the prior made at its step exactly as an acquiring beam would have
+used it. The flag is clear when the record has no surface, when the
+beam's ``TRACK_ENABLE`` bit was clear at the step, and when the prior
+had ``prior_bad`` set, whether or not the record carries flag 11. A bad
+prior (no message, a stale one, a tile never written or a parity error)
+says nothing about where the ground is, and flag 11 already marks the
+acquiring records made from it. The flag is informative and does not
+clear Good, so the tracker uses such a record as before.
+
+At the end of each beam's part of a step the bank puts the step's first
+shot (the sum whose window it made), the beam, ``first``, ``last`` and a
+usable bit (tracked and ``prior_bad`` clear) on a registered bus to both
+filter units. The bus is registered again at each filter unit, because
+the units are placed at the sides of the die, and the unit of the beam's
+side keeps the last three priors of each of its beams (Filter Unit
+Specification, section 7.3). When a step starts without waiting, the
+entry of beam ``b`` is written 51 + 46b cycles after the step's shot
+tick, 373 cycles for beam 7. The record of sum k looks its prior up when
+its status words have passed, after sum k has closed, and that entry was
+written one step before, at the end of sum k - 1. The entry stays until
+the step that makes the window of sum k + 3, at the end of sum k + 2. A
+lookup after that step finds no entry and leaves flag 12 clear. The
+model assumes that the lookup comes first, which holds for every record
+that is not late (section 7.2).
 
 6 Windows
 =========
@@ -497,3 +572,18 @@ seed 1 and the acquisition search span to the divider at seed 2 in the
 bank, and the registered cell to the tile RAM enables in the terrain
 unit. The new counters are registered and add no logic level to them.
 The whole design was not placed and routed again.
+
+The prior bus of section 5.7 adds 96 flip-flops that carry the step's
+first shot from its request to its start, and 77 bus flip-flops loaded
+in the store cycle. The bank was
+run again with the same script, seed and target, and the result is
+given in the following table. The critical path now runs from the record
+mode through the gate comparison into ``in_gate``. The terrain unit is
+unchanged, and the whole design was not placed and routed again.
+
+================  ====  ============  ========  =====  =====  =====
+Unit              Seed  Design        Fmax MHz  LUT4   CCU2C  FF
+================  ====  ============  ========  =====  =====  =====
+``tracker_bank``  1     Prior bus     147.7     2,743  418    3,161
+================  ====  ============  ========  =====  =====  =====
+

@@ -13,7 +13,7 @@ import time
 import numpy as np
 
 from . import hist
-from .filter import ACQUIRE, BINS, COUNT_MAX, LOCKED, WIDTH, FilterConfig, search, table_hex
+from .filter import ACQUIRE, BINS, COUNT_MAX, LOCKED, WIDTH, FilterConfig, outside_prior, search, table_hex
 from .scenes import BEAMS, SCENES, Scene, ground_truth, sum_times, truth
 from .terrain import Terrain, TerrainSettings
 from .tracker import Record, Tracker, Window, seeded_window
@@ -29,6 +29,7 @@ MIDDLE_SCENES    = ("canopy", "cloud")
 BACKGROUNDS      = (1.0, 0.2, 0.1, 0.03)
 PLACEMENT_TARGET = 0.95
 FALSE_TARGET     = 0.01
+MARK_TARGET      = 0.01
 CONFIDENCE       = 0.95
 
 SIZES = {"full":  {"track_sums": 1000, "first_sum": 0,   "empty_sums": 500, "open_sums": 250},
@@ -121,6 +122,14 @@ def self_check():
     if false_met(20, 1000) or not false_met(0, 1000):
         problems.append("false surface verdict wrong on 20/1000 or 0/1000")
 
+    # Flag 12 at the edges of a prior from 10,000 to 20,000, 160-unit bins
+    edges = {61: True, 62: False, 125: False, 126: True}
+    for bin_index, expected in edges.items():
+        if outside_prior([(0, 1), (bin_index, 1)], 0, ACQUIRE, (10_000, 20_000)) != expected:
+            problems.append(f"flag 12 rule wrong at bin {bin_index}")
+    if outside_prior([], 0, ACQUIRE, (10_000, 20_000)) or outside_prior([(0, 1)], 0, ACQUIRE, None):
+        problems.append("flag 12 set with no surface or no prior")
+
     # Histogram against the data path's bin rule, saturation included
     rng = np.random.default_rng(7)
     for mode in (ACQUIRE, LOCKED):
@@ -188,12 +197,16 @@ def run_track(task):
     rng = np.random.default_rng([seed, SCENES.index(name), beam, round(background * 1000), 1])
 
     terrain.navigate(scene.navigation(first_sum * SHOTS_PER_SUM))
-    first_window = seeded_window(terrain.seed(beam, settings))
+    first_prior = terrain.seed(beam, settings)
+    first_window = seeded_window(first_prior)
     windows = [first_window, first_window]
+    priors = [first_prior, first_prior]
     tally = {"sums": 0, "hits": 0, "acq_sums": 0, "acq_hits": 0, "hidden": 0,
              "false_ground": 0, "two_surfaces": 0, "empty_false": 0, "misses": {},
              "layer_sums": 0, "layer_hits_0": 0, "layer_hits_1": 0, "layer_hits_2": 0,
              "middle_sums": 0, "middle_false": 0}
+    tally.update(_mark_tally())
+    clearing = None
 
     for k in range(sums):
         window = windows[k]
@@ -202,22 +215,36 @@ def run_track(task):
         counts, in_count, out_count = histogram(times, window.start, window.mode)
         result = search(counts, in_count, out_count, window.mode, config, window.low, window.high)
         record = Record(True, window.mode, window.start, tuple(result.surfaces))
+        marked = outside_prior(result.surfaces, window.start, window.mode, priors[k])
 
         terrain.navigate(scene.navigation(first + SHOTS_PER_SUM + SHOTS_PER_SUM // 2))
-        windows.append(tracker.update(record, terrain.seed(beam, settings)))
+        prior = terrain.seed(beam, settings)
+        windows.append(tracker.update(record, prior))
+        priors.append(prior)
 
         # Score against the sum's mean ground
         if name == "empty":
             tally["sums"] += 1
             tally["empty_false"] += bool(result.surfaces)
+            tally["empty_marked"] += marked
             continue
         mean, visible = _sum_truth(scene, beam, first)
         if visible < SHOTS_PER_SUM:
             tally["hidden"] += 1
             tally["false_ground"] += tracker.accepted
+            tally["hidden_reported"] += bool(result.surfaces)
+            tally["hidden_marked"] += marked
+            clearing = k + 1
             continue
         truth_bin = math.floor((mean - window.start) / WIDTH[window.mode])
         hit = bool(result.surfaces) and abs(result.surfaces[-1][0] - truth_bin) <= 1
+        tally["visible_marked"] += marked
+        tally["hit_marked"] += marked and hit
+
+        # Clear sums before the tracker accepts the ground while locked
+        if clearing is not None and hit and tracker.accepted and tracker.mode == LOCKED:
+            tally["returns"].append(k - clearing)
+            clearing = None
         tally["sums"] += 1
         tally["hits"] += hit
         tally["two_surfaces"] += len(result.surfaces) >= 2
@@ -239,8 +266,15 @@ def run_track(task):
             key = f"{'acquiring' if window.mode == ACQUIRE else 'locked'}: {reason}"
             tally["misses"][key] = tally["misses"].get(key, 0) + 1
 
+    if clearing is not None and clearing < sums:
+        tally["unreturned"] += 1
     tally["lock_losses"] = tracker.lock_losses
     return ("track", name, background, tally)
+
+
+def _mark_tally():
+    return {"hidden_reported": 0, "hidden_marked": 0, "visible_marked": 0, "hit_marked": 0,
+            "empty_marked": 0, "returns": [], "unreturned": 0}
 
 
 def run_fixed(task):
@@ -279,6 +313,8 @@ def _merge(target, tally):
             slot = target.setdefault(key, {})
             for reason, count in value.items():
                 slot[reason] = slot.get(reason, 0) + count
+        elif isinstance(value, list):
+            target.setdefault(key, []).extend(value)
         else:
             target[key] = target.get(key, 0) + value
 
@@ -314,7 +350,11 @@ def summarize(results, quick=False):
         lower, _ = clopper_pearson(tally["hits"], tally["sums"])
         rate = tally["hits"] / tally["sums"]
         met = rate >= PLACEMENT_TARGET if quick else placement_met(tally["hits"], tally["sums"])
-        tally.update(rate=rate, lower=lower, met=met)
+        _, mark_upper = clopper_pearson(tally["visible_marked"], tally["sums"])
+        mark_rate = tally["visible_marked"] / tally["sums"]
+        mark_met = mark_rate <= MARK_TARGET if quick else mark_upper < MARK_TARGET
+        tally.update(rate=rate, lower=lower, met=met, mark_rate=mark_rate, mark_upper=mark_upper,
+                     mark_met=mark_met)
         rows.append((name, tally))
 
     false_rows = []
@@ -324,7 +364,8 @@ def summarize(results, quick=False):
         rate = false / tally["sums"]
         met = rate <= FALSE_TARGET if quick else false_met(false, tally["sums"])
         false_rows.append({"background": background, "search": search_kind, "sums": tally["sums"],
-                           "false": false, "rate": rate, "upper": upper, "met": met})
+                           "false": false, "rate": rate, "upper": upper, "met": met,
+                           "marked": tally.get("empty_marked", 0)})
     return rows, false_rows, open_search, surface_rows(placement, quick)
 
 
@@ -379,6 +420,13 @@ def report_text(rows, false_rows, open_search, surfaces, header, quick=False):
         lines.append(f"{row['scene']:<11} {row['sums']:>6} {row['false']:>6} {row['rate']:>8.4f} "
                      f"{row['upper']:>8.4f}  {passed if row['met'] else failed}")
     lines.append("")
+    lines.append("Ground outside the terrain prior (flag 12) on sums with the ground visible")
+    lines.append(f"{'scene':<11} {'sums':>6} {'marked':>7} {'of hits':>8} {'rate':>8} {'upper95':>8}  verdict")
+    for name, tally in rows:
+        lines.append(f"{name:<11} {tally['sums']:>6} {tally['visible_marked']:>7} {tally['hit_marked']:>8} "
+                     f"{tally['mark_rate']:>8.4f} {tally['mark_upper']:>8.4f}  "
+                     f"{passed if tally['mark_met'] else failed}")
+    lines.append("")
     lines.append("Misses by cause")
     for name, tally in rows:
         for reason, count in sorted(tally["misses"].items()):
@@ -391,6 +439,12 @@ def report_text(rows, false_rows, open_search, surfaces, header, quick=False):
         if name == "cloud":
             lines.append(f"  cloud sums with the ground hidden   {tally['hidden']}, "
                          f"of which a ground was accepted in {tally['false_ground']}")
+            reported = tally["hidden_reported"]
+            lines.append(f"  hidden, surface reported, marked    {tally['hidden_marked']} of {reported}")
+            lines.append(f"  hidden, surface reported, unmarked  {reported - tally['hidden_marked']} of {reported}")
+            lines.append(f"  clear sums before the ground lock   {_return_text(tally)}")
+    empty_marked = sum(row["marked"] for row in false_rows)
+    lines.append(f"  empty sums marked, all backgrounds  {empty_marked}")
     lines.append(f"  open acquisition search, 4096 bins  {open_search['hits']} of {open_search['sums']} "
                  f"placed within one bin ({open_search['hits'] / open_search['sums']:.4f})")
     return "\n".join(lines) + "\n"
@@ -398,6 +452,16 @@ def report_text(rows, false_rows, open_search, surfaces, header, quick=False):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+
+
+def _return_text(tally):
+    returns = sorted(tally["returns"])
+    if not returns:
+        return f"no clearing returned, {tally['unreturned']} open at the end"
+    median = returns[len(returns) // 2] if len(returns) % 2 else (returns[len(returns) // 2 - 1]
+                                                                  + returns[len(returns) // 2]) / 2
+    return (f"{len(returns)} clearings, median {median}, worst {returns[-1]}, "
+            f"best {returns[0]}, {tally['unreturned']} open at the end")
 
 
 def seed_list(text):
@@ -491,6 +555,7 @@ def report_seed(args, seed, seeds, results, size, config, elapsed, out):
             handle.write(table_hex(config.table(mode)))
 
     missed = [name for name, tally in rows if not tally["met"]]
+    missed += [f"marks {name}" for name, tally in rows if not tally["mark_met"]]
     missed += [f"false {row['background']} {row['search']}" for row in false_rows if not row["met"]]
     missed += [f"layers {row['layer']}" for row in surfaces["layers"] if not row["met"]]
     missed += [f"false middle {row['scene']}" for row in surfaces["middle"] if not row["met"]]

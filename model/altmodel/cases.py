@@ -46,6 +46,7 @@ SETTINGS = {
     "band_enable":    (int, science.ENABLE_RESET),
     "band_drops":     (int, 0),
     "band_marks":     (int, 0),
+    "ground_marks":   (str, "any"),
 }
 
 FAULT_ARGS = {
@@ -260,7 +261,7 @@ def _check_case(case, path):
         raise CaseError(f"{path}: bin_pattern needs scene bins")
     case["modes"] = parse_modes(case["win_mode"], path)
     for key, choices in (("filter", ("on", "off")), ("tracker", ("on", "off")),
-                         ("track_reads", ("auto", "none"))):
+                         ("track_reads", ("auto", "none")), ("ground_marks", ("any", "some", "none"))):
         if case[key] not in choices:
             raise CaseError(f"{path}: {key} must be {' or '.join(choices)}")
     if case["tracker"] == "on":
@@ -1283,6 +1284,7 @@ def expand(case_path, out_dir, quiet=False):
                     packets.DUMP, item.beam, 0, 0, payload), item.flags_free) + "\n")
                 dumps += 1
 
+    write_marks(case, sums, packet_floor, os.path.join(out_dir, "marks.txt"))
     tag_totals, edges = write_tag_packets(os.path.join(out_dir, "tags.hex"), case, core, selector_events)
     write_board(case, sums, flash_plan, os.path.join(out_dir, "board.txt"))
     held_sums = check_dhb_stops(case, sums, packet_floor)
@@ -1344,6 +1346,19 @@ DHB_WORD_US   = 0.08
 DHB_STALL_US  = 200.0
 DUMP_WORDS    = 2056
 RECORD_WORDS  = 12
+
+
+def write_marks(case, sums, packet_floor, path):
+    """Rule for flag 12 over the received records, checked by the testbench."""
+    marked = sum(1 for item in sums if item.expect == "exact" and item.close_slot >= packet_floor
+                 and item.record_flags is not None and item.record_flags & hist.OUTSIDE_PRIOR)
+    rule = case["ground_marks"]
+    if rule == "some" and not marked:
+        raise CaseError("ground_marks some, but no listed record carries flag 12")
+    if rule == "none" and marked:
+        raise CaseError(f"ground_marks none, but {marked} listed records carry flag 12")
+    with open(path, "w") as handle:
+        handle.write(f"{rule} {marked}\n")
 
 
 def drain_time_us(case, sums, link_us):

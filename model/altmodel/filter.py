@@ -260,3 +260,23 @@ def select(groups, surfaces):
         return [groups[-1]]
     middle = sorted(groups[1:-1], key=lambda group: (-group[1], group[0]))[:surfaces - 2]
     return [groups[0]] + sorted(middle) + [groups[-1]]
+
+# ----------------------------------------------------------------------------
+# Ground outside the terrain prior
+# ----------------------------------------------------------------------------
+
+OUTSIDE_PRIOR = 1 << 12
+
+
+def outside_prior(surfaces, start, mode, prior):
+    """Flag bit 12: the last surface's bin lies wholly outside the prior (first, last).
+
+    prior is None when the sum's window was not made by a tracker step, the
+    beam was not tracked, or the prior was marked bad.
+    """
+    if prior is None or not surfaces:
+        return False
+    first, last = prior
+    width = WIDTH[mode & 1]
+    low_edge = (start & 0xFFFFFF) + surfaces[-1][0] * width
+    return low_edge + width <= first or low_edge > last

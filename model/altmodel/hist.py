@@ -20,6 +20,7 @@ MIN_SHOTS      = 12
 COUNTER_MASK   = 0xFFFFFF
 CLEAR_CYCLES   = 1024
 CORE_MHZ       = 90.0
+PRIOR_ENTRIES  = 3
 
 GOOD        = 1 << 0
 FAULT       = 1 << 1
@@ -33,6 +34,7 @@ SHOTS       = 1 << 8
 SATURATED   = 1 << 9
 TABLE_ERROR = 1 << 10
 SEED_ERROR  = 1 << 11
+OUTSIDE_PRIOR = surface_filter.OUTSIDE_PRIOR
 
 BAD_FLAGS = (FAULT | SEQUENCE | COUNT | PARITY | NOT_CLEAR | CLOCK_GAP | AFTER_RESET | SHOTS
              | TABLE_ERROR | SEED_ERROR)
@@ -437,6 +439,7 @@ class WindowLoop:
         self.terrain.core_reset()
         self.starts = []
         self.records = {}
+        self.prior_entries = [[] for _ in range(BEAMS)]
         self.tile_hits = 0
         self.resend = [0, 0]
         self.last_fault = [0, 0]
@@ -518,6 +521,7 @@ class WindowLoop:
         self.terrain.step()
         for beam in range(BEAMS):
             prior, bad, failing = self.prior(beam, places)
+            self.keep_prior(beam, next_start, prior if enable >> beam & 1 and not bad else None)
             if not enable >> beam & 1:
                 if failing:
                     raise UndecidedError(f"beam {beam} is not tracked but reads a flipped tile post")
@@ -551,6 +555,18 @@ class WindowLoop:
         self.history.append((slot, self.views(windows), self.terrain_status()))
         self.terrain_log.append((slot, self.terrain_status(), self.terrain_fault()))
         return windows
+
+    def keep_prior(self, beam, first_shot, prior):
+        # The filter unit holds the priors of the last three steps of a beam
+        entries = self.prior_entries[beam]
+        entries.append((first_shot & COUNTER_MASK, prior))
+        del entries[:-PRIOR_ENTRIES]
+
+    def prior_of(self, beam, first_shot):
+        for entry_shot, prior in self.prior_entries[beam]:
+            if entry_shot == first_shot:
+                return prior
+        return None
 
     def views(self, windows):
         """TRACK_STATUS, TRACK_ESTIMATE, TRACK_RATE and TRACK_WINDOW of every tracked beam."""
@@ -620,6 +636,9 @@ class WindowLoop:
                     # reads it, so flag 10 of this record is not decided.
                     fault["reader"] = item
                     item.flags_free = True
+            if surface_filter.outside_prior(item.surfaces, item.win_start, item.win_mode,
+                                            self.prior_of(item.beam, item.first_shot)):
+                added |= OUTSIDE_PRIOR
         item.finish_record(added)
         self.records[(item.beam, item.first_shot)] = item
 

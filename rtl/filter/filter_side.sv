@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module filter_side #(
-    parameter int SURFACES = 2
+    parameter int SURFACES = 2,
+    parameter int SIDE     = 0
 ) (
     input  logic             core_clk,
     input  logic             core_rst,
@@ -41,7 +42,14 @@ module filter_side #(
     output logic [12:0]      tl_address,
     input  logic             tl_done,
     input  logic [15:0]      tl_data,
-    input  logic             tl_error
+    input  logic             tl_error,
+
+    input  logic             record_prior_valid,
+    input  logic [2:0]       record_prior_beam,
+    input  logic [23:0]      record_prior_shot,
+    input  logic [23:0]      record_prior_first,
+    input  logic [23:0]      record_prior_last,
+    input  logic             record_prior_usable
 );
 
     localparam int          RECORD_WORDS = 6 + SURFACES;
@@ -183,6 +191,104 @@ module filter_side #(
                 bin_parity <= 1'b1;
             if (state == LOOKUP && tl_done && (tl_error || kernel_moved))
                 table_error <= 1'b1;
+        end
+    end
+
+    // ========================================================================
+    // Terrain priors of the last three steps, per beam
+    // ========================================================================
+
+    // The bus comes from the tracker bank in the middle of the die, so it is
+    // registered again here before any decode.
+    logic        prior_in_valid;
+    logic [2:0]  prior_in_beam;
+    logic [23:0] prior_in_shot;
+    logic [23:0] prior_in_first;
+    logic [23:0] prior_in_last;
+    logic        prior_in_usable;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst)
+            prior_in_valid <= 1'b0;
+        else
+            prior_in_valid <= record_prior_valid;
+        prior_in_beam   <= record_prior_beam;
+        prior_in_shot   <= record_prior_shot;
+        prior_in_first  <= record_prior_first;
+        prior_in_last   <= record_prior_last;
+        prior_in_usable <= record_prior_usable;
+    end
+
+    logic        entry_usable [0:3][0:2];
+    logic [23:0] entry_shot   [0:3][0:2];
+    logic [23:0] entry_first  [0:3][0:2];
+    logic [23:0] entry_last   [0:3][0:2];
+
+    logic [3:0] entry_write;
+
+    always_comb
+        for (int b = 0; b < 4; b++)
+            entry_write[b] = prior_in_valid && prior_in_beam == 3'(4 * SIDE + b);
+
+    always_ff @(posedge core_clk) begin
+        for (int b = 0; b < 4; b++) begin
+            if (core_rst) begin
+                for (int e = 0; e < 3; e++)
+                    entry_usable[b][e] <= 1'b0;
+            end else if (entry_write[b]) begin
+                for (int e = 2; e > 0; e--)
+                    entry_usable[b][e] <= entry_usable[b][e - 1];
+                entry_usable[b][0] <= prior_in_usable;
+            end
+
+            if (entry_write[b]) begin
+                for (int e = 2; e > 0; e--) begin
+                    entry_shot[b][e]  <= entry_shot[b][e - 1];
+                    entry_first[b][e] <= entry_first[b][e - 1];
+                    entry_last[b][e]  <= entry_last[b][e - 1];
+                end
+                entry_shot[b][0]  <= prior_in_shot;
+                entry_first[b][0] <= prior_in_first;
+                entry_last[b][0]  <= prior_in_last;
+            end
+        end
+    end
+
+    // Lookup by the sum's first shot: the beam's entries are copied in
+    // TOTAL and matched in SCALE_TRIPLE, long before the record is loaded.
+    logic              copy_usable [0:2];
+    logic [23:0]       copy_shot   [0:2];
+    logic [23:0]       copy_first  [0:2];
+    logic [23:0]       copy_last   [0:2];
+    logic              prior_usable;
+    logic [23:0]       prior_first;
+    logic [23:0]       prior_last;
+    logic [24:0]       window_start;
+    logic [24:0]       window_end;
+
+    always_ff @(posedge core_clk) begin
+        if (state == TOTAL) begin
+            for (int e = 0; e < 3; e++) begin
+                copy_usable[e] <= entry_usable[beam[1:0]][e];
+                copy_shot[e]   <= entry_shot[beam[1:0]][e];
+                copy_first[e]  <= entry_first[beam[1:0]][e];
+                copy_last[e]   <= entry_last[beam[1:0]][e];
+            end
+            window_start <= {1'b0, status_word[1][23:0]};
+            window_end   <= {1'b0, status_word[1][23:0]} + (mode ? 25'd8 : 25'd160);
+        end
+
+        if (state == SCALE_TRIPLE) begin
+            prior_usable <= 1'b0;
+            prior_first  <= copy_first[0];
+            prior_last   <= copy_last[0];
+            for (int e = 2; e >= 0; e--) begin
+                if (copy_usable[e] && copy_shot[e] == status_word[0][31:8]) begin
+                    prior_usable <= 1'b1;
+                    prior_first  <= copy_first[e];
+                    prior_last   <= copy_last[e];
+                end
+            end
         end
     end
 
@@ -482,6 +588,37 @@ module filter_side #(
     end
 
     // ========================================================================
+    // Ground outside the prior
+    // ========================================================================
+
+    // Three stages behind the kept groups, so the record waits for them
+    logic [11:0] ground_bin;
+    logic [19:0] ground_offset;
+    logic        offset_found;
+    logic [25:0] ground_low;
+    logic [25:0] ground_end;
+    logic        edges_found;
+    logic        outside_prior;
+    logic [2:0]  outside_pending;
+
+    assign ground_bin = have_last ? last_bin_kept : first_bin;
+
+    always_ff @(posedge core_clk) begin
+        ground_offset <= mode ? 20'({ground_bin, 3'd0}) : 20'({ground_bin, 7'd0}) + 20'({ground_bin, 5'd0});
+        offset_found  <= have_first;
+        ground_low    <= 26'(window_start) + 26'(ground_offset);
+        ground_end    <= 26'(window_end) + 26'(ground_offset);
+        edges_found   <= offset_found;
+        outside_prior <= edges_found && prior_usable
+                         && (ground_end <= 26'(prior_first) || ground_low > 26'(prior_last));
+
+        if (core_rst)
+            outside_pending <= '0;
+        else
+            outside_pending <= {outside_pending[1:0], close_valid};
+    end
+
+    // ========================================================================
     // Record
     // ========================================================================
 
@@ -505,6 +642,8 @@ module filter_side #(
             flags_word[10] = 1'b1;
         if (bin_parity || table_error)
             flags_word[0] = 1'b0;
+        if (outside_prior)
+            flags_word[12] = 1'b1;
 
         for (int w = 0; w < RECORD_WORDS; w++)
             record_load[w] = '0;
@@ -530,7 +669,8 @@ module filter_side #(
         record_load[5] = {4'd0, search_high, search_low, found};
     end
 
-    assign pipeline_busy = p0_valid || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid || close_valid;
+    assign pipeline_busy = p0_valid || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid || close_valid
+                           || outside_pending != 3'd0;
     assign record_pop    = rec_valid && rec_ready;
 
     always_ff @(posedge core_clk) begin

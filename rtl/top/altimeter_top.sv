@@ -603,11 +603,18 @@ module altimeter_top #(
   logic [1:0][15:0] tl_data;
   logic [1:0]       tl_error;
 
+  logic             record_prior_valid;
+  logic [2:0]       record_prior_beam;
+  logic [23:0]      record_prior_shot;
+  logic [23:0]      record_prior_first;
+  logic [23:0]      record_prior_last;
+  logic             record_prior_usable;
+
   for (genvar side = 0; side < 2; side++) begin : g_filter
     // Icarus takes a genvar in an output port select as non-constant
     localparam int FILTER_SIDE = side;
 
-    filter_side #(.SURFACES(3)) u_filter (
+    filter_side #(.SURFACES(3), .SIDE(FILTER_SIDE)) u_filter (
       .core_clk       (core_clk),
       .core_rst       (FILTER_SIDE == 0 ? core_rst_hist_left : core_rst_hist_right),
       .ro_valid       (ro_valid[FILTER_SIDE]),
@@ -639,7 +646,13 @@ module altimeter_top #(
       .tl_address     (tl_address[FILTER_SIDE]),
       .tl_done        (tl_done[FILTER_SIDE]),
       .tl_data        (tl_data[FILTER_SIDE]),
-      .tl_error       (tl_error[FILTER_SIDE])
+      .tl_error       (tl_error[FILTER_SIDE]),
+      .record_prior_valid  (record_prior_valid),
+      .record_prior_beam   (record_prior_beam),
+      .record_prior_shot   (record_prior_shot),
+      .record_prior_first  (record_prior_first),
+      .record_prior_last   (record_prior_last),
+      .record_prior_usable (record_prior_usable)
     );
   end
 
@@ -726,6 +739,12 @@ module altimeter_top #(
     .win_low        (beam_win_low),
     .win_high       (beam_win_high),
     .win_seed_bad   (beam_win_seed_bad),
+    .record_prior_valid  (record_prior_valid),
+    .record_prior_beam   (record_prior_beam),
+    .record_prior_shot   (record_prior_shot),
+    .record_prior_first  (record_prior_first),
+    .record_prior_last   (record_prior_last),
+    .record_prior_usable (record_prior_usable),
     .track_status   (track_status),
     .track_estimate (track_estimate),
     .track_rate     (track_rate),

@@ -38,6 +38,13 @@ module tracker_bank (
     output logic [7:0][11:0] win_high,
     output logic [7:0]       win_seed_bad,
 
+    output logic             record_prior_valid,
+    output logic [2:0]       record_prior_beam,
+    output logic [23:0]      record_prior_shot,
+    output logic [23:0]      record_prior_first,
+    output logic [23:0]      record_prior_last,
+    output logic             record_prior_usable,
+
     output logic [7:0][31:0] track_status,
     output logic [7:0][31:0] track_estimate,
     output logic [7:0][31:0] track_rate,
@@ -109,6 +116,7 @@ module tracker_bank (
     logic        request_record_ok;
     logic [23:0] request_record_first;
     logic        request_record_entry;
+    logic [23:0] request_target;
 
     // Each beam has two record entries, which serve the sums in turn, so the
     // open sum and the sum before it never share one.
@@ -134,6 +142,7 @@ module tracker_bank (
         request_record_ok    <= history_count == 2'd2;
         request_record_first <= history_before;
         request_record_entry <= !open_entry;
+        request_target       <= step_target;
     end
 
     // A step due while one is under way waits for it, one deep.
@@ -141,7 +150,9 @@ module tracker_bank (
     logic        wait_record_ok;
     logic [23:0] wait_record_first;
     logic        wait_record_entry;
+    logic [23:0] wait_target;
     logic        step_start;
+    logic [23:0] start_target;
     logic        start_record_ok;
     logic [23:0] start_record_first;
     logic        start_record_entry;
@@ -165,6 +176,7 @@ module tracker_bank (
                 wait_record_ok    <= request_record_ok;
                 wait_record_first <= request_record_first;
                 wait_record_entry <= request_record_entry;
+                wait_target       <= request_target;
             end else if (step_start) begin
                 step_waiting <= 1'b0;
             end
@@ -175,10 +187,12 @@ module tracker_bank (
             start_record_ok    <= wait_load ? request_record_ok : wait_record_ok;
             start_record_first <= wait_load ? request_record_first : wait_record_first;
             start_record_entry <= wait_load ? request_record_entry : wait_record_entry;
+            start_target       <= wait_load ? request_target : wait_target;
         end else begin
             start_record_ok    <= history_count == 2'd2;
             start_record_first <= history_before;
             start_record_entry <= !open_entry;
+            start_target       <= step_target;
         end
     end
 
@@ -335,6 +349,7 @@ module tracker_bank (
     // ========================================================================
 
     logic [7:0]       step_enable;
+    logic [23:0]      step_shot;
     logic [7:0]       step_ground;
     logic [7:0]       step_mode;
     logic [7:0][24:0] step_time;
@@ -354,6 +369,7 @@ module tracker_bank (
     always_ff @(posedge core_clk) begin
         if (step_start) begin
             step_enable  <= track_enable;
+            step_shot    <= start_target;
             alpha        <= track_gains[7:0];
             beta         <= track_gains[15:8];
             lock_sums    <= track_gains[18:16];
@@ -685,6 +701,25 @@ module tracker_bank (
                     else              state <= LOAD;
                 end
             endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Prior of each window, for the filter units
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst)
+            record_prior_valid <= 1'b0;
+        else
+            record_prior_valid <= state == STORE;
+
+        if (state == STORE) begin
+            record_prior_beam   <= beam;
+            record_prior_shot   <= step_shot;
+            record_prior_first  <= seed_first;
+            record_prior_last   <= seed_last;
+            record_prior_usable <= step_enable[beam] && !seed_bad;
         end
     end
 

@@ -106,7 +106,13 @@ module tb_filter_side;
         .tl_address     (filter_tl_address),
         .tl_done        (tl_done[0]),
         .tl_data        (tl_data[0]),
-        .tl_error       (tl_error[0])
+        .tl_error       (tl_error[0]),
+        .record_prior_valid  (1'b0),
+        .record_prior_beam   (3'd0),
+        .record_prior_shot   (24'd0),
+        .record_prior_first  (24'd0),
+        .record_prior_last   (24'd0),
+        .record_prior_usable (1'b0)
     );
 
     threshold_table u_table (

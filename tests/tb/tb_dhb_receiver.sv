@@ -44,6 +44,11 @@ module tb_dhb_receiver #(
   int        beam_list [8][$];
   int        expected_total = 0;
 
+  // flag 12 over the received records: any, some or none
+  string     marks_rule = "any";
+  int        marks_listed = 0;
+  int        records_marked = 0;
+
   // status words of the model's sums, for packets the file does not list
   bit [31:0] sum_key [$];
   int        sum_key_beam [$];
@@ -97,6 +102,21 @@ module tb_dhb_receiver #(
     expected_total = packet_offset.size();
     if (expected_total == 0)
       fail($sformatf("%s lists no packets", path));
+
+    path = {case_dir, "/marks.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+    end else begin
+      if ($fgets(line, fd) <= 0 || split(chomp(line), fields) != 2
+          || !(fields[0] inside {"any", "some", "none"}))
+        fail($sformatf("%s unparsed", path));
+      else begin
+        marks_rule   = fields[0];
+        marks_listed = fields[1].atoi();
+      end
+      $fclose(fd);
+    end
 
     // status words of every listed sum
     path = {case_dir, "/sums.txt"};
@@ -678,6 +698,8 @@ module tb_dhb_receiver #(
       fail($sformatf("packet %08h has no beam or no status", packet[0]));
       return;
     end
+    if (ptype == 1 && packet[4][12])
+      records_marked++;
 
     for (int k = 0; k < beam_list[beam].size(); k++)
       if (same(beam_list[beam][k], packet)) begin
@@ -1050,6 +1072,15 @@ module tb_dhb_receiver #(
   endfunction
 
   function automatic void finish();
+    // flag 12 first, so its message is not lost behind the packet list
+    if (marks_rule == "some" && records_marked == 0)
+      fail($sformatf("no record carries flag 12, the model lists %0d", marks_listed));
+    else if (marks_rule == "none" && records_marked != 0)
+      fail($sformatf("%0d records carry flag 12, none expected", records_marked));
+    else if (marks_rule != "any")
+      passes++;
+    $display("INFO dhb: %0d records with flag 12 received, %0d listed, rule %s",
+             records_marked, marks_listed, marks_rule);
     for (int beam = 0; beam < 8; beam++)
       for (int k = 0; k < beam_list[beam].size(); k++) begin
         int index;

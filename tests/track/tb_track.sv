@@ -60,6 +60,12 @@ module tb_track;
     logic [7:0]       win_seed_bad;
     logic [7:0][31:0] track_status, track_estimate, track_rate, track_window;
     logic [15:0]      track_late;
+    logic             bus_valid;
+    logic [2:0]       bus_beam;
+    logic [23:0]      bus_shot;
+    logic [23:0]      bus_first;
+    logic [23:0]      bus_last;
+    logic             bus_usable;
 
     terrain u_terrain (
         .core_clk       (core_clk),
@@ -113,6 +119,12 @@ module tb_track;
         .win_low        (win_low),
         .win_high       (win_high),
         .win_seed_bad   (win_seed_bad),
+        .record_prior_valid  (bus_valid),
+        .record_prior_beam   (bus_beam),
+        .record_prior_shot   (bus_shot),
+        .record_prior_first  (bus_first),
+        .record_prior_last   (bus_last),
+        .record_prior_usable (bus_usable),
         .track_status   (track_status),
         .track_estimate (track_estimate),
         .track_rate     (track_rate),
@@ -161,6 +173,9 @@ module tb_track;
                 $fdisplay(log_file, "Q %0d %0d", cycle, prior_beam);
             if (prior_valid === 1'b1)
                 $fdisplay(log_file, "V %0d %0d %0d %0d", cycle, prior_first, prior_last, prior_bad);
+            if (bus_valid !== 1'b0)
+                $fdisplay(log_file, "B %0d %0d %0d %0d %0d %0d", cycle, bus_beam, bus_shot, bus_first,
+                          bus_last, bus_usable);
         end
     end
 

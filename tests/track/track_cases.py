@@ -55,6 +55,7 @@ MUTANTS = ["single_entry", "wrong_replaces", "first_kept", "no_nav_good", "unwri
            "stale_model_early", "widen_model_early", "stale_claim_early",
            "widen_claim_early", "wrongtile_claim_flagged"]
 mutant = None
+bus_lines = []
 
 # order of events inside one cycle: drives, then the schedule, then samples
 ORDER = {RESET: 0, SETTING: 1, FLIP: 1, FRAME: 2, RECORD: 3, ALIGN: 4, TICK: 4, OPEN: 4, SAMPLE: 9,
@@ -1515,6 +1516,8 @@ def make(name):
 
 def parse_log(path):
     samples, frames, requests, answers, errors, done = [], {}, [], [], [], False
+    global bus_lines
+    bus_lines = []
     if not os.path.exists(path):
         return samples, frames, requests, answers, ["no log file " + path]
     with open(path) as log:
@@ -1533,6 +1536,8 @@ def parse_log(path):
                     requests.append((int(parts[1]), int(parts[2])))
                 elif parts[0] == "V":
                     answers.append(tuple(int(v) for v in parts[1:5]))
+                elif parts[0] == "B":
+                    bus_lines.append(tuple(int(v) for v in parts[1:7]))
                 elif parts[0] == "E":
                     errors.append(text.strip())
                 elif parts[0] == "D":
@@ -1646,6 +1651,29 @@ def check(case, path):
     if not answers:
         problems.append("no prior answers in the log")
 
+    # prior bus to the filter units: beams 0 to 7 of each step, one shot,
+    # the model prior, and usable only with the prior good
+    by_step = {}
+    for cycle, beam, shot, first, last, usable in bus_lines:
+        if cycle > case.samples[-1][1]:
+            continue
+        step = max((index for index, s in enumerate(steps) if s <= cycle), default=None)
+        if step is None:
+            problems.append("prior bus at cycle %d without a step" % cycle)
+            continue
+        by_step.setdefault(step, []).append((beam, shot))
+        want = case.priors[step][beam]
+        checked += 1
+        if (first, last) != tuple(want[:2]) or (usable and want[2]):
+            problems.append("step %d beam %d prior bus: expected %s, got %s at cycle %d"
+                            % (step, beam, want, (first, last, usable), cycle))
+    for step, entries in sorted(by_step.items()):
+        checked += 1
+        if [beam for beam, _ in entries] != list(range(BEAMS)) or len(set(shot for _, shot in entries)) != 1:
+            problems.append("step %d prior bus: beams and shots %s" % (step, entries))
+    if not bus_lines:
+        problems.append("no prior bus lines in the log")
+
     # The terrain settings go with the beam 0 request, which the cases that
     # write at the boundary expect in cycle TERRAIN_TAKEN after the tick. The
     # log line of a request carries the cycle after it.
@@ -1680,6 +1708,10 @@ def corrupt(case, path, out, kind):
         if kind == "frame" and parts[0] == "P":
             del lines[index]
             break
+        if kind == "bus" and parts[0] == "B":
+            parts[4] = str(int(parts[4]) + 1)
+            lines[index] = " ".join(parts) + "\n"
+            break
         if kind == "request" and parts[0] == "Q" and parts[2] == "0":
             parts[1] = str(int(parts[1]) + 1)
             lines[index] = " ".join(parts) + "\n"
@@ -1697,7 +1729,7 @@ def corrupt(case, path, out, kind):
 
 def self_test(case, path):
     failures = []
-    kinds = ["window", "view", "late", "terrain", "fault", "prior", "frame", "end"]
+    kinds = ["window", "view", "late", "terrain", "fault", "prior", "frame", "end", "bus"]
     for kind in kinds + (["reset"] if case.resets else []) + (["request"] if case.boundary else []):
         out = path + "." + kind
         corrupt(case, path, out, kind)
