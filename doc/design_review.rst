@@ -524,14 +524,14 @@ X16    None      Side 0 holds four dump flags, its records waiting behind    Non
                  further ahead than before. A record follows all 4,096 bins
                  of its sum, so it still cannot end before its own status
                  word is decoded.
-X17    Minor     The bench does not see a status word taken into a full      Proposed: a phase in which the oldest waiting     X16 count only                                     Open
-                 flag queue. In the phase that fills side 0's queue every    flag and the incoming one differ. Two tries did
-                 side 0 beam has the same ``DUMP_MASK`` bit and the beams    not fill the queue. Mask 0xF8 in the existing
-                 repeat every four sums, so the flag that an overflow        phase slowed side 0 with its dump, and sums of
-                 overwrites equals the new one. A copy of the packetizer     beams 1, 2, 3, 1, then four of beam 0, against
-                 with ``dump_ready`` set for every status word passed all    side 1 dumps did not drain within the bench's
-                 894,678 checks of the bench, and only the X16 count (0      400,000-cycle limit.
-                 cycles) failed.
+X17    Minor     The bench does not see a status word taken into a full      A phase of ``tb_packetizer`` holds side 0's       ``tb_packetizer``: 898,847 checks, 0 errors, the   Fixed
+                 flag queue. In the phase that fills side 0's queue every    records while five status words arrive: beam 0    fifth word held 208 cycles at the full queue with
+                 side 0 beam has the same ``DUMP_MASK`` bit and the beams    dumped, then beams 1, 2, 3 and 1 not dumped. The  the oldest flag unlike its own (checked to be at
+                 repeat every four sums, so the flag that an overflow        fifth waits at the full queue behind the set      least 200). The copy with ``dump_ready`` set for
+                 overwrites equals the new one. A copy of the packetizer     flag of beam 0, and the dump of beam 0 follows    every status word loses the dump of beam 0 (37
+                 with ``dump_ready`` set for every status word passed all    its record, as the mask at its last status word   errors, 5 cycles held). The copy is a mutant of
+                 894,678 checks of the bench, and only the X16 count (0      gives. The held records stand for the four full   the back-end set
+                 cycles) failed.                                             record slots of X16.
 X18    None      The packetizer's copy 7 enters reset one edge before the    None                                              ``tb_packetizer`` reset phase (``ro_ready`` low    Passes
                  filter's copy 3. The stage's ``in_ready`` is                                                                  in reset, a status word taken in the first cycle
                  ``!rst && !held_valid``, so it falls with copy 7 and the                                                      after it). Top-level ``reset_core`` and

@@ -59,11 +59,14 @@ Time               Step
 0                  ``board_reset_n`` low, all clocks running
 1 us               ``board_reset_n`` high
 2 us               Both front ends start their clocks and send TRAIN words
-100 us             Monitors enabled. ``regs.hex`` written in file order, then
-                   ``ID`` and ``DUMP_MASK`` read back, then the ``setup``
-                   frames of ``commands.txt``
+100 us             Monitors enabled. The ``register`` lines of
+                   ``commands.txt``, if the case has them (2.3). Then
+                   ``regs.hex`` written in file order, ``ID`` and
+                   ``DUMP_MASK`` read back, and the ``setup`` frames of
+                   ``commands.txt``
 460 us             Link start: word 0 of every ``link_b<n>.hex`` (first word
-                   boundary at or after this time)
+                   boundary at or after this time), later by the length of
+                   the ``register`` lines
 Link start + T     Resets, timed frames and timed reads of ``commands.txt``,
                    each ending at its time ``T``, and the parity faults
 Link start + 500   ``dhb_ready_p`` low for 200 us (stall)
@@ -140,6 +143,21 @@ later than its end time less its frame length, with 1 ns allowed for the
 rounding of the times, or the check fails. The reads of the ``read end``
 lines follow once every listed packet has arrived, before
 ``RING_DROPPED``.
+
+A case with ``register_check = all`` runs the register check before
+``regs.hex``. The expansion writes it as ``register`` lines of
+``commands.txt`` (``read <address> <value> <mask>``, ``write <address>
+<data>``, ``wait <us>`` and one ``reset <us>``, a core reset through
+``RESET`` followed by that wait), which the testbench sends in file order,
+and the link start moves back by their length. The expected values come
+from the register table of the model (``altmodel.registers``), typed from
+the Interface, section 4, and stored-value rules such as the clamp of
+``SHOTS_PER_SUM`` and the ignored kernel writes are applied there. Reads
+start 300 us after power-on, because a reply is refused by the ring until
+the SDRAM is initialized. The bits of ``SHOT_COUNT``, ``I2C_STATUS``,
+``FLASH_STATUS`` and ``LINK_STATUS`` that move on their own before the
+link are masked in the reads made right after the reset, with the reason
+in the table.
 
 A case adds a timed read with ``command read at_us=<end>
 address=<register>`` of a ``TRACK_`` or ``TERRAIN_`` state register or of
@@ -769,6 +787,12 @@ reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back    
 ``drift``         Link clocks at +100 and -100 ppm lose no word                   none
 ``wrap``          Shot number 4095 to 0 inside a sum                              R6
 ``min_s``         ``SHOTS_PER_SUM`` written as 5 is used as 12                    R7
+``regs_all``      Every register read after reset, every writable field written   none
+                  with all ones, all zeros and alternating bits and read back,
+                  the stored-value rules, writes to read-only and unmapped
+                  addresses ignored, 0xDEADBEEF from unmapped and unaligned
+                  reads, then a core reset restores every default but
+                  ``LANE_DELAY`` (section 2.3)
 ``science_tags``  Tag packets of six beams in both modes compared word for        none
                   word, tags on and beside both band edges, ``BAND_ENABLE``
                   written between two openings

@@ -9,7 +9,7 @@ import sys
 import numpy
 
 from . import filter as surface_filter
-from . import frontend, hist, packets, science, terrain
+from . import frontend, hist, packets, registers, science, terrain
 
 # ----------------------------------------------------------------------------
 # Case file
@@ -47,6 +47,7 @@ SETTINGS = {
     "band_drops":     (int, 0),
     "band_marks":     (int, 0),
     "ground_marks":   (str, "any"),
+    "register_check": (str, "none"),
 }
 
 FAULT_ARGS = {
@@ -301,6 +302,8 @@ def _check_case(case, path):
     if tables and case["tracker"] == "on":
         raise CaseError(f"{path}: a table parity fault can leave a record's flags open, "
                         f"which a tracker case cannot take")
+    if case["register_check"] not in ("none", "all"):
+        raise CaseError(f"{path}: register_check must be none or all")
     if case["late"] and case["tracker"] != "on":
         raise CaseError(f"{path}: expect late needs tracker on")
     if any(command["kind"] == "read" and command["address"] not in (VERSION, PAYLOAD_DONE)
@@ -1294,6 +1297,11 @@ def expand(case_path, out_dir, quiet=False):
     with open(os.path.join(out_dir, "commands.txt"), "w") as handle:
         if drain_us > DRAIN_US:
             handle.write(f"drain {drain_us:.0f}\n")
+        # The register check runs before regs.hex and ends with a core
+        # reset, so the link part of the case starts from the defaults.
+        if case["register_check"] == "all":
+            lines = registers.command_lines(registers.check_sequence())
+            handle.write("".join(line + "\n" for line in lines))
         for opcode, payload in setup:
             handle.write(f"setup {opcode:02X} {bytes(payload).hex().upper()}\n")
         for line in timeline.lines:

@@ -387,6 +387,15 @@ dir=$build/mutants/recslots
 } &
 job "mutant: rec_ready falling with three records held caught by tb_packetizer" fail $dir/run.log
 
+copy=$(mutant flagfull rtl/backend/packetizer.sv "else if (dump_status) dump_ready = flag_count != 3'd4;" "else if (dump_status) dump_ready = 1'b1;") || copy=missing
+dir=$build/mutants/flagfull
+{
+  build_verilator $dir tb_packetizer $(swap "$packet_sources" rtl/backend/packetizer.sv "$copy") tests/backend/tb_packetizer.sv &&
+    run $dir/run.log $dir/obj/sim
+  result_of $dir/run.log > $dir/run.log.outcome
+} &
+job "mutant: status word taken into a full dump flag queue caught by tb_packetizer" fail $dir/run.log
+
 copy=$(mutant lostcount rtl/backend/sdram_ring.sv "lost_pending <= lost_pending + handed_packets - entered_seen + ring_packets_seen;" "lost_pending <= lost_pending;") || copy=missing
 dir=$build/mutants/lostcount
 {

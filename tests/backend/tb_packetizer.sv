@@ -83,6 +83,16 @@ module tb_packetizer;
     status_held[0] = 0; status_held[1] = 0; stage_full[0] = 0; stage_full[1] = 0;
   end
 
+  // The same with the oldest waiting flag unlike the incoming word's own,
+  // so that a word taken into the full queue changes a dump
+  int flag_unlike = 0;
+
+  always @(posedge clk) begin
+    if (!rst && u_dut.g_side[0].dump_valid && u_dut.g_side[0].dump_status && u_dut.g_side[0].flag_count == 3'd4
+        && u_dut.g_side[0].flag_bits[u_dut.g_side[0].flag_head] != dump_mask[u_dut.g_side[0].dump_beam])
+      flag_unlike++;
+  end
+
   always @(posedge clk) begin
     if (!rst && u_dut.g_side[0].dump_valid && u_dut.g_side[0].dump_status && u_dut.g_side[0].flag_count == 3'd4) begin
       status_held[0]++;
@@ -150,6 +160,7 @@ module tb_packetizer;
   int          hist_added  [2];
   int          hist_read   [2];
   int          record_gap_percent = 0;
+  logic [1:0]  record_hold = 2'b00;
 
   initial begin
     for (int s = 0; s < 2; s++) begin
@@ -264,7 +275,7 @@ module tb_packetizer;
         record_head[s]++;
       end
       at = record_head[s] % SPACE;
-      rec_valid[s] <= record_head[s] != record_tail[s] && !rst && record_hist[s][at] < hist_read[s] &&
+      rec_valid[s] <= record_head[s] != record_tail[s] && !rst && record_hist[s][at] < hist_read[s] && !record_hold[s] &&
                       ((rec_valid[s] && !rec_ready[s]) || ($urandom % 100) >= record_gap_percent);
       rec_data[s]  <= record_word[s][at];
       rec_last[s]  <= record_end[s][at];
@@ -905,6 +916,31 @@ module tb_packetizer;
     check("reply wait within bound", {31'd0, reply_cycles_max <= REPLY_CYCLES}, 32'd1);
     check("no seq_number gaps after the drop phase", 32'(sequence_gaps), 32'(skipped));
     gap_percent = 0;
+
+    // Side 0 records held back while five status words arrive. Beam 0 is
+    // dumped and its bins fill the bin FIFO, the next three fill the flag
+    // queue with clear flags, and the fifth, also clear, must wait at the
+    // full queue until record 0 is taken. Its dump then follows record 0.
+    begin
+      longint limit;
+      source_load = 2'b00;
+      tag_load    = 1'b0;
+      ready_percent = 100;
+      dump_mask   = 8'h01;
+      record_hold = 2'b01;
+      add_sum(0, 0);
+      add_sum(0, 1);
+      add_sum(0, 2);
+      add_sum(0, 3);
+      add_sum(0, 1);
+      limit = cycle + 50_000;
+      while (flag_unlike < 200 && cycle < limit) @(posedge clk);
+      record_hold = 2'b00;
+      wait_idle();
+      $display("status word at a full flag queue whose oldest flag differs: %0d cycles", flag_unlike);
+      check("status word waited at a full queue with the oldest flag set", {31'd0, flag_unlike >= 200}, 32'd1);
+      dump_mask = 8'hFF;
+    end
 
     // core reset in mid-traffic, then an access in the first cycle after it
     allow_skip  = 1'b0;

@@ -17,6 +17,11 @@ import hist_model  # noqa: E402
 # Log parsing
 # ----------------------------------------------------------------------------
 
+# Port A source, then port B source, in the order of the testbench C lines
+COLLISION_KINDS = ["update read, update write", "update read, readout clear", "update read, reset clear",
+                   "readout read, update write", "readout read, readout clear", "readout read, reset clear"]
+
+
 class Record:
     def __init__(self, beam):
         self.beam = beam
@@ -28,10 +33,10 @@ class Record:
 
 def parse_log(path):
     records, bad_sums, errors, done = [], {}, [], False
-    collisions = [0]
+    collisions = {}
     current = None
     if not os.path.exists(path):
-        return records, bad_sums, ["no log file " + path], 0
+        return records, bad_sums, ["no log file " + path], {}
     with open(path) as log:
         for text in log:
             parts = text.split()
@@ -40,7 +45,12 @@ def parse_log(path):
             if parts[0] == "E":
                 errors.append(text.strip())
             elif parts[0] == "C":
-                collisions[0] = int(parts[1])
+                if len(parts) != 5:
+                    errors.append("unparsed log line: " + text.strip())
+                    continue
+                collisions[int(parts[1])] = [int(value) for value in parts[2:]]
+                if int(parts[4]):
+                    errors.append("collided RAM words used: " + text.strip())
             elif parts[0] == "B":
                 bad_sums[int(parts[1])] = int(parts[2])
             elif parts[0] == "D":
@@ -51,9 +61,13 @@ def parse_log(path):
                 if len(parts) != 8:
                     errors.append("unparsed log line: " + text.strip())
                     continue
-                status, index, beam, data, last = (int(parts[1]), int(parts[2]), int(parts[3]),
-                                                   int(parts[4], 16), int(parts[5]))
-                search = int(parts[7], 16)
+                try:
+                    status, index, beam, data, last = (int(parts[1]), int(parts[2]), int(parts[3]),
+                                                       int(parts[4], 16), int(parts[5]))
+                    search = int(parts[7], 16)
+                except ValueError:
+                    errors.append("unknown value in log line: " + text.strip())
+                    continue
                 if status and index == 0:
                     current = Record(beam)
                     records.append(current)
@@ -78,7 +92,9 @@ def parse_log(path):
                 errors.append("unparsed log line: " + text.strip())
     if not done:
         errors.append("log has no end line, the simulation did not finish")
-    return records, bad_sums, errors, collisions[0]
+    elif sorted(collisions) != list(range(len(COLLISION_KINDS))):
+        errors.append("log has no collision count for every kind")
+    return records, bad_sums, errors, collisions
 
 
 # ----------------------------------------------------------------------------
@@ -161,11 +177,12 @@ def check(case_name, log_path, window_delay=hist_model.WINDOW_DELAY):
     beams, _ = hist_model.run(case.lines(), window_delay=window_delay)
     records, bad_sums, errors, collisions = parse_log(log_path)
     problems = errors + compare(records, bad_sums, beams, case_name == "overrun")
-    # the spacing case must meet the same-address hazard of the RAM model
-    if case_name == "spacing" and not collisions:
-        problems.append("no read met a write of the same address")
+    # the spacing case must meet the same-address hazard of the RAM model,
+    # with the update's own bin among the collided words
+    if case_name == "spacing" and collisions.get(0, [0, 0, 0])[1] == 0:
+        problems.append("no update read met the write of its own bin")
     closed = sum(len(b.records) for b in beams)
-    return problems, closed, len(records)
+    return problems, closed, len(records), collisions
 
 
 # ----------------------------------------------------------------------------
@@ -198,20 +215,21 @@ def self_test(case_name, log_path):
         "unfinished": lambda l: [t for t in l if not t.startswith("D ")],
         "search": at(middle, flip(7, 0x001000)),
         "seed_flag": at(status[-1], flip(4, 0x800)),
+        "collided_word": lambda l: [t[:t.rfind(" ")] + " 1\n" if t.startswith("C 0 ") else t for t in l],
     }
     failures = []
     for name, mutate in mutations.items():
         path = log_path + "." + name
         with open(path, "w") as out:
             out.writelines(mutate(lines))
-        problems, _, _ = check(case_name, path)
+        problems, _, _, _ = check(case_name, path)
         if not problems:
             failures.append("mutation '%s' passed the check" % name)
 
     # the search case must tell the window copy cycle from its neighbours
     if case_name == "search":
         for delay in (hist_model.WINDOW_DELAY - 1, hist_model.WINDOW_DELAY + 1):
-            problems, _, _ = check(case_name, log_path, window_delay=delay)
+            problems, _, _, _ = check(case_name, log_path, window_delay=delay)
             if not problems:
                 failures.append("window copy %d cycles after the MARKER passed the check" % delay)
     return failures
@@ -230,10 +248,14 @@ def main():
         return 0
 
     if args.command == "check":
-        problems, closed, presented = check(args.name, args.path)
+        problems, closed, presented, collisions = check(args.name, args.path)
         for text in problems[:20]:
             print("  " + text)
         print("  %d sums closed in the model, %d records presented" % (closed, presented))
+        for kind, name in enumerate(COLLISION_KINDS):
+            met, overridden, used = collisions.get(kind, [0, 0, 0])
+            print("  collisions %-28s %7d met, %7d overridden, %7d discarded, %d used"
+                  % (name + ":", met, overridden, met - overridden - used, used))
         return 1 if problems else 0
 
     failures = self_test(args.name, args.path)

@@ -12,6 +12,8 @@ rtl="$root/rtl/hist/sum_scheduler.sv $root/rtl/common/bram_dp16kd.sv $root/rtl/h
      $root/rtl/hist/hist_mapper.sv $root/rtl/hist/hist_engine.sv $root/rtl/hist/hist_readout.sv
      $root/rtl/hist/hist_side.sv"
 cases=${CASES:-"spacing random swap saturate flags clock reset stall overrun search boundary reset_skew"}
+monitor=$root/tests/tb/tb_collision_monitor.sv
+jobs=${HIST_JOBS:-0}
 passed=0
 failed=0
 quick=0
@@ -19,6 +21,17 @@ schedule_only=0
 [ "${1:-}" = "--quick" ] && quick=1
 [ "${1:-}" = "--schedule" ] && schedule_only=1
 mkdir -p "$out"
+
+# throttle: wait while HIST_JOBS background runs are busy, no limit at 0.
+# The job list is written to a file because a command substitution runs in
+# a subshell, which has no jobs in dash, and dash keeps finished jobs in
+# the list of jobs -p.
+throttle() {
+    [ "$jobs" -gt 0 ] || return 0
+    while jobs > "$out/jobs.txt" && [ "$(grep -c Running "$out/jobs.txt")" -ge "$jobs" ]; do
+        sleep 2
+    done
+}
 
 result() {
     if [ "$2" -eq 0 ]; then
@@ -89,7 +102,7 @@ result mapper_check_catches_error $status
 # Histogram side
 # ============================================================================
 
-iverilog -g2012 -o "$out/tb_side.vvp" "$tests/tb_hist_side.sv" "$tests/dp16kd_stub.sv" $rtl \
+iverilog -g2012 -s tb_hist_side -o "$out/tb_side.vvp" "$monitor" "$tests/tb_hist_side.sv" "$tests/dp16kd_stub.sv" $rtl \
     2> "$out/iverilog_side.log"
 compiled=$?
 
@@ -108,11 +121,13 @@ tap_cycles=30000
 
 # run_tap FOLDER MAPPER: the tap case on the given mapper source, status in FOLDER/status
 run_tap() {
+    throttle
     (
         status=1
         sources=$(echo $rtl | sed "s|$root/rtl/hist/hist_mapper.sv|$2|")
         mkdir -p "$1"
-        if iverilog -g2012 -DSCIENCE_TAP -DPRIMS_DP16KD -o "$1/tb.vvp" "$tests/tb_hist_side.sv" $tap_prims \
+        if iverilog -g2012 -s tb_hist_side -DSCIENCE_TAP -DPRIMS_DP16KD -o "$1/tb.vvp" "$monitor" \
+               "$tests/tb_hist_side.sv" $tap_prims \
                $sources $science 2> "$1/iverilog.log" &&
            python3 "$tests/tap_check.py" case $tap_case "$1/case.txt" --cycles $tap_cycles &&
            vvp -n "$1/tb.vvp" +case="$1/case.txt" +log="$1/log.txt" +band_half=${tap_half#0x} \
@@ -144,6 +159,7 @@ run_tap "$out/tap_mutant" "$out/tap_mutant/hist_mapper.sv"
 # planted fault: the schedule copy beside the mapper of beam 2 is one cycle late
 rm -rf "$out/late_copy"
 mkdir -p "$out/late_copy"
+throttle
 (
     status=1
     if python3 - "$root/rtl/hist/hist_side.sv" "$out/late_copy/hist_side.sv" <<'PY'
@@ -169,7 +185,8 @@ open(sys.argv[2], "w").write(text)
 PY
     then
         sources=$(echo $rtl | sed "s|$root/rtl/hist/hist_side.sv|$out/late_copy/hist_side.sv|")
-        if iverilog -g2012 -o "$out/late_copy/tb.vvp" "$tests/tb_hist_side.sv" "$tests/dp16kd_stub.sv" \
+        if iverilog -g2012 -s tb_hist_side -o "$out/late_copy/tb.vvp" "$monitor" "$tests/tb_hist_side.sv" \
+               "$tests/dp16kd_stub.sv" \
                $sources 2> "$out/late_copy/iverilog.log" &&
            python3 "$tests/hist_check.py" case boundary "$out/late_copy/case.txt" &&
            vvp -n "$out/late_copy/tb.vvp" +case="$out/late_copy/case.txt" +log="$out/late_copy/log.txt" \
@@ -182,10 +199,41 @@ PY
     echo $status > "$out/late_copy/status"
 ) &
 
+# planted fault: the S5 forwarding compare removed, so the update three
+# cycles behind a write of its bin takes the collided RAM word
+rm -rf "$out/no_forward"
+mkdir -p "$out/no_forward"
+throttle
+(
+    status=1
+    if python3 - "$root/rtl/hist/hist_update.sv" "$out/no_forward/hist_update.sv" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+original = "assign hit_s4 = s4_valid && (s4_bin == s1_bin) && (s4_bank == s1_bank);"
+if text.count(original) != 1:
+    sys.exit("planted fault text not found once")
+open(sys.argv[2], "w").write(text.replace(original, "assign hit_s4 = 1'b0;"))
+PY
+    then
+        sources=$(echo $rtl | sed "s|$root/rtl/hist/hist_update.sv|$out/no_forward/hist_update.sv|")
+        if iverilog -g2012 -s tb_hist_side -o "$out/no_forward/tb.vvp" "$monitor" "$tests/tb_hist_side.sv" \
+               "$tests/dp16kd_stub.sv" $sources 2> "$out/no_forward/iverilog.log" &&
+           python3 "$tests/hist_check.py" case spacing "$out/no_forward/case.txt" &&
+           vvp -n "$out/no_forward/tb.vvp" +case="$out/no_forward/case.txt" +log="$out/no_forward/log.txt" \
+               > "$out/no_forward/vvp.log" 2>&1; then
+            python3 "$tests/hist_check.py" check spacing "$out/no_forward/log.txt" \
+                > "$out/no_forward/check.log" 2>&1
+            status=$?
+        fi
+    fi
+    echo $status > "$out/no_forward/status"
+) &
+
 # cases run side by side, each one writes its own status file
 for name in $cases; do
     mkdir -p "$out/$name"
     rm -f "$out/$name/status" "$out/$name/log.txt" "$out/$name/check.log"
+    throttle
     (
         status=1
         if [ $compiled -eq 0 ] &&
@@ -212,6 +260,13 @@ status=1
 [ -f "$out/late_copy/status" ] && [ "$(cat "$out/late_copy/status")" -eq 1 ] &&
     [ -f "$out/late_copy/check.log" ] && status=0
 result side_boundary_catches_late_schedule_copy $status
+
+# caught only if the collision monitor itself names the used words
+status=1
+[ -f "$out/no_forward/status" ] && [ "$(cat "$out/no_forward/status")" -eq 1 ] &&
+    grep -Eq "collisions update read, update write: .* [1-9][0-9]* used" "$out/no_forward/check.log" && status=0
+[ -f "$out/no_forward/check.log" ] && grep "collisions update read, update write" "$out/no_forward/check.log"
+result side_spacing_catches_forwarding_removed $status
 
 status=1
 [ -f "$out/tap/status" ] && status=$(cat "$out/tap/status")
@@ -242,12 +297,14 @@ if [ $quick -eq 1 ]; then
 else
     prims=$root/sim/prims/dp16kd.sv
     mkdir -p "$out/prims"
-    iverilog -g2012 -DPRIMS_DP16KD -o "$out/prims/tb.vvp" "$tests/tb_hist_side.sv" "$prims" $rtl \
+    iverilog -g2012 -s tb_hist_side -DPRIMS_DP16KD -o "$out/prims/tb.vvp" "$monitor" "$tests/tb_hist_side.sv" \
+        "$prims" $rtl \
         2> "$out/prims/iverilog.log"
     compiled=$?
 
     for name in random reset; do
         rm -f "$out/prims/$name.status" "$out/prims/$name.log" "$out/prims/$name.check"
+        throttle
         (
             status=1
             if [ $compiled -eq 0 ] && [ -f "$out/$name/case.txt" ] &&

@@ -185,6 +185,15 @@ module tb_hist_side;
 
     integer collision_total;
 
+    // collided RAM words followed to their use
+    logic [2303:0] collision_tally;
+
+    `TB_COLLISION_BEAMS(dut, g_collision, collision_tally)
+
+    integer kind_count [3];
+    integer monitor_total;
+    integer used_total;
+
 `ifdef SCIENCE_TAP
     // ------------------------------------------------------------------------
     // Band selectors on the tap
@@ -309,11 +318,33 @@ module tb_hist_side;
 
         for (i = 0; i < 4; i = i + 1)
             $fdisplay(log_file, "B %0d %0d", i, bad_sums[32*i +: 32]);
+        monitor_total = 0;
+        used_total    = 0;
+        for (i = 0; i < 18; i = i + 1) begin
+            kind_count[i % 3] = 0;
+            for (count = 0; count < 4; count = count + 1)
+                kind_count[i % 3] = kind_count[i % 3] + collision_tally[576*count + 32*i +: 32];
+            if (i % 3 == 2) begin
+                $fdisplay(log_file, "C %0d %0d %0d %0d", i / 3, kind_count[0], kind_count[1], kind_count[2]);
+                monitor_total = monitor_total + kind_count[0];
+                used_total    = used_total + kind_count[2];
+            end
+        end
+        if (used_total != 0) begin
+            $fdisplay(log_file, "E %0d collided RAM words reached a count, parity check or readout word",
+                      used_total);
+            errors = errors + 1;
+        end
 `ifndef PRIMS_DP16KD
+        // the monitor must see every collision that the stand-in counts
         collision_total = 0;
         for (i = 0; i < 32; i = i + 1)
             collision_total = collision_total + collisions[i / 8][(i / 4) % 2][i % 4];
-        $fdisplay(log_file, "C %0d", collision_total);
+        if (collision_total != monitor_total) begin
+            $fdisplay(log_file, "E RAM stand-in counted %0d collisions, the monitor %0d",
+                      collision_total, monitor_total);
+            errors = errors + 1;
+        end
 `endif
 `ifdef SCIENCE_TAP
         repeat (3000) @(negedge core_clk);

@@ -11,6 +11,7 @@ JOBS=${TB_JOBS:-14}
 CASE_TIMEOUT=${TB_TIMEOUT:-900}
 TOP_SOURCE=real
 COVERAGE=0
+MUTANT=
 mkdir -p "$BUILD/logs" "$CASES_OUT"
 
 # ============================================================================
@@ -30,6 +31,7 @@ for arg in "$@"; do
     --stub)   TOP_SOURCE=stub ;;
     --replay) TOP_SOURCE=replay ;;
     --coverage) COVERAGE=1 ;;
+    --no-forward) MUTANT=no_forward ;;
     --all)  cases=(tests/cases/*.case) ;;
     *.case) cases+=("$arg") ;;
     *)      cases+=("tests/cases/$arg.case") ;;
@@ -102,7 +104,21 @@ elif [ "$TOP_SOURCE" = gate ]; then
   defines+=(+define+GATE_LEVEL)
 else
   mapfile -t rtl < <(grep -v '^\s*#' "${TB_RTL_LIST:-rtl/files.f}" | grep -v '^\s*$')
+  # planted fault: the S5 forwarding compare of the histogram update removed
+  if [ "$MUTANT" = no_forward ]; then
+    mkdir -p "$BUILD/no_forward"
+    original='assign hit_s4 = s4_valid && (s4_bin == s1_bin) && (s4_bank == s1_bank);'
+    if [ "$(grep -cF "$original" rtl/hist/hist_update.sv)" != 1 ]; then
+      echo "planted fault text not found once in rtl/hist/hist_update.sv"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    sed "s/$original/assign hit_s4 = 1'b0;/" rtl/hist/hist_update.sv > "$BUILD/no_forward/hist_update.sv"
+    rtl=("${rtl[@]/#rtl\/hist\/hist_update.sv/$BUILD/no_forward/hist_update.sv}")
+    echo "planted fault: $BUILD/no_forward/hist_update.sv, each case must fail on a used collided word"
+  fi
   sources+=("${rtl[@]}")
+  sources+=(tests/tb/tb_collision_monitor.sv)
 fi
 
 # ============================================================================
@@ -110,6 +126,7 @@ fi
 # ============================================================================
 objdir=$BUILD/obj_$TOP_SOURCE
 [ $COVERAGE = 1 ] && objdir+=_cov
+[ -n "$MUTANT" ] && objdir+=_$MUTANT
 
 # The flat netlist is built at -O1 to keep its C++ compile short
 optimize=-O2
@@ -198,7 +215,16 @@ for path in "${cases[@]}"; do
   log=$BUILD/logs/$name.log
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   status=$(grep -E '^exit status' "$log" | tail -1 | awk '{print $3}')
-  if [ "${status:-1}" = 0 ] && [[ "$result" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
+  if [ -n "$MUTANT" ]; then
+    # the planted fault is caught when the collision monitor fails the case
+    if [ "${status:-0}" != 0 ] && grep -q "^FAIL collisions: .* used by" "$log"; then
+      verdict=PASS
+      passed=$((passed + 1))
+    else
+      verdict=FAIL
+      failed=$((failed + 1))
+    fi
+  elif [ "${status:-1}" = 0 ] && [[ "$result" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
     verdict=PASS
     passed=$((passed + 1))
   else

@@ -285,6 +285,11 @@ module tb_top;
 `endif
 
 `ifndef TB_NO_HIERARCHY
+  // histogram RAM words met by a write of the other port
+  tb_collision_monitor u_collisions ();
+`endif
+
+`ifndef TB_NO_HIERARCHY
 `ifndef TB_NO_TRACK
   // ==========================================================================
   // Record timing against the tracker steps
@@ -723,6 +728,11 @@ module tb_top;
   real       drain_ns = DRAIN_LIMIT_NS;
   bit [31:0] end_data     [$];
   bit [31:0] end_mask     [$];
+  byte       check_kind    [$];
+  bit [15:0] check_address [$];
+  bit [31:0] check_data    [$];
+  bit [31:0] check_mask    [$];
+  real       check_us      [$];
 
   task automatic load_commands();
     string    path;
@@ -774,6 +784,30 @@ module tb_top;
         ok = parse_real(fields[1], time_us) && time_us * 1000.0 > DRAIN_LIMIT_NS;
         if (ok)
           drain_ns = time_us * 1000.0;
+      end else if (fields[0] == "register" && n >= 3) begin
+        byte kind;
+        address = '0;
+        data    = '0;
+        mask    = '0;
+        time_us = 0.0;
+        kind    = "?";
+        if (fields[1] == "read" && n == 5) begin
+          ok = parse_hex(fields[2], 4, address) && parse_hex(fields[3], 8, data) && parse_hex(fields[4], 8, mask);
+          kind = "r";
+        end else if (fields[1] == "write" && n == 4) begin
+          ok = parse_hex(fields[2], 4, address) && parse_hex(fields[3], 8, data);
+          kind = "w";
+        end else if ((fields[1] == "wait" || fields[1] == "reset") && n == 3) begin
+          ok = parse_real(fields[2], time_us) && time_us > 0.0;
+          kind = (fields[1] == "wait") ? "t" : "c";
+        end
+        if (ok) begin
+          check_kind.push_back(kind);
+          check_address.push_back(address[15:0]);
+          check_data.push_back(data);
+          check_mask.push_back(mask);
+          check_us.push_back(time_us);
+        end
       end else if (fields[0] == "read" && n == 5) begin
         ok = parse_hex(fields[2], 4, address) && parse_hex(fields[3], 8, data)
              && parse_hex(fields[4], 8, mask);
@@ -861,6 +895,47 @@ module tb_top;
         data = register_data[i];
     return data;
   endfunction
+
+  // ==========================================================================
+  // Register check before the link
+  // ==========================================================================
+  // Reads, writes, waits and one core reset from the command file, in file
+  // order. The link start is moved back by the time they take.
+  function automatic real register_check_ns();
+    real total;
+    total = 0.0;
+    foreach (check_kind[i])
+      case (check_kind[i])
+        "r":     total += u_command.frame_ns(2);
+        "w":     total += u_command.frame_ns(6);
+        "t":     total += check_us[i] * 1000.0;
+        default: total += u_command.frame_ns(6) + check_us[i] * 1000.0;
+      endcase
+    return total;
+  endfunction
+
+  task automatic run_register_check();
+    if (check_kind.size() == 0)
+      return;
+    $display("INFO top: register check of %0d steps from %0.1f us", check_kind.size(), $realtime / 1000.0);
+    foreach (check_kind[i])
+      case (check_kind[i])
+        "r": read_back(check_address[i], check_data[i], check_mask[i]);
+        "w": u_command.write_reg(check_address[i], check_data[i]);
+        "t": #(check_us[i] * 1000.0);
+        default: begin
+          // The same bookkeeping as a reset fault, so the reply sequence
+          // may restart once
+          u_dhb.add_core_reset($realtime + u_command.frame_ns(6));
+          core_resets++;
+          check_launch_phase("before the register check's core reset");
+          u_command.write_reg(16'h0018, 32'h1);
+          $display("INFO top: register check core reset at %0t", $time);
+          #(check_us[i] * 1000.0);
+        end
+      endcase
+    $display("INFO top: register check ends at %0.1f us", $realtime / 1000.0);
+  endtask
 
   // ==========================================================================
   // Reset faults
@@ -1175,6 +1250,7 @@ module tb_top;
     u_readout_left.load(case_dir);
     u_readout_right.load(case_dir);
     u_bank8.load(case_dir);
+    link_start_ns += register_check_ns();
 
     fork
       u_front_left.run(FRONT_END_NS, link_start_ns);
@@ -1188,6 +1264,7 @@ module tb_top;
     monitors_on = 1'b1;
 
     // registers before traffic
+    run_register_check();
     write_registers();
     read_back(16'h0000, 32'h414C5431, 32'hFFFFFFFF);
     read_back(16'h0010, read_value(16'h0010, written(16'h0010)), 32'hFF);
@@ -1293,6 +1370,12 @@ module tb_top;
     $display("INFO top: tap words with a link fault %0d", tap_faults);
     check(tap_fault_errors == 0,
           $sformatf("link fault meets its word on the science tap (%0d errors)", tap_fault_errors));
+`endif
+
+`ifndef TB_NO_HIERARCHY
+    u_collisions.finish();
+    passes   += u_collisions.passes;
+    failures += u_collisions.failures;
 `endif
 
     total_passes   = passes + u_front_left.passes + u_front_right.passes + u_dhb.passes
