@@ -687,3 +687,37 @@ P020 is caught by the three-surface bench and would pass the two-surface
 one unchanged, because the middle slot is never written with
 ``SURFACES`` = 2 (Planted Fault Check, section 9). No route was made for
 this review.
+
+
+9 Findings of Release 1.0
+=========================
+
+Release 1.0 was read against what a user of the instrument meets, and
+its known issues were worked through as faults to be fixed. The findings
+and their fixes are listed in the following table.
+
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+F1     Minor     The histogram side bench met 20,513 same-address port       None needed. Every collision met is an update     Collision monitor in the side bench and the        Passes
+                 collisions and the science-tap runs one or two, none        read in S0 against the update write in S3, and    top-level bench, which fails on a used collided
+                 analysed. A read that meets a write of the other port       its word is replaced by forwarding or comes from  word. A copy without the S4 compare fails the
+                 returns an undefined word.                                  an unselected block (Histogram Side               side spacing case.
+                                                                             Specification, section 5.4).
+F2     Serious   A TAG word that fails its link check while the beam is      Tag packet word 2 bit 31 is set when flag 1 of    Science bench case ``fault`` and two mutants,      Passes
+                 locked leaves in a tag packet with no mark, so the science  the packet's sum is set by the packet's close.    case ``tags_corrupt``, the tap ``fault`` check of
+                 stream carries a wrong tag silently.                        The drop count moves to bits 30:24 and saturates  the top-level bench.
+                                                                             at 127.
+F3     Serious   A core reset with ``DHB_PHASE`` not 0 (row H14).            Row H14.                                          Case ``reset_core_phase``, ``tb_dhb_phase``.       Passes
+F4     Serious   A register frame sent behind a held table or flash payload  Rows H2 and X20. ``PAYLOAD_DONE`` counts the      ``tb_cmd_order`` with two mutants, case            Passes
+                 acts first (rows H2 and X20).                               stored payload frames.                            ``frame_order``.
+F5     Serious   If ``DELAYF`` takes ``DIRECTION`` from the previous         Taps only rise. A lower value reloads the lane    Receiver set under both ``DELAYF`` readings,       Passes
+                 ``MOVE`` fall, the first step after a reversal goes the     through ``LOADN`` and ``DIRECTION`` is held low   reversal test, which fails on the old sequencer.
+                 wrong way and the lane sits one tap off ``LANE_DELAY``.     (Tag Link Receiver, section 6).
+F6     Serious   In the cloud scene the widened search locks on the cloud    Flag 12 marks a record whose last surface lies    Acceptance lines for marked and false-marked       Passes
+                 top, and 853 of 1,600 sums with the ground hidden report    outside the terrain prior of its step (Tracker    sums, case ``track_outside``.
+                 it as the ground with no mark.                              Specification, section 5.7).
+F7     Minor     The default top-level set reached 70.4% of the register     Case ``regs_all`` reads, writes and reads back    Case ``regs_all`` and its two register-file        Passes
+                 file's lines, so a wrong reset value or write mask went     every register against a table typed from the     mutants.
+                 unseen.                                                     interface.
+=====  ========  ==========================================================  ================================================  =================================================  ==========

@@ -333,6 +333,59 @@ and stored with its search region, and the bank is handed to the
 readout, one cycle later than the earliest read the Protocol Models
 table allows.
 
+5.4 Port collisions
+-------------------
+
+A DP16KD returns an undefined word when one port reads the address that
+the other port writes on the same edge (Primitive Models, DP16KD). No
+count, parity check, readout word or record may depend on such a word.
+Each bank's four blocks are read by the update on port A and written by
+the update on port B. The readout reads on port A of the waiting bank
+and clears on port B behind it, and the core reset clear writes on port
+B. The kinds of access that can meet on one address are given in the
+following table.
+
+======================  ================  ===============================  ==============================================
+Collision               Ports             Address and cycle                Where the read word goes
+======================  ================  ===============================  ==============================================
+Update read against     A read in S0, B   Same block address, same bank,   Same bin: the S3 update is three cycles ahead,
+update write            write in S3       the updates three cycles apart   so its count reaches S2 by forwarding and the
+                                                                           RAM select is 0. The word is not used and its
+                                                                           parity is not checked. Same low address in
+                                                                           another block (bins 1023 and 4095, for
+                                                                           example): the word comes from a block the
+                                                                           update does not select and is discarded
+Readout read against    A read, B clear   Never the same address. The      Not met
+readout clear                             clear runs two bins behind the
+                                          read
+Readout read against    A read, B write   Never the same bank. The seize   Not met
+update write                              cycle reads a bank with no
+                                          update in S0 to S3, the clear
+                                          is blocked in that cycle, and
+                                          the first write of the new sum
+                                          comes at least three cycles
+                                          later
+Update or readout read  A read, B reset   The sweep leaves out the         Not met
+against reset clear     clear             counting bank and the bank
+                                          being opened, and a reset
+                                          empties the waiting bank
+======================  ================  ===============================  ==============================================
+
+A collision monitor in the histogram side bench and in the top-level
+bench marks every read that meets a same-address write on the same edge,
+follows the word through the RAM output register to the S2 select and
+the readout push, and fails the run when a marked word is used. Its
+counts per kind are printed in every run. A copy of ``hist_update.sv``
+without the S4 forwarding compare fails it. The counts of the runs made
+are in ``runs/2026-12-23-histogram-collisions.md``. Only the first kind
+was met in any run, and no collided word was used.
+
+One case is left open. If a sum opened and closed within the 1,024
+cycles of the reset clear, the last update writes of that bank would
+take port B from the sweep, and the bank would be marked clear with an
+old word in it. The schedule makes this unreachable, because two
+MARKERs of one beam are at least one shot apart, and no test drives it.
+
 6 Readout
 =========
 
@@ -623,7 +676,8 @@ Test                               What is covered
                                    and every offset of the locked window, and both edges
 ``side_spacing``                   Runs of TAGs to one bin at spacings 0 to 6, with the gaps empty
                                    or filled with other bins, in bins 7, 1023, 1024 and 4095, across
-                                   the shot number wrap. 20,513 same-address collisions were met
+                                   the shot number wrap. 20,513 same-address collisions were met,
+                                   none used (section 5.4)
 ``side_random``                    Dense random TAGs with hot bins and out-of-window TAGs
 ``side_swap``                      Runs to one bin just before and after every opening MARKER
 ``side_saturate``                  67,200 TAGs to one bin in one sum (flag 9, count 65,535)

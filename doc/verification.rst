@@ -663,5 +663,6 @@ and was stopped during its build.
 ``tests/gate/taps.py`` stops a run when a readout bit cannot be resolved
 in a later netlist.
 
-The collision counts of the histogram RAMs, which the science-tap test
-sees once or twice, were not analysed.
+The port collisions of the histogram RAMs are analysed in the Histogram
+Side Specification, section 5.4. A monitor in the side bench and the
+top-level bench fails a run in which a collided word is used.
