@@ -68,148 +68,128 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-This is release 1.0, commit f7b56eb. Its release run (`make release` from
-a fresh clone) is recorded in `runs/2026-12-23-release-1.0.md`, and every
-design figure below comes from that run unless another record is named.
-The later commits change tests, documents, records and two flow
-settings only (the long-case limit of `make tb-all` and the release
-script's step count): the gate-level readout taps, the Icarus build of the top level, the review
-checks of rows X13 to X22 with case `payload_overlap`, and the run
-records. The gate-level and Icarus rows were run again with those bench
-changes on the release RTL, as their rows say.
+Release 1.0 is commit f7b56eb, and its release run (`make release` from a
+fresh clone) is recorded in `runs/2026-12-23-release-1.0.md`. The tree
+now holds the changes for release 1.1, which has not been made: three
+surfaces per record (`VERSION` 0x00030000), flag 12 for a ground outside
+the terrain prior, the link fault mark of tag packets, register frames
+acted on in arrival order with `PAYLOAD_DONE`, the DHB launch phase held
+through a core reset, the default `BAND_HALF` of 2,840 derived with the
+signal in the band, the histogram port collision monitor and the
+register check case `regs_all`. The four seeds of run 16
+(`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
+bf0844c, which differs from the tree in the lane delay sequencer (taken
+out again, known issue 4). Each figure below names its run; "release
+1.0" means the release run of f7b56eb, which the later changes have not
+repeated.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route of the released design, no `--timing-allow-fail` | all four seeds meet every clock and hold: core 93.60, 92.75, 91.95 and 92.40 MHz (90), sdram 120.0, 117.6, 121.2 and 121.3 (100), sclk_left 191.0, 185.4, 198.9 and 193.7 and sclk_right 169.1, 175.3, 164.9 and 171.4 (150), dhb 124.3, 118.2, 123.2 and 123.0 (100), no hold violation; each seed routed in 56 to 61 minutes beside the other release steps | release run |
-| Registered readies across regions | the dump and payload readies leave input stages, each beam's tag pop depends on its own FIFO only, the descriptor flags are registers; on seed 1 the tag pop arrives at 8.25 ns (10.37 in run 13) and the payload ready at 7.38 ns (10.14) | `doc/floorplan.rst` section 3, release run |
-| Block RAM and multiplier sites, core reset by unit group | all 131 cells bound by `scripts/ram_sites.py`, which stops on a renamed, added or unplanned cell (floorplan cases 9 of 9); ten reset release flops on one first stage | `doc/floorplan.rst` sections 2.4 and 2.5 |
-| Bitstream packs and fits its slot | 1,371,010 bytes, seed 1, 32.7% of the 4 MiB golden slot below 0x400000 | release run |
-| Clock crossings | 279 crossings each matched to one of 38 listed rows, in CI; after routing the bounded ones within their bounds on seed 1 (closest: 5.94 of 6.67 ns, a right receiver FIFO read reset) | release run, `doc/cdc_crossings.rst` |
-| Top-level testbench against the model, full width, 8 beams | 37 of 37 cases of the default set in the release run's CI step; with `make tb-all` 44 of 47 in the release run, and the three that hit the 900 s case limit on the loaded machine (`late_record`, `track_stale`, `track_widen`) passed when run again on the same build with a longer limit (472, 4,616 and 1,616 checks, 684 to 1,674 s); the scene, tracking and tag cases all pass | release run, `doc/testbench.rst` |
-| Late record (review row D5) | `late_record`: a two-beam band burst holds the science port so that beam 3's record ends 774 cycles after its step tick: `TRACK_LATE` 1, the tracker coasts, every record, dump and tag packet equal to the model | release run, case run again with a longer limit; `doc/testbench.rst` section 6.5 |
-| Stale navigation message and widened search (review row D2) | flag 11 from the 128th step without a message, the search opened to 4,096 bins after two failed searches; tracker bench 49 of 49 | release run (CI step), `doc/tracker.rst` |
-| Stated rates over 100 ms, every beam at its full link rate, full daytime background | mean 119.958 Mb/s over 100 ms, 20 sums (limit 120), highest 10 ms window 123.178 Mb/s, 1,523 of 1,523 tag packets and 160 of 160 records equal to the model, 5,287 checks passed, `RING_DROPPED` 0 | release run |
-| Tag limit and room kept for records at full ring size, tag packets in the load | tag packets refused from 12,320,629 words (limit 12,320,768), 351 records accepted above it, 4,503 refusals equal to `RING_DROPPED`, all 94,849 accepted packets received in order; both negative runs fail as they must | release run |
-| 3 s DHB stall at 120 Mb/s (review row R12) | peak fill 38.77 MiB of 48 MiB, drained in 1,129.5 ms, 692 dumps refused at the dump limit and counted in `RING_DROPPED`, no record lost; both negative runs fail as they must | release run |
-| DHB clock stopped 1 ms (review row R13) | the cut dump sent again whole, no sequence gap | CI case `dhb_stop` |
-| A later core reset keeps the lane delays (review row X1) | receiver test `warm_reset`: no tap moves after a 17-cycle core reset | CI, `doc/design_review.rst` section 7 |
-| Unit benches | every unit set passes at full length: primitives 69 of 69, receiver 30 of 30, histogram 25 of 25, back end 27 of 27, filter 11 of 11, tracker 66 of 66, science 17 of 17, housekeeping 67 of 67, flash 39 of 39; in the CI step also the model's 210 tests and the flow scripts | release run |
-| Unit timing alone, 120 MHz aim for core units | science path 141.1 and 138.9 after the per-beam pops, packetizer 137.1 and 133.2 with the dump stages, filter 155, table 154, terrain 188 to 190, trackers 148.2 to 148.9, histogram side 132.1 and 132.9, scheduler 135 to 139, command receiver 151, flash 135 to 148, housekeeping 125 MHz; SDRAM ring 150 to 152 (133); receiver sclk 207.5 and 197.3 with the held lane targets (known issue 3) | unit specifications |
-| Utilization after place and route | 49,754 LUT4 (TRELLIS_COMB), 36,864 flip-flops, 115 block RAMs and 16 multipliers (seed 1), against an estimate of 49,500 LUT4, 138 block RAMs and 28 multipliers; per unit in the release record | release run |
-| Interface timing budgets with routed pad delays | lane, SDRAM and science-lane registers in their I/O cells, command input 1.111 ns, flash register to pad 1.085 to 1.338 ns, MISO setup slack 12.92 ns; `scripts/report_pins.py` fails on a missing pad or net (flow tests) | `doc/timing_budgets.rst` section 7 (release run, seed 1) |
-| Gate-level smoke case | the smoke case on the release netlist with the project's cell models passes with the same checks as the RTL: 248 passed, 64 DHB packets good, 50 of 50 listed matched, 24 sums read per side of which 20 listed; the same netlist with every LUT4 reading one `INIT` bit inverted fails it (22 passed, 99 failed) | `tests/gate/run.sh` of bda4044 on the release run's netlist, `doc/verification.rst` section 6 |
-| Four-state Icarus run | no unknown value on 24 control outputs and the reply path after reset, 1,091,904 checks; a planted X and a removed reset each fail it (`doc/verification.rst` section 5) | `make icarus` on 1af321f, release RTL; in the release run the step stopped at compilation (known issue 5) |
-| Planted bugs | 14 active rows caught (12 RTL, 1 constraint, 1 flow), 4 equivalent and 1 retired rows listed | release run (CI step), `doc/planted_bugs.rst` |
-| Model acceptance | surface within one bin, lower 95% bound 0.9815 to 0.9989 over seven scenes on seed 1 with three surfaces a record, each layer of the layers scene 0.9972 or more, at most 4 false surfaces in 4,000 empty sums and 2 false middle surfaces in 8,000 canopy sums; the held-out seeds 101 to 104 met every target on the same model (`runs/2026-12-23-model-acceptance-three-surfaces.md`) | model run of 1bb524b, after the release |
-| Line coverage of rtl/ by the default top-level set | 95.8% of 4,452 lines with points with the 37 default cases (target 90%), eight wiring-only files waived with a reason; per file in the release record | release run |
-| Murphi models | update pipeline 4,178,034 states, side restart 1,602 states, both bad variants fail | release run |
-| Pin plan and constraint check | 99 port bits on 130 pins, every pin compared with the device database in the hand-off reading, the open-drain pins without pull-down | CI, `doc/pins.rst`, `doc/design_review.rst` section 6 |
-| Lint | 0 errors, 0 unwaived warnings, 31 waived with a reason each | release run (CI step), `scripts/lint_waivers.txt` |
-| Review of the registered readies (rows X13 to X22) | no RTL fault; each new check (pops against the served beam, descriptor flags, flag queue cover, payload routing) failed once on a copy with one fault; X11, X20 and X21 fixed | `doc/design_review.rst` section 7 |
-| CI | `.ci/run` passed every step from a fresh clone with an empty HOME on commit 2efab28 in 23 min 30 s with nothing else running (36 min 57 s on e42d1f9 beside the release run); the later commit changes this README only | CI run |
+| Place and route, no `--timing-allow-fail` | all four seeds meet every clock and hold: core 92.74, 94.10, 96.00 and 90.63 MHz (90), sdram 112.2 to 121.9 (100), sclk 174.8 to 206.7 (150), dhb 126.5 to 131.6 (100), no hold violation, 27 to 29 minutes a seed | run 16, bf0844c |
+| Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | run 16 |
+| Bitstream packs and fits its slot | 1,422,487 bytes, seed 1, 33.9% of the golden slot | run 16 |
+| Clock crossings | 256 crossings matched to 38 rows; after routing within their bounds on seed 1 (closest 5.54 of 6.67 ns, a core reset into a left receiver FIFO) | run 16, `doc/cdc_crossings.rst` |
+| Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost before placement +5.2% LUT4 and +2.8% flip-flops, no added RAM or multiplier, 4,154 filter cycles per histogram against 4,153 | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
+| Model acceptance with three surfaces | every target met on seed 1 and the held-out seeds 101 to 104: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums | `runs/2026-12-23-model-acceptance-three-surfaces.md` (model of 1bb524b) |
+| Ground outside the terrain prior (flag 12) | all 952 cloud sums with the ground hidden and a surface reported are marked (seed 1), 0 to 3 false marks per scene and none on a correctly placed ground; the tracker returns to the ground a median of 5 sums after a cloud clears (worst 6, seed 1); case `track_outside` | `runs/2026-12-23-model-acceptance-ground-mark.md` (model of 3d9c6ed, two surfaces) |
+| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | default top-level set of this tree, `doc/band.rst` section 3.5 |
+| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | `doc/interface.rst` sections 5.2 and 7 |
+| DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | default set, back-end bench of this tree |
+| Science rate with surface returns (review row T1) | `BAND_HALF` 2,840 derived to 119.71 Mb/s on the three-layer scene with three-surface records; two-sum runs: empty 112.71, flat 114.72, canopy 117.24, layers 119.85 Mb/s, every tag packet and record equal to the model | `runs/2026-12-23-science-rate-returns.md` |
+| Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
+| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught | `runs/2026-12-23-register-coverage.md` |
+| Top-level testbench against the model | the default set of this tree (44 cases) passed except `regs_all`, which failed with the rising-only lane delay sequencer and passed after it was taken out | default set runs of bf0844c and 704ff25 |
+| Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 73 of 73 | runs of this tree |
+| Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
+| Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
+| CI | see known issue 15 | |
 
 ### Known issues
 
 Each open item is listed once, with its reason.
 
-1. The core clock closes with 2.2 to 4.0% margin on the four seeds, not
-   the third a unit alone is timed to. The worst core path of every seed
-   is the right receiver's tap compare into its settled flag (10.68 to
-   10.88 ns of 11.11, about 9.2 ns of it routing), next the register
-   file's read mux (`global_held`) and the packer's pick of the next beam
-   (10.06 to 10.51 ns). The placement regions are written but not
-   applied, because neither placer of nextpnr 0.11.1 finishes strict
-   legalisation with them (runs 9 and 10), so the reset copies were placed
-   together in the middle of the die (row X7) and the input stages and
-   the packer are placed freely. Data still enters logic at the receiving
-   end of most crossings (Floorplan, section 3). Run 15, with the band
-   selector FIFOs in the middle of the die, met on two seeds of four
-   (`runs/2026-12-23-pnr-run15-four-seeds.md`).
-2. The highest 10 ms window of the 100 ms rate run is above 120 Mb/s
-   (123.18 Mb/s) and above the 15 MB/s the ring budget assumes, while the
-   mean is within 120. The histogram RAMs show one or two port collisions
-   in the histogram side's runs, which were not analysed.
+1. The core clock closes with 0.7 to 6.7% margin on the four seeds of
+   run 16, not the third a unit alone is timed to. The worst core paths
+   are the register file's read mux (`global_held`), the tracker's new
+   prior store and the filter's group compare. The placement regions are
+   written but not applied, because neither placer of nextpnr 0.11.1
+   finishes strict legalisation with them (runs 9 and 10).
+2. The cost of the third-surface change is over its bar in run 16. The
+   filter, threshold and search line grew from 4,153 to 6,585 LUT4, of
+   which the third surface is about a tenth and flag 12's prior table,
+   held in flip-flops, the rest. The whole design is 53,177 LUT4 against
+   the 49,500 estimate.
 3. The receiver alone meets its 200 MHz sclk goal on one seed of two
-   (207.5 and 197.3 MHz), because synthesis merges the four beams' equal
-   FIFO synchronizers and the lock search has six LUT levels (Tag Link
-   Receiver, section 9.2). In the whole design sclk met at 164.9 to
-   198.9 MHz against 150.
-4. The lane delay controls come from core flops. Lattice's own
-   simulation model of `DELAYF` is read to take `DIRECTION` from the
-   previous `MOVE` fall, while the project model and the sequencer take it
-   at the same edge; if the silicon does so, the first step after a
-   `LANE_DELAY` write that reverses direction goes the wrong way (Clock
-   and Reset Plan, section 5.1). The skew between `MOVE` and `DIRECTION`
-   and the minimum `MOVE` width are not known.
-5. Three steps of the release run did not pass as made, none from a
-   fault of the design, and the release script's own summary expected 16
-   steps where it runs 15, so `make release` ended with a failure; the
-   script now checks that every step it started reported. The three
-   longest top-level cases hit the 900 s case limit on the loaded machine
-   and passed when run again, and `make
-   tb-all` now allows 2,400 s a case. The other two steps failed from
-   bench faults fixed after the release commit. The gate-level step was stopped
-   by hand, because the readout taps of f7b56eb's bench read undriven
-   names of the flat netlist (`doc/verification.rst` section 6.3); with the fixed taps the smoke case passes on the release netlist.
-   The Icarus step stopped at compilation, because Icarus 13 refuses the
-   filter loop's genvar as an output port select since commit 0c34e2c; the
-   bench now compiles a checked copy of the top level and passes on the
-   release RTL.
+   (207.5 and 197.3 MHz, Tag Link Receiver, section 9.2). In run 16 sclk
+   met at 174.8 to 206.7 MHz against 150.
+4. The lane delay controls come from core flops. Lattice's simulation
+   model of `DELAYF` is read to take `DIRECTION` from the previous `MOVE`
+   fall, while the project model and the sequencer take it at the same
+   edge; if the silicon does so, the first step after a `LANE_DELAY`
+   write that reverses direction goes the wrong way. A sequencer whose
+   taps only rise passed the receiver set under both readings, but with
+   it `regs_all` fails (left beams 0 to 2 open their first sum one sum
+   late after the register check's `LANE_DELAY` writes), and the cause
+   was not found, so it was taken out (review row F5).
+5. Release 1.1 has not been made. The 100 ms rate runs on the empty and
+   the three-layer scene (review row T1), the gate-level case, coverage,
+   the long cases and the unit benches at full length were not run on
+   this tree. The mean of the three-layer scene is derived 0.29 Mb/s
+   under 120, 1.5 standard deviations of a 100 ms mean, so about one
+   scene seed in fourteen would fail that run by chance.
 6. The late record of `late_record` depends on the 20 us test shots; at
    the interface's 50 us shot the stated loads cannot make a record late.
    A record ending exactly in the tick cycle is covered only by the
-   tracker bench. The case takes 608 to 859 s alone and 684 s in the
-   release rerun, near the 900 s limit of the default set; `make tb-all`
-   allows 2,400 s a case, because `track_stale` took 1,674 s on the loaded
-   machine.
-7. In the cloud scene the widened search locks onto the cloud top, and a
-   surface is accepted in 853 of 1,600 sums with the ground hidden, which
-   the acceptance verdicts do not count.
+   tracker bench. `make tb-all` allows 2,400 s a case.
+7. In the cloud scene the widened search still locks onto the cloud top
+   and tracks it as the ground. Its records now carry flag 12. One hidden
+   sum with a surface went unmarked on each of the held-out seeds 101,
+   103 and 104, not examined, and 7 of 80 clearings over five seeds took
+   9 to 32 sums to return to the ground, cause not analysed.
+   `track_outside`, the case that shows the mark, is a long case and not
+   in CI.
 8. Hand-off findings not fixed (`doc/design_review.rst` section 6): a
-   register frame can overtake a held payload frame (H2), and the payload
-   input stages widen that window by one cycle (row X20); a lost SDRAM
-   PLL lock resets the core too (H11); a core reset leaves PLL LRC at its
-   old DHB phase (H14). A fix of H14 that steps the PLL back to phase 0
-   after a core reset passed its benches but was ready only after the
-   release run had started, so it is not in this release. A TAG word that
-   fails its link check while the beam is locked leaves in a tag packet
-   unmarked (Science Band Selector Specification, section 3.4). Review
-   row X8 rests on reading the RTL only. Row X17: the packetizer bench
-   cannot observe a status word taken into a full dump flag queue.
-9. Line coverage is 95.8% of the lines with points with the default set;
-   the long cases were not added to that figure, and the register file
-   (70.4%), clock unit (83.3%) and I2C master (90.2%) keep uncovered
-   branches (release run, coverage step).
-10. The release run took 3 h 2 min (07:19 to 10:21 UTC) on one machine with every step side by
-    side, so its run times are not those of a step alone. The four-state
-    run attaches no flash or sensor model, and covers no mid-traffic
-    reset, clock loss or flash command.
-11. The third surface per beam is built (K = 3, `VERSION` 0x00030000)
-    and checked by the model, the unit benches and the top-level cases,
-    but the design with it has not been placed and routed. Review rows
-    T1 (science rate with the signal in the band) and T4 (record shift
-    enable on every seed) wait for the release run.
+   lost SDRAM PLL lock resets the core too (H11). Review row X8 rests on
+   reading the RTL only. A register frame now waits for every earlier
+   payload frame, so a flash frame behind a reload command holds every
+   later register frame, `RESET` included, for the 11.7 ms reload wait.
+   A record looked up after the step at the end of sum k+2 finds no prior
+   and leaves flag 12 clear, which the model does not represent.
+9. Line coverage was measured for release 1.0 (95.8%) and for a subset
+   of cases on this tree; the I2C master keeps 21 lines of time-out,
+   stuck-line and NACK paths that no board model reaches
+   (`runs/2026-12-23-register-coverage.md`).
+10. If a sum opened and closed inside the 1,024 cycles of the histogram
+    reset clear, its last writes would take the RAM port from the sweep
+    (Histogram Side Specification, section 5.4). The schedule does not
+    allow it and no test drives it.
+11. The last tag packet of every beam at the end of a case carries the
+    link fault mark, because the link stops and lock drops. The mark follows the link check through a fixed 7-stage
+    delay in the top level, which must change with the mapper's depth;
+    the top-level bench checks it.
 12. What the device does after a failed load of the update image is an
     assumption (Flash Unit Specification, section 3). At the top level
     the 11.7 ms reload wait is shortened from the testbench. The sensor
     values of the board model are assumed; quad reads and the real MCLK
     and MISO timing are not modelled.
-13. A written but wrong tile is not detected (Interface, section 5.3).
-    The stale-message age is counted in steps, so at 12 shots per sum it
-    is 77 ms.
-14. Utilization against the estimate: the receiver is 9,289 LUT4 for
-    both sides against 6,400, the band selectors with the packetizer
-    7,095 against 5,500, and the links, registers and housekeeping 6,235
-    against 3,500 (release run, seed 1).
-15. CI aims at 20 minutes and took 23 min 30 s on 2efab28 with nothing else running (36 min 57 s on e42d1f9 beside the release run); the default set is now 38 cases with `payload_overlap`. The ten long top-level cases
-    run with `make tb-all`, not in CI. The testbench self-tests
-    (`tests/tb/selftest.sh`, `tags_selftest.sh`, `board_selftest.sh`) are
-    run by hand. The sdram first-cycle variant is observed only. Tag
-    packet words inside a free span of a reset, gap or slip are not
-    compared, and the 150 us window for optional packets near a core or
-    sdram reset is a judgement.
+13. A written but wrong tile is not detected (Interface, section 5.3),
+    though a beam locked far from its prior now marks its records with
+    flag 12. The stale-message age is counted in steps, so at 12 shots
+    per sum it is 77 ms.
+14. Utilization against the estimate (run 16, seed 1): the receiver is
+    9,314 LUT4 against 6,400, the band selectors with the packetizer
+    7,062 against 5,500, and the links, registers and housekeeping 6,456
+    against 3,500.
+15. CI aims at 20 minutes and took 23 min 30 s on 2efab28. Verilator's
+    builds now go through ccache under make, which halved the CPU time of
+    the primitive benches, while eight cases joined the default set.
+    The time of `.ci/run` on this tree is given in the closing note of
+    the run that measured it, not here. The ten long top-level cases and
+    `track_outside` run with `make tb-all`, not in CI. The testbench
+    self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
+    `board_selftest.sh`, `regs_selftest.sh`) are run by hand.
 16. Routed crossing delays and pad delays are read only where a run
     produced a routed report, not in CI. nextpnr gives route delays of one
     speed model with no corners, and the board, far-device and I/O buffer
