@@ -711,14 +711,15 @@ F2     Serious   A TAG word that fails its link check while the beam is      Tag
 F3     Serious   A core reset with ``DHB_PHASE`` not 0 (row H14).            Row H14.                                          Case ``reset_core_phase``, ``tb_dhb_phase``.       Passes
 F4     Serious   A register frame sent behind a held table or flash payload  Rows H2 and X20. ``PAYLOAD_DONE`` counts the      ``tb_cmd_order`` with two mutants, case            Passes
                  acts first (rows H2 and X20).                               stored payload frames.                            ``frame_order``.
-F5     Serious   If ``DELAYF`` takes ``DIRECTION`` from the previous         Not fixed. A sequencer whose taps only rise,      Case ``regs_all`` with the rising-only sequencer   Open
-                 ``MOVE`` fall, the first step after a reversal goes the     with a lower value reloaded through ``LOADN``,    (14 failures), and with the stepping one
-                 wrong way and the lane sits one tap off ``LANE_DELAY``.     passed the receiver set under both readings, but  (passes).
-                                                                             with it case ``regs_all`` fails: left beams 0 to
-                                                                             2 open their first sum one sum late after the
-                                                                             register check's ``LANE_DELAY`` writes. The
-                                                                             cause was not found, and the stepping sequencer
-                                                                             was kept.
+F5     Serious   If ``DELAYF`` takes ``DIRECTION`` from the previous         Not taken. A sequencer whose taps only rise,      Case ``regs_all``, a long case that fails with     Open
+                 ``MOVE`` fall, the first step after a reversal goes the     with a lower value reloaded through ``LOADN``,    either sequencer (README known issue 4).
+                 wrong way and the lane sits one tap off ``LANE_DELAY``.     passed the receiver set under both readings.
+                                                                             With it case ``regs_all`` failed (left beams 0
+                                                                             to 2 opened their first sum one sum late), so it
+                                                                             was taken out. The stepping sequencer then
+                                                                             failed the same case on beam 1 alone, so the
+                                                                             late sum is not shown to come from either
+                                                                             sequencer.
 F6     Serious   In the cloud scene the widened search locks on the cloud    Flag 12 marks a record whose last surface lies    Acceptance lines for marked and false-marked       Passes
                  top, and 853 of 1,600 sums with the ground hidden report    outside the terrain prior of its step (Tracker    sums, case ``track_outside``.
                  it as the ground with no mark.                              Specification, section 5.7).

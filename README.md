@@ -99,8 +99,8 @@ repeated.
 | DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | default set, back-end bench of this tree |
 | Science rate with surface returns (review row T1) | `BAND_HALF` 2,840 derived to 119.71 Mb/s on the three-layer scene with three-surface records; two-sum runs: empty 112.71, flat 114.72, canopy 117.24, layers 119.85 Mb/s, every tag packet and record equal to the model | `runs/2026-12-23-science-rate-returns.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
-| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught | `runs/2026-12-23-register-coverage.md` |
-| Top-level testbench against the model | the default set of this tree (44 cases) passed except `regs_all`, which failed with the rising-only lane delay sequencer and passed after it was taken out | default set runs of bf0844c and 704ff25 |
+| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught; every register check passes, while the case fails on the sums that follow (known issue 4) | `runs/2026-12-23-register-coverage.md` |
+| Top-level testbench against the model | 43 of the 44 cases of the default set of bf0844c passed; the 44th, `regs_all`, fails (known issue 4) and is now a long case | default set run of bf0844c |
 | Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 73 of 73 | runs of this tree |
 | Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
 | Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
@@ -129,10 +129,15 @@ Each open item is listed once, with its reason.
    fall, while the project model and the sequencer take it at the same
    edge; if the silicon does so, the first step after a `LANE_DELAY`
    write that reverses direction goes the wrong way. A sequencer whose
-   taps only rise passed the receiver set under both readings, but with
-   it `regs_all` fails (left beams 0 to 2 open their first sum one sum
-   late after the register check's `LANE_DELAY` writes), and the cause
-   was not found, so it was taken out (review row F5).
+   taps only rise passed the receiver set under both readings, and run 16
+   was routed with it. With it the case `regs_all` failed (left beams 0
+   to 2 opened their first sum one sum late, after the register check's
+   `LANE_DELAY` writes and core reset), so it was taken out (review row
+   F5). With the stepping sequencer of release 1.0 the same case then
+   failed on beam 1 alone (1,402 passed, 4 failed), after passing on a
+   copy with the two-reading `DELAYF` model. The late first sum is
+   therefore open and not traced to either sequencer, and `regs_all`
+   stays in as a failing long case, out of the default set.
 5. Release 1.1 has not been made. The 100 ms rate runs on the empty and
    the three-layer scene (review row T1), the gate-level case, coverage,
    the long cases and the unit benches at full length were not run on
