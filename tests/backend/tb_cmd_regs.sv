@@ -267,7 +267,7 @@ module tb_cmd_regs;
 
     // reset values
     read_reg(16'h0000, value);  check("ID", value, 32'h414C5431);
-    read_reg(16'h0004, value);  check("VERSION", value, 32'h00020000);
+    read_reg(16'h0004, value);  check("VERSION", value, 32'h00030000);
     read_reg(16'h000C, value);  check("SHOT_PERIOD reset", value, 32'd4500);
     read_reg(16'h0010, value);  check("DUMP_MASK reset", value, 32'd0);
     read_reg(16'h001C, value);  check("DHB_PHASE reset", value, 32'd0);
