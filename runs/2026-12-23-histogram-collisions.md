@@ -32,7 +32,9 @@ The check was seen to fail once. In the side bench the case
 `hist_update.sv` without the S4 forwarding compare: 20,513 met, 14,105
 overridden, 76 discarded and 6,332 used, and the case fails as it must.
 The same copy is planted at the top level by `tests/tb/run.sh
---no-forward`; that run is described in the README if it was made.
+--no-forward same_bin` (commit 7fa8d5a): the monitor reports collided
+words used by updates (`FAIL collisions: beam 0 bank 0 block 0, collided
+word (kind 0) used by an update`), and the run counts the case as caught.
 
 Not run: the long top-level cases, and any case that opens and closes a
 sum inside the 1,024 cycles of the reset clear (the open case of
