@@ -106,8 +106,8 @@ A histogram therefore costs its 4,101 words plus 45 to 56 cycles when
 no table write or reload meets its lookup. Four beams take at most
 16,628 cycles (185 µs at 90 MHz) of a sum, against the 49,152 cycles that
 the sum schedule allows for a side. The third surface adds one record
-word, so one cycle per histogram. The unit bench measured at most 4,153
-cycles per histogram with K = 2 and 4,154 with K = 3, with no stall or
+word, so one cycle per histogram. The unit bench measured at most 4,155
+cycles per histogram with K = 2 and 4,157 with K = 3, with no stall or
 backpressure.
 
 1.4 Resources and timing
@@ -117,57 +117,72 @@ Each unit was placed and routed alone with ``nextpnr-ecp5
 --out-of-context`` at 120 MHz (seed 1) by ``tests/filter/timing.sh``.
 The results are listed in the following table, with the customer
 estimate for the two filter units and the table together. The
-``filter_side`` rows come from the runs of commit 828f123
-(``SURFACES=2`` and ``SURFACES=3``), before the prior table of section
-7.3, and the ``threshold_table`` row from the earlier run.
+``filter_side`` rows come from runs of the RTL with the prior table in
+distributed RAM (section 7.3), and the ``threshold_table`` row from the
+earlier run. LUT4 counts the logic cells of the nextpnr report, carry
+cells and RAM cells included, and RAM16X4 the ``TRELLIS_DPR16X4``
+cells, each of which also takes one write-port cell.
 
-=========================  ==========  =====  ======  ======  ==========
-Unit                       Fmax (MHz)  LUT4   FF      DP16KD  MULT18X18D
-=========================  ==========  =====  ======  ======  ==========
-``filter_side``, K = 2     144.2       1,623  1,741   0       8
-``filter_side``, K = 3     142.5       1,729  1,806   0       8
-``threshold_table``        152.7       1,431  964     14      0
-Two units (K = 3), table               4,889  4,576   14      16
-Customer estimate                      8,000          32      16
-=========================  ==========  =====  ======  ======  ==========
+=========================  ==========  =====  =====  =======  ======  ==========
+Unit                       Fmax (MHz)  LUT4   FF     RAM16X4  DP16KD  MULT18X18D
+=========================  ==========  =====  =====  =======  ======  ==========
+``filter_side``, K = 2     133.4       1,924  1,942  18       0       8
+``filter_side``, K = 3     129.8       2,012  2,007  18       0       8
+``threshold_table``        152.7       1,431  964    0        14      0
+Two units (K = 3), table               5,455  4,978  36       14      16
+Customer estimate                      8,000                  32      16
+=========================  ==========  =====  =====  =======  ======  ==========
+
+With K = 3 the slowest path of ``filter_side`` runs from a write pointer
+of the prior table through the read address, the RAM and the first-shot
+compare to ``prior_usable`` (7.70 ns). With K = 2 it runs from the
+pass-through state through the status-word decode to the enables of the
+closing group (7.50 ns). Before the prior table, ``filter_side`` reached
+144.2 MHz (K = 2) and 142.5 MHz (K = 3), limited by the close of a
+group. The slowest path of ``threshold_table`` runs from a block RAM's
+read data through the parity check into the register that holds its
+result (149.6 MHz on seed 2). The parity of a looked-up word was taken
+after its register at first, and its path through the port arbitration
+to the RAM enables reached 154.1 MHz alone but set the core clock of the
+whole design on one seed.
 
 The requirement allows the third surface a tenth of the release 1.0
-cost of the filter, threshold and surface-search units. Both figures
-were counted per unit in the synthesized netlist (``scripts/unit_cells.py``,
-before placement), from the release 1.0 netlist and from that of commit
-828f123, as recorded in the run record "Model acceptance with three
-surfaces a record" of 2026-12-23. They are listed in the following table with the
-most cycles per histogram that the unit bench measured with K = 2 (the
-release 1.0 build) and K = 3.
+cost of the filter, threshold and surface-search units. The figures were
+counted per unit in the synthesized netlist of the whole design
+(``scripts/synth.tcl``, then ``scripts/unit_cells.py``, before
+placement). The release 1.0 and K = 3 columns come from the run record
+"Model acceptance with three surfaces a record". The next two columns
+add flag 12 (section 7.3), first with the prior table in flip-flops
+(commit bf0844c) and then with the table in distributed RAM, each from
+its own synthesis run with Yosys 0.69. The cycles are the most that
+the unit bench measured per histogram with K = 2 (the release 1.0 build)
+and K = 3. The figures are listed in the following table, with the
+growth of the last column over release 1.0.
 
-==================  ===========  =======  ======  =====
-Item                Release 1.0  K = 3    Growth  Limit
-==================  ===========  =======  ======  =====
-LUT4                3,427        3,605    5.2%    10%
-CCU2C               536          551      2.8%    10%
-Flip-flops          4,745        4,878    2.8%    10%
-DP16KD              14           14       0       10%
-MULT18X18D          16           16       0       10%
-Cycles a histogram  4,153        4,154    0.02%   10%
-==================  ===========  =======  ======  =====
+==================  ===========  =====  ============  =============  ======  =====
+Item                Release 1.0  K = 3  Prior in FFs  Prior in RAM   Growth  Limit
+==================  ===========  =====  ============  =============  ======  =====
+LUT4                3,427        3,605  5,536         3,866          12.8%   10%
+CCU2C               536          551    682           659            23.0%   10%
+Flip-flops          4,745        4,878  7,559         5,281          11.3%   10%
+DP16KD              14           14     14            14             0       10%
+MULT18X18D          16           16     16            16             0       10%
+Cycles a histogram  4,153        4,154  4,157         4,157          0.1%    10%
+==================  ===========  =====  ============  =============  ======  =====
+
+The LUT4, CCU2C and flip-flop limits are not met with flag 12. The two
+prior tables add 36 RAM16X4 cells, which the release 1.0 count does not
+hold. ``scripts/unit_cells.py`` also gives 102 RAM16X4 cells of the
+histogram readout and packetizer buffers to these units, because it
+attributes a cell by the names of its nets, and they are left out here.
+Of the flip-flops that flag 12 adds to each unit, 77 register the prior
+bus, 24 hold the table's pointers, usable bits and read state, and 50
+hold the lookup result. Most of the rest are the three stages of section
+7.3.
 
 The release 1.0 figure of the routed design for these units is 4,153
 logic cells, 14 DP16KD and 16 MULT18X18D (seed 1). The routed figure of
 the change is not measured here, because the design was not placed.
-
-LUT4 counts the logic cells of the nextpnr report, carry cells included.
-With the prior table, ``filter_side`` (K = 2) reached 156.9 MHz with
-3,012 LUT4 and 3,081 FF on the same script and seed, so the two units
-grow by about 2,800 LUT4 and 2,700 FF. Nearly all of it is the table
-(876 flip-flops a side) and its read multiplexer. K = 3 was not run
-again.
-The slowest path of ``filter_side`` closes a group (the below-threshold
-count against ``MIN_SEP``), and that of ``threshold_table`` runs from a
-block RAM's read data through the parity check into the register that
-holds its result (149.6 MHz on seed 2). The parity of a looked-up word
-was taken after its register at first, and its path through the port
-arbitration to the RAM enables reached 154.1 MHz alone but set the core
-clock of the whole design on one seed.
 
 2 Configuration
 ===============
@@ -485,16 +500,41 @@ unseen. It sets flag 12 by the rule of Tracker Specification, section
 ---------------
 
 The unit keeps the priors of the last three tracker steps for each beam
-of its side, each entry holding the step's first shot, ``first``,
-``last`` and the usable bit. An entry arrives on the ``record_prior_*``
-bus, which is registered at the input, and is shifted in as the newest
-of its beam. A core reset clears the usable bits. In the cycle after
-status word 4 the unit copies the three entries of the histogram's beam,
-and in the next cycle it picks the usable entry whose first shot equals
-word 0 bits 31:8. With no such entry flag 12 stays clear. The bin of the
-last surface is turned into its first tag time and the end of the bin in
-three register stages behind the kept groups, and the record is held
-until they have settled after the last group closes.
+of its side. An entry holds the step's first shot, ``first``, ``last``
+and the usable bit, and arrives on the ``record_prior_*`` bus, which is
+registered at the input. The shot, ``first`` and ``last`` (72 bits) are
+written to a distributed RAM of 16 words (18 ``TRELLIS_DPR16X4``) at
+address ``{beam[1:0], slot}``. Each beam has a write pointer that takes
+slots 0, 1 and 2 in turn, so a post replaces the oldest entry of its
+beam, and words 3, 7, 11 and 15 are never used. The 12 usable bits are
+flip-flops beside the RAM, and a core reset clears them and the
+pointers.
+
+The lookup reads the three slots of the histogram's beam, one a cycle
+and oldest first, starting in the cycle after status word 4 with the slot
+that the beam's pointer selects. It keeps the newest usable entry whose
+first shot equals word 0 bits 31:8, and with no such entry flag 12 stays
+clear. The answer is complete two cycles later, while the background
+level is still being computed. The RAM is read asynchronously. A post
+writes the oldest slot of its beam, and the lookup reads the slots in
+the order in which they are written, one a cycle, so every post made
+during the lookup writes a slot that has already been read. The lookup
+therefore sees the entries as they stood in the cycle after status word
+4, whatever the timing of the posts.
+
+When an entry matches, the bin width ``w`` of the histogram's mode is
+taken off its ``first`` (``before = first - w``, 25 bits signed), and
+``last`` is kept as it is. The bin ``b`` of the last surface is turned
+into its first tag time ``low = start + b * w`` in two register stages
+behind the kept groups, and the third sets flag 12 when
+``low <= before`` or ``low > last``. This is the rule of Tracker
+Specification, section 5.7, with ``w`` moved to the other side of the
+first comparison. ``start`` is read from status word 1, which holds
+until the record is loaded. The record waits until the three stages
+have settled after the last group closes.
+
+The filter unit bench ties the prior bus low, so the table is exercised
+only at the top level (case ``track_outside``).
 
 8 Search Region
 ===============

@@ -219,76 +219,65 @@ module filter_side #(
         prior_in_usable <= record_prior_usable;
     end
 
-    logic        entry_usable [0:3][0:2];
-    logic [23:0] entry_shot   [0:3][0:2];
-    logic [23:0] entry_first  [0:3][0:2];
-    logic [23:0] entry_last   [0:3][0:2];
+    // Distributed RAM at {beam, slot}, three slots a beam used in turn. The
+    // usable bits stay in flip-flops, so a core reset clears them.
+    logic [71:0] prior_table  [0:15];
+    logic [1:0]  write_slot   [0:3];
+    logic [2:0]  slot_usable  [0:3];
+    logic        table_write;
+    logic [1:0]  table_slot;
 
-    logic [3:0] entry_write;
-
-    always_comb
-        for (int b = 0; b < 4; b++)
-            entry_write[b] = prior_in_valid && prior_in_beam == 3'(4 * SIDE + b);
+    assign table_write = prior_in_valid && prior_in_beam[2] == 1'(SIDE);
+    assign table_slot  = write_slot[prior_in_beam[1:0]];
 
     always_ff @(posedge core_clk) begin
-        for (int b = 0; b < 4; b++) begin
-            if (core_rst) begin
-                for (int e = 0; e < 3; e++)
-                    entry_usable[b][e] <= 1'b0;
-            end else if (entry_write[b]) begin
-                for (int e = 2; e > 0; e--)
-                    entry_usable[b][e] <= entry_usable[b][e - 1];
-                entry_usable[b][0] <= prior_in_usable;
+        if (core_rst) begin
+            for (int b = 0; b < 4; b++) begin
+                write_slot[b]  <= '0;
+                slot_usable[b] <= '0;
             end
-
-            if (entry_write[b]) begin
-                for (int e = 2; e > 0; e--) begin
-                    entry_shot[b][e]  <= entry_shot[b][e - 1];
-                    entry_first[b][e] <= entry_first[b][e - 1];
-                    entry_last[b][e]  <= entry_last[b][e - 1];
-                end
-                entry_shot[b][0]  <= prior_in_shot;
-                entry_first[b][0] <= prior_in_first;
-                entry_last[b][0]  <= prior_in_last;
-            end
+        end else if (table_write) begin
+            prior_table[{prior_in_beam[1:0], table_slot}] <= {prior_in_shot, prior_in_first, prior_in_last};
+            write_slot[prior_in_beam[1:0]]               <= (table_slot == 2'd2) ? 2'd0 : table_slot + 2'd1;
+            slot_usable[prior_in_beam[1:0]][table_slot]  <= prior_in_usable;
         end
     end
 
-    // Lookup by the sum's first shot: the beam's entries are copied in
-    // TOTAL and matched in SCALE_TRIPLE, long before the record is loaded.
-    logic              copy_usable [0:2];
-    logic [23:0]       copy_shot   [0:2];
-    logic [23:0]       copy_first  [0:2];
-    logic [23:0]       copy_last   [0:2];
-    logic              prior_usable;
-    logic [23:0]       prior_first;
-    logic [23:0]       prior_last;
-    logic [24:0]       window_start;
-    logic [24:0]       window_end;
+    // Lookup by the sum's first shot, one slot a cycle, oldest first from
+    // TOTAL. A post overwrites the oldest slot of its beam, so it never
+    // reaches a slot that the lookup has still to read.
+    logic [1:0]         read_slot;
+    logic [1:0]         read_next;
+    logic [1:0]         reads_left;
+    logic               read_enable;
+    logic [71:0]        read_entry;
+    logic               read_usable;
+    logic               prior_usable;
+    logic signed [24:0] prior_before;
+    logic [23:0]        prior_last;
+
+    assign read_slot   = (state == TOTAL) ? write_slot[beam[1:0]] : read_next;
+    assign read_enable = state == TOTAL || reads_left != 2'd0;
+    assign read_entry  = prior_table[{beam[1:0], read_slot}];
+    assign read_usable = slot_usable[beam[1:0]][read_slot];
 
     always_ff @(posedge core_clk) begin
-        if (state == TOTAL) begin
-            for (int e = 0; e < 3; e++) begin
-                copy_usable[e] <= entry_usable[beam[1:0]][e];
-                copy_shot[e]   <= entry_shot[beam[1:0]][e];
-                copy_first[e]  <= entry_first[beam[1:0]][e];
-                copy_last[e]   <= entry_last[beam[1:0]][e];
-            end
-            window_start <= {1'b0, status_word[1][23:0]};
-            window_end   <= {1'b0, status_word[1][23:0]} + (mode ? 25'd8 : 25'd160);
-        end
+        if (core_rst)
+            reads_left <= '0;
+        else if (state == TOTAL)
+            reads_left <= 2'd2;
+        else if (reads_left != 2'd0)
+            reads_left <= reads_left - 2'd1;
+        read_next <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
 
-        if (state == SCALE_TRIPLE) begin
+        // Newest match wins. The bin width comes off the prior's first here,
+        // so a bin that starts at or below prior_before ends before the prior.
+        if (state == TOTAL)
             prior_usable <= 1'b0;
-            prior_first  <= copy_first[0];
-            prior_last   <= copy_last[0];
-            for (int e = 2; e >= 0; e--) begin
-                if (copy_usable[e] && copy_shot[e] == status_word[0][31:8]) begin
-                    prior_usable <= 1'b1;
-                    prior_first  <= copy_first[e];
-                    prior_last   <= copy_last[e];
-                end
-            end
+        if (read_enable && read_usable && read_entry[71:48] == status_word[0][31:8]) begin
+            prior_usable <= 1'b1;
+            prior_before <= $signed({1'b0, read_entry[47:24]}) - (mode ? 25'sd8 : 25'sd160);
+            prior_last   <= read_entry[23:0];
         end
     end
 
@@ -596,21 +585,20 @@ module filter_side #(
     logic [19:0] ground_offset;
     logic        offset_found;
     logic [25:0] ground_low;
-    logic [25:0] ground_end;
     logic        edges_found;
     logic        outside_prior;
     logic [2:0]  outside_pending;
 
     assign ground_bin = have_last ? last_bin_kept : first_bin;
 
+    // Status word 1 holds the window start until the record is loaded
     always_ff @(posedge core_clk) begin
         ground_offset <= mode ? 20'({ground_bin, 3'd0}) : 20'({ground_bin, 7'd0}) + 20'({ground_bin, 5'd0});
         offset_found  <= have_first;
-        ground_low    <= 26'(window_start) + 26'(ground_offset);
-        ground_end    <= 26'(window_end) + 26'(ground_offset);
+        ground_low    <= 26'(status_word[1][23:0]) + 26'(ground_offset);
         edges_found   <= offset_found;
         outside_prior <= edges_found && prior_usable
-                         && (ground_end <= 26'(prior_first) || ground_low > 26'(prior_last));
+                         && ($signed({1'b0, ground_low}) <= 27'(prior_before) || ground_low > 26'(prior_last));
 
         if (core_rst)
             outside_pending <= '0;
