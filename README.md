@@ -79,7 +79,8 @@ signal in the band, the histogram port collision monitor and the
 register check case `regs_all`. The four seeds of run 16
 (`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
 bf0844c, which differs from the tree in the lane delay sequencer (taken
-out again, known issue 4). Each figure below names its run; "release
+out again, known issue 4) and in flag 12's prior table (now a
+distributed RAM, known issue 2). Each figure below names its run; "release
 1.0" means the release run of f7b56eb, which the later changes have not
 repeated.
 
@@ -91,7 +92,7 @@ repeated.
 | Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | run 16 |
 | Bitstream packs and fits its slot | 1,422,487 bytes, seed 1, 33.9% of the golden slot | run 16 |
 | Clock crossings | 256 crossings matched to 38 rows; after routing within their bounds on seed 1 (closest 5.54 of 6.67 ns, a core reset into a left receiver FIFO) | run 16, `doc/cdc_crossings.rst` |
-| Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost before placement +5.2% LUT4 and +2.8% flip-flops, no added RAM or multiplier, 4,154 filter cycles per histogram against 4,153 | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
+| Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost of the third surface alone before placement +5.2% LUT4 and +2.8% flip-flops, no added RAM or multiplier (known issue 2 for the whole change) | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
 | Model acceptance with three surfaces | every target met on seed 1 and the held-out seeds 101 to 104: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums | `runs/2026-12-23-model-acceptance-three-surfaces.md` (model of 1bb524b) |
 | Ground outside the terrain prior (flag 12) | all 952 cloud sums with the ground hidden and a surface reported are marked (seed 1), 0 to 3 false marks per scene and none on a correctly placed ground; the tracker returns to the ground a median of 5 sums after a cloud clears (worst 6, seed 1); case `track_outside` | `runs/2026-12-23-model-acceptance-ground-mark.md` (model of 3d9c6ed, two surfaces) |
 | Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | default top-level set of this tree, `doc/band.rst` section 3.5 |
@@ -116,11 +117,16 @@ Each open item is listed once, with its reason.
    prior store and the filter's group compare. The placement regions are
    written but not applied, because neither placer of nextpnr 0.11.1
    finishes strict legalisation with them (runs 9 and 10).
-2. The cost of the third-surface change is over its bar in run 16. The
+2. The cost of the third-surface change is over its bar. In run 16 the
    filter, threshold and search line grew from 4,153 to 6,585 LUT4, of
    which the third surface is about a tenth and flag 12's prior table,
-   held in flip-flops, the rest. The whole design is 53,177 LUT4 against
-   the 49,500 estimate.
+   then held in flip-flops, the rest. The table is now a distributed RAM
+   (commit 9ed6ab7), and before placement the two filter units and the
+   threshold table are 3,866 LUT4 (+12.8% on release 1.0), 5,281
+   flip-flops (+11.3%) and 659 carry cells (+23.0%), with no added block
+   RAM or multiplier and 4,157 filter cycles per histogram (4,153). That
+   design was not placed and routed. The whole design in run 16 was
+   53,177 LUT4 against the 49,500 estimate.
 3. The receiver alone meets its 200 MHz sclk goal on one seed of two
    (207.5 and 197.3 MHz, Tag Link Receiver, section 9.2). In run 16 sclk
    met at 174.8 to 206.7 MHz against 150.
