@@ -80,7 +80,9 @@ register check case `regs_all`. The four seeds of run 16
 (`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
 bf0844c, which differs from the tree in the lane delay sequencer (taken
 out again, known issue 4) and in flag 12's prior table (now a
-distributed RAM, known issue 2). Each figure below names its run; "release
+distributed RAM, known issue 2). Run 17
+(`runs/2026-12-23-pnr-run17-four-seeds.md`) routed commit 704ff25, which
+differs from the tree in the prior table only. Each figure below names its run; "release
 1.0" means the release run of f7b56eb, which the later changes have not
 repeated.
 
@@ -89,7 +91,8 @@ repeated.
 | Item | Figure | Source |
 |---|---|---|
 | Place and route, no `--timing-allow-fail` | all four seeds meet every clock and hold: core 92.74, 94.10, 96.00 and 90.63 MHz (90), sdram 112.2 to 121.9 (100), sclk 174.8 to 206.7 (150), dhb 126.5 to 131.6 (100), no hold violation, 27 to 29 minutes a seed | run 16, bf0844c |
-| Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | run 16 |
+| Place and route with the stepping lane delay sequencer | all four seeds meet every clock and hold: core 92.59, 96.60, 90.31 and 92.70 MHz, sdram 114.7 to 126.4, sclk 170.0 to 207.0, dhb 122.0 to 131.1 | run 17, 704ff25 (`runs/2026-12-23-pnr-run17-four-seeds.md`) |
+| Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds of run 16, 8.71 to 9.56 in run 17 (9.14 on release 1.0 seed 1) | runs 16 and 17 |
 | Bitstream packs and fits its slot | 1,422,487 bytes, seed 1, 33.9% of the golden slot | run 16 |
 | Clock crossings | 256 crossings matched to 38 rows; after routing within their bounds on seed 1 (closest 5.54 of 6.67 ns, a core reset into a left receiver FIFO) | run 16, `doc/cdc_crossings.rst` |
 | Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost of the third surface alone before placement +5.2% LUT4 and +2.8% flip-flops, no added RAM or multiplier (known issue 2 for the whole change) | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
