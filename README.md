@@ -115,7 +115,7 @@ repeated.
 Each open item is listed once, with its reason.
 
 1. The core clock closes with 0.7 to 6.7% margin on the four seeds of
-   run 16, not the third a unit alone is timed to. The worst core paths
+   run 16 (0.3 to 7.3% in run 17), not the third a unit alone is timed to. The worst core paths
    are the register file's read mux (`global_held`), the tracker's new
    prior store and the filter's group compare. The placement regions are
    written but not applied, because neither placer of nextpnr 0.11.1
