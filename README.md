@@ -108,7 +108,7 @@ repeated.
 | Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 73 of 73 | runs of this tree |
 | Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
 | Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
-| CI | see known issue 15 | |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME, over its 20-minute aim (known issue 15) | CI run of 9ed6ab7 |
 
 ### Known issues
 
@@ -196,12 +196,13 @@ Each open item is listed once, with its reason.
     9,314 LUT4 against 6,400, the band selectors with the packetizer
     7,062 against 5,500, and the links, registers and housekeeping 6,456
     against 3,500.
-15. CI aims at 20 minutes and took 23 min 30 s on 2efab28. Verilator's
-    builds now go through ccache under make, which halved the CPU time of
-    the primitive benches, while eight cases joined the default set.
-    The time of `.ci/run` on this tree is given in the closing note of
-    the run that measured it, not here. The ten long top-level cases and
-    `track_outside` run with `make tb-all`, not in CI. The testbench
+15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone with an
+    empty HOME on 9ed6ab7 in 32 min 6 s while run 17 was routing beside
+    it (23 min 30 s on 2efab28 with nothing else running). Verilator's
+    builds now go through ccache under make, which halved the CPU time
+    of the primitive benches, while seven cases joined the default set
+    (43 cases). The ten long top-level cases, `track_outside` and
+    `regs_all` run with `make tb-all`, not in CI. The testbench
     self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
     `board_selftest.sh`, `regs_selftest.sh`) are run by hand.
 16. Routed crossing delays and pad delays are read only where a run
