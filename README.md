@@ -108,7 +108,7 @@ repeated.
 | Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 73 of 73 | runs of this tree |
 | Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
 | Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME, over its 20-minute aim (known issue 15) | CI run of 9ed6ab7 |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME, over its 20-minute aim (known issue 15) | CI runs of 9ed6ab7 and e7d4bf9 |
 
 ### Known issues
 
@@ -197,11 +197,14 @@ Each open item is listed once, with its reason.
     7,062 against 5,500, and the links, registers and housekeeping 6,456
     against 3,500.
 15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone with an
-    empty HOME on 9ed6ab7 in 32 min 6 s while run 17 was routing beside
-    it (23 min 30 s on 2efab28 with nothing else running). Verilator's
-    builds now go through ccache under make, which halved the CPU time
-    of the primitive benches, while seven cases joined the default set
-    (43 cases). The ten long top-level cases, `track_outside` and
+    empty HOME on 9ed6ab7 in 32 min 6 s beside run 17, and on e7d4bf9
+    (the same design and tests) in 34 min 33 s with nothing else
+    running, 358 CPU minutes on 15 cores, so CI is bound by CPU time
+    (23 min 30 s on 2efab28). Verilator's builds now go through ccache
+    under make, which halved the CPU time of the primitive benches, but
+    seven cases joined the default set (43 cases) and the histogram,
+    science, receiver and back-end benches gained mutant runs, so the
+    aim is missed by more than before. The ten long top-level cases, `track_outside` and
     `regs_all` run with `make tb-all`, not in CI. The testbench
     self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
     `board_selftest.sh`, `regs_selftest.sh`) are run by hand.
