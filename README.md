@@ -203,7 +203,7 @@ Each open item is listed once, with its reason.
     (23 min 30 s on 2efab28). Verilator's builds now go through ccache
     under make, which halved the CPU time of the primitive benches, but
     seven cases joined the default set (43 cases) and the histogram,
-    science, receiver and back-end benches gained mutant runs, so the
+    science and back-end benches gained mutant runs, so the
     aim is missed by more than before. The ten long top-level cases, `track_outside` and
     `regs_all` run with `make tb-all`, not in CI. The testbench
     self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
