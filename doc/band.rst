@@ -174,36 +174,40 @@ and housekeeping share the rate. A record takes 10 + K lane words, counted
 with K = 3 in every record, and the periodic housekeeping report 28 words
 once a second. Dumps are off by default (``DUMP_MASK`` 0).
 
-The rate at the default band (``H`` = 2,840, 177.5 ns) and the default sum
+The rate at the default band (``H`` = 2,830, 176.9 ns) and the default sum
 of 100 shots is derived in the following table.
 
 ==================================  ===========================================  =============
 Quantity                            Derivation                                   Value
 ==================================  ===========================================  =============
 Signal photons in the band          3 surfaces x 0.5 per shot                    1.5 per shot
-Background tags in the band         2,997.5 x 5,680 / 800,000                    21.28 per shot
-Tags in the band                    1.5 + 21.28                                  22.78 per shot
-Tags per sum and beam               100 x 22.78                                  2,278.2
-Tag packets per sum and beam        9, and a tenth in the 35.8% of sums          9.36
+Background tags in the band         2,997.5 x 5,660 / 800,000                    21.21 per shot
+Tags in the band                    1.5 + 21.21                                  22.71 per shot
+Tags per sum and beam               100 x 22.71                                  2,270.7
+Tag packets per sum and beam        9, and a tenth in the 30.1% of sums          9.30
                                     above 2,295 tags
-Tag lane words per sum and beam     2,278.2 + 9.36 x 5                           2,325.0
+Tag lane words per sum and beam     2,270.7 + 9.30 x 5                           2,317.2
 Sums per second                     8 beams x 20 kHz / 100                       1,600
-Tag packets                         2,325.0 x 1,600 x 32 bits                    119.04 Mb/s
+Tag packets                         2,317.2 x 1,600 x 32 bits                    118.64 Mb/s
 Records, K = 3                      13 words x 1,600 x 32 bits                   0.67 Mb/s
 Periodic housekeeping               28 words x 32 bits per second                0.001 Mb/s
-Total                                                                            119.71 Mb/s
-Margin                              120 - 119.71 Mb/s                            0.29 Mb/s
+Total                                                                            119.31 Mb/s
+Margin                              120 - 119.31 Mb/s                            0.69 Mb/s
 ==================================  ===========================================  =============
 
-``H`` is the widest multiple of ten that keeps the mean at or below
-120 Mb/s. A half width of 2,850 gives 120.11 Mb/s. The margin of 0.29
-Mb/s carries about 1,500 register replies per second of 6 lane words
-each. It is 1.5 standard deviations of a 100 ms mean, which the Poisson
-count of the band spreads by 0.20 Mb/s, so about 7% of 100 ms intervals
-have a mean above 120 Mb/s. The band is 355 ns wide, 53 m of range, about
-710 locked bins around the predicted ground. At the shortest sum of 12
-shots the records and the packets cut at each sum close raise the total to
-126.2 Mb/s, still well inside the 400 Mb/s of the output lanes.
+A 100 ms mean spreads by 0.19 Mb/s about the rate of the table, because
+the tags of its 160 sums are a Poisson count, and a rate run must stay at
+or below 120 Mb/s. ``H`` is therefore the widest multiple of ten that keeps
+the mean at least three standard deviations under 120 Mb/s. The margin of
+0.69 Mb/s is 3.6 standard deviations, so a 100 ms mean passes 120 Mb/s
+in fewer than two intervals in ten thousand. A half width of 2,840 gives
+119.71 Mb/s, 1.5 standard deviations under, and would fail about one 100
+ms interval in fourteen. The margin also carries about 3,600 register
+replies per second of 6 lane words each. The band is 354 ns wide, 53 m of
+range, about 708 locked bins around the predicted ground. At the shortest
+sum of 12 shots the records and the packets cut at each sum close raise
+the total to about 126 Mb/s, still well inside the 400 Mb/s of the output
+lanes.
 
 The band rate of the synthetic scenes at this half width is listed in the
 following table. All their surfaces lie inside the band.
@@ -211,14 +215,14 @@ following table. All their surfaces lie inside the band.
 ==========================  ==========================  ==============
 Scene                       Signal photons in the band  Total
 ==========================  ==========================  ==============
-``empty``                   0                           111.98 Mb/s
-``flat``                    0.5 per shot                114.53 Mb/s
-``canopy``                  1.0 per shot                117.09 Mb/s
-``layers``                  1.5 per shot                119.71 Mb/s
+``empty``                   0                           111.60 Mb/s
+``flat``                    0.5 per shot                114.15 Mb/s
+``canopy``                  1.0 per shot                116.70 Mb/s
+``layers``                  1.5 per shot                119.31 Mb/s
 ==========================  ==========================  ==============
 
-The two-sum rate runs at this half width measured 112.86, 114.83, 117.33
-and 119.90 Mb/s on the four scenes with every record counted at 13 words
+The two-sum rate runs at the earlier half width of 2,840 measured 112.86,
+114.83, 117.33 and 119.90 Mb/s on the four scenes with every record counted at 13 words
 (Science Path and Command Link, section 7.5).
 
 The earlier half width of 3,040 was sized on the background alone. It
@@ -232,7 +236,7 @@ The limit of 255 tags makes the payload at most 256 words, half the
 512-word FIFO of a beam, so a complete packet and the next one fit
 together. The overhead is then 5 words in 260 (1.9%). A limit of 127 would
 cost 3.8%, 2.3 Mb/s at the default band, and take the widest fitting band
-down to about 2,785.
+down to 2,770.
 
 4.3 FIFO and wait
 -----------------
@@ -247,7 +251,7 @@ The tolerable wait is derived in the following table.
 Quantity                                   Derivation                       Value
 =========================================  ===============================  ==============
 Room behind a complete packet              514 - 255                        259 tags
-Wait at full background                    259 / 22.78 per shot x 50 us     568 us
+Wait at full background                    259 / 22.71 per shot x 50 us     570 us
 Whole link in the band                     60 M/s / 90 MHz                  0.67 tags per
                                                                             cycle
 Wait with the whole link in the band       259 / 0.67                       389 cycles
@@ -262,7 +266,7 @@ the next fills, so that beam loses nothing as long as the port gives it a
 packet within 389 cycles of its completion. All eight beams can never be
 carried at that rate, because 8 x 60 M tags/s is far beyond the ring and
 the lanes, and the FIFOs then fill and drop. At full daytime background
-and three surfaces the tags take about 4% of the port, and a packet can wait 568 us, longer
+and three surfaces the tags take about 4% of the port, and a packet can wait 570 us, longer
 than any dump (23 us) or record hold of the packetizer. A slower
 packetizer fills the FIFOs, the tags that find them full are dropped and
 counted, and the histogram path is never stalled.
@@ -278,10 +282,10 @@ three surfaces at the default band is given in the following table.
 Photons per shot     Tags in the      Total         Excess over   Ring full, DHB     DHB stall
 and surface          band per shot                  120 Mb/s      at 120 Mb/s        ridden out
 ===================  ===============  ============  ============  =================  ===============
-0.5                  22.78            119.71 Mb/s   none          never              3.29 s
-1                    24.27            127.50 Mb/s   7.50 Mb/s     52.6 s             3.09 s
-2                    27.25            143.02 Mb/s   23.02 Mb/s    17.1 s             2.76 s
-4                    33.21            174.15 Mb/s   54.15 Mb/s    7.3 s              2.26 s
+0.5                  22.71            119.31 Mb/s   none          never              3.30 s
+1                    24.20            127.11 Mb/s   7.11 Mb/s     55.4 s             3.10 s
+2                    27.18            142.63 Mb/s   22.63 Mb/s    17.4 s             2.76 s
+4                    33.13            173.76 Mb/s   53.76 Mb/s    7.3 s              2.27 s
 ===================  ===============  ============  ============  =================  ===============
 
 The design carries these rates up to the ring. At 4 photons the tags take
@@ -300,10 +304,10 @@ header, while records and housekeeping keep the last 1 MiB. A DHB stall
 is ridden out for 394.3 Mbit divided by the whole rate before tag packets
 are refused, as listed in the last column. The 3 s of the requirement are held up to
 about 1.25 photons per shot and surface with three surfaces in the band. A
-narrower ``BAND_HALF`` brings the rate back to 120 Mb/s where stronger
-returns are expected, by about 133 tag units for every further signal
-photon per shot (2,640 at 1 photon per shot and surface, 2,250 at 2 and
-1,450 at 4).
+narrower ``BAND_HALF`` brings the rate back under 120 Mb/s, by the rule
+of section 4.1, where stronger returns are expected, about 133 tag units
+for every further signal photon per shot (2,630 at 1 photon per shot and
+surface, 2,230 at 2 and 1,430 at 4).
 
 5 Pipeline
 ==========

@@ -654,17 +654,17 @@ ID     Severity  Failing case                                                Fix
 T1     Serious   The band budget counts background tags alone, and the rate  The band half-width is derived with the signal    ``make science-rate-long`` on the ``layers``       Open, run
                  runs fly the empty scene. A full link carries 2,999 tags    of the acceptance condition inside it (0.5        scene (records with K = 3, signal in the band)     at the
                  per shot, so each signal photon takes the slot of a         photons per shot on each of three surfaces) and   and on the empty scene, each at most 120 Mb/s      release
-                 background tag that would have fallen outside the band.     with three-surface records, which gives about     averaged over 100 ms
-                 With the default band (+/-190 ns, 22.79 background tags     2,840 tag units (+/-177.5 ns). The Science Band
-                 per shot) and 0.5 photons per shot on each of three         Selector Specification states the rate at
-                 surfaces, 24.28 tags per shot fall in the band: 2,491 lane  stronger returns and what then limits it.
-                 words per sum and beam with a three-surface record, 127.5
+                 background tag that would have fallen outside the band.     with three-surface records, kept three standard   averaged over 100 ms
+                 With the default band (+/-190 ns, 22.79 background tags     deviations of a 100 ms mean under 120 Mb/s,
+                 per shot) and 0.5 photons per shot on each of three         which gives 2,830 tag units (+/-176.9 ns). The
+                 surfaces, 24.28 tags per shot fall in the band: 2,491 lane  Science Band Selector Specification states the
+                 words per sum and beam with a three-surface record, 127.5   rate at stronger returns and what limits it.
                  Mb/s against 120. Release 1.0 is already over in the
                  canopy (125.0 Mb/s) and flat (122.4 Mb/s) scenes, and its
                  rate run (119.958 Mb/s with K = 0 records) gives 120.11
                  Mb/s with three-surface records.
-T2     Minor     ``VERSION`` kept release 1.0's value, while every power-up  ``VERSION`` is 0x00030000 and changes with every  Cases ``layers`` and ``middle_empty`` read         asses
-                 loads the golden image first. A record with two surfaces    release that changes what the ports show          P ``VERSION`` and require 0x00030000
+T2     Minor     ``VERSION`` kept release 1.0's value, while every power-up  ``VERSION`` is 0x00030000 and changes with every  Cases ``layers`` and ``middle_empty`` read         Fixed
+                 loads the golden image first. A record with two surfaces    release that changes what the ports show          ``VERSION`` and require 0x00030000
                  could then mean either "no middle group" or "the golden     (Interface, section 6.1.1).
                  image is running".
 T3     Minor     The planted rows of the filter unit were checked with two   The unit bench's ``--tests-only`` set, which the  Row P020, drawn in the middle-slot lines           Fixed

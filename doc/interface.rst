@@ -229,7 +229,7 @@ Address   Name                Acc   Reset       Function
                                                 time-outs, saturating. Bit 24 polling round under way
 0x0084    ``FLASH_STATUS``    RO    0           Flash unit state, as word 2 of a flash reply (Flash
                                                 Unit Specification, section 5.3)
-0x0088    ``BAND_HALF``       RW    2840        Science band half width, bits 19:0, tag units
+0x0088    ``BAND_HALF``       RW    2830        Science band half width, bits 19:0, tag units
 0x008C    ``BAND_ENABLE``     RW    0           Bit b set: tags of beam b in the band are sent
 0x0090    ``TAG_DROPS0``      RO    0           Beam b tags dropped at a full tag FIFO, at
 + 4b      to ``TAG_DROPS7``                     ``0x0090 + 4 * b``, saturating, cleared only by a

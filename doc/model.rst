@@ -190,7 +190,7 @@ Register                      Value
                               cos(angle)))`` for each beam of the scene
 ``ACQ_MARGIN``                Tracker cases, 30 m in tag units scaled with the shot period
 ``TRACK_GAINS``               Tracker cases, ``track_gains`` when it is not the reset value
-``BAND_HALF``,                 ``band_half`` and ``band_enable`` when not 2,840 and 0
+``BAND_HALF``,                 ``band_half`` and ``band_enable`` when not 2,830 and 0
 ``BAND_ENABLE``
 ``HK_PERIOD``,                 ``hk_period`` and ``i2c_control`` when set, written last
 ``I2C_CONTROL``

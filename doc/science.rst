@@ -1070,7 +1070,9 @@ Tag packets matched                  160 of 160    160 of 160    160 of 160    1
 Simulation                           717 s         472 s         478 s         847 s
 ===================================  ============  ============  ============  ============
 
-No 20-sum run has been made at this half width.
+No 20-sum run has been made at this half width. The default was then
+narrowed to 2,830 (Science Band Selector Specification, section 4.1), and
+the two-sum runs were not repeated at it.
 
 7.6 Tag limit at full ring size
 -------------------------------

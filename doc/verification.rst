@@ -56,7 +56,7 @@ Key                  Default     Meaning
                                  the reset value
 ``track_reads``      auto        ``auto`` reads the tracker and terrain state
                                  during traffic, ``none`` leaves it unread
-``band_half``        2840        ``BAND_HALF``, written when it differs
+``band_half``        2830        ``BAND_HALF``, written when it differs
 ``band_enable``      0           ``BAND_ENABLE``. Each enabled beam's tag
                                  packets are listed and compared
 ``hk_period``        none        ``HK_PERIOD``, written after the other

@@ -7,10 +7,10 @@ from typing import Callable, NamedTuple, Optional
 # ----------------------------------------------------------------------------
 # Values of this register map version
 # ----------------------------------------------------------------------------
-# Map version 3: VERSION 0x00030000, BAND_HALF 2,840 and PAYLOAD_DONE (RO,
+# Map version 3: VERSION 0x00030000, BAND_HALF 2,830 and PAYLOAD_DONE (RO,
 # reset 0) at 0x00B0
 VERSION_RESET       = 0x00030000
-BAND_HALF_RESET     = 2840
+BAND_HALF_RESET     = 2830
 PAYLOAD_DONE_MAPPED = True
 
 UNMAPPED  = 0xDEADBEEF

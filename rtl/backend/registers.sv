@@ -133,7 +133,7 @@ module registers (
   localparam logic [15:0] MARGIN_DEFAULT     = 16'd3202;
   localparam logic [23:0] ACQ_SCALE_DEFAULT  = 24'd53687;
   localparam logic [23:0] LOCK_SCALE_DEFAULT = 24'd2684;
-  localparam logic [19:0] BAND_HALF_DEFAULT  = 20'd2840;
+  localparam logic [19:0] BAND_HALF_DEFAULT  = 20'd2830;
 
   logic       beam_space;
   logic [2:0] beam;

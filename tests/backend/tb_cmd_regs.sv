@@ -336,7 +336,7 @@ module tb_cmd_regs;
     check("DHB_PHASE write above 47 ignored", {26'd0, dhb_phase}, 32'd9);
 
     // science band registers and tag drop counts
-    read_reg(16'h0088, value);  check("BAND_HALF reset", value, 32'd2840);
+    read_reg(16'h0088, value);  check("BAND_HALF reset", value, 32'd2830);
     read_reg(16'h008C, value);  check("BAND_ENABLE reset", value, 32'd0);
     check("BAND_ENABLE output reset", {24'd0, band_enable}, 32'd0);
     write_reg(16'h0088, 32'hFFF1_2345);
@@ -433,7 +433,7 @@ module tb_cmd_regs;
     rst <= 1'b1;
     repeat (3) @(posedge clk);
     check("reset restores SHOTS_PER_SUM", {24'd0, shots_per_sum}, 32'd100);
-    check("reset restores BAND_HALF", {12'd0, band_half}, 32'd2840);
+    check("reset restores BAND_HALF", {12'd0, band_half}, 32'd2830);
     check("reset clears BAND_ENABLE", {24'd0, band_enable}, 32'd0);
     check("no reply while in reset", {31'd0, hk_valid}, 32'd0);
     rst <= 1'b0;

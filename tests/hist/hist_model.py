@@ -106,7 +106,7 @@ class Scheduler:
 # ----------------------------------------------------------------------------
 
 class Beam:
-    def __init__(self, number, band=(2840, True)):
+    def __init__(self, number, band=(2830, True)):
         self.number = number
         self.records = []
         self.band = band
@@ -277,7 +277,7 @@ def window_history(rows):
     return history
 
 
-def run(lines, side=0, window_delay=WINDOW_DELAY, band=(2840, True)):
+def run(lines, side=0, window_delay=WINDOW_DELAY, band=(2830, True)):
     sched = Scheduler()
     beams = [Beam(4 * side + b, band) for b in range(4)]
     in_reset = False

@@ -199,7 +199,7 @@ module tb_hist_side;
     // Band selectors on the tap
     // ------------------------------------------------------------------------
 
-    logic [19:0]      band_half = 20'd2840;
+    logic [19:0]      band_half = 20'd2830;
     logic             tg_valid, tg_last;
     logic [31:0]      tg_data;
     logic [11:0]      tg_length;

@@ -2,6 +2,8 @@
 # test_science.py : band selection and tag packet payloads
 # ----------------------------------------------------------------------------
 
+import math
+
 import numpy as np
 import pytest
 
@@ -198,19 +200,27 @@ def test_first_shot_is_that_of_the_first_selected_tag_even_if_dropped():
 # Default band
 # ============================================================================
 
-def test_default_band_fills_the_science_rate_without_passing_it():
+def rate_deviation(half_width):
+    # Poisson spread of a 100 ms mean: 160 sums of the band's tag count
+    tags = 100 * (1.5 + 2997.5 * 2 * half_width / 800000)
+    return math.sqrt(160 * tags) * 32 / 0.1
+
+
+def test_default_band_keeps_three_deviations_under_the_science_rate():
     rate = science.science_rate()
-    assert 119.5e6 < rate <= 120e6
+    assert rate + 3 * rate_deviation(science.HALF_WIDTH_RESET) <= 120e6
+    assert rate > 119e6
 
 
-def test_next_wider_band_step_of_ten_passes_the_rate():
-    assert science.science_rate(science.HALF_WIDTH_RESET + 10) > 120e6
+def test_next_wider_band_step_of_ten_loses_the_three_deviations():
+    wider = science.HALF_WIDTH_RESET + 10
+    assert science.science_rate(wider) + 3 * rate_deviation(wider) > 120e6
 
 
 def test_rate_counts_every_overhead():
-    # 1.5 signal photons and 21.28 background tags a shot in the band, 9.36
+    # 1.5 signal photons and 21.21 background tags a shot in the band, 9.30
     # packets of 5 overhead words on average, 13-word records
-    tags = 100 * (1.5 + 2997.5 * 5680 / 800000)
+    tags = 100 * (1.5 + 2997.5 * 5660 / 800000)
     words = 200 * 8 * (tags + 5 * science.packets_expected(tags) + 13) + 28
     assert science.science_rate() == pytest.approx(words * 32)
 

@@ -45,7 +45,7 @@ def register_writes(out_dir):
 
 def test_band_enable_reset_is_zero():
     assert science.ENABLE_RESET == 0
-    assert science.HALF_WIDTH_RESET == 2840
+    assert science.HALF_WIDTH_RESET == 2830
 
 
 def test_no_tag_packet_at_the_reset_values(tmp_path):

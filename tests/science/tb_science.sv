@@ -178,7 +178,7 @@ module tb_science;
 
         sci_tag = '0; sci_marker = '0; sci_open = '0; sci_close = '0; sci_fault = '0; sci_win_mode = '0;
         sci_payload = '0; sci_sum_start = '0; sci_win_start = '0;
-        band_half_width = 20'd2840; band_enable = 8'hFF; tg_ready = 1'b1;
+        band_half_width = 20'd2830; band_enable = 8'hFF; tg_ready = 1'b1;
         repeat (6) @(negedge core_clk);
         checking = 1'b1;
 

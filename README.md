@@ -74,7 +74,7 @@ now holds the changes for release 1.1, which has not been made: three
 surfaces per record (`VERSION` 0x00030000), flag 12 for a ground outside
 the terrain prior, the link fault mark of tag packets, register frames
 acted on in arrival order with `PAYLOAD_DONE`, the DHB launch phase held
-through a core reset, the default `BAND_HALF` of 2,840 derived with the
+through a core reset, the default `BAND_HALF` of 2,830 derived with the
 signal in the band, the histogram port collision monitor and the
 register check case `regs_all`. The four seeds of run 16
 (`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
@@ -101,7 +101,7 @@ repeated.
 | Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | default top-level set of this tree, `doc/band.rst` section 3.5 |
 | Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | `doc/interface.rst` sections 5.2 and 7 |
 | DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | default set, back-end bench of this tree |
-| Science rate with surface returns (review row T1) | `BAND_HALF` 2,840 derived to 119.71 Mb/s on the three-layer scene with three-surface records; two-sum runs: empty 112.71, flat 114.72, canopy 117.24, layers 119.85 Mb/s, every tag packet and record equal to the model | `runs/2026-12-23-science-rate-returns.md` |
+| Science rate with surface returns (review row T1) | `BAND_HALF` 2,830 derived to 119.31 Mb/s on the three-layer scene with three-surface records, 3.6 standard deviations of a 100 ms mean under 120 Mb/s; two-sum runs at the earlier 2,840: empty 112.71, flat 114.72, canopy 117.24, layers 119.85 Mb/s, every tag packet and record equal to the model | `runs/2026-12-23-science-rate-returns.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
 | Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught; every register check passes, while the case fails on the sums that follow (known issue 4) | `runs/2026-12-23-register-coverage.md` |
 | Top-level testbench against the model | 43 of the 44 cases of the default set of bf0844c passed; the 44th, `regs_all`, fails (known issue 4) and is now a long case | default set run of bf0844c |
@@ -150,9 +150,10 @@ Each open item is listed once, with its reason.
 5. Release 1.1 has not been made. The 100 ms rate runs on the empty and
    the three-layer scene (review row T1), the gate-level case, coverage,
    the long cases and the unit benches at full length were not run on
-   this tree. The mean of the three-layer scene is derived 0.29 Mb/s
-   under 120, 1.5 standard deviations of a 100 ms mean, so about one
-   scene seed in fourteen would fail that run by chance.
+   this tree. The default `BAND_HALF` was narrowed from 2,840 to 2,830,
+   so that the derived mean of the three-layer scene lies 0.69 Mb/s (3.6
+   standard deviations of a 100 ms mean) under 120 Mb/s; the rate runs
+   have not been made at 2,830.
 6. The late record of `late_record` depends on the 20 us test shots; at
    the interface's 50 us shot the stated loads cannot make a record late.
    A record ending exactly in the tick cycle is covered only by the
