@@ -169,10 +169,11 @@ bitstream: pnr
 model:
 	bash formal/run.sh
 
-ACCEPTANCE_JOBS ?= $(shell nproc)
+ACCEPTANCE_JOBS  ?= $(shell nproc)
+ACCEPTANCE_SEEDS ?= 1,101,102,103,104
 
 acceptance:
-	$(PYTHON) -m altmodel.acceptance --out build/acceptance --jobs $(ACCEPTANCE_JOBS)
+	$(PYTHON) -m altmodel.acceptance --out build/acceptance --seeds $(ACCEPTANCE_SEEDS) --jobs $(ACCEPTANCE_JOBS)
 
 gate: synth
 	bash tests/gate/run.sh

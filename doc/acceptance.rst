@@ -13,8 +13,9 @@ model searches it, and the record goes to the tracker, which sets the
 window of the sum two later. Each beam starts cold, acquiring on the
 terrain prior, so every track contains its own acquisition.
 
-The run is started as follows. A full run takes about 4.5 minutes on 15
-processes of a shared host, and ``--quick`` about 20 seconds.
+The run is started as follows. A full run of one seed takes about 4.5
+minutes on 15 processes of a shared host, and ``--quick`` about 20
+seconds.
 
 ``PYTHONPATH=model python3 -m altmodel.acceptance --out build/acceptance``
 
@@ -22,8 +23,14 @@ It writes ``acceptance.txt``, ``acceptance.json`` and the two threshold
 tables (``threshold_acquire.hex``, ``threshold_locked.hex``) to the
 output folder. A full run exits with status 1 when any target is missed.
 ``--seeds 101,102`` runs the listed seeds in one process pool, judges
-each alone and writes its files to ``seed_N`` in the output folder. The
-default is seed 1.
+each alone, writes its files to ``seed_N`` in the output folder and
+exits with status 1 when any target is missed on any seed. The default
+is seed 1.
+
+``make acceptance`` runs seed 1 and the held-out seeds 101 to 104
+(``ACCEPTANCE_SEEDS``) on ``ACCEPTANCE_JOBS`` processes. With 3
+processes, as the release runs it, it took 20 min 46 s on the shared
+host beside other jobs (run of commit 90507b3).
 
 2 Scenes
 ========
@@ -180,15 +187,28 @@ table, judged on the rates alone, and always exits with status 0 after a
 passing self-check. It is a smoke test, and only a full run judges the
 targets.
 
+3.6 Per-sum trace
+-----------------
+
+``python3 -m altmodel.sumtrace --scene cloud --seed N --out FILE`` flies
+the tracks of one scene as the full run does and writes one row a sum:
+the window, the search region, the prior in bins, the surfaces, flag 12,
+the truth bins and the tracker state after the step. It lists the
+hidden sums whose record holds a surface without flag 12 and the sums
+of every clearing that took more than 7 sums to return. Its counts are
+checked against the tallies of the acceptance run. With ``--edge-scan
+SUMS`` it instead measures how often a narrow acquisition search of the
+flat scene finds the ground at set distances from a 10 ns bin edge.
+
 4 Results
 =========
 
-The results are those of the full run with seed 1 on the model with three
-surfaces a record (commit 1bb524b), and the flag 12 figures those of the
-full run with seed 1 on the model with flag 12 (commit 3d9c6ed, two
-surfaces a record). Both hold the widened search of Tracker
-Specification, section 5.5. The two changes were not run together. The
-placement results are given in the following table.
+The results are those of seed 1 in the full run of ``make acceptance``
+on commit 90507b3, whose model keeps three surfaces a record and sets
+flag 12, with the widened search of Tracker Specification, section 5.5.
+They equal those of the earlier runs of the two changes apart, three
+surfaces on commit 1bb524b and flag 12 with two surfaces on commit
+3d9c6ed. The placement results are given in the following table.
 
 ==============  =====  =====  ======  =======  ========  ========  ======
 Scene           Sums   Hits   Rate    Lower    Acq sums  Acq hits  Result
@@ -249,6 +269,7 @@ canopy          8000   2       0        0.0003  0.0009   Met
 ocean           8000   1       0        0.0001  0.0007   Met
 cloud           6400   3       0        0.0005  0.0014   Met
 lossoflock      8000   0       0        0.0000  0.0005   Met
+layers          8000   3       0        0.0004  0.0011   Met
 ==============  =====  ======  =======  ======  =======  ======
 
 Of the 1,600 cloud sums with the ground hidden, 952 reported a surface,
@@ -277,11 +298,34 @@ the placement of the crown top in the canopy scene were not measured.
 
 Seed 1 was used in the quick runs that set ``LOCK_SUMS`` and the crown
 depth, and in the checks of the layer heights. The held-out seeds 101 to
-104, used by no test case, met every target with three surfaces in a full
-run on commit 1bb524b (lowest placement bound 0.9786, lossoflock on seed
-101, lowest layer bound 0.9947, the understory on seed 101, highest
-false-surface bound 0.0029 and highest false-middle bound 0.0013). With
-flag 12 they met every target again on commit 3d9c6ed, with at most 6
-false marks in a scene (upper bound 0.0018) and 976 to 988 of the hidden
-cloud sums with a surface marked, one unmarked on seeds 101, 103 and 104
-each.
+104, used by no test case, met every target with three surfaces and flag
+12 together in the run of commit 90507b3 (lowest placement bound 0.9786,
+lossoflock on seed 101, lowest layer bound 0.9947, the understory on
+seed 101, highest false-surface bound 0.0029, highest false-middle bound
+0.0013, at most 6 false marks in a scene with upper bound 0.0018). The
+figures that have no bar are given in the following table.
+
+======  ======================  ==========================  ================
+Seed    Hidden sums with a      Clearings, sums to return   Lowest cloud
+        surface, marked         (median, worst)             placement bound
+======  ======================  ==========================  ================
+1       952 of 952              5, 6                        0.9982
+101     976 of 977              5, 7                        0.9977
+102     981 of 981              5, 32                       0.9911
+103     988 of 989              5, 7                        0.9975
+104     983 of 984              5, 19                       0.9933
+======  ======================  ==========================  ================
+
+The three unmarked hidden sums each hold a false surface from the
+background whose bin lies inside the prior, two behind the cloud top
+in a locked window and one alone in a narrow acquisition search. The
+ground is hidden in all 100 shots of every hidden sum, because the thick
+cloud starts and ends on sum boundaries. Flag 12 cannot mark a surface
+inside the prior, and these occur at the false-surface rate of the
+filter. Seven of the 80 clearings took 9 to 32 sums. In each the
+tracker was locked on the cloud, coasted out on the first four clear
+sums and then needed two acquiring detections in a row. In six of them
+the ground lay within 9 tag units of a 10 ns acquisition bin edge, where
+the one-tap acquisition kernel sees about half the return and finds the
+ground in about a third of the sums. The seventh is the tail of the same
+wait at full detection.

@@ -32,7 +32,9 @@ Module           Content
 
 Scenes, the filter unit, the tracker and the acceptance run are in
 ``scenes``, ``filter``, ``tracker``, ``terrain`` and ``acceptance``, and
-are specified in the Filter Unit and Tracker Specifications. With no
+are specified in the Filter Unit and Tracker Specifications. The per-sum
+trace of the acceptance tracks is in ``sumtrace`` (Acceptance, section
+3.6). With no
 navigation message held, ``Terrain.seed`` answers (0, 0), as the terrain
 unit does after a core reset.
 

@@ -320,10 +320,19 @@ Seed            Clearings   Median  Best   Worst  Open
 ==============  ==========  ======  =====  =====  =====
 
 A tracker still locked on the cloud at the clearing coasts on the first
-four clear records and then locks on the ground from two acquiring
-records, which gives 6 sums. A tracker that had already lost the cloud
+four clear records, whose ground lies outside ``GATE_LOCK``, and returns
+to acquisition. The fifth record, still from a locked window, gives
+``hits = 1``, and the first acquiring record that finds the ground locks
+it, which gives 5 sums. A tracker that had already lost the cloud
 returns sooner. Of the 80 clearings, 73 returned within 7 sums and 7 took
-9 to 32 sums (seeds 102 and 104), whose cause was not analysed. The
+9 to 32 sums (seeds 102 and 104). In those the acquiring records missed
+the ground, and each miss cleared ``hits`` (section 5.4). In six of them
+the ground lay within 9 tag units of a 10 ns bin edge. The one-tap
+acquisition kernel then sees about half of the return in each bin and
+finds the ground in about a third of the sums (24% on the edge and 91%
+at the bin centre in the edge scan of ``altmodel.sumtrace`` on seed 1,
+Acceptance, section 3.6). The acquisition window starts at 0 for
+every beam, so the beams of one seed meet the edge together. The
 held-out seeds 101 to 104 were run after the rule was fixed and were not
 used to set it.
 

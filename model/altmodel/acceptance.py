@@ -189,8 +189,12 @@ def _score_layers(tally, result, scene, beam, first, window):
         tally[f"layer_hits_{index}"] += found is not None and abs(found[0] - truth_bin) <= 1
 
 
-def run_track(task):
-    """One beam flying one scene from a cold start, tracker closing the loop."""
+def run_track(task, trace=None):
+    """One beam flying one scene from a cold start, tracker closing the loop.
+
+    A list given as trace receives one row of the sum's window, prior,
+    record and tracker state for every sum.
+    """
     name, beam, background, first_sum, sums, seed, config = task
     scene, terrain, settings = _scene_setup(name, seed, background)
     tracker = Tracker()
@@ -221,6 +225,9 @@ def run_track(task):
         prior = terrain.seed(beam, settings)
         windows.append(tracker.update(record, prior))
         priors.append(prior)
+        if trace is not None:
+            trace.append(_trace_row(scene, beam, first_sum + k, first, window, priors[k], result,
+                                    marked, tracker))
 
         # Score against the sum's mean ground
         if name == "empty":
@@ -270,6 +277,27 @@ def run_track(task):
         tally["unreturned"] += 1
     tally["lock_losses"] = tracker.lock_losses
     return ("track", name, background, tally)
+
+
+def _trace_row(scene, beam, index, first, window, prior, result, marked, tracker):
+    width = WIDTH[window.mode]
+    mean, visible = _sum_truth(scene, beam, first)
+    tops = _sum_layers(scene, beam, first) if scene.name != "empty" else []
+    surfaces = [bin_index for bin_index, _ in result.surfaces]
+    return {"beam": beam, "sum": index, "visible": visible,
+            "thick": sum(scene.cloud_state(scene.footprint_centre(beam, shot)[0]) == 2
+                         for shot in range(first, first + SHOTS_PER_SUM)),
+            "mode": window.mode, "start": window.start, "low": window.low, "high": window.high,
+            "prior_first": prior[0], "prior_last": prior[1],
+            "prior_low": math.floor((prior[0] - window.start) / width),
+            "prior_high": math.floor((prior[1] - window.start) / width),
+            "surfaces": surfaces, "values": [value for _, value in result.surfaces],
+            "ground_bin": math.floor((mean - window.start) / width),
+            "ground_edge": round(min((mean - window.start) % width, width - (mean - window.start) % width), 1),
+            "top_bin": math.floor((float(tops[0]) - window.start) / width) if len(tops) else None,
+            "marked": bool(marked),
+            "after_mode": tracker.mode, "accepted": tracker.accepted, "hits": tracker.hits,
+            "coasts": tracker.coasts, "misses": tracker.misses, "searching": tracker.searching}
 
 
 def _mark_tally():

@@ -56,7 +56,7 @@ Full-size runs are make targets outside CI:
 | `make gate` | The top-level smoke case on the synthesized netlist with the project's cell models |
 | `make coverage` | Line coverage of rtl/ by the top-level testbench, with the waivers of `scripts/coverage_waivers.txt` |
 | `make model` | The Murphi models (rumur) |
-| `make acceptance` | The model acceptance run over all scenes |
+| `make acceptance` | The model acceptance run over all scenes on seed 1 and the held-out seeds 101 to 104, failing on a missed target of any seed (about 21 minutes with `ACCEPTANCE_JOBS=3`) |
 | `make release` | All of the above from a clean checkout (`scripts/release.sh`), with the time of each step |
 
 `make pnr` binds every block RAM and multiplier to its site
@@ -96,8 +96,8 @@ repeated.
 | Bitstream packs and fits its slot | 1,422,487 bytes, seed 1, 33.9% of the golden slot | run 16 |
 | Clock crossings | 256 crossings matched to 38 rows; after routing within their bounds on seed 1 (closest 5.54 of 6.67 ns, a core reset into a left receiver FIFO) | run 16, `doc/cdc_crossings.rst` |
 | Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost of the third surface alone before placement +5.2% LUT4 and +2.8% flip-flops, no added RAM or multiplier (known issue 2 for the whole change) | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
-| Model acceptance with three surfaces | every target met on seed 1 and the held-out seeds 101 to 104: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums | `runs/2026-12-23-model-acceptance-three-surfaces.md` (model of 1bb524b) |
-| Ground outside the terrain prior (flag 12) | all 952 cloud sums with the ground hidden and a surface reported are marked (seed 1), 0 to 3 false marks per scene and none on a correctly placed ground; the tracker returns to the ground a median of 5 sums after a cloud clears (worst 6, seed 1); case `track_outside` | `runs/2026-12-23-model-acceptance-ground-mark.md` (model of 3d9c6ed, two surfaces) |
+| Model acceptance with three surfaces and flag 12 | every target met on seed 1 and the held-out seeds 101 to 104 by `make acceptance`: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene (upper bound 0.0018), none on a correctly placed ground; 20 min 46 s with 3 jobs | `runs/2026-12-23-model-acceptance-combined.md` (commit 90507b3) |
+| Ground outside the terrain prior (flag 12) | all 952 cloud sums with the ground hidden and a surface reported are marked (seed 1), 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 7); the tracker returns to the ground a median of 5 sums after a cloud clears (worst 6, seed 1); case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md` (commit 90507b3), case on the tree of `runs/2026-12-23-model-acceptance-ground-mark.md` |
 | Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | default top-level set of this tree, `doc/band.rst` section 3.5 |
 | Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | `doc/interface.rst` sections 5.2 and 7 |
 | DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | default set, back-end bench of this tree |
@@ -161,10 +161,18 @@ Each open item is listed once, with its reason.
 7. In the cloud scene the widened search still locks onto the cloud top
    and tracks it as the ground. Its records now carry flag 12. One hidden
    sum with a surface went unmarked on each of the held-out seeds 101,
-   103 and 104, not examined, and 7 of 80 clearings over five seeds took
-   9 to 32 sums to return to the ground, cause not analysed.
-   `track_outside`, the case that shows the mark, is a long case and not
-   in CI.
+   103 and 104. Each holds a false surface from the background whose bin
+   lies inside the prior (two behind the cloud top in a locked window,
+   one in a narrow acquisition search), which the rule cannot tell from a
+   ground, at the filter's false-surface rate. 7 of 80 clearings over
+   five seeds took 9 to 32 sums to return to the ground (median 5). The
+   tracker coasts out of its cloud lock on the first four clear sums and
+   then needs two acquiring detections in a row, because a sum without a
+   surface clears `hits`. In six of the seven the ground lay within 9 tag
+   units of a 10 ns acquisition bin edge, where the one-tap acquisition
+   kernel finds it in about a third of the sums
+   (`runs/2026-12-23-model-acceptance-combined.md`). `track_outside`, the
+   case that shows the mark, is a long case and not in CI.
 8. Hand-off findings not fixed (`doc/design_review.rst` section 6): a
    lost SDRAM PLL lock resets the core too (H11). Review row X8 rests on
    reading the RTL only. A register frame now waits for every earlier
