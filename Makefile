@@ -157,7 +157,7 @@ seeds: synth
 	for seed in 1 2 3 4; do echo "== seed $$seed"; tail -n 2 build/seed$$seed.out; done
 	$(PYTHON) scripts/check_seeds.py build/pnr
 	$(PYTHON) scripts/check_cdc.py --netlist build/synth/$(TOP).json --report build/pnr/seed1/report.json
-	$(PYTHON) scripts/report_arrivals.py build/pnr/seed*/report.json --cell 'u_filter\.record_word' --top 2
+	$(PYTHON) scripts/report_arrivals.py build/pnr/seed*/report.json --cell 'u_filter\.status_word' --top 2
 
 bitstream: pnr
 	ecppack --compress --bootaddr 0x400000 build/pnr/seed$(SEED)/$(TOP).config build/pnr/seed$(SEED)/$(TOP).bit

@@ -83,12 +83,15 @@ cycle.
 
 The figures in the following table were measured in a simulation of two
 filter units and the threshold table (with the DP16KD simulation model),
-with every ``valid`` and ``ready`` of the streams held high.
+with every ``valid`` and ``ready`` of the streams held high, before the
+background multiplier took one bit a cycle (section 3). That change adds
+14 cycles to the first row and to each bound of the last, and the values
+shown include them.
 
 =================================================  ==================
 Quantity                                           Cycles
 =================================================  ==================
-Transfer of status word 4 to ``tl_valid``          25
+Transfer of status word 4 to ``tl_valid``          39
 ``tl_valid`` to ``tl_done``                        6, 7 when both
                                                    sides ask at once,
                                                    one more when a
@@ -99,15 +102,15 @@ Transfer of the last bin to ``rec_valid``          15 - ``CENTRE``, up to
                                                    closes in the last
                                                    cycles
 Record                                             6 + K words
-Status word 0 of one histogram to the next         4,146 to 4,157
+Status word 0 of one histogram to the next         4,160 to 4,171
 =================================================  ==================
 
-A histogram therefore costs its 4,101 words plus 45 to 56 cycles when
+A histogram therefore costs its 4,101 words plus 59 to 70 cycles when
 no table write or reload meets its lookup. Four beams take at most
-16,628 cycles (185 µs at 90 MHz) of a sum, against the 49,152 cycles that
+16,684 cycles (185 µs at 90 MHz) of a sum, against the 49,152 cycles that
 the sum schedule allows for a side. The third surface adds one record
-word, so one cycle per histogram. The unit bench measured at most 4,155
-cycles per histogram with K = 2 and 4,157 with K = 3, with no stall or
+word, so one cycle per histogram. The unit bench measured at most 4,169
+cycles per histogram with K = 2 and 4,171 with K = 3, with no stall or
 backpressure.
 
 1.4 Resources and timing
@@ -117,29 +120,28 @@ Each unit was placed and routed alone with ``nextpnr-ecp5
 --out-of-context`` at 120 MHz (seed 1) by ``tests/filter/timing.sh``.
 The results are listed in the following table, with the customer
 estimate for the two filter units and the table together. The
-``filter_side`` rows come from runs of the RTL with the prior table in
-distributed RAM (section 7.3), and the ``threshold_table`` row from the
-earlier run. LUT4 counts the logic cells of the nextpnr report, carry
-cells and RAM cells included, and RAM16X4 the ``TRELLIS_DPR16X4``
-cells, each of which also takes one write-port cell.
+``filter_side`` rows come from runs of commit 6a161a9, and the
+``threshold_table`` row from an earlier run. LUT4 counts the logic cells
+of the nextpnr report, carry cells and RAM cells included, and RAM16X4
+the ``TRELLIS_DPR16X4`` cells, each of which also takes one write-port
+cell.
 
 =========================  ==========  =====  =====  =======  ======  ==========
 Unit                       Fmax (MHz)  LUT4   FF     RAM16X4  DP16KD  MULT18X18D
 =========================  ==========  =====  =====  =======  ======  ==========
-``filter_side``, K = 2     133.4       1,924  1,942  18       0       8
-``filter_side``, K = 3     129.8       2,012  2,007  18       0       8
+``filter_side``, K = 2     146.3       1,692  1,628  18       0       8
+``filter_side``, K = 3     132.8       1,744  1,661  18       0       8
 ``threshold_table``        152.7       1,431  964    0        14      0
-Two units (K = 3), table               5,455  4,978  36       14      16
+Two units (K = 3), table               4,919  4,286  36       14      16
 Customer estimate                      8,000                  32      16
 =========================  ==========  =====  =====  =======  ======  ==========
 
 With K = 3 the slowest path of ``filter_side`` runs from a write pointer
 of the prior table through the read address, the RAM and the first-shot
-compare to ``prior_usable`` (7.70 ns). With K = 2 it runs from the
-pass-through state through the status-word decode to the enables of the
-closing group (7.50 ns). Before the prior table, ``filter_side`` reached
-144.2 MHz (K = 2) and 142.5 MHz (K = 3), limited by the close of a
-group. The slowest path of ``threshold_table`` runs from a block RAM's
+compare to ``prior_usable`` (7.53 ns). With K = 2 it starts at a usable
+bit of the same table (6.84 ns). Before the prior table, ``filter_side``
+reached 144.2 MHz (K = 2) and 142.5 MHz (K = 3), limited by the close of
+a group. The slowest path of ``threshold_table`` runs from a block RAM's
 read data through the parity check into the register that holds its
 result (149.6 MHz on seed 2). The parity of a looked-up word was taken
 after its register at first, and its path through the port arbitration
@@ -147,42 +149,51 @@ to the RAM enables reached 154.1 MHz alone but set the core clock of the
 whole design on one seed.
 
 The requirement allows the third surface a tenth of the release 1.0
-cost of the filter, threshold and surface-search units. The figures were
-counted per unit in the synthesized netlist of the whole design
-(``scripts/synth.tcl``, then ``scripts/unit_cells.py``, before
-placement). The release 1.0 and K = 3 columns come from the run record
-"Model acceptance with three surfaces a record". The next two columns
-add flag 12 (section 7.3), first with the prior table in flip-flops
-(commit bf0844c) and then with the table in distributed RAM, each from
-its own synthesis run with Yosys 0.69. The cycles are the most that
-the unit bench measured per histogram with K = 2 (the release 1.0 build)
-and K = 3. The figures are listed in the following table, with the
-growth of the last column over release 1.0.
+cost of the filter, threshold and surface-search units. The figures in
+the following table were counted per unit in the synthesized netlist of
+the whole design (``scripts/synth.tcl`` with Yosys 0.69, then
+``scripts/unit_cells.py``, before placement) for release 1.0 (commit
+f7b56eb), for commit 5c841f5 (three surfaces and flag 12, with the prior
+table in distributed RAM) and for commit 6a161a9 (sections 3, 7.1 and
+7.2). The cycles are the most that the unit bench measured per
+histogram, with K = 2 for release 1.0 and K = 3 otherwise. The last two
+columns give the growth of commit 6a161a9 over release 1.0 and its
+limit.
 
-==================  ===========  =====  ============  =============  ======  =====
-Item                Release 1.0  K = 3  Prior in FFs  Prior in RAM   Growth  Limit
-==================  ===========  =====  ============  =============  ======  =====
-LUT4                3,427        3,605  5,536         3,866          12.8%   10%
-CCU2C               536          551    682           659            23.0%   10%
-Flip-flops          4,745        4,878  7,559         5,281          11.3%   10%
-DP16KD              14           14     14            14             0       10%
-MULT18X18D          16           16     16            16             0       10%
-Cycles a histogram  4,153        4,154  4,157         4,157          0.1%    10%
-==================  ===========  =====  ============  =============  ======  =====
+==================  ===========  =======  =======  ======  =====
+Item                Release 1.0  5c841f5  6a161a9  Growth  Limit
+==================  ===========  =======  =======  ======  =====
+LUT4                3,109        3,581    3,023    -2.8%   10%
+CCU2C               520          643      538      3.5%    10%
+Flip-flops          4,338        4,797    4,105    -5.4%   10%
+RAM16X4             0            36       36       n/a     n/a
+DP16KD              14           14       14       0       10%
+MULT18X18D          16           16       16       0       10%
+Cycles a histogram  4,153        4,157    4,171    0.4%    10%
+==================  ===========  =======  =======  ======  =====
 
-The LUT4, CCU2C and flip-flop limits are not met with flag 12. The two
-prior tables add 36 RAM16X4 cells, which the release 1.0 count does not
-hold. ``scripts/unit_cells.py`` also gives 102 RAM16X4 cells of the
-histogram readout and packetizer buffers to these units, because it
-attributes a cell by the names of its nets, and they are left out here.
-Of the flip-flops that flag 12 adds to each unit, 77 register the prior
-bus, 24 hold the table's pointers, usable bits and read state, and 50
-hold the lookup result. Most of the rest are the three stages of section
-7.3.
+Every limit is met before placement. ``unit_cells.py`` gives a cell to
+the instance that most of the names of its nets belong to, with every
+instance of the top level taking part. Before commit bb1ecf5 only the
+three counted units took part, so the histogram readout and packetizer
+RAM, the register-file outputs and the tracker's prior bus registers on
+nets shared with the filter ports were counted as filter cells. That
+count gave 3,427 LUT4, 4,745 flip-flops and 536 carry cells for release
+1.0, and 3,890, 5,286 and 667 for commit 5c841f5.
 
-The release 1.0 figure of the routed design for these units is 4,153
-logic cells, 14 DP16KD and 16 MULT18X18D (seed 1). The routed figure of
-the change is not measured here, because the design was not placed.
+After packing, a carry cell takes two logic cells and a RAM16X4 cell
+five (four RAM cells and its write-port cell). The same netlists then
+give 4,149 logic cells for release 1.0 and 4,279 (3.1% more) for commit
+6a161a9, against 4,153 in the routed release 1.0 design (seed 1). The
+prior tables hold 180 of them. The whole design of commit 6a161a9 was
+placed and routed on seed 1 (``scripts/pnr.sh``, 16 min 52 s), and
+``scripts/report_units.py`` gives these units 4,353 logic cells, 14
+DP16KD and 16 MULT18X18D, 4.8% more logic cells than release 1.0. Every
+clock met its target with no hold violation (core clock 91.66 MHz), and
+the record shift enables arrive at 7.82 ns. The attribution is a
+vote, and between the netlists of 5c841f5 and 6a161a9 units whose RTL
+did not change moved by up to 174 LUT4, so each unit figure carries some
+noise at its edges.
 
 2 Configuration
 ===============
@@ -236,9 +247,11 @@ class_n     4 bits    ``bit_length(N - 1)``, 0 to 12
 At full daytime background, 100 shots and 2,999 tags per shot, ``level``
 is 767 (3.00 per bin) locked and 15,354 (59.98 per bin) acquiring.
 
-The RTL forms both products with one shift-add multiplier that takes two
-bits of the multiplier a cycle, 12 cycles for ``BG_SCALE`` and 4 for the
-kernel sum, because they are needed once a histogram.
+The RTL forms both products with one shift-add multiplier that takes one
+bit of the multiplier a cycle, 24 cycles for ``BG_SCALE`` and 8 for the
+kernel sum, because they are needed once a histogram. Two bits a cycle
+would save 14 cycles at the cost of a triple of the multiplicand and a
+four-way addend select.
 
 4 Threshold Index
 =================
@@ -473,6 +486,13 @@ there is none. Otherwise the previous last group competes for the middle
 slot, replacing it only with a strictly larger peak, and the closing
 group becomes the last. This gives exactly the selection above.
 
+The sample count starts at ``CENTRE - 7``, so each filtered value carries
+its own bin. Valid bins then arrive in steps of one, and a bin lies in
+the search region from the one equal to ``low`` up to the one equal to
+``high``, which needs two equality tests and no magnitude compare. The
+open group counts down from ``MIN_SEP`` instead of counting its bins
+below threshold, and closes when the count is at most 1.
+
 7.2 Record
 ----------
 
@@ -495,6 +515,13 @@ word 0. The table compares its kernel words with the inputs at the
 lookup, so a kernel written during the search would otherwise pass
 unseen. It sets flag 12 by the rule of Tracker Specification, section
 5.7, and leaves flag 0 as it is. The other status bits pass unchanged.
+
+The status words are kept in a five-word shift register, filled as they
+arrive in the order 0 to 4 (section 10). The same register shifts the
+record out on ``rec_data``, with word 5 and the surface words fed in
+behind the status words, and the flags are set in word 2 once the stages
+of section 7.3 have settled. The record therefore has no copy of its
+own.
 
 7.3 Prior table
 ---------------
@@ -569,4 +596,6 @@ record under way is lost.
 The background estimate assumes that the front end spreads background
 tags evenly over the whole shot period and gates none of it. The unit
 assumes that the readout presents status words 0 to 4 in order before the
-bins, as the histogram readout does.
+bins, as the histogram readout does. The status words are stored by
+shifting (section 7.2), so a word out of order would be kept in the place
+of another.

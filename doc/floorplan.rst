@@ -245,22 +245,22 @@ Dump ready                                  packetizer, filter unit             
                                                                                   (skid_buffer.sv:25). It enters ``out_pop`` and
                                                                                   the output and skid enables
                                                                                   (filter_side.sv:80-100)
-Record valid, data, beam                    filter unit, packetizer and trackers  Sender yes, ``rec_valid``, ``record_word[0]``
-                                                                                  and ``beam`` (filter_side.sv:536-543,
-                                                                                  558-559). The packetizer writes ``rec_data``
+Record valid, data, beam                    filter unit, packetizer and trackers  Sender yes, ``rec_valid``, ``status_word[0]``
+                                                                                  and ``beam`` (filter_side.sv:154,
+                                                                                  651-656, 670-674). The packetizer writes ``rec_data``
                                                                                   into its slot memory under ``record_take``
                                                                                   (packetizer.sv:185, 190). The trackers load it
                                                                                   under ``transfer`` and the word count
                                                                                   (tracker_bank.sv:204, 212-220) and add the bin
                                                                                   into ``parsed_offset`` (lines 228-229)
 Record last                                 filter unit, packetizer and trackers  No. ``rec_last`` is ``record_left == 1``
-                                                                                  (filter_side.sv:560). It enters ``record_end``
+                                                                                  (filter_side.sv:687). It enters ``record_end``
                                                                                   (packetizer.sv:186) and the tracker word count
                                                                                   (tracker_bank.sv:212, 223)
 Record ready                                packetizer, filter unit and trackers  No. ``rec_ready`` is ``!rst`` and ``slots_used
                                                                                   != 4`` (packetizer.sv:184). It enters
                                                                                   ``record_pop`` and the record shift
-                                                                                  (filter_side.sv:534, 545-556) and the
+                                                                                  (filter_side.sv:647, 670-674) and the
                                                                                   trackers' ``transfer`` (tracker_bank.sv:204)
 Tag descriptors                             band selectors, tag packer            Valid yes at the sender, ``desc_valid`` is a
                                                                                   register (band_select.sv:339). ``desc_data`` is

@@ -7,7 +7,7 @@ import collections
 import json
 import sys
 
-from units import attribute_units, top_module
+from units import UNIT_REGION, attribute_units, instance_scopes, top_module
 
 KIND = {"LUT4": "LUT4", "TRELLIS_FF": "FF", "DP16KD": "DP16KD", "MULT18X18D": "MULT18",
         "TRELLIS_DPR16X4": "RAM16X4", "CCU2C": "CCU2C"}
@@ -22,7 +22,12 @@ def main():
 
     with open(args.netlist) as handle:
         netlist = json.load(handle)
-    unit_of = attribute_units(netlist, {unit: unit for unit in args.units})
+
+    # Every instance takes part in the vote. With the counted units alone,
+    # a cell on a net that a unit port shares, such as a packetizer RAM
+    # behind fo_data or a register behind bg_scale, had no other unit to go to.
+    rivals = set(UNIT_REGION) | instance_scopes(netlist) | set(args.units)
+    unit_of = attribute_units(netlist, {unit: unit for unit in rivals})
     cells = top_module(netlist)["cells"]
 
     counts = collections.defaultdict(collections.Counter)

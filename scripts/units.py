@@ -81,6 +81,13 @@ def top_module(netlist):
     raise ValueError("netlist has no top module")
 
 
+def instance_scopes(netlist):
+    """Instances of the top module, named by the first part of each
+    hierarchical net name."""
+    return {name.split(".", 1)[0] for name in top_module(netlist)["netnames"]
+            if not name.startswith("$") and "." in name}
+
+
 def attribute_units(netlist, units=UNIT_REGION):
     """Map each cell of a synthesized netlist to a unit by a vote of the
     names of the nets on its pins, drivers counted twice."""

@@ -52,12 +52,11 @@ module filter_side #(
     input  logic             record_prior_usable
 );
 
-    localparam int          RECORD_WORDS = 6 + SURFACES;
     localparam logic [12:0] MODE_OFFSET  = 13'd3328;
     localparam logic [19:0] VALUE_MAX    = 20'hFFFFF;
 
     typedef enum logic [3:0] {
-        STATUS, TOTAL, SCALE_TRIPLE, SCALE, LEVEL, WEIGHT_TRIPLE, WEIGHT, MEAN, EXPONENT,
+        STATUS, TOTAL, SCALE, LEVEL, WEIGHT, MEAN, EXPONENT,
         CLASS, ADDRESS, LOOKUP, SEARCH, FLUSH, DRAIN, RECORD
     } state_t;
 
@@ -157,8 +156,6 @@ module filter_side #(
             started <= 1'b0;
         end
 
-        if (accept && ro_status && ro_index < 12'd5)
-            status_word[ro_index[2:0]] <= ro_data;
         if (accept && ro_status && ro_index == 12'd1)
             mode <= ro_data[27];
 
@@ -178,7 +175,7 @@ module filter_side #(
             count_floor <= sampled_min_count[mode];
             separation  <= sampled_min_separation[mode];
         end
-        if (state == SCALE_TRIPLE) begin
+        if (state == SCALE) begin
             weight_sum <= 7'(taps[3:0]) + 7'(taps[7:4]) + 7'(taps[11:8]) + 7'(taps[15:12])
                         + 7'(taps[19:16]) + 7'(taps[23:20]) + 7'(taps[27:24]) + 7'(taps[31:28]);
         end
@@ -285,26 +282,15 @@ module filter_side #(
     // Background level and table address
     // ========================================================================
 
-    // Shift-add multiplier, two multiplier bits a cycle, least significant
-    // first. A product of k steps ends up in product[59-2*(12-k) : 24-2k].
+    // Shift-add multiplier, one multiplier bit a cycle, least significant
+    // first. A product of k steps ends up in product[59-(24-k) : 24-k].
     logic [32:0] multiplicand;
-    logic [34:0] triple;
     logic [23:0] multiplier;
     logic [59:0] product;
-    logic [3:0]  steps;
-    logic [34:0] addend;
+    logic [4:0]  steps;
     logic [35:0] partial;
 
-    always_comb begin
-        case (multiplier[1:0])
-            2'd0:    addend = '0;
-            2'd1:    addend = {2'b0, multiplicand};
-            2'd2:    addend = {1'b0, multiplicand, 1'b0};
-            default: addend = triple;
-        endcase
-    end
-
-    assign partial = product[59:24] + 36'(addend);
+    assign partial = product[59:24] + (multiplier[0] ? 36'(multiplicand) : 36'd0);
 
     logic [36:0] level;
     logic        level_large;
@@ -313,9 +299,7 @@ module filter_side #(
     logic [4:0]  mean_length;
     logic [7:0]  mean_class;
     logic [3:0]  bins_class;
-    logic [12:0] first_sample, final_sample;
     logic [2:0]  flush_length;
-    logic [11:0] bins_offset;
     logic [15:0] threshold;
 
     assign level       = product[56:20];
@@ -348,23 +332,20 @@ module filter_side #(
                 multiplicand <= status_word[3] + 33'(status_word[4]);
                 multiplier   <= sampled_bg_scale[mode];
                 product      <= '0;
-                steps        <= 4'd12;
+                steps        <= 5'd24;
                 bins_class   <= (search_high >= search_low) ? bit_length12(search_high - search_low) : 4'd0;
             end
-            SCALE_TRIPLE, WEIGHT_TRIPLE: begin
-                triple <= {2'b0, multiplicand} + {1'b0, multiplicand, 1'b0};
-            end
             SCALE, WEIGHT: begin
-                product    <= {partial, product[23:0]} >> 2;
-                multiplier <= multiplier >> 2;
-                steps      <= steps - 4'd1;
+                product    <= {partial, product[23:0]} >> 1;
+                multiplier <= multiplier >> 1;
+                steps      <= steps - 5'd1;
             end
             LEVEL: begin
                 level_large  <= |level[36:20];
                 multiplicand <= {13'd0, level[19:0]};
                 multiplier   <= {17'd0, weight_sum};
                 product      <= '0;
-                steps        <= 4'd4;
+                steps        <= 5'd8;
             end
             MEAN: begin
                 if (weight_sum == '0)
@@ -382,13 +363,8 @@ module filter_side #(
         if (state == CLASS)
             mean_class <= (mean16 < 16'd32) ? mean16[7:0] : {mean_exponent, 4'd0} + 8'(mean_top);
 
-        // Sample n of the filter makes output bin n + centre - 7
-        if (state == LEVEL) begin
+        if (state == LEVEL)
             flush_length <= 3'd7 - tap_centre;
-            bins_offset  <= 12'(3'd7 - tap_centre);
-            first_sample <= 13'(search_low) + 13'(3'd7 - tap_centre);
-            final_sample <= 13'(search_high) + 13'(3'd7 - tap_centre);
-        end
 
         if (state == LOOKUP && tl_done)
             threshold <= (tl_data > count_floor) ? tl_data : count_floor;
@@ -411,7 +387,7 @@ module filter_side #(
 
     // window[k] holds sample n - k, tap j weighs sample n - 7 + j
     logic        sample_valid;
-    logic [12:0] sample_next;
+    logic [12:0] sample_bin;
     logic [15:0] window [0:7];
     logic [12:0] p0_index;
     logic        p0_valid;
@@ -419,18 +395,23 @@ module filter_side #(
 
     assign sample_valid = search_bin || state == FLUSH;
 
+    // Sample n of the filter makes output bin n + centre - 7, so the count
+    // starts below zero and carries the bin itself through the pipeline.
     always_ff @(posedge core_clk) begin
         if (status_zero) begin
             for (int k = 0; k < 8; k++)
                 window[k] <= '0;
-            sample_next <= '0;
         end else if (sample_valid) begin
             window[0] <= (state == FLUSH) ? 16'd0 : ro_data[15:0];
             for (int k = 1; k < 8; k++)
                 window[k] <= window[k - 1];
-            sample_next <= sample_next + 13'd1;
         end
-        p0_index <= sample_next;
+
+        if (state == LEVEL)
+            sample_bin <= 13'(tap_centre) - 13'd7;
+        else if (sample_valid)
+            sample_bin <= sample_bin + 13'd1;
+        p0_index <= sample_bin;
 
         if (last_bin)
             flush_left <= flush_length;
@@ -488,22 +469,36 @@ module filter_side #(
     logic        p5_above, p5_inside, p5_high;
     logic [11:0] p5_bin;
     logic [19:0] p5_value;
+    logic        p4_low, p4_high;
+    logic        low_passed, high_passed;
+
+    // Valid bins arrive in steps of one from below zero, so the region
+    // test needs only the equalities with low and high.
+    assign p4_low  = p4_index == {1'b0, search_low};
+    assign p4_high = p4_index == {1'b0, search_high};
 
     always_ff @(posedge core_clk) begin
-        if (core_rst || status_zero)
-            p5_valid <= 1'b0;
-        else
+        if (core_rst || status_zero) begin
+            p5_valid    <= 1'b0;
+            low_passed  <= 1'b0;
+            high_passed <= 1'b0;
+        end else begin
             p5_valid <= p4_valid;
+            if (p4_valid && p4_low)
+                low_passed <= 1'b1;
+            if (p4_valid && p4_high)
+                high_passed <= 1'b1;
+        end
         p5_above  <= p4_value >= 20'(threshold);
-        p5_inside <= p4_index >= first_sample && p4_index <= final_sample;
-        p5_high   <= p4_index == final_sample;
-        p5_bin    <= 12'(p4_index) - bins_offset;
+        p5_inside <= (p4_low || low_passed) && !high_passed;
+        p5_high   <= p4_high;
+        p5_bin    <= p4_index[11:0];
         p5_value  <= p4_value;
     end
 
     // Open group, closed after separation bins below threshold or at high
     logic        open;
-    logic [8:0]  below;
+    logic [7:0]  below_left;
     logic [11:0] peak_bin;
     logic [19:0] peak_value;
     logic        new_peak;
@@ -527,7 +522,7 @@ module filter_side #(
                 if (p5_above) begin
                     peak_bin   <= next_bin;
                     peak_value <= next_value;
-                    below      <= '0;
+                    below_left <= separation;
                     open       <= !p5_high;
                     if (p5_high) begin
                         close_valid <= 1'b1;
@@ -535,13 +530,13 @@ module filter_side #(
                         close_value <= next_value;
                     end
                 end else if (open) begin
-                    if (below + 9'd1 >= {1'b0, separation} || p5_high) begin
+                    if (below_left <= 8'd1 || p5_high) begin
                         open        <= 1'b0;
                         close_valid <= 1'b1;
                         close_bin   <= peak_bin;
                         close_value <= peak_value;
                     end else begin
-                        below <= below + 9'd1;
+                        below_left <= below_left - 8'd1;
                     end
                 end
             end
@@ -610,80 +605,84 @@ module filter_side #(
     // Record
     // ========================================================================
 
-    logic [31:0] record_load [0:RECORD_WORDS-1];
-    logic [31:0] record_word [0:RECORD_WORDS-1];
+    // The status words shift in as they arrive and leave as the first five
+    // record words, with word 5 and the surfaces fed in behind them, so the
+    // record needs no copy of its own.
+    logic [31:0] record_tail [0:3];
+    logic [1:0]  tail_index;
     logic [3:0]  record_left;
     logic [3:0]  found;
-    logic [31:0] flags_word;
     logic        pipeline_busy;
+    logic        record_start;
     logic        record_pop;
+    logic        status_shift;
 
     function automatic logic [31:0] surface_word(input logic [11:0] bin, input logic [19:0] value);
         return {bin, value};
     endfunction
 
     always_comb begin
-        flags_word = status_word[2];
-        if (bin_parity)
-            flags_word[4] = 1'b1;
-        if (table_error)
-            flags_word[10] = 1'b1;
-        if (bin_parity || table_error)
-            flags_word[0] = 1'b0;
-        if (outside_prior)
-            flags_word[12] = 1'b1;
-
-        for (int w = 0; w < RECORD_WORDS; w++)
-            record_load[w] = '0;
-        record_load[0] = status_word[0];
-        record_load[1] = status_word[1];
-        record_load[2] = flags_word;
-        record_load[3] = status_word[3];
-        record_load[4] = status_word[4];
+        for (int w = 0; w < 4; w++)
+            record_tail[w] = '0;
 
         found = '0;
         if (SURFACES == 1) begin
             found          = {3'd0, have_first};
-            record_load[6] = have_last ? surface_word(last_bin_kept, last_value)
+            record_tail[1] = have_last ? surface_word(last_bin_kept, last_value)
                                        : surface_word(first_bin, first_value);
         end else begin
-            found                         = 4'(have_first) + 4'(have_middle) + 4'(have_last);
-            record_load[6]                = surface_word(first_bin, first_value);
-            record_load[RECORD_WORDS - 1] = surface_word(last_bin_kept, last_value);
+            found                 = 4'(have_first) + 4'(have_middle) + 4'(have_last);
+            record_tail[1]        = surface_word(first_bin, first_value);
+            record_tail[SURFACES] = surface_word(last_bin_kept, last_value);
             if (SURFACES == 3)
-                record_load[RECORD_WORDS - 2] = have_middle ? surface_word(middle_bin, middle_value)
-                                                            : surface_word(last_bin_kept, last_value);
+                record_tail[2] = have_middle ? surface_word(middle_bin, middle_value)
+                                             : surface_word(last_bin_kept, last_value);
         end
-        record_load[5] = {4'd0, search_high, search_low, found};
+        record_tail[0] = {4'd0, search_high, search_low, found};
     end
 
     assign pipeline_busy = p0_valid || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid || close_valid
                            || outside_pending != 3'd0;
+    assign record_start  = state == DRAIN && !pipeline_busy && !out_valid && !skid_valid;
     assign record_pop    = rec_valid && rec_ready;
+    assign status_shift  = accept && ro_status && ro_index < 12'd5;
 
     always_ff @(posedge core_clk) begin
-        if (core_rst) begin
+        if (core_rst)
             rec_valid <= 1'b0;
-        end else if (state == DRAIN && !pipeline_busy && !out_valid && !skid_valid) begin
+        else if (record_start)
             rec_valid <= 1'b1;
-        end else if (record_pop && record_left == 4'd1) begin
+        else if (record_pop && record_left == 4'd1)
             rec_valid <= 1'b0;
+
+        if (core_rst)
+            record_left <= '0;
+        else if (record_start)
+            record_left <= 4'd6 + found;
+        else if (record_pop)
+            record_left <= record_left - 4'd1;
+
+        if (record_start)
+            tail_index <= '0;
+        else if (record_pop)
+            tail_index <= tail_index + 2'd1;
+
+        if (status_shift || record_pop) begin
+            for (int w = 0; w < 4; w++)
+                status_word[w] <= status_word[w + 1];
+            status_word[4] <= status_shift ? ro_data : record_tail[tail_index];
         end
 
-        if (core_rst) begin
-            record_left <= '0;
-        end else if (state == DRAIN) begin
-            for (int w = 0; w < RECORD_WORDS; w++)
-                record_word[w] <= record_load[w];
-            record_left <= 4'd6 + found;
-        end else if (record_pop) begin
-            for (int w = 0; w < RECORD_WORDS - 1; w++)
-                record_word[w] <= record_word[w + 1];
-            record_left <= record_left - 4'd1;
+        // Final flags, once every stage behind the search has settled
+        if (record_start) begin
+            status_word[2][0]  <= status_word[2][0] && !bin_parity && !table_error;
+            status_word[2][4]  <= status_word[2][4] || bin_parity;
+            status_word[2][10] <= status_word[2][10] || table_error;
+            status_word[2][12] <= status_word[2][12] || outside_prior;
         end
     end
 
-    assign rec_data = record_word[0];
+    assign rec_data = status_word[0];
     assign rec_beam = beam;
     assign rec_last = record_left == 4'd1;
 
@@ -697,12 +696,10 @@ module filter_side #(
         end else begin
             case (state)
                 STATUS:        if (status_four) state <= TOTAL;
-                TOTAL:         state <= SCALE_TRIPLE;
-                SCALE_TRIPLE:  state <= SCALE;
-                SCALE:         if (steps == 4'd1) state <= LEVEL;
-                LEVEL:         state <= WEIGHT_TRIPLE;
-                WEIGHT_TRIPLE: state <= WEIGHT;
-                WEIGHT:        if (steps == 4'd1) state <= MEAN;
+                TOTAL:         state <= SCALE;
+                SCALE:         if (steps == 5'd1) state <= LEVEL;
+                LEVEL:         state <= WEIGHT;
+                WEIGHT:        if (steps == 5'd1) state <= MEAN;
                 MEAN:          state <= EXPONENT;
                 EXPONENT:      state <= CLASS;
                 CLASS:         state <= ADDRESS;
@@ -717,7 +714,7 @@ module filter_side #(
                         state <= FLUSH;
                 end
                 FLUSH:         if (flush_left == 3'd1) state <= DRAIN;
-                DRAIN:         if (!pipeline_busy && !out_valid && !skid_valid) state <= RECORD;
+                DRAIN:         if (record_start) state <= RECORD;
                 RECORD:        if (record_pop && record_left == 4'd1) state <= STATUS;
                 default:       state <= STATUS;
             endcase

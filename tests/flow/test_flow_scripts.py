@@ -230,19 +230,19 @@ def arrival_report(path, cell, port="CE", delay=9.1):
 
 
 def test_arrival_found(tmp_path):
-    report = arrival_report(tmp_path / "report.json", "g_filter[1].u_filter.record_word[3]_FF")
-    result = run("report_arrivals.py", report, "--cell", r"u_filter\.record_word")
+    report = arrival_report(tmp_path / "report.json", "g_filter[1].u_filter.status_word[3]_FF")
+    result = run("report_arrivals.py", report, "--cell", r"u_filter\.status_word")
     assert result.returncode == 0 and "9.10 ns" in result.stdout
 
 
 def test_arrival_no_match_fails(tmp_path):
     report = arrival_report(tmp_path / "report.json", "u_pkt.slots_used_FF")
-    assert run("report_arrivals.py", report, "--cell", r"u_filter\.record_word").returncode == 1
+    assert run("report_arrivals.py", report, "--cell", r"u_filter\.status_word").returncode == 1
 
 
 def test_arrival_other_port_fails(tmp_path):
-    report = arrival_report(tmp_path / "report.json", "g_filter[1].u_filter.record_word[3]_FF", port="DI")
-    assert run("report_arrivals.py", report, "--cell", r"u_filter\.record_word").returncode == 1
+    report = arrival_report(tmp_path / "report.json", "g_filter[1].u_filter.status_word[3]_FF", port="DI")
+    assert run("report_arrivals.py", report, "--cell", r"u_filter\.status_word").returncode == 1
 
 
 def test_arrival_no_net_timings_fails(tmp_path):

@@ -82,7 +82,8 @@ bf0844c, which differs from the tree in the lane delay sequencer (taken
 out again, known issue 4) and in flag 12's prior table (now a
 distributed RAM, known issue 2). Run 17
 (`runs/2026-12-23-pnr-run17-four-seeds.md`) routed commit 704ff25, which
-differs from the tree in the prior table only. Each figure below names its run; "release
+differs from the tree in the prior table and in the cost changes of the
+filter unit (known issue 2). Each figure below names its run; "release
 1.0" means the release run of f7b56eb, which the later changes have not
 repeated.
 
@@ -92,10 +93,10 @@ repeated.
 |---|---|---|
 | Place and route, no `--timing-allow-fail` | all four seeds meet every clock and hold: core 92.74, 94.10, 96.00 and 90.63 MHz (90), sdram 112.2 to 121.9 (100), sclk 174.8 to 206.7 (150), dhb 126.5 to 131.6 (100), no hold violation, 27 to 29 minutes a seed | run 16, bf0844c |
 | Place and route with the stepping lane delay sequencer | all four seeds meet every clock and hold: core 92.59, 96.60, 90.31 and 92.70 MHz, sdram 114.7 to 126.4, sclk 170.0 to 207.0, dhb 122.0 to 131.1 | run 17, 704ff25 (`runs/2026-12-23-pnr-run17-four-seeds.md`) |
-| Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds of run 16, 8.71 to 9.56 in run 17 (9.14 on release 1.0 seed 1) | runs 16 and 17 |
+| Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds of run 16, 8.71 to 9.56 in run 17 (9.14 on release 1.0 seed 1), 7.82 on seed 1 of 6a161a9, where the status word registers shift the record | runs 16 and 17, `runs/2026-12-23-filter-cost.md` |
 | Bitstream packs and fits its slot | 1,422,487 bytes, seed 1, 33.9% of the golden slot | run 16 |
 | Clock crossings | 256 crossings matched to 38 rows; after routing within their bounds on seed 1 (closest 5.54 of 6.67 ns, a core reset into a left receiver FIFO) | run 16, `doc/cdc_crossings.rst` |
-| Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost of the third surface alone before placement +5.2% LUT4 and +2.8% flip-flops, no added RAM or multiplier (known issue 2 for the whole change) | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
+| Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost of the whole change within the tenth allowed before placement and after routing on seed 1 of 6a161a9 (known issue 2) | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
 | Model acceptance with three surfaces and flag 12 | every target met on seed 1 and the held-out seeds 101 to 104 by `make acceptance`: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene (upper bound 0.0018), none on a correctly placed ground; 20 min 46 s with 3 jobs | `runs/2026-12-23-model-acceptance-combined.md` (commit 90507b3) |
 | Ground outside the terrain prior (flag 12) | all 952 cloud sums with the ground hidden and a surface reported are marked (seed 1), 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 7); the tracker returns to the ground a median of 5 sums after a cloud clears (worst 6, seed 1); case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md` (commit 90507b3), case on the tree of `runs/2026-12-23-model-acceptance-ground-mark.md` |
 | Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | default top-level set of this tree, `doc/band.rst` section 3.5 |
@@ -120,16 +121,27 @@ Each open item is listed once, with its reason.
    prior store and the filter's group compare. The placement regions are
    written but not applied, because neither placer of nextpnr 0.11.1
    finishes strict legalisation with them (runs 9 and 10).
-2. The cost of the third-surface change is over its bar. In run 16 the
-   filter, threshold and search line grew from 4,153 to 6,585 LUT4, of
-   which the third surface is about a tenth and flag 12's prior table,
-   then held in flip-flops, the rest. The table is now a distributed RAM
-   (commit 9ed6ab7), and before placement the two filter units and the
-   threshold table are 3,866 LUT4 (+12.8% on release 1.0), 5,281
-   flip-flops (+11.3%) and 659 carry cells (+23.0%), with no added block
-   RAM or multiplier and 4,157 filter cycles per histogram (4,153). That
-   design was not placed and routed. The whole design in run 16 was
-   53,177 LUT4 against the 49,500 estimate.
+2. The cost of the third-surface change is within its tenth, measured
+   on one seed. The filter unit now shifts its record out through the status
+   word registers, tests the search region with two equalities and
+   forms the background level one multiplier bit a cycle (commits
+   3698469 and 6a161a9). Before placement the two filter units and the
+   threshold table are then 3,023 LUT4 (-2.8% on release 1.0), 4,105
+   flip-flops (-5.4%) and 538 carry cells (+3.5%), with no added block
+   RAM or multiplier and 4,171 filter cycles per histogram (4,153), all
+   within the tenth allowed (`doc/filter.rst` section 1.4, synthesis of
+   6a161a9 with Yosys 0.69 and `scripts/unit_cells.py`). The 36 RAM16X4
+   cells of the prior tables have no release 1.0 counterpart, and with
+   them and the carry cells counted as logic cells the group is 4,279
+   against 4,149 (+3.1%). The release 1.0 figures themselves moved
+   (from 3,427 LUT4, 4,745 flip-flops and 536 carry cells) when
+   `unit_cells.py` stopped counting readout, packetizer, register-file
+   and tracker cells on shared port nets as filter cells. Seed 1 of
+   6a161a9 alone was placed and routed: `scripts/report_units.py` gives
+   the line 4,353 logic cells (+4.8% on 4,153), every clock met (core
+   91.66 MHz) and no hold violation. Seeds 2 to 4 were not run. The
+   whole design in run 16 was 53,177 LUT4 against the 49,500 estimate,
+   and 51,069 on seed 1 of 6a161a9.
 3. The receiver alone meets its 200 MHz sclk goal on one seed of two
    (207.5 and 197.3 MHz, Tag Link Receiver, section 9.2). In run 16 sclk
    met at 174.8 to 206.7 MHz against 150.
