@@ -669,10 +669,11 @@ T2     Minor     ``VERSION`` kept release 1.0's value, while every power-up  ``V
                  image is running".
 T3     Minor     The planted rows of the filter unit were checked with two   The unit bench's ``--tests-only`` set, which the  Row P020, drawn in the middle-slot lines           Fixed
                  surfaces only, so a fault in the middle-slot lines passed.  planted rows run, uses the three-surface build.   (``--containing middle``)
-T4     Minor     The extra record word adds 32 flops to the record shift     The path is read on every seed of the closing     Closing run of four seeds, with the path listed    Open, run
-                 register, whose shift enable (the packetizer's record       run, and the enable is registered per group of    in its record                                      at the
-                 ready) already arrives at 9.14 ns of 11.11 on seed 1.       words if its slack shrinks.                                                                          release
-                 Timing the filter unit alone cannot see it.
+T4     Minor     The extra record word adds 32 flops to the record shift     The record shifts out through the status word     Closing run of four seeds, with the path listed    Open, run
+                 register, whose shift enable (the packetizer's record       registers, which replace the record shift         in its record                                      at the
+                 ready) already arrives at 9.14 ns of 11.11 on seed 1.       register, and their enable arrived at 7.82 ns on                                                     release
+                 Timing the filter unit alone cannot see it.                 a seed 1 route of the filter change. The path is
+                                                                             read on every seed of the closing run.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 
 For rows T2 and T3 the unit bench of the filter (7 of 7, both builds),
