@@ -119,7 +119,11 @@ Destination                                            From                     
 ``u_rx_*.u_shot_sync.sync_stage1``                     core                         sclk_left, sclk_right        sync2      6.667       Shot toggle
 ``u_rx_*.u_taps_sync.sync_stage1``                     core                         sclk_left, sclk_right        sync2      6.667       Lane delay taps settled
 ``u_rx_*.u_sclk_*.reset_stage*``                       core                         sclk_left, sclk_right        reset      6.667       Side reset and cold reset into sclk
-``u_rx_*.g_lane[*].u_capture.u_delay.*``               core                         primitive                    control    none        DELAYF taps, loaded while the beam is not searching
+``u_rx_*.g_lane[*].u_capture.u_delay.*``               core                         primitive                    control    none        DELAYF taps, reloaded by a side restart and moved
+                                                                                                                                        by a ``LANE_DELAY`` write in any lock state. A
+                                                                                                                                        beam still searching restarts its search once
+                                                                                                                                        ``taps_ready`` rises (Tag Link Receiver, section
+                                                                                                                                        3.3)
 ``u_rx_*.g_lane[*].u_capture.u_iddr.RST``              core                         primitive                    control    none        Side restart sequence
 ``u_rx_*.u_divider.RST``                               core                         primitive                    control    none        Side restart sequence
 ``u_rx_*.u_eclk_sync.STOP``                            core                         primitive                    control    none        Side restart sequence, resynchronized in the

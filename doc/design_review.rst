@@ -600,9 +600,10 @@ list, the right readout 32 and 4, and every check of the case passed.
 X1 is a fault of the register file, which the new lane copies do not
 change. It is kept here because the review of the lane copies found it.
 The ``warm_reset`` test failed on the design before the fix (every lane
-walked to tap 0) and passes with it, in the receiver set of CI. The top-level testbench
-never writes ``LANE_DELAY``, and its front end puts every lane in the
-middle of its eye at tap 0, so no top-level case shows X1.
+walked to tap 0) and passes with it, in the receiver set of CI. At the
+top level only case ``regs_all`` writes ``LANE_DELAY``, and it reads the
+register back after its core reset. Its taps are not watched there, so
+the tap side of X1 is shown by ``tb_rx_taps`` alone.
 
 For rows X7 to X12 the cases ``reset_core`` and ``first_core`` of the
 top-level testbench and the histogram case ``reset_skew`` were run on this
@@ -712,15 +713,16 @@ F2     Serious   A TAG word that fails its link check while the beam is      Tag
 F3     Serious   A core reset with ``DHB_PHASE`` not 0 (row H14).            Row H14.                                          Case ``reset_core_phase``, ``tb_dhb_phase``.       Passes
 F4     Serious   A register frame sent behind a held table or flash payload  Rows H2 and X20. ``PAYLOAD_DONE`` counts the      ``tb_cmd_order`` with two mutants, case            Passes
                  acts first (rows H2 and X20).                               stored payload frames.                            ``frame_order``.
-F5     Serious   If ``DELAYF`` takes ``DIRECTION`` from the previous         Not taken. A sequencer whose taps only rise,      Case ``regs_all``, a long case that fails with     Open
-                 ``MOVE`` fall, the first step after a reversal goes the     with a lower value reloaded through ``LOADN``,    either sequencer (README known issue 4).
-                 wrong way and the lane sits one tap off ``LANE_DELAY``.     passed the receiver set under both readings.
-                                                                             With it case ``regs_all`` failed (left beams 0
-                                                                             to 2 opened their first sum one sum late), so it
-                                                                             was taken out. The stepping sequencer then
-                                                                             failed the same case on beam 1 alone, so the
-                                                                             late sum is not shown to come from either
-                                                                             sequencer.
+F5     Serious   If ``DELAYF`` takes ``DIRECTION`` from the previous         The taps only rise. A lower value is reloaded     ``tb_rx_taps`` reversal test under both readings.  Fixed
+                 ``MOVE`` fall, the first step after a reversal goes the     through ``LOADN`` and climbed to, and             Case ``regs_all`` under both readings (a long
+                 wrong way and the lane sits one tap off ``LANE_DELAY``.     ``DIRECTION`` is tied low (Tag Link Receiver,     case), which failed on beam 1 before the search
+                                                                             section 6.1). The late first sum of case          restart. Default cases ``first_left``,
+                                                                             ``regs_all`` came from the lock search, which     ``first_right``, ``reset_core``, ``reset_left``,
+                                                                             went on from where the tap moves had left it and  ``reset_right``, ``slip``, ``drift`` and
+                                                                             met wrong triples that hold a try under TRAIN     ``reset_core_phase``.
+                                                                             until the timeout. A beam still searching now
+                                                                             starts its search over when the taps settle (Tag
+                                                                             Link Receiver, section 3.3).
 F6     Serious   In the cloud scene the widened search locks on the cloud    Flag 12 marks a record whose last surface lies    Acceptance lines for marked and false-marked       Passes
                  top, and 853 of 1,600 sums with the ground hidden report    outside the terrain prior of its step (Tracker    sums, case ``track_outside``.
                  it as the ground with no mark.                              Specification, section 5.7).

@@ -203,12 +203,12 @@ Sum start, shot tick, next start            scheduler, each mapper              
                                                                                   kept from merging (``copy_per_unit``), after
                                                                                   the side copy (Histogram Side Specification,
                                                                                   section 8.2)
-Delay LOADN, MOVE, DIRECTION                receiver sequencer, each lane         Yes. One register per lane beside its pad
-                                                                                  (Tag Link Receiver, section 6)
+Delay LOADN, MOVE                           receiver sequencer, each lane         Yes. One register per lane beside its pad
+                                                                                  (Tag Link Receiver, section 6.1)
 Lane delay targets                          register file, receiver sequencer     Yes. ``LANE_DELAY`` leaves its register and
                                                                                   is held in ``target_held`` beside the tap
                                                                                   ring before the compare
-                                                                                  (rx_delay_control.sv:46-47)
+                                                                                  (rx_delay_control.sv:45-46)
 Window and mode                             trackers, mappers                     Yes. The trackers hold them in registers and
                                                                                   each side takes them through its input
                                                                                   stage (Histogram Side Specification, 8.2)

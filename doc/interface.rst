@@ -253,10 +253,10 @@ Offset  Name               Acc   Reset    Function
 0x00    ``WIN_START``      RW    0        Window start, bits 23:0, 62.5 ps units
 0x04    ``WIN_MODE``       RW    0        Bit 0: 0 acquire (10 ns bins), 1 locked (0.5 ns bins)
 0x08    ``LANE_DELAY``     RW    0        DELAYF taps: lane 0 bits 6:0, lane 1 bits 14:8,
-                                          lane 2 bits 22:16. A write moves each tap one step
-                                          per 4 core cycles toward its value, with no restart
-                                          and no change of lock state. 0 from configuration;
-                                          a core reset keeps the value and the taps
+                                          lane 2 bits 22:16. A write moves each tap to its
+                                          value with no restart and no change of lock state
+                                          (5.2). 0 from configuration; a core reset keeps the
+                                          value and the taps
 0x0C    ``LINK_STATUS``    RO    0        Bit 0 locked. Bits 7:4 lane 0 slip, 11:8 lane 1 slip,
                                           15:12 lane 2 slip, 17:16, 19:18, 21:20 lane skews
 0x10    ``WORD_ERRORS``    RO    0        Words that failed their check while the beam was
@@ -437,9 +437,14 @@ A command meets an sdram, dhb or side reset  It is accepted, because the command
 ``DHB_PHASE`` written during stepping        The stepping turns toward the latest value. The phase reached
                                              is the last value written, counted from the phase held at the
                                              last core reset (Clock and Reset Plan, section 2.3)
-``LANE_DELAY`` written while locked          The taps move one step per 4 core cycles and the beam keeps its
-                                             lock state. Words that fail their check on the way are counted
-                                             and drop lock after 4 in a row (3.2)
+``LANE_DELAY`` written while locked          A tap below its value rises one step per 4 core cycles. A tap
+                                             above its value returns to 0 at once and rises from there, so it
+                                             passes every lower tap. The beam keeps its lock state. Words that
+                                             fail their check on the way are counted and drop lock after 4 in
+                                             a row (3.2)
+``LANE_DELAY`` written while a beam          The taps move as above. A beam in its alignment search starts the
+searches                                     search over from the last good alignment once every tap has
+                                             reached its value (Tag Link Receiver, section 3.3)
 A count read while it changes                The value before or after the change is returned (4)
 A housekeeping or I2C setting written        Housekeeping Unit Specification, section 7
 A packet meets a full ring                   The packet is refused whole at its header and counted in

@@ -65,6 +65,8 @@ Plusarg                        Default      Effect
 =============================  ===========  ===========================================
 ``+dp16kd_window_ps=<n>``      1000         DP16KD collision window between clocks
 ``+ehxplll_lock_us=<n>``       15000        EHXPLLL lock time
+``+delayf_direction=<s>``      previous     DELAYF ``DIRECTION`` reading (section 6),
+                                            ``previous`` or ``same``
 =============================  ===========  ===========================================
 
 2 DP16KD
@@ -264,14 +266,34 @@ clock or data path delay, which the silicon has and the model leaves out.
 
 ``Z`` follows ``A`` after the tap count times 25 ps (``TAP_NS``). The
 count is ``DEL_VALUE`` (0 to 127) at time zero and while ``LOADN`` is low.
-On a falling edge of ``MOVE`` with ``LOADN`` high, ``DIRECTION`` 0 adds a
-tap and 1 removes one. The count stops at 0 and 127. ``CFLAG`` is high at
-127 with ``DIRECTION`` 0 and at 0 with ``DIRECTION`` 1. Each change of the
-count drives ``Z`` to X until ``A`` has passed the new delay, because the
-line glitches while its code moves. The fixed insertion delay of the cell
-is not modelled. Only ``DEL_MODE`` ``"USER_DEFINED"`` is modelled. The
-25 ps step, the edge of ``MOVE`` and the sense of ``DIRECTION`` are
-assumptions.
+On a falling edge of ``MOVE`` with ``LOADN`` high the count moves by one
+tap, up for sense 0 and down for sense 1, and stops at 0 and 127. Each
+change of the count drives ``Z`` to X until ``A`` has passed the new
+delay, because the line glitches while its code moves. The fixed
+insertion delay of the cell is not modelled. Only ``DEL_MODE``
+``"USER_DEFINED"`` is modelled.
+
+The sense of a step follows one of two readings, chosen by the model
+parameter ``DIRECTION_TAKEN`` or at run time by ``+delayf_direction``.
+The two readings are listed in the following table.
+
+=================  ==========  ==================================================================
+DIRECTION_TAKEN    Plusarg     Sense of a step
+=================  ==========  ==================================================================
+``PREVIOUS_MOVE``  previous    ``DIRECTION`` as taken at the falling edge of ``MOVE`` before, or
+(default)                      up after ``LOADN``. Each fall takes ``DIRECTION`` for the next
+                               step. ``CFLAG`` is high at the end toward the held sense, and a
+                               fall while it is high is ignored whole, so the count leaves that
+                               end only through ``LOADN``
+``SAME_MOVE``      same        ``DIRECTION`` at the falling edge that moves the count. ``CFLAG``
+                               is high at 127 with ``DIRECTION`` 0 and at 0 with ``DIRECTION`` 1
+=================  ==========  ==================================================================
+
+``PREVIOUS_MOVE`` follows the DELAYF cell of the Lattice simulation
+library for ECP5, as read, in which the first step after a change of
+``DIRECTION`` goes the old way. It is the default because it is the less
+kind of the two. The 25 ps step, the edge of ``MOVE``, the sense of
+``DIRECTION`` and which reading the silicon follows are assumptions.
 
 7 ODDRX1F
 =========
@@ -492,7 +514,9 @@ Testbench              Covers
                        collisions, reset, the USRMCLK net
 ``eclksyncb_tb``       Start-up, stop latency, restart, no runt pulse
 ``clkdivf_tb``         Reset hold, release phase, ALIGNWD slip, DIV 2.0 and 3.5
-``delayf_tb``          Tap delays, move glitch, both ends and CFLAG, LOADN
+``delayf_tb``          Tap delays, move glitch, both ``DIRECTION`` readings side by side
+                       (the step after a reversal, the sense after ``LOADN``), both ends
+                       and CFLAG, a fall ignored at the held end, LOADN
 ``iddrx2f_tb``         Gearing order, ALIGNWD, CLKDIVF slip, edge-aligned data, a
                        foreign SCLK, reset
 ``ehxplll_tb``         No output before lock, lock time, ratio, alignment, static and
@@ -516,10 +540,17 @@ fails. An edit whose text is not found once counts as a failure.
 10.3 Results
 ------------
 
-The run of ``tests/prims/run.sh`` on the EHXPLLL model with the
+The last run of ``tests/prims/run.sh``, on the DELAYF model with both
+``DIRECTION`` readings of section 6, Verilator 5.046 and Icarus 13.0,
+gave the results in the following table. Two DELAYF kinder variants
+were added with it. One takes the sense at the same fall in the default
+reading and fails 7 checks, and one lets a fall leave the held end and
+fails 1. A third edit, which keeps the held sense through ``LOADN``, was
+run once by hand and failed the check of the first step after ``LOADN``.
+
+The run before it, on the EHXPLLL model with the
 ``PHASELOADREG`` falling edge, the step pulse rules and the step to an
-earlier phase of section 8.3, Verilator 5.046 and Icarus 13.0, gave the
-results in the following table. The four EHXPLLL kinder variants were
+earlier phase of section 8.3, gave 73 passes of 73. The four EHXPLLL kinder variants were
 added with it. The new ``ehxplll_tb`` checks read ``phase_errors``, which
 the earlier model lacks, so they were not run against that model, and
 the variants stand in for that run.
@@ -538,8 +569,8 @@ Group                          Passed  Failed
 Verilator lint of the models   17      0
 Icarus testbenches             15      0
 Verilator testbenches          15      0
-Kinder variants caught         26      0
-Total                          73      0
+Kinder variants caught         28      0
+Total                          75      0
 =============================  ======  ======
 
 The models have not been run inside the top-level testbench. No figure in

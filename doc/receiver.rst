@@ -115,8 +115,8 @@ slips. The order follows Interface, section 3.2, applied to the slips:
 4. every slip triple, lane 0 fastest.
 
 A pass through all four steps tries 1,036 slip triples. The last good
-slips and skews are kept through a side restart and are cleared only by
-a core reset.
+slips and skews are kept through a side restart and a later core reset.
+Only the first core reset after configuration clears them.
 
 3.2 Acceptance and lock
 -----------------------
@@ -185,6 +185,31 @@ A triple in Confirm stays there as long as TRAIN or IDLE words with
 their own payload arrive. The true triple found during the TRAIN period
 is therefore waiting when the first MARKER arrives, and the beam locks
 on the second MARKER of the link.
+
+A wrong triple can also read TRAIN as a MARKER or TAG that passes its
+check and repeats. Such a triple is neither counted nor dropped, so it
+stays in Try until the timeout of 5 shot ticks, and every such triple
+costs 4 to 5 shot periods of the TRAIN period. For this reason a beam
+that is in Seek or Try when ``taps_ready`` rises again after a
+``lane_delay`` change starts its search over from the last good slips,
+as after a restart (``restart_due`` in ``rx_word_lock``). A rise seen in
+Seek acts at the Try of the candidate being loaded. A beam in Confirm or
+Locked is left as it is. If the move breaks its words, it falls back to
+the search by the rules of 3.2.
+
+Without that restart a search went on from wherever the tap moves had
+left it. In the top-level case ``regs_all`` the register check writes
+test values to ``LANE_DELAY`` while TRAIN arrives, and the left side's
+searches failed, ran on through two side restarts and were deep in step
+4 of 3.1 when ``LANE_DELAY`` was written back to 0. Beam 1 then tried
+slips 1, 1 and 3, which read TRAIN as the repeated MARKER 0x7D2E7D, and
+three more triples of that kind, held until the timeout or, the last,
+until the link's first MARKER ended the TRAIN period 508 us after the
+write. It locked on the MARKER of shot 5 instead of shot 1 and missed
+the opening of its first sum at shot 3. That trace was taken with the
+stepping sequencer of release 1.0. The rising sequencer of 6.1 without
+the restart failed the same case on beams 0 to 2, which was not traced.
+The case passes with the restart (section 9.1).
 
 3.4 Timing
 ----------
@@ -311,28 +336,96 @@ Step  Core cycles     Outputs
                       ``DELAYF`` taps reloaded
 ====  ==============  ===================================================================
 
-The sequence takes 49 core cycles (0.54 us). The taps are loaded by
-holding ``LOADN`` low for 4 cycles and then stepping every lane toward
-its ``lane_delay`` value. One sequencer serves the side. It visits the
-three lanes of one beam per core cycle, so every lane moves one tap per
-4 core cycles (``DIRECTION`` set, ``MOVE`` high for two cycles, ``MOVE``
-low). Until the first reload after a core reset ``LOADN`` stays low. A
-change of ``lane_delay`` is stepped the same way without a restart. The
-sequencer compares the taps with a copy of ``lane_delay`` registered
-beside its tap ring, so a change reaches it one core cycle after the
-register write. The
-lock search starts only after a sweep of all four beams finds every lane
-at its value, which takes at most 5.7 us.
+The sequence takes 49 core cycles (0.54 us). Its last step reloads the
+lane delay taps (section 6.1).
 
-``LOADN``, ``MOVE`` and ``DIRECTION`` are registered once more in each
-lane (``g_lane[n]`` of ``rx_side``), so that the sequencer and its tap
-ring can be placed away from the pads and only a register-to-register
-route reaches each ``DELAYF``. All three move by the same core cycle, so
-their order at the lane is unchanged. A tap moves on the falling edge of
+6.1 Lane delay taps
+-------------------
+
+Each ``DELAYF`` is reloaded to tap 0 by holding ``LOADN`` low for 4 core
+cycles and is then stepped up to its ``lane_delay`` value. Until the
+first reload after a core reset ``LOADN`` stays low. One sequencer serves
+the side. It visits the three lanes of one beam per core cycle, so every
+lane is served once in 4 core cycles. A lane below its value gets
+``MOVE`` high for two cycles and low for two, which adds one tap. A lane
+above its value gets ``LOADN`` low for two cycles, which returns it to
+tap 0, and it climbs from there on its following visits. A change of
+``lane_delay`` is handled the same way without a restart. ``DIRECTION``
+is tied low, so a tap never steps down.
+
+The taps only rise because the step that follows a change of
+``DIRECTION`` has no known sense. The DELAYF cell of the Lattice
+simulation library for ECP5 takes ``DIRECTION`` at each falling edge of
+``MOVE`` and applies it at the next one, so that step goes the old way.
+A cell that takes ``DIRECTION`` at the falling edge that moves the tap
+makes it go the new way. No sequencer that steps both ways can be right
+under both readings, and under the wrong one a lane that reverses ends
+two taps (50 ps) from its value with nothing to show it. After ``LOADN``
+both readings hold the sense at up, and with ``DIRECTION`` low every
+step goes up in both.
+
+A lower value therefore costs a climb from tap 0. A write that lowers a
+lane from tap t to tap g drops it to 0 at once and takes g more visits
+(4 g core cycles), where a step down would take t - g visits. Every
+lane is at its value within 520 core cycles (5.8 us) of the write.
+While it climbs, its sampling point moves by up to t taps, so a locked
+beam can count word errors and can lose lock (Interface, section 5.2).
+The restart is not affected, because every lane starts from tap 0.
+
+The sequencer compares the taps with a copy of ``lane_delay`` held
+beside its tap ring. The compare is made one cycle ahead, for the beam
+visited next, whose taps are already in the second place of the ring,
+and is registered. A change of ``lane_delay`` thus reaches the sequencer
+two core cycles after the register write, and the settled flag is set
+from the registered compare and not from the compare itself. The lock
+search starts only after a sweep of all four beams finds every lane at
+its value, and a beam still searching when that happens after a change
+starts its search over (3.3).
+
+``LOADN`` and ``MOVE`` are registered once more in each lane
+(``g_lane[n]`` of ``rx_side``), so that the sequencer and its tap ring
+can be placed away from the pads and only a register-to-register route
+reaches each ``DELAYF``. Both move by the same core cycle, so their
+order at the lane is unchanged. A tap moves on the falling edge of
 ``MOVE``, which reaches the lane five edges after the visit that stepped
-it. The settled flag can rise on that edge at the earliest, after a
-clean sweep of four visits, and ``taps_ready`` follows one edge later,
-so the lock search never starts while a tap is still to move.
+it, or on the falling edge of ``LOADN``, which reaches it two edges
+after the visit. The settled flag can rise on the fifth edge at the
+earliest, after a clean sweep of four visits, and ``taps_ready`` follows
+one edge later, so the lock search never starts while a tap is still to
+move.
+
+6.2 Control timing at the lane
+------------------------------
+
+The control timing at one ``DELAYF`` is given in the following table as
+the shortest interval that the sequencer produces, in 90 MHz core cycles
+of 11.11 ns. The Lattice data available to the project gives no minimum
+for any of them, so none is compared with a device figure, and no
+silicon run has confirmed them. ``tb_rx_taps`` measures the ``MOVE``
+intervals, the ``LOADN`` low of a lower value and the ``LOADN`` lead at
+the lane copies in every test and fails below 2 cycles. The reversal
+test gave 2 for each. The ``LOADN`` low of a restart follows from the
+sequencer and is not measured.
+
+============================================  ===========  ==========  ===================
+Interval                                      Core cycles  ns          ``DELAYF`` minimum
+============================================  ===========  ==========  ===================
+``LOADN`` low, restart                        4            44.4        Not given
+``LOADN`` low, lower value                    2            22.2        Not given
+``LOADN`` high before ``MOVE`` rises          2            22.2        Not given
+``MOVE`` high                                 2            22.2        Not given
+``MOVE`` low between steps                    2            22.2        Not given
+``DIRECTION`` set-up before a ``MOVE`` edge   Unbounded    Unbounded   Not given
+``DIRECTION`` hold after a ``MOVE`` edge      Unbounded    Unbounded   Not given
+Steps of one lane                             1 per 4      44.4
+============================================  ===========  ==========  ===================
+
+``DIRECTION`` is a constant from configuration, so there is no skew
+between ``MOVE`` and ``DIRECTION``. The margins of ``LOADN`` and
+``MOVE`` are reduced by the routed skew between the ``LOADN`` and
+``MOVE`` nets of a lane, which no run has reported. Every control leaves a flop, so no
+glitch can add a step. The crossing into the cell rests on the
+assumption that a few nanoseconds of each interval suffice.
 
 7 Resets
 ========
@@ -378,8 +471,9 @@ core      sclk      Side hold                           ``u_sclk_reset``, asynch
 core      sclk      Power-on core reset                 ``u_sclk_cold``, asynchronous assert
 core      sclk      Taps settled                        ``u_taps_sync``
 core      sclk      Shot toggle                         ``u_shot_sync``, edge detect in sclk
-core      I/O       STOP, RST, LOADN, MOVE, DIRECTION   Changed only while the path they control is stopped
-                                                        or not in use
+core      I/O       STOP, RST, LOADN, MOVE              Changed only while the path they control is stopped
+                                                        or not in use, except for a ``LANE_DELAY`` write
+                                                        while locked (6.1)
 ========  ========  ==================================  ===================================================
 
 Every Gray bus must have a routed delay from its source flop to
@@ -450,18 +544,70 @@ the core clock edge that presents it. It varies with the phase of the
 core clock to sclk and of the word to the symbol strobe, and with the
 lane offsets of the beam.
 
-``run.sh --quick`` is the CI set: the FIFO test in both simulators, lock,
-slip, gap, order and stall in Verilator, the five planted-error runs,
-and lock in Icarus. The full set runs every test in both simulators. The
-results of the last runs are given in the following table.
+A second testbench, ``tb_rx_taps``, drives the receiver through the
+register file and watches the tap count inside each ``DELAYF`` model. Its
+tests are listed in the following table.
+
+================  ====================================================================
+Test              Checks
+================  ====================================================================
+copy              Every lane copy of ``LOADN`` and ``MOVE`` equals the sequencer output
+                  of the cycle before, the sequencer idles at 0 until the first reload,
+                  no tap moves while ``taps_ready`` is high, ``DIRECTION`` stays low at
+                  every ``DELAYF``, taps 1 to 12 on lanes 0 to 11 after lock
+warm_reset        A later core reset moves no tap (review row X1)
+reversal          With every beam locked, ``LANE_DELAY`` is written twice, and each
+                  write reverses every lane (lanes 0 and 2 down to 0, the other even
+                  lanes down 3, the odd lanes up 2, then all back). Every tap must
+                  equal ``LANE_DELAY`` 10 us after each write, and every beam must be
+                  locked afterwards
+================  ====================================================================
+
+The ``DELAYF`` model takes ``DIRECTION`` either at the ``MOVE`` fall
+before or at the same fall (Primitive Simulation Models, section 6), and
+``run.sh`` passes ``+delayf_direction`` to every receiver run. The full
+set runs every ``tb_rx_side`` test in both simulators under both
+readings. ``run.sh --quick`` is the CI set: the FIFO test in both
+simulators, lock, slip, gap, order and stall in Verilator, the five
+planted-error runs and lock in Icarus, all under the previous-fall
+reading, which is the model's default. Both sets run the ``tb_rx_taps``
+tests, with the reversal test under both readings. ``RX_JOBS`` limits
+the runs in parallel (8 by default) and ``RX_VJOBS`` the Verilator build
+jobs (4).
+
+The reversal test failed on the sequencer before section 6.1, which
+stepped the taps both ways, under the previous-fall reading. Lanes 0, 2,
+4, 6, 8 and 10 ended two taps above their values after the first write
+and lanes 1, 3, 5, 7, 9 and 11 after the second (12 tap errors), and the
+``DIRECTION`` check failed too. Under the same-fall reading only the
+``DIRECTION`` check failed. That run used the sequencer, ``rx_side`` and
+``rx_lane_capture`` of the earlier design with the present testbench and
+models. On the present design the four beams counted 1, 2, 4 and 4 word
+errors over the two writes and lost no lock, under either reading. Every
+``tb_rx_taps`` test also checks that the model is in the reading that
+``+delayf_direction`` asks for. That check failed on a copy of the model
+that ignores ``same``, and the interval check of section 6.2 failed on a
+sequencer that drives ``MOVE`` high for one cycle (``MOVE`` high 1).
+
+The search restart of section 3.3 has no test in this set, because its
+fault needs a long TRAIN period and a search left deep in step 4. It is
+covered by the top-level case ``regs_all``, which failed on beam 1
+without it (1,402 checks passed, 4 failed) and passes with it under both
+readings (1,408 passed, ``+delayf_direction`` given through
+``TB_PLUSARGS``).
+
+The results of the last runs are given in the following table. The
+full set was run with the search restart, under both readings, with
+``RX_JOBS=1``. Every receiver figure was the same under both readings.
 
 =======================  ====================  ====================================
 Measure                  Value                 Note
 =======================  ====================  ====================================
-Full set                 25 passed, 0 failed
-Quick set                13 passed, 0 failed
-Lock from reset          118.5 us              Verilator, includes a full search
-Relock after lane slip   8.0 us                Bound with 5 us shots is 15 us
+Full set                 50 passed, 0 failed   14 min 34 s with ``RX_JOBS=1``
+Quick set                20 passed, 0 failed   2 min 21 s with ``RX_JOBS=2``, before
+                                               the search restart
+Lock from reset          118.3 us              Verilator, includes a full search
+Relock after lane slip   7.8 us                Bound with 5 us shots is 15 us
 Relock after gap         16.5 us
 Clock loss detected      2.03 us
 Word latency             126 to 152 ns         119 to 145 ns before the entry stage
@@ -542,6 +688,8 @@ After                           167.2 MHz     171.4 MHz     154.2 MHz     145.2 
 After, FIFO full registered     203.5 MHz     209.3 MHz     148.7 MHz     148.1 MHz
 Lane copies (0c34e2c)           198.3 MHz     204.3 MHz     140.3 MHz     150.9 MHz
 Held targets (3ec604b)          207.5 MHz     197.3 MHz     149.4 MHz     151.1 MHz
+Rising taps (section 6.1)       193.1 MHz     190.9 MHz     160.6 MHz     157.1 MHz
+Search restart (section 3.3)    192.6 MHz     192.0 MHz     167.6 MHz     156.9 MHz
 ==============================  ============  ============  ============  ============
 
 The row of 0c34e2c is the unit with the delay control registers per lane
@@ -552,6 +700,30 @@ tap ring (section 6). A third seed gave 195.0 MHz for sclk and
 beam 0, because synthesis merged the equal synchronizers of the four
 beams (2.21 ns of routing from column 60 to 23), and seed 3 by six LUT
 levels in the lock search (5.13 ns).
+
+The last row is the sequencer of section 6.1, with the tap compare
+registered one cycle ahead. Before it, the longest core path of the
+whole design on every seed of the release run ran from the tap compare
+into the settled flag. The sequencer's longest path is now 5 LUT levels
+(the ring head increment) against 9 before, counted with ``ltp`` after
+``abc -lut 4`` on the module alone, and the unit's longest core paths
+are the word error count of beam 2 (6.22 ns on seed 1, 6.36 ns on seed
+2, from ``u_error_sync`` through the Gray decode and the saturating
+adder). The sclk logic is unchanged, but it was placed differently, and
+neither seed meets 200 MHz. The paths are in the word check and the
+lock state (``judged`` to ``passed``, 5.18 ns with 3.88 ns of routing, on
+seed 1, and a gearbox ``partial`` to ``drop``, 5.24 ns, on seed 2). The
+earlier design run again on seed 1 gave its 207.5 MHz and 149.4 MHz, so
+the change of figures comes from placement and not from the tools. The
+flat size is 4,681 LUT4 and 4,277 flops against 4,675 and 4,271.
+
+The row of the search restart adds two flops per beam and one term to
+the Try and Seek next-state logic. The longest sclk paths stay outside
+it, from a gearbox ``partial`` bit through the word check's
+``check_own_pass`` into a flop of the word lock (5.19 ns, 3.72 ns of routing,
+seed 1) and from a gearbox symbol to a gearbox ``partial`` bit (5.21 ns,
+seed 2). sclk is 28% above its 150 MHz clock on both seeds, short of the
+third. The flat size is 4,703 LUT4 and 4,282 flops.
 
 The sclk goal of 200 MHz is therefore met by the receiver's own logic but
 not by the unit as it stands. The 150 MHz clock is met on every run.
@@ -654,10 +826,20 @@ The open items are listed in the following table.
 ====================================  =============================================================
 Item                                  State
 ====================================  =============================================================
-sclk timing                           167.2 MHz on seed 1 and 171.4 MHz on seed 2 out of context
-                                      against the 200 MHz unit goal, set by the write enable of
-                                      the shared ``async_fifo`` (section 9.2). 203.5 and 209.3 MHz
-                                      with its full flag registered. The 150 MHz clock is met
+sclk timing                           192.6 MHz on seed 1 and 192.0 MHz on seed 2 out of context
+                                      against the 200 MHz unit goal, set by the gearbox, the word
+                                      check and the lock state as placed (section 9.2). The
+                                      150 MHz clock is met
+Hold of a wrong triple under TRAIN    A search from the last good slips can still meet a triple
+                                      that reads TRAIN as a repeated MARKER or TAG and holds its Try
+                                      for 5 shot ticks (section 3.3). No run has shown it at
+                                      power-on or after a side restart. The search restart has no
+                                      test in this set and is covered by top-level case
+                                      ``regs_all``
+``DELAYF`` control timing             No device minimum for the ``LOADN`` and ``MOVE`` intervals
+                                      or the routed skew between them (section 6.2). Which
+                                      ``DIRECTION`` reading the silicon follows is not known, and
+                                      the taps only rise so that it does not matter
 Size                                  4,597 LUT4 per side against 3,200 in the unit budget
 Seeds                                 Only seeds 1 and 2 were run
 Edge clock timing                     Not in the out-of-context run, and given no figure of its

@@ -787,12 +787,13 @@ reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back    
 ``drift``         Link clocks at +100 and -100 ppm lose no word                   none
 ``wrap``          Shot number 4095 to 0 inside a sum                              R6
 ``min_s``         ``SHOTS_PER_SUM`` written as 5 is used as 12                    R7
-``regs_all``      Every register read after reset, every writable field written   none
+``regs_all``      Every register read after reset, every writable field written   F5, F7
                   with all ones, all zeros and alternating bits and read back,
                   the stored-value rules, writes to read-only and unmapped
                   addresses ignored, 0xDEADBEEF from unmapped and unaligned
                   reads, then a core reset restores every default but
-                  ``LANE_DELAY`` (section 2.3)
+                  ``LANE_DELAY`` (section 2.3). Every beam must open its
+                  first sum at shot 3 after the ``LANE_DELAY`` writes
 ``science_tags``  Tag packets of six beams in both modes compared word for        none
                   word, tags on and beside both band edges, ``BAND_ENABLE``
                   written between two openings

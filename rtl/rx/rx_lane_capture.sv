@@ -12,7 +12,6 @@ module rx_lane_capture (
     input  logic       iddr_rst,
     input  logic       delay_loadn,
     input  logic       delay_move,
-    input  logic       delay_direction,
     output logic [3:0] bits
 );
 
@@ -22,6 +21,8 @@ module rx_lane_capture (
     logic q2;
     logic q3;
 
+    // DIRECTION is tied low, because the sense of the step after a change
+    // of DIRECTION is not known. A lower setting is reached through LOADN.
     DELAYF #(
         .DEL_MODE  ("USER_DEFINED"),
         .DEL_VALUE (0)
@@ -29,7 +30,7 @@ module rx_lane_capture (
         .A         (data_pin),
         .LOADN     (delay_loadn),
         .MOVE      (delay_move),
-        .DIRECTION (delay_direction),
+        .DIRECTION (1'b0),
         .Z         (delayed),
         .CFLAG     ()
     );

@@ -76,7 +76,6 @@ module rx_side #(
     logic       taps_ready;
     logic [11:0] delay_loadn;
     logic [11:0] delay_move;
-    logic [11:0] delay_direction;
 
     assign restart_request = side_reset_req | watch_restart | fail_restart;
 
@@ -126,7 +125,6 @@ module rx_side #(
         .target    (lane_delay),
         .loadn     (delay_loadn),
         .move      (delay_move),
-        .direction (delay_direction),
         .settled   (taps_settled)
     );
 
@@ -269,21 +267,19 @@ module rx_side #(
     for (genvar n = 0; n < 12; n++) begin : g_lane
         (* copy_per_unit *) logic lane_loadn;
         logic                     lane_move;
-        logic                     lane_direction;
 
         // Tap controls are registered again beside the lane, so that the
-        // sequencer can be placed away from the pads. Every control moves
+        // sequencer can be placed away from the pads. Both controls move
         // by the same cycle, and taps_settled trails the last MOVE by more.
-        // LOADN is equal on every lane and is kept per lane against merging.
+        // LOADN is equal on every lane after a restart and is kept per lane
+        // against merging.
         always_ff @(posedge core_clk or posedge cold_rst) begin
             if (cold_rst) begin
-                lane_loadn     <= 1'b0;
-                lane_move      <= 1'b0;
-                lane_direction <= 1'b0;
+                lane_loadn <= 1'b0;
+                lane_move  <= 1'b0;
             end else begin
-                lane_loadn     <= delay_loadn[n];
-                lane_move      <= delay_move[n];
-                lane_direction <= delay_direction[n];
+                lane_loadn <= delay_loadn[n];
+                lane_move  <= delay_move[n];
             end
         end
 
@@ -294,7 +290,6 @@ module rx_side #(
             .iddr_rst        (iddr_rst),
             .delay_loadn     (lane_loadn),
             .delay_move      (lane_move),
-            .delay_direction (lane_direction),
             .bits            (lane_bits[n])
         );
 

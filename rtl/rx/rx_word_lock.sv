@@ -281,10 +281,13 @@ module rx_word_lock (
     logic drop;
     logic forward;
     logic searching;
+    logic restart;
+    logic restart_due;
+    logic enable_last;
 
     assign timeout      = tick & tick_last;
-    assign try_fail     = in_try & (word_try_fail | timeout);
-    assign try_done     = in_try & word_try_count & pass_last;
+    assign try_fail     = in_try & ~restart_due & (word_try_fail | timeout);
+    assign try_done     = in_try & ~restart_due & word_try_count & pass_last;
     assign confirm_fail = in_confirm & (word_any_fail | timeout);
     assign searching    = (in_try & word_try_ok) | (in_confirm & word_conf_ok);
 
@@ -302,8 +305,31 @@ module rx_word_lock (
     assign drop     = in_locked & ((word_fail & (fail_run == 2'(FAILS_TO_DROP - 1))) | timeout);
     assign forward  = lock_now | (in_locked & word_forward);
 
-    assign search_start = (in_idle & search_enable) | drop;
+    assign search_start = (in_idle & search_enable) | drop | restart;
     assign search_next  = try_fail | confirm_fail;
+
+    // ------------------------------------------------------------------------
+    // Search restart after the taps move
+    // ------------------------------------------------------------------------
+
+    // A LANE_DELAY write drops search_enable until the taps settle. A beam
+    // still searching when it rises again starts over from the last good
+    // alignment, because the place the search reached while the taps moved
+    // means nothing. Left to go on from there, it can meet wrong triples
+    // that read TRAIN as a repeated MARKER or TAG, and each of those holds
+    // the try until the timeout of 4 to 5 shot periods. A restart seen in
+    // seek waits for the try of that candidate.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            enable_last <= 1'b0;
+            restart_due <= 1'b0;
+        end else begin
+            enable_last <= search_enable;
+            restart_due <= (search_enable & ~enable_last & (in_seek | in_try)) | (restart_due & in_seek);
+        end
+    end
+
+    assign restart = in_try & restart_due;
 
     // ------------------------------------------------------------------------
     // Preferred skew combination
@@ -386,8 +412,8 @@ module rx_word_lock (
             in_locked     <= 1'b0;
         end else begin
             in_idle    <= in_idle & ~search_enable;
-            in_seek    <= (in_seek & ~apply) | (in_idle & search_enable) | try_fail | confirm_fail | drop;
-            in_try     <= apply | (in_try & ~try_fail & ~try_done);
+            in_seek    <= (in_seek & ~apply) | (in_idle & search_enable) | try_fail | confirm_fail | drop | restart;
+            in_try     <= apply | (in_try & ~try_fail & ~try_done & ~restart);
             in_confirm <= try_done | (in_confirm & ~confirm_fail & ~lock_now);
             in_locked  <= lock_now | (in_locked & ~drop);
         end

@@ -9,12 +9,17 @@ build=${RX_BUILD:-$root/build/rx}/tests
 mkdir -p "$build"
 cd "$root"
 
-# The quick set keeps lock, slip, gap, stall, the FIFO and the tap copies for CI
+# The quick set keeps lock, slip, gap, stall, the FIFO and the tap tests for
+# CI, with the DELAYF model taking DIRECTION at the previous MOVE fall. The
+# full set runs the receiver tests under both readings of the cell, and the
+# tap reversal test runs under both in either set.
 tests="lock slip idle gap loss side_reset core_reset order stall"
 icarus_tests=$tests
+readings="previous same"
 if [ "${1:-}" = "--quick" ]; then
     tests="lock slip gap order stall"
     icarus_tests="lock"
+    readings="previous"
 elif [ -n "${1:-}" ]; then
     echo "usage: run.sh [--quick]" >&2
     exit 2
@@ -71,7 +76,7 @@ judge() {
 # ============================================================================
 
 rm -f "$build"/*.log "$build"/*.vvp
-vflags="--binary --timing -j 4 --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style"
+vflags="--binary --timing -j ${RX_VJOBS:-4} --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style"
 
 iverilog -g2012 -o "$build/fifo.vvp" -s tb_async_fifo $common $ram \
     tests/rx/tb_async_fifo.sv > "$build/fifo_iverilog.log" 2>&1 || echo "iverilog fifo build failed"
@@ -92,30 +97,45 @@ verilator $vflags --top-module tb_rx_taps -Mdir "$build/vl_taps" $common $rx $ra
 limit=1200
 simulator="$build/vl_rx/Vtb_rx_side"
 
-timeout $limit vvp -n "$build/fifo.vvp" > "$build/fifo_iv.log" 2>&1 &
-timeout $limit vvp -n "$build/fifo.vvp" +break_check > "$build/fifo_iv_break.log" 2>&1 &
-timeout $limit "$build/vl_fifo/Vtb_async_fifo" > "$build/fifo_vl.log" 2>&1 &
+# Runs go into the background, at most RX_JOBS at a time
+jobs_limit=${RX_JOBS:-8}
+launch() {
+    local log=$1
+    shift
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs_limit" ]; do
+        wait -n
+    done
+    timeout $limit "$@" > "$log" 2>&1 &
+}
 
-for test in $tests; do
-    timeout $limit "$simulator" +test=$test > "$build/rx_vl_$test.log" 2>&1 &
-done
-timeout $limit "$simulator" +test=lock +break_check > "$build/rx_vl_break.log" 2>&1 &
-timeout $limit "$simulator" +test=order +break_order > "$build/rx_vl_order_break.log" 2>&1 &
-timeout $limit "$simulator" +test=stall +break_stall > "$build/rx_vl_stall_break.log" 2>&1 &
-timeout $limit "$simulator" +test=lock +break_latency > "$build/rx_vl_latency_break.log" 2>&1 &
+launch "$build/fifo_iv.log"       vvp -n "$build/fifo.vvp"
+launch "$build/fifo_iv_break.log" vvp -n "$build/fifo.vvp" +break_check
+launch "$build/fifo_vl.log"       "$build/vl_fifo/Vtb_async_fifo"
 
-for test in $icarus_tests; do
-    timeout $limit vvp -n "$build/rx.vvp" +test=$test > "$build/rx_iv_$test.log" 2>&1 &
+for reading in $readings; do
+    for test in $tests; do
+        launch "$build/rx_vl_${test}_$reading.log" "$simulator" +test=$test +delayf_direction=$reading
+    done
+    for test in $icarus_tests; do
+        launch "$build/rx_iv_${test}_$reading.log" vvp -n "$build/rx.vvp" +test=$test +delayf_direction=$reading
+    done
 done
+launch "$build/rx_vl_break.log"         "$simulator" +test=lock +break_check
+launch "$build/rx_vl_order_break.log"   "$simulator" +test=order +break_order
+launch "$build/rx_vl_stall_break.log"   "$simulator" +test=stall +break_stall
+launch "$build/rx_vl_latency_break.log" "$simulator" +test=lock +break_latency
 
 # Lane delay controls with the register file, in both sets
 taps="$build/vl_taps/Vtb_rx_taps"
-timeout $limit "$taps" +test=copy > "$build/taps_copy.log" 2>&1 &
-timeout $limit "$taps" +test=copy +break_copy > "$build/taps_copy_break.log" 2>&1 &
-timeout $limit "$taps" +test=copy +break_idle > "$build/taps_idle_break.log" 2>&1 &
-timeout $limit "$taps" +test=copy +break_ready > "$build/taps_ready_break.log" 2>&1 &
+launch "$build/taps_copy.log"        "$taps" +test=copy
+launch "$build/taps_copy_break.log"  "$taps" +test=copy +break_copy
+launch "$build/taps_idle_break.log"  "$taps" +test=copy +break_idle
+launch "$build/taps_ready_break.log" "$taps" +test=copy +break_ready
 # A later core reset must keep the taps (review row X1)
-timeout $limit "$taps" +test=warm_reset > "$build/taps_warm_reset.log" 2>&1 &
+launch "$build/taps_warm_reset.log"  "$taps" +test=warm_reset
+for reading in previous same; do
+    launch "$build/taps_reversal_$reading.log" "$taps" +test=reversal +delayf_direction=$reading
+done
 wait
 
 # ============================================================================
@@ -125,21 +145,28 @@ wait
 judge "fifo icarus"                 "$build/fifo_iv.log"       pass
 judge "fifo icarus broken check"    "$build/fifo_iv_break.log" fail
 judge "fifo verilator"              "$build/fifo_vl.log"       pass
-for test in $tests; do
-    judge "rx_side $test verilator" "$build/rx_vl_$test.log"   pass
+for reading in $readings; do
+    for test in $tests; do
+        judge "rx_side $test verilator, $reading" "$build/rx_vl_${test}_$reading.log" pass
+    done
 done
 judge "rx_side verilator broken check"         "$build/rx_vl_break.log"         fail
 judge "rx_side order verilator broken check"   "$build/rx_vl_order_break.log"   fail
 judge "rx_side stall verilator broken check"   "$build/rx_vl_stall_break.log"   fail
 judge "rx_side latency verilator broken check" "$build/rx_vl_latency_break.log" fail
-for test in $icarus_tests; do
-    judge "rx_side $test icarus"    "$build/rx_iv_$test.log"   pass
+for reading in $readings; do
+    for test in $icarus_tests; do
+        judge "rx_side $test icarus, $reading" "$build/rx_iv_${test}_$reading.log" pass
+    done
 done
 judge "taps copy verilator"                    "$build/taps_copy.log"        pass
 judge "taps copy verilator broken check"       "$build/taps_copy_break.log"  fail
 judge "taps idle verilator broken check"       "$build/taps_idle_break.log"  fail
 judge "taps ready verilator broken check"      "$build/taps_ready_break.log" fail
 judge "taps warm_reset verilator"              "$build/taps_warm_reset.log"  pass
+for reading in previous same; do
+    judge "taps reversal verilator, $reading"  "$build/taps_reversal_$reading.log" pass
+done
 
 echo "$passed passed, $failed failed"
 for label in "${missed[@]}"; do

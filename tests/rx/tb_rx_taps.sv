@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tb_rx_taps.sv : lane delay controls across core resets
+// tb_rx_taps.sv : lane delay controls, reversals and core resets
 // ----------------------------------------------------------------------------
 `timescale 1ps/1ps
 
@@ -228,40 +228,45 @@ module tb_rx_taps;
             $display("%0t ERROR %s", $time, text);
     endtask
 
-    // Sequencer outputs and the lane copies of LOADN, MOVE and DIRECTION
-    logic [11:0] sequencer_loadn, sequencer_move, sequencer_direction;
-    logic [11:0] lane_loadn, lane_move, lane_direction;
+    // Sequencer outputs, the lane copies of LOADN and MOVE, and DIRECTION
+    // at each DELAYF
+    logic [11:0] sequencer_loadn, sequencer_move;
+    logic [11:0] lane_loadn, lane_move, cell_direction;
 
-    assign sequencer_loadn     = dut.delay_loadn;
-    assign sequencer_move      = dut.delay_move;
-    assign sequencer_direction = dut.delay_direction;
+    assign sequencer_loadn = dut.delay_loadn;
+    assign sequencer_move  = dut.delay_move;
 
     for (genvar n = 0; n < 12; n++) begin : g_probe
         assign lane_loadn[n]     = dut.g_lane[n].lane_loadn;
         assign lane_move[n]      = dut.g_lane[n].lane_move;
-        assign lane_direction[n] = dut.g_lane[n].lane_direction;
+        assign cell_direction[n] = dut.g_lane[n].u_capture.u_delay.DIRECTION;
         assign taps_seen[n]      = dut.g_lane[n].u_capture.u_delay.taps;
     end
 
     // Every lane copy equals the sequencer output of the cycle before. With
     // +break_copy the expected MOVE of lane 4 is inverted once it has first
     // risen, so the check must fail.
-    logic [35:0] expected_copy;
-    bit          planted = 1'b0;
+    logic [23:0] expected_copy;
+    bit          planted          = 1'b0;
+    bit          direction_raised = 1'b0;
 
     always @(posedge core_clk) begin
-        logic [35:0] copy_now;
-        copy_now = {lane_loadn, lane_move, lane_direction};
+        logic [23:0] copy_now;
+        copy_now = {lane_loadn, lane_move};
         if (copy_armed) begin
-            if (break_copy && !planted && expected_copy[16]) begin
-                expected_copy[16] = ~expected_copy[16];
+            if (break_copy && !planted && expected_copy[4]) begin
+                expected_copy[4] = ~expected_copy[4];
                 planted = 1'b1;
             end
             copy_checks++;
             if (copy_now !== expected_copy)
                 fail($sformatf("lane copies %h, sequencer gave %h one cycle before", copy_now, expected_copy));
+            if (cell_direction !== 12'd0 && !direction_raised) begin
+                direction_raised = 1'b1;
+                fail($sformatf("DELAYF DIRECTION %h, the taps must only rise", cell_direction));
+            end
         end
-        expected_copy = {sequencer_loadn, sequencer_move, sequencer_direction};
+        expected_copy = {sequencer_loadn, sequencer_move};
     end
 
     // From the cold reset release to the first reload every sequencer output
@@ -275,10 +280,68 @@ module tb_rx_taps;
             before_reload = 1'b0;
         if (before_reload && copy_armed) begin
             idle_checks++;
-            if ({sequencer_loadn, sequencer_move, sequencer_direction} !== {35'd0, break_idle} << 24)
+            if ({sequencer_loadn, sequencer_move} !== {23'd0, break_idle} << 12)
                 fail("sequencer output left its reset value before the first reload");
         end
     end
+
+    // Shortest control intervals at the lane copies, in core cycles: MOVE
+    // high, MOVE low between pulses, LOADN low and LOADN high before MOVE
+    // rises. Each must be at least 2 (Tag Link Receiver, section 6.2).
+    localparam int SHORTEST_CYCLES = 2;
+
+    int move_high_min  = 1 << 30;
+    int move_low_min   = 1 << 30;
+    int loadn_low_min  = 1 << 30;
+    int loadn_lead_min = 1 << 30;
+    int move_run   [12];
+    int loadn_run  [12];
+    bit move_seen  [12];
+    bit loadn_seen [12];
+    logic [11:0] move_before, loadn_before;
+
+    always @(posedge core_clk) begin
+        if (copy_armed) begin
+            for (int n = 0; n < 12; n++) begin
+                if (lane_move[n] !== move_before[n]) begin
+                    if (move_before[n] === 1'b1)
+                        move_high_min = (move_run[n] < move_high_min) ? move_run[n] : move_high_min;
+                    else if (move_seen[n])
+                        move_low_min = (move_run[n] < move_low_min) ? move_run[n] : move_low_min;
+                    if (lane_move[n] === 1'b1) begin
+                        move_seen[n] = 1'b1;
+                        if (loadn_seen[n] && lane_loadn[n] === 1'b1)
+                            loadn_lead_min = (loadn_run[n] < loadn_lead_min) ? loadn_run[n] : loadn_lead_min;
+                    end
+                    move_run[n] = 0;
+                end
+                if (lane_loadn[n] !== loadn_before[n]) begin
+                    if (loadn_before[n] === 1'b0 && loadn_seen[n])
+                        loadn_low_min = (loadn_run[n] < loadn_low_min) ? loadn_run[n] : loadn_low_min;
+                    if (lane_loadn[n] === 1'b1)
+                        loadn_seen[n] = 1'b1;
+                    loadn_run[n] = 0;
+                end
+                move_run[n]++;
+                loadn_run[n]++;
+            end
+        end
+        move_before  = lane_move;
+        loadn_before = lane_loadn;
+    end
+
+    function automatic string cycles_text(input int cycles);
+        return (cycles == 1 << 30) ? "none" : $sformatf("%0d", cycles);
+    endfunction
+
+    task automatic check_intervals;
+        $display("shortest at the lanes, core cycles: MOVE high %0s, MOVE low %0s, LOADN low %0s, LOADN high before MOVE rises %0s",
+                 cycles_text(move_high_min), cycles_text(move_low_min), cycles_text(loadn_low_min),
+                 cycles_text(loadn_lead_min));
+        if (move_high_min < SHORTEST_CYCLES || move_low_min < SHORTEST_CYCLES ||
+            loadn_low_min < SHORTEST_CYCLES || loadn_lead_min < SHORTEST_CYCLES)
+            fail("a LOADN or MOVE interval at a lane is shorter than 2 core cycles");
+    endtask
 
     // Tap moves per lane. taps_ready comes from the sequencer, a cycle
     // ahead of the lane copies, so no tap may move while it is high. With
@@ -319,10 +382,22 @@ module tb_rx_taps;
         wr_en   = 1'b0;
     endtask
 
-    // Tap of lane n as written to LANE_DELAY
+    // Tap of lane n as written to LANE_DELAY. Round 1 lowers the even lanes
+    // by 3 (lanes 0 and 2 to 0) and raises the odd lanes by 2, and round 2
+    // returns every lane, so each lane reverses twice.
+    int goal_round = 0;
+
     function automatic int tap_goal(input int n);
-        return 1 + n;
+        if (goal_round != 1)
+            return 1 + n;
+        return (n % 2 == 0) ? ((n >= 3) ? n - 2 : 0) : n + 3;
     endfunction
+
+    task automatic write_goals;
+        for (int b = 0; b < 4; b++)
+            write_register(16'h0108 + 16'(32 * b),
+                           {9'd0, 7'(tap_goal(3 * b + 2)), 1'b0, 7'(tap_goal(3 * b + 1)), 1'b0, 7'(tap_goal(3 * b))});
+    endtask
 
     task automatic check_taps(input string label);
         for (int n = 0; n < 12; n++)
@@ -352,9 +427,7 @@ module tb_rx_taps;
         copy_armed = 1'b1;
 
         write_register(16'h000C, 32'(SHOT_CYCLES));
-        for (int b = 0; b < 4; b++)
-            write_register(16'h0108 + 16'(32 * b),
-                           {9'd0, 7'(tap_goal(3 * b + 2)), 1'b0, 7'(tap_goal(3 * b + 1)), 1'b0, 7'(tap_goal(3 * b))});
+        write_goals();
 
         start = $time;
         while (beam_locked != 4'b1111 && $time - start < 400_000_000)
@@ -392,6 +465,48 @@ module tb_rx_taps;
             fail($sformatf("warm reset: beams locked %b 20 us after the reset", beam_locked));
     endtask
 
+    // LANE_DELAY rewritten twice while locked, each write reversing every
+    // lane. Each lane must reach its value under either DIRECTION reading of
+    // the DELAYF model, and every beam must be locked again afterwards.
+    task automatic test_reversal;
+        int errors_before [4];
+        int losses_before [4];
+        start_up();
+        for (int b = 0; b < 4; b++) begin
+            errors_before[b] = word_errors[b];
+            losses_before[b] = lock_losses[b];
+        end
+
+        for (int round = 1; round <= 2; round++) begin
+            time start;
+            goal_round = round;
+            write_goals();
+            wait_us(10.0);
+            check_taps($sformatf("reversal %0d", round));
+            start = $time;
+            while (beam_locked != 4'b1111 && $time - start < 400_000_000)
+                @(posedge core_clk);
+            if (beam_locked != 4'b1111)
+                fail($sformatf("reversal %0d: beams locked %b 400 us after the taps settled", round, beam_locked));
+            wait_us(20.0);
+        end
+
+        for (int b = 0; b < 4; b++)
+            $display("reversal: beam %0d counted %0d word errors and %0d lock losses", b,
+                     word_errors[b] - errors_before[b], lock_losses[b] - losses_before[b]);
+    endtask
+
+    // The DELAYF reading in use, from +delayf_direction
+    task automatic report_reading;
+        string choice;
+        bit    previous_expected;
+        previous_expected = !($value$plusargs("delayf_direction=%s", choice) && choice == "same");
+        #1;
+        if (dut.g_lane[0].u_capture.u_delay.previous_move !== previous_expected)
+            fail("DELAYF model is not in the DIRECTION reading asked for");
+        $display("DELAYF takes DIRECTION at the %0s MOVE fall", previous_expected ? "previous" : "same");
+    endtask
+
     initial begin
         break_copy  = $test$plusargs("break_copy");
         break_idle  = $test$plusargs("break_idle");
@@ -399,8 +514,11 @@ module tb_rx_taps;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "copy";
 
+        report_reading();
         if (test_name == "copy")
             start_up();
+        else if (test_name == "reversal")
+            test_reversal();
         else if (test_name == "warm_reset")
             test_warm_reset();
         else
@@ -408,6 +526,7 @@ module tb_rx_taps;
 
         if (copy_checks < 1000)
             fail($sformatf("only %0d cycles of lane copies checked", copy_checks));
+        check_intervals();
         $display("lane copies checked in %0d cycles, %0d of them before the first reload",
                  copy_checks, idle_checks);
         if (errors == 0)

@@ -76,14 +76,15 @@ the terrain prior, the link fault mark of tag packets, register frames
 acted on in arrival order with `PAYLOAD_DONE`, the DHB launch phase held
 through a core reset, the default `BAND_HALF` of 2,830 derived with the
 signal in the band, the histogram port collision monitor and the
-register check case `regs_all`. The four seeds of run 16
-(`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
-bf0844c, which differs from the tree in the lane delay sequencer (taken
-out again, known issue 4) and in flag 12's prior table (now a
-distributed RAM, known issue 2). Run 17
+register check case `regs_all`, the rising lane delay sequencer and the
+restart of a beam's lock search when its taps settle. The four seeds of
+run 16 (`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
+bf0844c, which differs from the tree in the search restart and in flag
+12's prior table (now a distributed RAM, known issue 2). Run 17
 (`runs/2026-12-23-pnr-run17-four-seeds.md`) routed commit 704ff25, which
-differs from the tree in the prior table and in the cost changes of the
-filter unit (known issue 2). Each figure below names its run; "release
+differs from the tree in the lane delay sequencer (stepping both ways),
+the search restart, the prior table and the cost changes of the filter
+unit (known issue 2). Each figure below names its run; "release
 1.0" means the release run of f7b56eb, which the later changes have not
 repeated.
 
@@ -104,9 +105,9 @@ repeated.
 | DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | default set, back-end bench of this tree |
 | Science rate with surface returns (review row T1) | `BAND_HALF` 2,830 derived to 119.31 Mb/s on the three-layer scene with three-surface records, 3.6 standard deviations of a 100 ms mean under 120 Mb/s; two-sum runs at the earlier 2,840: empty 112.71, flat 114.72, canopy 117.24, layers 119.85 Mb/s, every tag packet and record equal to the model | `runs/2026-12-23-science-rate-returns.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
-| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught; every register check passes, while the case fails on the sums that follow (known issue 4) | `runs/2026-12-23-register-coverage.md` |
-| Top-level testbench against the model | 43 of the 44 cases of the default set of bf0844c passed; the 44th, `regs_all`, fails (known issue 4) and is now a long case | default set run of bf0844c |
-| Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 73 of 73 | runs of this tree |
+| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught; the case passes under both `DELAYF` readings, 1,408 checks each, after failing on beam 1's first sum (1,402 passed, 4 failed) without the search restart | `runs/2026-12-23-register-coverage.md`, `runs/2026-12-23-regs-all-late-sum.md` |
+| Top-level testbench against the model | 43 of the 44 cases of the default set of bf0844c passed; the 44th, `regs_all`, failed and became a long case. On this tree the eight default cases that touch lane delays or resets (`first_left`, `first_right`, `reset_core`, `reset_left`, `reset_right`, `slip`, `drift`, `reset_core_phase`) pass under both `DELAYF` readings; the rest of the default set was not run | default set run of bf0844c, runs of this tree |
+| Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 75 of 75, receiver full set 50 of 50 under both `DELAYF` readings | runs of this tree, `runs/2026-12-23-regs-all-late-sum.md` |
 | Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
 | Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
 | CI | `.ci/run` passes from a fresh clone with an empty HOME, over its 20-minute aim (known issue 15) | CI runs of 9ed6ab7 and e7d4bf9 |
@@ -142,23 +143,26 @@ Each open item is listed once, with its reason.
    91.66 MHz) and no hold violation. Seeds 2 to 4 were not run. The
    whole design in run 16 was 53,177 LUT4 against the 49,500 estimate,
    and 51,069 on seed 1 of 6a161a9.
-3. The receiver alone meets its 200 MHz sclk goal on one seed of two
-   (207.5 and 197.3 MHz, Tag Link Receiver, section 9.2). In run 16 sclk
-   met at 174.8 to 206.7 MHz against 150.
-4. The lane delay controls come from core flops. Lattice's simulation
-   model of `DELAYF` is read to take `DIRECTION` from the previous `MOVE`
-   fall, while the project model and the sequencer take it at the same
-   edge; if the silicon does so, the first step after a `LANE_DELAY`
-   write that reverses direction goes the wrong way. A sequencer whose
-   taps only rise passed the receiver set under both readings, and run 16
-   was routed with it. With it the case `regs_all` failed (left beams 0
-   to 2 opened their first sum one sum late, after the register check's
-   `LANE_DELAY` writes and core reset), so it was taken out (review row
-   F5). With the stepping sequencer of release 1.0 the same case then
-   failed on beam 1 alone (1,402 passed, 4 failed), after passing on a
-   copy with the two-reading `DELAYF` model. The late first sum is
-   therefore open and not traced to either sequencer, and `regs_all`
-   stays in as a failing long case, out of the default set.
+3. The receiver alone misses its 200 MHz sclk goal, a third above its
+   150 MHz clock, on both seeds run (192.6 and 192.0 MHz with the search
+   restart, 193.1 and 190.9 MHz with the rising sequencer before it, Tag
+   Link Receiver, section 9.2). Its core clock gives 156.9 MHz or more
+   against 120. In run 16 sclk met at 174.8 to 206.7 MHz against 150.
+4. The lane delay taps only rise, and a lower `LANE_DELAY` is reached
+   by a `LOADN` reload and a climb from tap 0 (review row F5), so the
+   design is right whether `DELAYF` takes `DIRECTION` at the same `MOVE`
+   fall or at the one before. The sequencer gives 22.2 ns (2 core
+   cycles) at the shortest for `MOVE` high, `MOVE` low and `LOADN` low,
+   and `DIRECTION` never changes. No Lattice figure was found to compare
+   these with (Clock and Reset Plan, section 5.1). The late first sum of
+   `regs_all` was a lock search fault and is fixed: a beam still
+   searching when its side's taps settle now starts its search over
+   (Tag Link Receiver, section 3.3). A search that starts at the last
+   good slips can still meet a wrong triple that holds a try under
+   TRAIN for 4 to 5 shot periods before it reaches the true one. No run
+   has shown that at power-on or after a side restart. At the default
+   `SHOT_PERIOD` (50 us) the 1 ms TRAIN period covers four such
+   triples. `regs_all` is a long case and is not in CI.
 5. Release 1.1 has not been made. The 100 ms rate runs on the empty and
    the three-layer scene (review row T1), the gate-level case, coverage,
    the long cases and the unit benches at full length were not run on
