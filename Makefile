@@ -29,7 +29,11 @@ export CCACHE_BASEDIR := $(CURDIR)
 # ============================================================================
 # CI set
 # ============================================================================
-ci: planted tb synth lint flow-tests constraints model-tests unit-tests pack cdc
+# The CI set is CPU-bound, so make starts the longest recipes first: the
+# top-level cases, the planted faults, the Icarus benches, synthesis and the
+# serial primitive benches. The short checks then fill the idle cores.
+ci: tb planted unit-hist unit-science synth unit-prims unit-backend unit-flash unit-hk \
+    unit-rx unit-filter unit-track lint flow-tests constraints model-tests pack cdc
 
 lint:
 	@mkdir -p build/lint
@@ -117,11 +121,13 @@ unit-full:
 	bash tests/hk/run.sh
 	bash tests/flash/run.sh
 
+PLANTED_JOBS ?= 8
+
 planted:
 	$(PYTHON) scripts/check_flow.py
 	$(PYTHON) tests/planted/test_check_flow.py
 	$(PYTHON) tests/planted/test_plant_bugs.py
-	$(PYTHON) scripts/plant_bugs.py run
+	$(PYTHON) scripts/plant_bugs.py run --jobs $(PLANTED_JOBS)
 
 # ============================================================================
 # Implementation

@@ -62,7 +62,7 @@ step acceptance               make acceptance ACCEPTANCE_JOBS=3 &
   step synth make synth
   step seeds make seeds &
   step gate make gate &
-  step ci make -j4 --output-sync=target ci
+  step ci bash -c 'source scripts/ci_jobs.sh && make -j"$CI_MAKE_JOBS" --output-sync=target ci'
   wait
   step bitstream make bitstream
   step tb-all env TB_JOBS=4 make tb-all &

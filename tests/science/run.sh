@@ -13,15 +13,17 @@ rtl="$root/rtl/backend/sync_fifo.sv $root/rtl/science/band_select.sv $root/rtl/s
 prims="$root/sim/prims/pdpw16kd.sv $root/sim/prims/dp16kd.sv"
 cases=${CASES:-"edges boundaries background burst random settings stall reset fault"}
 jobs_max=${BAND_JOBS:-2}
-launched=0
 passed=0
 failed=0
 mkdir -p "$out"
 
-# pace: wait for the running simulations after every jobs_max launches
-pace() {
-    launched=$((launched + 1))
-    [ $((launched % jobs_max)) -ne 0 ] || wait
+# throttle: wait while BAND_JOBS simulations run, so that the next starts as
+# soon as one ends. The job list goes through a file, because a command
+# substitution runs in a subshell, which has no jobs in dash.
+throttle() {
+    while jobs > "$out/jobs.txt" && [ "$(grep -c Running "$out/jobs.txt")" -ge "$jobs_max" ]; do
+        sleep 1
+    done
 }
 
 result() {
@@ -68,8 +70,8 @@ compiled=$?
 for name in $cases; do
     rm -f "$out/$name.status" "$out/$name.check"
     if [ $compiled -eq 0 ]; then
+        throttle
         run_case "$name" "$out" "$out/tb.vvp" &
-        pace
     fi
 done
 
@@ -90,6 +92,7 @@ loss_close_unmarked|band_select.sv|fault|(a_close && !a_open)|1'b0"
 while IFS='|' read -r mutant file name original planted; do
     mkdir -p "$out/mutant_$mutant"
     rm -f "$out/mutant_$mutant/$name.status"
+    throttle
     (
         sources=""
         for source in $rtl; do
@@ -114,7 +117,6 @@ PY
             echo 2 > "$out/mutant_$mutant/$name.status"
         fi
     ) &
-    pace
 done <<EOF
 $mutants
 EOF

@@ -128,10 +128,16 @@ objdir=$BUILD/obj_$TOP_SOURCE
 [ $COVERAGE = 1 ] && objdir+=_cov
 [ -n "$MUTANT" ] && objdir+=_$MUTANT
 
-# The flat netlist is built at -O1 to keep its C++ compile short
-optimize=-O2
+# A case runs about 9% faster at -O3 than at -O2, which repays the extra
+# CPU minute and a half of the build within the CI set. The flat netlist is
+# built at -O1 to keep its C++ compile short.
+optimize=${TB_OPTIMIZE:--O3}
 [ $TOP_SOURCE = gate ] && optimize=-O1
-flags=(--binary --timing -j "${TB_VJOBS:-0}" --top-module tb_top -Irtl/common
+
+# The build is run outside the parent make's jobserver. Under the CI make
+# Verilator passed no job count to its own make, which then took one file
+# at a time from the jobserver that the other recipes held.
+flags=(--binary --timing -j "${TB_VJOBS:-$(nproc)}" --top-module tb_top -Irtl/common
        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
        --x-assign unique --x-initial unique
        -MAKEFLAGS "OPT_FAST=$optimize" -CFLAGS "$optimize"
@@ -154,7 +160,8 @@ stamp="$objdir/inputs.sha256"
 if [ ! -x "$binary" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
   echo "building $binary"
   rm -f "$stamp"
-  if ! verilator "${flags[@]}" "${sources[@]}" > "$BUILD/build_$TOP_SOURCE.log" 2>&1; then
+  if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator "${flags[@]}" "${sources[@]}" \
+         > "$BUILD/build_$TOP_SOURCE.log" 2>&1; then
     grep -E "%Error" "$BUILD/build_$TOP_SOURCE.log" | head -20
     echo "build failed, see $BUILD/build_$TOP_SOURCE.log"
     echo "0 passed, ${#cases[@]} failed"

@@ -33,7 +33,10 @@ The specification is in `doc/`, written as a datasheet.
 
 CI runs `.ci/run`, which installs what the tests use and then runs
 
-    make -j4 --output-sync=target ci
+    make -j6 --output-sync=target ci
+
+with the job caps of `scripts/ci_jobs.sh` for the top-level cases, the
+histogram, science and back-end benches and the planted-bug runs.
 
 The `ci` target runs the flow-script tests, Verilator lint, the constraint
 check and pin-test pack, the model's unit tests, the unit testbenches,
@@ -110,7 +113,7 @@ repeated.
 | Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 75 of 75, receiver full set 50 of 50 under both `DELAYF` readings | runs of this tree, `runs/2026-12-23-regs-all-late-sum.md` |
 | Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
 | Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME, over its 20-minute aim (known issue 15) | CI runs of 9ed6ab7 and e7d4bf9 |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME in 17 min 5 s, 197 CPU minutes, on a shared machine (known issue 15) | CI run of 8e819d3 |
 
 ### Known issues
 
@@ -221,15 +224,34 @@ Each open item is listed once, with its reason.
     9,314 LUT4 against 6,400, the band selectors with the packetizer
     7,062 against 5,500, and the links, registers and housekeeping 6,456
     against 3,500.
-15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone with an
-    empty HOME on 9ed6ab7 in 32 min 6 s beside run 17, and on e7d4bf9
-    (the same design and tests) in 34 min 33 s with nothing else
-    running, 358 CPU minutes on 15 cores, so CI is bound by CPU time
-    (23 min 30 s on 2efab28). Verilator's builds now go through ccache
-    under make, which halved the CPU time of the primitive benches, but
-    seven cases joined the default set (43 cases) and the histogram,
-    science and back-end benches gained mutant runs, so the
-    aim is missed by more than before. The ten long top-level cases, `track_outside` and
+15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone of
+    8e819d3 with an empty HOME in 17 min 5 s, 190.7 user and 5.9 system
+    CPU minutes, while other work shared the machine (one-minute load
+    average 15 to 43 on 15 cores, median 27). On e7d4bf9 it took 34 min
+    33 s and 358 CPU minutes on an idle machine. On 5c841f5 the steps,
+    run one or two at a time at a load of 8 to 10, took about 203 CPU
+    minutes: the top-level cases 84 (43 cases of 69 to 175 s and a build
+    of 4.4), the histogram bench 32 (Icarus), the planted faults 30, the
+    back end 16, the flash unit 9.5, the science bench 9, synthesis 4.4
+    and the rest 18. The run differs from that of e7d4bf9 in four
+    changes, whose shares were not separated. The top-level build passed
+    no job count to its own make under the CI make and so compiled one
+    file at a time (over 8 minutes in two runs, of b05f8b3 and cd659ad,
+    stopped once this was seen), and now runs outside the jobserver with
+    the core count.
+    The science bench starts a run as soon as one ends instead of in
+    pairs (150 s against 363 s with four jobs). The CI set starts its
+    longest steps first and caps the jobs of each step, so the load
+    stays near twice the core count. The top-level bench is built at
+    -O3, which ran the smoke case in 105.6 s against 115.9 s at -O2 side
+    by side. No case, mutant or planted row was dropped or shortened.
+    The top-level cases remain the longest step, at 145 to 303 s a case
+    under the CI load, and the next saving is in their length: about a
+    third of the simulated time of a case is the drain of the dump
+    packets through the DHB link after the link ends (about 1 ms of
+    3 ms in `smoke`), which was not examined case by case. The 17-minute
+    figure is one run on a shared machine and has no margin for a
+    slower one. The ten long top-level cases, `track_outside` and
     `regs_all` run with `make tb-all`, not in CI. The testbench
     self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
     `board_selftest.sh`, `regs_selftest.sh`) are run by hand.
