@@ -334,6 +334,21 @@ Payload ready                               flash unit, threshold table,        
                                                                                   (altimeter_top.sv:290-296) into the command
                                                                                   receiver's skid register enables
                                                                                   (skid_buffer.sv:32-52)
+Payload stored strobes                      terrain, threshold table, flash       Yes. ``tile_stored`` and ``navigation_taken``
+                                            unit, register file                   (terrain.sv:107, 140), ``table_stored``, the
+                                                                                  second of two stages (threshold_table.sv:181),
+                                                                                  and ``frame_taken`` (flash_unit.sv:191) leave
+                                                                                  registers and load ``stored_seen`` in the
+                                                                                  register file (registers.sv:270)
+Payload frames stored (``PAYLOAD_DONE``)    register file, command receiver       Yes. ``payload_done`` is a register
+                                                                                  (registers.sv:272) and loads ``done_seen``
+                                                                                  (cmd_rx.sv:342). Its sum is registered in
+                                                                                  ``stored`` (line 343) before the frame compare
+Prior of each window                        trackers, filter units                Yes. ``record_prior_*`` leave registers
+                                                                                  (tracker_bank.sv:713-723) and load
+                                                                                  ``prior_in_*`` beside each filter unit
+                                                                                  (filter_side.sv:209-216) before the prior
+                                                                                  table write
 Core reset                                  reset synchronizer, every unit        One release flop per unit group, all on one
                                                                                   first stage (section 2.5)
 ==========================================  ====================================  ==============================================
