@@ -206,8 +206,8 @@ if [ -n "$full" ]; then
     plant threshold_equal 3 "p5_above  <= p4_value >= 20'(threshold);" "p5_above  <= p4_value > 20'(threshold);"
     plant tie_highest    3 "assign new_peak   = !open || p5_value > peak_value;" \
                            "assign new_peak   = !open || p5_value >= peak_value;"
-    plant separation     3 "if (below + 9'd1 >= {1'b0, separation} || p5_high) begin" \
-                           "if (below >= {1'b0, separation} || p5_high) begin"
+    plant separation     3 "if (below_left <= 8'd1 || p5_high) begin" \
+                           "if (below_left == 8'd0 || p5_high) begin"
     plant middle_tie     3 "(!have_middle || last_value > middle_value)" "(!have_middle || last_value >= middle_value)"
     wait
     for name in threshold_equal tie_highest separation middle_tie; do
