@@ -652,9 +652,9 @@ listed in the following table.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
 =====  ========  ==========================================================  ================================================  =================================================  ==========
-T1     Serious   The band budget counts background tags alone, and the rate  The band half-width is derived with the signal    ``make science-rate-long`` on the ``layers``       Open, run
-                 runs fly the empty scene. A full link carries 2,999 tags    of the acceptance condition inside it (0.5        scene (records with K = 3, signal in the band)     at the
-                 per shot, so each signal photon takes the slot of a         photons per shot on each of three surfaces) and   and on the empty scene, each at most 120 Mb/s      release
+T1     Serious   The band budget counts background tags alone, and the rate  The band half-width is derived with the signal    ``make science-rate-long`` on the ``layers``       Fixed
+                 runs fly the empty scene. A full link carries 2,999 tags    of the acceptance condition inside it (0.5        scene (records with K = 3, signal in the band)
+                 per shot, so each signal photon takes the slot of a         photons per shot on each of three surfaces) and   and on the empty scene, each at most 120 Mb/s
                  background tag that would have fallen outside the band.     with three-surface records, kept three standard   averaged over 100 ms
                  With the default band (+/-190 ns, 22.79 background tags     deviations of a 100 ms mean under 120 Mb/s,
                  per shot) and 0.5 photons per shot on each of three         which gives 2,830 tag units (+/-176.9 ns). The
@@ -670,9 +670,9 @@ T2     Minor     ``VERSION`` kept release 1.0's value, while every power-up  ``V
                  image is running".
 T3     Minor     The planted rows of the filter unit were checked with two   The unit bench's ``--tests-only`` set, which the  Row P020, drawn in the middle-slot lines           Fixed
                  surfaces only, so a fault in the middle-slot lines passed.  planted rows run, uses the three-surface build.   (``--containing middle``)
-T4     Minor     The extra record word adds 32 flops to the record shift     The record shifts out through the status word     Closing run of four seeds, with the path listed    Open, run
-                 register, whose shift enable (the packetizer's record       registers, which replace the record shift         in its record                                      at the
-                 ready) already arrives at 9.14 ns of 11.11 on seed 1.       register, and their enable arrived at 7.82 ns on                                                     release
+T4     Minor     The extra record word adds 32 flops to the record shift     The record shifts out through the status word     Closing run of four seeds, with the path listed    Fixed
+                 register, whose shift enable (the packetizer's record       registers, which replace the record shift         in its record
+                 ready) already arrives at 9.14 ns of 11.11 on seed 1.       register, and their enable arrived at 7.82 ns on
                  Timing the filter unit alone cannot see it.                 a seed 1 route of the filter change. The path is
                                                                              read on every seed of the closing run.
 =====  ========  ==========================================================  ================================================  =================================================  ==========

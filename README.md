@@ -71,108 +71,85 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-Release 1.0 is commit f7b56eb, and its release run (`make release` from a
-fresh clone) is recorded in `runs/2026-12-23-release-1.0.md`. The tree
-now holds the changes for release 1.1, which has not been made: three
-surfaces per record (`VERSION` 0x00030000), flag 12 for a ground outside
-the terrain prior, the link fault mark of tag packets, register frames
-acted on in arrival order with `PAYLOAD_DONE`, the DHB launch phase held
-through a core reset, the default `BAND_HALF` of 2,830 derived with the
-signal in the band, the histogram port collision monitor and the
-register check case `regs_all`, the rising lane delay sequencer and the
-restart of a beam's lock search when its taps settle. The four seeds of
-run 16 (`runs/2026-12-23-pnr-run16-four-seeds.md`) were routed on commit
-bf0844c, which differs from the tree in the search restart and in flag
-12's prior table (now a distributed RAM, known issue 2). Run 17
-(`runs/2026-12-23-pnr-run17-four-seeds.md`) routed commit 704ff25, which
-differs from the tree in the lane delay sequencer (stepping both ways),
-the search restart, the prior table and the cost changes of the filter
-unit (known issue 2). Each figure below names its run; "release
-1.0" means the release run of f7b56eb, which the later changes have not
-repeated.
+This is release 1.1, commit 396ffc1. Its release run (`make release`
+from a fresh clone into an empty build folder) is recorded in
+`runs/2026-12-23-release-1.1.md`, and every figure below comes from that
+run unless another run is named. Release 1.1 holds three surfaces per
+record (`VERSION` 0x00030000), flag 12 for a ground outside the terrain
+prior, the link fault mark of tag packets, register frames acted on in
+arrival order with `PAYLOAD_DONE`, the DHB launch phase held through a
+core reset, the default `BAND_HALF` of 2,830 derived with the signal in
+the band, lane delay taps that only rise, and the restart of a beam's
+lock search when its taps settle. Release 1.0 is commit f7b56eb
+(`runs/2026-12-23-release-1.0.md`).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route, no `--timing-allow-fail` | all four seeds meet every clock and hold: core 92.74, 94.10, 96.00 and 90.63 MHz (90), sdram 112.2 to 121.9 (100), sclk 174.8 to 206.7 (150), dhb 126.5 to 131.6 (100), no hold violation, 27 to 29 minutes a seed | run 16, bf0844c |
-| Place and route with the stepping lane delay sequencer | all four seeds meet every clock and hold: core 92.59, 96.60, 90.31 and 92.70 MHz, sdram 114.7 to 126.4, sclk 170.0 to 207.0, dhb 122.0 to 131.1 | run 17, 704ff25 (`runs/2026-12-23-pnr-run17-four-seeds.md`) |
-| Record shift enable (review row T4) | 8.77 to 9.27 ns of 11.11 on the four seeds of run 16, 8.71 to 9.56 in run 17 (9.14 on release 1.0 seed 1), 7.82 on seed 1 of 6a161a9, where the status word registers shift the record | runs 16 and 17, `runs/2026-12-23-filter-cost.md` |
-| Bitstream packs and fits its slot | 1,422,487 bytes, seed 1, 33.9% of the golden slot | run 16 |
-| Clock crossings | 256 crossings matched to 38 rows; after routing within their bounds on seed 1 (closest 5.54 of 6.67 ns, a core reset into a left receiver FIFO) | run 16, `doc/cdc_crossings.rst` |
-| Three surfaces per record | the filter units built with `SURFACES` 3; cases `layers` (K = 3) and `middle_empty` (K = 2) equal to the model, `VERSION` read as 0x00030000; planted row P020 in the middle-slot lines caught; cost of the whole change within the tenth allowed before placement and after routing on seed 1 of 6a161a9 (known issue 2) | `runs/2026-12-23-model-acceptance-three-surfaces.md`, `doc/filter.rst` |
-| Model acceptance with three surfaces and flag 12 | every target met on seed 1 and the held-out seeds 101 to 104 by `make acceptance`: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene (upper bound 0.0018), none on a correctly placed ground; 20 min 46 s with 3 jobs | `runs/2026-12-23-model-acceptance-combined.md` (commit 90507b3) |
-| Ground outside the terrain prior (flag 12) | all 952 cloud sums with the ground hidden and a surface reported are marked (seed 1), 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 7); the tracker returns to the ground a median of 5 sums after a cloud clears (worst 6, seed 1); case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md` (commit 90507b3), case on the tree of `runs/2026-12-23-model-acceptance-ground-mark.md` |
-| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | default top-level set of this tree, `doc/band.rst` section 3.5 |
-| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | `doc/interface.rst` sections 5.2 and 7 |
-| DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | default set, back-end bench of this tree |
-| Science rate with surface returns (review row T1) | `BAND_HALF` 2,830 derived to 119.31 Mb/s on the three-layer scene with three-surface records, 3.6 standard deviations of a 100 ms mean under 120 Mb/s; two-sum runs at the earlier 2,840: empty 112.71, flat 114.72, canopy 117.24, layers 119.85 Mb/s, every tag packet and record equal to the model | `runs/2026-12-23-science-rate-returns.md` |
+| Place and route, no `--timing-allow-fail` | seeds 1, 2 and 3 meet every clock and hold: core 98.86, 98.28 and 97.15 MHz (90), sdram 113.7 to 118.5 (100), sclk 171.5 to 199.8 (150), dhb 117.1 to 120.5 (100); seed 4 misses core at 88.85 MHz (known issue 1); no hold violation on any seed | release run |
+| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.97 to 8.86 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release run |
+| Cost of the third surface within a tenth | filter, threshold and search units 4,365 LUT4 after routing on seed 1 (+5.1% on 4,153); before placement 3,035 LUT4 (-2.4%), 4,105 flip-flops (-5.4%), 538 carry cells (+3.5%); 14 block RAMs and 16 multipliers as before; 4,171 filter cycles per histogram (+0.4%); the filter unit alone 132.8 MHz against 120 | release run, `runs/2026-12-23-filter-cost.md` |
+| Bitstream packs and fits its slot | 1,388,440 bytes, seed 1, 33.1% of the golden slot | release run |
+| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 6.04 of 6.67 ns, a right receiver FIFO read reset) | release run, `doc/cdc_crossings.rst` |
+| Pad delays and interface budgets | every pad and I/O register found on seed 1, no budget fails with the routed delays | release run, Interface Timing Budgets sections 6 and 7 |
+| Top-level testbench against the model | the 43 cases of the default set and all 55 cases with the long ones, every histogram, record and tag packet equal to the model; `layers` (K = 3), `middle_empty`, `regs_all`, `track_outside` and `tags_corrupt` among them | release run, steps `ci` and `tb-all` |
+| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release run |
+| `BAND_HALF` 2,830 | three-layer rate derived at 119.31 Mb/s, 3.6 standard deviations of a 100 ms mean under 120 Mb/s (Science Band Selector Specification, section 4.1) | `doc/band.rst` |
+| Model acceptance with three surfaces and flag 12 | every target met on seed 1 and the held-out seeds 101 to 104: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run, `runs/2026-12-23-model-acceptance-combined.md` |
+| Ground outside the terrain prior (flag 12) | 952 of 952 cloud sums with the ground hidden and a surface reported are marked on seed 1, 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 7); the tracker returns to the ground a median of 5 sums after a cloud clears; case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md`, release run |
+| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release run, `doc/band.rst` section 3.5 |
+| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | release run, `doc/interface.rst` sections 5.2 and 7 |
+| DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | release run |
+| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 50 of 50 under each reading; `regs_all` 1,408 checks under each | `runs/2026-12-23-regs-all-late-sum.md`, release run |
+| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release run, `runs/2026-12-23-register-coverage.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
-| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; `registers.sv` and `clock_reset.sv` 100% of their lines on a subset of cases; two register-file mutants caught; the case passes under both `DELAYF` readings, 1,408 checks each, after failing on beam 1's first sum (1,402 passed, 4 failed) without the search restart | `runs/2026-12-23-register-coverage.md`, `runs/2026-12-23-regs-all-late-sum.md` |
-| Top-level testbench against the model | 43 of the 44 cases of the default set of bf0844c passed; the 44th, `regs_all`, failed and became a long case. On this tree the eight default cases that touch lane delays or resets (`first_left`, `first_right`, `reset_core`, `reset_left`, `reset_right`, `slip`, `drift`, `reset_core_phase`) pass under both `DELAYF` readings; the rest of the default set was not run | default set run of bf0844c, runs of this tree |
-| Unit benches | histogram side 26 of 26 with the collision monitor, back end 30 of 30, primitives 75 of 75, receiver full set 50 of 50 under both `DELAYF` readings | runs of this tree, `runs/2026-12-23-regs-all-late-sum.md` |
-| Four-state Icarus run | the top level compiled from the RTL itself, no unknown value on the checked outputs | `make icarus` on 69a9faf |
-| Release 1.0 figures not repeated | 100 ms rate run, tag stop, 3 s stall, gate-level smoke case, line coverage 95.8%, Murphi models, unit benches at full length | `runs/2026-12-23-release-1.0.md` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME in 17 min 5 s, 197 CPU minutes, on a shared machine (known issue 15) | CI run of 8e819d3 |
+| Line coverage | 96.2% of 4,611 lines of rtl/ (target 90%) | release run, step `coverage` |
+| Gate-level smoke case | 248 checks on the synthesized netlist with the project's cell models | release run, step `gate` |
+| Unit benches at full length, Icarus four-state run | every unit set passes; 1,091,893 signal checks with no unknown value on the checked outputs | release run |
+| Tag stop and 3 s stall | 18 checks with both negative runs failing; 9 checks, peak 38.77 MiB of the ring | release run |
+| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run |
+| Planted bugs | 15 RTL rows caught, 5 listed as retired or equivalent with reasons | release run, step `ci` |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME in 17 min 5 s on a shared machine (known issue 15) | CI run of 8e819d3 |
 
 ### Known issues
 
 Each open item is listed once, with its reason.
 
-1. The core clock closes with 0.7 to 6.7% margin on the four seeds of
-   run 16 (0.3 to 7.3% in run 17), not the third a unit alone is timed to. The worst core paths
-   are the register file's read mux (`global_held`), the tracker's new
-   prior store and the filter's group compare. The placement regions are
-   written but not applied, because neither placer of nextpnr 0.11.1
-   finishes strict legalisation with them (runs 9 and 10).
-2. The cost of the third-surface change is within its tenth, measured
-   on one seed. The filter unit now shifts its record out through the status
-   word registers, tests the search region with two equalities and
-   forms the background level one multiplier bit a cycle (commits
-   3698469 and 6a161a9). Before placement the two filter units and the
-   threshold table are then 3,023 LUT4 (-2.8% on release 1.0), 4,105
-   flip-flops (-5.4%) and 538 carry cells (+3.5%), with no added block
-   RAM or multiplier and 4,171 filter cycles per histogram (4,153), all
-   within the tenth allowed (`doc/filter.rst` section 1.4, synthesis of
-   6a161a9 with Yosys 0.69 and `scripts/unit_cells.py`). The 36 RAM16X4
-   cells of the prior tables have no release 1.0 counterpart, and with
-   them and the carry cells counted as logic cells the group is 4,279
-   against 4,149 (+3.1%). The release 1.0 figures themselves moved
-   (from 3,427 LUT4, 4,745 flip-flops and 536 carry cells) when
-   `unit_cells.py` stopped counting readout, packetizer, register-file
-   and tracker cells on shared port nets as filter cells. Seed 1 of
-   6a161a9 alone was placed and routed: `scripts/report_units.py` gives
-   the line 4,353 logic cells (+4.8% on 4,153), every clock met (core
-   91.66 MHz) and no hold violation. Seeds 2 to 4 were not run. The
-   whole design in run 16 was 53,177 LUT4 against the 49,500 estimate,
-   and 51,069 on seed 1 of 6a161a9.
+1. The core clock closes with 7.9 to 9.8% margin on seeds 1 to 3, not
+   the third a unit alone is timed to, and misses on seed 4 (88.85 MHz).
+   Seed 4's failing path is the tag packer's round robin: from the
+   descriptor valid of a band selector on one side through the other
+   side's valid, `next_beam` and `beam_select` into a band selector's
+   `desc_pop`, eleven LUTs with 9.3 ns of routing across the die. The
+   same path is among the five latest on seeds 1 and 3. A registered
+   arbitration would take it off the core clock's worst paths and was not
+   made for this release. The placement regions are written but not
+   applied, because neither placer of nextpnr 0.11.1 finishes strict
+   legalisation with them (runs 9 and 10).
+2. Unit cell counts are attributed by net names. Between two netlists,
+   units whose RTL did not change moved by up to 174 LUT4 and 68 carry
+   cells (`runs/2026-12-23-filter-cost.md`), so each unit figure carries
+   that much noise. The cost of the third surface is within its tenth by
+   a wider margin than that.
 3. The receiver alone misses its 200 MHz sclk goal, a third above its
-   150 MHz clock, on both seeds run (192.6 and 192.0 MHz with the search
-   restart, 193.1 and 190.9 MHz with the rising sequencer before it, Tag
-   Link Receiver, section 9.2). Its core clock gives 156.9 MHz or more
-   against 120. In run 16 sclk met at 174.8 to 206.7 MHz against 150.
-4. The lane delay taps only rise, and a lower `LANE_DELAY` is reached
-   by a `LOADN` reload and a climb from tap 0 (review row F5), so the
-   design is right whether `DELAYF` takes `DIRECTION` at the same `MOVE`
-   fall or at the one before. The sequencer gives 22.2 ns (2 core
-   cycles) at the shortest for `MOVE` high, `MOVE` low and `LOADN` low,
-   and `DIRECTION` never changes. No Lattice figure was found to compare
-   these with (Clock and Reset Plan, section 5.1). The late first sum of
-   `regs_all` was a lock search fault and is fixed: a beam still
-   searching when its side's taps settle now starts its search over
-   (Tag Link Receiver, section 3.3). A search that starts at the last
-   good slips can still meet a wrong triple that holds a try under
-   TRAIN for 4 to 5 shot periods before it reaches the true one. No run
-   has shown that at power-on or after a side restart. At the default
-   `SHOT_PERIOD` (50 us) the 1 ms TRAIN period covers four such
-   triples. `regs_all` is a long case and is not in CI.
-5. Release 1.1 has not been made. The 100 ms rate runs on the empty and
-   the three-layer scene (review row T1), the gate-level case, coverage,
-   the long cases and the unit benches at full length were not run on
-   this tree. The default `BAND_HALF` was narrowed from 2,840 to 2,830,
-   so that the derived mean of the three-layer scene lies 0.69 Mb/s (3.6
-   standard deviations of a 100 ms mean) under 120 Mb/s; the rate runs
-   have not been made at 2,830.
+   150 MHz clock, on both seeds run (192.6 and 192.0 MHz, Tag Link
+   Receiver, section 9.2). Its core clock gives 156.9 MHz or more against
+   120. In the release run sclk met at 171.5 to 207.8 MHz against 150.
+4. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
+   shortest for `MOVE` high, `MOVE` low and `LOADN` low, and `DIRECTION`
+   never changes. No Lattice figure was found to compare these with
+   (Clock and Reset Plan, section 5.1). A search that starts at the last
+   good slips can still meet a wrong triple that holds a try under TRAIN
+   for 4 to 5 shot periods before it reaches the true one. No run has
+   shown that at power-on or after a side restart. At the default
+   `SHOT_PERIOD` (50 us) the 1 ms TRAIN period covers four such triples.
+   The search restart is covered by `regs_all` alone, a long case that
+   is not in CI, and by no unit test.
+5. The highest 10 ms window of the three-layer rate run is 122.44 Mb/s,
+   above the 120 Mb/s that the DHB takes. The excess, about 24 kbit over
+   those 10 ms, stays in the ring, which peaked at 1,601 words. Each
+   scene was run on one scene seed.
 6. The late record of `late_record` depends on the 20 us test shots; at
    the interface's 50 us shot the stated loads cannot make a record late.
    A record ending exactly in the tick cycle is covered only by the
@@ -190,8 +167,11 @@ Each open item is listed once, with its reason.
    surface clears `hits`. In six of the seven the ground lay within 9 tag
    units of a 10 ns acquisition bin edge, where the one-tap acquisition
    kernel finds it in about a third of the sums
-   (`runs/2026-12-23-model-acceptance-combined.md`). `track_outside`, the
-   case that shows the mark, is a long case and not in CI.
+   (`runs/2026-12-23-model-acceptance-combined.md`). Keeping `hits` on
+   an acquiring sum without a surface would shorten those returns; it
+   was tried on seed 1 in the model only and is not in the design.
+   `track_outside`, the case that shows the mark, is a long case and not
+   in CI.
 8. Hand-off findings not fixed (`doc/design_review.rst` section 6): a
    lost SDRAM PLL lock resets the core too (H11). Review row X8 rests on
    reading the RTL only. A register frame now waits for every earlier
@@ -199,9 +179,8 @@ Each open item is listed once, with its reason.
    later register frame, `RESET` included, for the 11.7 ms reload wait.
    A record looked up after the step at the end of sum k+2 finds no prior
    and leaves flag 12 clear, which the model does not represent.
-9. Line coverage was measured for release 1.0 (95.8%) and for a subset
-   of cases on this tree; the I2C master keeps 21 lines of time-out,
-   stuck-line and NACK paths that no board model reaches
+9. Line coverage is 96.2% of 4,611 lines. The I2C master keeps 21 lines
+   of time-out, stuck-line and NACK paths that no board model reaches
    (`runs/2026-12-23-register-coverage.md`).
 10. If a sum opened and closed inside the 1,024 cycles of the histogram
     reset clear, its last writes would take the RAM port from the sweep
@@ -220,10 +199,11 @@ Each open item is listed once, with its reason.
     though a beam locked far from its prior now marks its records with
     flag 12. The stale-message age is counted in steps, so at 12 shots
     per sum it is 77 ms.
-14. Utilization against the estimate (run 16, seed 1): the receiver is
-    9,314 LUT4 against 6,400, the band selectors with the packetizer
-    7,062 against 5,500, and the links, registers and housekeeping 6,456
-    against 3,500.
+14. Utilization against the estimate (release run, seed 1): the
+    receiver is 9,701 LUT4 against 6,400, the band selectors with the
+    packetizer 7,060 against 5,500, and the links, registers and
+    housekeeping 6,169 against 3,500. The whole design is 51,179 LUT4
+    against 49,500.
 15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone of
     8e819d3 with an empty HOME in 17 min 5 s, 190.7 user and 5.9 system
     CPU minutes, while other work shared the machine (one-minute load
