@@ -22,16 +22,7 @@ schedule_only=0
 [ "${1:-}" = "--schedule" ] && schedule_only=1
 mkdir -p "$out"
 
-# throttle: wait while HIST_JOBS background runs are busy, no limit at 0.
-# The job list is written to a file because a command substitution runs in
-# a subshell, which has no jobs in dash, and dash keeps finished jobs in
-# the list of jobs -p.
-throttle() {
-    [ "$jobs" -gt 0 ] || return 0
-    while jobs > "$out/jobs.txt" && [ "$(grep -c Running "$out/jobs.txt")" -ge "$jobs" ]; do
-        sleep 2
-    done
-}
+. "$root/tests/lib/throttle.sh"
 
 result() {
     if [ "$2" -eq 0 ]; then
@@ -121,7 +112,7 @@ tap_cycles=30000
 
 # run_tap FOLDER MAPPER: the tap case on the given mapper source, status in FOLDER/status
 run_tap() {
-    throttle
+    throttle "$jobs" "$out/jobs.txt"
     (
         status=1
         sources=$(echo $rtl | sed "s|$root/rtl/hist/hist_mapper.sv|$2|")
@@ -159,7 +150,7 @@ run_tap "$out/tap_mutant" "$out/tap_mutant/hist_mapper.sv"
 # planted fault: the schedule copy beside the mapper of beam 2 is one cycle late
 rm -rf "$out/late_copy"
 mkdir -p "$out/late_copy"
-throttle
+throttle "$jobs" "$out/jobs.txt"
 (
     status=1
     if python3 - "$root/rtl/hist/hist_side.sv" "$out/late_copy/hist_side.sv" <<'PY'
@@ -203,7 +194,7 @@ PY
 # cycles behind a write of its bin takes the collided RAM word
 rm -rf "$out/no_forward"
 mkdir -p "$out/no_forward"
-throttle
+throttle "$jobs" "$out/jobs.txt"
 (
     status=1
     if python3 - "$root/rtl/hist/hist_update.sv" "$out/no_forward/hist_update.sv" <<'PY'
@@ -233,7 +224,7 @@ PY
 for name in $cases; do
     mkdir -p "$out/$name"
     rm -f "$out/$name/status" "$out/$name/log.txt" "$out/$name/check.log"
-    throttle
+    throttle "$jobs" "$out/jobs.txt"
     (
         status=1
         if [ $compiled -eq 0 ] &&
@@ -304,7 +295,7 @@ else
 
     for name in random reset; do
         rm -f "$out/prims/$name.status" "$out/prims/$name.log" "$out/prims/$name.check"
-        throttle
+        throttle "$jobs" "$out/jobs.txt"
         (
             status=1
             if [ $compiled -eq 0 ] && [ -f "$out/$name/case.txt" ] &&

@@ -17,14 +17,7 @@ passed=0
 failed=0
 mkdir -p "$out"
 
-# throttle: wait while BAND_JOBS simulations run, so that the next starts as
-# soon as one ends. The job list goes through a file, because a command
-# substitution runs in a subshell, which has no jobs in dash.
-throttle() {
-    while jobs > "$out/jobs.txt" && [ "$(grep -c Running "$out/jobs.txt")" -ge "$jobs_max" ]; do
-        sleep 1
-    done
-}
+. "$root/tests/lib/throttle.sh"
 
 result() {
     if [ "$2" -eq 0 ]; then
@@ -70,7 +63,7 @@ compiled=$?
 for name in $cases; do
     rm -f "$out/$name.status" "$out/$name.check"
     if [ $compiled -eq 0 ]; then
-        throttle
+        throttle "$jobs_max" "$out/jobs.txt"
         run_case "$name" "$out" "$out/tb.vvp" &
     fi
 done
@@ -92,7 +85,7 @@ loss_close_unmarked|band_select.sv|fault|(a_close && !a_open)|1'b0"
 while IFS='|' read -r mutant file name original planted; do
     mkdir -p "$out/mutant_$mutant"
     rm -f "$out/mutant_$mutant/$name.status"
-    throttle
+    throttle "$jobs_max" "$out/jobs.txt"
     (
         sources=""
         for source in $rtl; do
