@@ -110,7 +110,7 @@ lock search when its taps settle. Release 1.0 is commit f7b56eb
 | Tag stop and 3 s stall | 18 checks with both negative runs failing; 9 checks, peak 38.77 MiB of the ring | release run |
 | Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run |
 | Planted bugs | 15 RTL rows caught, 5 listed as retired or equivalent with reasons | release run, step `ci` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME in 14 min 5 s (171 user CPU minutes) with nothing else running, and in 17 min 5 s on a shared machine (known issue 15) | CI runs of d81119e and 8e819d3 |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME in 12 min 24 s (151 user CPU minutes) with nothing else running, and in 17 min 5 s on a shared machine (known issue 15) | CI runs of 5deb862 and 8e819d3 |
 
 ### Known issues
 
@@ -205,8 +205,8 @@ Each open item is listed once, with its reason.
     housekeeping 6,169 against 3,500. The whole design is 51,179 LUT4
     against 49,500.
 15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone of
-    d81119e with an empty HOME in 14 min 5 s, 171 user CPU minutes, with
-    nothing else running. It passed on a fresh clone of
+    5deb862 with an empty HOME in 12 min 24 s, 151 user CPU minutes, with
+    nothing else running (14 min 5 s on d81119e). It passed on a fresh clone of
     8e819d3 with an empty HOME in 17 min 5 s, 190.7 user and 5.9 system
     CPU minutes, while other work shared the machine (one-minute load
     average 15 to 43 on 15 cores, median 27). On e7d4bf9 it took 34 min
