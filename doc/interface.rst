@@ -662,8 +662,9 @@ preceded by the sync word 0x1ACFFC1D, and idle cycles between packets
 carry the word 0x00000000. The transmitter starts a packet only while
 DHB ready is high and always finishes a packet it has started, unless a
 DHB reset cuts it. A DHB clock that stops at the pin resets the dhb
-domain until the clock has returned and PLL LRC has locked again (Clock
-and Reset Plan, section 6.1). A packet cut by the stop is then sent again
+domain until the clock has returned, PLL LRC has locked again and the
+launch phase is back at ``DHB_PHASE`` (Clock and Reset Plan, section
+6.1). A packet cut by the stop is then sent again
 from its start, after idle words and its sync word, as at any DHB reset
 (section 5.2).
 

@@ -547,10 +547,12 @@ module sdram_ring #(
   );
 
   // The transmitter's ready depends on the start flag, so the FIFO's RAM
-  // output is registered before it reaches that decision.
+  // output is registered before it reaches that decision. The register is
+  // emptied with the FIFO by an sdram reset, or a header left in it would
+  // start a packet that the ring no longer holds.
   skid_buffer #(.WIDTH(34)) u_dhb_out (
     .clk       (dhb_clk),
-    .rst       (dhb_rst),
+    .rst       (dhb_side_rst),
     .in_valid  (dhb_fifo_valid),
     .in_ready  (dhb_fifo_ready),
     .in_data   (dhb_fifo_data),
@@ -575,7 +577,7 @@ module sdram_ring #(
   assign dhb_need       = (tx_data[15:0] > {6'd0, DHB_LOW}) ? {6'd0, DHB_LOW} : tx_data[15:0];
 
   always_ff @(posedge dhb_clk) begin
-    if (dhb_rst) tx_buffered <= 1'b0;
+    if (dhb_side_rst) tx_buffered <= 1'b0;
     else         tx_buffered <= tx_valid && tx_start && ({5'd0, dhb_path_words} >= dhb_need);
   end
 

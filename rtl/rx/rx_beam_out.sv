@@ -165,9 +165,12 @@ module rx_beam_out (
     // ========================================================================
 
     // The sclk error counter is cleared by every side restart, so its value
-    // is tracked without counting while the side is held.
+    // is tracked without counting while the side is held. A core reset
+    // clears the synchronizer but keeps the sclk count, so the first three
+    // samples after it only set error_last.
     logic [32:0] errors_sum;
     logic [32:0] losses_sum;
+    logic [1:0]  warmup;
 
     assign errors_sum = {1'b0, word_errors} + {29'd0, error_delta};
     assign losses_sum = {1'b0, lock_losses} + 33'd1;
@@ -175,6 +178,7 @@ module rx_beam_out (
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             error_last  <= '0;
+            warmup      <= '0;
             locked_last <= 1'b0;
             word_errors <= '0;
             lock_losses <= '0;
@@ -182,7 +186,10 @@ module rx_beam_out (
             error_last  <= error_bin;
             locked_last <= beam_locked;
 
-            if (!side_hold)
+            if (warmup != 2'd3)
+                warmup <= warmup + 2'd1;
+
+            if (!side_hold && warmup == 2'd3)
                 word_errors <= errors_sum[32] ? '1 : errors_sum[31:0];
 
             if (locked_last && !beam_locked && !losses_sum[32])

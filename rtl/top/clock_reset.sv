@@ -128,8 +128,9 @@ module clock_reset #(
   // or reload is seen before the first core clock edge
   logic phase_step  = 1'b0;
   logic phase_dir   = 1'b0;
-  logic phase_load  = 1'b0;
-  logic phase_ready = 1'b0;
+  logic phase_load    = 1'b0;
+  logic phase_ready   = 1'b0;
+  logic phase_settled = 1'b0;
 
   (* keep *)
   EHXPLLL #(
@@ -254,7 +255,7 @@ module clock_reset #(
   assign plls_down    = !board_reset_n || !core_lock_raw || !sdram_lock_raw;
   assign core_rst_in  = plls_down || core_soft != 0;
   assign sdram_rst_in = plls_down || sdram_soft != 0;
-  assign dhb_rst_in   = plls_down || !dhb_lock_raw || !dhb_clock_ok || !phase_ready || dhb_soft != 0;
+  assign dhb_rst_in   = plls_down || !dhb_lock_raw || !dhb_clock_ok || !phase_settled || dhb_soft != 0;
 
   // The core reset leaves one release flop per unit group, so that no single
   // flop drives the whole die. Copy 0 is core_rst itself.
@@ -279,19 +280,21 @@ module clock_reset #(
   //
   // After every lock a PHASELOADREG pulse returns CLKOS to its static phase
   // before the first step, because the PLL may keep a stepped phase through
-  // RST or a loss of lock. The PLL applies the pulse at its falling edge, and
-  // the dhb domain stays in reset until 3 cycles after it.
+  // RST or a loss of lock. The PLL applies the pulse at its falling edge.
+  // The dhb domain then stays in reset until CLKOS has been stepped to
+  // DHB_PHASE, so that no word leaves at a phase the DHB was not trained to.
   logic [5:0] phase_now;
   logic [2:0] step_timer;
 
   always_ff @(posedge core_clk) begin
     if (dhb_pll_reset || !dhb_pll_locked) begin
-      phase_now   <= 6'd0;
-      step_timer  <= 3'd0;
-      phase_step  <= 1'b0;
-      phase_dir   <= 1'b0;
-      phase_load  <= 1'b0;
-      phase_ready <= 1'b0;
+      phase_now     <= 6'd0;
+      step_timer    <= 3'd0;
+      phase_step    <= 1'b0;
+      phase_dir     <= 1'b0;
+      phase_load    <= 1'b0;
+      phase_ready   <= 1'b0;
+      phase_settled <= 1'b0;
     end else if (step_timer != 3'd0) begin
       step_timer <= step_timer - 3'd1;
       if (step_timer == 3'd4) begin
@@ -309,6 +312,8 @@ module clock_reset #(
       phase_now  <= dhb_phase < phase_now ? phase_now - 6'd1 : phase_now + 6'd1;
       phase_step <= 1'b1;
       step_timer <= 3'd7;
+    end else begin
+      phase_settled <= 1'b1;
     end
   end
 

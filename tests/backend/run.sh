@@ -338,15 +338,15 @@ dir=$build/mutants/resetcount
 } &
 job "mutant: step count cleared by a core reset caught by tb_dhb_phase" fail $dir/run.log
 
-# dhb domain released at the PHASELOADREG falling edge, the edge the PLL acts on
-copy=$(mutant earlyrelease rtl/top/clock_reset.sv "if (step_timer == 3'd1) begin" "if (step_timer == 3'd4) begin") || copy=missing
+# dhb domain released after the reload, while CLKOS is still stepped to DHB_PHASE
+copy=$(mutant earlyrelease rtl/top/clock_reset.sv "|| !phase_settled ||" "|| !phase_ready ||") || copy=missing
 dir=$build/mutants/earlyrelease
 {
   build_verilator $dir tb_dhb_phase $(swap "$phase_sources" rtl/top/clock_reset.sv "$copy") tests/backend/tb_dhb_phase.sv &&
     run $dir/run.log $dir/obj/sim +ehxplll_lock_us=20
   result_of $dir/run.log > $dir/run.log.outcome
 } &
-job "mutant: dhb reset released with the PHASELOADREG falling edge caught by tb_dhb_phase" fail $dir/run.log
+job "mutant: dhb reset released before the phase walk ends caught by tb_dhb_phase" fail $dir/run.log
 
 copy=$(mutant rewind rtl/backend/sdram_ring.sv "read_next <= committed_next;" "read_next <= read_next;") || copy=missing
 dir=$build/mutants/rewind

@@ -135,9 +135,11 @@ module tb_dhb_phase;
     load_fall = $realtime;
   end
 
-  always @(negedge dhb_rst)
+  always @(negedge dhb_rst) begin
     rule($realtime - load_fall >= 3.0 * CORE_PERIOD - 1.0,
          "dhb domain released within 3 core cycles of the PHASELOADREG falling edge");
+    rule(pll_phase() == int'(dhb_phase), "dhb domain released before CLKOS reached DHB_PHASE");
+  end
 
   // Every CLKOS period while the dhb domain runs is 10 ns, moved by at most
   // one step (208 ps) either way, so a step never drops or adds an edge.
