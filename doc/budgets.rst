@@ -41,9 +41,10 @@ is 59.98 M/s.
 
 One filter unit per side reads four histograms of 4,096 bins and makes
 three passes at one bin per core cycle, which takes 4 x 4,096 x 3 / 90
-MHz = 0.55 ms of every 5 ms sum. A sum shorter than 11 shots (550 us)
-would swap a bank before its filter unit had read and cleared it, so
-``SHOTS_PER_SUM`` is clamped to at least 12.
+MHz = 0.55 ms of every 5 ms sum. At 50 us shots, a sum shorter than 11
+shots (550 us) would swap a bank before its filter unit had read and
+cleared it, so ``SHOTS_PER_SUM`` is clamped to at least 12. The clamp
+keeps the filter unit ahead at 50 us shots.
 
 3 Science Path
 ==============

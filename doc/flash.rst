@@ -245,7 +245,7 @@ Word   Bits    Field
 0      7:0     Result (5.2)
 1      31:24   Flash status register as last read
 1      23:0    Address of an erase, program or read, 0x400000 for a check,
-               otherwise 0
+               otherwise 0. Undefined when the result is Length
 2      0       Write cycle in progress (also set until the power-up wait ends)
 2      1       Update check under way
 2      2       Power-up check done
@@ -326,8 +326,8 @@ must not be used until the path is measured on a board.
 After a core reset the unit treats the flash as busy. It reads the
 status register every 10 us (``POLL_CYCLES`` = 900) until WIP is clear,
 so a write cycle left running by a reset ends before any other command
-is sent. It then sets the power-up bit and reports the protection in
-bits 3 and 4 of the status word. The unit does not set the protection by
+is sent. It then sets the power-up bit. Bits 3 and 4 follow every
+status read, the polls of this check included. The unit does not set the protection by
 itself. The Lock sub-command sets it.
 
 6.3 Erase and program

@@ -224,7 +224,8 @@ Word   Bits    Field
 16     31:0    ``TABLE_STATUS``
 17     31:0    ``TERRAIN_STATUS``
 18     15:0    ``TRACK_LATE``
-19     31:0    ``I2C_STATUS``
+19     31:0    ``I2C_STATUS``. Bit 24 is free in a report made at the tick
+               that starts a round
 20-23  15:0    Slot s value in word 20 + s, the last good read
 20-23  23:16   Slot s failed reads, as in ``I2C_ERRORS``
 20-23  24      Slot s stale

@@ -163,7 +163,10 @@ Address   Name                Acc   Reset       Function
                                                 shot counter and the marker timeout. Must not be
                                                 below the real shot period (4,500 at 20 kHz). A
                                                 value below 16 is taken as 16 by the receivers
-                                                and the core shot counter (5.2)
+                                                and the core shot counter (5.2). Shots may be
+                                                shorter than 50 us. A sum shorter than its
+                                                side's readout then cuts readouts (Histogram
+                                                Side Specification, section 6.2)
 0x0010    ``DUMP_MASK``       RW    0           Bit b set: beam b histogram dumped every sum. Read
                                                 for each histogram at its last status word
 0x0014    ``STATUS``          RO    n/a         See 4.1
@@ -275,7 +278,9 @@ registers are listed in the following table.
 Offset  Name                 Acc   Reset    Function
 ======  ===================  ====  =======  ====================================================
 0x0     ``TRACK_STATUS``     RO    0        Bit 0 locked, bits 6:4 hits, 10:8 coasts, bit 12 the
-                                            last step accepted a ground, 31:16 returns to
+                                            last step updated the estimate from a measurement
+                                            within the gate (Tracker Specification, section
+                                            5.3, or 5.4 with hits above 0), 31:16 returns to
                                             acquisition, saturating
 0x4     ``TRACK_ESTIMATE``   RO    0        Ground estimate, Q24.8 tag units
 0x8     ``TRACK_RATE``       RO    0        Rate per sum, Q15.8, sign-extended

@@ -219,7 +219,7 @@ Otherwise the tracker coasts, ``estimate = prediction`` and ``coasts``
 counts up. When ``coasts`` reaches ``COAST_LIMIT`` the tracker returns to
 acquisition with ``hits = 0`` and ``rate = 0``. The rate is not updated
 from an acquiring record, because its 10 ns quantization would corrupt
-the rate just after lock.
+the rate just after lock. ``hits`` keeps its value while locked.
 
 5.4 Acquiring
 -------------
@@ -229,7 +229,7 @@ measurement within ``GATE_ACQ`` of the prediction while ``hits > 0``
 updates ``estimate`` as in 5.3 and counts ``hits`` up. Any other
 measurement restarts the count, ``estimate = measurement`` and
 ``hits = 1``. The tracker locks when ``hits`` reaches ``LOCK_SUMS``, and
-``coasts`` is cleared.
+``coasts`` is cleared. ``coasts`` keeps its value while acquiring.
 
 5.5 Search widening
 -------------------
