@@ -232,14 +232,15 @@ Readout ready                               filter unit, histogram readout      
                                                                                   (hist_readout.sv:48), the pointer and ``fill``
                                                                                   adder. Both ends lie in one side region
 Dump valid, status, index, beam, data       filter unit, packetizer               Yes. They leave ``out_valid`` and ``out_word``
-                                                                                  (filter_side.sv:102-103) and load the dump
-                                                                                  input stage of each side, a ``skid_buffer``
-                                                                                  (packetizer.sv:120-129). The stage feeds the
-                                                                                  ``take``, ``status_end`` and ``bin_push``
-                                                                                  decode, ``bin_even``, the bin FIFO's write
-                                                                                  data and the ``dump_mask`` select (lines
-                                                                                  132-148, 155, 180). ``ro_last`` and the index
-                                                                                  above bit 2 are unused
+                                                                                  (filter_side.sv:102-103), with ``ro_last``,
+                                                                                  and load the dump input stage of each side, a
+                                                                                  ``skid_buffer`` (packetizer.sv:125-134). The
+                                                                                  stage feeds the ``take``, ``status_end``,
+                                                                                  ``cut`` and ``bin_push`` decode,
+                                                                                  ``in_histogram``, ``bins_whole``,
+                                                                                  ``bin_even``, the bin FIFO's write data and
+                                                                                  rollback and the ``dump_mask`` select (lines
+                                                                                  137-177, 199). The index above bit 2 is unused
 Dump ready                                  packetizer, filter unit               Yes at the sender. ``ro_ready`` is the stage's
                                                                                   ``in_ready``, ``!rst && !held_valid``
                                                                                   (skid_buffer.sv:25). It enters ``out_pop`` and
@@ -249,26 +250,26 @@ Record valid, data, beam                    filter unit, packetizer and trackers
                                                                                   and ``beam`` (filter_side.sv:154,
                                                                                   651-656, 670-674). The packetizer writes ``rec_data``
                                                                                   into its slot memory under ``record_take``
-                                                                                  (packetizer.sv:185, 190). The trackers load it
+                                                                                  (packetizer.sv:204, 209). The trackers load it
                                                                                   under ``transfer`` and the word count
                                                                                   (tracker_bank.sv:204, 212-220) and add the bin
                                                                                   into ``parsed_offset`` (lines 228-229)
 Record last                                 filter unit, packetizer and trackers  No. ``rec_last`` is ``record_left == 1``
                                                                                   (filter_side.sv:687). It enters ``record_end``
-                                                                                  (packetizer.sv:186) and the tracker word count
+                                                                                  (packetizer.sv:205) and the tracker word count
                                                                                   (tracker_bank.sv:212, 223)
 Record ready                                packetizer, filter unit and trackers  No. ``rec_ready`` is ``!rst`` and ``slots_used
-                                                                                  != 4`` (packetizer.sv:184). It enters
+                                                                                  != 4`` (packetizer.sv:203). It enters
                                                                                   ``record_pop`` and the record shift
                                                                                   (filter_side.sv:647, 670-674) and the
                                                                                   trackers' ``transfer`` (tracker_bank.sv:204)
 Tag descriptors                             band selectors, tag packer            Valid yes at the sender, ``desc_valid`` is a
-                                                                                  register (band_select.sv:339). ``desc_data`` is
-                                                                                  a LUT RAM read at ``desc_head`` (line 314).
+                                                                                  register (band_select.sv:372). ``desc_data`` is
+                                                                                  a LUT RAM read at ``desc_head`` (line 347).
                                                                                   The packer takes them through its round robin
                                                                                   and an 8-way select (tag_packer.sv:49-58, 64)
 Tag words                                   band selectors, tag packer            Sender yes, the FIFO output registers
-                                                                                  (sync_fifo.sv:134-135, 159-160). The packer
+                                                                                  (sync_fifo.sv:137-138, 196-197). The packer
                                                                                   selects ``tag_data[beam]`` (tag_packer.sv:65)
                                                                                   into ``tg_data`` and gates ``tag_valid`` with
                                                                                   ``body_select`` into ``load_tag`` (line 67)
@@ -280,23 +281,23 @@ Tag and descriptor pops                     tag packer, band selectors          
                                                                                   packer and packetizer registers through two
                                                                                   gates, so no pop waits on another beam. The
                                                                                   pop enters the FIFO ``load`` and ``fetch``
-                                                                                  (sync_fifo.sv:42-43)
+                                                                                  (sync_fifo.sv:45-46)
 Tag packets                                 tag packer, packetizer                Sender yes, ``tg_valid``, ``tg_data``,
                                                                                   ``tg_last``, ``tg_length`` and ``tg_beam``
                                                                                   (tag_packer.sv:133-153). They load the two
                                                                                   entries through their shift mux under
-                                                                                  ``tag_push`` (packetizer.sv:358-386).
-                                                                                  ``tg_ready`` is ``tag_count != 2`` (line 357).
-                                                                                  ``tg_last`` is unused (line 391). Both ends
+                                                                                  ``tag_push`` (packetizer.sv:375-403).
+                                                                                  ``tg_ready`` is ``tag_count != 2`` (line 374).
+                                                                                  ``tg_last`` is unused (line 408). Both ends
                                                                                   lie in the top region
 Housekeeping report, flash reply            housekeeping, flash unit, packetizer  Report yes at the sender (hk_unit.sv:282-321).
                                                                                   ``fr_valid`` is ``reply_valid && !rst``
                                                                                   (flash_unit.sv:185). The packetizer selects
                                                                                   data, last and length by ``intake_source``
-                                                                                  (packetizer.sv:268, 287-288, 334) and gates
-                                                                                  valid into ``source_take`` (line 266)
+                                                                                  (packetizer.sv:283, 302-303, 349) and gates
+                                                                                  valid into ``source_take`` (line 281)
 Housekeeping ready                          packetizer, housekeeping, flash unit  No. ``hs_ready`` is a gate of ``intake_state``
-                                                                                  and ``intake_source`` (packetizer.sv:264-265).
+                                                                                  and ``intake_source`` (packetizer.sv:279-280).
                                                                                   It enters ``advance`` (hk_unit.sv:233) and the
                                                                                   reply sequence (flash_unit.sv:593, 604)
 Register settings                           register file, every unit             Sender yes (registers.sv:169-252, 300-305).
@@ -304,7 +305,7 @@ Register settings                           register file, every unit           
                                                                                   directly (filter_side.sv:157-165). Logic
                                                                                   follows at the kernel check
                                                                                   (filter_side.sv:134) and the dump mask select
-                                                                                  (packetizer.sv:146, 180). Other loads were not
+                                                                                  (packetizer.sv:160, 199). Other loads were not
                                                                                   read for this table
 Register read sources                       every unit, register file             No at the receiver. The group muxes and the
                                                                                   tag drop select (registers.sv:309-377, 397)

@@ -44,13 +44,25 @@ and the record stream (Design, sections 2.3 and 2.3.1). On the readout
 stream the ``DUMP_MASK`` bit of the sum's beam is sampled with the last
 status word and pushed into a queue of four dump flags. The status words
 are not kept. The bins of a dumped beam are paired (bin 2i in bits 31:16)
-into a 2,048-word FIFO per side, which holds one dump. The bins of a beam
-that is not dumped are taken at one per cycle and discarded. The readout
-stream enters through a two-word input stage (``skid_buffer``), so the
-ready that the filter unit sees comes from a register and not from the
-flag and FIFO decode. A status word waits in that stage while the flag
-queue is full, and the stage takes one more word before its ready falls.
-The mask bit is sampled as the last status word leaves the stage.
+into a 2,048-word FIFO per side, which holds one dump. They stay hidden
+from the dump until the cycle after the last bin of their histogram
+(``ro_last``) is written. The bins of a beam that is not dumped are taken
+at one per cycle and discarded. The readout stream enters through a
+two-word input stage (``skid_buffer``), so the ready that the filter unit
+sees comes from a register and not from the flag and FIFO decode. A
+status word waits in that stage while the flag queue is full, and the
+stage takes one more word before its ready falls. The mask bit is sampled
+as the last status word leaves the stage.
+
+A histogram cut short by the readout ends without ``ro_last``, and the
+filter unit makes no record for it (Histogram Side Specification, section
+6.2, and Filter Unit Specification, section 9). The packetizer takes a
+status word 0 that leaves the stage after status word 4 and before the
+last bin as the end of a cut histogram. It removes the newest flag, which
+is that histogram's own, from the queue and returns the FIFO's write
+address to the end of the last whole histogram. A cut histogram therefore
+gives neither a record nor a dump, and nothing of it reaches a later
+packet.
 
 Each record is written into one of four slots of 16 words per side, held
 in distributed RAM. Its last word takes the oldest dump flag. A slot is
@@ -59,13 +71,13 @@ dumped, because the dump carries the status words of its record.
 ``rec_ready`` is low only in reset and while all four slots of the side
 are in use.
 
-Every closed sum gives a record packet and, if dumped, a dump packet that
-follows it. Packets are built at the output one word per cycle, with the
-sequence number, the drop count and the CRC added there. The record header
-length is the record length plus 2. The slot is read one word ahead into a
-register, and the bin FIFO has a fabric register after its block RAM, so
-neither the RAM read nor the RAM output delay lies on the path into
-``pk_data``.
+Every closed sum whose histogram is read out whole gives a record packet
+and, if dumped, a dump packet that follows it. Packets are built at the
+output one word per cycle, with the sequence number, the drop count and
+the CRC added there. The record header length is the record length
+plus 2. The slot is read one word ahead into a register, and the bin FIFO
+has a fabric register after its block RAM, so neither the RAM read nor
+the RAM output delay lies on the path into ``pk_data``.
 
 2.2 Housekeeping sources
 ------------------------

@@ -90,11 +90,15 @@ module packetizer (
     logic [2:0]  dump_index;
     logic [2:0]  dump_beam;
     logic [15:0] dump_data;
+    logic        dump_last;
     logic        take;
     logic        bin_push;
     logic        bins_dumped;
     logic [15:0] bin_even;
     logic        status_end;
+    logic        in_histogram;
+    logic        cut;
+    logic        bins_whole;
 
     // dump flags of histograms whose status has passed and whose record has not
     logic [3:0]  flag_bits;
@@ -103,6 +107,7 @@ module packetizer (
     logic [2:0]  flag_count;
     logic        flag_push;
     logic        flag_pop;
+    logic        flag_drop;
 
     logic [31:0] memory [64];
     logic [1:0]  write_slot;
@@ -117,15 +122,15 @@ module packetizer (
 
     // Dump input stage. The filter unit sits in its side's region, so its
     // ready comes from this stage's register, not from the decode below.
-    skid_buffer #(.WIDTH(23)) u_dump_stage (
+    skid_buffer #(.WIDTH(24)) u_dump_stage (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (ro_valid[s]),
       .in_ready  (ro_ready[s]),
-      .in_data   ({ro_status[s], ro_index[s][2:0], ro_beam[s], ro_data[s][15:0]}),
+      .in_data   ({ro_status[s], ro_index[s][2:0], ro_beam[s], ro_data[s][15:0], ro_last[s]}),
       .out_valid (dump_valid),
       .out_ready (dump_ready),
-      .out_data  ({dump_status, dump_index, dump_beam, dump_data})
+      .out_data  ({dump_status, dump_index, dump_beam, dump_data, dump_last})
     );
 
     // readout stream: status words set the dump flag, dumped bins are paired
@@ -139,21 +144,37 @@ module packetizer (
     assign status_end = take && dump_status && dump_index == 3'd4;
     assign bin_push   = take && !dump_status && bins_dumped && dump_index[0];
 
+    // A status word 0 before the last bin ends a histogram cut short by the
+    // readout. No record follows it, so its flag, the newest in the queue,
+    // and its staged bins are taken back.
+    assign cut = take && dump_status && dump_index == 3'd0 && in_histogram;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        bins_dumped <= 1'b0;
+        bins_dumped  <= 1'b0;
+        in_histogram <= 1'b0;
+        bins_whole   <= 1'b0;
       end else begin
-        if (status_end) bins_dumped <= dump_mask[dump_beam];
+        bins_whole <= bin_push && dump_last;
+        if (status_end) begin
+          bins_dumped  <= dump_mask[dump_beam];
+          in_histogram <= 1'b1;
+        end else if (cut || (take && dump_last)) begin
+          in_histogram <= 1'b0;
+        end
       end
       if (take && !dump_status && !dump_index[0]) bin_even <= dump_data;
     end
 
-    sync_fifo #(.WIDTH(32), .ADDR_WIDTH(11)) u_bins (
+    // bins stay hidden from the dump until the last bin of their histogram
+    sync_fifo #(.WIDTH(32), .ADDR_WIDTH(11), .STAGED(1'b1)) u_bins (
       .clk       (clk),
       .rst       (rst),
       .push      (bin_push),
       .push_data ({bin_even, dump_data}),
       .full      (bin_full[s]),
+      .commit    (bins_whole),
+      .rollback  (cut),
       .out_valid (bin_valid[s]),
       .out_data  (bin_word[s]),
       .pop       (bin_pop[s])
@@ -162,6 +183,7 @@ module packetizer (
     // dump flag queue, in readout order
     assign flag_push = status_end;
     assign flag_pop  = record_end && flag_count != 3'd0;
+    assign flag_drop = cut && flag_count != 3'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -169,13 +191,10 @@ module packetizer (
         flag_tail  <= '0;
         flag_count <= '0;
       end else begin
-        if (flag_push) flag_tail <= flag_tail + 2'd1;
-        if (flag_pop)  flag_head <= flag_head + 2'd1;
-        case ({flag_push, flag_pop})
-          2'b10:   flag_count <= flag_count + 3'd1;
-          2'b01:   flag_count <= flag_count - 3'd1;
-          default: ;
-        endcase
+        if (flag_push)      flag_tail <= flag_tail + 2'd1;
+        else if (flag_drop) flag_tail <= flag_tail - 2'd1;
+        if (flag_pop)       flag_head <= flag_head + 2'd1;
+        flag_count <= flag_count + {2'b00, flag_push} - {2'b00, flag_pop} - {2'b00, flag_drop};
       end
       if (flag_push) flag_bits[flag_tail] <= dump_mask[dump_beam];
     end
@@ -226,10 +245,6 @@ module packetizer (
     assign head_recorded[s] = slot_recorded[head_slot[s]];
     assign stored_word[s]   = memory[{head_slot[s], store_index}];
   end
-
-  // ro_last is implied by the bin index
-  logic unused_last;
-  assign unused_last = ^ro_last;
 
   // ==========================================================================
   // Housekeeping source intake
@@ -333,6 +348,8 @@ module packetizer (
     .push      (source_push),
     .push_data (hs_data[intake_source]),
     .full      (unused_source_full),
+    .commit    (1'b1),
+    .rollback  (1'b0),
     .out_valid (source_word_valid),
     .out_data  (source_word),
     .pop       (source_pop)

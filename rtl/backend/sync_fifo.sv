@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 module sync_fifo #(
   parameter int WIDTH      = 32,
-  parameter int ADDR_WIDTH = 11
+  parameter int ADDR_WIDTH = 11,
+  parameter bit STAGED     = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -11,6 +12,8 @@ module sync_fifo #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
+  input  logic             commit,
+  input  logic             rollback,
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -25,6 +28,7 @@ module sync_fifo #(
   logic [ADDR_WIDTH-1:0] write_address;
   logic [ADDR_WIDTH-1:0] read_address;
   logic [ADDR_WIDTH:0]   stored;
+  logic [ADDR_WIDTH:0]   staged;
   logic                  write;
   logic                  fetch;
   logic                  load;
@@ -37,7 +41,6 @@ module sync_fifo #(
   // in the same cycle, because stored counts only words written earlier.
   // The PDPW16KD enables are held off in reset, because its model treats a
   // write with unknown controls as lost contents.
-  assign full  = stored == DEPTH[ADDR_WIDTH:0];
   assign write = push && !full && !rst;
   assign load  = ram_valid && (!out_valid || pop);
   assign fetch = stored != 0 && (!ram_valid || load) && !rst;
@@ -136,8 +139,35 @@ module sync_fifo #(
   end
 
   // ==========================================================================
+  // Staged words
+  // ==========================================================================
+  // With STAGED set, pushed words stay hidden from the read side until a
+  // commit, which shows every word pushed before its cycle. A rollback drops
+  // the words pushed since the last commit, and a word pushed in its own
+  // cycle. The write address meets the read address only when the FIFO is
+  // empty or full, so full needs no adder.
+  if (STAGED) begin : g_staged
+    always_ff @(posedge clk) begin
+      if (rst || rollback) staged <= '0;
+      else                 staged <= (commit ? '0 : staged) + {{ADDR_WIDTH{1'b0}}, write};
+    end
+
+    assign full = write_address == read_address && (stored != 0 || staged != 0);
+  end else begin : g_direct
+    logic unused_staging;
+
+    assign staged         = '0;
+    assign unused_staging = commit ^ rollback;
+    assign full           = stored == DEPTH[ADDR_WIDTH:0];
+  end
+
+  // ==========================================================================
   // Pointers and flags
   // ==========================================================================
+  logic [ADDR_WIDTH:0] shown;
+
+  assign shown = commit && !rollback ? staged : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_address <= '0;
@@ -146,14 +176,19 @@ module sync_fifo #(
       ram_valid     <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
-      if (write) write_address <= write_address + 1'b1;
-      if (fetch) read_address  <= read_address + 1'b1;
+      if (STAGED && rollback) write_address <= write_address - staged[ADDR_WIDTH-1:0];
+      else if (write)         write_address <= write_address + 1'b1;
+      if (fetch) read_address <= read_address + 1'b1;
 
-      case ({write, fetch})
-        2'b10:   stored <= stored + 1'b1;
-        2'b01:   stored <= stored - 1'b1;
-        default: ;
-      endcase
+      if (STAGED) begin
+        stored <= stored + shown - {{ADDR_WIDTH{1'b0}}, fetch};
+      end else begin
+        case ({write, fetch})
+          2'b10:   stored <= stored + 1'b1;
+          2'b01:   stored <= stored - 1'b1;
+          default: ;
+        endcase
+      end
 
       if (fetch)     ram_valid <= 1'b1;
       else if (load) ram_valid <= 1'b0;

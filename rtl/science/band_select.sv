@@ -322,6 +322,8 @@ module band_select (
         .push      (write_tag),
         .push_data ({packet_open ? shot_offset : 8'd0, e_time}),
         .full      (fifo_full),
+        .commit    (1'b1),
+        .rollback  (1'b0),
         .out_valid (tag_valid),
         .out_data  (tag_data),
         .pop       (tag_pop)
