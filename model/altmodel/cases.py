@@ -24,6 +24,7 @@ SETTINGS = {
     "shots":          (int, 36),
     "slots_per_shot": (int, 3000),
     "shots_per_sum":  (int, 12),
+    "shot_period":    (int, -1),
     "train_words":    (int, 2000),
     "first_shot":     (int, 0),
     "background":     (float, 1.0),
@@ -48,6 +49,7 @@ SETTINGS = {
     "band_marks":     (int, 0),
     "ground_marks":   (str, "any"),
     "register_check": (str, "none"),
+    "readout":        (str, "ample"),
 }
 
 FAULT_ARGS = {
@@ -304,6 +306,8 @@ def _check_case(case, path):
                         f"which a tracker case cannot take")
     if case["register_check"] not in ("none", "all"):
         raise CaseError(f"{path}: register_check must be none or all")
+    if case["readout"] not in ("ample", "timed"):
+        raise CaseError(f"{path}: readout must be ample or timed")
     if case["late"] and case["tracker"] != "on":
         raise CaseError(f"{path}: expect late needs tracker on")
     if any(command["kind"] == "read" and command["address"] not in (VERSION, PAYLOAD_DONE)
@@ -782,6 +786,8 @@ def apply_corrupt(streams, faults):
 def shot_period_cycles(case):
     # Timeout set a quarter above the nominal shot so the counter never coasts
     # ahead of a MARKER that is merely late.
+    if case["shot_period"] >= 0:
+        return case["shot_period"]
     return int(case["slots_per_shot"] * 1.5 * 1.25)
 
 
@@ -956,6 +962,29 @@ def check_long_gaps(case, steps):
                     or end - COMMAND_GUARD_US < opening < end + RELOCK_SHOTS * shot_us):
                 raise CaseError(f"clock gap from {begin} us to {end} us: the sum opening at "
                                 f"shot {start} ({opening:.1f} us) may or may not open")
+
+
+CUT_READOUTS = ("cut", "dropped")
+
+
+def only_not_clear(item):
+    """Bad only because its bank was not clear, or for the decided flags 7 and 11."""
+    decided = hist.NOT_CLEAR | hist.AFTER_RESET | hist.SEED_ERROR
+    return bool(item.flags & hist.NOT_CLEAR) and not item.flags & hist.BAD_FLAGS & ~decided
+
+
+def check_cut_readouts(case, sums):
+    """A cut readout gives no record, which the window loop and the readout bounds must allow."""
+    if not any(item.readout in CUT_READOUTS for item in sums):
+        return
+    if case["tracker"] == "on":
+        raise CaseError("a readout is cut, and the trackers would coast on a record that the "
+                        "model makes")
+    for side in SIDES:
+        dumped = [beam for beam in side_beams(side) if case["dump_mask"] >> beam & 1]
+        if len(dumped) > 1:
+            raise CaseError(f"a readout is cut, and the {side} side dumps beams {dumped}, whose "
+                            f"waits for the bin FIFO the readout bounds leave out")
 
 
 def clock_events(case):
@@ -1242,7 +1271,8 @@ def expand(case_path, out_dir, quiet=False):
     loop = None
     if config is not None:
         loop = LateLoop(config, hist_faults_of(case), table_faults_of(case), case["late"])
-    core = science.SelectorCore(case["shots_per_sum"], windows, loop=loop)
+    core = science.SelectorCore(case["shots_per_sum"], windows, loop=loop,
+                                timed_readout=case["readout"] == "timed")
     try:
         sums = core.run(streams, events)
     except hist.UndecidedError as error:
@@ -1250,6 +1280,7 @@ def expand(case_path, out_dir, quiet=False):
     if [start for start, _ in core.steps] != [start for start, _ in steps]:
         raise hist.ModelError("tracker steps differ from the MARKER schedule")
     check_long_gaps(case, steps)
+    check_cut_readouts(case, sums)
     if loop is not None:
         check_parity_faults(case, sums, loop, steps)
     packet_floor = mark_expectations(case, sums)
@@ -1262,7 +1293,8 @@ def expand(case_path, out_dir, quiet=False):
     with open(os.path.join(out_dir, "sums.txt"), "w") as handle:
         for item in sums:
             status = " ".join(f"{word:08X}" for word in item.status)
-            handle.write(f"SUM {item.beam} {item.expect} {status}\n")
+            cut = f" {item.readout}" if item.readout in CUT_READOUTS else ""
+            handle.write(f"SUM {item.beam} {item.expect} {status}{cut}\n")
             for index, count in enumerate(item.counts):
                 if count:
                     handle.write(f"{index} {count}\n")
@@ -1273,7 +1305,23 @@ def expand(case_path, out_dir, quiet=False):
     dumps = 0
     with open(os.path.join(out_dir, "packets.hex"), "w") as handle:
         for item in sums:
-            if item.expect != "exact" or item.close_slot < packet_floor:
+            if item.readout in CUT_READOUTS or item.close_slot < packet_floor:
+                continue
+            if item.expect == "bad" and only_not_clear(item):
+                # A sum opened on a bank whose readout was cut still gives a
+                # record and a dump, whose status words alone are decided.
+                status = item.record_status
+                kinds = [packets.RECORD] if config is not None else []
+                if case["dump_mask"] >> item.beam & 1:
+                    kinds.append(packets.DUMP)
+                for kind in kinds:
+                    header = 0xA5000000 | kind << 20 | item.beam << 16
+                    words = [f"{header:08X}", "--------"] + [f"{word:08X}" for word in status]
+                    handle.write(" ".join(words) + " *\n")
+                    records += kind == packets.RECORD
+                    dumps += kind == packets.DUMP
+                continue
+            if item.expect != "exact":
                 continue
             status = item.record_status
             if config is not None:
@@ -1338,6 +1386,11 @@ def expand(case_path, out_dir, quiet=False):
             print("  " + track_summary(sums, case))
         if held_sums:
             print(f"  {held_sums} listed sums close while the DHB clock is stopped")
+        cut = [item for item in sums if item.readout in CUT_READOUTS]
+        if cut:
+            print(f"  readouts cut {sum(item.readout == 'cut' for item in cut)} dropped "
+                  f"{sum(item.readout == 'dropped' for item in cut)}, sums opened on a bank not "
+                  f"clear {sum(1 for item in sums if item.flags & hist.NOT_CLEAR)}")
         if tag_totals["tags"] or tag_totals["free"]:
             print(f"  tag packets {tag_totals['packets']} of {tag_totals['tags']} tags on "
                   f"{tag_totals['beams']} beams, {tag_totals['marked']} with the link fault mark, "

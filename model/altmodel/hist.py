@@ -87,6 +87,7 @@ class Sum:
         self.surfaces = []
         self.lookup = None
         self.flags_free = False
+        self.readout = None
 
     def add_tag(self, t):
         index = bin_of(t, self.win_start, self.win_mode)
@@ -196,6 +197,8 @@ class Engine:
         self.last_shot = None
         self.tags_since_marker = 0
         self.after_reset = True
+        self.banks = [None, None]
+        self.bank = 0
 
     def tag(self, payload, fault):
         current = self.open
@@ -235,10 +238,14 @@ class Engine:
             window = self.core.window_of(self.beam, start)
             flags = AFTER_RESET if self.after_reset else 0
             self.after_reset = False
+            self.bank ^= 1
+            if not self.core.bank_clear(self.banks[self.bank], slot):
+                flags |= NOT_CLEAR
             self.open = Sum(self.beam, start, self.core.scheduler.sum_shots,
                             window.start, window.mode, flags, window.low, window.high,
                             window.seed_bad)
             self.open.open_slot = slot
+            self.banks[self.bank] = self.open
 
         self.last_shot = shot
         self.tags_since_marker = 0
@@ -250,9 +257,134 @@ class Engine:
         self.open.close_slot = slot
         self.open.close()
         self.core.closed.append(self.open)
+        self.core.hand_over(self.open, slot)
         if self.core.loop is not None:
             self.core.loop.closed(self.open)
         self.open = None
+
+# ----------------------------------------------------------------------------
+# Readout of one side
+# ----------------------------------------------------------------------------
+
+CYCLES_PER_SLOT = CORE_MHZ / 60.0
+
+
+class ReadoutTiming(NamedTuple):
+    """Core cycles of the readout with nothing held but the threshold lookup."""
+    handed: float
+    cleared: float
+    following: float
+    restart: float
+
+
+# Lower and upper bounds of the close to status word 0 of an idle readout,
+# status word 0 to the clear of bin 4,095, status word 0 to that of the next
+# waiting bank, and a seizure to the next status word 0 (Histogram Side
+# Specification, sections 5.3 and 6.3, Filter Unit Specification, section
+# 1.3). A seizure must give the same outcome at both bounds, READOUT_MARGIN
+# cycles clear of every edge, or the outcome is not decided. A bin FIFO wait
+# behind a dump is not bounded, so a case with cut histograms may dump at
+# most one beam a side.
+READOUT_BOUNDS = (ReadoutTiming(12.0, 4_100.0, 4_160.0, 7.0),
+                  ReadoutTiming(20.0, 4_200.0, 4_260.0, 100.0))
+READOUT_MARGIN = 50.0
+
+
+class SideReadout:
+    """Closed banks of one side served in turn at one bound of the timing.
+
+    The turn moves on from the beam of the last histogram served, whether it
+    ended with its last bin or was cut short. After a core reset the first of
+    several banks handed together is not decided, and neither is anything
+    that depends on it until every bank handed so far has been served.
+    """
+
+    def __init__(self, timing):
+        self.timing = timing
+        self.outcome = {}
+        self.reset()
+
+    def reset(self):
+        self.waiting = []
+        self.current = None
+        self.last_beam = None
+        self.unsure = False
+        self.free = 0.0
+        self.cut_cycle = None
+
+    def hand_over(self, item, cycle):
+        self.waiting.append((item, cycle + self.timing.handed))
+
+    def next_start(self):
+        if self.current is not None or not self.waiting:
+            return None
+        return max(self.free, min(ready for _, ready in self.waiting))
+
+    def advance(self, cycle):
+        while True:
+            if self.current is not None:
+                item, start, guessed = self.current
+                finish = start + self.timing.cleared
+                if finish > cycle:
+                    return
+                self.outcome[id(item)] = ("whole", finish)
+                self.last_beam = None if guessed else item.beam % 4
+                self.free = start + self.timing.following
+                self.current = None
+                if all(ready > finish for _, ready in self.waiting):
+                    self.unsure = False
+            start = self.next_start()
+            if start is None or start > cycle:
+                return
+            ready = [entry for entry in self.waiting if entry[1] <= start]
+            beams = sorted({entry[0].beam % 4 for entry in ready})
+            guessed = self.last_beam is None and len(beams) > 1
+            if self.last_beam is None:
+                beam = beams[0]
+            else:
+                beam = min(beams, key=lambda other: (other - self.last_beam - 1) % 4)
+            entry = next(entry for entry in ready if entry[0].beam % 4 == beam)
+            self.waiting.remove(entry)
+            self.current = (entry[0], start, guessed)
+            self.unsure = self.unsure or guessed
+
+    def seize(self, item, cycle):
+        """Outcome for the readout of item when a sum opens on its bank at cycle."""
+        self.advance(cycle)
+        where = f"beam {item.beam} sum at shot {item.first_shot}"
+        if self.unsure:
+            raise UndecidedError(f"{where}: its bank is taken while the readout order after "
+                                 f"the core reset is not decided")
+        if id(item) in self.outcome:
+            if self.outcome[id(item)][1] > cycle - READOUT_MARGIN:
+                raise UndecidedError(f"{where}: its bank is taken as its readout ends")
+            return "whole"
+        if self.current is not None and self.current[0] is item:
+            start = self.current[1]
+            if start > cycle - READOUT_MARGIN or start + self.timing.cleared < cycle + READOUT_MARGIN:
+                raise UndecidedError(f"{where}: its bank is taken as its readout starts or ends")
+            self.outcome[id(item)] = ("cut", cycle)
+            self.last_beam = item.beam % 4
+            self.free = cycle + self.timing.restart
+            self.cut_cycle = cycle
+            self.current = None
+            return "cut"
+        entry = next((entry for entry in self.waiting if entry[0] is item), None)
+        if entry is None:
+            return "whole"
+
+        # Banks handed in this cycle and a cut in this cycle come after the
+        # seizure, so only an idle readout about to pick can meet it.
+        earlier = [ready for _, ready in self.waiting if ready < cycle + self.timing.handed]
+        if self.current is None and earlier and self.cut_cycle != cycle:
+            if max(self.free, min(earlier)) < cycle + READOUT_MARGIN:
+                raise UndecidedError(f"{where}: its bank is taken as the readout picks a bank")
+        self.waiting.remove(entry)
+        self.outcome[id(item)] = ("dropped", cycle)
+        return "dropped"
+
+    def drain(self):
+        self.advance(float("inf"))
 
 # ----------------------------------------------------------------------------
 # Core: scheduler and eight engines
@@ -264,7 +396,8 @@ class ModelError(Exception):
 
 
 class Core:
-    def __init__(self, shots_per_sum=100, windows=None, deliver_lock_marker=True, loop=None):
+    def __init__(self, shots_per_sum=100, windows=None, deliver_lock_marker=True, loop=None,
+                 timed_readout=False):
         self.scheduler = Scheduler(shots_per_sum)
         self.windows = list(windows) if windows else [(0, 0)] * BEAMS
         self.loop = loop
@@ -276,17 +409,55 @@ class Core:
         self.planned = [None] * BEAMS
         self.stepped_for = None
         self.silent = set()
+        # Untimed, every readout is taken to end before its bank is needed
+        self.readouts = None
+        if timed_readout:
+            self.readouts = [[SideReadout(timing) for timing in READOUT_BOUNDS] for _ in range(2)]
 
     def core_reset(self, release_slot):
         """Core reset released at release_slot, then both banks are cleared."""
         self.scheduler.reset()
         for engine in self.engines:
             engine.reset()
+        for side in self.readouts or []:
+            for readout in side:
+                readout.reset()
         self.planned = [None] * BEAMS
         self.stepped_for = None
         if self.loop is not None:
             self.loop.core_reset(release_slot)
         self.clear_until = release_slot + int(CLEAR_CYCLES * WORDS_PER_CORE_CYCLE + 0.999)
+
+    def hand_over(self, item, slot):
+        if self.readouts is None:
+            return
+        for readout in self.readouts[item.beam // 4]:
+            readout.hand_over(item, slot * CYCLES_PER_SLOT)
+
+    def bank_clear(self, held, slot):
+        """False when a sum opening at slot takes the bank of held before its readout ends."""
+        if held is None or self.readouts is None:
+            return True
+        outcomes = {readout.seize(held, slot * CYCLES_PER_SLOT) for readout in self.readouts[held.beam // 4]}
+        if len(outcomes) != 1:
+            raise UndecidedError(f"beam {held.beam} sum at shot {held.first_shot}: its readout ends "
+                                 f"before its bank is taken at one bound of the readout timing only")
+        held.readout = outcomes.pop()
+        return held.readout == "whole"
+
+    def finish_readout(self):
+        """Outcome of every readout once the link has ended and no sum opens."""
+        if self.readouts is None:
+            return
+        for side in self.readouts:
+            for readout in side:
+                readout.drain()
+        for item in self.closed:
+            outcomes = {readout.outcome.get(id(item), (None,))[0] for readout in self.readouts[item.beam // 4]}
+            if len(outcomes) != 1:
+                raise UndecidedError(f"beam {item.beam} sum at shot {item.first_shot}: the readout "
+                                     f"outcome differs between the bounds of its timing")
+            item.readout = outcomes.pop()
 
     def window_of(self, beam, first_shot):
         """Window of a sum opening now: the tracker's from the last step, else the registers."""
@@ -356,6 +527,7 @@ class Core:
                     engine.tag(item[1], item[2])
                 else:
                     self.step(beam, item, slot)
+        self.finish_readout()
         return self.closed
 
     def _event(self, action, slot):

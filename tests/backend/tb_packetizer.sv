@@ -114,6 +114,7 @@ module tb_packetizer;
   logic [31:0] stream_word [2][SPACE];
   logic [15:0] stream_tag  [2][SPACE];
   logic [2:0]  stream_beam [2][SPACE];
+  int          stream_wait [2][SPACE];
   int          stream_head [2];
   int          stream_tail [2];
   logic [31:0] expect_word [2][SPACE];
@@ -123,7 +124,13 @@ module tb_packetizer;
   int          gap_percent = 0;
   int          ready_percent = 100;
 
-  // tag: bit 15 status, bit 14 last, bits 11:0 index
+  // The filter unit takes status word 0 of a histogram only once the record
+  // of the one before has been taken, so in filter order a status word 0
+  // waits for the record words listed ahead of it.
+  logic        filter_order = 1'b0;
+
+  // tag: bit 15 status, bit 14 last, bit 13 last word of a cut histogram,
+  // bits 11:0 index
 
   initial begin
     for (int s = 0; s < 2; s++) begin
@@ -131,10 +138,12 @@ module tb_packetizer;
     end
   end
 
-  task automatic push_stream(input int side, input logic [31:0] data, input logic [15:0] tag, input int beam);
+  task automatic push_stream(input int side, input logic [31:0] data, input logic [15:0] tag, input int beam,
+                             input int records_before = -1);
     stream_word[side][stream_tail[side] % SPACE] = data;
     stream_tag[side][stream_tail[side] % SPACE]  = tag;
     stream_beam[side][stream_tail[side] % SPACE] = 3'(beam);
+    stream_wait[side][stream_tail[side] % SPACE] = records_before;
     stream_tail[side]++;
   endtask
 
@@ -159,6 +168,8 @@ module tb_packetizer;
   int          record_tail [2];
   int          hist_added  [2];
   int          hist_read   [2];
+  int          side_expected = 0;
+  int          side_packets = 0;
   int          record_gap_percent = 0;
   logic [1:0]  record_hold = 2'b00;
 
@@ -192,7 +203,8 @@ module tb_packetizer;
     for (int i = 0; i < 4096; i++) counts[i] = 16'($urandom);
     surfaces = $urandom % 4;
 
-    for (int i = 0; i < 5; i++) push_stream(side, status[i], 16'h8000 | 16'(i), beam);
+    push_stream(side, status[0], 16'h8000, beam, record_tail[side]);
+    for (int i = 1; i < 5; i++) push_stream(side, status[i], 16'h8000 | 16'(i), beam);
     for (int i = 0; i < 4096; i++) push_stream(side, {16'hBEEF, counts[i]}, 16'(i) | (i == 4095 ? 16'h4000 : 16'h0), beam);
 
     for (int i = 0; i < 5; i++) record.push_back(final_status[i]);
@@ -200,6 +212,7 @@ module tb_packetizer;
     for (int i = 0; i < surfaces; i++) record.push_back($urandom);
     foreach (record[i]) push_record(side, record[i], i == record.size() - 1, beam);
     hist_added[side]++;
+    side_expected += dump_mask[beam] ? 2 : 1;
 
     // record, then the dump when its beam is in the mask; word 1 and the
     // trailer are checked apart, so they are left as placeholders here
@@ -219,27 +232,67 @@ module tb_packetizer;
     end
   endtask
 
+  // A histogram cut short at the readout: its first words, no ro_last, and
+  // a status word 0 of another histogram next (Histogram Side
+  // Specification, section 6.2). It gives no packet (Filter Unit
+  // Specification, section 9), so nothing is expected from it.
+  int cuts_added [2];
+
+  initial begin
+    cuts_added[0] = 0; cuts_added[1] = 0;
+  end
+
+  task automatic add_cut(input int side, input int beam, input int words);
+    logic [31:0] status [5];
+    for (int i = 0; i < 5; i++) status[i] = $urandom;
+    status[1][31:28] = 4'(beam);
+    for (int i = 0; i < words; i++) begin
+      logic [15:0] tag;
+      tag = i < 5 ? 16'h8000 | 16'(i) : 16'(i - 5);
+      if (i == words - 1) tag |= 16'h2000;
+      push_stream(side, i < 5 ? status[i] : {16'hBEEF, 16'($urandom)}, tag, beam, i == 0 ? record_tail[side] : -1);
+    end
+    hist_added[side]++;
+    cuts_added[side]++;
+  endtask
+
+  // words presented before a cut: inside the status words, after status
+  // word 4, after a few bins, an odd bin count, or every bin but the last
+  function automatic int cut_length();
+    case ($urandom % 6)
+      0:       return 1 + $urandom % 4;
+      1:       return 5;
+      2:       return 6 + $urandom % 8;
+      3:       return 5 + 4095;
+      default: return 6 + $urandom % 4094;
+    endcase
+  endfunction
+
   longint side_done [2];
   longint cycle = 0;
 
   always @(posedge clk) cycle++;
+
+  logic [1:0] ro_cut_end;
 
   always @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       int at;
       logic [15:0] tag;
       if (ro_valid[s] && ro_ready[s]) begin
-        if (ro_last[s]) hist_read[s]++;
+        if (ro_last[s] || ro_cut_end[s]) hist_read[s]++;
         stream_head[s]++;
         if (stream_head[s] == stream_tail[s]) side_done[s] = cycle;
       end
       at  = stream_head[s] % SPACE;
       tag = stream_tag[s][at];
       ro_valid[s]  <= stream_head[s] != stream_tail[s] && !rst &&
+                      (!filter_order || record_head[s] >= stream_wait[s][at]) &&
                       ((ro_valid[s] && !ro_ready[s]) || ($urandom % 100) >= gap_percent);
       ro_data[s]   <= stream_word[s][at];
       ro_status[s] <= tag[15];
       ro_last[s]   <= tag[14];
+      ro_cut_end[s] <= tag[13];
       ro_index[s]  <= tag[11:0];
       ro_beam[s]   <= stream_beam[s][at];
     end
@@ -587,6 +640,7 @@ module tb_packetizer;
         want = pop_expect(side);
         if (i != 1 && i != length - 1) check($sformatf("beam %0d type %0d word %0d", beam, kind, i), packet_words[i], want);
       end
+      side_packets++;
     end
     received++;
   endtask
@@ -941,6 +995,128 @@ module tb_packetizer;
       check("status word waited at a full queue with the oldest flag set", {31'd0, flag_unlike >= 200}, 32'd1);
       dump_mask = 8'hFF;
     end
+
+    // Cut histograms in filter order, port ready. Side 0 cuts seven in a
+    // row inside the status words, after status word 4, after one bin, after
+    // an odd bin count and before the last bin, dumped and not, then the
+    // same beams whole; side 1 cuts its one dumped beam past the first dump.
+    begin
+      int packets_before, expected_before, cuts_before;
+      packets_before  = side_packets;
+      expected_before = side_expected;
+      cuts_before     = cuts_added[0] + cuts_added[1];
+      source_load     = 2'b00;
+      tag_load        = 1'b0;
+      ready_percent   = 100;
+      gap_percent     = 0;
+      record_gap_percent = 0;
+      dump_mask       = 8'b0010_0101;
+      filter_order    = 1'b1;
+      start           = cycle;
+      add_sum(0, 0);
+      add_cut(0, 1, 2);
+      add_cut(0, 2, 5);
+      add_cut(0, 3, 6);
+      add_cut(0, 0, 5 + 1000);
+      add_cut(0, 1, 5 + 4095);
+      add_cut(0, 2, 5 + 4095);
+      add_cut(0, 0, 5 + 3);
+      add_sum(0, 3);
+      add_sum(0, 0);
+      add_cut(0, 2, 5 + 2049);
+      add_sum(0, 2);
+      add_sum(0, 1);
+      add_sum(1, 5);
+      add_cut(1, 5, 5 + 2048);
+      add_cut(1, 6, 4);
+      add_cut(1, 5, 5 + 4095);
+      add_cut(1, 7, 5 + 17);
+      add_cut(1, 5, 5);
+      add_sum(1, 5);
+      add_sum(1, 4);
+      add_cut(1, 5, 5 + 3001);
+      add_sum(1, 6);
+      add_sum(1, 5);
+      wait_idle();
+      $display("readout with %0d cut histograms in filter order, port ready: %0d of %0d side packets, side 0 %0d cycles, side 1 %0d cycles",
+               cuts_added[0] + cuts_added[1] - cuts_before, side_packets - packets_before,
+               side_expected - expected_before, side_done[0] - start, side_done[1] - start);
+      check("cut histograms: records and dumps of the whole ones", 32'(side_packets - packets_before), 32'd16);
+      check("cut histograms: packets expected", 32'(side_expected - expected_before), 32'd16);
+    end
+
+    // A dumped beam cut while its previous dump waits at a slow port, so the
+    // cut bins enter the bin FIFO behind that dump
+    begin
+      int packets_before;
+      packets_before  = side_packets;
+      ready_percent   = 10;
+      dump_mask       = 8'b0001_0001;
+      add_sum(0, 0);
+      add_cut(0, 0, 5 + 3000);
+      add_cut(0, 0, 5 + 1500);
+      add_sum(0, 0);
+      add_cut(0, 0, 5 + 4095);
+      add_sum(0, 0);
+      add_sum(1, 4);
+      add_cut(1, 4, 5 + 4095);
+      add_sum(1, 4);
+      wait_idle();
+      $display("readout with cut dumps behind a dump at a port ready 10%%: %0d side packets", side_packets - packets_before);
+      check("cut dumps behind a waiting dump: records and dumps of the whole ones", 32'(side_packets - packets_before), 32'd10);
+    end
+
+    // Random cuts in filter order against a slow port with the sources and
+    // tag packets loaded, then with the records lagging the stream
+    for (int phase = 0; phase < 2; phase++) begin
+      int packets_before, expected_before, cuts_before, whole;
+      packets_before  = side_packets;
+      expected_before = side_expected;
+      cuts_before     = cuts_added[0] + cuts_added[1];
+      whole           = 0;
+      source_load     = 2'b11;
+      tag_load        = 1'b1;
+      tag_gap_percent = 10;
+      ready_percent   = phase == 0 ? 60 : 80;
+      gap_percent     = phase == 0 ? 0 : 20;
+      record_gap_percent = phase == 0 ? 0 : 30;
+      filter_order    = phase == 0;
+      dump_mask       = phase == 0 ? 8'b1001_0110 : 8'b0100_1011;
+      start           = cycle;
+      for (int k = 0; k < 24; k++) begin
+        for (int s = 0; s < 2; s++) begin
+          int beam;
+          beam = 4 * s + $urandom % 4;
+          if ($urandom % 100 < 45) begin
+            add_cut(s, beam, cut_length());
+          end else begin
+            add_sum(s, beam);
+            whole++;
+          end
+        end
+      end
+      add_sum(0, 1);
+      add_sum(1, 6);
+      whole += 2;
+      // records held back, so that whole histograms queue their flags with
+      // cut ones between them
+      if (phase == 1) begin
+        record_hold = 2'b11;
+        repeat (30_000) @(posedge clk);
+        record_hold = 2'b00;
+      end
+      wait_idle();
+      $display("readout with %0d cut and %0d whole histograms in %s order, port ready %0d%%: %0d of %0d side packets",
+               cuts_added[0] + cuts_added[1] - cuts_before, whole, phase == 0 ? "filter" : "free", ready_percent,
+               side_packets - packets_before, side_expected - expected_before);
+      check($sformatf("random cuts in %s order: every whole histogram's packets", phase == 0 ? "filter" : "free"),
+            32'(side_packets - packets_before), 32'(side_expected - expected_before));
+    end
+    filter_order = 1'b0;
+    gap_percent  = 0;
+    record_gap_percent = 0;
+    dump_mask    = 8'hFF;
+    check("no seq_number gaps after the cut histograms", 32'(sequence_gaps), 32'(skipped));
 
     // core reset in mid-traffic, then an access in the first cycle after it
     allow_skip  = 1'b0;

@@ -40,6 +40,7 @@ module tb_dhb_receiver #(
   bit        expected_wild  [$];
   int        packet_offset  [$];
   int        packet_length  [$];
+  bit        packet_partial [$];
   bit        packet_matched [$];
   int        beam_list [8][$];
   int        expected_total = 0;
@@ -72,10 +73,15 @@ module tb_dhb_receiver #(
       bit [31:0] header;
       bit [31:0] value;
       int        beam;
+      bit        partial;
       line_number++;
       n = split(chomp(line), fields);
+      // a line ending in '*' lists the first words of a packet of any length
+      partial = n > 0 && fields[n - 1] == "*";
+      if (partial)
+        n--;
       if (n < 3 || !parse_hex(fields[0], 8, header) || header[31:24] != 8'hA5
-          || int'(header[15:0]) != n - 1
+          || (!partial && int'(header[15:0]) != n - 1)
           || !(header[23:20] == 4'd1 || header[23:20] == 4'd3) || header[19:16] > 4'd7) begin
         fail($sformatf("%s line %0d unparsed (header or length)", path, line_number));
         break;
@@ -83,6 +89,7 @@ module tb_dhb_receiver #(
       beam = int'(header[19:16]);
       packet_offset.push_back(expected_words.size());
       packet_length.push_back(n);
+      packet_partial.push_back(partial);
       packet_matched.push_back(1'b0);
       beam_list[beam].push_back(packet_offset.size() - 1);
       for (int i = 0; i < n; i++) begin
@@ -597,6 +604,15 @@ module tb_dhb_receiver #(
   endfunction
 
   function automatic bit same(int index, bit [31:0] packet[$]);
+    if (packet_partial[index]) begin
+      if (packet.size() <= packet_length[index]
+          || packet[0][31:16] != expected_words[packet_offset[index]][31:16])
+        return 1'b0;
+      for (int i = 1; i < packet_length[index]; i++)
+        if (!expected_word(index, i, packet[i]))
+          return 1'b0;
+      return 1'b1;
+    end
     if (packet.size() != packet_length[index])
       return 1'b0;
     for (int i = 0; i < packet_length[index]; i++)

@@ -23,6 +23,9 @@ module tb_readout_monitor #(
   localparam int EXACT  = 0;
   localparam int BAD    = 1;
   localparam int EITHER = 2;
+  localparam int WHOLE   = 0;
+  localparam int CUT     = 1;
+  localparam int DROPPED = 2;
   localparam int MESSAGE_LIMIT = 25;
 
   int passes   = 0;
@@ -30,6 +33,8 @@ module tb_readout_monitor #(
   int messages = 0;
   int unlisted_bad = 0;
   int either_absent = 0;
+  int sums_cut = 0;
+  int dropped_absent = 0;
 
   function automatic void fail(string text);
     failures++;
@@ -47,6 +52,7 @@ module tb_readout_monitor #(
   int          sums_in_file = 0;
   int          sum_beam   [MAX_SUMS];
   int          sum_expect [MAX_SUMS];
+  int          sum_readout [MAX_SUMS];
   bit [31:0]   sum_status [MAX_SUMS][STATUS_WORDS];
   bit [15:0]   sum_counts [MAX_SUMS][BINS];
   bit          sum_seen   [MAX_SUMS];
@@ -74,13 +80,15 @@ module tb_readout_monitor #(
       int n;
       line_number++;
       n = split(chomp(line), fields);
-      if (n == 8 && fields[0] == "SUM" && !open) begin
+      // a ninth field names a readout that the model cuts short or drops
+      if ((n == 8 || n == 9) && fields[0] == "SUM" && !open) begin
         int beam;
         bit [31:0] value;
         bit ok;
         ok = parse_decimal(fields[1], beam) && beam < 8;
         for (int w = 0; w < STATUS_WORDS; w++)
           ok = ok && parse_hex(fields[3 + w], 8, value);
+        ok = ok && (n == 8 || fields[8] == "cut" || fields[8] == "dropped");
         if (!ok || !(fields[2] == "exact" || fields[2] == "bad" || fields[2] == "either")) begin
           fail($sformatf("%s line %0d unparsed: '%s'", path, line_number, chomp(line)));
           break;
@@ -96,6 +104,7 @@ module tb_readout_monitor #(
           current = sum_count++;
           sum_beam[current]   = beam;
           sum_expect[current] = (fields[2] == "exact") ? EXACT : (fields[2] == "bad") ? BAD : EITHER;
+          sum_readout[current] = (n == 8) ? WHOLE : (fields[8] == "cut") ? CUT : DROPPED;
           sum_seen[current]   = 1'b0;
           for (int w = 0; w < STATUS_WORDS; w++) begin
             void'(parse_hex(fields[3 + w], 8, value));
@@ -161,11 +170,11 @@ module tb_readout_monitor #(
   end
 
   function automatic void take(bit is_status, int index, int beam, bit [31:0] data, bit last);
-    // A core reset cuts a readout short, and the rest is never sent.
+    // A core reset cuts a readout short, and the rest is never sent. A sum
+    // opening on the bank cuts it short too, which the model lists.
     if (is_status && index == 0 && (next_status != 0 || next_bin >= 0)) begin
       if (epoch_now == reset_epoch)
-        fail($sformatf("readout of beam %0d restarted after status word %0d, bin %0d",
-                       beam_now, next_status, next_bin));
+        judge_cut();
       restart();
     end
     if (is_status && index == 0)
@@ -239,6 +248,13 @@ module tb_readout_monitor #(
       if (!sum_seen[s] && sum_beam[s] == beam_now && sum_status[s] == status)
         match = s;
 
+    if (match >= 0 && sum_readout[match] != WHOLE) begin
+      sum_seen[match] = 1'b1;
+      fail($sformatf("%s read out whole, the model %s it", describe(beam_now, status),
+                     sum_readout[match] == CUT ? "cuts" : "drops"));
+      return;
+    end
+
     if (match >= 0) begin
       sum_seen[match] = 1'b1;
       if (sum_expect[match] == BAD) begin
@@ -270,6 +286,11 @@ module tb_readout_monitor #(
     end
 
     sum_seen[match] = 1'b1;
+    if (sum_readout[match] != WHOLE) begin
+      fail($sformatf("%s read out whole, the model %s it", describe(beam_now, status),
+                     sum_readout[match] == CUT ? "cuts" : "drops"));
+      return;
+    end
     if (sum_expect[match] == EXACT || good) begin
       for (int w = 0; w < STATUS_WORDS; w++)
         if (sum_status[match][w] != status[w]) begin
@@ -280,6 +301,45 @@ module tb_readout_monitor #(
         end
     end
     passes++;
+  endfunction
+
+  // A histogram that ends without ro_last, the next word being a status
+  // word 0, is paired with a listed cut sum by beam and status word 0, and
+  // every word it presented is compared.
+  function automatic void judge_cut();
+    int match;
+    sums_cut++;
+    match = -1;
+    for (int s = 0; s < sum_count && match < 0; s++)
+      if (!sum_seen[s] && sum_readout[s] == CUT && sum_beam[s] == beam_now && sum_status[s][0] == status[0])
+        match = s;
+    if (match < 0) begin
+      fail($sformatf("readout of beam %0d cut after status word %0d, bin %0d, first shot %0d: no listed cut sum",
+                     beam_now, next_status, next_bin, status[0][31:8]));
+      return;
+    end
+    sum_seen[match] = 1'b1;
+    if (sum_expect[match] == BAD && next_status > 2 && status[2][0]) begin
+      fail($sformatf("bad cut sum reported good: %s", describe(beam_now, status)));
+      return;
+    end
+    if (sum_expect[match] == EXACT) begin
+      for (int w = 1; w < next_status; w++)
+        if (sum_status[match][w] != status[w]) begin
+          fail($sformatf("exact cut sum of beam %0d first shot %0d: status word %0d is %08h, model %08h",
+                         beam_now, status[0][31:8], w, status[w], sum_status[match][w]));
+          return;
+        end
+      for (int b = 0; b < next_bin; b++)
+        if (counts[b] != sum_counts[match][b]) begin
+          fail($sformatf("exact cut sum of beam %0d first shot %0d: bin %0d count %0d, model %0d",
+                         beam_now, status[0][31:8], b, counts[b], sum_counts[match][b]));
+          return;
+        end
+    end
+    passes++;
+    $display("INFO readout %s: beam %0d first shot %0d cut after status word %0d, bin %0d, as listed",
+             SIDE ? "right" : "left", beam_now, status[0][31:8], next_status, next_bin);
   endfunction
 
   function automatic void compare_counts(int match);
@@ -307,16 +367,20 @@ module tb_readout_monitor #(
   function automatic void finish();
     for (int s = 0; s < sum_count; s++)
       if (!sum_seen[s]) begin
-        if (sum_expect[s] == EITHER)
+        if (sum_readout[s] == DROPPED) begin
+          dropped_absent++;
+          passes++;
+        end else if (sum_expect[s] == EITHER)
           either_absent++;
         else
-          fail($sformatf("%s sum never read out: %s", sum_expect[s] == EXACT ? "exact" : "bad",
+          fail($sformatf("%s sum never %s: %s", sum_expect[s] == EXACT ? "exact" : "bad",
+                         sum_readout[s] == CUT ? "presented before its cut" : "read out",
                          describe(sum_beam[s], sum_status[s])));
       end
     if (x_seen == 0)
       passes++;
-    $display("INFO readout %s: %0d sums read, %0d listed, %0d unlisted bad, %0d either absent",
-             SIDE ? "right" : "left", sums_read, sum_count, unlisted_bad, either_absent);
+    $display("INFO readout %s: %0d sums read, %0d listed, %0d unlisted bad, %0d either absent, %0d cut, %0d dropped",
+             SIDE ? "right" : "left", sums_read, sum_count, unlisted_bad, either_absent, sums_cut, dropped_absent);
   endfunction
 
 endmodule
