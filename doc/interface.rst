@@ -105,16 +105,22 @@ and 2,999 TAG words, and no IDLE.
 The IDLE and TRAIN constants are chosen so that a stream of either word
 fails its check at every one of the nine common bit slips of the three
 lanes. A per-lane slip or a whole-symbol lane skew of a stream of equal
-words can still pass, so lock also needs MARKERs in sequence (3.2).
+words can still pass its check. A failing word is therefore a word that
+fails its check, an IDLE or TRAIN word whose payload is not its
+constant, or, while the beam is locked, a MARKER equal to the word
+before it. Lock also needs MARKERs in sequence (3.2).
 
 3.2 Word lock
 -------------
 
 Each beam searches its own alignment: a bit slip of 0 to 9 per lane and a
-skew of 0 to 2 symbols per lane. A candidate is accepted after 32
+skew of 0 to 2 symbols per lane. The three lanes of a beam must arrive
+within 20 bits of each other. A candidate is accepted after 32
 successive words pass their check. Lock is declared when, after that,
 two MARKERs arrive whose shot numbers follow each other, with no failing
-word in between. Lock is dropped after 4 successive failing words, or
+word in between. A failing word before the second MARKER rejects the
+candidate, and the search goes on from the next setting. Lock is
+dropped after 4 successive failing words, or
 after 5 ticks of the side's free-running shot counter without a MARKER
 whose shot number follows the previous one. The counter ticks every
 ``SHOT_PERIOD`` core cycles (every 16 cycles for a value below 16), so
@@ -262,8 +268,8 @@ Offset  Name               Acc   Reset    Function
                                           value and the taps
 0x0C    ``LINK_STATUS``    RO    0        Bit 0 locked. Bits 7:4 lane 0 slip, 11:8 lane 1 slip,
                                           15:12 lane 2 slip, 17:16, 19:18, 21:20 lane skews
-0x10    ``WORD_ERRORS``    RO    0        Words that failed their check while the beam was
-                                          locked, saturating
+0x10    ``WORD_ERRORS``    RO    0        Failing words (3.1) while the beam was locked,
+                                          saturating
 0x14    ``BAD_SUMS``       RO    0        Sums that the histogram engine closed with flag 0
                                           clear, saturating. Flags 4 and 10 added later by
                                           the filter unit are not counted (5.1)

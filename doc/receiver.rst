@@ -46,8 +46,7 @@ Port                   Width           Clock   Function
 ``word_fault``         4               core    A fault happened since the previous word
 ``beam_locked``        4               core    Word lock, in order with the words (section 4.2)
 ``link_status``        4 x 32          core    ``LINK_STATUS`` layout (Interface, section 4)
-``word_errors``        4 x 32          core    Words that failed their check while locked,
-                                               saturating
+``word_errors``        4 x 32          core    Failing words while locked (3.2), saturating
 ``lock_losses``        4 x 32          core    Falling edges of ``beam_locked``, saturating
 ``side_clock_ok``      1               core    Forwarded clock present
 ``side_clock_gap``     1               core    One-cycle pulse on a gap in the side clock
@@ -124,22 +123,32 @@ Only the first core reset after configuration clears them.
 A word is judged only when every lane has cut three symbols with the
 current slips, counted from the third cycle after they were applied.
 From then on every judged word removes the skew combinations that fail
-it from a 27-bit mask. The combination in use is the last good one while
-it remains in the mask, otherwise the lowest remaining one. The lock
-rules are listed in the following table.
+it from a 27-bit mask, and an IDLE or TRAIN word with the wrong payload
+also removes the combination in use. A new triple starts with the skews
+that keep each lane nearest its last good delay. A lane whose slip
+wrapped past 9 or 0 moves one skew up or down, and all three lanes move
+together when one would leave 0 to 2. When the combination in use leaves
+the mask, the last good one is taken if it remains, otherwise the lowest
+remaining one.
+
+A failing word is a word of the combination in use that fails its
+check, an IDLE or TRAIN word whose payload is not its own constant, or,
+in Locked, a MARKER that repeats the word before it. The lock rules are
+listed in the following table.
 
 ===================  ======================================================================
 State                Rule
 ===================  ======================================================================
 Try                  Accepted after 32 counted words (3.3) with the mask not empty. The
-                     triple is dropped when the mask empties, when an IDLE or TRAIN word
-                     of the combination in use has the wrong payload, or after 5 shot
+                     triple is dropped when the mask empties, at a failing IDLE or TRAIN
+                     word, at the 16th repeated word in a row (3.3), or after 5 shot
                      ticks in Try
 Confirm              Locks when two MARKERs of the combination in use arrive with
-                     consecutive shot numbers. A change of combination starts the count
-                     again. The triple is dropped when the mask empties or after 5 shot
-                     ticks without lock. An IDLE or TRAIN word of the combination in use
-                     with its own payload starts the ticks again
+                     consecutive shot numbers. A failing word moves to another
+                     combination, and a change of combination starts the count again.
+                     The triple is dropped when the mask empties or after 5 shot ticks
+                     without lock. An IDLE or TRAIN word of the combination in use with
+                     its own payload starts the ticks again
 Locked               Drops after 4 successive failing words, or after 5 shot ticks without
                      a MARKER whose shot number follows the previous one
 ===================  ======================================================================
@@ -147,14 +156,15 @@ Locked               Drops after 4 successive failing words, or after 5 shot tic
 The state is one-hot. Each word is decided in two sclk cycles. The
 first reduces the check results against the mask, the combination in
 use and the expected shot number to a few registered events (pass,
-fail, counted, search failure, lock), and the second updates the state
-from those events and the state alone. The decision is registered once
-more before it builds the FIFO entry. A change of combination is
-applied one cycle after the word that forces it, and a word judged in
-that cycle is not taken as a word of either combination. Words are at
-least two sclk cycles apart, so every word sees the state left by the
-one before it. A new triple is applied from a register in the cycle its
-candidate is loaded.
+fail, counted, repeated, search failure, lock), and the second updates
+the state from those events and the state alone. The decision is
+registered once more before it builds the FIFO entry. A change of
+combination is applied one cycle after the word that forces it, and a
+word judged in that cycle is not taken as a word of either combination.
+Words are at least two sclk cycles apart, so every word sees the state
+left by the one before it. A new triple is applied from a register in
+the cycle its candidate is loaded, and its skews four cycles later,
+before its first judged word.
 
 A shot tick that arrives while a word is decided is held for one sclk
 cycle, which is always free of words. A word and a timeout are therefore
@@ -173,43 +183,48 @@ so 5 ticks make at least 4 whole shot periods.
 
 A stream of equal words, such as TRAIN at start-up or IDLE on a quiet
 link, passes its check at many wrong slips, where each lane's symbol is
-a rotation of the true one. While a triple is tried, an IDLE or TRAIN
-word must therefore carry its own constant payload, or the triple is
-dropped. A TAG or MARKER word that repeats the word before it is not
-counted toward the 32 words, but it does not drop the triple either,
-because a full link aimed at one bin repeats TAG words for hundreds of
-slots. Two words built with different skews are not compared, because a
-change of skew can rebuild the previous word from the same symbols.
+a rotation of the true one. An IDLE or TRAIN word must therefore carry
+its own constant payload, or it is a failing word (3.2). Every slip of a
+single lane by 1 to 9 bits either way then fails every IDLE and TRAIN
+word, so a locked beam on a quiet link drops within 4 words of the slip,
+with the four exceptions given below.
+
+The exceptions are slips of lane 0 of an IDLE stream. A slip of 5 bits
+either way reads the MARKER 0x609F71, and a slip of 4 bits early or 6
+bits late reads the TAG 0x309F71, and both pass their check. A locked
+beam drops the first after 4 repeated MARKERs, when one false MARKER,
+marked with a fault, has reached the core. It drops the second only at
+the MARKER timeout, and until then the TAG reaches the core in every
+IDLE slot. The nearest delay of 3.2 assumes that a lane moved by less
+than 5 bits, so after a larger slip that wraps the lane past 9 or 0 the
+beam can lock on the third MARKER after the slip.
+
+In Try, a TAG or MARKER word that repeats the word before it is not
+counted toward the 32 words, and the 16th such word in a row drops the
+triple. A real link never repeats a MARKER, and repeats a TAG 16 times
+only when aimed at one bin, where a later pass finds the true triple
+again. Of the 999 wrong slip settings of a lane triple, 9 read IDLE and
+9 read TRAIN as a TAG or MARKER that passes its check. Each such triple
+is held for 16 words (about 270 ns), which adds about 2.4 us to a search
+pass on a constant stream. Two words built with different skews are not
+compared, because a change of skew can rebuild the previous word from
+the same symbols.
 
 A triple in Confirm stays there as long as TRAIN or IDLE words with
 their own payload arrive. The true triple found during the TRAIN period
 is therefore waiting when the first MARKER arrives, and the beam locks
-on the second MARKER of the link.
+on the second MARKER of the link. The skews cannot be told apart on a
+constant stream, so they are taken from the last good delays (3.2), and
+the first MARKER is not lost to a change of combination after a slip
+that wraps a lane past 9 or 0.
 
-A wrong triple can also read TRAIN as a MARKER or TAG that passes its
-check and repeats. Such a triple is neither counted nor dropped, so it
-stays in Try until the timeout of 5 shot ticks, and every such triple
-costs 4 to 5 shot periods of the TRAIN period. For this reason a beam
-that is in Seek or Try when ``taps_ready`` rises again after a
+A beam that is in Seek or Try when ``taps_ready`` rises again after a
 ``lane_delay`` change starts its search over from the last good slips,
-as after a restart (``restart_due`` in ``rx_word_lock``). A rise seen in
-Seek acts at the Try of the candidate being loaded. A beam in Confirm or
-Locked is left as it is. If the move breaks its words, it falls back to
-the search by the rules of 3.2.
-
-Without that restart a search went on from wherever the tap moves had
-left it. In the top-level case ``regs_all`` the register check writes
-test values to ``LANE_DELAY`` while TRAIN arrives, and the left side's
-searches failed, ran on through two side restarts and were deep in step
-4 of 3.1 when ``LANE_DELAY`` was written back to 0. Beam 1 then tried
-slips 1, 1 and 3, which read TRAIN as the repeated MARKER 0x7D2E7D, and
-three more triples of that kind, held until the timeout or, the last,
-until the link's first MARKER ended the TRAIN period 508 us after the
-write. It locked on the MARKER of shot 5 instead of shot 1 and missed
-the opening of its first sum at shot 3. That trace was taken with the
-stepping sequencer of release 1.0. The rising sequencer of 6.1 without
-the restart failed the same case on beams 0 to 2, which was not traced.
-The case passes with the restart (section 9.1).
+as after a restart (``restart_due`` in ``rx_word_lock``), because the
+place its search reached while the taps moved means nothing. A rise
+seen in Seek acts at the Try of the candidate being loaded. A beam in
+Confirm or Locked is left as it is. If the move breaks its words, it
+falls back to the search by the rules of 3.2.
 
 3.4 Timing
 ----------
@@ -218,7 +233,9 @@ A triple costs about 17.5 sclk cycles (117 ns) when its first judged
 word empties the mask and about 20 cycles otherwise. Over the lock test
 the mean was 118 ns, so a full pass takes about 0.12 ms. The figures
 that verification needs are listed in the following table, for shots of
-50 us.
+50 us. A relock after a side restart is counted from the rise of
+``taps_ready``, once the taps have climbed back to their values (section
+6.1).
 
 ===========================================  =============================================
 Quantity                                     Value
@@ -226,6 +243,8 @@ Quantity                                     Value
 Drop after a lane slip                       4 words, 67 ns
 Search for a single-lane slip                At most 28 triples, under 4 us
 Relock after a single-lane slip              Under 2 shot periods plus 5 us (105 us)
+Relock after a side restart                  Under 2 shot periods plus 5 us (105 us)
+Relock after a failing word in Confirm       One search pass (0.12 ms) plus 2 shots
 Lock from no good setting                    One search pass (0.12 ms) plus 2 shots
 ===========================================  =============================================
 
@@ -830,12 +849,11 @@ sclk timing                           192.6 MHz on seed 1 and 192.0 MHz on seed 
                                       against the 200 MHz unit goal, set by the gearbox, the word
                                       check and the lock state as placed (section 9.2). The
                                       150 MHz clock is met
-Hold of a wrong triple under TRAIN    A search from the last good slips can still meet a triple
-                                      that reads TRAIN as a repeated MARKER or TAG and holds its Try
-                                      for 5 shot ticks (section 3.3). No run has shown it at
-                                      power-on or after a side restart. The search restart has no
-                                      test in this set and is covered by top-level case
-                                      ``regs_all``
+Wide lane 0 slip on IDLE words        A slip of lane 0 by 4 bits early or 6 bits late reads IDLE as
+                                      the TAG 0x309F71, which passes its check, so a locked beam
+                                      drops only at the MARKER timeout (section 3.3)
+Search restart                        The search restart of section 3.3 has no test in this set and
+                                      is covered by top-level case ``regs_all``
 ``DELAYF`` control timing             No device minimum for the ``LOADN`` and ``MOVE`` intervals
                                       or the routed skew between them (section 6.2). Which
                                       ``DIRECTION`` reading the silicon follows is not known, and

@@ -46,6 +46,7 @@ module rx_word_lock (
 
     localparam int PASS_TO_CONFIRM = 32;
     localparam int FAILS_TO_DROP   = 4;
+    localparam int REPEATS_TO_DROP = 16;
 
     // Shot ticks are free-running, so the first one after a MARKER can come at
     // once. Five ticks are counted to be sure four whole periods have passed.
@@ -72,6 +73,8 @@ module rx_word_lock (
     logic [1:0]      settle;
     logic [4:0]      pass_count;
     logic            pass_last;
+    logic [3:0]      repeat_count;
+    logic            repeat_last;
     logic [1:0]      fail_run;
     logic            tick;
     logic            tick_last;
@@ -142,6 +145,7 @@ module rx_word_lock (
     logic        word_try_fail;
     logic        word_try_ok;
     logic        word_try_count;
+    logic        word_try_repeat;
     logic        word_conf_ok;
     logic        word_keep;
     logic [26:0] word_survivors;
@@ -158,13 +162,16 @@ module rx_word_lock (
 
     // IDLE and TRAIN words must carry their own payload, and any other word
     // must differ from the one before it, unless that one was built with
-    // another skew. Only a wrong IDLE or TRAIN payload drops the triple.
+    // another skew. A wrong IDLE or TRAIN payload is a failing word in every
+    // state, because a slipped constant stream can still pass its check. So
+    // is a repeated MARKER while locked, which a real link never sends.
     logic        plausible;
     logic        constant;
     logic        marker;
     logic        chosen;
     logic        passed;
     logic        bad_constant;
+    logic        bad_marker;
     logic        any;
     logic        in_sequence;
     logic [26:0] survivors;
@@ -172,6 +179,7 @@ module rx_word_lock (
     logic        skew_loaded_last;
     logic        expected_loaded;
     logic        marker_taken;
+    logic        combo_is_good;
 
     always_comb begin
         case (check_type)
@@ -189,6 +197,7 @@ module rx_word_lock (
     assign chosen       = ~combo_pending & ~skew_loaded & ~skew_loaded_last;
     assign passed       = judged & chosen & check_own_pass;
     assign bad_constant = chosen & constant & ~plausible;
+    assign bad_marker   = chosen & marker & ~plausible;
     assign survivors    = check_survivors;
     assign any          = (check_survivor_groups != '0);
     assign in_sequence  = marker_seen & (expected_loaded ? check_shot_follows : check_shot_same);
@@ -225,29 +234,38 @@ module rx_word_lock (
             word_try_fail      <= 1'b0;
             word_try_ok        <= 1'b0;
             word_try_count     <= 1'b0;
+            word_try_repeat    <= 1'b0;
             word_conf_ok       <= 1'b0;
         end else begin
             apply_last       <= apply;
             word_valid       <= judged;
-            word_pass        <= passed;
-            word_fail        <= judged & ~check_own_pass;
+            word_pass        <= passed & ~bad_constant & ~bad_marker;
+            word_fail        <= judged & (~check_own_pass | bad_constant | bad_marker);
             word_marker_pass <= passed & marker;
             word_next_pass   <= passed & marker & in_sequence;
             word_const_pass  <= passed & constant & plausible;
-            word_forward     <= passed & ((check_type == TYPE_TAG) | marker);
+            word_forward     <= passed & ((check_type == TYPE_TAG) | (marker & ~bad_marker));
             word_lock        <= passed & marker & in_sequence;
             word_any_fail    <= judged & ~any;
             word_try_fail    <= judged & (~any | bad_constant);
             word_try_ok      <= judged & any & ~bad_constant;
 
             // A TAG or MARKER that repeats the word before it passes at many
-            // wrong slips, so it neither counts toward acceptance nor fails
-            // the triple. A full link aimed at one bin repeats TAG words for
-            // hundreds of slots.
+            // wrong slips, so it does not count toward acceptance. It fails
+            // the triple only after a run of them, because a full link aimed
+            // at one bin repeats TAG words for hundreds of slots.
             word_try_count   <= judged & any & ~bad_constant & (plausible | ~chosen);
+            word_try_repeat  <= judged & any & chosen & ~constant & ~plausible;
             word_conf_ok     <= judged & any;
         end
     end
+
+    // A wrong IDLE or TRAIN payload fails the combination in use alone, so
+    // it is taken out of the survivors here, and a confirm moves on to
+    // another combination or, with none left, drops at the next word.
+    always_ff @(posedge clk or posedge rst)
+        if (rst) combo_is_good <= 1'b0;
+        else     combo_is_good <= (combo == good_combo);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -258,9 +276,9 @@ module rx_word_lock (
             word_type          <= '0;
             word_payload       <= '0;
         end else if (check_valid) begin
-            word_keep          <= ((survivors & combo) != '0) | combo_pending;
-            word_survivors     <= survivors;
-            word_good_survives <= (survivors & good_combo) != '0;
+            word_keep          <= (((survivors & combo) != '0) & ~bad_constant) | combo_pending;
+            word_survivors     <= survivors & ~(combo & {27{bad_constant}});
+            word_good_survives <= ((survivors & good_combo) != '0) & ~(bad_constant & combo_is_good);
             word_shot_next     <= check_payload[23:12] + 12'd1;
             word_type          <= check_type;
             word_payload       <= check_payload;
@@ -286,7 +304,7 @@ module rx_word_lock (
     logic enable_last;
 
     assign timeout      = tick & tick_last;
-    assign try_fail     = in_try & ~restart_due & (word_try_fail | timeout);
+    assign try_fail     = in_try & ~restart_due & (word_try_fail | (word_try_repeat & repeat_last) | timeout);
     assign try_done     = in_try & ~restart_due & word_try_count & pass_last;
     assign confirm_fail = in_confirm & (word_any_fail | timeout);
     assign searching    = (in_try & word_try_ok) | (in_confirm & word_conf_ok);
@@ -315,10 +333,8 @@ module rx_word_lock (
     // A LANE_DELAY write drops search_enable until the taps settle. A beam
     // still searching when it rises again starts over from the last good
     // alignment, because the place the search reached while the taps moved
-    // means nothing. Left to go on from there, it can meet wrong triples
-    // that read TRAIN as a repeated MARKER or TAG, and each of those holds
-    // the try until the timeout of 4 to 5 shot periods. A restart seen in
-    // seek waits for the try of that candidate.
+    // means nothing. A restart seen in seek waits for the try of that
+    // candidate.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             enable_last <= 1'b0;
@@ -354,6 +370,71 @@ module rx_word_lock (
                 result = result | {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)};
         return result;
     endfunction
+
+    function automatic logic [26:0] combo_of(input logic [2:0][1:0] skews);
+        logic [26:0] result;
+        for (int k = 0; k < 27; k++)
+            result[k] = (skews == {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)});
+        return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Skews of a new triple
+    // ------------------------------------------------------------------------
+
+    // On a link of IDLE words only a MARKER tells the skews apart, and a
+    // MARKER that moves the combination only starts the count again. A new
+    // triple therefore takes the skews that keep each lane nearest its last
+    // good delay. A lane whose slip wrapped past 9 or 0 moves one skew up or
+    // down, and all three move together when one would leave 0 to 2. The
+    // skews are loaded four cycles after the triple, well before its first
+    // judged word.
+    function automatic logic [1:0] clamp_skew(input logic [2:0] value);
+        if (value[2])
+            return 2'd0;
+        if (value > 3'd2)
+            return 2'd2;
+        return value[1:0];
+    endfunction
+
+    logic [2:0]      wrap_up;
+    logic [2:0]      wrap_down;
+    logic [2:0][2:0] raw_skew;
+    logic [2:0][1:0] nearest_skew;
+    logic [2:0]      nearest_stage;
+    logic            raw_low;
+    logic            raw_high;
+    logic            shift_up;
+    logic            shift_down;
+
+    always_comb begin
+        raw_low  = 1'b0;
+        raw_high = 1'b0;
+        for (int l = 0; l < 3; l++) begin
+            raw_low  = raw_low | (raw_skew[l] == 3'b111);
+            raw_high = raw_high | (raw_skew[l] == 3'd3);
+        end
+        shift_up   = raw_low & ~raw_high;
+        shift_down = raw_high & ~raw_low;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            nearest_stage <= '0;
+            wrap_up       <= '0;
+            wrap_down     <= '0;
+            raw_skew      <= '0;
+            nearest_skew  <= '0;
+        end else begin
+            nearest_stage <= {nearest_stage[1:0], apply_last};
+            for (int l = 0; l < 3; l++) begin
+                wrap_up[l]      <= (5'(slip[l]) + 5'd5 <= 5'(good_slip[l]));
+                wrap_down[l]    <= (5'(slip[l]) >= 5'(good_slip[l]) + 5'd6);
+                raw_skew[l]     <= 3'(good_skew[l]) + 3'(wrap_up[l]) - 3'(wrap_down[l]);
+                nearest_skew[l] <= clamp_skew(raw_skew[l] + 3'(shift_up) - 3'(shift_down));
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Shot ticks
@@ -428,6 +509,8 @@ module rx_word_lock (
             combo_pending <= 1'b0;
             pass_count    <= '0;
             pass_last     <= 1'b0;
+            repeat_count  <= '0;
+            repeat_last   <= 1'b0;
             fail_run      <= '0;
             marker_seen   <= 1'b0;
             expected_shot <= '0;
@@ -438,6 +521,9 @@ module rx_word_lock (
                 slip  <= candidate;
                 combo <= good_combo;
                 skew  <= good_skew;
+            end else if (nearest_stage[2]) begin
+                combo <= combo_of(nearest_skew);
+                skew  <= nearest_skew;
             end else if (combo_pending) begin
                 combo <= preferred;
                 skew  <= skews_of(preferred);
@@ -452,6 +538,15 @@ module rx_word_lock (
             end else if (in_try && word_try_count) begin
                 pass_count <= pass_count + 5'd1;
                 pass_last  <= (pass_count == 5'(PASS_TO_CONFIRM - 2));
+            end
+
+            // Repeated words in a row
+            if (apply || (in_try && word_try_count)) begin
+                repeat_count <= '0;
+                repeat_last  <= 1'b0;
+            end else if (in_try && word_try_repeat) begin
+                repeat_count <= repeat_count + 4'd1;
+                repeat_last  <= (repeat_count == 4'(REPEATS_TO_DROP - 2));
             end
 
             // MARKERs in sequence
