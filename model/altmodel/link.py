@@ -80,6 +80,16 @@ def marker_fields(payload):
 IDLE_WORD  = encode_word(IDLE, IDLE_PAYLOAD)
 TRAIN_WORD = encode_word(TRAIN, TRAIN_PAYLOAD)
 
+
+def word_good(word):
+    """Check passes, and an IDLE or TRAIN word carries its own constant."""
+    kind = word_type(word)
+    if kind == IDLE:
+        return word == IDLE_WORD
+    if kind == TRAIN:
+        return word == TRAIN_WORD
+    return check_ok(word)
+
 # ----------------------------------------------------------------------------
 # Lane symbols and slips
 # ----------------------------------------------------------------------------
@@ -138,6 +148,7 @@ class Receiver:
 
     def __init__(self, deliver_lock_marker=True):
         self.deliver_lock_marker = deliver_lock_marker
+        self.word_errors = 0
         self.reset()
 
     def reset(self):
@@ -146,23 +157,15 @@ class Receiver:
         self.failures = 0
         self.last_shot = None
         self.fault = False
+        self.previous = None
 
     def push(self, word):
         """Returns (word_type, payload, fault) for a word reaching the core."""
-        if self.state == self.LOCKED and word != IDLE_WORD and check_ok(word):
-            self.failures = 0
-            kind = word >> 28
-            payload = (word >> 4) & PAYLOAD_MASK
-            if kind == MARKER:
-                self.last_shot = payload >> 12
-            elif kind != TAG:
-                return None
-            if self.fault:
-                self.fault = False
-                return kind, payload, True
-            return kind, payload, False
+        previous, self.previous = self.previous, word
+        if self.state == self.LOCKED:
+            return self._push_locked(word, previous)
 
-        good = word == IDLE_WORD or check_ok(word)
+        good = word_good(word)
         kind = word_type(word)
         payload = word_payload(word)
 
@@ -191,7 +194,12 @@ class Receiver:
             self.last_shot = shot
             return None
 
-        if not good:
+    def _push_locked(self, word, previous):
+        # A slipped lane can turn IDLE or TRAIN into a word that passes its
+        # check, so those words fail unless they carry their own constant,
+        # and a MARKER fails when it repeats the word before it.
+        if not word_good(word) or (word == previous and word_type(word) == MARKER):
+            self.word_errors += 1
             self.failures += 1
             self.fault = True
             if self.failures >= DROP_FAILURES:
@@ -199,11 +207,13 @@ class Receiver:
                 self.passing = 0
             return None
         self.failures = 0
+        kind = word >> 28
+        payload = (word >> 4) & PAYLOAD_MASK
         if kind == MARKER:
-            self.last_shot = marker_fields(payload)[0]
-        if kind in (TAG, MARKER):
-            return self._deliver(kind, payload)
-        return None
+            self.last_shot = payload >> 12
+        elif kind != TAG:
+            return None
+        return self._deliver(kind, payload)
 
     def _deliver(self, kind, payload):
         fault = self.fault

@@ -212,3 +212,108 @@ def test_three_failing_words_keep_lock():
         assert receiver.push(spec.word(spec.TAG, index) ^ 0x10) is None
     delivered = receiver.push(spec.word(spec.TAG, 0x5000))
     assert delivered is not None and delivered[2]
+
+
+# ============================================================================
+# Constant words while locked
+# ============================================================================
+
+def slipped_idle(count):
+    """IDLE words read with the lane 0 boundary one bit late."""
+    stream = [spec.word(spec.IDLE, spec.IDLE_PAYLOAD)] * (count + 1)
+    return spec.received_words(stream, (1, 0, 0))
+
+
+def test_slipped_idle_passes_its_check():
+    value = slipped_idle(1)[0]
+    assert spec.word_passes(value)
+    assert value >> 28 == spec.IDLE
+    assert (value >> 4) & 0xFFFFFF != spec.IDLE_PAYLOAD
+
+
+def test_idle_with_other_payload_fails_while_locked():
+    receiver, _ = locked_receiver()
+    assert receiver.push(slipped_idle(1)[0]) is None
+    assert receiver.push(spec.word(spec.TAG, 0x000300)) == (spec.TAG, 0x000300, True)
+    assert receiver.word_errors == 1
+
+
+def test_train_with_other_payload_fails_while_locked():
+    receiver, _ = locked_receiver()
+    value = spec.word(spec.TRAIN, spec.TRAIN_PAYLOAD ^ 0x000100)
+    assert spec.word_passes(value)
+    assert receiver.push(value) is None
+    assert receiver.push(spec.word(spec.TAG, 0x000300)) == (spec.TAG, 0x000300, True)
+    assert receiver.word_errors == 1
+
+
+def test_own_constants_pass_while_locked():
+    receiver, _ = locked_receiver()
+    for value in [spec.word(spec.IDLE, spec.IDLE_PAYLOAD),
+                  spec.word(spec.TRAIN, spec.TRAIN_PAYLOAD)] * 8:
+        assert receiver.push(value) is None
+    assert receiver.push(spec.marker(22, 0)) == (spec.MARKER, 22 << 12, False)
+    assert receiver.word_errors == 0
+
+
+def test_four_slipped_idle_words_drop_lock():
+    receiver, _ = locked_receiver()
+    for value in slipped_idle(4):
+        assert receiver.push(value) is None
+    assert receiver.state == receiver.SEARCH
+    assert receiver.push(spec.marker(22, 0)) is None
+    assert receiver.word_errors == 4
+
+
+def test_three_slipped_idle_words_keep_lock():
+    receiver, _ = locked_receiver()
+    for value in slipped_idle(3):
+        assert receiver.push(value) is None
+    assert receiver.push(spec.word(spec.IDLE, spec.IDLE_PAYLOAD)) is None
+    for value in slipped_idle(3):
+        assert receiver.push(value) is None
+    assert receiver.push(spec.marker(22, 0)) == (spec.MARKER, 22 << 12, True)
+    assert receiver.word_errors == 6
+
+
+def test_slipped_idle_restarts_the_search():
+    receiver = link.Receiver()
+    train = spec.word(spec.TRAIN, spec.TRAIN_PAYLOAD)
+    words = [train] * 31 + slipped_idle(1) + [train] * 31 + [spec.marker(20, 0), spec.marker(21, 0)]
+    assert [receiver.push(value) for value in words] == [None] * len(words)
+    assert receiver.state == receiver.CANDIDATE
+
+
+def test_slipped_idle_ends_the_candidate():
+    receiver = link.Receiver()
+    words = ([spec.word(spec.TRAIN, spec.TRAIN_PAYLOAD)] * 40 + [spec.marker(20, 0)]
+             + slipped_idle(1) + [spec.marker(21, 0)])
+    assert [receiver.push(value) for value in words] == [None] * len(words)
+    assert receiver.state == receiver.SEARCH
+
+
+def test_repeated_marker_fails_while_locked():
+    receiver, _ = locked_receiver()
+    assert receiver.push(spec.marker(22, 0)) == (spec.MARKER, 22 << 12, False)
+    assert receiver.push(spec.marker(22, 0)) is None
+    assert receiver.push(spec.word(spec.TAG, 0x000300)) == (spec.TAG, 0x000300, True)
+    assert receiver.word_errors == 1
+
+
+def test_repeated_tag_passes_while_locked():
+    receiver, _ = locked_receiver()
+    for _ in range(8):
+        assert receiver.push(spec.word(spec.TAG, 0x000300)) == (spec.TAG, 0x000300, False)
+    assert receiver.word_errors == 0
+
+
+def test_idle_read_as_marker_drops_lock():
+    # A lane 0 boundary five bits late reads IDLE as MARKER 0x609F71
+    stream = [spec.word(spec.IDLE, spec.IDLE_PAYLOAD)] * 6
+    slipped = spec.received_words(stream, (5, 0, 0))
+    assert slipped[0] >> 28 == spec.MARKER and spec.word_passes(slipped[0])
+    receiver, _ = locked_receiver()
+    delivered = [receiver.push(value) for value in slipped]
+    assert delivered == [(spec.MARKER, 0x609F71, False)] + [None] * 4
+    assert receiver.state == receiver.SEARCH
+    assert receiver.word_errors == 4

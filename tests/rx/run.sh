@@ -9,15 +9,16 @@ build=${RX_BUILD:-$root/build/rx}/tests
 mkdir -p "$build"
 cd "$root"
 
-# The quick set keeps lock, slip, gap, stall, the FIFO and the tap tests for
-# CI, with the DELAYF model taking DIRECTION at the previous MOVE fall. The
-# full set runs the receiver tests under both readings of the cell, and the
-# tap reversal test runs under both in either set.
-tests="lock slip idle gap loss side_reset core_reset order stall"
+# The quick set keeps lock, slip, gap, order, stall, the quiet link tests,
+# the FIFO and the tap tests for CI, with the DELAYF model taking DIRECTION
+# at the previous MOVE fall. The full set runs the receiver tests under both
+# readings of the cell, and the tap reversal test runs under both in either
+# set.
+tests="lock slip idle gap loss side_reset core_reset order stall quiet_slip quiet_restart"
 icarus_tests=$tests
 readings="previous same"
 if [ "${1:-}" = "--quick" ]; then
-    tests="lock slip gap order stall"
+    tests="lock slip gap order stall quiet_slip quiet_restart"
     icarus_tests="lock"
     readings="previous"
 elif [ -n "${1:-}" ]; then

@@ -11,17 +11,19 @@ module tb_rx_side;
 
     localparam int BIT_PS      = 1667;
     localparam int CORE_HALF   = 5556;
-    localparam int SHOT_WORDS  = 300;
     localparam int TRAIN_WORDS = 200;
-    localparam int MAX_WORDS   = 60000;
+    localparam int MAX_WORDS   = 120000;
     localparam int TAP_PS      = 25;
+    localparam int WORD_PS     = 10 * BIT_PS;
 
     // Word latency to the core, last bit on the pins to word_valid
     localparam int LATENCY_MIN_NS = 110;
     localparam int LATENCY_MAX_NS = 160;
 
-    // Shot period in core cycles, the same 5 us as SHOT_WORDS link words
-    localparam int SHOT_CYCLES = 450;
+    // Shot length in link words and in core cycles, 5 us unless a test
+    // sets the 20 us shots of a quiet link
+    int shot_words  = 300;
+    int shot_cycles = 450;
 
     localparam logic [1:0] TYPE_IDLE   = 2'd0;
     localparam logic [1:0] TYPE_TAG    = 2'd1;
@@ -34,6 +36,7 @@ module tb_rx_side;
     localparam int MODE_FULL        = 0;
     localparam int MODE_IDLE        = 1;
     localparam int MODE_IDLE_MARKER = 2;
+    localparam int MODE_SPARSE      = 3;
 
     // ========================================================================
     // Device under test
@@ -103,19 +106,32 @@ module tb_rx_side;
     logic [29:0] sent [4][MAX_WORDS];
     bit          made [4][MAX_WORDS];
 
+    // A sparse shot carries 60 to 120 TAG words after its MARKER
+    function automatic int sparse_tags(input int beam, input int shot);
+        return 60 + (7 * shot + 13 * beam) % 61;
+    endfunction
+
     function automatic logic [29:0] make_word(input int beam, input int index);
-        int shot;
-        int slot;
+        int          shot;
+        int          slot;
+        logic [11:0] count;
         if (index < TRAIN_WORDS)
             return frame(TYPE_TRAIN, TRAIN_PAYLOAD);
-        shot = (index - TRAIN_WORDS) / SHOT_WORDS;
-        slot = (index - TRAIN_WORDS) % SHOT_WORDS;
+        shot = (index - TRAIN_WORDS) / shot_words;
+        slot = (index - TRAIN_WORDS) % shot_words;
         if (mode[beam] == MODE_IDLE)
             return frame(TYPE_IDLE, IDLE_PAYLOAD);
-        if (slot == 0)
-            return frame(TYPE_MARKER, {12'(shot + 100 * beam),
-                                       (shot == 0 || mode[beam] != MODE_FULL) ? 12'd0 : 12'(SHOT_WORDS - 1)});
-        if (mode[beam] == MODE_IDLE_MARKER)
+
+        if (slot == 0) begin
+            count = 12'd0;
+            if (shot > 0 && mode[beam] == MODE_FULL)
+                count = 12'(shot_words - 1);
+            else if (shot > 0 && mode[beam] == MODE_SPARSE)
+                count = 12'(sparse_tags(beam, shot - 1));
+            return frame(TYPE_MARKER, {12'(shot + 100 * beam), count});
+        end
+
+        if (mode[beam] == MODE_IDLE_MARKER || (mode[beam] == MODE_SPARSE && slot > sparse_tags(beam, shot)))
             return frame(TYPE_IDLE, IDLE_PAYLOAD);
         return frame(TYPE_TAG, 24'(slot * 37 + beam * 5 + shot * 11));
     endfunction
@@ -178,6 +194,7 @@ module tb_rx_side;
     int    errors;
     int    pointer [4];
     int    words_seen [4];
+    int    tags_seen [4];
     int    faults_seen [4];
     int    gaps_seen;
     bit    tolerate [4];
@@ -198,7 +215,7 @@ module tb_rx_side;
     function automatic int find_marker(input int beam, input logic [23:0] payload);
         int newest;
         newest = bit_index / 10;
-        for (int w = newest; w >= 0 && w > newest - 20 * SHOT_WORDS; w--)
+        for (int w = newest; w >= 0 && w > newest - 20 * shot_words; w--)
             if (made[beam][w] && sent[beam][w][29:28] == TYPE_MARKER && sent[beam][w][27:4] == payload)
                 return w;
         return -1;
@@ -263,6 +280,8 @@ module tb_rx_side;
                 int expected_index;
                 logic [29:0] expected;
                 words_seen[b]++;
+                if (kind == TYPE_TAG)
+                    tags_seen[b]++;
                 if (fault)
                     faults_seen[b]++;
                 if (kind != TYPE_TAG && kind != TYPE_MARKER)
@@ -385,7 +404,7 @@ module tb_rx_side;
             fail($sformatf("%s: beam %0d counted %0d lock losses", label, beam, lock_losses[beam]));
         if (faults_seen[beam] != 1)
             fail($sformatf("%s: beam %0d saw %0d faulted words, expected 1", label, beam, faults_seen[beam]));
-        if (words_seen[beam] < 2 * SHOT_WORDS)
+        if (words_seen[beam] < 2 * shot_words)
             fail($sformatf("%s: beam %0d passed only %0d words", label, beam, words_seen[beam]));
     endtask
 
@@ -431,7 +450,7 @@ module tb_rx_side;
         end
         core_rst       = 1'b1;
         side_reset_req = 1'b0;
-        shot_period    = 16'(SHOT_CYCLES);
+        shot_period    = 16'(shot_cycles);
         core_cycles(20);
         core_rst = 1'b0;
     endtask
@@ -751,6 +770,170 @@ module tb_rx_side;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Quiet link
+    // ------------------------------------------------------------------------
+
+    // The lock limits on a quiet link are those of a full one: the drop
+    // within 4 failing words and the relock within 2 shot periods plus 5 us.
+    // A slip can fall inside a word and the LOST entry takes a word's latency
+    // to the core, so the drop is allowed one word and the latency more.
+    localparam longint DROP_PS   = 5 * WORD_PS + 1000 * LATENCY_MAX_NS;
+    localparam longint SETTLE_PS = 200_000_000;
+
+    function automatic longint relock_limit_ps();
+        return 2 * longint'(shot_words) * WORD_PS + 5_000_000;
+    endfunction
+
+    // Start of the next MARKER on the latest lane of a beam
+    function automatic longint next_marker_ps(input int beam);
+        int shot;
+        shot = (bit_index / 10 - TRAIN_WORDS) / shot_words + 1;
+        return longint'(10 * (TRAIN_WORDS + shot * shot_words) + max_offset(beam)) * BIT_PS;
+    endfunction
+
+    // Shots of 20 us with every lane 4 bits late. The beams lock on a full
+    // link and then fall quiet.
+    task automatic quiet_start_up(input int quiet_mode);
+        shot_words  = 1200;
+        shot_cycles = 1800;
+        for (int n = 0; n < 12; n++)
+            lane_offset[n] = 4;
+        start_up();
+        wait_locked(4'b1111, 400.0, "quiet setup");
+        for (int b = 0; b < 4; b++)
+            mode[b] = quiet_mode;
+        wait_us(40.0);
+
+        // TAG words of the full link are counted up to here
+        for (int b = 0; b < 4; b++)
+            tags_seen[b] = 0;
+    endtask
+
+    // One lane of one beam made later by bits (earlier when negative), 200 ns
+    // after a MARKER
+    task automatic quiet_slip(input int beam, input int lane, input int bits);
+        string  label;
+        longint slip_time;
+        longint drop_time;
+        longint relock_time;
+        int     errors_before;
+        int     losses_before;
+
+        label = $sformatf("quiet slip of beam %0d lane %0d by %0d", beam, lane, bits);
+        wait_locked(4'(1 << beam), 200.0, $sformatf("%s, setup", label));
+        #(next_marker_ps(beam) + 200_000 - $time);
+        errors_before = word_errors[beam];
+        losses_before = lock_losses[beam];
+        lane_offset[3 * beam + lane] += bits;
+        slip_time = $time;
+
+        while (beam_locked[beam] && $time - slip_time < SETTLE_PS)
+            @(posedge core_clk);
+        drop_time = $time;
+        pointer[beam] = -1;
+        if (beam_locked[beam])
+            fail($sformatf("%s: no drop", label));
+        else if (drop_time - slip_time > DROP_PS)
+            fail($sformatf("%s: dropped %0.3f us after the slip, limit %0.3f us", label,
+                           (drop_time - slip_time) / 1.0e6, DROP_PS / 1.0e6));
+
+        while (!beam_locked[beam] && $time - slip_time < SETTLE_PS)
+            @(posedge core_clk);
+        relock_time = $time;
+        if (!beam_locked[beam])
+            fail($sformatf("%s: no relock within %0.1f us", label, SETTLE_PS / 1.0e6));
+        else if (relock_time - slip_time > relock_limit_ps())
+            fail($sformatf("%s: relocked %0.2f us after the slip, limit %0.2f us", label,
+                           (relock_time - slip_time) / 1.0e6, relock_limit_ps() / 1.0e6));
+        $display("%0t %s: drop after %0.3f us, relock after %0.2f us", $time, label,
+                 (drop_time - slip_time) / 1.0e6, (relock_time - slip_time) / 1.0e6);
+
+        wait_us(1.0);
+        check_alignment(beam);
+        if (lock_losses[beam] != losses_before + 1)
+            fail($sformatf("%s: %0d lock losses, expected 1", label, lock_losses[beam] - losses_before));
+        if (word_errors[beam] - errors_before < 1 || word_errors[beam] - errors_before > 4)
+            fail($sformatf("%s: %0d word errors, expected 1 to 4", label, word_errors[beam] - errors_before));
+    endtask
+
+    // Eight one-bit slips, every lane and both senses, on a link of one
+    // MARKER and 1,199 IDLE words a shot. No TAG is sent, so the checker
+    // fails every word that a wrong slip delivers.
+    task automatic test_quiet_slip;
+        int slip_beam [8] = '{2, 0, 1, 3, 0, 2, 1, 3};
+        int slip_lane [8] = '{0, 2, 1, 0, 1, 2, 0, 2};
+        int slip_bits [8] = '{1, -1, 1, -1, -1, 1, 1, -1};
+
+        quiet_start_up(MODE_IDLE_MARKER);
+        for (int n = 0; n < 8; n++)
+            quiet_slip(slip_beam[n], slip_lane[n], slip_bits[n]);
+
+        for (int b = 0; b < 4; b++) begin
+            if (lock_losses[b] != 2)
+                fail($sformatf("quiet slip: beam %0d counted %0d lock losses, expected 2", b, lock_losses[b]));
+            if (tags_seen[b] != 0)
+                fail($sformatf("quiet slip: beam %0d delivered %0d TAG words", b, tags_seen[b]));
+        end
+    endtask
+
+    // Side restarts on a link of one MARKER, 60 to 120 TAG words and IDLE
+    // words a shot. Each restart ends at least 7 us before the next MARKER,
+    // so a search that is not held has time to finish.
+    task automatic test_quiet_restart;
+        real offset_us [8] = '{8.0, 8.5, 11.9, 7.0, 12.0, 9.1, 10.3, 11.2};
+
+        quiet_start_up(MODE_SPARSE);
+        for (int n = 0; n < 8; n++) begin
+            string  label;
+            longint done;
+            longint relock [4];
+
+            label = $sformatf("quiet restart %0.1f us after a MARKER", offset_us[n]);
+            wait_locked(4'b1111, 200.0, $sformatf("%s, setup", label));
+            #(next_marker_ps(0) + longint'(offset_us[n] * 1.0e6) - $time);
+            @(posedge core_clk);
+            side_reset_req <= 1'b1;
+            @(posedge core_clk);
+            side_reset_req <= 1'b0;
+            @(negedge dut.restart_busy);
+            done = $time;
+
+            for (int b = 0; b < 4; b++) begin
+                relock[b]  = 0;
+                pointer[b] = -1;
+            end
+            while ((relock[0] == 0 || relock[1] == 0 || relock[2] == 0 || relock[3] == 0)
+                   && $time - done < SETTLE_PS) begin
+                @(posedge core_clk);
+                for (int b = 0; b < 4; b++)
+                    if (beam_locked[b] && relock[b] == 0)
+                        relock[b] = $time;
+            end
+
+            for (int b = 0; b < 4; b++) begin
+                if (relock[b] == 0)
+                    fail($sformatf("%s: beam %0d no relock within %0.1f us", label, b, SETTLE_PS / 1.0e6));
+                else if (relock[b] - done > relock_limit_ps())
+                    fail($sformatf("%s: beam %0d relocked %0.2f us after the restart, limit %0.2f us",
+                                   label, b, (relock[b] - done) / 1.0e6, relock_limit_ps() / 1.0e6));
+            end
+            $display("%0t %s: relock after %0.2f %0.2f %0.2f %0.2f us", $time, label,
+                     (relock[0] - done) / 1.0e6, (relock[1] - done) / 1.0e6,
+                     (relock[2] - done) / 1.0e6, (relock[3] - done) / 1.0e6);
+            wait_us(1.0);
+            for (int b = 0; b < 4; b++)
+                check_alignment(b);
+        end
+
+        for (int b = 0; b < 4; b++) begin
+            if (lock_losses[b] != 8)
+                fail($sformatf("quiet restart: beam %0d counted %0d lock losses, expected 8", b, lock_losses[b]));
+            if (tags_seen[b] == 0)
+                fail($sformatf("quiet restart: beam %0d delivered no TAG word", b));
+        end
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -761,6 +944,7 @@ module tb_rx_side;
         for (int b = 0; b < 4; b++) begin
             mode[b]                 = MODE_FULL;
             words_seen[b]           = 0;
+            tags_seen[b]            = 0;
             faults_seen[b]          = 0;
             tolerate[b]             = 1'b0;
             mismatches_tolerated[b] = 0;
@@ -800,6 +984,10 @@ module tb_rx_side;
             test_order();
         else if (test_name == "stall")
             test_stall();
+        else if (test_name == "quiet_slip")
+            test_quiet_slip();
+        else if (test_name == "quiet_restart")
+            test_quiet_restart();
         else
             fail($sformatf("unknown test %s", test_name));
 
