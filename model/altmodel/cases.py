@@ -57,12 +57,13 @@ FAULT_ARGS = {
     "slip":      {"beam": int, "lane": int, "bits": int, "word": int},
     "clock_gap": {"side": str, "start_us": float, "length_us": float},
     "reset":     {"domain": str, "start_us": float, "access": str},
-    "dhb_stop":  {"start_us": float, "length_us": float},
+    "dhb_stop":  {"start_us": float, "length_us": float, "after": str},
+    "dhb_ready": {"start_us": float, "length_us": float},
     "drift":     {"side": str, "ppm": float},
     "parity":    {"ram": str, "beam": int, "bank": str, "bin": int, "mode": int,
                   "address": int, "copy": str, "tile": int, "post": int, "start_us": float},
 }
-FAULT_OPTIONAL = {"corrupt": {"bit"}, "reset": {"access"}}
+FAULT_OPTIONAL = {"corrupt": {"bit"}, "reset": {"access"}, "dhb_stop": {"after"}}
 PARITY_ARGS = {"hist":  {"beam", "bank", "bin"},
                "table": {"mode", "address", "copy"},
                "tile":  {"tile", "post"}}
@@ -76,9 +77,9 @@ COMMAND_ARGS = {
     "table":      {"at_us": float, "mode": int, "address": int},
     "flash":      {"at_us": float, "sub": int, "result": int, "address": int, "count": int,
                    "length": int, "crc": str, "status": int, "flags": int},
-    "read":       {"at_us": float, "address": int},
+    "read":       {"at_us": float, "address": int, "data": int, "mask": int, "reply": str},
 }
-COMMAND_OPTIONAL = {"tile": {"shot"}, "navigation": {"shot"},
+COMMAND_OPTIONAL = {"tile": {"shot"}, "navigation": {"shot"}, "read": {"data", "mask", "reply"},
                     "flash": {"address", "count", "length", "crc", "status", "flags"}}
 DOMAINS = ("core", "sdram", "dhb", "left", "right")
 SIDES = ("left", "right")
@@ -155,8 +156,10 @@ def _read_fault(line, where):
         raise CaseError(f"{where}: unknown reset domain {fault['domain']}")
     if kind == "reset" and fault.get("access", "first") != "first":
         raise CaseError(f"{where}: access must be first")
-    if kind == "dhb_stop" and not (fault["start_us"] > 0 and fault["length_us"] > 0):
-        raise CaseError(f"{where}: dhb_stop needs start_us and length_us above 0")
+    if kind in ("dhb_stop", "dhb_ready") and not (fault["start_us"] > 0 and fault["length_us"] > 0):
+        raise CaseError(f"{where}: {kind} needs start_us and length_us above 0")
+    if kind == "dhb_stop" and fault.get("after", "sync") != "sync":
+        raise CaseError(f"{where}: after must be sync")
     if kind in ("clock_gap", "drift") and fault["side"] not in SIDES:
         raise CaseError(f"{where}: unknown side {fault['side']}")
     if kind in ("corrupt", "slip") and not 0 <= fault["beam"] < hist.BEAMS:
@@ -234,16 +237,28 @@ def _read_command(line, where):
                                 and 0 <= command["address"] < surface_filter.TABLE_WORDS):
         raise CaseError(f"{where}: table needs mode 0 or 1 and an address below "
                         f"{surface_filter.TABLE_WORDS}")
-    if kind == "read" and not (command["address"] in (VERSION, TERRAIN_STATUS, TERRAIN_FAULT, PAYLOAD_DONE)
-                               or TRACK_STATE <= command["address"] < TRACK_STATE + 0x80
-                               and command["address"] % 4 == 0):
-        raise CaseError(f"{where}: read takes VERSION, PAYLOAD_DONE or a TRACK_ or TERRAIN_ state register")
+    if kind == "read" and given_read(command):
+        if "reply" in command and (command["reply"] != "lost" or "data" in command or "mask" in command):
+            raise CaseError(f"{where}: read takes data and mask, or reply=lost alone")
+        if not (0 <= command["address"] <= 0xFFFF and 0 <= command.get("data", 0) <= 0xFFFFFFFF
+                and 0 <= command.get("mask", 0) <= 0xFFFFFFFF):
+            raise CaseError(f"{where}: read needs a 16-bit address and 32-bit data and mask")
+    elif kind == "read" and not (command["address"] in (VERSION, TERRAIN_STATUS, TERRAIN_FAULT, PAYLOAD_DONE)
+                                 or TRACK_STATE <= command["address"] < TRACK_STATE + 0x80
+                                 and command["address"] % 4 == 0):
+        raise CaseError(f"{where}: read takes VERSION, PAYLOAD_DONE or a TRACK_ or TERRAIN_ state register, "
+                        f"or any register with data or reply=lost")
     if kind == "write" and not (0 <= command["address"] <= 0xFFFF and 0 <= command["data"] <= 0xFFFFFFFF):
         raise CaseError(f"{where}: write needs a 16-bit address and 32-bit data")
     if command["at_us"] <= 0:
         raise CaseError(f"{where}: at_us must be positive")
     check_flash_command(command, where)
     return command
+
+
+def given_read(command):
+    """A read whose outcome the case gives: its value, or a reply that a ring reset loses."""
+    return command["kind"] == "read" and ("data" in command or "reply" in command)
 
 
 def _check_case(case, path):
@@ -311,7 +326,7 @@ def _check_case(case, path):
     if case["late"] and case["tracker"] != "on":
         raise CaseError(f"{path}: expect late needs tracker on")
     if any(command["kind"] == "read" and command["address"] not in (VERSION, PAYLOAD_DONE)
-           for command in case["commands"]) and case["tracker"] != "on":
+           and not given_read(command) for command in case["commands"]) and case["tracker"] != "on":
         raise CaseError(f"{path}: command read of a state register needs tracker on")
 
 
@@ -519,6 +534,9 @@ def check_dhb_stops(case, sums, packet_floor):
                         "loss rules would cover the stop")
     kept = 0
     for fault in stops:
+        # A stop at a sync word is there for the packet it cuts
+        if fault.get("after") == "sync":
+            continue
         first = slot_of(fault["start_us"])
         last = slot_of(fault["start_us"] + fault["length_us"] - READOUT_US)
         made = [item for item in sums if item.expect == "exact" and item.close_slot >= packet_floor
@@ -1223,6 +1241,12 @@ def expand(case_path, out_dir, quiet=False):
     # tracker reads, clear of every step, before the last MARKER
     read_plan = []
     for command in case["commands"]:
+        if given_read(command):
+            time_us = command["at_us"]
+            timeline.occupy(time_us - READ_US, time_us, f"read of {command['address']:04X}")
+            given = "lost" if "reply" in command else (command["data"], command.get("mask", 0xFFFFFFFF))
+            read_plan.append((time_us, command["address"], given))
+            continue
         if command["kind"] != "read" or command["address"] == VERSION:
             continue
         time_us = command["at_us"]
@@ -1231,7 +1255,7 @@ def expand(case_path, out_dir, quiet=False):
                             f"the tracker step of the sum opening at shot "
                             f"{step_conflict(time_us, steps, case)}")
         timeline.occupy(time_us - READ_US, time_us, f"read of {command['address']:04X}")
-        read_plan.append((time_us, command["address"]))
+        read_plan.append((time_us, command["address"], None))
     tracked = tracked_at_setup(case)
     if case["tracker"] == "on" and case["track_reads"] == "auto":
         addresses = [TERRAIN_STATUS]
@@ -1250,7 +1274,7 @@ def expand(case_path, out_dir, quiet=False):
         last_us = marker_time(case, case["shots"] - 1) - COMMAND_GUARD_US
         for address in addresses:
             time_us = timeline.place_read(time_us, address)
-            read_plan.append((time_us, address))
+            read_plan.append((time_us, address, None))
             time_us += READ_US + READ_GAP_US
         if read_plan and read_plan[-1][0] > last_us:
             raise CaseError(f"tracker reads end at {read_plan[-1][0]:.1f} us, after the last "
@@ -1354,8 +1378,13 @@ def expand(case_path, out_dir, quiet=False):
             handle.write(f"setup {opcode:02X} {bytes(payload).hex().upper()}\n")
         for line in timeline.lines:
             handle.write(line + "\n")
-        for time_us, address in sorted(read_plan):
-            if address == PAYLOAD_DONE:
+        for time_us, address, given in sorted(read_plan, key=lambda read: read[:2]):
+            if given == "lost":
+                handle.write(f"read {time_us:.3f} {address:04X} lost\n")
+                continue
+            if given is not None:
+                data, mask = given
+            elif address == PAYLOAD_DONE:
                 data, mask = timeline.payload_done(time_us), 0xFFFFFFFF
             else:
                 data, mask = reads_at(loop, time_us, address)
@@ -1598,8 +1627,14 @@ def write_board(case, sums, flash_plan, path):
     opened = set()
     for fault in case["faults"]:
         kind = fault["kind"]
-        if kind in ("clock_gap", "slip", "corrupt") or (kind == "reset" and fault["domain"] in SIDES):
+        if kind in ("clock_gap", "slip") or (kind == "reset" and fault["domain"] in SIDES):
             opened.add("link")
+        # A failing word counts in WORD_ERRORS only while its beam is locked, which
+        # is sure from the MARKER of shot index 2 on
+        if kind == "corrupt" and fault["word"] < case["train_words"] + 2 * case["slots_per_shot"]:
+            opened.add("link")
+        elif kind == "corrupt":
+            lines.append(f"word_error {fault['beam']} {frontend.slot_time_us(fault['word']):.3f}")
         if kind == "reset" and fault["domain"] in ("sdram", "dhb"):
             opened.add("ring")
         if kind == "dhb_stop":

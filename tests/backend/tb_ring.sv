@@ -595,6 +595,53 @@ module tb_ring;
     good_seq.delete();
 
     // ------------------------------------------------------------------------
+    // SDRAM reset with replies held in the DHB path by DHB ready: three with
+    // ready raised 0.4 us before the reset, then one with ready low until
+    // 10 us after it. The held replies are lost whole and counted, nothing
+    // is padded after the reset, and the later replies enter the ring and
+    // reach the lanes.
+    // ------------------------------------------------------------------------
+    for (int held = 3; held >= 1; held -= 2) begin
+      // both resets together, so each round starts from an empty ring
+      sdram_rst = 1'b1;
+      dhb_rst   = 1'b1;
+      wait_us(0.2);
+      @(posedge sdram_clk) sdram_rst <= 1'b0;
+      @(posedge dhb_clk) dhb_rst <= 1'b0;
+      wait_sdram_ready();
+      wait_us(5.0);
+      good_seq.delete();
+
+      dhb_ready_pin = 1'b0;
+      for (int i = 0; i < held; i++) build_packet(4, 15, 4);
+      wait_us(20.0);
+      refused_total = 0;
+      if (held == 3) begin
+        dhb_ready_pin = 1'b1;
+        wait_us(0.4);
+      end
+      sdram_rst = 1'b1;
+      wait_us(0.2);
+      @(posedge sdram_clk) sdram_rst <= 1'b0;
+      wait_us(2.0);
+      bad_packets = 0;
+      wait_sdram_ready();
+      wait_us(8.0);
+      dhb_ready_pin = 1'b1;
+      first = packets_built;
+      for (int i = 0; i < 4; i++) begin
+        build_packet(4, 15, 4);
+        wait_us(7.0);
+      end
+      wait_received(4, 50.0);
+      expect_sequence($sformatf("replies after %0d held by ready at the sdram reset", held), first, 4);
+      check($sformatf("%0d held replies lost and counted", held), 32'(refused_total), 32'(held));
+      check($sformatf("no packet padded after %0d held replies", held), 32'(bad_packets), 32'd0);
+      check($sformatf("fill after %0d held replies", held), ring_fill, 32'd0);
+      good_seq.delete();
+    end
+
+    // ------------------------------------------------------------------------
     // Core reset inside a packet: nothing partial reaches the ring
     // ------------------------------------------------------------------------
     bad_packets = 0;

@@ -344,11 +344,52 @@ def test_tracked_case_search_region_of_acquiring_sums(tracked):
     ("command tile at_us=100\n", "needs tile"),
     ("command write at_us=100 address=0x30\n", "needs data"),
     ("command jump at_us=100\n", "unknown command"),
+    ("command read at_us=100 address=0x0024\n", "or any register with data"),
+    ("command read at_us=100 address=0x0024 reply=kept\n", "reply=lost alone"),
+    ("command read at_us=100 address=0x0024 data=1 reply=lost\n", "reply=lost alone"),
+    ("fault dhb_stop start_us=100 length_us=5 after=restart\n", "after must be sync"),
+    ("fault dhb_ready start_us=100 length_us=0\n", "above 0"),
 ])
 def test_bad_new_keys_refused(tmp_path, extra, message):
     path = write_case(tmp_path, "shots = 20\nslots_per_shot = 1200\n" + extra)
     with pytest.raises(cases.CaseError, match=message):
         cases.expand(path, tmp_path / "out", quiet=True)
+
+
+def test_reads_with_a_given_outcome(tmp_path):
+    path = write_case(tmp_path, "shots = 20\nslots_per_shot = 1200\ndump_mask = 0\n"
+                                "command read at_us=40 address=0x0000 reply=lost\n"
+                                "command read at_us=60 address=0x0024 data=1\n"
+                                "command read at_us=70 address=0x0110 data=0 mask=0xFFFF\n")
+    cases.expand(path, tmp_path / "out", quiet=True)
+    lines = hex_lines(tmp_path / "out" / "commands.txt")
+    assert "read 40.000 0000 lost" in lines
+    assert "read 60.000 0024 00000001 FFFFFFFF" in lines
+    assert "read 70.000 0110 00000000 0000FFFF" in lines
+
+
+def test_stop_at_a_sync_word_and_ready_low_reach_the_faults_file(tmp_path):
+    path = write_case(tmp_path, "shots = 20\nslots_per_shot = 1200\ndump_mask = 0\n"
+                                "fault dhb_stop start_us=60 length_us=5 after=sync\n"
+                                "fault dhb_ready start_us=100 length_us=50\n")
+    cases.expand(path, tmp_path / "out", quiet=True)
+    lines = hex_lines(tmp_path / "out" / "faults.txt")
+    assert lines == ["fault dhb_stop start_us=60 length_us=5 after=sync",
+                     "fault dhb_ready start_us=100 length_us=50"]
+
+
+def test_failing_words_counted_in_the_reports(tmp_path):
+    # 20 us shots: every beam is locked from the MARKER of shot index 2, word 4,400
+    path = write_case(tmp_path, "shots = 20\nslots_per_shot = 1200\ndump_mask = 0\n"
+                                "fault corrupt beam=2 word=8300\n")
+    cases.expand(path, tmp_path / "out", quiet=True)
+    lines = hex_lines(tmp_path / "out" / "board.txt")
+    assert "word_error 2 138.333" in lines
+    assert "open link" not in lines
+    path = write_case(tmp_path, "shots = 20\nslots_per_shot = 1200\ndump_mask = 0\n"
+                                "fault corrupt beam=2 word=1500\n")
+    cases.expand(path, tmp_path / "before", quiet=True)
+    assert "open link" in hex_lines(tmp_path / "before" / "board.txt")
 
 
 GUARDED = TRACK_CASE.replace("shots          = 66", "shots          = 40")

@@ -199,6 +199,8 @@ module tb_board #(
   bit        open_dhb = 1'b0;
   bit        open_tables = 1'b0;
   real       core_reset_us [$];
+  int        error_beam [$];
+  real       error_us   [$];
   bit        sum_either [$];
   int        sum_beam   [$];
   real       sum_close  [$];
@@ -266,6 +268,13 @@ module tb_board #(
             open_ring   |= fields[1] == "ring";
             open_dhb    |= fields[1] == "dhb";
             open_tables |= fields[1] == "tables";
+          end
+        end
+        "word_error": begin
+          ok = n == 3 && parse_decimal(fields[1], number) && number < 8 && parse_real(fields[2], time_us);
+          if (ok) begin
+            error_beam.push_back(number);
+            error_us.push_back(time_us);
           end
         end
         "core_reset": begin
@@ -513,6 +522,23 @@ module tb_board #(
     check(ok, $sformatf("report %0d %s is %08h, expected %08h", report, name, value, expected));
   endfunction
 
+  // Words of the beam that failed their check since the epoch began. A word
+  // within EDGE_US of the reset or the sample leaves the count open.
+  function automatic void word_errors_at(int beam, real from_us, real at_us, output bit [15:0] count,
+                                         output bit [15:0] mask);
+    count = '0;
+    mask  = '1;
+    foreach (error_beam[i])
+      if (error_beam[i] == beam) begin
+        if ((error_us[i] > from_us - EDGE_US && error_us[i] < from_us + EDGE_US)
+            || (error_us[i] > at_us - EDGE_US && error_us[i] < at_us + EDGE_US))
+          mask = '0;
+        else if (error_us[i] > from_us && error_us[i] < at_us)
+          count++;
+      end
+    count &= mask;
+  endfunction
+
   // Sums of the beam closed with Good clear since the epoch began, counted
   // when they close, given as the least and the most the count can be
   function automatic void bad_sum_bounds(int beam, real from_us, real at_us, output int low, output int high);
@@ -616,8 +642,13 @@ module tb_board #(
 
     // words 8 to 15: word errors and bad sums of beam pairs
     for (int pair = 0; pair < 4; pair++) begin
-      field(open_link || w[8 + pair] == 0, k, $sformatf("WORD_ERRORS beams %0d and %0d", 2 * pair, 2 * pair + 1),
-            w[8 + pair], 0);
+      bit [15:0] errors [2];
+      bit [15:0] errors_mask [2];
+      word_errors_at(2 * pair, from_us, at_us, errors[0], errors_mask[0]);
+      word_errors_at(2 * pair + 1, from_us, at_us, errors[1], errors_mask[1]);
+      field(open_link || (w[8 + pair] & {errors_mask[1], errors_mask[0]}) == {errors[1], errors[0]}, k,
+            $sformatf("WORD_ERRORS beams %0d and %0d", 2 * pair, 2 * pair + 1), w[8 + pair],
+            {errors[1], errors[0]});
       for (int half = 0; half < 2; half++) begin
         int low;
         int high;

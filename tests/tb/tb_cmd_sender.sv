@@ -52,11 +52,19 @@ module tb_cmd_sender (
   int writes = 0;
   int reads  = 0;
 
+  // last register write, at the end of its frame
+  bit [15:0] written_address;
+  bit [31:0] written_data;
+  event      register_written;
+
   task automatic write_reg(input bit [15:0] address, input bit [31:0] data);
     bit [7:0] payload[$];
     payload = '{address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
     send_frame(8'h01, payload);
     writes++;
+    written_address = address;
+    written_data    = data;
+    ->register_written;
   endtask
 
   // Any other opcode, from the case's command file
@@ -64,10 +72,14 @@ module tb_cmd_sender (
 
   task automatic send_payload(input bit [7:0] opcode, input bit [7:0] payload[$]);
     send_frame(opcode, payload);
-    if (opcode == 8'h01)
+    if (opcode == 8'h01) begin
       writes++;
-    else
+      written_address = {payload[0], payload[1]};
+      written_data    = {payload[2], payload[3], payload[4], payload[5]};
+      ->register_written;
+    end else begin
       frames++;
+    end
   endtask
 
   task automatic read_reg(input bit [15:0] address);

@@ -18,6 +18,7 @@ module tb_dhb_receiver #(
   localparam real READY_LATENCY_NS = 100.0;
   localparam real FAULT_BEFORE_NS = 1000.0;
   localparam real FAULT_AFTER_NS  = 20000.0;
+  localparam real CUT_AFTER_NS    = 1000.0;
   localparam real COPY_WINDOW_NS  = 100.0;
 
   int passes   = 0;
@@ -204,6 +205,16 @@ module tb_dhb_receiver #(
     return 1'b0;
   endfunction
 
+  // Only a packet already on the lanes when an sdram or dhb reset comes may
+  // fail its CRC. The transmitter pads or cuts the packet in progress and
+  // starts nothing while the ring is in reset.
+  function automatic bit cut_by_ring_fault(real first_ns, real last_ns);
+    foreach (ring_fault_ns[i])
+      if (last_ns >= ring_fault_ns[i] - FAULT_BEFORE_NS && first_ns <= ring_fault_ns[i] + CUT_AFTER_NS)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit fault_between(real queue_ns[$], real first_ns, real last_ns);
     foreach (queue_ns[i])
       if (queue_ns[i] >= first_ns - FAULT_BEFORE_NS && queue_ns[i] <= last_ns)
@@ -281,42 +292,113 @@ module tb_dhb_receiver #(
   endtask
 
   // ==========================================================================
+  // Launch phase
+  // ==========================================================================
+  // The DHB takes a bit only inside the window that its trained launch phase
+  // gives (Interface Timing Budgets, section 4.2). This receiver stands for a
+  // DHB whose cable puts that window at the last DHB_PHASE written. Its
+  // sample point follows every write, and the return to 0 at a core reset,
+  // one step per 8 core cycles from the end of the frame, as the device
+  // steps CLKOS. A walk that the device makes on its own is not followed.
+  localparam real PHASE_STEP_NS = 10.0 / 48.0;
+  localparam real STEP_EVERY_NS = 8.0 * 100.0 / 9.0;
+
+  int  phase_from    = 0;
+  int  phase_target  = 0;
+  real phase_from_ns = 0.0;
+
+  function automatic int launch_phase(real t_ns);
+    int moved;
+    moved = int'($floor((t_ns - phase_from_ns) / STEP_EVERY_NS));
+    if (moved < 0)
+      moved = 0;
+    if (phase_target > phase_from)
+      return (phase_from + moved < phase_target) ? phase_from + moved : phase_target;
+    return (phase_from - moved > phase_target) ? phase_from - moved : phase_target;
+  endfunction
+
+  function automatic void command_phase(real t_ns, int phase);
+    phase_from    = launch_phase(t_ns);
+    phase_from_ns = t_ns;
+    phase_target  = phase;
+    $display("INFO dhb: sample point follows DHB_PHASE %0d from %0.3f us", phase, t_ns / 1000.0);
+  endfunction
+
+  // ==========================================================================
   // Lane sampling
   // ==========================================================================
-  // Each lane is sampled SAMPLE_NS after each edge of the DHB clock, in the
-  // middle of a bit launched on that edge.
+  // Each lane is sampled SAMPLE_NS after each launch edge of the trained
+  // phase, in the middle of the bit. A lane that changes less than WINDOW_NS
+  // before or after the sample (setup or hold of 1.0 ns and 0.9 ns of launch
+  // uncertainty) gives a random bit, as a flop of the DHB would.
+  localparam real WINDOW_NS = 1.9;
+
   bit   stream [$];
   real  group_ns [$];
   event bits_arrived;
-  logic rise_lane0;
-  logic rise_lane1;
+  logic [1:0] rise_bits;
+  logic [1:0] lanes_seen;
+  real  lane_change_ns [2] = '{-1.0e9, -1.0e9};
   int   x_samples = 0;
+  int   window_misses = 0;
+  real  window_first_ns = 0.0;
+  real  window_last_ns = 0.0;
 
-  always @(posedge dhb_clk) begin
-    #(SAMPLE_NS);
-    rise_lane0 = lanes[0];
-    rise_lane1 = lanes[1];
-  end
-
-  always @(negedge dhb_clk) begin
-    #(SAMPLE_NS);
-    if (enable) begin
-      if ($isunknown({rise_lane0, rise_lane1, lanes})) begin
-        if (x_samples == 0)
-          fail($sformatf("X on the science lanes at %0t", $time));
-        x_samples++;
+  always @(lanes)
+    for (int lane = 0; lane < 2; lane++)
+      if (lanes[lane] !== lanes_seen[lane]) begin
+        lane_change_ns[lane] = $realtime;
+        lanes_seen[lane]     = lanes[lane];
       end
+
+  task automatic take_bits(input bit rising);
+    real        sample_ns;
+    real        changed [2];
+    logic [1:0] value;
+    sample_ns = $realtime + SAMPLE_NS + launch_phase($realtime) * PHASE_STEP_NS;
+    #(sample_ns - $realtime);
+    value   = lanes;
+    changed = lane_change_ns;
+    #(WINDOW_NS);
+    if (enable && $isunknown(value)) begin
+      if (x_samples == 0)
+        fail($sformatf("X on the science lanes at %0t", $time));
+      x_samples++;
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (changed[lane] > sample_ns - WINDOW_NS || lane_change_ns[lane] > sample_ns) begin
+        value[lane] = 1'($urandom_range(1));
+        if (enable) begin
+          if (window_misses == 0)
+            window_first_ns = sample_ns;
+          window_last_ns = sample_ns;
+          window_misses++;
+        end
+      end
+    if (rising) begin
+      rise_bits = value;
+    end else if (enable) begin
       foreach (clock_restart_ns[i])
         if (restart_bit[i] < 0 && $realtime > clock_restart_ns[i])
           restart_bit[i] = stream.size();
       group_ns.push_back($realtime);
-      stream.push_back(rise_lane0 === 1'b1);
-      stream.push_back(lanes[0] === 1'b1);
-      stream.push_back(rise_lane1 === 1'b1);
-      stream.push_back(lanes[1] === 1'b1);
+      stream.push_back(rise_bits[0] === 1'b1);
+      stream.push_back(value[0] === 1'b1);
+      stream.push_back(rise_bits[1] === 1'b1);
+      stream.push_back(value[1] === 1'b1);
       ->bits_arrived;
     end
-  end
+  endtask
+
+  always @(posedge dhb_clk)
+    fork
+      take_bits(1'b1);
+    join_none
+
+  always @(negedge dhb_clk)
+    fork
+      take_bits(1'b0);
+    join_none
 
   // ready history, for the start rule
   real ready_fall_ns [$];
@@ -340,6 +422,7 @@ module tb_dhb_receiver #(
   // Parser
   // ==========================================================================
   int        position = 0;
+  event      sync_taken;
   int        packets_good = 0;
   int        packets_interrupted = 0;
   int        packets_tags = 0;
@@ -425,6 +508,7 @@ module tb_dhb_receiver #(
       end
       sync_at  = position;
       start_ns = time_of(sync_at);
+      ->sync_taken;
       position = position + 32;
 
       if (ready_low_at(start_ns))
@@ -455,7 +539,7 @@ module tb_dhb_receiver #(
           crc = crc32_word(crc, value);
       end
       end_ns = time_of(position + 32 * (length + 1) - 1);
-      broken_allowed = near_ring_fault(start_ns, end_ns);
+      broken_allowed = cut_by_ring_fault(start_ns, end_ns);
       if (crc != packet[length] && straddled_stop(start_ns, end_ns) >= 0) begin
         int k;
         k = straddled_stop(start_ns, end_ns);
@@ -1108,6 +1192,8 @@ module tb_dhb_receiver #(
       fail($sformatf("no reply to the read of %04h", reply_address[i]));
     if (x_samples == 0)
       passes++;
+    $display("INFO dhb: %0d lane samples met a change inside their window, from %0.1f to %0.1f ns",
+             window_misses, window_first_ns, window_last_ns);
     if (!dropped_checked)
       fail("RING_DROPPED never read back");
     foreach (clock_stop_ns[i]) begin

@@ -580,9 +580,14 @@ module tb_top;
   real   reset_us     [$];
   bit    reset_first  [$];
 
-  // DHB clock stops
+  // DHB clock stops, from a time or from the next sync word after it
   real   dhb_stop_us   [$];
   real   dhb_length_us [$];
+  bit    dhb_stop_sync [$];
+
+  // DHB ready held low
+  real   ready_low_us    [$];
+  real   ready_length_us [$];
 
   // parity faults: RAM kind, time, then beam (plus 8 for the closed bank),
   // mode (plus 2 for both copies) or tile, and bin, address or post
@@ -665,9 +670,22 @@ module tb_top;
         ok = parse_real(fault_arg(fields, "start_us"), start_us) && start_us > 0.0
              && parse_real(fault_arg(fields, "length_us"), length_us) && length_us > 0.0;
         used += 2;
+        if (fault_arg(fields, "after") != "") begin
+          ok = ok && fault_arg(fields, "after") == "sync";
+          used++;
+        end
         if (ok) begin
           dhb_stop_us.push_back(start_us);
           dhb_length_us.push_back(length_us);
+          dhb_stop_sync.push_back(fault_arg(fields, "after") == "sync");
+        end
+      end else if (fields[1] == "dhb_ready") begin
+        ok = parse_real(fault_arg(fields, "start_us"), start_us) && start_us > 0.0
+             && parse_real(fault_arg(fields, "length_us"), length_us) && length_us > 0.0;
+        used += 2;
+        if (ok) begin
+          ready_low_us.push_back(start_us);
+          ready_length_us.push_back(length_us);
         end
       end else if (fields[1] == "parity") begin
         int a;
@@ -825,6 +843,17 @@ module tb_top;
         end else begin
           ok = 1'b0;
         end
+      end else if (fields[0] == "read" && n == 4 && fields[3] == "lost") begin
+        // a read whose reply the case expects a ring reset to lose
+        ok = parse_real(fields[1], time_us) && time_us > 0.0 && parse_hex(fields[2], 4, address);
+        if (ok) begin
+          timed_us.push_back(time_us);
+          timed_opcode.push_back(8'h02);
+          timed_hex.push_back("lost");
+          timed_address.push_back(address[15:0]);
+          timed_data.push_back('0);
+          timed_mask.push_back('0);
+        end
       end
       if (!ok) begin
         check(0, $sformatf("%s line %0d unparsed: '%s'", path, line_number, chomp(line)));
@@ -873,7 +902,8 @@ module tb_top;
                                            timed_opcode[i], timed_us[i]));
     wait_until(start_ns);
     if (timed_opcode[i] == 8'h02) begin
-      u_dhb.expect_reply(timed_address[i], timed_data[i], timed_mask[i]);
+      if (timed_hex[i] != "lost")
+        u_dhb.expect_reply(timed_address[i], timed_data[i], timed_mask[i]);
       u_command.read_reg(timed_address[i]);
     end else begin
       bit [7:0] bytes[$];
@@ -1206,9 +1236,13 @@ module tb_top;
   task automatic stop_dhb_clock(int i);
     real stop_ns;
     real restart_ns;
-    stop_ns    = u_front_left.link_start_ns + dhb_stop_us[i] * 1000.0;
-    restart_ns = stop_ns + dhb_length_us[i] * 1000.0;
+    stop_ns = u_front_left.link_start_ns + dhb_stop_us[i] * 1000.0;
     wait_until(stop_ns);
+    if (dhb_stop_sync[i]) begin
+      @(u_dhb.sync_taken);
+      stop_ns = $realtime;
+    end
+    restart_ns = stop_ns + dhb_length_us[i] * 1000.0;
     u_dhb.add_clock_stop(stop_ns, restart_ns);
     dhb_clock_held = 1'b1;
     $display("INFO top: DHB clock held low at %0t", $time);
@@ -1216,6 +1250,27 @@ module tb_top;
     dhb_clock_held = 1'b0;
     $display("INFO top: DHB clock restarts at %0t", $time);
   endtask
+
+  // ==========================================================================
+  // DHB ready held low
+  // ==========================================================================
+  task automatic hold_ready(int i);
+    wait_until(u_front_left.link_start_ns + ready_low_us[i] * 1000.0);
+    dhb_ready_p = 1'b0;
+    #(ready_length_us[i] * 1000.0);
+    dhb_ready_p = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Launch phase known to the DHB
+  // ==========================================================================
+  // The DHB knows the launch phase it commands, through DHB_PHASE and the
+  // core reset that clears it
+  always @(u_command.register_written)
+    if (u_command.written_address == 16'h001C && u_command.written_data[5:0] < 6'd48)
+      u_dhb.command_phase($realtime, int'(u_command.written_data[5:0]));
+    else if (u_command.written_address == 16'h0018 && u_command.written_data[0])
+      u_dhb.command_phase($realtime, 0);
 
   // ==========================================================================
   // Sequence
@@ -1288,6 +1343,12 @@ module tb_top;
       fork
         automatic int k = i;
         stop_dhb_clock(k);
+      join_none
+
+    foreach (ready_low_us[i])
+      fork
+        automatic int k = i;
+        hold_ready(k);
       join_none
 
     // resets and timed commands share the command line, in order of start
