@@ -103,8 +103,9 @@ each case.
 | `pytest tests/model` | 265 of 265 | 265 of 265 |
 | `tests/tb/selftest.sh` (replay stand-in) | 28 of 28 | not run |
 
-Not run: the long cases, among them `regs_all`, whose register check
-writes `DHB_PHASE` and so moves the receiver's sample point, the
-gate-level smoke case and the other self-test scripts. The `tb_ring`
-result on release 1.1 comes from a build of that bench alone, not from
-`tests/backend/run.sh`.
+The long case `regs_all`, whose register check moves the receiver's
+sample point seven times (its stored `DHB_PHASE` writes and its core
+reset), passed 1,406 checks with the mends in 360 s, with no sample near
+a lane change. Not run: the other long cases, the gate-level smoke case
+and the other self-test scripts. The `tb_ring` result on release 1.1
+comes from a build of that bench alone, not from `tests/backend/run.sh`.
