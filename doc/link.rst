@@ -99,21 +99,25 @@ the bit slip and skew search, the lane delays or the marker timeout.
 Those are left to the receiver testbench and to the ``slip`` and
 ``clock_gap`` faults, which the top-level testbench applies. The
 model keeps the word-level part of the lock rules of Interface, section
-3.2, as listed in the following table.
+3.2. A failing word is the one defined in Interface, section 3.1: a word
+that fails its check, an IDLE or TRAIN word whose payload is not its own
+constant, or, while the beam is locked, a MARKER equal to the word before
+it. The states are listed in the following table.
 
 ==========  ================================================  ==========================
 State       Leaves when                                       Words to the core
 ==========  ================================================  ==========================
-Search      32 words in a row pass their check                None
+Search      32 words in a row are not failing words           None
 Candidate   A failing word (back to Search), or a MARKER      None, except the MARKER
             whose shot number follows the previous MARKER     that completes the lock
-Locked      4 failing words in a row (back to Search)         Every passing TAG and
-                                                              MARKER
+Locked      4 failing words in a row (back to Search)         Every TAG and MARKER that
+                                                              is not a failing word
 ==========  ================================================  ==========================
 
-A failing word while locked is dropped, and the next word delivered
-carries ``word_fault``. The loss of lock also sets ``word_fault`` on the
-first word after the beam locks again.
+A failing word while locked is dropped and counted in the receiver's
+``word_errors``, which stands for ``WORD_ERRORS``, and the next word
+delivered carries ``word_fault``. The loss of lock also sets
+``word_fault`` on the first word after the beam locks again.
 
 The MARKER that completes the lock is delivered to the core with
 ``beam_locked`` high. This decides the sum schedule, because the core

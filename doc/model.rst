@@ -19,7 +19,8 @@ following table.
 Module           Content
 ===============  ==============================================================
 ``link``         Word construction and check (Interface, section 3.1), lane
-                 symbols and slips, word-level lock (``Receiver``)
+                 symbols and slips, word-level lock (``Receiver``, Tag Link
+                 Word Details, section 3)
 ``frontend``     Framing of one beam's shots into link words
 ``hist``         Bin mapper, sum scheduler, histogram engine, sum status and
                  flags (Histogram Side Specification, sections 2 to 4), and the
@@ -57,25 +58,31 @@ Call                               Result
 =================================  ===========================================================
 ``link.encode_word``               30-bit word from ``(word_type, payload)``
 ``link.check_ok``                  True when the check of ``word`` matches
+``link.word_good``                 True when ``word`` is not a failing word of Interface,
+                                   section 3.1, leaving out the repeated MARKER
 ``link.IDLE``, ``TAG``,            Word types 0 to 3
 ``MARKER``, ``TRAIN``
 ``link.marker_payload``            MARKER payload from ``(shot, count)``, both modulo 4,096
 ``link.Receiver``                  ``push(word)`` gives ``(type, payload, fault)`` of a word
-                                   that reaches the core, or None
+                                   that reaches the core, or None. ``word_errors`` counts
+                                   the failing words while locked
 ``frontend.frame_link``            Link words of one beam from ``(shots, slots_per_shot,
                                    train_words, first_shot)``. ``shots`` is a list of tag
                                    lists, and a None entry sends IDLE in its slot
 ``hist.bin_of``                    Bin 0 to 4,095 of ``(t, win_start, win_mode)``, or None
                                    when out of window
-``hist.Core``                      ``Core(shots_per_sum, windows, loop=None).run(streams,
-                                   events)`` gives the closed sums in closing order
+``hist.Core``                      ``Core(shots_per_sum, windows, loop=None,
+                                   timed_readout=False).run(streams, events)`` gives the
+                                   closed sums in closing order. ``timed_readout`` follows
+                                   the readout of each side (section 4.5)
 ``hist.Window``                    ``(start, mode, low, high, seed_bad)`` of one sum
 ``hist.WindowLoop``                ``WindowLoop(config, hist_faults, table_faults)``: the
                                    trackers, the terrain unit and the records
 ``hist.Sum``                       ``.beam``, ``.status`` (five words of the readout),
                                    ``.record_status`` (final flags), ``.counts`` (4,096
                                    counts), ``.low``, ``.high``, ``.surfaces``, ``.flags``,
-                                   ``.expect``
+                                   ``.expect``, ``.readout`` (``whole``, ``cut`` or
+                                   ``dropped`` under a timed readout, otherwise None)
 ``packets.crc32_words``            CRC-32 of Interface, section 6.1, over a word list
 ``packets.build_packet``           Header, payload and CRC words from ``(ptype, beam, seq,
                                    dropped, payload)``
@@ -182,7 +189,8 @@ file order.
 Register                      Value
 ============================  ==============================================================
 ``SHOTS_PER_SUM``             ``shots_per_sum`` as written in the case, before the clamp
-``SHOT_PERIOD``               ``floor(1.875 * slots_per_shot)``, which is 1.25 shot periods
+``SHOT_PERIOD``               ``shot_period`` when the case sets it, otherwise
+                              ``floor(1.875 * slots_per_shot)``, which is 1.25 shot periods
 ``DUMP_MASK``                 ``dump_mask``
 ``ACQ_BG_SCALE``,             ``round(w * 2^28 / P)`` for ``w`` of 160 and 8, with ``P`` the
 ``LOCK_BG_SCALE``             shot period of ``slots_per_shot * 800 / 3`` tag units
@@ -202,9 +210,9 @@ A scene of a short shot scales every height and the altitude, so each
 beam's ``BEAM_SCALE`` applies unchanged, while the margin, which covers
 height errors, is scaled.
 
-``SHOT_PERIOD`` is set a quarter above the shot so that the core shot
-counter never coasts ahead of a MARKER that is only late. The marker
-timeout of the word lock then becomes five shots.
+By default ``SHOT_PERIOD`` is set a quarter above the shot so that the
+core shot counter never coasts ahead of a MARKER that is only late. The
+marker timeout of the word lock then becomes five shots.
 
 ``faults.txt`` holds the fault lines that the testbench applies, that is
 every fault line of the case except ``corrupt``.
@@ -223,6 +231,15 @@ times. Each frame is applied to the model 2 us after its end, and the
 rules of the Verification Plan, section 3, keep every frame clear of the
 instants that would change its outcome.
 
+A ``command read`` of a ``TRACK_`` or ``TERRAIN_`` state register, of
+``PAYLOAD_DONE`` or of ``VERSION`` takes its expected value from the
+model. A read of any register can instead give its outcome, either
+``data=<value>`` with an optional ``mask=<mask>`` (all ones by default),
+or ``reply=lost`` alone for a reply that an sdram reset must lose. The
+expansion writes these into ``commands.txt`` as ``read <end> <address>
+<value> <mask>`` and ``read <end> <address> lost``, and they need no
+tracker (Top-Level Testbench, section 2.3).
+
 4.4 Sum schedule of a case
 --------------------------
 
@@ -234,6 +251,41 @@ later sum opens ``S`` shots after the previous one, where ``S`` is
 ``shots_per_sum`` clamped to at least 12. A sum is listed once its
 closing MARKER is in the link words, so the last sum of the file is
 left open and not listed.
+
+4.5 Readout of a side
+---------------------
+
+By default every readout is taken to end before its bank is needed
+again, which holds while four histograms of a side fit in a sum (Science
+Path and Command Link, section 2.6). A case that sets ``readout = timed``
+makes the model follow the readout of each side (Histogram Side
+Specification, sections 5.3, 6.1 and 6.2) at a lower and at an upper
+bound of its timing, counted in core cycles at 1.5 cycles a slot. The
+bounds are listed in the following table. They hold with nothing held
+back but the threshold lookup (Filter Unit Specification, section 1.3).
+
+==============================================  =====  =====
+Interval                                        Lower  Upper
+==============================================  =====  =====
+Close to status word 0, readout idle            12     20
+Status word 0 to the clear of bin 4,095         4,100  4,200
+Status word 0 to that of the next waiting bank  4,160  4,260
+Cut to the next status word 0                   7      100
+==============================================  =====  =====
+
+A sum that opens on a bank whose readout has started and not ended cuts
+that readout short, and one that opens on a bank still waiting drops it.
+Either way the new sum carries flag 5. The expansion refuses the case
+when the two bounds give different outcomes, or when a bank is taken
+within 50 cycles of its readout starting or ending, or of the readout
+picking a bank. After a core reset the first of several banks handed
+over together is not decided, so a bank taken before every bank handed
+over until then has been served is refused too.
+
+A case with a cut or dropped readout may not switch the trackers on,
+because no record leaves a cut readout while the model's window loop
+would still use one. It may dump at most one beam a side, because a wait
+for the bin FIFO behind a dump is not bounded.
 
 5 Expected Results
 ==================
@@ -282,6 +334,8 @@ Fault                  Beams and window                  Expectation
                                                          listed. First sum after the reset ``bad``
 ``reset`` sdram, dhb   None for sums                     Packets of sums closed before ``T`` +
                                                          100 us are not listed
+``dhb_stop``,          None                              All sums and packets keep their
+``dhb_ready``                                            expectation
 ``parity``             None for sums                     The record's final flags, section 2.1
 ``drift``              None                              All sums keep their expectation
 =====================  ================================  ===========================================
@@ -325,7 +379,9 @@ expectation and the five status words as 8 hex digits, for example
 ``SUM 0 exact 00000F0C 08019486 00000001 000005B7 0000327D``. It goes on
 with one line ``<bin> <count>`` in decimal for every nonzero bin, and
 ends with ``END``. Sums are in closing order, which is also the closing
-order of each beam.
+order of each beam. Under a timed readout (section 4.5) the ``SUM`` line
+of a sum whose readout is cut short or dropped ends with a ninth field,
+``cut`` or ``dropped``.
 
 ``packets.hex`` holds the record packet and, when the beam's bit of
 ``dump_mask`` is set, the dump packet of every ``exact`` sum, one packet
@@ -337,10 +393,17 @@ words it received. Every other word must match. Packets of one beam
 arrive in the order listed, and packets of different beams may
 interleave in any order. Packets of ``bad`` and ``either`` sums and
 housekeeping packets are not listed and are checked only for their
-header and CRC. The tag packets of each beam whose bit of ``band_enable``
-is set are listed in ``tags.hex`` in the same form, with word 1 and the
-CRC word as wildcards, and are compared per beam in order (Top-Level
-Testbench, section 3.5).
+header and CRC, with one exception. A ``bad`` sum whose only bad flags
+are 5, 7 and 11, with flag 5 among them, still gives a record and, if
+dumped, a dump. Its bank still held counts of an earlier sum when it
+opened, so its lines give the header, word 1 as a wildcard and the five
+status words, and end in ``*``. Such a line matches a packet of any
+greater length with the same header bits 31:16 and the listed words. A
+sum whose readout is cut short or dropped gives no packet. The tag
+packets of each beam whose bit of ``band_enable`` is set are listed in
+``tags.hex`` in the same form, with word 1 and the CRC word as
+wildcards, and are compared per beam in order (Top-Level Testbench,
+section 3.5).
 
 The record surfaces come from ``filter.search`` with
 ``FilterConfig.default(slots_per_shot)``, which keeps three surfaces,
@@ -359,7 +422,9 @@ end and then search for lock again. A shorter gap is left to the
 
 The model covers the word-level link, the sum schedule, the mapper, the
 counts, the status words and every flag that a word stream can raise
-(bits 0 to 3, 7, 8 and 9). The following behaviour is not modelled. The
+(bits 0 to 3, 7, 8 and 9), and bit 5 under a timed readout. The
+failing words and lock states of the receiver are those of Tag Link Word
+Details, section 3. The following behaviour is not modelled. The
 testbench covers it through the ``either`` windows, and the unit tests of
 the blocks cover the rest.
 
@@ -368,9 +433,13 @@ the blocks cover the rest.
 * Coasting of the core shot counter, side clock gaps and clock loss
   (flag bit 6), which need time rather than word order.
 * Parity errors other than the flips a case places (flag bits 4, 10
-  and 11), and a bank not clear at the swap (flag bit 5). The model
-  assumes that the readout always finishes in time and that every record
-  reaches the trackers before its step.
+  and 11).
+* Without a timed readout, a bank not clear at the swap (flag bit 5).
+  The model then assumes that every readout finishes in time. Under a
+  timed readout, stalls of the readout stream and waits for the bin FIFO
+  behind a dump, which the bounds of section 4.5 leave out.
+* A record that reaches the trackers after its step, other than one
+  that a case names late.
 * The timing of the record, the lookup and the prior inside a step. The
   timed events are kept clear of them instead (Verification Plan,
   section 3).
@@ -418,6 +487,10 @@ Histogram Side Specification, and the model takes the stated choice.
   terrain counts.
 * A testbench fault time is the time at the device pins, measured from
   the first TRAIN word of the link.
+* After a readout is cut short, the turn of Histogram Side
+  Specification, section 6.1, goes on from the beam that was cut, as
+  after a histogram read whole, so the next beam in turn follows. The
+  specification leaves this open, and the readout RTL takes this choice.
 
 8 Cases
 =======
@@ -425,9 +498,10 @@ Histogram Side Specification, and the model takes the stated choice.
 The cases of ``tests/cases`` use 2,000 TRAIN words. The first fourteen
 use 20 us shots of 1,200 slots, except ``sat``, and the tracker and
 terrain cases 25 us shots of 1,500 slots, so that every record reaches
-its step with 275 us to spare. They are listed in the following table
-with the sums and listed packets of their expansion, counted over all
-eight beams.
+its step with 275 us to spare. ``readout_cut`` uses 10 us shots of 600
+slots, so that the readout of a side falls behind the sums. The cases are
+listed in the following table with the sums and listed packets of their
+expansion, counted over all eight beams.
 
 =====================  ============================================  =====  ===  ======  =======  =====
 Case                   Purpose                                       Exact  Bad  Either  Records  Time
@@ -468,9 +542,15 @@ Case                   Purpose                                       Exact  Bad 
 ``first_dhb``          ``reset_dhb`` with a first-cycle access       40     0    0       24       1,313
 ``first_left``         ``reset_left`` with a first-cycle access      32     0    8       32       1,313
 ``first_right``        ``reset_right`` with a first-cycle access     32     0    8       32       1,313
+``dhb_stop_phase``     DHB clock stop after a reply's sync word at   8      0    0       8        433
+                       ``DHB_PHASE`` 40
+``reset_sdram_held``   SDRAM resets with replies held by DHB ready   8      0    0       8        433
+``reset_core_errors``  ``WORD_ERRORS`` across a core reset           11     13   8       11       1,193
+``readout_cut``        Readouts cut short and dropped, timed         30     12   8       26       893
 =====================  ============================================  =====  ===  ======  =======  =====
 
-Every expansion takes under 15 s. The testbench must run each case for
+The records of ``readout_cut`` include 12 lines ending in ``*``. Every
+expansion takes under 15 s. The testbench must run each case for
 at least 250 us after the last link word, so that the readout of the last
 closed sums ends. The tracker cases lock in the fourth sum after the
 trackers are switched on: the records of the first two sums reach the

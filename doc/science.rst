@@ -605,14 +605,22 @@ Test                  Covers
                       inside packets against a slow port, beside the sources and mixed
                       with records, dumps, replies and drops, no two source or tag
                       packets in a row while a record is held, ``tg_ready`` low in reset
-                      and a tag word offered in the first cycle after it
+                      and a tag word offered in the first cycle after it. Histograms
+                      cut short by the readout (no ``ro_last``, then a status word 0)
+                      inside the status words, after status word 4, after a few bins,
+                      after an odd bin count and before the last bin, dumped and not,
+                      seven in a row and mixed at random with whole ones, in filter
+                      order and free, and cut dumps whose bins enter the bin FIFO
+                      behind a dump waiting at a slow port. A cut histogram gives no
+                      packet, and every whole one gives its record and dump
 ``tb_ring``           Packets of every type through the SDRAM and the lanes in order,
                       the reply latency of section 3.7, DHB ready low, the tag, dump and
                       full-ring limits, a dhb reset inside a packet and at 16 points
                       around the end of a packet, an sdram reset with the lost packets
-                      counted, a packet offered in the first cycle after it, a core
-                      reset inside a packet, and no SDRAM model violation, at 202.5 and
-                      180 degrees
+                      counted, a packet offered in the first cycle after it, replies
+                      held in the DHB path by DHB ready across an sdram reset, lost and
+                      counted with no padded packet after it, a core reset inside a
+                      packet, and no SDRAM model violation, at 202.5 and 180 degrees
 ``tb_sdram_powerup``  The controller and SDRAM model from the first edge of PLL URC,
                       with random initial values under 32 fixed seeds. The reset input is
                       high from power-on, the clocks start at 100 ns and the reset input
@@ -635,7 +643,10 @@ running while the controller is in reset. ``run.sh --full``
 also runs ``tb_ring`` at 60 degrees, where the read window misses the
 capture edge, and expects it to fail.
 
-The results of the last run are given in the following table.
+The results of the last full run of ``run.sh`` are given in the
+following table. It was made before the cut histograms of
+``tb_packetizer`` and the held replies of ``tb_ring`` were added, whose
+runs follow.
 
 ================================================  ======  ==========================
 Run                                               Result  Figures
@@ -658,7 +669,26 @@ packets were offered through every later phase. The source tests drive at most o
 cycles except in their first phase, which offers one word a cycle as the
 report stream does (Housekeeping Unit Specification, section 5.3).
 
-The new ``tb_ring`` checks were also run on the ring and transmitter
+The cut histograms of ``tb_packetizer`` and the top-level case
+``readout_cut`` (Top-Level Testbench, section 5.1), which takes cut
+readouts through the whole design, were run on the design with the
+take-back of a cut histogram (section 2.1) and on the design before it.
+The held replies of ``tb_ring`` were run at 202.5 degrees on release 1.1
+and with the DHB output register reset by an sdram reset (section 5), as
+``runs/2026-12-24-reset-defect-cases.md`` records. The results are given
+in the following table.
+
+=================================  ========================  ============================
+Run                                Previous design           Mended design
+=================================  ========================  ============================
+``tb_packetizer``, cut histograms  940,436 checks, 8 errors  1,279,382 checks, 0 errors
+``tb_ring``, held replies          423 checks, 14 errors     442 checks, 0 errors
+Top-level case ``readout_cut``     134 passed, 19 failed     197 passed, 0 failed (78 s)
+=================================  ========================  ============================
+
+On the previous design every cut phase of ``tb_packetizer`` stalled.
+
+The earlier ``tb_ring`` checks were also run on the ring and transmitter
 sources as they stood before these changes. The loss at an sdram reset
 was not counted (0 of 7 packets), and a dhb reset 70 to 100 ns after the
 load of a packet's last word lost that packet in 4 of the 16 steps. The
@@ -755,7 +785,7 @@ found by the board model runs and fixed in the receiver. In
 430 us after it, behind a DHB stall, and the restarted sequence number
 was counted as a failure (Top-Level Testbench, section 3.2).
 
-The five first-cycle variants of Top-Level Testbench, section 5.2, were
+The five first-cycle variants of Top-Level Testbench, section 5.3, were
 run with the board model and the same case files. Four pass. The sdram
 variant fails its observed-only check, because no packet started in the
 first cycle the ring port was open. The testbench self-check

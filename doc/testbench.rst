@@ -167,14 +167,23 @@ it counts the payload frames that ended before the read since the last
 core reset, because the read is held until they are stored. Every read
 must end clear of every step. A read of ``VERSION`` (address 0x0004) is
 placed among the ``read end`` lines instead, needs no tracker and must
-return 0x00030000. A line ``expect
-late beam=<b> shot=<first shot>`` names a record that the case expects to
-reach the trackers after its step. The model then leaves that record out
-of the step, as the Tracker Specification (section 7.2) requires, and
-``TRACK_LATE`` read at the end must equal the number of such lines. Only
-a case with such lines may give less than 250 us between a close and the
-step, and in such a case a working-copy table fault may be read by a
-beam that is never tracked, because flag 10 of its record is left open.
+return 0x00030000.
+
+A timed read of any register can give its outcome in the case instead
+(Reference Model, section 4.3). With ``data=<value>`` and an optional
+``mask=<mask>`` the reply must carry the value under the mask. With
+``reply=lost`` alone the frame is sent and no reply is expected, for a
+reply that an sdram reset must lose, so a reply that arrives fails as
+one with no read outstanding.
+
+A line ``expect late beam=<b> shot=<first shot>`` names a record that
+the case expects to reach the trackers after its step. The model then
+leaves that record out of the step, as the Tracker Specification
+(section 7.2) requires, and ``TRACK_LATE`` read at the end must equal
+the number of such lines. Only a case with such lines may give less than
+250 us between a close and the step, and in such a case a working-copy
+table fault may be read by a beam that is never tracked, because flag 10
+of its record is left open.
 
 A case that dumps every beam lists more packets than the DHB lanes send
 in 3 ms after the link. The expansion then writes a line ``drain <us>``
@@ -211,18 +220,33 @@ the case.
 2.5 DHB and SDRAM
 -----------------
 
-``dhb_ready_p`` is high except during the stall of section 2.1 and the
-first-cycle variant of a dhb reset (section 5.3). The SDRAM model of
-``sim/models`` is connected to the SDRAM pins with no board delay, and its
-``error_count`` output is one of the checks.
+``dhb_ready_p`` is high except during the stall of section 2.1, the
+first-cycle variant of a dhb reset (section 5.3) and a ``dhb_ready``
+fault. The SDRAM model of ``sim/models`` is connected to the SDRAM pins
+with no board delay, and its ``error_count`` output is one of the checks.
 
-A ``dhb_stop`` fault holds ``dhb_clk_p`` low from ``start_us`` for
-``length_us``, with no command and no reset, as a DHB that stops its
-clock would. The edge times keep running, so the clock restarts in the
+The DHB faults are listed in the following table.
+
+=============  ============================  ===============================================
+Fault          Arguments                     Applied as
+=============  ============================  ===============================================
+``dhb_stop``   ``start_us``, ``length_us``   ``dhb_clk_p`` held low from ``start_us`` for
+                                             ``length_us``, with no command and no reset,
+                                             as a DHB that stops its clock would
+``dhb_stop``   ``start_us``, ``length_us``,  The same, from the moment the receiver takes
+               ``after=sync``                the first sync word after ``start_us``, so the
+                                             stop cuts that packet right after its sync word
+``dhb_ready``  ``start_us``, ``length_us``   ``dhb_ready_p`` held low from ``start_us`` for
+                                             ``length_us``, so that replies and packets
+                                             wait in the DHB path
+=============  ============================  ===============================================
+
+During a stop the edge times keep running, so the clock restarts in the
 phase it would have had. The device sees a DHB clock lost at the pin,
 which resets the dhb domain (Clock and Reset Plan, section 6.1). A case
-with a stop may hold no sdram or dhb reset, and at least one listed sum
-must close while the clock is stopped, which the expansion checks.
+with a stop may hold no sdram or dhb reset. At least one listed sum must
+close while the clock is stopped, which the expansion checks, except for
+a stop at a sync word, which is there for the packet it cuts.
 
 3 Checks
 ========
@@ -234,8 +258,10 @@ Each readout monitor samples its side's stream on the rising edge of the
 side's core clock and takes a word when ``ro_valid`` and ``ro_ready`` are
 both high. A sum is the five status words in order, then bins 0 to 4095
 in order with ``ro_last`` on bin 4095 alone, all of one beam of the
-monitor's side. A sum that breaks this order is a failure, except when a
-core reset fault lies between its first word and the restart.
+monitor's side. A histogram that ends before ``ro_last`` with a status
+word 0 as the next word is a cut readout (Histogram Side Specification,
+section 6.2), and across a core reset fault it is left unjudged. Any
+other break of this order is a failure.
 
 A complete sum is first paired with an unseen sum of ``sums.txt`` of the
 same beam whose five status words are equal. The rules are listed in the
@@ -262,14 +288,44 @@ after a core reset is fully decided by the rules (Reference Model, section
 paired is a failure. An unknown bit on the stream while ``ro_valid`` is
 high, or on ``ro_valid`` or ``ro_ready``, is a failure.
 
+Under a timed readout ``sums.txt`` marks each sum whose readout the model
+cuts short or drops (Reference Model, section 4.5). A cut readout is
+paired with an unseen sum of the same beam and status word 0 that is
+marked ``cut``. The rules for these sums are listed in the following
+table.
+
+===============================================  ==============================================
+Readout                                          Verdict
+===============================================  ==============================================
+Cut, paired with an ``exact`` sum                Pass when every status word and bin presented
+                                                 before the cut equals the model's
+Cut, paired with a ``bad`` sum                   Pass unless status word 2 was presented with
+                                                 Good set
+Cut, paired with an ``either`` sum               Pass
+Cut, not paired                                  Failure
+Whole, paired with a ``cut`` or ``dropped`` sum  Failure
+``dropped`` sum never presented                  Pass
+``cut`` sum never presented                      Failure for an ``exact`` or ``bad`` sum
+===============================================  ==============================================
+
 3.2 Science lanes
 -----------------
 
-The receiver samples both lanes 2.5 ns after each edge of the DHB clock
-it sends. With ``DHB_PHASE`` at its reset value the device launches on
-those edges, so the sample sits in the middle of the bit. Each clock
-cycle gives four bits in the order lane 0 rising, lane 0 falling, lane 1
-rising, lane 1 falling (Interface, section 6.3).
+The receiver stands for a DHB whose cable places its sampling window at
+the launch phase it commands. It samples both lanes 2.5 ns plus
+``DHB_PHASE`` x 208 ps (a 48th of the clock period) after each edge of
+the DHB clock it sends, which is the middle of a bit launched at that
+phase with no flight time. The sample point follows every ``DHB_PHASE``
+write of 0 to 47, and the return to 0 at a core reset (a ``RESET`` write
+with bit 0 set), from the end of the frame at one step per 8 core
+cycles, as the device steps CLKOS. A walk that the device makes on its
+own, such as the one after PLL LRC relocks, is not followed. A lane that
+changes within 1.9 ns before or after a sample gives a random bit. The
+1.9 ns is the DHB's setup or hold time of 1.0 ns plus 0.9 ns of launch
+uncertainty, the margins that leave the 1.2 ns window of External
+Interface Timing Budgets, section 4.2. The log gives the number of samples that met a
+change. Each clock cycle gives four bits in the order lane 0 rising,
+lane 0 falling, lane 1 rising, lane 1 falling (Interface, section 6.3).
 
 The receiver searches the bit stream for the sync word 0x1ACFFC1D, reads
 the header and the ``N`` words that follow it, and computes the CRC-32 of
@@ -291,8 +347,9 @@ Listed packet              A record or dump that equals a listed packet of its b
                            than the first one not yet received, marks every earlier one
                            missing. A good record or dump whose type and status words
                            equal a listed packet but whose other words differ fails. A
-                           line ending in ``*`` is compared on its listed words alone,
-                           and on bits 31:16 of its header
+                           line ending in ``*`` lists the first words of a longer packet
+                           and is compared on those words and on bits 31:16 of its
+                           header
 Unlisted packet            A good record or dump whose status words are not those of an
                            ``exact`` or ``either`` sum of its beam in ``sums.txt``
 Register reply             A housekeeping packet whose word 2 bits 15:0 and word 3 differ
@@ -314,19 +371,24 @@ whole is still read by the refused-count rule. Packets of ``bad`` and ``either``
 sums and records with Good clear are checked only for their header, CRC
 and sequence number. Tag packets are compared as section 3.5 gives.
 
-Three exceptions follow from the ring's reset rules. A packet whose
-transmission overlaps the window from 1 us before to 20 us after an
-sdram or dhb reset may fail its CRC or framing, and the receiver then
-searches again from the word after its sync word. A packet sent again
-after a dhb reset repeats the previous packet whole, with its sequence
-number, and the receiver discards it as the DHB does (Interface, section
-6.1). The sequence number may jump when an
-sdram or dhb reset falls between 1 us before the end of the previous
-packet and the start of the next. A core reset allows one jump, at the
-first break in the sequence after the reset, however late that is. The
-ring keeps the packets written before a core reset and sends them first,
-so after a DHB stall the restarted sequence can appear hundreds of
-microseconds after the reset. Any other break is a failure.
+Four exceptions follow from the ring's reset rules. A packet that was on
+the lanes when an sdram or dhb reset came may fail its CRC, that is a
+packet that ends no earlier than 1 us before the reset and whose sync
+word comes no later than 1 us after it. The transmitter pads or cuts
+only the packet in progress and starts none while the ring is in reset
+(Science Path and Command Link, section 5), so any later packet must
+pass. A bad header, or bits other than idle and sync after a packet, may
+appear from 1 us before to 20 us after such a reset. After a failing CRC
+the receiver searches again from the word after the sync word, and after
+a bad header from the next bit. A packet sent again after a dhb reset repeats the previous packet whole,
+with its sequence number, and the receiver discards it as the DHB does
+(Interface, section 6.1). The sequence number may jump when an sdram or
+dhb reset falls between 1 us before the end of the previous packet and
+the start of the next. A core reset allows one jump, at the first break
+in the sequence after the reset, however late that is. The ring keeps
+the packets written before a core reset and sends them first, so after a
+DHB stall the restarted sequence can appear hundreds of microseconds
+after the reset. Any other break is a failure.
 
 A packet is refused only by a full ring or a closed ring port (Interface,
 section 5), and the short cases never fill the ring. Without an sdram or
@@ -394,14 +456,15 @@ rather than ending the run before the summary.
 ------------
 
 The testbench counts checks, not cases. A check is one loaded input
-file, one sum of ``sums.txt`` judged, one packet received whole, one
-listed packet matched, one register reply, one timed item sent on time,
-one parity fault applied, and each of the end-of-case checks (unknown
-pins, SDRAM errors, unknown stream bits, parity faults applied). It ends with a
-line ``<n> passed, <m> failed`` and exits with a non-zero status when
-``m`` is not 0 or ``n`` is 0. A missing or empty file, a line it cannot
-parse, a fault line it does not know and a reset fault or timed item sent
-late are failures. The simulator prints its own closing lines after the summary.
+file, one sum of ``sums.txt`` judged (a ``dropped`` sum never presented
+included), one packet received whole, one listed packet matched, one
+register reply, one timed item sent on time, one parity fault applied,
+and each of the end-of-case checks (unknown pins, SDRAM errors, unknown
+stream bits, parity faults applied). It ends with a line ``<n> passed,
+<m> failed`` and exits with a non-zero status when ``m`` is not 0 or
+``n`` is 0. A missing or empty file, a line it cannot parse, a fault
+line it does not know and a reset fault or timed item sent late are
+failures. The simulator prints its own closing lines after the summary.
 
 3.5 Tag packets
 ---------------
@@ -603,7 +666,10 @@ Word     Kind         Rule
 4, 5, 7  Exact        Clock losses, ``CMD_ERRORS`` and ``RING_DROPPED`` 0
 6        Bound        ``RING_FILL`` at most the words (``N`` + 2 a packet) of the packets
                       that ended on the lanes after the sample
-8 to 11  Exact        ``WORD_ERRORS`` 0
+8 to 11  Exact        ``WORD_ERRORS`` of each beam, the ``word_error`` lines of
+                      ``board.txt`` for that beam between the release of the last
+                      core reset and the sample. A line within 3 us of either
+                      leaves the beam's half word open
 12 to    Bound        ``BAD_SUMS`` of each beam at least the model's sums with Good clear
 15                    closed since the last core reset up to 3 us before the sample, and
                       at most those plus the ``either`` sums closed up to 3 us after it.
@@ -620,22 +686,25 @@ Word     Kind         Rule
                       Slot 3 is disabled and stale
 =======  ===========  ===================================================================
 
-The faults of a case open the words they can change: a slip, corrupt
-word, clock gap or side reset opens the clock-present bits and words 4
-and 8 to 11, an sdram or dhb reset opens bit 6 and words 6 and 7, a DHB
-clock stop also opens bits 2 and 5, and a tracker case or a parity fault
-opens words 16 and 17. The slot words are exact only in fast mode, where
-a round (about 0.45 ms) ends within one period. In standard mode the
-first report after a core reset may show a slot not yet read, and a
-silent sensor's failure count is only bounded by 1 and ``k``. At the end
-of the case every report sampled 1 ms before the end must have arrived,
-the sensors must have kept their timing limits from 1 us after the first
-release of the core reset, and a sensor that answers must have been
-read. Before that release the I2C master's line drives keep their start
-values until the core clock runs. With random start values this gave
-bus edges at 0 and 20.4 us that broke the sensors' limits in 17 of the
-28 cases of the default set, so those edges are counted apart and not
-judged. No read leaves its bus free time within 1 us of a release.
+The faults of a case open the words they can change: a slip, clock gap
+or side reset opens the clock-present bits and words 4 and 8 to 11, and
+so does a corrupt word before the MARKER of shot index 2, when its beam
+may not be locked yet. The expansion lists every later corrupt word in
+``board.txt`` as ``word_error <beam> <time>``. An sdram or dhb reset
+opens bit 6 and words 6 and 7, a DHB clock stop also opens bits 2 and 5,
+and a tracker case or a parity fault opens words 16 and 17. The slot
+words are exact only in fast mode, where a round (about 0.45 ms) ends
+within one period. In standard mode the first report after a core reset
+may show a slot not yet read, and a silent sensor's failure count is
+only bounded by 1 and ``k``. At the end of the case every report sampled
+1 ms before the end must have arrived, the sensors must have kept their
+timing limits from 1 us after the first release of the core reset, and a
+sensor that answers must have been read. Before that release the I2C
+master's line drives keep their start values until the core clock runs.
+With random start values this gave bus edges at 0 and 20.4 us that broke
+the sensors' limits in 17 of the 28 cases of the default set, so those
+edges are counted apart and not judged. No read leaves its bus free time
+within 1 us of a release.
 
 The flash and housekeeping cases are listed in the following table.
 
@@ -753,80 +822,96 @@ are compared with the model's. The cases of the default set, what each
 shows and the design review rows they cover are listed in the following
 table.
 
-================  ==============================================================  ===============
-Case              Shows                                                           Review rows
-================  ==============================================================  ===============
-``smoke``         All eight beams count flat ground, with one DHB stall           none
-``same_bin``      Runs of tags to one bin at every pipeline spacing count once    R3
-``sat``           A bin saturates at 65,535 and the sum stays good                none
-``corrupt``       A word failing its check marks its sum bad, others count on     none
-``slip``          A 3-bit slip on one lane at full link rate: that beam alone     R1
-                  relocks and its sum is flagged
-``gap``           Clock gaps of 0.1, 1 and 3 us: the left side's sums are         R5, R14, N2,
-                  flagged or correct, the right side counts on                    N4
-``reset_core``    Core reset in mid-sum: stale counts never appear, the first     R2, R4, N1
-                  sum after it is flagged
-reset_core_phase  ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back      H14
-                  the cleared register, checked before the reset and at the end
-``reset_sdram``   SDRAM domain reset in mid-traffic, packets stay whole           R2, N1
-``reset_dhb``     DHB domain reset in mid-traffic, interrupted packet resent      R2, N1, R13
-``reset_left``    Left side reset alone, right side counts on                     R2, N4
-``reset_right``   Right side reset alone, left side counts on                     R2, N4
-``first_core``    ``reset_core`` with a command byte in the first core cycle      R2, R4
-                  after the reset
-``first_sdram``   ``reset_sdram`` with the first open cycle of the ring port      R2, N1
-                  observed
-``first_dhb``     ``reset_dhb`` with DHB ready rising in the first dhb cycle      R2, N1
-                  after the reset
-``first_left``    ``reset_left`` with link bits in the first sclk cycle after     R2, N4
-                  the reset
-``first_right``   ``reset_right`` with link bits in the first sclk cycle after    R2, N4
-                  the reset
-``dhb_stop``      DHB clock stopped for 1 ms in mid-traffic. The ring keeps       R13
-                  filling, a cut packet comes again whole and nothing is lost
-``drift``         Link clocks at +100 and -100 ppm lose no word                   none
-``wrap``          Shot number 4095 to 0 inside a sum                              R6
-``min_s``         ``SHOTS_PER_SUM`` written as 5 is used as 12                    R7
-``regs_all``      Every register read after reset, every writable field written   F5, F7
-                  with all ones, all zeros and alternating bits and read back,
-                  the stored-value rules, writes to read-only and unmapped
-                  addresses ignored, 0xDEADBEEF from unmapped and unaligned
-                  reads, then a core reset restores every default but
-                  ``LANE_DELAY`` (section 2.3). Every beam must open its
-                  first sum at shot 3 after the ``LANE_DELAY`` writes
-``science_tags``  Tag packets of six beams in both modes compared word for        none
-                  word, tags on and beside both band edges, ``BAND_ENABLE``
-                  written between two openings
-``tags_reset_*``  ``reset_left``, ``reset_right``, ``reset_core``,                none
-                  ``reset_sdram`` and ``reset_dhb`` with ``BAND_ENABLE`` 0xFF,
-                  every tag packet compared
-``tags_gap``      ``gap`` with ``BAND_ENABLE`` 0xFF                               none
-``tags_slip``     ``slip`` with ``BAND_ENABLE`` 0xFF                              none
-``tags_drops``    Beam 0 overflows its tag FIFO behind its own dumps.             none
-                  ``TAG_DROPS0`` equals the tags its packets left out, and
-                  ``TAG_DROPS4`` is 0
-``layers``        Three-layer scene on fixed locked windows: every record         T2
-                  carries three surfaces, and ``VERSION`` reads 0x00030000
-``middle_empty``  Canopy scene with the same settings: the middle slot stays      T2
-                  empty (K = 2), and ``VERSION`` reads 0x00030000
-``tags_corrupt``  A TAG of the band of locked beam 3 fails its link check, and     none
-                  beam 4 fails the word before an opening MARKER. Every tag
-                  packet compared, beam 3 must send a packet with the link
-                  fault mark
-``track_flat``    All eight trackers acquire from the terrain seed and lock       none
-                  on flat ground, and their state reads back as the model's
-``track_load``    A tile and a navigation message naming it arrive in             none
-                  mid-traffic, then the right trackers are switched on and
-                  acquire from the new tile
-``parity_hist``   Parity errors in a counting bank and in a closed bank, found    none
-                  by the readout, mark the records and dumps bad
-``parity_table``  A word bad in both table copies marks each record that reads    none
-                  it until a table write restores it, and a working-copy word
-                  is repaired, both counted in ``TABLE_STATUS``
-``parity_tile``   A tile parity error marks every seeded window of the one beam   none
-                  that reads the post, which never locks, and sets the tile's
-                  send-again bit
-================  ==============================================================  ===============
+=====================  ==============================================================  ===============
+Case                   Shows                                                           Review rows
+=====================  ==============================================================  ===============
+``smoke``              All eight beams count flat ground, with one DHB stall           none
+``same_bin``           Runs of tags to one bin at every pipeline spacing count once    R3
+``sat``                A bin saturates at 65,535 and the sum stays good                none
+``corrupt``            A word failing its check marks its sum bad, others count on     none
+``reset_core_errors``  Failing TAG words on four beams, then a core reset that keeps   none
+                       the lock. ``WORD_ERRORS`` reads the counts before the reset,
+                       0 after it and one after a further failing word on five
+                       beams, and the report sampled 1 ms after the reset agrees
+``slip``               A 3-bit slip on one lane at full link rate: that beam alone     R1
+                       relocks and its sum is flagged
+``gap``                Clock gaps of 0.1, 1 and 3 us: the left side's sums are         R5, R14, N2,
+                       flagged or correct, the right side counts on                    N4
+``reset_core``         Core reset in mid-sum: stale counts never appear, the first     R2, R4, N1
+                       sum after it is flagged
+``reset_core_phase``   ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back      H14
+                       the cleared register, checked before the reset and at the end
+``reset_sdram``        SDRAM domain reset in mid-traffic, packets stay whole           R2, N1
+``reset_sdram_held``   SDRAM domain reset twice with replies held in the DHB path      R2, N1
+                       by DHB ready, three and then one. The held replies are lost
+                       whole and counted in ``RING_DROPPED``, no padded packet
+                       follows, and every later reply and record arrives
+``reset_dhb``          DHB domain reset in mid-traffic, interrupted packet resent      R2, N1, R13
+``reset_left``         Left side reset alone, right side counts on                     R2, N4
+``reset_right``        Right side reset alone, left side counts on                     R2, N4
+``first_core``         ``reset_core`` with a command byte in the first core cycle      R2, R4
+                       after the reset
+``first_sdram``        ``reset_sdram`` with the first open cycle of the ring port      R2, N1
+                       observed
+``first_dhb``          ``reset_dhb`` with DHB ready rising in the first dhb cycle      R2, N1
+                       after the reset
+``first_left``         ``reset_left`` with link bits in the first sclk cycle after     R2, N4
+                       the reset
+``first_right``        ``reset_right`` with link bits in the first sclk cycle after    R2, N4
+                       the reset
+``dhb_stop``           DHB clock stopped for 1 ms in mid-traffic. The ring keeps       R13
+                       filling, a cut packet comes again whole and nothing is lost
+``dhb_stop_phase``     DHB clock stopped for 5 us right after the sync word of a       R13
+                       reply at ``DHB_PHASE`` 40. The reply comes again whole at the
+                       trained phase, and ``RING_DROPPED`` reads 0
+``drift``              Link clocks at +100 and -100 ppm lose no word                   none
+``wrap``               Shot number 4095 to 0 inside a sum                              R6
+``min_s``              ``SHOTS_PER_SUM`` written as 5 is used as 12                    R7
+``readout_cut``        10 us shots at S = 12: every sum opening cuts one readout       R7
+                       short and drops one waiting bank on each side, and the sums
+                       opened on them carry flag 5. Beam 7 is dumped and cut first.
+                       Cut histograms give no packet, and every closed bank is read
+                       out after both forwarded clocks stop
+``regs_all``           Every register read after reset, every writable field written   F5, F7
+                       with all ones, all zeros and alternating bits and read back,
+                       the stored-value rules, writes to read-only and unmapped
+                       addresses ignored, 0xDEADBEEF from unmapped and unaligned
+                       reads, then a core reset restores every default but
+                       ``LANE_DELAY`` (section 2.3). Every beam must open its
+                       first sum at shot 3 after the ``LANE_DELAY`` writes
+``science_tags``       Tag packets of six beams in both modes compared word for        none
+                       word, tags on and beside both band edges, ``BAND_ENABLE``
+                       written between two openings
+``tags_reset_*``       ``reset_left``, ``reset_right``, ``reset_core``,                none
+                       ``reset_sdram`` and ``reset_dhb`` with ``BAND_ENABLE`` 0xFF,
+                       every tag packet compared
+``tags_gap``           ``gap`` with ``BAND_ENABLE`` 0xFF                               none
+``tags_slip``          ``slip`` with ``BAND_ENABLE`` 0xFF                              none
+``tags_drops``         Beam 0 overflows its tag FIFO behind its own dumps.             none
+                       ``TAG_DROPS0`` equals the tags its packets left out, and
+                       ``TAG_DROPS4`` is 0
+``layers``             Three-layer scene on fixed locked windows: every record         T2
+                       carries three surfaces, and ``VERSION`` reads 0x00030000
+``middle_empty``       Canopy scene with the same settings: the middle slot stays      T2
+                       empty (K = 2), and ``VERSION`` reads 0x00030000
+``tags_corrupt``       A TAG of the band of locked beam 3 fails its link check, and     none
+                       beam 4 fails the word before an opening MARKER. Every tag
+                       packet compared, beam 3 must send a packet with the link
+                       fault mark
+``track_flat``         All eight trackers acquire from the terrain seed and lock       none
+                       on flat ground, and their state reads back as the model's
+``track_load``         A tile and a navigation message naming it arrive in             none
+                       mid-traffic, then the right trackers are switched on and
+                       acquire from the new tile
+``parity_hist``        Parity errors in a counting bank and in a closed bank, found    none
+                       by the readout, mark the records and dumps bad
+``parity_table``       A word bad in both table copies marks each record that reads    none
+                       it until a table write restores it, and a working-copy word
+                       is repaired, both counted in ``TABLE_STATUS``
+``parity_tile``        A tile parity error marks every seeded window of the one beam   none
+                       that reads the post, which never locks, and sets the tile's
+                       send-again bit
+=====================  ==============================================================  ===============
 
 Note that ``reset_dhb`` resets the domain through ``RESET``, and
 ``dhb_stop`` through the loss of the DHB clock at the pin (R13).
@@ -1383,6 +1468,28 @@ reported ``word 7 is 03753610, model 0fff0000`` for it. With the sum of
 beam 4 at shot 1527, step 127, listed with flag 11 and Good clear,
 ``track_stale`` reported ``status word 2 is 00000001, model 00000800``.
 
+6.7 Reset defect cases
+----------------------
+
+``dhb_stop_phase``, ``reset_sdram_held`` and ``reset_core_errors`` were
+run on the release 1.1 RTL with these cases and the receiver rules of
+section 3.2, and on the same tree with the mended DHB reset release, DHB
+output register reset and ``WORD_ERRORS`` count after a core reset
+(``runs/2026-12-24-reset-defect-cases.md``). The results are listed in
+the following table.
+
+=======================  ======================  ======================
+Case                     Release 1.1             Mended design
+=======================  ======================  ======================
+``dhb_stop_phase``       96 passed, 8 failed     104 passed, 0 failed
+``reset_sdram_held``     88 passed, 5 failed     90 passed, 0 failed
+``reset_core_errors``    240 passed, 15 failed   255 passed, 0 failed
+=======================  ======================  ======================
+
+In ``dhb_stop_phase`` 43 lane samples met a change inside their window
+on release 1.1, and none on the mended design. The results of
+``readout_cut`` are given in Science Path and Command Link, section 7.1.
+
 7 Assumptions
 =============
 
@@ -1390,9 +1497,9 @@ The contracts leave the following points open, and the testbench takes
 the stated choice.
 
 * The front end guarantees a clock centred in the data eye at the pins.
-* The DHB samples each lane 2.5 ns after each edge of the clock it sends,
-  which is the centre of the bit when ``DHB_PHASE`` is 0 and the flight
-  time is zero.
+* The DHB's cable places its sampling window at the launch phase that
+  the DHB last commanded, with zero flight time (section 3.2). A phase
+  walk that the device makes on its own is not followed.
 * A reset fault time is the end of the last stop bit of the ``RESET``
   write frame.
 * A housekeeping reply is five words: header, sequence, address in bits
