@@ -118,11 +118,11 @@ skew of 0 to 2 symbols per lane. The three lanes of a beam must arrive
 within 20 bits of each other. A candidate is accepted after 32
 successive words pass their check. Lock is declared when, after that,
 two MARKERs arrive whose shot numbers follow each other, with no failing
-word in between. A failing word before the second MARKER rejects the
-candidate, and the search goes on from the next setting. Lock is
-dropped after 4 successive failing words, or
-after 5 ticks of the side's free-running shot counter without a MARKER
-whose shot number follows the previous one. The counter ticks every
+word in between. A word that fails its check before the second MARKER
+rejects the candidate, and the search goes on from the next setting.
+Lock is dropped after 4 successive failing words, or after 5 ticks of
+the side's free-running shot counter without a MARKER whose shot number
+follows the previous one. The counter ticks every
 ``SHOT_PERIOD`` core cycles (every 16 cycles for a value below 16), so
 the time-out lies between 4 and 5 shot periods. The search tries the
 settings nearest the last good one first: every value of one lane with

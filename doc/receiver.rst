@@ -123,8 +123,7 @@ Only the first core reset after configuration clears them.
 A word is judged only when every lane has cut three symbols with the
 current slips, counted from the third cycle after they were applied.
 From then on every judged word removes the skew combinations that fail
-it from a 27-bit mask, and an IDLE or TRAIN word with the wrong payload
-also removes the combination in use. A new triple starts with the skews
+it from a 27-bit mask. A new triple starts with the skews
 that keep each lane nearest its last good delay. A lane whose slip
 wrapped past 9 or 0 moves one skew up or down, and all three lanes move
 together when one would leave 0 to 2. When the combination in use leaves
@@ -144,8 +143,9 @@ Try                  Accepted after 32 counted words (3.3) with the mask not emp
                      word, at the 16th repeated word in a row (3.3), or after 5 shot
                      ticks in Try
 Confirm              Locks when two MARKERs of the combination in use arrive with
-                     consecutive shot numbers. A failing word moves to another
-                     combination, and a change of combination starts the count again.
+                     consecutive shot numbers. A word that fails the check of the
+                     combination in use moves to another combination, and a change of
+                     combination or a failing IDLE or TRAIN word starts the count again.
                      The triple is dropped when the mask empties or after 5 shot ticks
                      without lock. An IDLE or TRAIN word of the combination in use with
                      its own payload starts the ticks again
@@ -163,7 +163,7 @@ combination is applied one cycle after the word that forces it, and a
 word judged in that cycle is not taken as a word of either combination.
 Words are at least two sclk cycles apart, so every word sees the state
 left by the one before it. A new triple is applied from a register in
-the cycle its candidate is loaded, and its skews four cycles later,
+the cycle its candidate is loaded, and its skews two cycles later,
 before its first judged word.
 
 A shot tick that arrives while a word is decided is held for one sclk

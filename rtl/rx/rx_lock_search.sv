@@ -9,6 +9,8 @@ module rx_lock_search (
     input  logic            next,
     input  logic [2:0][3:0] good_slip,
     output logic [2:0][3:0] candidate,
+    output logic [2:0]      candidate_up,
+    output logic [2:0]      candidate_down,
     output logic            candidate_next,
     output logic            exhausted
 );
@@ -43,6 +45,8 @@ module rx_lock_search (
     logic [3:0]      near_offset;
     logic [2:0][3:0] lane_offset;
     logic [2:0][3:0] eval_value;
+    logic [2:0]      eval_up;
+    logic [2:0]      eval_down;
 
     assign near_offset = step[0] ? 4'((step + 4'd1) >> 1) : 4'(4'd10 - (step >> 1));
 
@@ -59,6 +63,11 @@ module rx_lock_search (
                 default:      lane_offset[l] = offset[l];
             endcase
             eval_value[l] = add10(good_slip[l], chosen_offset[l]);
+
+            // Offsets 6 to 9 stand for -4 to -1, so a lane wraps up past 9
+            // on a small offset and down past 0 on a large one.
+            eval_up[l]   = (chosen_offset[l] <= 4'd5) & (5'(good_slip[l]) + 5'(chosen_offset[l]) >= 5'd10);
+            eval_down[l] = (chosen_offset[l] >= 4'd6) & (5'(good_slip[l]) + 5'(chosen_offset[l]) < 5'd10);
         end
     end
 
@@ -180,6 +189,8 @@ module rx_lock_search (
             adding          <= 1'b0;
             chosen_offset   <= '0;
             candidate       <= '0;
+            candidate_up    <= '0;
+            candidate_down  <= '0;
             exhausted       <= 1'b0;
         end else begin
             exhausted       <= 1'b0;
@@ -193,6 +204,8 @@ module rx_lock_search (
                 seeking       <= 1'b0;
             end else if (adding) begin
                 candidate       <= eval_value;
+                candidate_up    <= eval_up;
+                candidate_down  <= eval_down;
                 adding          <= 1'b0;
             end else if (next) begin
                 phase     <= next_phase;

@@ -87,6 +87,8 @@ module rx_word_lock (
     logic            search_start_q;
     logic            search_next_q;
     logic [2:0][3:0] candidate;
+    logic [2:0]      candidate_up;
+    logic [2:0]      candidate_down;
     logic            candidate_next;
     logic            exhausted;
     logic            apply;
@@ -118,6 +120,8 @@ module rx_word_lock (
         .next            (search_next_q),
         .good_slip       (good_slip),
         .candidate       (candidate),
+        .candidate_up    (candidate_up),
+        .candidate_down  (candidate_down),
         .candidate_next  (candidate_next),
         .exhausted       (exhausted)
     );
@@ -146,6 +150,7 @@ module rx_word_lock (
     logic        word_try_ok;
     logic        word_try_count;
     logic        word_try_repeat;
+    logic        word_const_fail;
     logic        word_conf_ok;
     logic        word_keep;
     logic [26:0] word_survivors;
@@ -179,7 +184,6 @@ module rx_word_lock (
     logic        skew_loaded_last;
     logic        expected_loaded;
     logic        marker_taken;
-    logic        combo_is_good;
 
     always_comb begin
         case (check_type)
@@ -235,6 +239,7 @@ module rx_word_lock (
             word_try_ok        <= 1'b0;
             word_try_count     <= 1'b0;
             word_try_repeat    <= 1'b0;
+            word_const_fail    <= 1'b0;
             word_conf_ok       <= 1'b0;
         end else begin
             apply_last       <= apply;
@@ -256,16 +261,10 @@ module rx_word_lock (
             // at one bin repeats TAG words for hundreds of slots.
             word_try_count   <= judged & any & ~bad_constant & (plausible | ~chosen);
             word_try_repeat  <= judged & any & chosen & ~constant & ~plausible;
+            word_const_fail  <= judged & bad_constant;
             word_conf_ok     <= judged & any;
         end
     end
-
-    // A wrong IDLE or TRAIN payload fails the combination in use alone, so
-    // it is taken out of the survivors here, and a confirm moves on to
-    // another combination or, with none left, drops at the next word.
-    always_ff @(posedge clk or posedge rst)
-        if (rst) combo_is_good <= 1'b0;
-        else     combo_is_good <= (combo == good_combo);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -276,9 +275,9 @@ module rx_word_lock (
             word_type          <= '0;
             word_payload       <= '0;
         end else if (check_valid) begin
-            word_keep          <= (((survivors & combo) != '0) & ~bad_constant) | combo_pending;
-            word_survivors     <= survivors & ~(combo & {27{bad_constant}});
-            word_good_survives <= ((survivors & good_combo) != '0) & ~(bad_constant & combo_is_good);
+            word_keep          <= ((survivors & combo) != '0) | combo_pending;
+            word_survivors     <= survivors;
+            word_good_survives <= (survivors & good_combo) != '0;
             word_shot_next     <= check_payload[23:12] + 12'd1;
             word_type          <= check_type;
             word_payload       <= check_payload;
@@ -387,7 +386,7 @@ module rx_word_lock (
     // triple therefore takes the skews that keep each lane nearest its last
     // good delay. A lane whose slip wrapped past 9 or 0 moves one skew up or
     // down, and all three move together when one would leave 0 to 2. The
-    // skews are loaded four cycles after the triple, well before its first
+    // skews are loaded two cycles after the triple, well before its first
     // judged word.
     function automatic logic [1:0] clamp_skew(input logic [2:0] value);
         if (value[2])
@@ -397,11 +396,10 @@ module rx_word_lock (
         return value[1:0];
     endfunction
 
-    logic [2:0]      wrap_up;
-    logic [2:0]      wrap_down;
     logic [2:0][2:0] raw_skew;
     logic [2:0][1:0] nearest_skew;
-    logic [2:0]      nearest_stage;
+    logic            nearest_due;
+    logic            nearest_load;
     logic            raw_low;
     logic            raw_high;
     logic            shift_up;
@@ -420,17 +418,15 @@ module rx_word_lock (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            nearest_stage <= '0;
-            wrap_up       <= '0;
-            wrap_down     <= '0;
-            raw_skew      <= '0;
-            nearest_skew  <= '0;
+            nearest_due  <= 1'b0;
+            nearest_load <= 1'b0;
+            raw_skew     <= '0;
+            nearest_skew <= '0;
         end else begin
-            nearest_stage <= {nearest_stage[1:0], apply_last};
+            nearest_due  <= apply;
+            nearest_load <= nearest_due;
             for (int l = 0; l < 3; l++) begin
-                wrap_up[l]      <= (5'(slip[l]) + 5'd5 <= 5'(good_slip[l]));
-                wrap_down[l]    <= (5'(slip[l]) >= 5'(good_slip[l]) + 5'd6);
-                raw_skew[l]     <= 3'(good_skew[l]) + 3'(wrap_up[l]) - 3'(wrap_down[l]);
+                raw_skew[l]     <= 3'(good_skew[l]) + 3'(candidate_up[l]) - 3'(candidate_down[l]);
                 nearest_skew[l] <= clamp_skew(raw_skew[l] + 3'(shift_up) - 3'(shift_down));
             end
         end
@@ -517,11 +513,9 @@ module rx_word_lock (
         end else begin
             // New slip triple, then combination change
             combo_pending <= searching & ~word_keep & ~apply;
-            if (apply) begin
-                slip  <= candidate;
-                combo <= good_combo;
-                skew  <= good_skew;
-            end else if (nearest_stage[2]) begin
+            if (apply)
+                slip <= candidate;
+            if (nearest_load) begin
                 combo <= combo_of(nearest_skew);
                 skew  <= nearest_skew;
             end else if (combo_pending) begin
@@ -549,8 +543,11 @@ module rx_word_lock (
                 repeat_last  <= (repeat_count == 4'(REPEATS_TO_DROP - 2));
             end
 
-            // MARKERs in sequence
-            if (try_done || (in_confirm && word_conf_ok && !word_keep))
+            // MARKERs in sequence. A wrong IDLE or TRAIN payload starts the
+            // count again but keeps the combination, because taking it out
+            // of the survivors would cost a 27-bit gate per beam and only a
+            // combination with the wrong skews reads one.
+            if (try_done || (in_confirm && ((word_conf_ok && !word_keep) || word_const_fail)))
                 marker_seen <= 1'b0;
             else if (in_confirm && word_conf_ok && word_marker_pass)
                 marker_seen <= 1'b1;
