@@ -123,12 +123,12 @@ Only the first core reset after configuration clears them.
 A word is judged only when every lane has cut three symbols with the
 current slips, counted from the third cycle after they were applied.
 From then on every judged word removes the skew combinations that fail
-it from a 27-bit mask. A new triple starts with the skews
-that keep each lane nearest its last good delay. A lane whose slip
-wrapped past 9 or 0 moves one skew up or down, and all three lanes move
-together when one would leave 0 to 2. When the combination in use leaves
-the mask, the last good one is taken if it remains, otherwise the lowest
-remaining one.
+it from a 27-bit mask. A new triple starts with the skews that keep each
+lane nearest its last good delay. A lane whose slip wrapped past 9 or 0
+moves one skew up or down, and all three lanes move together when one
+would leave 0 to 2. When the combination in use leaves the mask, the
+last good one is taken if it remains, otherwise the lowest remaining
+one.
 
 A failing word is a word of the combination in use that fails its
 check, an IDLE or TRAIN word whose payload is not its own constant, or,

@@ -167,9 +167,10 @@ module rx_word_lock (
 
     // IDLE and TRAIN words must carry their own payload, and any other word
     // must differ from the one before it, unless that one was built with
-    // another skew. A wrong IDLE or TRAIN payload is a failing word in every
-    // state, because a slipped constant stream can still pass its check. So
-    // is a repeated MARKER while locked, which a real link never sends.
+    // another skew. A slipped constant stream can still pass its check, so a
+    // wrong IDLE or TRAIN payload drops a try, restarts the MARKER count of a
+    // confirm and fails a locked word. A repeated MARKER also fails a locked
+    // word, because a real link never sends one.
     logic        plausible;
     logic        constant;
     logic        marker;
