@@ -98,6 +98,7 @@ module packetizer (
     logic        status_end;
     logic        in_histogram;
     logic        cut;
+    logic        cut_last;
     logic        bins_whole;
 
     // dump flags of histograms whose status has passed and whose record has not
@@ -146,7 +147,9 @@ module packetizer (
 
     // A status word 0 before the last bin ends a histogram cut short by the
     // readout. No record follows it, so its flag, the newest in the queue,
-    // and its staged bins are taken back.
+    // and its staged bins are taken back. That is done a cycle later, to keep
+    // the FIFO fill and the flag count off the handshake path, and is safe
+    // because the next bin and the next flag come at least four words on.
     assign cut = take && dump_status && dump_index == 3'd0 && in_histogram;
 
     always_ff @(posedge clk) begin
@@ -154,8 +157,10 @@ module packetizer (
         bins_dumped  <= 1'b0;
         in_histogram <= 1'b0;
         bins_whole   <= 1'b0;
+        cut_last     <= 1'b0;
       end else begin
         bins_whole <= bin_push && dump_last;
+        cut_last   <= cut;
         if (status_end) begin
           bins_dumped  <= dump_mask[dump_beam];
           in_histogram <= 1'b1;
@@ -174,7 +179,7 @@ module packetizer (
       .push_data ({bin_even, dump_data}),
       .full      (bin_full[s]),
       .commit    (bins_whole),
-      .rollback  (cut),
+      .rollback  (cut_last),
       .out_valid (bin_valid[s]),
       .out_data  (bin_word[s]),
       .pop       (bin_pop[s])
@@ -183,7 +188,7 @@ module packetizer (
     // dump flag queue, in readout order
     assign flag_push = status_end;
     assign flag_pop  = record_end && flag_count != 3'd0;
-    assign flag_drop = cut && flag_count != 3'd0;
+    assign flag_drop = cut_last && flag_count != 3'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
