@@ -540,6 +540,17 @@ order             Lock ended by a lane slip, by missing MARKERs, by a side reset
 stall             ``side_reset_req``, then a 40 ns clock stop 4 core cycles after the
                   restart ends, while the watch is still arming. The side must restart
                   again and all four beams relock (Protocol Models, P1)
+quiet_slip        20 us shots of one MARKER and 1,199 IDLE words, every lane 4 bits
+                  late. Eight one-bit slips of one lane, both ways, on every beam and
+                  lane, each 200 ns after a MARKER: drop within 4 words, relock at the
+                  true alignment within 2 shot periods plus 5 us, 1 to 4 word errors,
+                  no TAG delivered
+quiet_restart     20 us shots of one MARKER, 60 to 120 TAG words and IDLE. Eight side
+                  restarts, each ending 7 to 12 us after a MARKER: every beam relocks
+                  within 2 shot periods plus 5 us of the rise of ``taps_ready``, every
+                  word equals the sent stream
+quiet_restart_    The same with restarts ending 13.5 to 17 us after a MARKER, where
+late              the search can miss the next one. Full set, Verilator only
 ================  ====================================================================
 
 The order rule of section 4.2 is checked in every test, on every core
@@ -587,9 +598,9 @@ before or at the same fall (Primitive Simulation Models, section 6), and
 ``run.sh`` passes ``+delayf_direction`` to every receiver run. The full
 set runs every ``tb_rx_side`` test in both simulators under both
 readings. ``run.sh --quick`` is the CI set: the FIFO test in both
-simulators, lock, slip, gap, order and stall in Verilator, the five
-planted-error runs and lock in Icarus, all under the previous-fall
-reading, which is the model's default. Both sets run the ``tb_rx_taps``
+simulators, lock, slip, gap, order, stall, quiet_slip and quiet_restart
+in Verilator, the five planted-error runs and lock in Icarus, all under
+the previous-fall reading, which is the model's default. Both sets run the ``tb_rx_taps``
 tests, with the reversal test under both readings. ``RX_JOBS`` limits
 the runs in parallel (8 by default) and ``RX_VJOBS`` the Verilator build
 jobs (4).

@@ -13,9 +13,11 @@ cd "$root"
 # the FIFO and the tap tests for CI, with the DELAYF model taking DIRECTION
 # at the previous MOVE fall. The full set runs the receiver tests under both
 # readings of the cell, and the tap reversal test runs under both in either
-# set.
+# set. The late restart test runs in Verilator alone, because a quiet link
+# test takes about 500 s in Icarus.
 tests="lock slip idle gap loss side_reset core_reset order stall quiet_slip quiet_restart"
 icarus_tests=$tests
+tests="$tests quiet_restart_late"
 readings="previous same"
 if [ "${1:-}" = "--quick" ]; then
     tests="lock slip gap order stall quiet_slip quiet_restart"

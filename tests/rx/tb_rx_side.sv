@@ -879,14 +879,26 @@ module tb_rx_side;
 
     // Side restarts on a link of one MARKER, 60 to 120 TAG words and IDLE
     // words a shot. Each restart ends at least 7 us before the next MARKER,
-    // so a search that is not held has time to finish.
-    task automatic test_quiet_restart;
+    // so a search that is not held has time to finish. The late set ends
+    // them 3 to 6.5 us before it, where the search can miss that MARKER and
+    // the relock comes nearest its bound.
+    // Relock after a restart is counted from the last rise of taps_ready,
+    // once the taps have climbed back (Tag Link Receiver, section 3.4).
+    longint taps_ready_rise = 0;
+
+    always @(posedge dut.taps_ready)
+        taps_ready_rise = $time;
+
+    task automatic test_quiet_restart(input bit late);
         real offset_us [8] = '{8.0, 8.5, 11.9, 7.0, 12.0, 9.1, 10.3, 11.2};
 
+        if (late)
+            offset_us = '{14.0, 14.5, 15.0, 15.5, 16.0, 13.5, 16.5, 17.0};
         quiet_start_up(MODE_SPARSE);
         for (int n = 0; n < 8; n++) begin
             string  label;
             longint done;
+            longint ready;
             longint relock [4];
 
             label = $sformatf("quiet restart %0.1f us after a MARKER", offset_us[n]);
@@ -911,14 +923,16 @@ module tb_rx_side;
                         relock[b] = $time;
             end
 
+            ready = taps_ready_rise > done ? taps_ready_rise : done;
             for (int b = 0; b < 4; b++) begin
                 if (relock[b] == 0)
                     fail($sformatf("%s: beam %0d no relock within %0.1f us", label, b, SETTLE_PS / 1.0e6));
-                else if (relock[b] - done > relock_limit_ps())
-                    fail($sformatf("%s: beam %0d relocked %0.2f us after the restart, limit %0.2f us",
-                                   label, b, (relock[b] - done) / 1.0e6, relock_limit_ps() / 1.0e6));
+                else if (relock[b] - ready > relock_limit_ps())
+                    fail($sformatf("%s: beam %0d relocked %0.2f us after taps_ready, limit %0.2f us",
+                                   label, b, (relock[b] - ready) / 1.0e6, relock_limit_ps() / 1.0e6));
             end
-            $display("%0t %s: relock after %0.2f %0.2f %0.2f %0.2f us", $time, label,
+            $display("%0t %s: taps_ready %0.2f us after the restart, relock after %0.2f %0.2f %0.2f %0.2f us",
+                     $time, label, (ready - done) / 1.0e6,
                      (relock[0] - done) / 1.0e6, (relock[1] - done) / 1.0e6,
                      (relock[2] - done) / 1.0e6, (relock[3] - done) / 1.0e6);
             wait_us(1.0);
@@ -987,7 +1001,9 @@ module tb_rx_side;
         else if (test_name == "quiet_slip")
             test_quiet_slip();
         else if (test_name == "quiet_restart")
-            test_quiet_restart();
+            test_quiet_restart(1'b0);
+        else if (test_name == "quiet_restart_late")
+            test_quiet_restart(1'b1);
         else
             fail($sformatf("unknown test %s", test_name));
 
