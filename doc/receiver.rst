@@ -515,43 +515,43 @@ otherwise. The last runs used ``sim/prims`` for every primitive, with
 of 300 words (5 us) and ``shot_period`` 450. The tests are listed in the
 following table.
 
-================  ====================================================================
-Test              Checks
-================  ====================================================================
-fifo              Order and content at link rate, full at 512, a drifting write clock,
-                  each side reset alone in mid-traffic with no stale word afterwards,
-                  ports closed during each reset
-lock              Four beams lock, every word after lock equals the sent stream,
-                  alignment equals the applied lane offsets (skews up to 14 bits),
-                  ``DELAYF`` taps reach their values, no errors or gaps, word
-                  latency within 110 to 160 ns
-slip              3-bit slip of beam 2 lane 1: that beam alone drops and relocks,
-                  1 to 4 word errors, a faulted word after relock, others untouched
-idle              IDLE words with lane 2 a whole symbol late: no lock and no word out,
-                  then with MARKERs lock at the true alignment
-gap               0.1 us clock gap: one gap pulse, ``side_clock_ok`` stays high, relock
-loss              10 us clock loss: ``side_clock_ok`` low, restarts, return and relock
-side_reset        ``side_reset_req`` in mid-traffic, relock, faulted first word
-core_reset        ``core_rst`` in mid-traffic, no word during or in the first cycle after
-                  it, relock, faulted first word
-order             Lock ended by a lane slip, by missing MARKERs, by a side reset and by
-                  a clock gap, each followed by a relock. Each beam's lock must rise and
-                  fall exactly once per event
-stall             ``side_reset_req``, then a 40 ns clock stop 4 core cycles after the
-                  restart ends, while the watch is still arming. The side must restart
-                  again and all four beams relock (Protocol Models, P1)
-quiet_slip        20 us shots of one MARKER and 1,199 IDLE words, every lane 4 bits
-                  late. Eight one-bit slips of one lane, both ways, on every beam and
-                  lane, each 200 ns after a MARKER: drop within 4 words, relock at the
-                  true alignment within 2 shot periods plus 5 us, 1 to 4 word errors,
-                  no TAG delivered
-quiet_restart     20 us shots of one MARKER, 60 to 120 TAG words and IDLE. Eight side
-                  restarts, each ending 7 to 12 us after a MARKER: every beam relocks
-                  within 2 shot periods plus 5 us of the rise of ``taps_ready``, every
-                  word equals the sent stream
-quiet_restart_    The same with restarts ending 13.5 to 17 us after a MARKER, where
-late              the search can miss the next one. Full set, Verilator only
-================  ====================================================================
+==================  ====================================================================
+Test                Checks
+==================  ====================================================================
+fifo                Order and content at link rate, full at 512, a drifting write clock,
+                    each side reset alone in mid-traffic with no stale word afterwards,
+                    ports closed during each reset
+lock                Four beams lock, every word after lock equals the sent stream,
+                    alignment equals the applied lane offsets (skews up to 14 bits),
+                    ``DELAYF`` taps reach their values, no errors or gaps, word
+                    latency within 110 to 160 ns
+slip                3-bit slip of beam 2 lane 1: that beam alone drops and relocks,
+                    1 to 4 word errors, a faulted word after relock, others untouched
+idle                IDLE words with lane 2 a whole symbol late: no lock and no word out,
+                    then with MARKERs lock at the true alignment
+gap                 0.1 us clock gap: one gap pulse, ``side_clock_ok`` stays high, relock
+loss                10 us clock loss: ``side_clock_ok`` low, restarts, return and relock
+side_reset          ``side_reset_req`` in mid-traffic, relock, faulted first word
+core_reset          ``core_rst`` in mid-traffic, no word during or in the first cycle after
+                    it, relock, faulted first word
+order               Lock ended by a lane slip, by missing MARKERs, by a side reset and by
+                    a clock gap, each followed by a relock. Each beam's lock must rise and
+                    fall exactly once per event
+stall               ``side_reset_req``, then a 40 ns clock stop 4 core cycles after the
+                    restart ends, while the watch is still arming. The side must restart
+                    again and all four beams relock (Protocol Models, P1)
+quiet_slip          20 us shots of one MARKER and 1,199 IDLE words, every lane 4 bits
+                    late. Eight one-bit slips of one lane, both ways, on every beam and
+                    lane, each 200 ns after a MARKER: drop within 4 words, relock at the
+                    true alignment within 2 shot periods plus 5 us, 1 to 4 word errors,
+                    no TAG delivered
+quiet_restart       20 us shots of one MARKER, 60 to 120 TAG words and IDLE. Eight side
+                    restarts, each ending 7 to 12 us after a MARKER: every beam relocks
+                    within 2 shot periods plus 5 us of the rise of ``taps_ready``, every
+                    word equals the sent stream
+quiet_restart_late  The same with restarts ending 13.5 to 17 us after a MARKER, where
+                    the search can miss the next one. Full set, Verilator only
+==================  ====================================================================
 
 The order rule of section 4.2 is checked in every test, on every core
 cycle: a word presented with ``beam_locked`` low, or a rise of
