@@ -71,140 +71,185 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-This is release 1.1, commit 396ffc1. Its release run (`make release`
-from a fresh clone into an empty build folder) is recorded in
-`runs/2026-12-23-release-1.1.md`, and every figure below comes from that
-run unless another run is named. Release 1.1 holds three surfaces per
-record (`VERSION` 0x00030000), flag 12 for a ground outside the terrain
-prior, the link fault mark of tag packets, register frames acted on in
-arrival order with `PAYLOAD_DONE`, the DHB launch phase held through a
-core reset, the default `BAND_HALF` of 2,830 derived with the signal in
-the band, lane delay taps that only rise, and the restart of a beam's
-lock search when its taps settle. Release 1.0 is commit f7b56eb
-(`runs/2026-12-23-release-1.0.md`).
+Release 1.1, commit 396ffc1, is the last release whose release run
+passed every step (`runs/2026-12-23-release-1.1.md`). The RTL since then
+mends five faults that were found at the top level in release 1.1: a
+packet cut by a DHB clock stop was sent again before the launch phase
+had returned to `DHB_PHASE`, an SDRAM reset left a stale header at the
+transmitter, a beam on a quiet link relocked late after a slip or a side
+restart, a side's readout stopped for good after histograms were cut
+short, and `WORD_ERRORS` counted errors from before a core reset again.
+Each has a test that fails on release 1.1 and passes now
+(`runs/2026-12-24-reset-defect-cases.md`,
+`runs/2026-12-25-relock-and-cut-readout.md`). The documents also settle
+ten points that a reader could not decide from them.
+
+The release run of commit 8c183ad, which holds the mends, is recorded in
+`runs/2026-12-25-release-run-8c183ad.md`. Its seeds 1 and 4 missed the
+core clock on a path of the cut-histogram mend, so it is not a release.
+Commit 13b164e registers that path, and its four seeds are in the same
+record; the rest of the release run has not been made on it (known
+issue 1). Every figure below names its run. "Release 1.1 run" figures
+describe the design of 396ffc1 and were not repeated.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route, no `--timing-allow-fail` | seeds 1, 2 and 3 meet every clock and hold: core 98.86, 98.28 and 97.15 MHz (90), sdram 113.7 to 118.5 (100), sclk 171.5 to 199.8 (150), dhb 117.1 to 120.5 (100); seed 4 misses core at 88.85 MHz (known issue 1); no hold violation on any seed | release run |
-| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.97 to 8.86 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release run |
-| Cost of the third surface within a tenth | filter, threshold and search units 4,365 LUT4 after routing on seed 1 (+5.1% on 4,153); before placement 3,035 LUT4 (-2.4%), 4,105 flip-flops (-5.4%), 538 carry cells (+3.5%); 14 block RAMs and 16 multipliers as before; 4,171 filter cycles per histogram (+0.4%); the filter unit alone 132.8 MHz against 120 | release run, `runs/2026-12-23-filter-cost.md` |
-| Bitstream packs and fits its slot | 1,388,440 bytes, seed 1, 33.1% of the golden slot | release run |
-| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 6.04 of 6.67 ns, a right receiver FIFO read reset) | release run, `doc/cdc_crossings.rst` |
-| Pad delays and interface budgets | every pad and I/O register found on seed 1, no budget fails with the routed delays | release run, Interface Timing Budgets sections 6 and 7 |
-| Top-level testbench against the model | the 43 cases of the default set and all 55 cases with the long ones, every histogram, record and tag packet equal to the model; `layers` (K = 3), `middle_empty`, `regs_all`, `track_outside` and `tags_corrupt` among them | release run, steps `ci` and `tb-all` |
-| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release run |
+| Release 1.1 faults mended | five faults, each with a test that fails on release 1.1 and passes now: `dhb_stop_phase` (DHB copy at the trained launch phase), `reset_sdram_held` and two `tb_ring` rounds (no stale header after an SDRAM reset), `quiet_slip`, `quiet_restart` and `quiet_restart_late` (drop within 4 words and relock within 2 shot periods plus 5 us on quiet links), `readout_cut` and the `tb_packetizer` cut phases (no stall after cut histograms), `reset_core_errors` (`WORD_ERRORS` and report words 8 to 11 after a core reset) | `runs/2026-12-24-reset-defect-cases.md`, `runs/2026-12-25-relock-and-cut-readout.md` |
+| Place and route, no `--timing-allow-fail` | release run of 8c183ad: seed 3 meets every clock and hold (core 92.51 MHz against 90, sdram 122.50, sclk 175.04 and 154.94, dhb 126.60), seeds 1 and 4 miss core (known issue 1); no hold violation on any routed seed | `runs/2026-12-25-release-run-8c183ad.md` |
+| Top-level testbench against the model | the 47 cases of the default set, every histogram, record and tag packet equal to the model (release run of 8c183ad, step `ci`); all 55 cases of release 1.1 with the long ones in the release 1.1 run | release run of 8c183ad, release 1.1 run |
+| Model acceptance with three surfaces and flag 12 | every target met on scene seed 1 and the held-out seeds 101 to 104 in the release run of 8c183ad; figures of the release 1.1 run: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run of 8c183ad, `runs/2026-12-23-model-acceptance-combined.md` |
+| Gate-level smoke case | 248 checks on the synthesized netlist of 8c183ad with the project's cell models | release run of 8c183ad, step `gate` |
+| Tag stop | 18 checks with both negative runs failing | release run of 8c183ad, step `tag-stop` |
+| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.97 to 8.86 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release 1.1 run |
+| Cost of the third surface within a tenth | filter, threshold and search units 4,365 LUT4 after routing on seed 1 (+5.1% on 4,153); before placement 3,035 LUT4 (-2.4%), 4,105 flip-flops (-5.4%), 538 carry cells (+3.5%); 14 block RAMs and 16 multipliers as before; 4,171 filter cycles per histogram (+0.4%); the filter unit alone 132.8 MHz against 120 | release 1.1 run, `runs/2026-12-23-filter-cost.md` |
+| Bitstream packs and fits its slot | 1,388,440 bytes, seed 1, 33.1% of the golden slot | release 1.1 run |
+| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 6.04 of 6.67 ns, a right receiver FIFO read reset) | release 1.1 run, `doc/cdc_crossings.rst` |
+| Pad delays and interface budgets | every pad and I/O register found on seed 1, no budget fails with the routed delays | release 1.1 run, Interface Timing Budgets sections 6 and 7 |
+| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release 1.1 run |
 | `BAND_HALF` 2,830 | three-layer rate derived at 119.31 Mb/s, 3.6 standard deviations of a 100 ms mean under 120 Mb/s (Science Band Selector Specification, section 4.1) | `doc/band.rst` |
-| Model acceptance with three surfaces and flag 12 | every target met on seed 1 and the held-out seeds 101 to 104: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run, `runs/2026-12-23-model-acceptance-combined.md` |
-| Ground outside the terrain prior (flag 12) | 952 of 952 cloud sums with the ground hidden and a surface reported are marked on seed 1, 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 7); the tracker returns to the ground a median of 5 sums after a cloud clears; case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md`, release run |
-| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release run, `doc/band.rst` section 3.5 |
-| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | release run, `doc/interface.rst` sections 5.2 and 7 |
-| DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | release run |
-| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 50 of 50 under each reading; `regs_all` 1,408 checks under each | `runs/2026-12-23-regs-all-late-sum.md`, release run |
-| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release run, `runs/2026-12-23-register-coverage.md` |
+| Ground outside the terrain prior (flag 12) | 952 of 952 cloud sums with the ground hidden and a surface reported are marked on seed 1, 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 10); the tracker returns to the ground a median of 5 sums after a cloud clears; case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md`, release 1.1 run |
+| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release 1.1 run, `doc/band.rst` section 3.5 |
+| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | release 1.1 run, `doc/interface.rst` sections 5.2 and 7 |
+| DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | release 1.1 run |
+| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 50 of 50 under each reading; `regs_all` 1,408 checks under each | `runs/2026-12-23-regs-all-late-sum.md`, release 1.1 run |
+| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release 1.1 run, `runs/2026-12-23-register-coverage.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
-| Line coverage | 96.2% of 4,611 lines of rtl/ (target 90%) | release run, step `coverage` |
-| Gate-level smoke case | 248 checks on the synthesized netlist with the project's cell models | release run, step `gate` |
-| Unit benches at full length, Icarus four-state run | every unit set passes; 1,091,893 signal checks with no unknown value on the checked outputs | release run |
-| Tag stop and 3 s stall | 18 checks with both negative runs failing; 9 checks, peak 38.77 MiB of the ring | release run |
-| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run |
-| Planted bugs | 15 RTL rows caught, 5 listed as retired or equivalent with reasons | release run, step `ci` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME in 12 min 24 s (151 user CPU minutes) with nothing else running, and in 17 min 5 s on a shared machine (known issue 15) | CI runs of 5deb862 and 8e819d3 |
+| Line coverage | 96.2% of 4,611 lines of rtl/ (target 90%) | release 1.1 run, step `coverage` |
+| Unit benches at full length, Icarus four-state run | every unit set passes; 1,091,893 signal checks with no unknown value on the checked outputs | release 1.1 run |
+| 3 s stall | 9 checks, peak 38.77 MiB of the ring | release 1.1 run |
+| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of 8c183ad, step `model` |
+| Planted bugs | 15 RTL rows caught, 5 listed as retired or equivalent with reasons | release 1.1 run, step `ci` |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME in 12 min 24 s (151 user CPU minutes) with nothing else running, and in 17 min 5 s on a shared machine (known issue 18) | CI runs of 5deb862 and 8e819d3 |
 
 ### Known issues
 
 Each open item is listed once, with its reason.
 
-1. The core clock closes with 7.9 to 9.8% margin on seeds 1 to 3, not
-   the third a unit alone is timed to, and misses on seed 4 (88.85 MHz).
-   Seed 4's failing path is the tag packer's round robin: from the
-   descriptor valid of a band selector on one side through the other
-   side's valid, `next_beam` and `beam_select` into a band selector's
-   `desc_pop`, eleven LUTs with 9.3 ns of routing across the die. The
-   same path is among the five latest on seeds 1 and 3. A registered
-   arbitration would take it off the core clock's worst paths and was not
-   made for this release. The placement regions are written but not
-   applied, because neither placer of nextpnr 0.11.1 finishes strict
-   legalisation with them (runs 9 and 10).
-2. Unit cell counts are attributed by net names. Between two netlists,
+1. The committed seed does not meet the core clock on the latest full
+   run. In the release run of 8c183ad seeds 1 and 4 missed core (89.46
+   and 87.69 MHz) on a path of the cut-histogram mend, from the bin
+   FIFO's stored count through the dump handshake and the cut decode
+   into the FIFO rollback; seed 3 met every clock and hold, and seed 2
+   was stopped while still routing. Commit 13b164e registers the cut
+   before the rollback. Its four seeds were still running when this was written. The tag packer's round robin
+   (release 1.1 seed 4, 88.85 MHz) is still unregistered. The placement
+   regions are written but not applied, because neither placer of
+   nextpnr 0.11.1 finishes strict legalisation with them (runs 9 and 10).
+2. Quiet links (Tag Link Receiver, section 3.3). A slip of lane 0 by 4
+   bits early or 6 bits late reads an IDLE stream as the TAG 0x309F71,
+   which passes its check, so a locked beam drops only at the MARKER
+   timeout and the false TAG reaches the core in every IDLE slot until
+   then. No word rule was found that fails it without failing a real
+   link aimed at one bin. A slip of 5 bits or more that wraps a lane past
+   9 or 0 can still lock on the third MARKER, because a new triple takes
+   the skews nearest the last good delays. The relock after a side
+   restart is counted from the rise of `taps_ready`; the tap climb
+   before it (0.99 us in `quiet_restart_late`) is outside the figure,
+   and the worst relock seen was 44.61 us after `taps_ready` against
+   45 us with 20 us shots. The reference model abstracts the search, so
+   the 16-word rule and the nearest skews are tested by the receiver
+   bench alone.
+3. Under Verilator the `DELAYF` model corrupted a lane once its delay
+   passed one bit (67 taps or more, 38 of 380 bits wrong in a scratch
+   tap test with 79 taps), against none under Icarus. It was not traced.
+   Every committed test stays below that delay.
+4. Testbench limits found while the release 1.1 faults were tested: the
+   board model's I2C timing check fails when a core reset falls inside a
+   sensor read, although Housekeeping Specification, section 7, releases
+   both lines in the first reset cycle, so `reset_core_errors` resets the
+   core after the first sensor round; the top-level DHB receiver follows
+   `DHB_PHASE` writes and the return to 0 at a core reset, not a walk
+   that the device makes by itself; `regs_all` passed 1,406 checks on
+   the mended design against 1,408 in the release 1.1 run, and the
+   difference was not examined; the unit gate bench
+   (`tests/gate/units.sh packetizer`) does not build, because it reads
+   internal names that the flat netlist lacks (so on release 1.1 too).
+5. Unit cell counts are attributed by net names. Between two netlists,
    units whose RTL did not change moved by up to 174 LUT4 and 68 carry
    cells (`runs/2026-12-23-filter-cost.md`), so each unit figure carries
    that much noise. The cost of the third surface is within its tenth by
    a wider margin than that.
-3. The receiver alone misses its 200 MHz sclk goal, a third above its
-   150 MHz clock, on both seeds run (192.6 and 192.0 MHz, Tag Link
-   Receiver, section 9.2). Its core clock gives 156.9 MHz or more against
-   120. In the release run sclk met at 171.5 to 207.8 MHz against 150.
-4. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
+6. The receiver alone missed its 200 MHz sclk goal, a third above its
+   150 MHz clock, on both seeds run with the release 1.1 word lock (192.6
+   and 192.0 MHz, Tag Link Receiver, section 9.2). The mended word lock
+   grew by about 68 LUT4 a beam (453 against 385, synthesized alone) and
+   was not timed alone. In the release run of 8c183ad `sclk_right` met at
+   154.9 to 160.1 MHz against 150 on the three seeds that routed, where
+   release 1.1 gave 171.5 or more, and `sclk_left` at 175.0 to 198.0.
+7. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
    shortest for `MOVE` high, `MOVE` low and `LOADN` low, and `DIRECTION`
    never changes. No Lattice figure was found to compare these with
-   (Clock and Reset Plan, section 5.1). A search that starts at the last
-   good slips can still meet a wrong triple that holds a try under TRAIN
-   for 4 to 5 shot periods before it reaches the true one. No run has
-   shown that at power-on or after a side restart. At the default
-   `SHOT_PERIOD` (50 us) the 1 ms TRAIN period covers four such triples.
-   The search restart is covered by `regs_all` alone, a long case that
-   is not in CI, and by no unit test.
-5. The highest 10 ms window of the three-layer rate run is 122.44 Mb/s,
+   (Clock and Reset Plan, section 5.1). The search restart when the taps
+   settle is covered by `regs_all` alone, a long case that is not in CI,
+   and by no unit test.
+8. The highest 10 ms window of the three-layer rate run is 122.44 Mb/s,
    above the 120 Mb/s that the DHB takes. The excess, about 24 kbit over
    those 10 ms, stays in the ring, which peaked at 1,601 words. Each
    scene was run on one scene seed.
-6. The late record of `late_record` depends on the 20 us test shots; at
+9. The late record of `late_record` depends on the 20 us test shots; at
    the interface's 50 us shot the stated loads cannot make a record late.
    A record ending exactly in the tick cycle is covered only by the
    tracker bench. `make tb-all` allows 2,400 s a case.
-7. In the cloud scene the widened search still locks onto the cloud top
-   and tracks it as the ground. Its records now carry flag 12. One hidden
-   sum with a surface went unmarked on each of the held-out seeds 101,
-   103 and 104. Each holds a false surface from the background whose bin
-   lies inside the prior (two behind the cloud top in a locked window,
-   one in a narrow acquisition search), which the rule cannot tell from a
-   ground, at the filter's false-surface rate. 7 of 80 clearings over
-   five seeds took 9 to 32 sums to return to the ground (median 5). The
-   tracker coasts out of its cloud lock on the first four clear sums and
-   then needs two acquiring detections in a row, because a sum without a
-   surface clears `hits`. In six of the seven the ground lay within 9 tag
-   units of a 10 ns acquisition bin edge, where the one-tap acquisition
-   kernel finds it in about a third of the sums
-   (`runs/2026-12-23-model-acceptance-combined.md`). Keeping `hits` on
-   an acquiring sum without a surface would shorten those returns; it
-   was tried on seed 1 in the model only and is not in the design.
-   `track_outside`, the case that shows the mark, is a long case and not
-   in CI.
-8. Hand-off findings not fixed (`doc/design_review.rst` section 6): a
-   lost SDRAM PLL lock resets the core too (H11). Review row X8 rests on
-   reading the RTL only. A register frame now waits for every earlier
-   payload frame, so a flash frame behind a reload command holds every
-   later register frame, `RESET` included, for the 11.7 ms reload wait.
-   A record looked up after the step at the end of sum k+2 finds no prior
-   and leaves flag 12 clear, which the model does not represent.
-9. Line coverage is 96.2% of 4,611 lines. The I2C master keeps 21 lines
-   of time-out, stuck-line and NACK paths that no board model reaches
-   (`runs/2026-12-23-register-coverage.md`).
-10. If a sum opened and closed inside the 1,024 cycles of the histogram
+10. In the cloud scene the widened search still locks onto the cloud top
+    and tracks it as the ground. Its records now carry flag 12. One hidden
+    sum with a surface went unmarked on each of the held-out seeds 101,
+    103 and 104. Each holds a false surface from the background whose bin
+    lies inside the prior (two behind the cloud top in a locked window,
+    one in a narrow acquisition search), which the rule cannot tell from a
+    ground, at the filter's false-surface rate. 7 of 80 clearings over
+    five seeds took 9 to 32 sums to return to the ground (median 5). The
+    tracker coasts out of its cloud lock on the first four clear sums and
+    then needs two acquiring detections in a row, because a sum without a
+    surface clears `hits`. In six of the seven the ground lay within 9 tag
+    units of a 10 ns acquisition bin edge, where the one-tap acquisition
+    kernel finds it in about a third of the sums
+    (`runs/2026-12-23-model-acceptance-combined.md`). Keeping `hits` on
+    an acquiring sum without a surface would shorten those returns; it
+    was tried on seed 1 in the model only and is not in the design.
+    `track_outside`, the case that shows the mark, is a long case and not
+    in CI.
+11. Hand-off findings not fixed (`doc/design_review.rst` section 6): a
+    lost SDRAM PLL lock resets the core too (H11). Review row X8 rests on
+    reading the RTL only. A register frame now waits for every earlier
+    payload frame, so a flash frame behind a reload command holds every
+    later register frame, `RESET` included, for the 11.7 ms reload wait.
+    A record looked up after the step at the end of sum k+2 finds no prior
+    and leaves flag 12 clear, which the model does not represent.
+12. Line coverage is 96.2% of 4,611 lines. The I2C master keeps 21 lines
+    of time-out, stuck-line and NACK paths that no board model reaches
+    (`runs/2026-12-23-register-coverage.md`).
+13. If a sum opened and closed inside the 1,024 cycles of the histogram
     reset clear, its last writes would take the RAM port from the sweep
     (Histogram Side Specification, section 5.4). The schedule does not
     allow it and no test drives it.
-11. The last tag packet of every beam at the end of a case carries the
+14. The last tag packet of every beam at the end of a case carries the
     link fault mark, because the link stops and lock drops. The mark follows the link check through a fixed 7-stage
     delay in the top level, which must change with the mapper's depth;
     the top-level bench checks it.
-12. What the device does after a failed load of the update image is an
+15. What the device does after a failed load of the update image is an
     assumption (Flash Unit Specification, section 3). At the top level
     the 11.7 ms reload wait is shortened from the testbench. The sensor
     values of the board model are assumed; quad reads and the real MCLK
     and MISO timing are not modelled.
-13. A written but wrong tile is not detected (Interface, section 5.3),
+16. A written but wrong tile is not detected (Interface, section 5.3),
     though a beam locked far from its prior now marks its records with
     flag 12. The stale-message age is counted in steps, so at 12 shots
     per sum it is 77 ms.
-14. Utilization against the estimate (release run, seed 1): the
+17. Utilization against the estimate (release 1.1 run, seed 1): the
     receiver is 9,701 LUT4 against 6,400, the band selectors with the
     packetizer 7,060 against 5,500, and the links, registers and
     housekeeping 6,169 against 3,500. The whole design is 51,179 LUT4
     against 49,500.
-15. CI aims at 20 minutes. `.ci/run` passed from a fresh clone of
+    Synthesis of 8c183ad gave 48,422 LUT4 equivalents before placement
+    and 51,201 LUT4 after placement on seed 1; its units were not
+    counted.
+18. CI aims at 20 minutes. The CI set gained four top-level cases and two
+    receiver tests with the mends of the release 1.1 faults, and its time
+    on an idle machine was not measured again. As the `ci` step of the
+    release run of 8c183ad, sharing the machine with the other steps, it
+    took 42 min 4 s. `.ci/run` passed from a fresh clone of
     5deb862 with an empty HOME in 12 min 24 s, 151 user CPU minutes, with
     nothing else running (14 min 5 s on d81119e). It passed on a fresh clone of
     8e819d3 with an empty HOME in 17 min 5 s, 190.7 user and 5.9 system
@@ -212,7 +257,7 @@ Each open item is listed once, with its reason.
     average 15 to 43 on 15 cores, median 27). On e7d4bf9 it took 34 min
     33 s and 358 CPU minutes on an idle machine. On 5c841f5 the steps,
     run one or two at a time at a load of 8 to 10, took about 203 CPU
-    minutes: the top-level cases 84 (43 cases of 69 to 175 s and a build
+    minutes: the top-level cases 84 (then 43 cases of 69 to 175 s and a build
     of 4.4), the histogram bench 32 (Icarus), the planted faults 30, the
     back end 16, the flash unit 9.5, the science bench 9, synthesis 4.4
     and the rest 18. The run differs from that of e7d4bf9 in four
@@ -237,16 +282,16 @@ Each open item is listed once, with its reason.
     `regs_all` run with `make tb-all`, not in CI. The testbench
     self-tests (`tests/tb/selftest.sh`, `tags_selftest.sh`,
     `board_selftest.sh`, `regs_selftest.sh`) are run by hand.
-16. Routed crossing delays and pad delays are read only where a run
+19. Routed crossing delays and pad delays are read only where a run
     produced a routed report, not in CI. nextpnr gives route delays of one
     speed model with no corners, and the board, far-device and I/O buffer
     figures of the interface budgets are assumed.
-17. Several primitive behaviours in the simulation models are assumptions
+20. Several primitive behaviours in the simulation models are assumptions
     where the documents are silent, as listed in `doc/primitives.rst`:
     the cell models start every flip-flop at its `REGSET` value, which
     rests on the Project Trellis description and no Lattice document, and
     the carry generation rule of CCU2C is assumed.
-18. The planted RTL rows are checked by unit benches, so a fault that
+21. The planted RTL rows are checked by unit benches, so a fault that
     only the top level would see is found by no row. Random start values
     are a weak screen for a register without reset
     (`runs/2026-12-22-reset-search.md`).
