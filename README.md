@@ -102,6 +102,8 @@ describe the design of 396ffc1 and were not repeated.
 | Model acceptance with three surfaces and flag 12 | every target met on scene seed 1 and the held-out seeds 101 to 104 in the release run of 8c183ad; figures of the release 1.1 run: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run of 8c183ad, `runs/2026-12-23-model-acceptance-combined.md` |
 | Gate-level smoke case | 248 checks on the synthesized netlist of 8c183ad with the project's cell models | release run of 8c183ad, step `gate` |
 | Tag stop | 18 checks with both negative runs failing | release run of 8c183ad, step `tag-stop` |
+| Icarus four-state run | no unknown value on the 24 checked outputs and the reply path after reset, 1,091,891 signal checks | release run of 8c183ad, step `icarus` |
+| Science rate, two sums | empty scene, highest 10 ms window 112.298 Mb/s, 160 of 160 tag packets and 16 of 16 records equal to the model, `RING_DROPPED` 0 | release run of 8c183ad, step `science-rate` |
 | Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.97 to 8.86 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release 1.1 run |
 | Cost of the third surface within a tenth | filter, threshold and search units 4,365 LUT4 after routing on seed 1 (+5.1% on 4,153); before placement 3,035 LUT4 (-2.4%), 4,105 flip-flops (-5.4%), 538 carry cells (+3.5%); 14 block RAMs and 16 multipliers as before; 4,171 filter cycles per histogram (+0.4%); the filter unit alone 132.8 MHz against 120 | release 1.1 run, `runs/2026-12-23-filter-cost.md` |
 | Bitstream packs and fits its slot | 1,388,440 bytes, seed 1, 33.1% of the golden slot | release 1.1 run |
@@ -117,7 +119,7 @@ describe the design of 396ffc1 and were not repeated.
 | Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release 1.1 run, `runs/2026-12-23-register-coverage.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
 | Line coverage | 96.2% of 4,611 lines of rtl/ (target 90%) | release 1.1 run, step `coverage` |
-| Unit benches at full length, Icarus four-state run | every unit set passes; 1,091,893 signal checks with no unknown value on the checked outputs | release 1.1 run |
+| Unit benches at full length | every unit set passes | release 1.1 run |
 | 3 s stall | 9 checks, peak 38.77 MiB of the ring | release 1.1 run |
 | Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of 8c183ad, step `model` |
 | Planted bugs | 15 RTL rows caught, 5 listed as retired or equivalent with reasons | release 1.1 run, step `ci` |
@@ -133,7 +135,7 @@ Each open item is listed once, with its reason.
    FIFO's stored count through the dump handshake and the cut decode
    into the FIFO rollback; seed 3 met every clock and hold, and seed 2
    was stopped while still routing. Commit 13b164e registers the cut
-   before the rollback. Its four seeds were still running when this was written. The tag packer's round robin
+   before the rollback. Its four seeds, started at 03:48 UTC on a machine shared with the rest of that release run, were still routing at 04:55 and have no result in this tree. The tag packer's round robin
    (release 1.1 seed 4, 88.85 MHz) is still unregistered. The placement
    regions are written but not applied, because neither placer of
    nextpnr 0.11.1 finishes strict legalisation with them (runs 9 and 10).

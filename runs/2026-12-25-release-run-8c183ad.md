@@ -63,3 +63,14 @@ there), after the mended word lock grew by about 68 LUT4 a beam.
 | gate | pass, smoke case on the synthesized netlist, 248 checks | 4,553 s |
 | seeds | fail, seed 1 misses the core clock (above) | 5,084 s |
 | bitstream | fail, stopped (above) | 50 s |
+| science-rate | pass, empty scene over 2 sums, highest 10 ms window 112.298 Mb/s, 160 of 160 tag packets, 16 of 16 records, `RING_DROPPED` 0 | 1,268 s |
+| icarus | pass, no unknown value on the 24 checked outputs and the reply path after reset, 1,091,891 signal checks | 3,081 s |
+
+At 04:55 UTC the steps `tb-all`, `coverage`, `unit-full`,
+`science-rate-long`, `science-rate-long-layers` and `long-stall` were
+still running and have no result here. The seeds of 13b164e, started at
+03:48 from a fresh clone (`make synth`, then `make seeds`), were still
+routing on the same machine: seed 4 had 26,965 wires overused at
+iteration 308,000 and seed 1 64,622 at iteration 239,000. Neither run is
+part of this record's results, and the full release run of 13b164e has
+not been made.
