@@ -22,6 +22,11 @@ multipliers (estimate 49,500 LUT4, 138 block RAMs, 28 multipliers).
 | 3 | 92.51 | 122.50 | 175.04 | 154.94 | 126.60 | 0 | pass |
 | 4 | 87.69 | 121.08 | 198.02 | 157.63 | 112.11 | 0 | fail |
 
+The placement of seed 3 is in
+`2026-12-25-release-run-8c183ad-seed3-placement.png`. That of seed 1 may
+have been overwritten by the stopped rerun described below, so it is not
+kept.
+
 Seed 2 was stopped by hand at 03:51 after about 44 minutes of routing,
 with 28,071 wires still overused at iteration 328,000, so that the steps
 after the seeds could start. The seeds step failed, because the
