@@ -28,6 +28,11 @@ if [ "${FLOORPLAN:-0}" = 1 ]; then
   export FLOORPLAN_REPORT=$out/regions.txt
   pre_place+=(--pre-place scripts/floorplan.py)
 fi
+# A seed whose router has not converged by PNR_TIMEOUT seconds is stopped
+# and fails: it gives no timing verdict and no configuration.
+timeout_s=${PNR_TIMEOUT:-6600}
+rm -f "$out/summary.txt" "$out/report.json" "$out/routed.json" "$out/altimeter_top.config"
+timeout --signal=TERM --kill-after=60 "$timeout_s" \
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/altimeter_top.json \
   --lpf constraints/altimeter.lpf \
@@ -40,6 +45,16 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   -l "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 status=${status:-0}
+if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+  {
+    echo "mode: $mode, seed: $seed"
+    echo "nextpnr stopped after PNR_TIMEOUT=$timeout_s s: $(grep -E '^Info: +[0-9]+ \|' "$out/nextpnr.log" | tail -1 | sed 's/^Info: *//')"
+    echo "timing: NOT ROUTED"
+  } > "$out/summary.txt"
+  cat "$out/summary.txt"
+  echo "nextpnr seed $seed stopped by the time limit"
+  exit 1
+fi
 if [ -f "$out/routed.json" ]; then
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
 fi

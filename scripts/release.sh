@@ -57,14 +57,14 @@ step acceptance               make acceptance ACCEPTANCE_JOBS=3 &
 # ============================================================================
 # Netlist runs beside the CI set, then the remaining simulations
 # ============================================================================
-# seeds runs pnr for seed 1, so bitstream follows it and finds the stage done
+# seeds runs pnr for seed 1, so bitstream follows it and finds the stage
+# done. The simulations after the CI set do not wait for the seeds, whose
+# slowest seed may run to the place and route time limit.
 (
   step synth make synth
-  step seeds make seeds &
+  ( step seeds make seeds; step bitstream make bitstream ) &
   step gate make gate &
   step ci bash -c 'source scripts/ci_jobs.sh && make -j"$CI_MAKE_JOBS" --output-sync=target ci'
-  wait
-  step bitstream make bitstream
   step tb-all env TB_JOBS=4 make tb-all &
   step coverage make coverage JOBS=4 &
   step unit-full make unit-full &

@@ -48,7 +48,7 @@ Full-size runs are make targets outside CI:
 | Target | What it runs |
 |---|---|
 | `make pnr SEED=n` | Place and route of the whole design on one seed, with its timing summary and placement picture |
-| `make seeds` | Seeds 1 to 4 side by side |
+| `make seeds` | Seeds 1 to 4 side by side; a seed still routing after `PNR_TIMEOUT` seconds (6,600 by default) is stopped and fails with `timing: NOT ROUTED` |
 | `make bitstream` | ecppack of the routed seed and the check that the golden image fits below the update slot |
 | `make unit-full` | Every unit testbench at full length |
 | `make tb-all` | The top-level testbench on every case, the long ones included |
