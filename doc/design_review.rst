@@ -730,3 +730,38 @@ F7     Minor     The default top-level set reached 70.4% of the register     Cas
                  file's lines, so a wrong reset value or write mask went     every register against a table typed from the     mutants.
                  unseen.                                                     interface.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
+
+
+10 Findings of Release 1.1
+==========================
+
+Release 1.1 was run at the top level through the device pins against the
+rules of the interface and the specifications, and five faults were
+found. Each fix has a test that fails on release 1.1 and passes on the
+fixed design. The findings are listed in the following table.
+
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+G1     Serious   A reply cut by a DHB clock stop with ``DHB_PHASE`` 40 was   After each lock of PLL LRC the dhb reset is       Case ``dhb_stop_phase``, ``tb_dhb_phase`` with     Passes
+                 sent again while CLKOS was still being stepped back from    held until the step count equals ``DHB_PHASE``    its release-phase check and mutant.
+                 0, outside the DHB's window, so it was lost for good        (Clock and Reset Plan, section 2.3).
+                 (Altimeter Processor Interface, section 6.3).
+G2     Serious   An SDRAM reset with replies held by DHB ready left a stale  The DHB output stage and its buffered flag are    Case ``reset_sdram_held``, two ``tb_ring``         Passes
+                 header at the transmitter: a padded packet left, then       reset with the ring (Science Path and Command     rounds.
+                 every later packet was refused.                             Link, section 5).
+G3     Serious   On a quiet link a locked beam took a slipped lane's IDLE    While locked, a wrong IDLE or TRAIN payload and   Receiver bench ``quiet_slip``, ``quiet_restart``   Partial
+                 words and repeated MARKERs as passing, so it dropped late,  a repeated MARKER fail; a try drops at the 16th   and ``quiet_restart_late``.
+                 and the search after a side restart relocked late.          repeated TAG or MARKER; a new triple starts at
+                                                                             the skews nearest the last good delays (Tag
+                                                                             Link Receiver, sections 3.2 to 3.4).
+G4     Serious   Histograms cut short by sums opening on their banks left    The packetizer takes back the flag and the        ``tb_packetizer`` cut phases and mutants, case     Passes
+                 their flags and staged bins in the packetizer, and the      staged bins of a cut histogram, one cycle after   ``readout_cut``.
+                 side's readout stopped for good.                            the cut.
+G5     Minor     After a core reset ``WORD_ERRORS`` counted failing words    The first three synchronized samples after a      Case ``reset_core_errors``, report words 8 to 11   Passes
+                 from before the reset again.                                core reset only prime the previous value.         checked exactly.
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+
+G3 is partial: a slip of lane 0 by 4 bits early or 6 bits late reads an
+IDLE stream as a passing TAG, and a slip that wraps a lane can still
+lock on the third MARKER (Tag Link Receiver, section 3.3).

@@ -720,6 +720,7 @@ Lane copies (0c34e2c)           198.3 MHz     204.3 MHz     140.3 MHz     150.9 
 Held targets (3ec604b)          207.5 MHz     197.3 MHz     149.4 MHz     151.1 MHz
 Rising taps (section 6.1)       193.1 MHz     190.9 MHz     160.6 MHz     157.1 MHz
 Search restart (section 3.3)    192.6 MHz     192.0 MHz     167.6 MHz     156.9 MHz
+Quiet-link rules (8e7dd53)      188.9 MHz     194.4 MHz     169.0 MHz     166.7 MHz
 ==============================  ============  ============  ============  ============
 
 The row of 0c34e2c is the unit with the delay control registers per lane
@@ -755,10 +756,23 @@ seed 1) and from a gearbox symbol to a gearbox ``partial`` bit (5.21 ns,
 seed 2). sclk is 28% above its 150 MHz clock on both seeds, short of the
 third. The flat size is 4,703 LUT4 and 4,282 flops.
 
-The sclk goal of 200 MHz is therefore met by the receiver's own logic but
-not by the unit as it stands. The 150 MHz clock is met on every run.
-``tests/rx/timing_pads.sh`` on seed 1 gave 191.5 MHz for sclk and
-138.8 MHz for core, again set by the FIFO write enable (5.22 ns).
+The row of 8e7dd53 adds the failing-word rules of section 3.2 for a
+locked beam (a wrong IDLE or TRAIN payload, a repeated MARKER), the
+16-word limit on repeated words in a try and the nearest skews of a new
+triple (section 3.3). Its longest sclk paths are still six LUT levels
+through ``check_own_pass``: from ``apply`` of the word lock through the
+next mask into a skew-loaded flag (5.29 ns, seed 1) and from a gearbox
+``partial`` bit into the lock state (5.14 ns, seed 2). The flat size is
+4,975 LUT4 and 4,406 flops, 272 LUT4 and 124 flops more than the row
+before.
+
+The sclk goal of 200 MHz was met by the receiver's own logic in the row
+with the FIFO full flag registered, and is met by neither seed of the
+last three rows, whose longest paths are in the word check and the word
+lock. The 150 MHz clock is met on every run. ``tests/rx/timing_pads.sh``
+on seed 1, in the round of the first three rows, gave 191.5 MHz for
+sclk and 138.8 MHz for core, again set by the FIFO write enable
+(5.22 ns); it was not run on the later rows.
 nextpnr gives no figure of its own for the edge clock, whose only load
 is the ``IDDRX2F`` of each lane.
 

@@ -829,7 +829,7 @@ Case                   Shows                                                    
 ``same_bin``           Runs of tags to one bin at every pipeline spacing count once    R3
 ``sat``                A bin saturates at 65,535 and the sum stays good                none
 ``corrupt``            A word failing its check marks its sum bad, others count on     none
-``reset_core_errors``  Failing TAG words on four beams, then a core reset that keeps   none
+``reset_core_errors``  Failing TAG words on four beams, then a core reset that keeps   G5
                        the lock. ``WORD_ERRORS`` reads the counts before the reset,
                        0 after it and one after a further failing word on five
                        beams, and the report sampled 1 ms after the reset agrees
@@ -842,7 +842,7 @@ Case                   Shows                                                    
 ``reset_core_phase``   ``DHB_PHASE`` 5 then a core reset: PLL LRC is stepped back      H14
                        the cleared register, checked before the reset and at the end
 ``reset_sdram``        SDRAM domain reset in mid-traffic, packets stay whole           R2, N1
-``reset_sdram_held``   SDRAM domain reset twice with replies held in the DHB path      R2, N1
+``reset_sdram_held``   SDRAM domain reset twice with replies held in the DHB path      R2, N1, G2
                        by DHB ready, three and then one. The held replies are lost
                        whole and counted in ``RING_DROPPED``, no padded packet
                        follows, and every later reply and record arrives
@@ -861,13 +861,13 @@ Case                   Shows                                                    
                        the reset
 ``dhb_stop``           DHB clock stopped for 1 ms in mid-traffic. The ring keeps       R13
                        filling, a cut packet comes again whole and nothing is lost
-``dhb_stop_phase``     DHB clock stopped for 5 us right after the sync word of a       R13
+``dhb_stop_phase``     DHB clock stopped for 5 us right after the sync word of a       R13, G1
                        reply at ``DHB_PHASE`` 40. The reply comes again whole at the
                        trained phase, and ``RING_DROPPED`` reads 0
 ``drift``              Link clocks at +100 and -100 ppm lose no word                   none
 ``wrap``               Shot number 4095 to 0 inside a sum                              R6
 ``min_s``              ``SHOTS_PER_SUM`` written as 5 is used as 12                    R7
-``readout_cut``        10 us shots at S = 12: every sum opening cuts one readout       R7
+``readout_cut``        10 us shots at S = 12: every sum opening cuts one readout       R7, G4
                        short and drops one waiting bank on each side, and the sums
                        opened on them carry flag 5. Beam 7 is dumped and cut first.
                        Cut histograms give no packet, and every closed bank is read
