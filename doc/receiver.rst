@@ -626,22 +626,30 @@ without it (1,402 checks passed, 4 failed) and passes with it under both
 readings (1,408 passed, ``+delayf_direction`` given through
 ``TB_PLUSARGS``).
 
-The results of the last runs are given in the following table. The
-full set was run with the search restart, under both readings, with
-``RX_JOBS=1``. Every receiver figure was the same under both readings.
+The results of the release run of commit 8e7dd53 are given in the
+following table: the full set from its ``unit-full`` step and the quick
+set from its ``ci`` step, both with the default ``RX_JOBS`` on a machine
+shared with the other steps, so no time is given. Every receiver figure
+was the same under both readings and in both simulators.
 
 =======================  ====================  ====================================
 Measure                  Value                 Note
 =======================  ====================  ====================================
-Full set                 50 passed, 0 failed   14 min 34 s with ``RX_JOBS=1``
-Quick set                20 passed, 0 failed   2 min 21 s with ``RX_JOBS=2``, before
-                                               the search restart
+Full set                 60 passed, 0 failed   Every test under both readings
+Quick set                22 passed, 0 failed
 Lock from reset          118.3 us              Verilator, includes a full search
 Relock after lane slip   7.8 us                Bound with 5 us shots is 15 us
-Relock after gap         16.5 us
+Relock after gap         11.5 us               16.5 us in the first runs of the
+                                               receiver, before the lock changes
 Clock loss detected      2.03 us
 Word latency             126 to 152 ns         119 to 145 ns before the entry stage
                                                of section 3.2 was added
+Quiet restart relock     22.6 to 44.6 us       From the rise of ``taps_ready``,
+                                               0.99 us after the restart, 20 us
+                                               shots, bound 45 us
+Quiet slip drop          197 to 205 ns         At the core, from the slip, with
+                                               the word latency
+Quiet slip relock        40.0 us               From the slip, bound 45 us
 =======================  ====================  ====================================
 
 The extra sclk cycle (6.7 ns) delays a word at the core by no core
