@@ -71,74 +71,83 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-Release 1.1, commit 396ffc1, is the last release whose release run
-passed every step (`runs/2026-12-23-release-1.1.md`). The RTL since then
-mends five faults that were found at the top level in release 1.1: a
-packet cut by a DHB clock stop was sent again before the launch phase
-had returned to `DHB_PHASE`, an SDRAM reset left a stale header at the
-transmitter, a beam on a quiet link relocked late after a slip or a side
-restart, a side's readout stopped for good after histograms were cut
-short, and `WORD_ERRORS` counted errors from before a core reset again.
-Each has a test that fails on release 1.1 and passes now
-(`runs/2026-12-24-reset-defect-cases.md`,
-`runs/2026-12-25-relock-and-cut-readout.md`). The documents also settle
-ten points that a reader could not decide from them.
+Release 1.2 is commit 8e7dd53. Its release run passed every step
+(`runs/2026-12-25-release-run-8e7dd53.md`): seeds 1, 2 and 4 meet every
+clock and hold, seed 3 misses the core clock (known issue 1), and every
+simulation, model and check step passed. The commits after it change
+documents and records only.
 
-The release run of commit 8c183ad, which holds the mends, is recorded in
-`runs/2026-12-25-release-run-8c183ad.md`. Its seeds 1 and 4 missed the
-core clock on a path of the cut-histogram mend, so it is not a release.
-Commit 13b164e registers that path, and its four seeds are in the same
-record; the rest of the release run has not been made on it (known
-issue 1). Every figure below names its run. "Release 1.1 run" figures
-describe the design of 396ffc1 and were not repeated.
+Release 1.2 mends five faults that were found at the top level in
+release 1.1 (396ffc1, `runs/2026-12-23-release-1.1.md`): a packet cut
+by a DHB clock stop was sent again before the launch phase had returned
+to `DHB_PHASE`, an SDRAM reset left a stale header at the transmitter, a
+beam on a quiet link relocked late after a slip or a side restart, a
+side's readout stopped for good after histograms were cut short, and
+`WORD_ERRORS` counted errors from before a core reset again. Each has a
+test that fails on release 1.1 and passes on release 1.2
+(`runs/2026-12-24-reset-defect-cases.md`,
+`runs/2026-12-25-relock-and-cut-readout.md`, review rows G1 to G5 in
+`doc/design_review.rst`). The layout is a new four-seed run; no ECO or
+patch of an earlier layout was made, so none is kept. The release run
+of 8c183ad, whose seeds 1 and 4 missed core on a path of the
+cut-histogram mend, is recorded in
+`runs/2026-12-25-release-run-8c183ad.md`. The documents also settle ten
+points that a reader could not decide from them.
+
+Every figure below names its run. "Release 1.1 run" figures describe
+the design of 396ffc1 and were not repeated.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Release 1.1 faults mended | five faults, each with a test that fails on release 1.1 and passes now: `dhb_stop_phase` (DHB copy at the trained launch phase), `reset_sdram_held` and two `tb_ring` rounds (no stale header after an SDRAM reset), `quiet_slip`, `quiet_restart` and `quiet_restart_late` (drop within 4 words and relock within 2 shot periods plus 5 us on quiet links), `readout_cut` and the `tb_packetizer` cut phases (no stall after cut histograms), `reset_core_errors` (`WORD_ERRORS` and report words 8 to 11 after a core reset) | `runs/2026-12-24-reset-defect-cases.md`, `runs/2026-12-25-relock-and-cut-readout.md` |
-| Place and route, no `--timing-allow-fail` | release run of 8c183ad: seed 3 meets every clock and hold (core 92.51 MHz against 90, sdram 122.50, sclk 175.04 and 154.94, dhb 126.60), seeds 1 and 4 miss core (known issue 1); no hold violation on any routed seed | `runs/2026-12-25-release-run-8c183ad.md` |
-| Top-level testbench against the model | the 47 cases of the default set, every histogram, record and tag packet equal to the model (release run of 8c183ad, step `ci`); all 55 cases of release 1.1 with the long ones in the release 1.1 run | release run of 8c183ad, release 1.1 run |
-| Model acceptance with three surfaces and flag 12 | every target met on scene seed 1 and the held-out seeds 101 to 104 in the release run of 8c183ad; figures of the release 1.1 run: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run of 8c183ad, `runs/2026-12-23-model-acceptance-combined.md` |
-| Gate-level smoke case | 248 checks on the synthesized netlist of 8c183ad with the project's cell models | release run of 8c183ad, step `gate` |
-| Tag stop | 18 checks with both negative runs failing | release run of 8c183ad, step `tag-stop` |
-| Icarus four-state run | no unknown value on the 24 checked outputs and the reply path after reset, 1,091,891 signal checks | release run of 8c183ad, step `icarus` |
-| Science rate, two sums | empty scene, highest 10 ms window 112.298 Mb/s, 160 of 160 tag packets and 16 of 16 records equal to the model, `RING_DROPPED` 0 | release run of 8c183ad, step `science-rate` |
-| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.97 to 8.86 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release 1.1 run |
+| Release 1.1 faults mended | five faults, each with a test that fails on release 1.1 and passes on release 1.2: `dhb_stop_phase` (DHB copy at the trained launch phase), `reset_sdram_held` and two `tb_ring` rounds (no stale header after an SDRAM reset), `quiet_slip`, `quiet_restart` and `quiet_restart_late` (drop within 4 words and relock within 2 shot periods plus 5 us on quiet links), `readout_cut` and the `tb_packetizer` cut phases (no stall after cut histograms), `reset_core_errors` (`WORD_ERRORS` and report words 8 to 11 after a core reset); all passed in the release run of 8e7dd53 | `runs/2026-12-24-reset-defect-cases.md`, `runs/2026-12-25-relock-and-cut-readout.md`, release run of 8e7dd53 |
+| Place and route, no `--timing-allow-fail` | release run of 8e7dd53: the committed seed 1 meets every clock and hold (core 96.06 MHz against 90, sdram 108.66 against 100, sclk 191.90 and 182.15 against 150, dhb 123.00 against 100), and so do seeds 2 and 4 (core 93.02 and 92.92); seed 3 misses core at 85.65 MHz (known issue 1); no hold violation on any seed | `runs/2026-12-25-release-run-8e7dd53.md` |
+| Top-level testbench against the model | every histogram, record and tag packet equal to the model: the 47 cases of the default set (step `ci`) and all 59 cases with the long ones (step `tb-all`) | release run of 8e7dd53 |
+| Model acceptance with three surfaces and flag 12 | every target met on scene seed 1 and the held-out seeds 101 to 104 in the release run of 8e7dd53; figures of the release 1.1 run: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run of 8e7dd53, `runs/2026-12-23-model-acceptance-combined.md` |
+| Gate-level smoke case | 248 checks on the synthesized netlist of 8e7dd53 with the project's cell models | release run of 8e7dd53, step `gate` |
+| Tag stop | 18 checks with both negative runs failing | release run of 8e7dd53, step `tag-stop` |
+| Icarus four-state run | no unknown value on the 24 checked outputs and the reply path after reset, 1,091,891 signal checks | release run of 8e7dd53, step `icarus` |
+| Science rate, two sums | empty scene, highest 10 ms window 112.298 Mb/s, 160 of 160 tag packets and 16 of 16 records equal to the model, `RING_DROPPED` 0 | release run of 8e7dd53, step `science-rate` |
+| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.38 to 8.15 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release run of 8e7dd53 |
 | Cost of the third surface within a tenth | filter, threshold and search units 4,365 LUT4 after routing on seed 1 (+5.1% on 4,153); before placement 3,035 LUT4 (-2.4%), 4,105 flip-flops (-5.4%), 538 carry cells (+3.5%); 14 block RAMs and 16 multipliers as before; 4,171 filter cycles per histogram (+0.4%); the filter unit alone 132.8 MHz against 120 | release 1.1 run, `runs/2026-12-23-filter-cost.md` |
-| Bitstream packs and fits its slot | 1,388,440 bytes, seed 1, 33.1% of the golden slot | release 1.1 run |
-| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 6.04 of 6.67 ns, a right receiver FIFO read reset) | release 1.1 run, `doc/cdc_crossings.rst` |
-| Pad delays and interface budgets | every pad and I/O register found on seed 1, no budget fails with the routed delays | release 1.1 run, Interface Timing Budgets sections 6 and 7 |
-| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release 1.1 run |
+| Bitstream packs and fits its slot | 1,393,570 bytes, seed 1, 33.2% of the golden slot | release run of 8e7dd53 |
+| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 6.04 of 6.67 ns, a right receiver FIFO read reset) | release run of 8e7dd53, `doc/cdc_crossings.rst` |
+| Pad delays and interface budgets | every pad and I/O register found on seed 1 (`scripts/report_pins.py`, run on that seed's report after the release run), no budget fails with the routed delays | release run of 8e7dd53, Interface Timing Budgets sections 6 and 7 |
+| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, 5,234 checks, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release run of 8e7dd53 (the same figures as the release 1.1 run) |
 | `BAND_HALF` 2,830 | three-layer rate derived at 119.31 Mb/s, 3.6 standard deviations of a 100 ms mean under 120 Mb/s (Science Band Selector Specification, section 4.1) | `doc/band.rst` |
 | Ground outside the terrain prior (flag 12) | 952 of 952 cloud sums with the ground hidden and a surface reported are marked on seed 1, 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 10); the tracker returns to the ground a median of 5 sums after a cloud clears; case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md`, release 1.1 run |
-| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release 1.1 run, `doc/band.rst` section 3.5 |
-| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz | release 1.1 run, `doc/interface.rst` sections 5.2 and 7 |
-| DHB phase through a core reset (row H14) | case `reset_core_phase` and `tb_dhb_phase` with three mutants caught | release 1.1 run |
-| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 50 of 50 under each reading; `regs_all` 1,408 checks under each | `runs/2026-12-23-regs-all-late-sum.md`, release 1.1 run |
-| Register check | case `regs_all`: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release 1.1 run, `runs/2026-12-23-register-coverage.md` |
+| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release run of 8e7dd53, `doc/band.rst` section 3.5 |
+| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz (release 1.1 run) | release run of 8e7dd53, `doc/interface.rst` sections 5.2 and 7 |
+| DHB phase through a core reset and a relock (rows H14, G1) | cases `reset_core_phase` and `dhb_stop_phase`, `tb_dhb_phase` 50 checks with three mutants caught, the dhb reset released only at the trained phase among them | release run of 8e7dd53 |
+| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 60 of 60 under each reading; `regs_all` passed under each reading (1,408 checks at 7126f1b) | `runs/2026-12-23-regs-all-late-sum.md`, release run of 8e7dd53 |
+| Register check | case `regs_all`, 1,406 checks: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release run of 8e7dd53, `runs/2026-12-23-register-coverage.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
-| Line coverage | 96.2% of 4,611 lines of rtl/ (target 90%) | release 1.1 run, step `coverage` |
-| Unit benches at full length | every unit set passes | release 1.1 run |
-| 3 s stall | 9 checks, peak 38.77 MiB of the ring | release 1.1 run |
-| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of 8c183ad, step `model` |
-| Planted bugs | 15 RTL rows caught, 5 listed as retired or equivalent with reasons | release 1.1 run, step `ci` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME in 12 min 24 s (151 user CPU minutes) with nothing else running, and in 17 min 5 s on a shared machine (known issue 18) | CI runs of 5deb862 and 8e819d3 |
+| Line coverage | 96.4% of 4,683 lines of rtl/ (target 90%) | release run of 8e7dd53, step `coverage` |
+| Unit benches at full length | every unit set passes, the receiver's 60 tests among them | release run of 8e7dd53, step `unit-full` |
+| 3 s stall | 9 checks, peak 38.77 MiB of the ring, only dumps refused | release run of 8e7dd53, step `long-stall` |
+| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of 8e7dd53, step `model` |
+| Planted bugs | 15 rows caught, 5 listed as retired or equivalent with reasons | release run of 8e7dd53, step `ci` |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME: 26 min 23 s in the CI run of d9e609f, above the 20-minute aim (known issue 18); 12 min 24 s on 5deb862 with nothing else running, before the cases of the release 1.1 faults | CI runs of d9e609f and 5deb862 |
 
 ### Known issues
 
 Each open item is listed once, with its reason.
 
-1. The committed seed does not meet the core clock on the latest full
-   run. In the release run of 8c183ad seeds 1 and 4 missed core (89.46
-   and 87.69 MHz) on a path of the cut-histogram mend, from the bin
-   FIFO's stored count through the dump handshake and the cut decode
-   into the FIFO rollback; seed 3 met every clock and hold, and seed 2
-   was stopped while still routing. Commit 13b164e registers the cut
-   before the rollback. Its four seeds, started at 03:48 UTC on a machine shared with the rest of that release run, were still routing at 04:55 and have no result in this tree. The tag packer's round robin
-   (release 1.1 seed 4, 88.85 MHz) is still unregistered. The placement
-   regions are written but not applied, because neither placer of
-   nextpnr 0.11.1 finishes strict legalisation with them (runs 9 and 10).
+1. One seed of four misses the core clock. In the release run of
+   8e7dd53 seed 3 reached 85.65 MHz against 90, on a path from the read
+   pointer of the right histogram side's readout buffer (LUT RAM)
+   through the filter unit's start and `status_zero` decode into the
+   clock enable of a window compare register (11.68 ns, 9.66 ns of it
+   routing). The committed seed 1 has the same path at 10.41 ns, and
+   seeds 1, 2 and 4 meet every clock. Registering the path would change
+   the RTL and need a new layout, so it was left as it is. The tag packer's round
+   robin (release 1.1 seed 4, 88.85 MHz) is still unregistered. The
+   placement regions are written but not applied, because neither placer
+   of nextpnr 0.11.1 finishes strict legalisation with them (runs 9 and
+   10). A seed took 51 to 66 minutes on the shared machine; seed 2 had
+   twice been left unfinished before, and `PNR_TIMEOUT` (6,600 s) now
+   bounds every seed.
 2. Quiet links (Tag Link Receiver, section 3.3). A slip of lane 0 by 4
    bits early or 6 bits late reads an IDLE stream as the TAG 0x309F71,
    which passes its check, so a locked beam drops only at the MARKER
@@ -155,17 +164,26 @@ Each open item is listed once, with its reason.
    bench alone.
 3. Under Verilator the `DELAYF` model corrupted a lane once its delay
    passed one bit (67 taps or more, 38 of 380 bits wrong in a scratch
-   tap test with 79 taps), against none under Icarus. It was not traced.
-   Every committed test stays below that delay.
+   tap test with 79 taps), against none under Icarus. The model delays
+   its input with one intra-assignment delayed nonblocking assignment,
+   and Verilator 5.046 does not keep several pending changes of one: in
+   a four-line example of 0.5 ns pulses a 2 ns delay gave no output
+   change and a 0.7 ns delay two edges of four, where Icarus gave every
+   edge. A delay line that forks one process per input change gave every
+   edge under Verilator in the same example; it was not put into the
+   model, where Icarus would need another form. Every committed test
+   stays below one bit of delay.
 4. Testbench limits found while the release 1.1 faults were tested: the
    board model's I2C timing check fails when a core reset falls inside a
    sensor read, although Housekeeping Specification, section 7, releases
    both lines in the first reset cycle, so `reset_core_errors` resets the
    core after the first sensor round; the top-level DHB receiver follows
    `DHB_PHASE` writes and the return to 0 at a core reset, not a walk
-   that the device makes by itself; `regs_all` passed 1,406 checks on
-   the mended design against 1,408 in the release 1.1 run, and the
-   difference was not examined; the unit gate bench
+   that the device makes by itself; `regs_all` gives 1,406 checks on
+   release 1.2 and also on release 1.1 (396ffc1, run again on this
+   machine with its own testbench), against the 1,408 recorded at
+   7126f1b, and the two checks lost between 7126f1b and release 1.1
+   were not traced; the unit gate bench
    (`tests/gate/units.sh packetizer`) does not build, because it reads
    internal names that the flat netlist lacks (so on release 1.1 too).
 5. Unit cell counts are attributed by net names. Between two netlists,
@@ -173,13 +191,14 @@ Each open item is listed once, with its reason.
    cells (`runs/2026-12-23-filter-cost.md`), so each unit figure carries
    that much noise. The cost of the third surface is within its tenth by
    a wider margin than that.
-6. The receiver alone missed its 200 MHz sclk goal, a third above its
-   150 MHz clock, on both seeds run with the release 1.1 word lock (192.6
-   and 192.0 MHz, Tag Link Receiver, section 9.2). The mended word lock
-   grew by about 68 LUT4 a beam (453 against 385, synthesized alone) and
-   was not timed alone. In the release run of 8c183ad `sclk_right` met at
-   154.9 to 160.1 MHz against 150 on the three seeds that routed, where
-   release 1.1 gave 171.5 or more, and `sclk_left` at 175.0 to 198.0.
+6. The receiver alone misses its 200 MHz sclk goal, a third above its
+   150 MHz clock: 188.9 and 194.4 MHz on seeds 1 and 2 with the
+   quiet-link rules of release 1.2 (Tag Link Receiver, section 9.2),
+   where its longest paths are six LUT levels through the word check's
+   `check_own_pass`. It is 4,975 LUT4 and 4,406 flops alone, 272 LUT4
+   more than before those rules. In the release run of 8e7dd53
+   `sclk_left` met at 184.2 to 199.0 MHz and `sclk_right` at 169.2 to
+   184.4 MHz against 150 on the four seeds.
 7. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
    shortest for `MOVE` high, `MOVE` low and `LOADN` low, and `DIRECTION`
    never changes. No Lattice figure was found to compare these with
@@ -219,9 +238,9 @@ Each open item is listed once, with its reason.
     later register frame, `RESET` included, for the 11.7 ms reload wait.
     A record looked up after the step at the end of sum k+2 finds no prior
     and leaves flag 12 clear, which the model does not represent.
-12. Line coverage is 96.2% of 4,611 lines. The I2C master keeps 21 lines
-    of time-out, stuck-line and NACK paths that no board model reaches
-    (`runs/2026-12-23-register-coverage.md`).
+12. Line coverage is 96.4% of 4,683 lines (release run of 8e7dd53). The
+    I2C master keeps 21 lines of time-out, stuck-line and NACK paths that
+    no board model reaches (`runs/2026-12-23-register-coverage.md`).
 13. If a sum opened and closed inside the 1,024 cycles of the histogram
     reset clear, its last writes would take the RAM port from the sweep
     (Histogram Side Specification, section 5.4). The schedule does not
@@ -239,19 +258,19 @@ Each open item is listed once, with its reason.
     though a beam locked far from its prior now marks its records with
     flag 12. The stale-message age is counted in steps, so at 12 shots
     per sum it is 77 ms.
-17. Utilization against the estimate (release 1.1 run, seed 1): the
-    receiver is 9,701 LUT4 against 6,400, the band selectors with the
-    packetizer 7,060 against 5,500, and the links, registers and
-    housekeeping 6,169 against 3,500. The whole design is 51,179 LUT4
-    against 49,500.
-    Synthesis of 8c183ad gave 48,422 LUT4 equivalents before placement
-    and 51,201 LUT4 after placement on seed 1; its units were not
-    counted.
-18. CI aims at 20 minutes. The CI set gained four top-level cases and two
-    receiver tests with the mends of the release 1.1 faults, and its time
-    on an idle machine was not measured again. As the `ci` step of the
-    release run of 8c183ad, sharing the machine with the other steps, it
-    took 42 min 4 s. `.ci/run` passed from a fresh clone of
+17. Utilization against the estimate (release run of 8e7dd53, seed 1,
+    `scripts/report_units.py`): the receiver is 9,811 LUT4 against
+    6,400, the band selectors with the packetizer 7,118 against 5,500,
+    and the links, registers and housekeeping 6,678 against 3,500. The
+    whole design is 51,847 LUT4 against 49,500, and 48,498 LUT4
+    equivalents before placement. The links, registers and housekeeping
+    line grew by 509 LUT4 against release 1.1, more than its changes of
+    RTL explain; it was not traced (known issue 5).
+18. CI aims at 20 minutes and does not meet it. The CI set gained four
+    top-level cases and two receiver tests with the mends of the release
+    1.1 faults. The CI run of d9e609f, on landing, took 26 min 23 s. As
+    the `ci` step of the release run of 8e7dd53, sharing the machine
+    with the other steps, it took 46 min 19 s. `.ci/run` passed from a fresh clone of
     5deb862 with an empty HOME in 12 min 24 s, 151 user CPU minutes, with
     nothing else running (14 min 5 s on d81119e). It passed on a fresh clone of
     8e819d3 with an empty HOME in 17 min 5 s, 190.7 user and 5.9 system
