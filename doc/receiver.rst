@@ -630,7 +630,8 @@ The results of the release run of commit 8e7dd53 are given in the
 following table: the full set from its ``unit-full`` step and the quick
 set from its ``ci`` step, both with the default ``RX_JOBS`` on a machine
 shared with the other steps, so no time is given. Every receiver figure
-was the same under both readings and in both simulators.
+was the same under both readings. The two simulators gave the same
+figures but for the quiet restart relock, where they differ by 0.01 us.
 
 =======================  ====================  ====================================
 Measure                  Value                 Note
