@@ -744,9 +744,9 @@ fixed design. The findings are listed in the following table.
 ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 G1     Serious   A reply cut by a DHB clock stop with ``DHB_PHASE`` 40 was   After each lock of PLL LRC the dhb reset is       Case ``dhb_stop_phase``, ``tb_dhb_phase`` with     Passes
-                 sent again while CLKOS was still being stepped back from    held until the step count equals ``DHB_PHASE``    its release-phase check and mutant.
-                 0, outside the DHB's window, so it was lost for good        (Clock and Reset Plan, section 2.3).
-                 (Altimeter Processor Interface, section 6.3).
+                 sent again while CLKOS was still being stepped from 0       held until the step count equals ``DHB_PHASE``    its release-phase check and mutant.
+                 back to 40, outside the DHB's window, so it was lost for    (Clock and Reset Plan, section 2.3).
+                 good (Altimeter Processor Interface, section 6.3).
 G2     Serious   An SDRAM reset with replies held by DHB ready left a stale  The DHB output stage and its buffered flag are    Case ``reset_sdram_held``, two ``tb_ring``         Passes
                  header at the transmitter: a padded packet left, then       reset with the ring (Science Path and Command     rounds.
                  every later packet was refused.                             Link, section 5).
