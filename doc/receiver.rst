@@ -641,7 +641,7 @@ Quick set                22 passed, 0 failed
 Lock from reset          118.3 us              Verilator, includes a full search
 Relock after lane slip   7.8 us                Bound with 5 us shots is 15 us
 Relock after gap         11.5 us               16.5 us in the first runs of the
-                                               receiver, before the lock changes
+                                               receiver; the change was not traced
 Clock loss detected      2.03 us
 Word latency             126 to 152 ns         119 to 145 ns before the entry stage
                                                of section 3.2 was added

@@ -32,6 +32,7 @@ fi
 # and fails: it gives no timing verdict and no configuration.
 timeout_s=${PNR_TIMEOUT:-6600}
 rm -f "$out/summary.txt" "$out/report.json" "$out/routed.json" "$out/altimeter_top.config"
+started=$SECONDS
 timeout --signal=TERM --kill-after=60 "$timeout_s" \
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/altimeter_top.json \
@@ -45,7 +46,9 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   -l "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 status=${status:-0}
-if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+# timeout gives 124, or 137 when nextpnr had to be killed; a kill before
+# the limit (out of memory) is a crash and is reported as one below
+if [ "$status" -eq 124 ] || { [ "$status" -eq 137 ] && [ $((SECONDS - started)) -ge "$timeout_s" ]; }; then
   {
     echo "mode: $mode, seed: $seed"
     echo "nextpnr stopped after PNR_TIMEOUT=$timeout_s s: $(grep -E '^Info: +[0-9]+ \|' "$out/nextpnr.log" | tail -1 | sed 's/^Info: *//')"

@@ -62,7 +62,11 @@ step acceptance               make acceptance ACCEPTANCE_JOBS=3 &
 # slowest seed may run to the place and route time limit.
 (
   step synth make synth
-  ( step seeds make seeds; step bitstream make bitstream ) &
+  # A seed 1 that gave no configuration fails the bitstream step at once
+  # instead of routing seed 1 a second time through the pnr stage.
+  ( step seeds make seeds
+    step bitstream bash -c 'test -f build/pnr/seed1/altimeter_top.config \
+      || { echo "FAIL bitstream: seed 1 gave no configuration"; exit 1; }; make bitstream' ) &
   step gate make gate &
   step ci bash -c 'source scripts/ci_jobs.sh && make -j"$CI_MAKE_JOBS" --output-sync=target ci'
   step tb-all env TB_JOBS=4 make tb-all &

@@ -75,7 +75,11 @@ Release 1.2 is commit 8e7dd53. Its release run passed every step
 (`runs/2026-12-25-release-run-8e7dd53.md`): seeds 1, 2 and 4 meet every
 clock and hold, seed 3 misses the core clock (known issue 1), and every
 simulation, model and check step passed. The commits after it change
-documents and records only.
+documents and records, and two release flow scripts: `scripts/pnr.sh`
+no longer reports a nextpnr killed before its time limit as stopped by
+the limit, and `scripts/release.sh` fails the bitstream step when seed 1
+gave no configuration instead of routing seed 1 again. Neither changes
+a result of that run.
 
 Release 1.2 mends five faults that were found at the top level in
 release 1.1 (396ffc1, `runs/2026-12-23-release-1.1.md`): a packet cut
