@@ -132,7 +132,7 @@ the design of 396ffc1 and were not repeated.
 | 3 s stall | 9 checks, peak 38.77 MiB of the ring, only dumps refused | release run of 8e7dd53, step `long-stall` |
 | Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of 8e7dd53, step `model` |
 | Planted bugs | 15 rows caught, 5 listed as retired or equivalent with reasons | release run of 8e7dd53, step `ci` |
-| CI | `.ci/run` passes from a fresh clone with an empty HOME: 28 min 17 s on b723b70 with nothing else running and 26 min 23 s in the CI run of d9e609f, above the 20-minute aim (known issue 18) | `.ci/run` on b723b70, CI run of d9e609f |
+| CI | `.ci/run` passes from a fresh clone with an empty HOME with nothing else running: 27 min 7 s on df6227f and 28 min 17 s on b723b70; 26 min 23 s in the CI run of d9e609f; all above the 20-minute aim (known issue 18) | `.ci/run` on df6227f and b723b70, CI run of d9e609f |
 
 ### Known issues
 
@@ -273,8 +273,8 @@ Each open item is listed once, with its reason.
 18. CI aims at 20 minutes and does not meet it. The CI set gained four
     top-level cases and two receiver tests with the mends of the release
     1.1 faults. The CI run of d9e609f, on landing, took 26 min 23 s, and
-    `.ci/run` from a fresh clone of b723b70 with an empty HOME and
-    nothing else running 28 min 17 s. In that run the 47 top-level
+    `.ci/run` from a fresh clone with an empty HOME and nothing else
+    running 28 min 17 s on b723b70 and 27 min 7 s on df6227f. In that run the 47 top-level
     cases, ten at a time, summed to 10,521 s of wall time (at least
     17.5 minutes of the run), the longest `drift` at 504 s. As the `ci`
     step of the release run of 8e7dd53, sharing the machine with the
