@@ -750,11 +750,12 @@ G1     Serious   A reply cut by a DHB clock stop with ``DHB_PHASE`` 40 was   Aft
 G2     Serious   An SDRAM reset with replies held by DHB ready left a stale  The DHB output stage and its buffered flag are    Case ``reset_sdram_held``, two ``tb_ring``         Passes
                  header at the transmitter: a padded packet left, then       reset with the ring (Science Path and Command     rounds.
                  every later packet was refused.                             Link, section 5).
-G3     Serious   On a quiet link a locked beam took a slipped lane's IDLE    While locked, a wrong IDLE or TRAIN payload and   Receiver bench ``quiet_slip``, ``quiet_restart``   Partial
-                 words and repeated MARKERs as passing, so it dropped late,  a repeated MARKER fail; a try drops at the 16th   and ``quiet_restart_late``.
+G3     Serious   On a quiet link a locked beam took a slipped lane's IDLE    While locked, a wrong IDLE or TRAIN payload and   Receiver bench ``quiet_slip``, ``quiet_restart``   Passes
+                 words and repeated MARKERs as passing, so it dropped late,  a repeated MARKER fail; a try drops at the 16th   and ``quiet_restart_late``; rows H1 and H2.
                  and the search after a side restart relocked late.          repeated TAG or MARKER; a new triple starts at
                                                                              the skews nearest the last good delays (Tag
-                                                                             Link Receiver, sections 3.2 to 3.4).
+                                                                             Link Receiver, sections 3.2 to 3.4). Mended for
+                                                                             every single-lane slip by rows H1 and H2.
 G4     Serious   Histograms cut short by sums opening on their banks left    The packetizer takes back the flag and the        ``tb_packetizer`` cut phases and mutants, case     Passes
                  their flags and staged bins in the packetizer, and the      staged bins of a cut histogram, one cycle after   ``readout_cut``.
                  side's readout stopped for good.                            the cut.
@@ -762,6 +763,34 @@ G5     Minor     After a core reset ``WORD_ERRORS`` counted failing words    The
                  from before the reset again.                                core reset only prime the previous value.         checked exactly.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 
-G3 is partial: a slip of lane 0 by 4 bits early or 6 bits late reads an
-IDLE stream as a passing TAG, and a slip that wraps a lane can still
-lock on the third MARKER (Tag Link Receiver, section 3.3).
+11 Findings of Release 1.2
+==========================
+
+Release 1.2 was run at the top level through the device pins on quiet
+links and at power-up without a TRAIN period, and three faults of the
+word lock were found. Each fix has a receiver bench test that fails on
+release 1.2 and passes on the fixed design. The findings are listed in
+the following table.
+
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+H1     Serious   A slip of lane 0 by 4 bits early or 6 bits late read IDLE   The TAG 0x309F71 and the MARKER 0x609F71 are      Receiver bench ``quiet_slip_wide`` and             Passes
+                 as the TAG 0x309F71, which passed its check, so a locked    failing words (Tag Link Receiver, section 3.3).    ``quiet_slip_all``.
+                 beam dropped only at the MARKER timeout and the TAG
+                 reached the core in every IDLE slot.
+H2     Serious   After a slip of 5 to 9 bits the skews of the new triple     After a change of combination the last three      Receiver bench ``quiet_slip_wide`` and             Passes
+                 were one symbol off, the first MARKER moved the             words are read again under the new one. A wrong   ``quiet_slip_all``.
+                 combination and restarted the count, and the beam locked    IDLE that passes its check moves the
+                 on the third MARKER after the slip.                         combination, and the new one is taken from the
+                                                                             combinations that read no wrong IDLE, one lane
+                                                                             away first (section 3.2).
+H3     Serious   At power-up without TRAIN a word mixing a TAG and an IDLE   A wrong IDLE drops the triple only where a lane   Receiver bench ``cold_lock``, four seeds.          Passes
+                 under the wrong skews passed its check as an IDLE with a    holds its IDLE symbol at no skew (a slipped
+                 wrong payload and dropped the true triple, so a beam        lane). Otherwise it moves the combination.
+                 locked a search pass late or not at all.
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+
+A mixed word still passes its check under a wrong combination one time
+in 16, and the order of section 3.2 can then pick that combination, so a
+relock can take a third MARKER (README, known issue 2).

@@ -107,8 +107,10 @@ fails its check at every one of the nine common bit slips of the three
 lanes. A per-lane slip or a whole-symbol lane skew of a stream of equal
 words can still pass its check. A failing word is therefore a word that
 fails its check, an IDLE or TRAIN word whose payload is not its
-constant, or, while the beam is locked, a MARKER equal to the word
-before it. Lock also needs MARKERs in sequence (3.2).
+constant, the TAG 0x309F71 or the MARKER 0x609F71 (IDLE with lane 0
+slipped by 4 or 6 bits, or by 5 bits), or, while the beam is locked, a
+MARKER equal to the word before it. Lock also needs MARKERs in sequence
+(3.2).
 
 3.2 Word lock
 -------------
@@ -117,9 +119,11 @@ Each beam searches its own alignment: a bit slip of 0 to 9 per lane and a
 skew of 0 to 2 symbols per lane. The three lanes of a beam must arrive
 within 20 bits of each other. A candidate is accepted after 32
 successive words pass their check. Lock is declared when, after that,
-two MARKERs arrive whose shot numbers follow each other, with no failing
-word in between. A word that fails its check before the second MARKER
-rejects the candidate, and the search goes on from the next setting.
+two MARKERs arrive whose shot numbers follow each other under one skew
+setting, with no failing word in between. A word that fails its check
+before the second MARKER moves the candidate to another skew setting
+that passes it, or rejects the candidate where none does, and the
+search goes on from the next setting.
 Lock is dropped after 4 successive failing words, or after 5 ticks of
 the side's free-running shot counter without a MARKER whose shot number
 follows the previous one. The counter ticks every

@@ -123,32 +123,46 @@ Only the first core reset after configuration clears them.
 A word is judged only when every lane has cut three symbols with the
 current slips, counted from the third cycle after they were applied.
 From then on every judged word removes the skew combinations that fail
-it from a 27-bit mask. A new triple starts with the skews that keep each
-lane nearest its last good delay. A lane whose slip wrapped past 9 or 0
-moves one skew up or down, and all three lanes move together when one
-would leave 0 to 2. When the combination in use leaves the mask, the
-last good one is taken if it remains, otherwise the lowest remaining
-one.
+it from a 27-bit mask. A second 27-bit set keeps the combinations that
+have read no wrong IDLE since the triple was applied (clean). A
+combination reads a wrong IDLE when its lane 0 symbol has the IDLE type
+but not every lane holds its IDLE symbol. A new triple starts with the
+skews that keep each lane nearest its last good delay. A lane whose
+slip wrapped past 9 or 0 moves one skew up or down, and all three lanes
+move together when one would leave 0 to 2.
+
+The combination moves when the combination in use fails a word's
+check, or reads a wrong IDLE that passes its check while every lane
+holds its IDLE symbol at some skew. The new one is the last good
+combination if it is clean and in the mask, else the lowest clean
+combination of the mask that differs from the combination in use in
+one lane, or else the lowest clean one. The combination in use is never
+among them, because it failed the check or read a wrong IDLE, but a
+wrong IDLE leaves it in the mask. The true combination never reads a
+wrong IDLE, so a mask with no clean combination counts as empty.
 
 A failing word is a word of the combination in use that fails its
-check, an IDLE or TRAIN word whose payload is not its own constant, or,
-in Locked, a MARKER that repeats the word before it. The lock rules are
-listed in the following table.
+check, an IDLE or TRAIN word that passes its check with a payload that
+is not its own constant, IDLE read with lane 0 slipped (3.3), or, in
+Locked, a MARKER that repeats the word before it. A failing IDLE or
+TRAIN word is a slipped one unless it is a wrong IDLE with every lane
+holding its IDLE symbol at some skew. The lock rules are listed in the
+following table.
 
 ===================  ======================================================================
 State                Rule
 ===================  ======================================================================
 Try                  Accepted after 32 counted words (3.3) with the mask not empty. The
-                     triple is dropped when the mask empties, at a failing IDLE or TRAIN
-                     word, at the 16th repeated word in a row (3.3), or after 5 shot
-                     ticks in Try
+                     triple is dropped when the mask empties, at a slipped IDLE or TRAIN
+                     word, at IDLE read with lane 0 slipped, at the 16th repeated word in
+                     a row (3.3), or after 5 shot ticks in Try
 Confirm              Locks when two MARKERs of the combination in use arrive with
-                     consecutive shot numbers. A word that fails the check of the
-                     combination in use moves to another combination, and a change of
-                     combination or a failing IDLE or TRAIN word starts the count again.
-                     The triple is dropped when the mask empties or after 5 shot ticks
-                     without lock. An IDLE or TRAIN word of the combination in use with
-                     its own payload starts the ticks again
+                     consecutive shot numbers. A change of combination or a failing IDLE
+                     or TRAIN word starts the count again. After a change the last three
+                     words are read again under the new combination, and a MARKER among
+                     them starts the count. The triple is dropped when the mask empties
+                     or after 5 shot ticks without lock. An IDLE or TRAIN word of the
+                     combination in use with its own payload starts the ticks again
 Locked               Drops after 4 successive failing words, or after 5 shot ticks without
                      a MARKER whose shot number follows the previous one
 ===================  ======================================================================
@@ -158,13 +172,15 @@ first reduces the check results against the mask, the combination in
 use and the expected shot number to a few registered events (pass,
 fail, counted, repeated, search failure, lock), and the second updates
 the state from those events and the state alone. The decision is
-registered once more before it builds the FIFO entry. A change of
-combination is applied one cycle after the word that forces it, and a
-word judged in that cycle is not taken as a word of either combination.
-Words are at least two sclk cycles apart, so every word sees the state
-left by the one before it. A new triple is applied from a register in
-the cycle its candidate is loaded, and its skews two cycles later,
-before its first judged word.
+registered once more before it builds the FIFO entry. The candidates of
+a change of combination are reduced to their lowest members in the
+cycle after the decision, the combination is loaded in the next and its
+skews one cycle later, and a word judged until the new skews reach the
+word check is not taken as a word of either combination. Words are at
+least two sclk cycles apart, so every word sees the state left by the
+one before it. A new triple is applied from a register in the cycle its
+candidate is loaded, and its skews two cycles later, before its first
+judged word.
 
 A shot tick that arrives while a word is decided is held for one sclk
 cycle, which is always free of words. A word and a timeout are therefore
@@ -184,20 +200,26 @@ so 5 ticks make at least 4 whole shot periods.
 A stream of equal words, such as TRAIN at start-up or IDLE on a quiet
 link, passes its check at many wrong slips, where each lane's symbol is
 a rotation of the true one. An IDLE or TRAIN word must therefore carry
-its own constant payload, or it is a failing word (3.2). Every slip of a
-single lane by 1 to 9 bits either way then fails every IDLE and TRAIN
-word, so a locked beam on a quiet link drops within 4 words of the slip,
-with the four exceptions given below.
+its own constant payload, or it is a failing word (3.2). Of the slips of
+a single lane by 1 to 9 bits either way, only slips of lane 0 of IDLE
+read a word of another type that passes its check: the TAG 0x309F71 (4
+bits early or 6 bits late) and the MARKER 0x609F71 (5 bits either way).
+Both are failing words. A real TAG of 0x309F71 would lie 199.2 us after
+its laser fire, four shot periods at 20 kHz, and a real MARKER never
+counts 3,953 TAG words. Every single-lane slip therefore fails every
+IDLE and TRAIN word, so a locked beam on a quiet link drops within 4
+words of the slip and no word of the slipped stream reaches the core.
 
-The exceptions are slips of lane 0 of an IDLE stream. A slip of 5 bits
-either way reads the MARKER 0x609F71, and a slip of 4 bits early or 6
-bits late reads the TAG 0x309F71, and both pass their check. A locked
-beam drops the first after 4 repeated MARKERs, when one false MARKER,
-marked with a fault, has reached the core. It drops the second only at
-the MARKER timeout, and until then the TAG reaches the core in every
-IDLE slot. The nearest delay of 3.2 assumes that a lane moved by less
-than 5 bits, so after a larger slip that wraps the lane past 9 or 0 the
-beam can lock on the third MARKER after the slip.
+The nearest delay of 3.2 assumes that a lane moved by less than 5 bits.
+After a larger slip the skews of the new triple are one symbol off on
+that lane, or on the other two where the three moved together, and only
+the next MARKER tells them apart. The MARKER, or the IDLE word beside it
+that reads a wrong IDLE, moves the combination, and the combination that
+reads the MARKER is re-read from the last three words (3.2), so the
+beam locks on the second MARKER after the slip. The order of 3.2 finds
+that combination because the others either fail the MARKER's check or
+read a wrong IDLE beside it, and a MARKER can pass its check under many
+combinations at once.
 
 In Try, a TAG or MARKER word that repeats the word before it is not
 counted toward the 32 words, and the 16th such word in a row drops the
@@ -551,6 +573,19 @@ quiet_restart       20 us shots of one MARKER, 60 to 120 TAG words and IDLE. Eig
                     word equals the sent stream
 quiet_restart_late  The same with restarts ending 13.5 to 17 us after a MARKER, where
                     the search can miss the next one. Full set, Verilator only
+quiet_slip_wide     As quiet_slip with every lane 10 bits late and eight slips of 4 to
+                    9 bits (lane 0 4 early and 6 late, which read IDLE as the TAG
+                    0x309F71, and six of 5 to 9 bits, which put the skews of the new
+                    triple one symbol off). Verilator only
+quiet_slip_all      Every single-lane slip of 1 to 9 bits, out and back, on every lane
+                    from 10 bits late (54 slips over the four beams), with the checks
+                    of quiet_slip. Full set, Verilator only
+cold_lock           Power-up with no TRAIN period, 20 us shots of one MARKER, 100 to
+                    500 TAG words at random slots in time order and IDLE,
+                    ``shot_period`` 4500 and then 1800 from 45 us. Lanes 0 to 21 bits
+                    late, within 20 bits in a beam. Every beam locks within one search
+                    pass plus 2 shots (160 us) of the rise of ``taps_ready``, at the
+                    true alignment. Four seeds of the TAG positions, Verilator only
 ==================  ====================================================================
 
 The order rule of section 4.2 is checked in every test, on every core
@@ -567,6 +602,13 @@ fallen). ``+break_stall`` leaves the clock running in the stall test, so
 no restart follows. The stall test also fails on the clock watch before
 the stall rule of section 5 (1 error, no restart after the stop).
 ``+break_latency`` lowers the upper latency bound to 140 ns.
+quiet_slip_wide, quiet_slip_all and cold_lock fail on the receiver of
+release 1.2 (commit 8e7dd53). After the lane 0 slips of 4 bits early and
+6 bits late it delivered the TAG 0x309F71 about 5,790 times, dropped
+lock 96.8 us after the slip and relocked after 120 to 140 us. The
+slips of 5 to 9 bits relocked after 60 to 80 us. In cold_lock beam 0
+or 2 locked 398 to 438 us after the search start on seeds 1, 2 and 4,
+and beam 2 did not lock on seeds 3 and 4.
 
 The word latency is measured on every word the checker matches, from
 the start of the word's last bit on the latest of its three lanes to
@@ -598,8 +640,9 @@ before or at the same fall (Primitive Simulation Models, section 6), and
 ``run.sh`` passes ``+delayf_direction`` to every receiver run. The full
 set runs every ``tb_rx_side`` test in both simulators under both
 readings. ``run.sh --quick`` is the CI set: the FIFO test in both
-simulators, lock, slip, gap, order, stall, quiet_slip and quiet_restart
-in Verilator, the five planted-error runs and lock in Icarus, all under
+simulators, lock, slip, gap, order, stall, quiet_slip, quiet_restart,
+quiet_slip_wide and the four cold_lock seeds in Verilator, the five
+planted-error runs and lock in Icarus, all under
 the previous-fall reading, which is the model's default. Both sets run the ``tb_rx_taps``
 tests, with the reversal test under both readings. ``RX_JOBS`` limits
 the runs in parallel (8 by default) and ``RX_VJOBS`` the Verilator build
@@ -730,6 +773,7 @@ Held targets (3ec604b)          207.5 MHz     197.3 MHz     149.4 MHz     151.1 
 Rising taps (section 6.1)       193.1 MHz     190.9 MHz     160.6 MHz     157.1 MHz
 Search restart (section 3.3)    192.6 MHz     192.0 MHz     167.6 MHz     156.9 MHz
 Quiet-link rules (8e7dd53)      188.9 MHz     194.4 MHz     169.0 MHz     166.7 MHz
+Slipped IDLE and re-read        182.0 MHz     194.7 MHz     162.5 MHz     156.1 MHz
 ==============================  ============  ============  ============  ============
 
 The row of 0c34e2c is the unit with the delay control registers per lane
@@ -774,6 +818,21 @@ next mask into a skew-loaded flag (5.29 ns, seed 1) and from a gearbox
 ``partial`` bit into the lock state (5.14 ns, seed 2). The flat size is
 4,975 LUT4 and 4,406 flops, 272 LUT4 and 124 flops more than the row
 before.
+
+The last row adds the failing TAG and MARKER of a slipped lane 0, the
+IDLE flags and wrong-IDLE set of the word check, the clean set, the
+choice of a new combination and the re-reading of the last three words
+(sections 3.2 and 3.3). The syndrome share at the skew in use is now
+registered in each gearbox, the skews of a change follow the
+combination by a cycle, a new triple opens the mask a cycle late, and
+the candidate sets are reduced a cycle after the word, which took the
+longest paths out of the added logic. The longest sclk path on seed 1
+runs from a gearbox ``symbol`` register through a 2.27 ns route into the
+word check's compares and the lock's word stage (4 LUT levels, 5.50 ns).
+The flat size is 7,765 LUT4 and 6,533 flops, 2,790 LUT4 and 2,127 flops
+more than the row before, most of it the per-word records of the
+re-reading (type and shot number at every lane 0 and lane 1 skew for
+three words) and the 27-bit sets of the choice.
 
 The sclk goal of 200 MHz was met by the receiver's own logic in the row
 with the FIFO full flag registered, and is met by neither seed of the

@@ -14,7 +14,10 @@ module rx_gearbox #(
     input  logic [3:0]      slip,
     input  logic [1:0]      skew,
     output logic [9:0]      symbol,
-    output logic [2:0][3:0] partial
+    output logic [2:0][9:0] line,
+    output logic [2:0]      idle,
+    output logic [2:0][3:0] partial,
+    output logic [3:0]      own_share
 );
 
     // Check syndrome of a word, zero for a word with a good CRC before the
@@ -61,21 +64,32 @@ module rx_gearbox #(
     end
 
     // Symbol cut and skew line
+    // The syndrome share of a symbol is found beside its cut, for both
+    // offsets and chosen last, because the offset strobe serves every lane.
+    // It enters the shares in the next cycle.
+    logic [9:0] cut;
+    logic [3:0] share_cut;
+
+    assign cut = emit_late ? history[11:2] : history[9:0];
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            symbol_0 <= '0;
-            symbol_1 <= '0;
-            symbol_2 <= '0;
+            symbol_0  <= '0;
+            symbol_1  <= '0;
+            symbol_2  <= '0;
+            share_cut <= '0;
         end else if (emit) begin
-            symbol_0 <= emit_late ? history[11:2] : history[9:0];
-            symbol_1 <= symbol_0;
-            symbol_2 <= symbol_1;
+            symbol_0  <= cut;
+            symbol_1  <= symbol_0;
+            symbol_2  <= symbol_1;
+            share_cut <= emit_late ? syndrome(30'(history[11:2]) << (10 * (2 - POSITION)))
+                                   : syndrome(30'(history[9:0]) << (10 * (2 - POSITION)));
         end
     end
 
     // The skew choice is registered, so the word check sees the skew of one
     // cycle before and records that one with the word.
-    always_ff @(posedge clk or posedge rst) begin
+    always_ff @(posedge clk or posedge rst)
         if (rst)
             symbol <= '0;
         else
@@ -84,14 +98,40 @@ module rx_gearbox #(
                 2'd1:    symbol <= symbol_1;
                 default: symbol <= symbol_2;
             endcase
+
+    // The word check also reads the word at other skews from the skew line
+    // itself. Words are judged two cycles after a cut and cuts are at least
+    // two cycles apart, so the line still holds the symbols of the word.
+    assign line = {symbol_2, symbol_1, symbol_0};
+
+    // Syndrome shares and IDLE flags, one cycle behind the symbols
+    localparam logic [29:0] IDLE_WORD   = 30'h139F715;
+    localparam logic [9:0]  IDLE_SYMBOL = IDLE_WORD[10 * (2 - POSITION) +: 10];
+
+    logic [2:0][3:0] partial_next;
+
+    assign partial_next = follow ? {partial[1:0], share_cut} : partial;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            partial <= '0;
+            idle    <= '0;
+        end else if (follow) begin
+            partial <= partial_next;
+            idle    <= {idle[1:0], symbol_0 == IDLE_SYMBOL};
+        end
     end
 
-    // Syndrome shares, one cycle behind the symbols
-    always_ff @(posedge clk or posedge rst) begin
+    // The share at the skew in use is registered beside the symbol, so the
+    // word check judges the word with its own skews from three registers.
+    always_ff @(posedge clk or posedge rst)
         if (rst)
-            partial <= '0;
-        else if (follow)
-            partial <= {partial[1:0], syndrome(30'(symbol_0) << (10 * (2 - POSITION)))};
-    end
+            own_share <= '0;
+        else
+            case (skew)
+                2'd0:    own_share <= partial_next[0];
+                2'd1:    own_share <= partial_next[1];
+                default: own_share <= partial_next[2];
+            endcase
 
 endmodule

@@ -260,6 +260,12 @@ module rx_side #(
 
     logic [11:0][3:0] lane_bits;
     logic [11:0][9:0] lane_symbol;
+    // The word check reads no skew line of lane 2
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0][2:0][9:0] lane_line;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [11:0][2:0] lane_idle;
+    logic [11:0][3:0] lane_own_share;
     logic [11:0][2:0][3:0] lane_partial;
     logic [3:0][2:0][3:0] beam_slip;
     logic [3:0][2:0][1:0] beam_skew;
@@ -303,7 +309,10 @@ module rx_side #(
             .slip      (beam_slip[n / 3][n % 3]),
             .skew      (beam_skew[n / 3][n % 3]),
             .symbol    (lane_symbol[n]),
-            .partial   (lane_partial[n])
+            .line      (lane_line[n]),
+            .idle      (lane_idle[n]),
+            .partial   (lane_partial[n]),
+            .own_share (lane_own_share[n])
         );
     end
 
@@ -330,6 +339,12 @@ module rx_side #(
         logic            check_judged;
         logic [1:0]      check_type;
         logic [23:0]     check_payload;
+        logic            check_slipped;
+        logic [2:0][1:0] check_type_lane0;
+        logic [2:0][7:0] check_shot_lane0;
+        logic [2:0][3:0] check_shot_lane1;
+        logic            check_idle_reachable;
+        logic [26:0]     check_wrong_idle;
         logic [3:0]      error_gray;
         logic            fifo_wr_valid;
         logic            fifo_wr_ready;
@@ -348,6 +363,14 @@ module rx_side #(
             .partial_0             (lane_partial[3*b]),
             .partial_1             (lane_partial[3*b+1]),
             .partial_2             (lane_partial[3*b+2]),
+            .own_share_0           (lane_own_share[3*b]),
+            .own_share_1           (lane_own_share[3*b+1]),
+            .own_share_2           (lane_own_share[3*b+2]),
+            .line_0                (lane_line[3*b]),
+            .line_1                (lane_line[3*b+1]),
+            .idle_0                (lane_idle[3*b]),
+            .idle_1                (lane_idle[3*b+1]),
+            .idle_2                (lane_idle[3*b+2]),
             .skew                  (beam_skew[b]),
             .settled               (settled),
             .check_valid           (check_valid),
@@ -365,7 +388,13 @@ module rx_side #(
             .check_shot_follows    (check_shot_follows),
             .check_judged          (check_judged),
             .check_type            (check_type),
-            .check_payload         (check_payload)
+            .check_payload         (check_payload),
+            .check_slipped         (check_slipped),
+            .check_type_lane0      (check_type_lane0),
+            .check_shot_lane0      (check_shot_lane0),
+            .check_shot_lane1      (check_shot_lane1),
+            .check_idle_reachable  (check_idle_reachable),
+            .check_wrong_idle      (check_wrong_idle)
         );
 
         // The shot tick crosses the side in two hops
@@ -393,6 +422,12 @@ module rx_side #(
             .check_judged          (check_judged),
             .check_type            (check_type),
             .check_payload         (check_payload),
+            .check_slipped         (check_slipped),
+            .check_type_lane0      (check_type_lane0),
+            .check_shot_lane0      (check_shot_lane0),
+            .check_shot_lane1      (check_shot_lane1),
+            .check_idle_reachable  (check_idle_reachable),
+            .check_wrong_idle      (check_wrong_idle),
             .slip                  (beam_slip[b]),
             .skew                  (beam_skew[b]),
             .mask_next             (mask_next),

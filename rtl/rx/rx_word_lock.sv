@@ -23,6 +23,12 @@ module rx_word_lock (
     input  logic            check_judged,
     input  logic [1:0]      check_type,
     input  logic [23:0]     check_payload,
+    input  logic            check_slipped,
+    input  logic [2:0][1:0] check_type_lane0,
+    input  logic [2:0][7:0] check_shot_lane0,
+    input  logic [2:0][3:0] check_shot_lane1,
+    input  logic            check_idle_reachable,
+    input  logic [26:0]     check_wrong_idle,
 
     output logic [2:0][3:0] slip,
     output logic [2:0][1:0] skew,
@@ -66,9 +72,15 @@ module rx_word_lock (
     logic [26:0]     mask;
     logic [26:0]     combo;
     logic [26:0]     preferred;
+    logic [26:0]     near;
+    logic [2:0][1:0] near_skew;
+    logic [2:0][1:0] clean_skew;
+    logic            take_near;
+    logic            take_good;
+    logic [26:0]     good_combo;
+    logic            skew_due;
     logic            combo_pending;
     logic [2:0][3:0] good_slip;
-    logic [26:0]     good_combo;
     logic [2:0][1:0] good_skew;
     logic [1:0]      settle;
     logic [4:0]      pass_count;
@@ -81,6 +93,10 @@ module rx_word_lock (
     logic            tick_clear;
     logic [2:0]      tick_count;
     logic            marker_seen;
+    logic            count_restart;
+    logic            take_found;
+    logic            take_last;
+    logic [11:0]     take_shot;
 
     logic            search_start;
     logic            search_next;
@@ -126,6 +142,28 @@ module rx_word_lock (
         .exhausted       (exhausted)
     );
 
+    // Combination encoding
+    function automatic logic [2:0][1:0] skews_of(input logic [26:0] onehot);
+        logic [2:0][1:0] result;
+        result = '0;
+        for (int k = 0; k < 27; k++)
+            if (onehot[k])
+                result = result | {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)};
+        return result;
+    endfunction
+
+    function automatic logic [26:0] combo_of(input logic [2:0][1:0] skews);
+        logic [26:0] result;
+        for (int k = 0; k < 27; k++)
+            result[k] = (skews == {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)});
+        return result;
+    endfunction
+
+    // Lowest member of a set of combinations
+    function automatic logic [26:0] lowest_of(input logic [26:0] set);
+        return set & (~set + 27'd1);
+    endfunction
+
     // ========================================================================
     // Word stage
     // ========================================================================
@@ -153,8 +191,12 @@ module rx_word_lock (
     logic        word_const_fail;
     logic        word_conf_ok;
     logic        word_keep;
+    logic        word_skew_constant;
     logic [26:0] word_survivors;
-    logic        word_good_survives;
+    logic [26:0] word_clean_set;
+    logic [26:0] word_near_set;
+    logic        word_unclean;
+    logic [26:0] word_good_set;
     logic [11:0] word_shot_next;
     logic [1:0]  word_type;
     logic [23:0] word_payload;
@@ -168,14 +210,22 @@ module rx_word_lock (
     // IDLE and TRAIN words must carry their own payload, and any other word
     // must differ from the one before it, unless that one was built with
     // another skew. A slipped constant stream can still pass its check, so a
-    // wrong IDLE or TRAIN payload drops a try, restarts the MARKER count of a
-    // confirm and fails a locked word. A repeated MARKER also fails a locked
-    // word, because a real link never sends one.
+    // word of the combination in use that passes its check but is IDLE or
+    // TRAIN with a wrong payload, or IDLE read with lane 0 slipped, drops a
+    // try, restarts the MARKER count of a confirm and fails a locked word.
+    // Where every lane still holds its IDLE symbol at some skew, a wrong IDLE
+    // payload is one in 16 of the words that mix neighbours under wrong
+    // skews, so like a word that fails its check it only moves the
+    // combination. A repeated MARKER also fails a locked word, because a
+    // real link never sends one.
     logic        plausible;
     logic        constant;
     logic        marker;
     logic        chosen;
     logic        passed;
+    logic        wrong_constant;
+    logic        idle_reachable;
+    logic        skew_constant;
     logic        bad_constant;
     logic        bad_marker;
     logic        any;
@@ -183,6 +233,7 @@ module rx_word_lock (
     logic [26:0] survivors;
     logic        skew_loaded;
     logic        skew_loaded_last;
+    logic        skew_loaded_late;
     logic        expected_loaded;
     logic        marker_taken;
 
@@ -199,27 +250,55 @@ module rx_word_lock (
     // skew, so every word it judges is of the combination in use.
     assign constant     = (check_type == TYPE_IDLE) | (check_type == TYPE_TRAIN);
     assign marker       = (check_type == TYPE_MARKER);
-    assign chosen       = ~combo_pending & ~skew_loaded & ~skew_loaded_last;
+    assign chosen       = ~combo_pending & ~skew_loaded & ~skew_loaded_last & ~skew_loaded_late;
     assign passed       = judged & chosen & check_own_pass;
-    assign bad_constant = chosen & constant & ~plausible;
+    assign wrong_constant = chosen & check_own_pass & constant & ~plausible;
+    assign idle_reachable = check_idle_reachable;
+    assign skew_constant  = wrong_constant & idle_reachable;
+    assign bad_constant   = (wrong_constant & ~idle_reachable) | (chosen & check_own_pass & check_slipped);
     assign bad_marker   = chosen & marker & ~plausible;
     assign survivors    = check_survivors;
+
+    // Combinations that never read a wrong IDLE since the triple was
+    // applied are clean. A mixed word passes its check under one wrong
+    // combination in 16, so the mask alone keeps many of them, while the
+    // IDLE words beside a MARKER tell them apart.
+    logic [2:0]  marker_type;
+    logic [26:0] clean;
+    logic [26:0] clean_next;
+
+    always_comb
+        for (int j = 0; j < 3; j++)
+            marker_type[j] = (check_type_lane0[j] == TYPE_MARKER);
+
+    assign clean_next = clean & ~check_wrong_idle;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            clean <= '1;
+        else if (apply)
+            clean <= '1;
+        else if (judged)
+            clean <= clean_next;
     assign any          = (check_survivor_groups != '0);
     assign in_sequence  = marker_seen & (expected_loaded ? check_shot_follows : check_shot_same);
     assign shot_next    = word_shot_next;
 
     // A word carries the skews of two cycles before its check result, so it
     // is of the combination in use unless the skews were loaded since. The
+    // skews of a change come a cycle after its combination. The
     // word check compares the shot number with the expected one and with
     // the one a MARKER in the cycle before would set.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             skew_loaded      <= 1'b0;
             skew_loaded_last <= 1'b0;
+            skew_loaded_late <= 1'b0;
             expected_loaded  <= 1'b0;
         end else begin
             skew_loaded      <= apply | combo_pending;
             skew_loaded_last <= skew_loaded;
+            skew_loaded_late <= skew_loaded_last;
             expected_loaded  <= marker_taken;
         end
     end
@@ -236,6 +315,7 @@ module rx_word_lock (
             word_forward       <= 1'b0;
             word_lock          <= 1'b0;
             word_any_fail      <= 1'b0;
+            word_unclean       <= 1'b0;
             word_try_fail      <= 1'b0;
             word_try_ok        <= 1'b0;
             word_try_count     <= 1'b0;
@@ -245,15 +325,16 @@ module rx_word_lock (
         end else begin
             apply_last       <= apply;
             word_valid       <= judged;
-            word_pass        <= passed & ~bad_constant & ~bad_marker;
-            word_fail        <= judged & (~check_own_pass | bad_constant | bad_marker);
-            word_marker_pass <= passed & marker;
-            word_next_pass   <= passed & marker & in_sequence;
+            word_pass        <= passed & ~bad_constant & ~skew_constant & ~bad_marker;
+            word_fail        <= judged & (~check_own_pass | bad_constant | skew_constant | bad_marker);
+            word_marker_pass <= passed & marker & ~bad_constant;
+            word_next_pass   <= passed & marker & ~bad_constant & in_sequence;
             word_const_pass  <= passed & constant & plausible;
-            word_forward     <= passed & ((check_type == TYPE_TAG) | (marker & ~bad_marker));
-            word_lock        <= passed & marker & in_sequence;
-            word_any_fail    <= judged & ~any;
-            word_try_fail    <= judged & (~any | bad_constant);
+            word_forward     <= passed & ~bad_constant & ((check_type == TYPE_TAG) | (marker & ~bad_marker));
+            word_lock        <= passed & marker & ~bad_constant & in_sequence;
+            word_any_fail    <= judged & (~any | ((survivors & clean_next) == '0));
+            word_unclean     <= judged & ((survivors & clean_next) == '0);
+            word_try_fail    <= judged & (~any | bad_constant | ((survivors & clean_next) == '0));
             word_try_ok      <= judged & any & ~bad_constant;
 
             // A TAG or MARKER that repeats the word before it passes at many
@@ -262,23 +343,29 @@ module rx_word_lock (
             // at one bin repeats TAG words for hundreds of slots.
             word_try_count   <= judged & any & ~bad_constant & (plausible | ~chosen);
             word_try_repeat  <= judged & any & chosen & ~constant & ~plausible;
-            word_const_fail  <= judged & bad_constant;
+            word_const_fail  <= judged & (bad_constant | skew_constant);
             word_conf_ok     <= judged & any;
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            word_keep          <= 1'b0;
-            word_survivors     <= '0;
-            word_good_survives <= 1'b0;
+            word_keep           <= 1'b0;
+            word_skew_constant  <= 1'b0;
+            word_survivors      <= '0;
+            word_clean_set      <= '0;
+            word_near_set       <= '0;
+            word_good_set       <= '0;
             word_shot_next     <= '0;
             word_type          <= '0;
             word_payload       <= '0;
         end else if (check_valid) begin
-            word_keep          <= ((survivors & combo) != '0) | combo_pending;
-            word_survivors     <= survivors;
-            word_good_survives <= (survivors & good_combo) != '0;
+            word_keep           <= ((survivors & combo) != '0) | combo_pending;
+            word_skew_constant  <= skew_constant;
+            word_survivors      <= survivors;
+            word_clean_set      <= survivors & clean_next;
+            word_near_set       <= survivors & near & clean_next;
+            word_good_set       <= survivors & clean_next & good_combo;
             word_shot_next     <= check_payload[23:12] + 12'd1;
             word_type          <= check_type;
             word_payload       <= check_payload;
@@ -292,6 +379,7 @@ module rx_word_lock (
     // A shot tick never meets a decided word (see Shot ticks), so no word
     // event needs the timeout.
     logic timeout;
+    logic moving;
     logic try_fail;
     logic try_done;
     logic confirm_fail;
@@ -304,8 +392,9 @@ module rx_word_lock (
     logic enable_last;
 
     assign timeout      = tick & tick_last;
+    assign moving       = ~word_keep | word_skew_constant;
     assign try_fail     = in_try & ~restart_due & (word_try_fail | (word_try_repeat & repeat_last) | timeout);
-    assign try_done     = in_try & ~restart_due & word_try_count & pass_last;
+    assign try_done     = in_try & ~restart_due & word_try_count & pass_last & ~word_unclean;
     assign confirm_fail = in_confirm & (word_any_fail | timeout);
     assign searching    = (in_try & word_try_ok) | (in_confirm & word_conf_ok);
 
@@ -351,32 +440,57 @@ module rx_word_lock (
     // Preferred skew combination
     // ------------------------------------------------------------------------
 
-    // Of the combinations still passing, the last good one is kept if it is
-    // among them, otherwise the lowest. The choice is registered and applied
-    // in the next cycle, and a word met in between is not taken as chosen.
-    logic [26:0] lowest;
+    // Of the clean combinations still passing, the last good one is taken
+    // if it is among them, then the lowest of those that move one lane of
+    // the combination in use, and otherwise the lowest. A lane whose skew is one symbol off fails its first MARKER,
+    // and only the move of that lane reads the MARKER or the word beside it
+    // whole. Where the three skews moved together, two lanes move. The one
+    // in use is in no clean set, because it failed the word's check or read
+    // a wrong IDLE. A wrong IDLE payload leaves it in the mask, which keeps
+    // a 27-bit gate off the mask path. The true combination never reads a
+    // wrong IDLE, so a triple with no clean combination left is dropped as
+    // if the mask were empty. The sets are registered beside the word, each
+    // is reduced to its lowest member and a flag in the next cycle, and the
+    // choice is made as it is applied, two cycles after the word. A word met in
+    // between is not taken as chosen. The word stage still holds the word
+    // then, because words are two cycles apart.
+    logic [26:0]     lowest_near;
+    logic [26:0]     lowest_clean;
+    logic            good_any;
+    logic            near_any;
 
-    assign lowest = word_survivors & (~word_survivors + 27'd1);
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lowest_near  <= '0;
+            lowest_clean <= '0;
+            good_any     <= 1'b0;
+            near_any     <= 1'b0;
+        end else begin
+            lowest_near  <= lowest_of(word_near_set);
+            lowest_clean <= lowest_of(word_clean_set);
+            good_any     <= (word_good_set != '0);
+            near_any     <= (word_near_set != '0);
+        end
+    end
+
+    assign preferred = good_any ? good_combo : near_any ? lowest_near : lowest_clean;
+
+
+    // Combinations one lane away from the one in use
+    function automatic logic [26:0] near_of(input logic [2:0][1:0] skews);
+        logic [26:0] result;
+        logic [2:0]  same;
+        for (int k = 0; k < 27; k++) begin
+            same      = {skews[2] == 2'(k / 9), skews[1] == 2'((k / 3) % 3), skews[0] == 2'(k % 3)};
+            result[k] = (same == 3'b011) | (same == 3'b101) | (same == 3'b110);
+        end
+        return result;
+    endfunction
 
     always_ff @(posedge clk or posedge rst)
-        if (rst) preferred <= '0;
-        else     preferred <= word_good_survives ? good_combo : lowest;
+        if (rst) near <= '0;
+        else     near <= near_of(skew);
 
-    function automatic logic [2:0][1:0] skews_of(input logic [26:0] onehot);
-        logic [2:0][1:0] result;
-        result = '0;
-        for (int k = 0; k < 27; k++)
-            if (onehot[k])
-                result = result | {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)};
-        return result;
-    endfunction
-
-    function automatic logic [26:0] combo_of(input logic [2:0][1:0] skews);
-        logic [26:0] result;
-        for (int k = 0; k < 27; k++)
-            result[k] = (skews == {2'(k / 9), 2'((k / 3) % 3), 2'(k % 3)});
-        return result;
-    endfunction
 
     // ------------------------------------------------------------------------
     // Skews of a new triple
@@ -473,8 +587,9 @@ module rx_word_lock (
 
     // Every judged word narrows the mask. The word check applies the next
     // mask to the next word as it registers the pass bits, which is the
-    // mask that word meets here.
-    assign mask_next = apply ? '1 : word_valid ? word_survivors : mask;
+    // mask that word meets here. A new triple opens the mask a cycle late,
+    // which no judged word sees, because settling starts again with it.
+    assign mask_next = word_valid ? word_survivors : mask;
 
     // The one-hot state and the search registers are written as flat next
     // state terms of the word events, so each is a few gates deep.
@@ -502,6 +617,11 @@ module rx_word_lock (
             slip          <= '0;
             combo         <= 27'd1;
             skew          <= '0;
+            near_skew     <= '0;
+            clean_skew    <= '0;
+            take_near     <= 1'b0;
+            take_good     <= 1'b0;
+            skew_due      <= 1'b0;
             mask          <= '1;
             combo_pending <= 1'b0;
             pass_count    <= '0;
@@ -513,18 +633,26 @@ module rx_word_lock (
             expected_shot <= '0;
         end else begin
             // New slip triple, then combination change
-            combo_pending <= searching & ~word_keep & ~apply;
+            combo_pending <= searching & moving & ~word_unclean & ~apply;
             if (apply)
                 slip <= candidate;
-            if (nearest_load) begin
+            if (nearest_load)
                 combo <= combo_of(nearest_skew);
-                skew  <= nearest_skew;
-            end else if (combo_pending) begin
+            else if (combo_pending)
                 combo <= preferred;
-                skew  <= skews_of(preferred);
-            end
 
-            mask <= mask_next;
+            // The skews of a change follow the combination by a cycle
+            near_skew  <= skews_of(lowest_near);
+            clean_skew <= skews_of(lowest_clean);
+            take_near  <= near_any;
+            take_good  <= good_any;
+            skew_due   <= combo_pending;
+            if (nearest_load)
+                skew <= nearest_skew;
+            else if (skew_due)
+                skew <= take_good ? good_skew : take_near ? near_skew : clean_skew;
+
+            mask <= apply ? '1 : mask_next;
 
             // Words counted toward acceptance
             if (apply) begin
@@ -544,23 +672,110 @@ module rx_word_lock (
                 repeat_last  <= (repeat_count == 4'(REPEATS_TO_DROP - 2));
             end
 
-            // MARKERs in sequence. A wrong IDLE or TRAIN payload starts the
-            // count again but keeps the combination, because taking it out
-            // of the survivors would cost a 27-bit gate per beam and only a
-            // combination with the wrong skews reads one.
-            if (try_done || (in_confirm && ((word_conf_ok && !word_keep) || word_const_fail)))
+            // MARKERs in sequence
+            if (count_restart)
                 marker_seen <= 1'b0;
             else if (in_confirm && word_conf_ok && word_marker_pass)
+                marker_seen <= 1'b1;
+            else if (in_confirm && take_last)
                 marker_seen <= 1'b1;
 
             if (marker_taken)
                 expected_shot <= word_shot_next;
+            else if (take_found)
+                expected_shot <= take_shot + 12'd1;
 
             // Failing words in a row while locked
             if (lock_now || (in_locked && word_pass))
                 fail_run <= '0;
             else if (in_locked && word_fail && fail_run != 2'(FAILS_TO_DROP - 1))
                 fail_run <= fail_run + 2'd1;
+        end
+    end
+
+    assign count_restart = try_done | (in_confirm & ((word_conf_ok & ~word_keep) | word_const_fail));
+
+    // ------------------------------------------------------------------------
+    // MARKER read under a new combination
+    // ------------------------------------------------------------------------
+
+    // A MARKER that moves the combination fails under the old one, and a
+    // MARKER judged while the skews change is taken as a word of neither.
+    // After a move of 5 bits or more the skews of a new triple are one
+    // symbol off, so the first MARKER always moves them, and a MARKER that
+    // passes its check under every combination is followed by a wrong IDLE
+    // payload that does. Each word is kept with its type and shot number at
+    // every lane 0 and lane 1 skew, and for three cycles after the skews of
+    // a change are loaded the last three words are read again under the
+    // new combination. Every word since the triple was applied passed under
+    // it, because it is in the mask. A MARKER found there starts the count.
+    // The count follows the expected shot number by a cycle, so no word is
+    // compared with a stale one.
+    logic [26:0]     word_marker_combos;
+    logic [2:0][7:0] word_shot_lane0;
+    logic [2:0][3:0] word_shot_lane1;
+    logic [26:0]     replay_marker_combos;
+    logic [2:0][7:0] replay_shot_lane0;
+    logic [2:0][3:0] replay_shot_lane1;
+    logic [26:0]     older_marker_combos;
+    logic [2:0][7:0] older_shot_lane0;
+    logic [2:0][3:0] older_shot_lane1;
+    logic [3:0]      changed;
+    logic            hit_word;
+    logic            hit_replay;
+    logic            hit_older;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            word_marker_combos   <= '0;
+            word_shot_lane0      <= '0;
+            word_shot_lane1      <= '0;
+            replay_marker_combos <= '0;
+            replay_shot_lane0    <= '0;
+            replay_shot_lane1    <= '0;
+            older_marker_combos  <= '0;
+            older_shot_lane0     <= '0;
+            older_shot_lane1     <= '0;
+        end else if (check_valid) begin
+            word_marker_combos   <= check_survivors & {9{marker_type}};
+            word_shot_lane0      <= check_shot_lane0;
+            word_shot_lane1      <= check_shot_lane1;
+            replay_marker_combos <= word_marker_combos;
+            replay_shot_lane0    <= word_shot_lane0;
+            replay_shot_lane1    <= word_shot_lane1;
+            older_marker_combos  <= replay_marker_combos;
+            older_shot_lane0     <= replay_shot_lane0;
+            older_shot_lane1     <= replay_shot_lane1;
+        end
+    end
+
+    logic [11:0] shot_word;
+    logic [11:0] shot_replay;
+    logic [11:0] shot_older;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            changed     <= '0;
+            hit_word    <= 1'b0;
+            hit_replay  <= 1'b0;
+            shot_word   <= '0;
+            shot_replay <= '0;
+            hit_older   <= 1'b0;
+            shot_older  <= '0;
+            take_found  <= 1'b0;
+            take_last   <= 1'b0;
+            take_shot   <= '0;
+        end else begin
+            changed     <= apply ? 4'd0 : {changed[2:0], combo_pending};
+            hit_word    <= (changed[3:1] != '0) & ((word_marker_combos & combo) != '0);
+            hit_replay  <= (changed[3:1] != '0) & ((replay_marker_combos & combo) != '0);
+            shot_word   <= {word_shot_lane0[skew[0]], word_shot_lane1[skew[1]]};
+            shot_replay <= {replay_shot_lane0[skew[0]], replay_shot_lane1[skew[1]]};
+            hit_older   <= (changed[3:1] != '0) & ((older_marker_combos & combo) != '0);
+            shot_older  <= {older_shot_lane0[skew[0]], older_shot_lane1[skew[1]]};
+            take_found  <= in_confirm & ~marker_seen & (hit_word | hit_replay | hit_older) & ~count_restart & ~apply;
+            take_last   <= take_found & ~count_restart & ~apply;
+            take_shot   <= hit_word ? shot_word : hit_replay ? shot_replay : shot_older;
         end
     end
 
@@ -574,12 +789,12 @@ module rx_word_lock (
     always_ff @(posedge clk or posedge cold_rst) begin
         if (cold_rst) begin
             good_slip  <= '0;
-            good_combo <= 27'd1;
             good_skew  <= '0;
+            good_combo <= 27'd1;
         end else if (lock_taken) begin
             good_slip  <= slip;
-            good_combo <= combo;
             good_skew  <= skew;
+            good_combo <= combo;
         end
     end
 

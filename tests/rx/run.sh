@@ -9,18 +9,21 @@ build=${RX_BUILD:-$root/build/rx}/tests
 mkdir -p "$build"
 cd "$root"
 
-# The quick set keeps lock, slip, gap, order, stall, the quiet link tests,
-# the FIFO and the tap tests for CI, with the DELAYF model taking DIRECTION
-# at the previous MOVE fall. The full set runs the receiver tests under both
-# readings of the cell, and the tap reversal test runs under both in either
-# set. The late restart test runs in Verilator alone, because a quiet link
-# test takes about 500 s in Icarus.
+# The quick set keeps lock, slip, gap, order, stall, the quiet link tests
+# other than the late restart and the full slip sweep, the cold lock under
+# four seeds, the FIFO and the tap tests for CI, with the DELAYF model
+# taking DIRECTION at the previous MOVE fall. The full set runs the
+# receiver tests under both readings of the cell, and the tap reversal
+# test runs under both in either set. The late restart, wide slip, full
+# slip sweep and cold lock tests run in Verilator alone, because a quiet
+# link test takes about 500 s in Icarus and a cold lock run about 290 s.
 tests="lock slip idle gap loss side_reset core_reset order stall quiet_slip quiet_restart"
 icarus_tests=$tests
-tests="$tests quiet_restart_late"
+tests="$tests quiet_restart_late quiet_slip_wide quiet_slip_all"
+seeds="1 2 3 4"
 readings="previous same"
 if [ "${1:-}" = "--quick" ]; then
-    tests="lock slip gap order stall quiet_slip quiet_restart"
+    tests="lock slip gap order stall quiet_slip quiet_restart quiet_slip_wide"
     icarus_tests="lock"
     readings="previous"
 elif [ -n "${1:-}" ]; then
@@ -119,6 +122,10 @@ for reading in $readings; do
     for test in $tests; do
         launch "$build/rx_vl_${test}_$reading.log" "$simulator" +test=$test +delayf_direction=$reading
     done
+    for seed in $seeds; do
+        launch "$build/rx_vl_cold_lock_${seed}_$reading.log" "$simulator" +test=cold_lock +seed=$seed \
+            +delayf_direction=$reading
+    done
     for test in $icarus_tests; do
         launch "$build/rx_iv_${test}_$reading.log" vvp -n "$build/rx.vvp" +test=$test +delayf_direction=$reading
     done
@@ -151,6 +158,9 @@ judge "fifo verilator"              "$build/fifo_vl.log"       pass
 for reading in $readings; do
     for test in $tests; do
         judge "rx_side $test verilator, $reading" "$build/rx_vl_${test}_$reading.log" pass
+    done
+    for seed in $seeds; do
+        judge "rx_side cold_lock seed $seed verilator, $reading" "$build/rx_vl_cold_lock_${seed}_$reading.log" pass
     done
 done
 judge "rx_side verilator broken check"         "$build/rx_vl_break.log"         fail

@@ -11,7 +11,6 @@ module tb_rx_side;
 
     localparam int BIT_PS      = 1667;
     localparam int CORE_HALF   = 5556;
-    localparam int TRAIN_WORDS = 200;
     localparam int MAX_WORDS   = 120000;
     localparam int TAP_PS      = 25;
     localparam int WORD_PS     = 10 * BIT_PS;
@@ -24,6 +23,9 @@ module tb_rx_side;
     // sets the 20 us shots of a quiet link
     int shot_words  = 300;
     int shot_cycles = 450;
+
+    // TRAIN words at the start of the link
+    int train_words = 200;
 
     localparam logic [1:0] TYPE_IDLE   = 2'd0;
     localparam logic [1:0] TYPE_TAG    = 2'd1;
@@ -115,10 +117,10 @@ module tb_rx_side;
         int          shot;
         int          slot;
         logic [11:0] count;
-        if (index < TRAIN_WORDS)
+        if (index < train_words)
             return frame(TYPE_TRAIN, TRAIN_PAYLOAD);
-        shot = (index - TRAIN_WORDS) / shot_words;
-        slot = (index - TRAIN_WORDS) % shot_words;
+        shot = (index - train_words) / shot_words;
+        slot = (index - train_words) % shot_words;
         if (mode[beam] == MODE_IDLE)
             return frame(TYPE_IDLE, IDLE_PAYLOAD);
 
@@ -145,6 +147,57 @@ module tb_rx_side;
         end
         return sent[beam][index];
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Random sparse link
+    // ------------------------------------------------------------------------
+
+    int          seed;
+    int unsigned random_state;
+
+    function automatic int random_below(input int limit);
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return int'(random_state % limit);
+    endfunction
+
+    // Every shot is one MARKER and 100 to 500 TAG words in random slots,
+    // with IDLE in the others. A TAG payload lies within its own slot
+    // (266 units of 62.5 ps), so the payloads rise through the shot. The
+    // whole stream is made before the run.
+    task automatic make_random_link;
+        random_state = 32'h9E3779B9 ^ seed;
+        for (int b = 0; b < 4; b++) begin
+            int previous_tags;
+            previous_tags = 0;
+            for (int w = 0; w < train_words; w++) begin
+                sent[b][w] = frame(TYPE_TRAIN, TRAIN_PAYLOAD);
+                made[b][w] = 1'b1;
+            end
+
+            for (int shot = 0; train_words + (shot + 1) * shot_words <= MAX_WORDS; shot++) begin
+                int first;
+                int tags;
+                int slots_left;
+                first      = train_words + shot * shot_words;
+                tags       = 100 + random_below(401);
+                slots_left = shot_words - 1;
+                sent[b][first] = frame(TYPE_MARKER, {12'(shot + 100 * b), 12'(previous_tags)});
+                made[b][first] = 1'b1;
+                previous_tags  = tags;
+                for (int slot = 1; slot < shot_words; slot++) begin
+                    if (random_below(slots_left) < tags) begin
+                        sent[b][first + slot] = frame(TYPE_TAG, 24'(266 * slot + random_below(266)));
+                        tags--;
+                    end else
+                        sent[b][first + slot] = frame(TYPE_IDLE, IDLE_PAYLOAD);
+                    made[b][first + slot] = 1'b1;
+                    slots_left--;
+                end
+            end
+        end
+    endtask
 
     // ========================================================================
     // Forwarded clock and lanes
@@ -209,6 +262,13 @@ module tb_rx_side;
         errors++;
         if (errors <= 20)
             $display("%0t ERROR %s", $time, text);
+    endtask
+
+    // Test checks are shown past the display limit of fail, because one
+    // bad slip can deliver thousands of wrong words ahead of them.
+    task automatic fail_shown(input string text);
+        errors++;
+        $display("%0t ERROR %s", $time, text);
     endtask
 
     // Finds the MARKER most recently sent with this payload.
@@ -392,8 +452,8 @@ module tb_rx_side;
             found   = lane_delay_found(beam, l) - lane_delay_found(beam, 0);
             applied = lane_offset[3 * beam + l] - lane_offset[3 * beam];
             if (found != -applied)
-                fail($sformatf("beam %0d lane %0d aligned %0d bits from lane 0, expected %0d",
-                               beam, l, found, -applied));
+                fail_shown($sformatf("beam %0d lane %0d aligned %0d bits from lane 0, expected %0d",
+                                     beam, l, found, -applied));
         end
     endtask
 
@@ -788,17 +848,17 @@ module tb_rx_side;
     // Start of the next MARKER on the latest lane of a beam
     function automatic longint next_marker_ps(input int beam);
         int shot;
-        shot = (bit_index / 10 - TRAIN_WORDS) / shot_words + 1;
-        return longint'(10 * (TRAIN_WORDS + shot * shot_words) + max_offset(beam)) * BIT_PS;
+        shot = (bit_index / 10 - train_words) / shot_words + 1;
+        return longint'(10 * (train_words + shot * shot_words) + max_offset(beam)) * BIT_PS;
     endfunction
 
-    // Shots of 20 us with every lane 4 bits late. The beams lock on a full
+    // Shots of 20 us with every lane equally late. The beams lock on a full
     // link and then fall quiet.
-    task automatic quiet_start_up(input int quiet_mode);
+    task automatic quiet_start_up(input int quiet_mode, input int lateness);
         shot_words  = 1200;
         shot_cycles = 1800;
         for (int n = 0; n < 12; n++)
-            lane_offset[n] = 4;
+            lane_offset[n] = lateness;
         start_up();
         wait_locked(4'b1111, 400.0, "quiet setup");
         for (int b = 0; b < 4; b++)
@@ -819,12 +879,14 @@ module tb_rx_side;
         longint relock_time;
         int     errors_before;
         int     losses_before;
+        int     tags_before;
 
         label = $sformatf("quiet slip of beam %0d lane %0d by %0d", beam, lane, bits);
         wait_locked(4'(1 << beam), 200.0, $sformatf("%s, setup", label));
         #(next_marker_ps(beam) + 200_000 - $time);
         errors_before = word_errors[beam];
         losses_before = lock_losses[beam];
+        tags_before   = tags_seen[beam];
         lane_offset[3 * beam + lane] += bits;
         slip_time = $time;
 
@@ -833,28 +895,31 @@ module tb_rx_side;
         drop_time = $time;
         pointer[beam] = -1;
         if (beam_locked[beam])
-            fail($sformatf("%s: no drop", label));
+            fail_shown($sformatf("%s: no drop", label));
         else if (drop_time - slip_time > DROP_PS)
-            fail($sformatf("%s: dropped %0.3f us after the slip, limit %0.3f us", label,
-                           (drop_time - slip_time) / 1.0e6, DROP_PS / 1.0e6));
+            fail_shown($sformatf("%s: dropped %0.3f us after the slip, limit %0.3f us", label,
+                                 (drop_time - slip_time) / 1.0e6, DROP_PS / 1.0e6));
 
         while (!beam_locked[beam] && $time - slip_time < SETTLE_PS)
             @(posedge core_clk);
         relock_time = $time;
         if (!beam_locked[beam])
-            fail($sformatf("%s: no relock within %0.1f us", label, SETTLE_PS / 1.0e6));
+            fail_shown($sformatf("%s: no relock within %0.1f us", label, SETTLE_PS / 1.0e6));
         else if (relock_time - slip_time > relock_limit_ps())
-            fail($sformatf("%s: relocked %0.2f us after the slip, limit %0.2f us", label,
-                           (relock_time - slip_time) / 1.0e6, relock_limit_ps() / 1.0e6));
+            fail_shown($sformatf("%s: relocked %0.2f us after the slip, limit %0.2f us", label,
+                                 (relock_time - slip_time) / 1.0e6, relock_limit_ps() / 1.0e6));
         $display("%0t %s: drop after %0.3f us, relock after %0.2f us", $time, label,
                  (drop_time - slip_time) / 1.0e6, (relock_time - slip_time) / 1.0e6);
 
         wait_us(1.0);
         check_alignment(beam);
         if (lock_losses[beam] != losses_before + 1)
-            fail($sformatf("%s: %0d lock losses, expected 1", label, lock_losses[beam] - losses_before));
+            fail_shown($sformatf("%s: %0d lock losses, expected 1", label, lock_losses[beam] - losses_before));
         if (word_errors[beam] - errors_before < 1 || word_errors[beam] - errors_before > 4)
-            fail($sformatf("%s: %0d word errors, expected 1 to 4", label, word_errors[beam] - errors_before));
+            fail_shown($sformatf("%s: %0d word errors, expected 1 to 4", label, word_errors[beam] - errors_before));
+        $display("%0t %s: %0d lock losses, %0d word errors, %0d TAG words", $time, label,
+                 lock_losses[beam] - losses_before, word_errors[beam] - errors_before,
+                 tags_seen[beam] - tags_before);
     endtask
 
     // Eight one-bit slips, every lane and both senses, on a link of one
@@ -865,7 +930,7 @@ module tb_rx_side;
         int slip_lane [8] = '{0, 2, 1, 0, 1, 2, 0, 2};
         int slip_bits [8] = '{1, -1, 1, -1, -1, 1, 1, -1};
 
-        quiet_start_up(MODE_IDLE_MARKER);
+        quiet_start_up(MODE_IDLE_MARKER, 4);
         for (int n = 0; n < 8; n++)
             quiet_slip(slip_beam[n], slip_lane[n], slip_bits[n]);
 
@@ -875,6 +940,49 @@ module tb_rx_side;
             if (tags_seen[b] != 0)
                 fail($sformatf("quiet slip: beam %0d delivered %0d TAG words", b, tags_seen[b]));
         end
+    endtask
+
+    // Slips of 4 to 9 bits, two on every beam, on the same quiet link with
+    // every lane 10 bits late. Slips of 5 bits or more wrap the lane's slip
+    // past 9 or 0, and lane 0 slips of 4 early, 5 either way and 6 late
+    // read IDLE as a TAG or MARKER that passes its check.
+    task automatic test_quiet_slip_wide;
+        int slip_beam [8] = '{0, 1, 2, 3, 0, 2, 3, 1};
+        int slip_lane [8] = '{0, 0, 0, 2, 1, 1, 0, 2};
+        int slip_bits [8] = '{-4, 6, 5, -6, -7, 7, 9, -8};
+
+        quiet_start_up(MODE_IDLE_MARKER, 10);
+        for (int n = 0; n < 8; n++)
+            quiet_slip(slip_beam[n], slip_lane[n], slip_bits[n]);
+
+        for (int b = 0; b < 4; b++)
+            if (tags_seen[b] != 0)
+                fail_shown($sformatf("quiet slip wide: beam %0d delivered %0d TAG words", b, tags_seen[b]));
+    endtask
+
+    // Every single-lane slip, 1 to 9 bits on each lane, out and back, from
+    // the link of test_quiet_slip_wide. The 27 pairs are dealt to the beams
+    // in turn, and the four beams run at once to stay inside the 2 ms of
+    // stream that the sent array holds.
+    task automatic slip_pairs(input int beam);
+        for (int pair = beam; pair < 27; pair += 4) begin
+            quiet_slip(beam, pair / 9, pair % 9 + 1);
+            quiet_slip(beam, pair / 9, -(pair % 9 + 1));
+        end
+    endtask
+
+    task automatic test_quiet_slip_all;
+        quiet_start_up(MODE_IDLE_MARKER, 10);
+        fork
+            slip_pairs(0);
+            slip_pairs(1);
+            slip_pairs(2);
+            slip_pairs(3);
+        join
+
+        for (int b = 0; b < 4; b++)
+            if (tags_seen[b] != 0)
+                fail_shown($sformatf("quiet slip all: beam %0d delivered %0d TAG words", b, tags_seen[b]));
     endtask
 
     // Side restarts on a link of one MARKER, 60 to 120 TAG words and IDLE
@@ -894,7 +1002,7 @@ module tb_rx_side;
 
         if (late)
             offset_us = '{14.0, 14.5, 15.0, 15.5, 16.0, 13.5, 16.5, 17.0};
-        quiet_start_up(MODE_SPARSE);
+        quiet_start_up(MODE_SPARSE, 4);
         for (int n = 0; n < 8; n++) begin
             string  label;
             longint done;
@@ -948,6 +1056,89 @@ module tb_rx_side;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Cold lock
+    // ------------------------------------------------------------------------
+
+    // Power-up with the link already running and no TRAIN period, on the
+    // random sparse link of +seed. SHOT_PERIOD is 4500 cycles (50 us) out
+    // of reset and is written to 1800 cycles (20 us) 45 us later.
+    task automatic test_cold_lock;
+        longint reset_end;
+        longint search_start;
+        longint limit;
+
+        train_words = 0;
+        shot_words  = 1200;
+        shot_cycles = 4500;
+        lane_offset = '{0, 7, 15,   3, 3, 12,   19, 0, 9,   11, 19, 21};
+        make_random_link();
+        $display("cold lock: seed %0d", seed);
+        start_up();
+        reset_end = $time;
+
+        // The search starts at the first rise of taps_ready after the reset
+        // release, or at the release itself when taps_ready is already high.
+        // At power-up the restart and the tap climb follow the reset, so it
+        // is the taps_ready rise.
+        while (dut.taps_ready !== 1'b1 && $time - reset_end < 40_000_000)
+            @(posedge core_clk);
+        if (dut.taps_ready !== 1'b1) begin
+            fail("cold lock: taps_ready did not rise within 40 us of the reset");
+            search_start = reset_end;
+        end else if (taps_ready_rise > reset_end) begin
+            search_start = taps_ready_rise;
+            $display("%0t cold lock: search starts at the taps_ready rise, %0.2f us after the reset",
+                     $time, (search_start - reset_end) / 1.0e6);
+        end else begin
+            search_start = reset_end;
+            $display("%0t cold lock: taps_ready high at the reset release, search starts there", $time);
+        end
+
+        #(reset_end + 45_000_000 - $time);
+        @(posedge core_clk);
+        shot_period <= 16'd1800;
+
+        // Lock limit, one search pass and two shots
+        limit = 120_000_000 + 2 * longint'(shot_words) * WORD_PS;
+        while (beam_locked != 4'b1111 && $time - search_start < 400_000_000)
+            @(posedge core_clk);
+
+        // Checked traffic after lock
+        wait_us(60.0);
+        for (int b = 0; b < 4; b++) begin
+            longint since_start;
+            since_start = lock_time[b];
+            since_start -= search_start;
+            if (lock_time[b] == 0)
+                fail_shown($sformatf("cold lock: beam %0d not locked %0.2f us after the search start",
+                                     b, ($time - search_start) / 1.0e6));
+            else if (since_start > limit)
+                fail_shown($sformatf("cold lock: beam %0d locked %0.2f us after the search start, limit %0.2f us",
+                                     b, since_start / 1.0e6, limit / 1.0e6));
+
+            if (beam_locked[b] !== 1'b1)
+                fail_shown($sformatf("cold lock: beam %0d unlocked at the end", b));
+            else begin
+                check_alignment(b);
+                if (tags_seen[b] == 0)
+                    fail_shown($sformatf("cold lock: beam %0d delivered no TAG word", b));
+            end
+        end
+        $display("%0t cold lock, seed %0d: lock after %s %s %s %s us from the search start, limit %0.2f us",
+                 $time, seed, lock_text(lock_time[0], search_start), lock_text(lock_time[1], search_start),
+                 lock_text(lock_time[2], search_start), lock_text(lock_time[3], search_start), limit / 1.0e6);
+    endtask
+
+    function automatic string lock_text(input time locked, input longint start);
+        longint since_start;
+        since_start = locked;
+        since_start -= start;
+        if (locked == 0)
+            return "none";
+        return $sformatf("%0.2f", since_start / 1.0e6);
+    endfunction
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -978,6 +1169,8 @@ module tb_rx_side;
         break_order   = $test$plusargs("break_order");
         if (!$value$plusargs("test=%s", test_name))
             test_name = "lock";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
 
         if (test_name == "lock")
             test_lock();
@@ -1004,6 +1197,12 @@ module tb_rx_side;
             test_quiet_restart(1'b0);
         else if (test_name == "quiet_restart_late")
             test_quiet_restart(1'b1);
+        else if (test_name == "quiet_slip_wide")
+            test_quiet_slip_wide();
+        else if (test_name == "quiet_slip_all")
+            test_quiet_slip_all();
+        else if (test_name == "cold_lock")
+            test_cold_lock();
         else
             fail($sformatf("unknown test %s", test_name));
 

@@ -23,7 +23,8 @@ sources="rtl/prims/ecp5_blackbox.sv rtl/common/sync2.sv rtl/common/reset_sync.sv
 
 # The edge primitives cannot be placed without their pads, so they are
 # swapped for the fabric stand-ins of rx_ooc_edge.sv. sclk is then the
-# clock pin itself and the IDDRX2F outputs are sclk flops.
+# clock pin itself and the IDDRX2F outputs are sclk flops. Registers
+# marked copy_per_unit are kept from merging, as in the full flow.
 set -e
 yosys -q -l "$out/synth.log" -p "
     read_slang $(echo $sources) --top rx_side;
@@ -32,6 +33,9 @@ yosys -q -l "$out/synth.log" -p "
     setparam -type rx_ooc_divider -unset GSR -unset DIV t:CLKDIVF;
     setparam -type rx_ooc_delay -unset DEL_MODE -unset DEL_VALUE t:DELAYF;
     setparam -type rx_ooc_capture -unset GSR t:IDDRX2F;
+    hierarchy -top rx_side;
+    proc;
+    setattr -set keep 1 a:copy_per_unit %ci1:+[Q] t:\\\$*dff* %i;
     synth_ecp5 -top rx_side -nowidelut -json $out/rx_side.json;
     tee -o $out/utilization.txt stat"
 set +e

@@ -71,6 +71,14 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
+The receiver RTL after release 1.2 mends three faults of the word lock
+found on release 1.2 (`runs/2026-12-25-quiet-slips-and-cold-lock.md`,
+review rows H1 to H3): IDLE read with lane 0 slipped as a passing TAG,
+relocks on the third MARKER after slips of 5 to 9 bits, and a true
+triple dropped at power-up by a mixed word. Its release run is in
+progress; until it is recorded, the figures below are those of release
+1.2 and not of the mended RTL.
+
 Release 1.2 is commit 8e7dd53. Its release run passed every step
 (`runs/2026-12-25-release-run-8e7dd53.md`): seeds 1, 2 and 4 meet every
 clock and hold, seed 3 misses the core clock (known issue 1), and every
@@ -152,19 +160,20 @@ Each open item is listed once, with its reason.
    10). A seed took 51 to 66 minutes on the shared machine; seed 2 had
    twice been left unfinished before, and `PNR_TIMEOUT` (6,600 s) now
    bounds every seed.
-2. Quiet links (Tag Link Receiver, section 3.3). A slip of lane 0 by 4
-   bits early or 6 bits late reads an IDLE stream as the TAG 0x309F71,
-   which passes its check, so a locked beam drops only at the MARKER
-   timeout and the false TAG reaches the core in every IDLE slot until
-   then. No word rule was found that fails it without failing a real
-   link aimed at one bin. A slip of 5 bits or more that wraps a lane past
-   9 or 0 can still lock on the third MARKER, because a new triple takes
-   the skews nearest the last good delays. The relock after a side
-   restart is counted from the rise of `taps_ready`; the tap climb
-   before it (0.99 us in `quiet_restart_late`) is outside the figure,
-   and the worst relock seen was 44.61 us after `taps_ready` against
-   45 us with 20 us shots. The reference model abstracts the search, so
-   the 16-word rule and the nearest skews are tested by the receiver
+2. Quiet links (Tag Link Receiver, sections 3.2 and 3.3). Every slip of
+   the receiver bench relocks within 2 shot periods plus 5 us
+   (`quiet_slip_all`, 54 slips, and `quiet_slip_wide`), but a MARKER or
+   the word beside it can pass its check under a wrong skew combination
+   one time in 16, and the order of section 3.2 can then still pick that
+   combination, so a relock takes a third MARKER. In a scratch sweep of
+   216 slips (every lane 10 or 15 bits late, each lane moved by 1 to 9
+   bits both ways on two beams) one relocked after 59.95 us: beam 1,
+   lane 1, 7 bits earlier, from 15 bits late, where the two other lanes
+   were one symbol off and a one-lane move passed the MARKER by that
+   chance. The relock after a side restart is counted from the rise of
+   `taps_ready`; the tap climb before it (0.99 us in
+   `quiet_restart_late`) is outside the figure. The reference model
+   abstracts the search, so the lock rules are tested by the receiver
    bench alone.
 3. Under Verilator the `DELAYF` model corrupted a lane once its delay
    passed one bit (67 taps or more, 38 of 380 bits wrong in a scratch
@@ -196,13 +205,17 @@ Each open item is listed once, with its reason.
    that much noise. The cost of the third surface is within its tenth by
    a wider margin than that.
 6. The receiver alone misses its 200 MHz sclk goal, a third above its
-   150 MHz clock: 188.9 and 194.4 MHz on seeds 1 and 2 with the
-   quiet-link rules of release 1.2 (Tag Link Receiver, section 9.2),
-   where its longest paths are six LUT levels through the word check's
-   `check_own_pass`. It is 4,975 LUT4 and 4,406 flops alone, 272 LUT4
-   more than before those rules. In the release run of 8e7dd53
-   `sclk_left` met at 184.2 to 199.0 MHz and `sclk_right` at 169.2 to
-   184.4 MHz against 150 on the four seeds.
+   150 MHz clock, and falls below the 192.0 MHz of release 1.1 on seed
+   1: 182.0 and 194.7 MHz on seeds 1 and 2 after the quiet-link mend
+   (Tag Link Receiver, section 9.2), against 188.9 and 194.4 MHz on
+   release 1.2. Its longest path on seed 1 runs from a gearbox symbol
+   register through a 2.27 ns route into the word check's compares and
+   the lock's word stage. The mend's own logic was pipelined over twenty
+   timing runs (its deepest paths had reached 147 MHz), and the paths
+   left are routes between the gearboxes and the word checks, which
+   move from seed to seed (188.4, 201.7 and 194.8 MHz on seeds 1 to 3 of
+   the run before the last). The unit is 7,765 LUT4 and 6,533 flops
+   alone, 2,790 LUT4 more than before the mend.
 7. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
    shortest for `MOVE` high, `MOVE` low and `LOADN` low, and `DIRECTION`
    never changes. No Lattice figure was found to compare these with
