@@ -219,7 +219,10 @@ reads the MARKER is re-read from the last three words (3.2), so the
 beam locks on the second MARKER after the slip. The order of 3.2 finds
 that combination because the others either fail the MARKER's check or
 read a wrong IDLE beside it, and a MARKER can pass its check under many
-combinations at once.
+combinations at once. A word that mixes a MARKER with its neighbours
+still passes its check under a wrong combination one time in 16, so the
+order can pick such a combination, and the relock then takes a third
+MARKER.
 
 In Try, a TAG or MARKER word that repeats the word before it is not
 counted toward the 32 words, and the 16th such word in a row drops the
@@ -228,7 +231,8 @@ only when aimed at one bin, where a later pass finds the true triple
 again. Of the 999 wrong slip settings of a lane triple, 9 read IDLE and
 9 read TRAIN as a TAG or MARKER that passes its check. Each such triple
 is held for 16 words (about 270 ns), which adds about 2.4 us to a search
-pass on a constant stream. Two words built with different skews are not
+pass on a constant stream, but the TAG 0x309F71 and the MARKER 0x609F71
+drop a try at once. Two words built with different skews are not
 compared, because a change of skew can rebuild the previous word from
 the same symbols.
 
