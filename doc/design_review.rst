@@ -779,7 +779,7 @@ H1     Serious   A slip of lane 0 by 4 bits early or 6 bits late read IDLE   The
                  as the TAG 0x309F71, which passed its check, so a locked    failing words (Tag Link Receiver, section 3.3).    ``quiet_slip_all``.
                  beam dropped only at the MARKER timeout and the TAG
                  reached the core in every IDLE slot.
-H2     Serious   After a slip of 5 to 9 bits the skews of the new triple     After a change of combination the last three      Receiver bench ``quiet_slip_wide`` and             Passes
+H2     Serious   After a slip of 5 to 9 bits the skews of the new triple     After a change of combination the last three      Receiver bench ``quiet_slip_wide`` and             Partial
                  were one symbol off, the first MARKER moved the             words are read again under the new one. A wrong   ``quiet_slip_all``.
                  combination and restarted the count, and the beam locked    IDLE that passes its check moves the
                  on the third MARKER after the slip.                         combination, and the new one is taken from the
@@ -791,6 +791,9 @@ H3     Serious   At power-up without TRAIN a word mixing a TAG and an IDLE   A w
                  locked a search pass late or not at all.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 
-A mixed word still passes its check under a wrong combination one time
-in 16, and the order of section 3.2 can then pick that combination, so a
-relock can take a third MARKER (README, known issue 2).
+H2 is partial. A mixed word still passes its check under a wrong
+combination one time in 16, and the order of section 3.2 can then pick
+that combination, so a relock can take a third MARKER. A reading of the
+mend found that a second change during the first one's skew load can
+also leave the count to the first one's re-read, and that a MARKER
+closing a try can start the Confirm count (README, known issue 2).

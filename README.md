@@ -170,7 +170,20 @@ Each open item is listed once, with its reason.
    bits both ways on two beams) one relocked after 59.95 us: beam 1,
    lane 1, 7 bits earlier, from 15 bits late, where the two other lanes
    were one symbol off and a one-lane move passed the MARKER by that
-   chance. The relock after a side restart is counted from the rise of
+   chance. A reading of the mended lock found two more ways to a late
+   or early count, each worked cycle by cycle but not simulated: a word
+   judged while the skews of a change load can start a second change,
+   and the re-read window of the first change can then start the count
+   from the MARKER under the dropped combination and shut out the second
+   change's re-read, so the relock takes a third MARKER (138 of 43,776
+   random cases with a TAG after the MARKER, none with IDLE on both
+   sides); and a MARKER that is the 32nd counted word of a try and fails
+   under the combination in use starts the Confirm count, so the beam
+   can lock on the next MARKER, one sooner than Interface, section 3.2,
+   allows (both MARKERs are read under one combination, so no wrong word
+   follows). Both need a change to the lock and a new layout: each change
+   would clear the re-read of the one before, and the re-read would start
+   only in Confirm. The relock after a side restart is counted from the rise of
    `taps_ready`; the tap climb before it (0.99 us in
    `quiet_restart_late`) is outside the figure. The reference model
    abstracts the search, so the lock rules are tested by the receiver

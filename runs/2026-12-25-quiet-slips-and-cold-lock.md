@@ -81,6 +81,26 @@ combination that moves one lane read the MARKER and a wrong lane 2
 symbol with a passing check (one time in 16), and it was chosen first.
 This stays a known issue.
 
+A reading of the mended RTL, worked cycle by cycle with a small model
+of the registers and not simulated, found two more faults:
+
+- A word judged while the skews of a change are loading can start a
+  second change (the word stage forces `word_keep` only while
+  `combo_pending` is high). The re-read window of the first change is
+  not cleared by the second, so it can take the MARKER under the
+  dropped combination, set the count, and shut out the second change's
+  re-read; the relock then takes a third MARKER. A sweep of 43,776
+  random combinations and MARKERs with one TAG after the MARKER found
+  138 such cases, and none with IDLE on both sides.
+- A MARKER that is the 32nd counted word of a try and fails under the
+  combination in use gives `try_done` and a change in one decision. The
+  re-read then falls in Confirm and starts the count from that MARKER,
+  so the beam can lock on the next MARKER, one sooner than Interface,
+  section 3.2, allows. Both MARKERs are read under one combination.
+
+Both are listed as known issues. The mend would clear the re-read at
+every change and start it only in Confirm; it needs a new layout.
+
 ## Size
 
 The receiver alone (`tests/rx/timing.sh`) grew from 4,975 LUT4 and
