@@ -673,31 +673,33 @@ without it (1,402 checks passed, 4 failed) and passes with it under both
 readings (1,408 passed, ``+delayf_direction`` given through
 ``TB_PLUSARGS``).
 
-The results of the release run of commit 8e7dd53 are given in the
+The results of the release run of commit ff76c4b are given in the
 following table: the full set from its ``unit-full`` step and the quick
 set from its ``ci`` step, both with the default ``RX_JOBS`` on a machine
 shared with the other steps, so no time is given. Every receiver figure
-was the same under both readings. The two simulators gave the same
-figures but for the quiet restart relock, where they differ by 0.01 us.
+was the same under both readings.
 
 =======================  ====================  ====================================
 Measure                  Value                 Note
 =======================  ====================  ====================================
-Full set                 60 passed, 0 failed   Every test under both readings
-Quick set                22 passed, 0 failed
-Lock from reset          118.3 us              Verilator, includes a full search
-Relock after lane slip   7.8 us                Bound with 5 us shots is 15 us
+Full set                 72 passed, 0 failed   Every test under both readings
+Quick set                27 passed, 0 failed
+Lock from reset          113.5 us              Verilator, includes a full search
+Relock after lane slip   8.0 us                Bound with 5 us shots is 15 us
 Relock after gap         11.5 us               16.5 us in the first runs of the
                                                receiver; the change was not traced
-Clock loss detected      2.03 us
+Clock loss detected      2.05 us
 Word latency             126 to 152 ns         119 to 145 ns before the entry stage
                                                of section 3.2 was added
 Quiet restart relock     22.6 to 44.6 us       From the rise of ``taps_ready``,
                                                0.99 us after the restart, 20 us
                                                shots, bound 45 us
-Quiet slip drop          197 to 205 ns         At the core, from the slip, with
-                                               the word latency
-Quiet slip relock        40.0 us               From the slip, bound 45 us
+Quiet slip drop          197 to 230 ns         At the core, from the slip, with
+                                               the word latency, 70 slips
+Quiet slip relock        39.95 to 39.99 us     From the slip, bound 45 us, 70 slips
+Cold lock                78.4 to 158.5 us      From the rise of ``taps_ready``,
+                                               bound 160 us, the same on the four
+                                               seeds
 =======================  ====================  ====================================
 
 The extra sclk cycle (6.7 ns) delays a word at the core by no core

@@ -12,8 +12,8 @@ no model of the board, the far device or the IDDRX2F capture, so each one
 is budgeted here by hand. A figure marked *assumed* in a Source column is
 an engineering estimate that must be replaced by the board design or the
 chosen part. A figure marked *routed* is a nextpnr route delay of seed 1
-of the release run of commit 8e7dd53, as listed in section 7. Every other figure names
-the document and section that it was read from. The ECP5 family data sheet
+of the release run of commit ff76c4b, as listed in section 7. Every
+other figure names the document and section that it was read from. The ECP5 family data sheet
 itself was not available, so its receive figures are taken as quoted in the
 ECP5 and ECP5-5G High-Speed I/O Interface technical note, and the ECP5
 output and input buffer delays and the DELAYF step are assumed.
@@ -354,9 +354,9 @@ Figure                                         Value                Source
 Half period of the SPI clock                   33.33 ns             3 core cycles at 90 MHz
 Flash clock low to output valid                7 ns max             Assumed, typical 3.3 V quad SPI NOR
 Flash data setup and hold before clock high    2 ns, 3 ns           Assumed, as above
-Core register to ``USRMCLK``                   1.298 to 1.364 ns    Routed
-Core register to the MOSI and select pads      1.290 to 1.370 ns    Routed
-MISO pad to core register                      0.657 ns             Routed
+Core register to ``USRMCLK``                   1.516 to 1.582 ns    Routed
+Core register to the MOSI and select pads      1.085 to 1.186 ns    Routed
+MISO pad to core register                      0.888 ns             Routed
 Clock to output, ``USRMCLK`` and MCLK buffer   3 to 8 ns            Assumed
 Clock to output and output buffer, MOSI and    2.0 to 3.5 ns        Assumed, as the SDRAM output path
 select
@@ -366,16 +366,16 @@ Input buffer, register setup and flight        1 to 3 ns            Assumed
 The 3 to 8 ns and 1 to 3 ns figures were first set for the whole MCLK and
 MISO paths. They are kept unchanged for the parts that the report does
 not give, which only adds margin. The MCLK pin therefore follows its core
-edge by 4.30 to 9.36 ns, and the MOSI and select pins follow theirs by
-3.29 to 4.87 ns. The slacks are given in the following table in ns.
+edge by 4.52 to 9.58 ns, and the MOSI and select pins follow theirs by
+3.09 to 4.69 ns. The slacks are given in the following table in ns.
 
 ============================  ========  ====================================  =====
 Check                         Required  Available                             Slack
 ============================  ========  ====================================  =====
-MISO setup at the core        0         33.33 - (9.36 + 7 + 0.66 + 3)         13.31
-MOSI and select setup at the  2.0       33.33 + 4.30 - 4.87                   32.76
+MISO setup at the core        0         33.33 - (9.58 + 7 + 0.89 + 3)         12.86
+MOSI and select setup at the  2.0       33.33 + 4.52 - 4.69                   33.16
 flash
-MOSI hold at the flash        3.0       33.33 + 3.29 - 9.36                   27.26
+MOSI hold at the flash        3.0       33.33 + 3.09 - 9.58                   26.84
 ============================  ========  ====================================  =====
 
 MISO hold is met by a full half period, because the flash changes its
@@ -421,12 +421,13 @@ temperature beyond the model's own minimum and maximum. A pad joined to a
 register in its I/O cell by a dedicated wire, and a pad that drives a
 clock network, have no entry in the report.
 
-The results of seed 1 of the release run of commit 8e7dd53
-(``runs/2026-12-25-release-run-8e7dd53.md``) are listed in the following
-table. Release 1.1 (396ffc1) gave the same segments within 1.7 ns (the
-science lanes 3.015 to 3.332 ns, DHB ready 6.769 ns), release 1.0
-(f7b56eb) within 0.6 ns of release 1.1, and run 12, seed 2, the command
-input at 4.490 ns. The paths from fabric registers
+The results of seed 1 of the release run of commit ff76c4b
+(``runs/2026-12-25-release-run-ff76c4b.md``) are listed in the following
+table. Release 1.2 (8e7dd53) gave the same segments within 1.3 ns (the
+science lanes 3.799 to 4.945 ns, DHB ready 5.405 ns, lanes 1.012 to
+2.645 ns), release 1.1 (396ffc1) within 1.7 ns of release 1.2, release
+1.0 (f7b56eb) within 0.6 ns of release 1.1, and run 12, seed 2, the
+command input at 4.490 ns. The paths from fabric registers
 into the I/O cells and back lie within one clock, so nextpnr times them,
 and every clock met on that seed.
 
@@ -435,26 +436,26 @@ Interface                  Segment                            Pins  Delay (ns)  
 =========================  =================================  ====  ==============  =============================
 Tag link lanes             Pad to DELAYF                      24    I/O cell        -
 Tag link lanes             DELAYF to IDDRX2F                  24    0.600           ``sclk_left``, ``sclk_right``
-Tag link lanes             IDDRX2F to first fabric register   24    1.012 to 2.645  ``sclk_left``, ``sclk_right``
+Tag link lanes             IDDRX2F to first fabric register   24    0.998 to 2.795  ``sclk_left``, ``sclk_right``
 Forwarded clocks           Pad to ECLKSYNCB                   2     Not reported    Clock network
 SDRAM data                 Pad to capture register            32    I/O cell        -
-SDRAM data                 Capture register to fabric         32    1.453 to 3.225  ``sdram_clk_int``
-SDRAM data                 Fabric to output register          32    1.162 to 3.499  ``sdram_clk_int``
-SDRAM data                 Fabric to enable register          32    3.117 to 7.362  ``sdram_clk_int``
+SDRAM data                 Capture register to fabric         32    1.438 to 3.141  ``sdram_clk_int``
+SDRAM data                 Fabric to output register          32    1.350 to 3.584  ``sdram_clk_int``
+SDRAM data                 Fabric to enable register          32    1.995 to 8.008  ``sdram_clk_int``
 SDRAM data                 Output and enable register to pad  32    I/O cell        -
-SDRAM address and command  Fabric to output register          22    1.619 to 7.049  ``sdram_clk_int``
+SDRAM address and command  Fabric to output register          22    1.041 to 7.597  ``sdram_clk_int``
 SDRAM address and command  Output register to pad             22    I/O cell        -
 SDRAM address and command  ``sdram_cke``, ``sdram_cs_n``      2     Tied            -
 SDRAM pin clock            ODDRX1F to pad, data inputs tied   1     I/O cell        -
-Science lanes              Fabric to ODDRX1F                  2     3.799 to 4.945  ``dhb_clk_int``
+Science lanes              Fabric to ODDRX1F                  2     3.489 to 3.740  ``dhb_clk_int``
 Science lanes              ODDRX1F to pad                     2     I/O cell        -
 DHB clock                  Pad to PLL LRC                     1     Not reported    Clock network
-DHB ready                  Pad to synchronizer                1     5.405           ``dhb_clk_int``
-Command input              Pad to synchronizer                1     1.526           ``core_clk``
-Flash                      Register to ``USRMCLK``            1     1.298 to 1.364  ``core_clk``
-Flash                      Register to MOSI pad               1     1.304 to 1.370  ``core_clk``
-Flash                      Register to select pad             1     1.290 to 1.356  ``core_clk``
-Flash                      MISO pad to register               1     0.657           ``core_clk``
+DHB ready                  Pad to synchronizer                1     6.288           ``dhb_clk_int``
+Command input              Pad to synchronizer                1     1.080           ``core_clk``
+Flash                      Register to ``USRMCLK``            1     1.516 to 1.582  ``core_clk``
+Flash                      Register to MOSI pad               1     1.085 to 1.151  ``core_clk``
+Flash                      Register to select pad             1     1.120 to 1.186  ``core_clk``
+Flash                      MISO pad to register               1     0.888           ``core_clk``
 Flash                      WP# and HOLD#, driven high         2     Tied            -
 Flash                      Enables and ``USRMCLK`` enable     4     Tied            -
 =========================  =================================  ====  ==============  =============================

@@ -71,26 +71,27 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The receiver RTL after release 1.2 mends three faults of the word lock
-found on release 1.2 (`runs/2026-12-25-quiet-slips-and-cold-lock.md`,
-review rows H1 to H3): IDLE read with lane 0 slipped as a passing TAG,
-relocks on the third MARKER after slips of 5 to 9 bits, and a true
-triple dropped at power-up by a mixed word. Its release run is in
-progress; until it is recorded, the figures below are those of release
-1.2 and not of the mended RTL.
+Release 1.3 is commit ff76c4b. Its release run passed every step
+(`runs/2026-12-25-release-run-ff76c4b.md`): seeds 1 and 2 meet every
+clock and hold, seeds 3 and 4 miss `sclk_right` (known issue 1), and
+every simulation, model and check step passed. The commits after it
+change documents and records only.
 
-Release 1.2 is commit 8e7dd53. Its release run passed every step
-(`runs/2026-12-25-release-run-8e7dd53.md`): seeds 1, 2 and 4 meet every
-clock and hold, seed 3 misses the core clock (known issue 1), and every
-simulation, model and check step passed. The commits after it change
-documents and records, and two release flow scripts: `scripts/pnr.sh`
-no longer reports a nextpnr killed before its time limit as stopped by
-the limit, and `scripts/release.sh` fails the bitstream step when seed 1
-gave no configuration instead of routing seed 1 again. Neither changes
-a result of that run.
+Release 1.3 mends three faults of the word lock that were found at the
+top level in release 1.2 (8e7dd53): IDLE read with lane 0 slipped was a
+passing TAG that reached the core until the MARKER timeout, slips of 5
+to 9 bits relocked on the third MARKER, and at power-up without TRAIN a
+word mixing a TAG and an IDLE dropped the true triple, so a beam locked
+a search pass late or not at all. Each has a receiver test that fails
+on release 1.2 and passes on release 1.3
+(`runs/2026-12-25-quiet-slips-and-cold-lock.md`, review rows H1 to H3 in
+`doc/design_review.rst`). Row H2 is partial and the receiver alone
+misses its timing target (known issues 2 and 6). The layout is a new
+four-seed run; no ECO or patch of an earlier layout was made, so none is
+kept.
 
-Release 1.2 mends five faults that were found at the top level in
-release 1.1 (396ffc1, `runs/2026-12-23-release-1.1.md`): a packet cut
+Release 1.2 (8e7dd53, `runs/2026-12-25-release-run-8e7dd53.md`) mended
+five faults that were found at the top level in release 1.1 (396ffc1, `runs/2026-12-23-release-1.1.md`): a packet cut
 by a DHB clock stop was sent again before the launch phase had returned
 to `DHB_PHASE`, an SDRAM reset left a stale header at the transmitter, a
 beam on a quiet link relocked late after a slip or a side restart, a
@@ -113,53 +114,58 @@ the design of 396ffc1 and were not repeated.
 
 | Item | Figure | Source |
 |---|---|---|
-| Release 1.1 faults mended | five faults, each with a test that fails on release 1.1 and passes on release 1.2: `dhb_stop_phase` (DHB copy at the trained launch phase), `reset_sdram_held` and two `tb_ring` rounds (no stale header after an SDRAM reset), `quiet_slip`, `quiet_restart` and `quiet_restart_late` (drop within 4 words and relock within 2 shot periods plus 5 us on quiet links), `readout_cut` and the `tb_packetizer` cut phases (no stall after cut histograms), `reset_core_errors` (`WORD_ERRORS` and report words 8 to 11 after a core reset); all passed in the release run of 8e7dd53 | `runs/2026-12-24-reset-defect-cases.md`, `runs/2026-12-25-relock-and-cut-readout.md`, release run of 8e7dd53 |
-| Place and route, no `--timing-allow-fail` | release run of 8e7dd53: the committed seed 1 meets every clock and hold (core 96.06 MHz against 90, sdram 108.66 against 100, sclk 191.90 and 182.15 against 150, dhb 123.00 against 100), and so do seeds 2 and 4 (core 93.02 and 92.92); seed 3 misses core at 85.65 MHz (known issue 1); no hold violation on any seed | `runs/2026-12-25-release-run-8e7dd53.md` |
-| Top-level testbench against the model | every histogram, record and tag packet equal to the model: the 47 cases of the default set (step `ci`) and all 59 cases with the long ones (step `tb-all`) | release run of 8e7dd53 |
-| Model acceptance with three surfaces and flag 12 | every target met on scene seed 1 and the held-out seeds 101 to 104 in the release run of 8e7dd53; figures of the release 1.1 run: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run of 8e7dd53, `runs/2026-12-23-model-acceptance-combined.md` |
-| Gate-level smoke case | 248 checks on the synthesized netlist of 8e7dd53 with the project's cell models | release run of 8e7dd53, step `gate` |
-| Tag stop | 18 checks with both negative runs failing | release run of 8e7dd53, step `tag-stop` |
-| Icarus four-state run | no unknown value on the 24 checked outputs and the reply path after reset, 1,091,891 signal checks | release run of 8e7dd53, step `icarus` |
-| Science rate, two sums | empty scene, highest 10 ms window 112.298 Mb/s, 160 of 160 tag packets and 16 of 16 records equal to the model, `RING_DROPPED` 0 | release run of 8e7dd53, step `science-rate` |
-| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 7.38 to 8.15 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release run of 8e7dd53 |
+| Release 1.2 faults mended | three faults, each with a receiver test that fails on release 1.2 and passes on release 1.3: `quiet_slip_wide` and `quiet_slip_all` (no TAG from a slipped lane 0, drop within 4 words and relock on the second MARKER after every single-lane slip of 1 to 9 bits, 70 slips, relock 39.95 to 39.99 us against 45), `cold_lock` (every beam within one search pass plus 2 shots of the search start, four seeds, 78.4 to 158.5 us against 160); row H2 partial (known issue 2) | `runs/2026-12-25-quiet-slips-and-cold-lock.md`, release run of ff76c4b, step `unit-full` |
+| Release 1.1 faults mended | five faults, each with a test that fails on release 1.1 and passes on release 1.2: `dhb_stop_phase` (DHB copy at the trained launch phase), `reset_sdram_held` and two `tb_ring` rounds (no stale header after an SDRAM reset), `quiet_slip`, `quiet_restart` and `quiet_restart_late` (drop within 4 words and relock within 2 shot periods plus 5 us on quiet links), `readout_cut` and the `tb_packetizer` cut phases (no stall after cut histograms), `reset_core_errors` (`WORD_ERRORS` and report words 8 to 11 after a core reset); all passed in the release runs of 8e7dd53 and ff76c4b | `runs/2026-12-24-reset-defect-cases.md`, `runs/2026-12-25-relock-and-cut-readout.md`, release run of ff76c4b |
+| Place and route, no `--timing-allow-fail` | release run of ff76c4b: the committed seed 1 meets every clock and hold (core 94.03 MHz against 90, sdram 117.26 against 100, sclk 161.08 and 155.86 against 150, dhb 111.68 against 100), and so does seed 2 (core 92.64, sclk 167.20 and 152.18); seeds 3 and 4 miss `sclk_right` at 144.22 and 138.22 MHz (known issue 1); no hold violation on any seed | `runs/2026-12-25-release-run-ff76c4b.md` |
+| Top-level testbench against the model | every histogram, record and tag packet equal to the model: the 47 cases of the default set (step `ci`) and all 59 cases with the long ones (step `tb-all`) | release run of ff76c4b |
+| Model acceptance with three surfaces and flag 12 | every target met on scene seed 1 and the held-out seeds 101 to 104 in the release run of ff76c4b; figures of the release 1.1 run: placement lower bound 0.9786 or more, each layer of the layers scene 0.9947 or more, at most 5 false surfaces in 4,000 empty sums, at most 4 false middle surfaces in 8,000 canopy sums, at most 6 false marks in a scene, none on a correctly placed ground | release run of ff76c4b, `runs/2026-12-23-model-acceptance-combined.md` |
+| Gate-level smoke case | 248 checks on the synthesized netlist of ff76c4b with the project's cell models | release run of ff76c4b, step `gate` |
+| Tag stop | 18 checks with both negative runs failing | release run of ff76c4b, step `tag-stop` |
+| Icarus four-state run | no unknown value on the 24 checked outputs and the reply path after reset, 1,091,891 signal checks | release run of ff76c4b, step `icarus` |
+| Science rate, two sums | empty scene, highest 10 ms window 112.298 Mb/s, 160 of 160 tag packets and 16 of 16 records equal to the model, `RING_DROPPED` 0 | release run of ff76c4b, step `science-rate` |
+| Record shift enable (review row T4) | the status word registers shift the record out; their enables arrive at 6.79 to 7.74 ns of 11.11 on the four seeds (9.14 on release 1.0 seed 1) | release run of ff76c4b |
 | Cost of the third surface within a tenth | filter, threshold and search units 4,365 LUT4 after routing on seed 1 (+5.1% on 4,153); before placement 3,035 LUT4 (-2.4%), 4,105 flip-flops (-5.4%), 538 carry cells (+3.5%); 14 block RAMs and 16 multipliers as before; 4,171 filter cycles per histogram (+0.4%); the filter unit alone 132.8 MHz against 120 | release 1.1 run, `runs/2026-12-23-filter-cost.md` |
-| Bitstream packs and fits its slot | 1,393,570 bytes, seed 1, 33.2% of the golden slot | release run of 8e7dd53 |
-| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 6.04 of 6.67 ns, a right receiver FIFO read reset) | release run of 8e7dd53, `doc/cdc_crossings.rst` |
-| Pad delays and interface budgets | every pad and I/O register found on seed 1 (`scripts/report_pins.py`, run on that seed's report after the release run), no budget fails with the routed delays | release run of 8e7dd53, Interface Timing Budgets sections 6 and 7 |
-| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, 5,234 checks, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release run of 8e7dd53 (the same figures as the release 1.1 run) |
+| Bitstream packs and fits its slot | 1,480,241 bytes, seed 1, 35.3% of the golden slot | release run of ff76c4b |
+| Clock crossings | 256 crossings matched to 38 rows, after routing within their bounds on seed 1 (closest 5.91 of 6.67 ns, a right receiver FIFO write reset) | release run of ff76c4b, `doc/cdc_crossings.rst` |
+| Pad delays and interface budgets | every pad and I/O register found on seed 1 (`scripts/report_pins.py`, run on that seed's report after the release run), no budget fails with the routed delays | release run of ff76c4b, Interface Timing Budgets sections 6 and 7 |
+| Science rate over 100 ms (review row T1) | three-layer scene with three-surface records: mean 119.230 Mb/s (derived 119.31), 1,504 of 1,504 tag packets and 160 of 160 records equal to the model, 5,234 checks, `RING_DROPPED` 0, highest 10 ms window 122.438 Mb/s with the ring peaking at 1,601 words; empty scene: mean 111.703 Mb/s, 1,449 of 1,449 tag packets, highest 10 ms window 115.446 Mb/s | release run of ff76c4b (the same figures as the release 1.1 and 1.2 runs) |
 | `BAND_HALF` 2,830 | three-layer rate derived at 119.31 Mb/s, 3.6 standard deviations of a 100 ms mean under 120 Mb/s (Science Band Selector Specification, section 4.1) | `doc/band.rst` |
 | Ground outside the terrain prior (flag 12) | 952 of 952 cloud sums with the ground hidden and a surface reported are marked on seed 1, 976 to 988 on the held-out seeds with one unmarked on seeds 101, 103 and 104 (known issue 10); the tracker returns to the ground a median of 5 sums after a cloud clears; case `track_outside` | `runs/2026-12-23-model-acceptance-combined.md`, release 1.1 run |
-| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release run of 8e7dd53, `doc/band.rst` section 3.5 |
-| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz (release 1.1 run) | release run of 8e7dd53, `doc/interface.rst` sections 5.2 and 7 |
-| DHB phase through a core reset and a relock (rows H14, G1) | cases `reset_core_phase` and `dhb_stop_phase`, `tb_dhb_phase` 50 checks with three mutants caught, the dhb reset released only at the trained phase among them | release run of 8e7dd53 |
-| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 60 of 60 under each reading; `regs_all` passed under each reading (1,408 checks at 7126f1b) | `runs/2026-12-23-regs-all-late-sum.md`, release run of 8e7dd53 |
-| Register check | case `regs_all`, 1,406 checks: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release run of 8e7dd53, `runs/2026-12-23-register-coverage.md` |
+| Tag packet link fault mark | word 2 bit 31; case `tags_corrupt` with 5 marked packets of 17, science bench case `fault` and two mutants caught | release run of ff76c4b, `doc/band.rst` section 3.5 |
+| Frames in arrival order | `tb_cmd_order` 25 checks with two mutants caught, case `frame_order`; `cmd_rx` alone 152.8 MHz (release 1.1 run) | release run of ff76c4b, `doc/interface.rst` sections 5.2 and 7 |
+| DHB phase through a core reset and a relock (rows H14, G1) | cases `reset_core_phase` and `dhb_stop_phase`, `tb_dhb_phase` 50 checks with three mutants caught, the dhb reset released only at the trained phase among them | release run of ff76c4b |
+| Lane delay direction (review row F5) | taps only rise, so either `DELAYF` reading of `DIRECTION` gives the written tap; receiver set 72 of 72 under each reading; `regs_all` passed under each reading (1,408 checks at 7126f1b) | `runs/2026-12-23-regs-all-late-sum.md`, release run of ff76c4b |
+| Register check | case `regs_all`, 1,406 checks: every register read after reset, every writable field written and read back, read-only and unmapped addresses; two register-file mutants caught | release run of ff76c4b, `runs/2026-12-23-register-coverage.md` |
 | Histogram port collisions | only an update read against the update write three cycles ahead is met, and its word is never used; a copy without one forwarding compare fails the side bench | `runs/2026-12-23-histogram-collisions.md`, `doc/histogram.rst` section 5.4 |
-| Line coverage | 96.4% of 4,683 lines of rtl/ (target 90%) | release run of 8e7dd53, step `coverage` |
-| Unit benches at full length | every unit set passes, the receiver's 60 tests among them | release run of 8e7dd53, step `unit-full` |
-| 3 s stall | 9 checks, peak 38.77 MiB of the ring, only dumps refused | release run of 8e7dd53, step `long-stall` |
-| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of 8e7dd53, step `model` |
-| Planted bugs | 15 rows caught, 5 listed as retired or equivalent with reasons | release run of 8e7dd53, step `ci` |
+| Line coverage | 96.5% of 4,810 lines of rtl/ (target 90%) | release run of ff76c4b, step `coverage` |
+| Unit benches at full length | every unit set passes, the receiver's 72 tests among them | release run of ff76c4b, step `unit-full` |
+| 3 s stall | 9 checks, peak 38.77 MiB of the ring, only dumps refused | release run of ff76c4b, step `long-stall` |
+| Murphi models | update pipeline and side restart explored in full, both bad variants fail | release run of ff76c4b, step `model` |
+| Planted bugs | 15 rows caught, 5 listed as retired or equivalent with reasons | release run of ff76c4b, step `ci` |
 | CI | `.ci/run` passes from a fresh clone with an empty HOME with nothing else running: 27 min 7 s on df6227f and 28 min 17 s on b723b70; 26 min 23 s in the CI run of d9e609f; all above the 20-minute aim (known issue 18) | `.ci/run` on df6227f and b723b70, CI run of d9e609f |
 
 ### Known issues
 
 Each open item is listed once, with its reason.
 
-1. One seed of four misses the core clock. In the release run of
-   8e7dd53 seed 3 reached 85.65 MHz against 90, on a path from the read
-   pointer of the right histogram side's readout buffer (LUT RAM)
-   through the filter unit's start and `status_zero` decode into the
-   clock enable of a window compare register (11.68 ns, 9.66 ns of it
-   routing). The committed seed 1 has the same path at 10.41 ns, and
-   seeds 1, 2 and 4 meet every clock. Registering the path would change
-   the RTL and need a new layout, so it was left as it is. The tag packer's round
-   robin (release 1.1 seed 4, 88.85 MHz) is still unregistered. The
-   placement regions are written but not applied, because neither placer
-   of nextpnr 0.11.1 finishes strict legalisation with them (runs 9 and
-   10). A seed took 51 to 66 minutes on the shared machine; seed 2 had
-   twice been left unfinished before, and `PNR_TIMEOUT` (6,600 s) now
-   bounds every seed.
+1. Two seeds of four miss `sclk_right`. In the release run of ff76c4b
+   seeds 3 and 4 reached 144.22 and 138.22 MHz against 150, and the
+   passing seeds 1 and 2 have 3.9% and 1.5% to spare; on release 1.2 the
+   same clock was 169.18 to 184.37 MHz. On every seed the longest sclk
+   paths of both receivers run from a beam's word check through six LUT
+   levels of the word lock into its search-step register, with 4.7 to
+   5.5 ns of routing, in logic that the quiet-link mend grew by 2,790
+   LUT4 a side (known issue 6). Shortening them changes the RTL and
+   needs a new layout. The core clock met on every seed (92.63 to 97.80
+   MHz). The path that made release 1.2's seed 3 miss it, from the read
+   pointer of a histogram side's readout buffer (LUT RAM) through the
+   filter's start decode into a window compare enable, and the tag
+   packer's round robin (release 1.1 seed 4, 88.85 MHz) are still
+   unregistered. The placement regions are written but not applied,
+   because neither placer of nextpnr 0.11.1 finishes strict legalisation
+   with them (runs 9 and 10). A seed took 58 to 106 minutes on the shared
+   machine, and seed 2 ended about 4 minutes before `PNR_TIMEOUT`
+   (6,600 s).
 2. Quiet links (Tag Link Receiver, sections 3.2 and 3.3). Every slip of
    the receiver bench relocks within 2 shot periods plus 5 us
    (`quiet_slip_all`, 54 slips, and `quiet_slip_wide`), but a MARKER or
@@ -268,7 +274,7 @@ Each open item is listed once, with its reason.
     later register frame, `RESET` included, for the 11.7 ms reload wait.
     A record looked up after the step at the end of sum k+2 finds no prior
     and leaves flag 12 clear, which the model does not represent.
-12. Line coverage is 96.4% of 4,683 lines (release run of 8e7dd53). The
+12. Line coverage is 96.5% of 4,810 lines (release run of ff76c4b). The
     I2C master keeps 21 lines of time-out, stuck-line and NACK paths that
     no board model reaches (`runs/2026-12-23-register-coverage.md`).
 13. If a sum opened and closed inside the 1,024 cycles of the histogram
@@ -288,14 +294,16 @@ Each open item is listed once, with its reason.
     though a beam locked far from its prior now marks its records with
     flag 12. The stale-message age is counted in steps, so at 12 shots
     per sum it is 77 ms.
-17. Utilization against the estimate (release run of 8e7dd53, seed 1,
-    `scripts/report_units.py`): the receiver is 9,811 LUT4 against
-    6,400, the band selectors with the packetizer 7,118 against 5,500,
-    and the links, registers and housekeeping 6,678 against 3,500. The
-    whole design is 51,847 LUT4 against 49,500, and 48,498 LUT4
-    equivalents before placement. The links, registers and housekeeping
-    line grew by 509 LUT4 against release 1.1, more than its changes of
-    RTL explain; it was not traced (known issue 5).
+17. Utilization against the estimate (release run of ff76c4b, seed 1,
+    `scripts/report_units.py`): the receiver is 15,542 LUT4 against
+    6,400, the band selectors with the packetizer 7,165 against 5,500,
+    and the links, registers and housekeeping 6,344 against 3,500. The
+    whole design is 57,292 LUT4 against 49,500 (68% of the device), and
+    53,879 LUT4 equivalents before placement. The receiver line grew by
+    5,731 LUT4 against release 1.2 with the quiet-link mend: the
+    per-word records of the re-read, the 27-bit sets of the choice of
+    combination and the IDLE flags of the eight beams. The other lines
+    moved by up to 334 LUT4 without an RTL change (known issue 5).
 18. CI aims at 20 minutes and does not meet it. The CI set gained four
     top-level cases and two receiver tests with the mends of the release
     1.1 faults. The CI run of d9e609f, on landing, took 26 min 23 s, and
@@ -304,7 +312,8 @@ Each open item is listed once, with its reason.
     cases, ten at a time, summed to 10,521 s of wall time (at least
     17.5 minutes of the run), the longest `drift` at 504 s. As the `ci`
     step of the release run of 8e7dd53, sharing the machine with the
-    other steps, it took 46 min 19 s. `.ci/run` passed from a fresh clone of
+    other steps, it took 46 min 19 s, and in that of ff76c4b, with four
+    more receiver runs in the quick set, 48 min 14 s. `.ci/run` passed from a fresh clone of
     5deb862 with an empty HOME in 12 min 24 s, 151 user CPU minutes, with
     nothing else running (14 min 5 s on d81119e). It passed on a fresh clone of
     8e819d3 with an empty HOME in 17 min 5 s, 190.7 user and 5.9 system
