@@ -340,6 +340,7 @@ module rx_side #(
         logic [1:0]      check_type;
         logic [23:0]     check_payload;
         logic            check_slipped;
+        logic            check_idle_as_tag;
         logic [2:0][1:0] check_type_lane0;
         logic [2:0][7:0] check_shot_lane0;
         logic [2:0][3:0] check_shot_lane1;
@@ -390,6 +391,7 @@ module rx_side #(
             .check_type            (check_type),
             .check_payload         (check_payload),
             .check_slipped         (check_slipped),
+            .check_idle_as_tag     (check_idle_as_tag),
             .check_type_lane0      (check_type_lane0),
             .check_shot_lane0      (check_shot_lane0),
             .check_shot_lane1      (check_shot_lane1),
@@ -423,6 +425,7 @@ module rx_side #(
             .check_type            (check_type),
             .check_payload         (check_payload),
             .check_slipped         (check_slipped),
+            .check_idle_as_tag     (check_idle_as_tag),
             .check_type_lane0      (check_type_lane0),
             .check_shot_lane0      (check_shot_lane0),
             .check_shot_lane1      (check_shot_lane1),

@@ -45,6 +45,7 @@ module rx_word_check (
     output logic [1:0]      check_type,
     output logic [23:0]     check_payload,
     output logic            check_slipped,
+    output logic            check_idle_as_tag,
     output logic [2:0][1:0] check_type_lane0,
     output logic [2:0][7:0] check_shot_lane0,
     output logic [2:0][3:0] check_shot_lane1,
@@ -57,10 +58,10 @@ module rx_word_check (
 
     // IDLE with lane 0 slipped by 4 or 6 bits reads as this TAG, and by 5
     // bits as this MARKER. Both pass their check. No other single-lane slip
-    // of IDLE or TRAIN gives a word that passes as a TAG or MARKER.
+    // of IDLE or TRAIN gives a word that passes as a TAG or MARKER. The TAG
+    // is also a legal time, so it is only flagged here.
     localparam logic [25:0] IDLE_AS_TAG    = {2'd1, 24'h309F71};
     localparam logic [25:0] IDLE_AS_MARKER = {2'd2, 24'h609F71};
-
 
     // Combination k has lane skews k % 3, (k / 3) % 3 and k / 9. A word
     // passes when the three syndrome shares add up to the final XOR, 0x5.
@@ -129,6 +130,7 @@ module rx_word_check (
             check_type          <= '0;
             check_payload       <= '0;
             check_slipped       <= 1'b0;
+            check_idle_as_tag   <= 1'b0;
             check_type_lane0    <= '0;
             check_shot_lane0    <= '0;
             check_shot_lane1    <= '0;
@@ -156,7 +158,8 @@ module rx_word_check (
                 check_shot_follows  <= (word[23:12] == shot_next);
                 check_type          <= word[25:24];
                 check_payload       <= word[23:0];
-                check_slipped       <= (word == IDLE_AS_TAG) | (word == IDLE_AS_MARKER);
+                check_slipped       <= (word == IDLE_AS_MARKER);
+                check_idle_as_tag   <= (word == IDLE_AS_TAG);
                 check_type_lane0    <= {line_0[2][9:8], line_0[1][9:8], line_0[0][9:8]};
                 check_shot_lane0    <= {line_0[2][7:0], line_0[1][7:0], line_0[0][7:0]};
                 check_shot_lane1    <= {line_1[2][9:6], line_1[1][9:6], line_1[0][9:6]};

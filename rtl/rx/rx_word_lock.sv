@@ -24,6 +24,7 @@ module rx_word_lock (
     input  logic [1:0]      check_type,
     input  logic [23:0]     check_payload,
     input  logic            check_slipped,
+    input  logic            check_idle_as_tag,
     input  logic [2:0][1:0] check_type_lane0,
     input  logic [2:0][7:0] check_shot_lane0,
     input  logic [2:0][3:0] check_shot_lane1,
@@ -49,6 +50,8 @@ module rx_word_lock (
     localparam logic [1:0] TYPE_TAG    = 2'd1;
     localparam logic [1:0] TYPE_MARKER = 2'd2;
     localparam logic [1:0] TYPE_TRAIN  = 2'd3;
+
+    localparam logic [23:0] IDLE_AS_TAG = 24'h309F71;
 
     localparam int PASS_TO_CONFIRM = 32;
     localparam int FAILS_TO_DROP   = 4;
@@ -92,11 +95,6 @@ module rx_word_lock (
     logic            tick_last;
     logic            tick_clear;
     logic [2:0]      tick_count;
-    logic            marker_seen;
-    logic            count_restart;
-    logic            take_found;
-    logic            take_last;
-    logic [11:0]     take_shot;
 
     logic            search_start;
     logic            search_next;
@@ -182,16 +180,15 @@ module rx_word_lock (
     logic        word_next_pass;
     logic        word_const_pass;
     logic        word_forward;
+    logic        word_as_tag;
     logic        word_lock;
     logic        word_any_fail;
     logic        word_try_fail;
     logic        word_try_ok;
     logic        word_try_count;
     logic        word_try_repeat;
-    logic        word_const_fail;
     logic        word_conf_ok;
     logic        word_keep;
-    logic        word_skew_constant;
     logic [26:0] word_survivors;
     logic [26:0] word_clean_set;
     logic [26:0] word_near_set;
@@ -200,6 +197,9 @@ module rx_word_lock (
     logic [11:0] word_shot_next;
     logic [1:0]  word_type;
     logic [23:0] word_payload;
+    logic        seen_own;
+    logic        last_marker;
+    logic [11:0] stored_shot;
 
     // Settling clears at every new triple, so a judged word can be stale
     // only if the triple changed at its judge edge or during this cycle.
@@ -211,13 +211,15 @@ module rx_word_lock (
     // must differ from the one before it, unless that one was built with
     // another skew. A slipped constant stream can still pass its check, so a
     // word of the combination in use that passes its check but is IDLE or
-    // TRAIN with a wrong payload, or IDLE read with lane 0 slipped, drops a
-    // try, restarts the MARKER count of a confirm and fails a locked word.
-    // Where every lane still holds its IDLE symbol at some skew, a wrong IDLE
-    // payload is one in 16 of the words that mix neighbours under wrong
-    // skews, so like a word that fails its check it only moves the
-    // combination. A repeated MARKER also fails a locked word, because a
-    // real link never sends one.
+    // TRAIN with a wrong payload, or IDLE read with lane 0 slipped into a
+    // MARKER, drops a try, restarts the MARKER count of the combination in
+    // a confirm and fails a locked word. Where every lane still holds its
+    // IDLE symbol at some skew, a wrong IDLE payload is one in 16 of the
+    // words that mix neighbours under wrong skews, so like a word that fails
+    // its check it only moves the combination. A repeated MARKER also fails
+    // a locked word, because a real link never sends one. The TAG that IDLE
+    // reads with lane 0 slipped is a legal time, so a locked beam holds a
+    // run of it back (see Held TAG run).
     logic        plausible;
     logic        constant;
     logic        marker;
@@ -234,6 +236,7 @@ module rx_word_lock (
     logic        skew_loaded;
     logic        skew_loaded_last;
     logic        skew_loaded_late;
+    logic        skew_loaded_later;
     logic        expected_loaded;
     logic        marker_taken;
 
@@ -281,7 +284,7 @@ module rx_word_lock (
         else if (judged)
             clean <= clean_next;
     assign any          = (check_survivor_groups != '0);
-    assign in_sequence  = marker_seen & (expected_loaded ? check_shot_follows : check_shot_same);
+    assign in_sequence  = expected_loaded ? check_shot_follows : check_shot_same;
     assign shot_next    = word_shot_next;
 
     // A word carries the skews of two cycles before its check result, so it
@@ -294,11 +297,13 @@ module rx_word_lock (
             skew_loaded      <= 1'b0;
             skew_loaded_last <= 1'b0;
             skew_loaded_late <= 1'b0;
+            skew_loaded_later <= 1'b0;
             expected_loaded  <= 1'b0;
         end else begin
             skew_loaded      <= apply | combo_pending;
             skew_loaded_last <= skew_loaded;
             skew_loaded_late <= skew_loaded_last;
+            skew_loaded_later <= skew_loaded_late;
             expected_loaded  <= marker_taken;
         end
     end
@@ -313,6 +318,7 @@ module rx_word_lock (
             word_next_pass     <= 1'b0;
             word_const_pass    <= 1'b0;
             word_forward       <= 1'b0;
+            word_as_tag        <= 1'b0;
             word_lock          <= 1'b0;
             word_any_fail      <= 1'b0;
             word_unclean       <= 1'b0;
@@ -320,18 +326,18 @@ module rx_word_lock (
             word_try_ok        <= 1'b0;
             word_try_count     <= 1'b0;
             word_try_repeat    <= 1'b0;
-            word_const_fail    <= 1'b0;
             word_conf_ok       <= 1'b0;
         end else begin
             apply_last       <= apply;
             word_valid       <= judged;
             word_pass        <= passed & ~bad_constant & ~skew_constant & ~bad_marker;
             word_fail        <= judged & (~check_own_pass | bad_constant | skew_constant | bad_marker);
+            word_as_tag      <= passed & check_idle_as_tag;
             word_marker_pass <= passed & marker & ~bad_constant;
             word_next_pass   <= passed & marker & ~bad_constant & in_sequence;
             word_const_pass  <= passed & constant & plausible;
             word_forward     <= passed & ~bad_constant & ((check_type == TYPE_TAG) | (marker & ~bad_marker));
-            word_lock        <= passed & marker & ~bad_constant & in_sequence;
+            word_lock        <= passed & marker & ~bad_constant & check_shot_same & seen_own & ~last_marker & ~skew_loaded_later;
             word_any_fail    <= judged & (~any | ((survivors & clean_next) == '0));
             word_unclean     <= judged & ((survivors & clean_next) == '0);
             word_try_fail    <= judged & (~any | bad_constant | ((survivors & clean_next) == '0));
@@ -343,7 +349,6 @@ module rx_word_lock (
             // at one bin repeats TAG words for hundreds of slots.
             word_try_count   <= judged & any & ~bad_constant & (plausible | ~chosen);
             word_try_repeat  <= judged & any & chosen & ~constant & ~plausible;
-            word_const_fail  <= judged & (bad_constant | skew_constant);
             word_conf_ok     <= judged & any;
         end
     end
@@ -351,7 +356,6 @@ module rx_word_lock (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             word_keep           <= 1'b0;
-            word_skew_constant  <= 1'b0;
             word_survivors      <= '0;
             word_clean_set      <= '0;
             word_near_set       <= '0;
@@ -360,8 +364,7 @@ module rx_word_lock (
             word_type          <= '0;
             word_payload       <= '0;
         end else if (check_valid) begin
-            word_keep           <= ((survivors & combo) != '0) | combo_pending;
-            word_skew_constant  <= skew_constant;
+            word_keep           <= ((survivors & clean_next & combo) != '0) | combo_pending;
             word_survivors      <= survivors;
             word_clean_set      <= survivors & clean_next;
             word_near_set       <= survivors & near & clean_next;
@@ -390,9 +393,13 @@ module rx_word_lock (
     logic restart;
     logic restart_due;
     logic enable_last;
+    logic run_tag;
+    logic run_full;
+    logic slip_drop;
+    logic [1:0] held;
 
     assign timeout      = tick & tick_last;
-    assign moving       = ~word_keep | word_skew_constant;
+    assign moving       = ~word_keep;
     assign try_fail     = in_try & ~restart_due & (word_try_fail | (word_try_repeat & repeat_last) | timeout);
     assign try_done     = in_try & ~restart_due & word_try_count & pass_last & ~word_unclean;
     assign confirm_fail = in_confirm & (word_any_fail | timeout);
@@ -400,17 +407,11 @@ module rx_word_lock (
 
     // The MARKER that completes the lock is passed on, so the first word the
     // core sees after a lock is always the MARKER that opens a shot. A word
-    // of the combination in use survives the mask exactly when the
-    // combination does, which is registered beside the word.
-    logic combo_alive;
-
-    always_ff @(posedge clk or posedge rst)
-        if (rst) combo_alive <= 1'b0;
-        else     combo_alive <= ((mask & combo) != '0);
-
-    assign lock_now = in_confirm & word_lock & combo_alive;
-    assign drop     = in_locked & ((word_fail & (fail_run == 2'(FAILS_TO_DROP - 1))) | timeout);
-    assign forward  = lock_now | (in_locked & word_forward);
+    // of the combination in use is kept exactly when the combination is
+    // still in the mask and clean.
+    assign lock_now = in_confirm & word_lock & word_keep;
+    assign drop     = in_locked & ((word_fail & (fail_run == 2'(FAILS_TO_DROP - 1))) | slip_drop | timeout);
+    assign forward  = lock_now | (in_locked & word_forward & ~run_tag);
 
     assign search_start = (in_idle & search_enable) | drop | restart;
     assign search_next  = try_fail | confirm_fail;
@@ -593,8 +594,7 @@ module rx_word_lock (
 
     // The one-hot state and the search registers are written as flat next
     // state terms of the word events, so each is a few gates deep.
-    assign marker_taken = (in_confirm & word_conf_ok & word_keep & word_marker_pass)
-                        | (in_locked & word_marker_pass);
+    assign marker_taken = lock_now | (in_locked & word_marker_pass);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -629,7 +629,6 @@ module rx_word_lock (
             repeat_count  <= '0;
             repeat_last   <= 1'b0;
             fail_run      <= '0;
-            marker_seen   <= 1'b0;
             expected_shot <= '0;
         end else begin
             // New slip triple, then combination change
@@ -672,112 +671,93 @@ module rx_word_lock (
                 repeat_last  <= (repeat_count == 4'(REPEATS_TO_DROP - 2));
             end
 
-            // MARKERs in sequence
-            if (count_restart)
-                marker_seen <= 1'b0;
-            else if (in_confirm && word_conf_ok && word_marker_pass)
-                marker_seen <= 1'b1;
-            else if (in_confirm && take_last)
-                marker_seen <= 1'b1;
-
+            // Shot number that the next MARKER must carry
             if (marker_taken)
                 expected_shot <= word_shot_next;
-            else if (take_found)
-                expected_shot <= take_shot + 12'd1;
+            else if (!in_locked)
+                expected_shot <= stored_shot + 12'd1;
 
-            // Failing words in a row while locked
-            if (lock_now || (in_locked && word_pass))
+            // Failing words in a row while locked. A held run ended by a
+            // failing word was released as passing words.
+            if (lock_now || (in_locked && word_pass && !run_tag))
                 fail_run <= '0;
+            else if (in_locked && word_fail && held != 2'd0)
+                fail_run <= 2'd1;
             else if (in_locked && word_fail && fail_run != 2'(FAILS_TO_DROP - 1))
                 fail_run <= fail_run + 2'd1;
         end
     end
 
-    assign count_restart = try_done | (in_confirm & ((word_conf_ok & ~word_keep) | word_const_fail));
-
     // ------------------------------------------------------------------------
-    // MARKER read under a new combination
+    // MARKER count of every combination
     // ------------------------------------------------------------------------
 
-    // A MARKER that moves the combination fails under the old one, and a
-    // MARKER judged while the skews change is taken as a word of neither.
-    // After a move of 5 bits or more the skews of a new triple are one
-    // symbol off, so the first MARKER always moves them, and a MARKER that
-    // passes its check under every combination is followed by a wrong IDLE
-    // payload that does. Each word is kept with its type and shot number at
-    // every lane 0 and lane 1 skew, and for three cycles after the skews of
-    // a change are loaded the last three words are read again under the
-    // new combination. Every word since the triple was applied passed under
-    // it, because it is in the mask. A MARKER found there starts the count.
-    // The count follows the expected shot number by a cycle, so no word is
-    // compared with a stale one.
-    logic [26:0]     word_marker_combos;
-    logic [2:0][7:0] word_shot_lane0;
-    logic [2:0][3:0] word_shot_lane1;
-    logic [26:0]     replay_marker_combos;
-    logic [2:0][7:0] replay_shot_lane0;
-    logic [2:0][3:0] replay_shot_lane1;
-    logic [26:0]     older_marker_combos;
-    logic [2:0][7:0] older_shot_lane0;
-    logic [2:0][3:0] older_shot_lane1;
-    logic [3:0]      changed;
-    logic            hit_word;
-    logic            hit_replay;
-    logic            hit_older;
+    // Each combination keeps its own count from the words it read since
+    // the triple, so a change of combination keeps what the new one saw. A
+    // combination has seen a MARKER once a MARKER passed under it in
+    // Confirm while it stayed in the mask and clean. The shot number lies
+    // in lanes 0 and 1 only, so the last MARKER's number is kept per pair
+    // of their skews and taken whatever the check said: a combination that
+    // failed the MARKER is out of the mask. The number of the pair in use
+    // reaches expected_shot two cycles after a MARKER or a change of skews,
+    // so a MARKER straight after a MARKER never locks, and neither does the
+    // first word taken as chosen after a change.
+    logic [26:0]           seen;
+    logic [11:0]           pair_shot [9];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            word_marker_combos   <= '0;
-            word_shot_lane0      <= '0;
-            word_shot_lane1      <= '0;
-            replay_marker_combos <= '0;
-            replay_shot_lane0    <= '0;
-            replay_shot_lane1    <= '0;
-            older_marker_combos  <= '0;
-            older_shot_lane0     <= '0;
-            older_shot_lane1     <= '0;
-        end else if (check_valid) begin
-            word_marker_combos   <= check_survivors & {9{marker_type}};
-            word_shot_lane0      <= check_shot_lane0;
-            word_shot_lane1      <= check_shot_lane1;
-            replay_marker_combos <= word_marker_combos;
-            replay_shot_lane0    <= word_shot_lane0;
-            replay_shot_lane1    <= word_shot_lane1;
-            older_marker_combos  <= replay_marker_combos;
-            older_shot_lane0     <= replay_shot_lane0;
-            older_shot_lane1     <= replay_shot_lane1;
-        end
-    end
-
-    logic [11:0] shot_word;
-    logic [11:0] shot_replay;
-    logic [11:0] shot_older;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            changed     <= '0;
-            hit_word    <= 1'b0;
-            hit_replay  <= 1'b0;
-            shot_word   <= '0;
-            shot_replay <= '0;
-            hit_older   <= 1'b0;
-            shot_older  <= '0;
-            take_found  <= 1'b0;
-            take_last   <= 1'b0;
-            take_shot   <= '0;
+            seen        <= '0;
+            for (int pair = 0; pair < 9; pair++)
+                pair_shot[pair] <= '0;
+            seen_own    <= 1'b0;
+            last_marker <= 1'b0;
+            stored_shot <= '0;
         end else begin
-            changed     <= apply ? 4'd0 : {changed[2:0], combo_pending};
-            hit_word    <= (changed[3:1] != '0) & ((word_marker_combos & combo) != '0);
-            hit_replay  <= (changed[3:1] != '0) & ((replay_marker_combos & combo) != '0);
-            shot_word   <= {word_shot_lane0[skew[0]], word_shot_lane1[skew[1]]};
-            shot_replay <= {replay_shot_lane0[skew[0]], replay_shot_lane1[skew[1]]};
-            hit_older   <= (changed[3:1] != '0) & ((older_marker_combos & combo) != '0);
-            shot_older  <= {older_shot_lane0[skew[0]], older_shot_lane1[skew[1]]};
-            take_found  <= in_confirm & ~marker_seen & (hit_word | hit_replay | hit_older) & ~count_restart & ~apply;
-            take_last   <= take_found & ~count_restart & ~apply;
-            take_shot   <= hit_word ? shot_word : hit_replay ? shot_replay : shot_older;
+            if (apply)
+                seen <= '0;
+            else if (judged && in_confirm)
+                seen <= (seen & ~(bad_constant ? combo : 27'd0)) | (survivors & clean_next & {9{marker_type}});
+
+            for (int pair = 0; pair < 9; pair++)
+                if (judged && marker_type[pair % 3])
+                    pair_shot[pair] <= {check_shot_lane0[pair % 3], check_shot_lane1[pair / 3]};
+
+            if (judged)
+                last_marker <= marker;
+            seen_own    <= ((seen & combo) != '0);
+            stored_shot <= pair_shot[3 * skew[1] + skew[0]];
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Held TAG run
+    // ------------------------------------------------------------------------
+
+    // IDLE with lane 0 slipped by 4 or 6 bits reads as the TAG 0x309F71 in
+    // every slot, which a real link can also send. A locked beam therefore
+    // holds a run of that TAG back instead of writing it. Held words and the
+    // failing words just before them count toward the 4 that drop the lock,
+    // and the word that would make the fourth drops the run with the lock.
+    // Any other word releases the run: its copies are written in the two
+    // entry slots that the held words left free, and a third copy takes the
+    // slot of that word, which then goes one cycle late (Entry).
+    logic release_run;
+
+    assign run_tag     = in_locked & word_as_tag;
+    assign run_full    = ({1'b0, fail_run} + {1'b0, held}) == 3'(FAILS_TO_DROP - 1);
+    assign slip_drop   = run_tag & run_full;
+    assign release_run = in_locked & judged & (held != 2'd0) & ~(chosen & check_own_pass & check_idle_as_tag);
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            held <= '0;
+        else if (!in_locked || drop)
+            held <= '0;
+        else if (run_tag)
+            held <= held + 2'd1;
+        else if (word_valid)
+            held <= '0;
 
     // Last good alignment, taken in the cycle after the lock
     logic lock_taken;
@@ -845,16 +825,27 @@ module rx_word_lock (
     // core never samples a decoder output that can glitch.
     logic [3:0] error_count;
     logic [3:0] error_next;
+    logic [1:0] error_extra;
 
     assign error_next = error_count + 4'd1;
 
+    // A dropped run counts every held word, one a cycle, so the Gray code
+    // still changes one bit at a time.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             error_count <= '0;
             error_gray  <= '0;
-        end else if (in_locked && word_fail) begin
-            error_count <= error_next;
-            error_gray  <= error_next ^ (error_next >> 1);
+            error_extra <= '0;
+        end else begin
+            if (slip_drop)
+                error_extra <= held;
+            else if (error_extra != 2'd0)
+                error_extra <= error_extra - 2'd1;
+
+            if ((in_locked && (word_fail || slip_drop)) || error_extra != 2'd0) begin
+                error_count <= error_next;
+                error_gray  <= error_next ^ (error_next >> 1);
+            end
         end
     end
 
@@ -878,6 +869,12 @@ module rx_word_lock (
     logic        refused_lost;
     logic        send_lost;
     logic        send_word;
+    logic        send_copy;
+    logic        send_late;
+    logic        defer;
+    logic [1:0]  copies_left;
+    logic        word_late;
+    logic [25:0] late_entry;
     logic        entry_valid;
     logic        entry_lost;
     logic        entry_fault;
@@ -893,12 +890,33 @@ module rx_word_lock (
         end else begin
             decided_lost  <= drop;
             decided_word  <= forward;
-            decided_error <= in_locked & word_fail;
+            decided_error <= in_locked & (word_fail | slip_drop);
         end
     end
 
     assign send_lost = decided_lost | lost_pending;
-    assign send_word = decided_word & ~send_lost;
+    assign send_copy = ~send_lost & (release_run | (copies_left != 2'd0));
+    assign send_late = ~send_lost & word_late;
+    assign send_word = decided_word & ~send_lost & ~send_copy;
+    assign defer     = decided_word & ~send_lost & send_copy;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            copies_left <= '0;
+            word_late   <= 1'b0;
+            late_entry  <= '0;
+        end else begin
+            if (send_lost)
+                copies_left <= '0;
+            else if (release_run)
+                copies_left <= held - 2'd1;
+            else if (copies_left != 2'd0)
+                copies_left <= copies_left - 2'd1;
+            word_late <= defer;
+            if (defer)
+                late_entry <= {word_type, word_payload};
+        end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -924,11 +942,11 @@ module rx_word_lock (
             fifo_wr_valid <= 1'b0;
             fifo_wr_data  <= '0;
         end else begin
-            entry_valid   <= send_lost | send_word;
+            entry_valid   <= send_lost | send_word | send_copy | send_late;
             entry_lost    <= send_lost;
             entry_fault   <= send_lost | fault_pending | refused;
-            entry         <= {word_type, word_payload};
-            fault_pending <= send_lost | (~send_word & (fault_pending | refused | decided_error));
+            entry         <= send_copy ? {TYPE_TAG, IDLE_AS_TAG} : send_late ? late_entry : {word_type, word_payload};
+            fault_pending <= send_lost | (~send_word & ~send_copy & ~send_late & (fault_pending | refused | decided_error));
 
             // Parity is added here to keep it out of the decision cycle
             fifo_wr_valid <= entry_valid;
