@@ -775,25 +775,40 @@ the following table.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
 =====  ========  ==========================================================  ================================================  =================================================  ==========
-H1     Serious   A slip of lane 0 by 4 bits early or 6 bits late read IDLE   The TAG 0x309F71 and the MARKER 0x609F71 are      Receiver bench ``quiet_slip_wide`` and             Passes
-                 as the TAG 0x309F71, which passed its check, so a locked    failing words (Tag Link Receiver, section 3.3).    ``quiet_slip_all``.
-                 beam dropped only at the MARKER timeout and the TAG
-                 reached the core in every IDLE slot.
-H2     Serious   After a slip of 5 to 9 bits the skews of the new triple     After a change of combination the last three      Receiver bench ``quiet_slip_wide`` and             Partial
-                 were one symbol off, the first MARKER moved the             words are read again under the new one. A wrong   ``quiet_slip_all``.
-                 combination and restarted the count, and the beam locked    IDLE that passes its check moves the
-                 on the third MARKER after the slip.                         combination, and the new one is taken from the
-                                                                             combinations that read no wrong IDLE, one lane
-                                                                             away first (section 3.2).
+H1     Serious   A slip of lane 0 by 4 bits early or 6 bits late read IDLE   The MARKER 0x609F71 is a failing word. A locked   Receiver bench ``quiet_slip_wide`` and             Passes
+                 as the TAG 0x309F71, which passed its check, so a locked    beam holds a run of the TAG 0x309F71 back and     ``quiet_slip_all``.
+                 beam dropped only at the MARKER timeout and the TAG         drops it with the lock at the fourth held or
+                 reached the core in every IDLE slot.                        failing word (Tag Link Receiver, section 3.3).
+H2     Serious   After a slip of 5 to 9 bits the skews of the new triple     Every skew combination keeps its own MARKER       Receiver bench ``quiet_slip_wide``,                Passes
+                 were one symbol off, the first MARKER moved the             count, and the combination in use moves as soon   ``quiet_slip_all``, ``quiet_slip_random``,
+                 combination and restarted the count, and the beam locked    as it leaves the mask or the clean set (section   ``quiet_slip_before_marker`` and
+                 on the third MARKER after the slip.                         3.2).                                             ``sparse_slip_random``.
 H3     Serious   At power-up without TRAIN a word mixing a TAG and an IDLE   A wrong IDLE drops the triple only where a lane   Receiver bench ``cold_lock``, four seeds.          Passes
                  under the wrong skews passed its check as an IDLE with a    holds its IDLE symbol at no skew (a slipped
                  wrong payload and dropped the true triple, so a beam        lane). Otherwise it moves the combination.
                  locked a search pass late or not at all.
 =====  ========  ==========================================================  ================================================  =================================================  ==========
 
-H2 is partial. A mixed word still passes its check under a wrong
-combination one time in 16, and the order of section 3.2 can then pick
-that combination, so a relock can take a third MARKER. A reading of the
-mend found that a second change during the first one's skew load can
-also leave the count to the first one's re-read, and that a MARKER
-closing a try can start the Confirm count (README, known issue 2).
+
+12 Findings of Release 1.3
+==========================
+
+Release 1.3 was run at the top level through the device pins with TAG
+times at the value that IDLE reads as with lane 0 slipped, and with
+single-lane slips at random times in the shot. Two faults of the word
+lock were found. Each fix has a receiver bench test that fails on
+release 1.3 and passes on the fixed design. The findings are listed in
+the following table.
+
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+ID     Severity  Failing case                                                Fix                                               Covered by                                         Status
+=====  ========  ==========================================================  ================================================  =================================================  ==========
+J1     Serious   A TAG of time 0x309F71 was a failing word: it was dropped   The TAG is a legal word. Only a locked beam       Receiver bench ``tag_time_every_shot`` and         Passes
+                 and closed its sum bad, and a beam whose every shot held    holds a run of it, and passes the run on unless   ``tag_time_odd_shots``.
+                 one never locked.                                           it reaches the fourth held or failing word (row
+                                                                             H1).
+J2     Serious   About one single-lane slip in a hundred relocked a shot     Every skew combination keeps its own MARKER       Receiver bench ``quiet_slip_random``,              Passes
+                 late: a wrong combination that passed the mixed MARKER was  count, so a change keeps the MARKER that the new  ``quiet_slip_before_marker`` and
+                 kept while the skews loaded, or the three-word re-read      one read, and a word judged while the skews load  ``sparse_slip_random``.
+                 after a change did not reach back to the MARKER.            still narrows the mask and clean set (row H2).
+=====  ========  ==========================================================  ================================================  =================================================  ==========

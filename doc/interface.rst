@@ -107,10 +107,19 @@ fails its check at every one of the nine common bit slips of the three
 lanes. A per-lane slip or a whole-symbol lane skew of a stream of equal
 words can still pass its check. A failing word is therefore a word that
 fails its check, an IDLE or TRAIN word whose payload is not its
-constant, the TAG 0x309F71 or the MARKER 0x609F71 (IDLE with lane 0
-slipped by 4 or 6 bits, or by 5 bits), or, while the beam is locked, a
-MARKER equal to the word before it. Lock also needs MARKERs in sequence
-(3.2).
+constant, the MARKER 0x609F71 (IDLE with lane 0 slipped by 5 bits), or,
+while the beam is locked, a MARKER equal to the word before it. Lock
+also needs MARKERs in sequence (3.2).
+
+IDLE with lane 0 slipped by 4 or 6 bits reads as the TAG 0x309F71 in
+every slot, and that TAG is also a legal time. A locked beam therefore
+holds back a run of TAG words of 0x309F71 and passes the run on, in
+order, when any other word follows it. When the held words and the
+failing words just before them reach four, the run is dropped as
+failing words and the lock with it. A run of four or more TAG words of
+0x309F71 in a row, or a shorter one behind failing words, is therefore
+lost even on a real link, because no receiver can tell it from a
+slipped lane 0 until the next MARKER.
 
 3.2 Word lock
 -------------
@@ -120,11 +129,13 @@ skew of 0 to 2 symbols per lane. The three lanes of a beam must arrive
 within 20 bits of each other. A candidate is accepted after 32
 successive words pass their check. Lock is declared when, after that,
 two MARKERs arrive whose shot numbers follow each other under one skew
-setting, with no failing word in between. A word that fails its check
-before the second MARKER moves the candidate to another skew setting
-that passes it, or rejects the candidate where none does, and the
-search goes on from the next setting.
-Lock is dropped after 4 successive failing words, or after 5 ticks of
+setting, with no failing word in between. Every skew setting keeps its
+own count. A word that fails its check before the second MARKER moves
+the candidate to another skew setting that has passed every word, and
+that setting keeps the MARKER it has read. Where no setting is left,
+the candidate is rejected and the search goes on from the next one.
+Lock is dropped after 4 successive failing words (held TAG words count,
+3.1), or after 5 ticks of
 the side's free-running shot counter without a MARKER whose shot number
 follows the previous one. The counter ticks every
 ``SHOT_PERIOD`` core cycles (every 16 cycles for a value below 16), so

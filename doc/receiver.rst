@@ -126,61 +126,74 @@ From then on every judged word removes the skew combinations that fail
 it from a 27-bit mask. A second 27-bit set keeps the combinations that
 have read no wrong IDLE since the triple was applied (clean). A
 combination reads a wrong IDLE when its lane 0 symbol has the IDLE type
-but not every lane holds its IDLE symbol. A new triple starts with the
-skews that keep each lane nearest its last good delay. A lane whose
-slip wrapped past 9 or 0 moves one skew up or down, and all three lanes
-move together when one would leave 0 to 2.
+but not every lane holds its IDLE symbol. The true combination never
+fails a word and never reads a wrong IDLE, so it stays in both sets,
+and a mask with no clean combination counts as empty. A new triple
+starts with the skews that keep each lane nearest its last good delay.
+A lane whose slip wrapped past 9 or 0 moves one skew up or down, and
+all three lanes move together when one would leave 0 to 2.
 
-The combination moves when the combination in use fails a word's
-check, or reads a wrong IDLE that passes its check while every lane
-holds its IDLE symbol at some skew. The new one is the last good
-combination if it is clean and in the mask, else the lowest clean
-combination of the mask that differs from the combination in use in
-one lane, or else the lowest clean one. The combination in use is never
-among them, because it failed the check or read a wrong IDLE, but a
-wrong IDLE leaves it in the mask. The true combination never reads a
-wrong IDLE, so a mask with no clean combination counts as empty.
+The words passed on are built with one combination, the combination in
+use. It moves as soon as a word removes it from the mask or from the
+clean set. The new one is the last good combination if it is clean and
+in the mask, else the lowest clean combination of the mask that differs
+from the combination in use in one lane, or else the lowest clean one.
+
+In Confirm every combination keeps its own MARKER count. A combination
+has seen a MARKER once a MARKER passed its check under it while it
+stayed in the mask and clean. The shot number lies in lanes 0 and 1
+only, so the number of the last MARKER is kept for each of the nine
+pairs of lane 0 and lane 1 skews. The beam locks when a MARKER of the
+combination in use passes its check, that combination has seen a
+MARKER, and the shot number follows the one kept for its pair. Every
+word between the two passed under it, because it is still in the mask
+and clean. A change of combination therefore keeps the count of the
+new one, and a MARKER read before the change counts.
 
 A failing word is a word of the combination in use that fails its
 check, an IDLE or TRAIN word that passes its check with a payload that
-is not its own constant, IDLE read with lane 0 slipped (3.3), or, in
-Locked, a MARKER that repeats the word before it. A failing IDLE or
-TRAIN word is a slipped one unless it is a wrong IDLE with every lane
-holding its IDLE symbol at some skew. The lock rules are listed in the
-following table.
+is not its own constant, IDLE read with lane 0 slipped into the MARKER
+0x609F71 (3.3), or, in Locked, a MARKER that repeats the word before
+it. A failing IDLE or TRAIN word is a slipped one unless it is a wrong
+IDLE with every lane holding its IDLE symbol at some skew. The lock
+rules are listed in the following table.
 
 ===================  ======================================================================
 State                Rule
 ===================  ======================================================================
 Try                  Accepted after 32 counted words (3.3) with the mask not empty. The
                      triple is dropped when the mask empties, at a slipped IDLE or TRAIN
-                     word, at IDLE read with lane 0 slipped, at the 16th repeated word in
-                     a row (3.3), or after 5 shot ticks in Try
-Confirm              Locks when two MARKERs of the combination in use arrive with
-                     consecutive shot numbers. A change of combination or a failing IDLE
-                     or TRAIN word starts the count again. After a change the last three
-                     words are read again under the new combination, and a MARKER among
-                     them starts the count. The triple is dropped when the mask empties
-                     or after 5 shot ticks without lock. An IDLE or TRAIN word of the
-                     combination in use with its own payload starts the ticks again
-Locked               Drops after 4 successive failing words, or after 5 shot ticks without
-                     a MARKER whose shot number follows the previous one
+                     word, at IDLE read as the MARKER 0x609F71, at the 16th repeated word
+                     in a row (3.3), or after 5 shot ticks in Try
+Confirm              Locks on a MARKER of the combination in use that has seen a MARKER,
+                     whose shot number follows. A failing IDLE or TRAIN word restarts the
+                     count of the combination in use. The triple is dropped when the mask
+                     empties or after 5 shot ticks without lock. An IDLE or TRAIN word of
+                     the combination in use with its own payload starts the ticks again
+Locked               Drops after 4 successive failing words, held TAG words of a run
+                     counted (3.3), or after 5 shot ticks without a MARKER whose shot
+                     number follows the previous one
 ===================  ======================================================================
 
 The state is one-hot. Each word is decided in two sclk cycles. The
-first reduces the check results against the mask, the combination in
-use and the expected shot number to a few registered events (pass,
-fail, counted, repeated, search failure, lock), and the second updates
-the state from those events and the state alone. The decision is
-registered once more before it builds the FIFO entry. The candidates of
-a change of combination are reduced to their lowest members in the
-cycle after the decision, the combination is loaded in the next and its
-skews one cycle later, and a word judged until the new skews reach the
-word check is not taken as a word of either combination. Words are at
-least two sclk cycles apart, so every word sees the state left by the
-one before it. A new triple is applied from a register in the cycle its
-candidate is loaded, and its skews two cycles later, before its first
-judged word.
+first reduces the check results against the mask, the clean set, the
+combination in use and the expected shot number to a few registered
+events (pass, fail, counted, repeated, search failure, lock), and the
+second updates the state from those events and the state alone. The
+decision is registered once more before it builds the FIFO entry. The
+candidates of a change of combination are reduced to their lowest
+members in the cycle after the decision, the combination is loaded in
+the next and its skews one cycle later. A word judged until the new
+skews reach the word check is not taken as a word of the combination
+in use, but it still narrows the mask and the clean set, so the next
+word moves a combination that it removed. The shot number kept for the
+pair in use reaches the comparison two cycles after a MARKER or a
+change of skews, so a MARKER right after a MARKER never locks, and
+neither does the first word taken as a word of a new combination.
+Words are at least two sclk cycles apart, so every word sees the state
+left by the one before it. A new triple is applied from a register in
+the cycle its candidate is loaded, and its skews two cycles later,
+before its first judged word.
 
 A shot tick that arrives while a word is decided is held for one sclk
 cycle, which is always free of words. A word and a timeout are therefore
@@ -204,25 +217,30 @@ its own constant payload, or it is a failing word (3.2). Of the slips of
 a single lane by 1 to 9 bits either way, only slips of lane 0 of IDLE
 read a word of another type that passes its check: the TAG 0x309F71 (4
 bits early or 6 bits late) and the MARKER 0x609F71 (5 bits either way).
-Both are failing words. A real TAG of 0x309F71 would lie 199.2 us after
-its laser fire, four shot periods at 20 kHz, and a real MARKER never
-counts 3,953 TAG words. Every single-lane slip therefore fails every
-IDLE and TRAIN word, so a locked beam on a quiet link drops within 4
-words of the slip and no word of the slipped stream reaches the core.
+A real MARKER never counts 3,953 TAG words, so that MARKER is a failing
+word. The TAG is a legal time, and a slip on a symbol boundary turns
+IDLE into a run of it with no failing word at all, which no rule can
+tell from a real run before the next MARKER. A locked beam therefore
+holds a run of that TAG back. Any other word releases the run: the held
+copies are written in the entry slots that the held words left free,
+and a third copy in the slot of the releasing word, which then goes one
+cycle late. Held words and the failing words just before them count
+toward the 4 failing words that drop the lock, so the fourth word of a
+slipped run drops the lock and the run with it. Every other single-lane
+slip fails every IDLE and TRAIN word. A locked beam on a quiet link
+therefore drops within 4 words of any single-lane slip, and no word of
+the slipped stream reaches the core.
 
 The nearest delay of 3.2 assumes that a lane moved by less than 5 bits.
 After a larger slip the skews of the new triple are one symbol off on
 that lane, or on the other two where the three moved together, and only
-the next MARKER tells them apart. The MARKER, or the IDLE word beside it
-that reads a wrong IDLE, moves the combination, and the combination that
-reads the MARKER is re-read from the last three words (3.2), so the
-beam locks on the second MARKER after the slip. The order of 3.2 finds
-that combination because the others either fail the MARKER's check or
-read a wrong IDLE beside it, and a MARKER can pass its check under many
-combinations at once. A word that mixes a MARKER with its neighbours
-still passes its check under a wrong combination one time in 16, so the
-order can pick such a combination, and the relock then takes a third
-MARKER.
+the next MARKER tells them apart. The true combination reads that
+MARKER and every word after it, so it has seen a MARKER by the time the
+combination in use reaches it, and the beam locks on the second MARKER
+after the slip whichever combinations were in use in between. A word
+that mixes a MARKER with its neighbours passes its check under a wrong
+combination one time in 16, but the IDLE or TAG words beside it remove
+that combination from the mask or the clean set.
 
 In Try, a TAG or MARKER word that repeats the word before it is not
 counted toward the 32 words, and the 16th such word in a row drops the
@@ -231,8 +249,8 @@ only when aimed at one bin, where a later pass finds the true triple
 again. Of the 999 wrong slip settings of a lane triple, 9 read IDLE and
 9 read TRAIN as a TAG or MARKER that passes its check. Each such triple
 is held for 16 words (about 270 ns), which adds about 2.4 us to a search
-pass on a constant stream, but the TAG 0x309F71 and the MARKER 0x609F71
-drop a try at once. Two words built with different skews are not
+pass on a constant stream, but the MARKER 0x609F71 drops a try at
+once. Two words built with different skews are not
 compared, because a change of skew can rebuild the previous word from
 the same symbols.
 
@@ -299,7 +317,8 @@ all-zero entry fails the odd parity. The core side reads every cycle, so
 at the link rate of 0.4 entries per sclk cycle (60 M/s) against 90 M
 reads per second the FIFO holds a few words. A word is written to the
 FIFO four sclk cycles after its check result is registered (one word
-stage, one decision, one entry and one write register). The write side
+stage, one decision, one entry and one write register), or five for
+the word that releases a run of three held TAG words (3.3). The write side
 learns one cycle late that the FIFO refused a write. A refused word is
 lost and the next word carries the fault. A refused LOST entry is
 written again before any further word, and words met meanwhile are lost

@@ -16,6 +16,7 @@ module rx_gearbox #(
     output logic [9:0]      symbol,
     output logic [2:0][9:0] line,
     output logic [2:0]      idle,
+    output logic [2:0]      idle_type,
     output logic [2:0][3:0] partial,
     output logic [3:0]      own_share
 );
@@ -114,11 +115,13 @@ module rx_gearbox #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            partial <= '0;
-            idle    <= '0;
+            partial   <= '0;
+            idle      <= '0;
+            idle_type <= '0;
         end else if (follow) begin
-            partial <= partial_next;
-            idle    <= {idle[1:0], symbol_0 == IDLE_SYMBOL};
+            partial   <= partial_next;
+            idle      <= {idle[1:0], symbol_0 == IDLE_SYMBOL};
+            idle_type <= {idle_type[1:0], symbol_0[9:8] == 2'b00};
         end
     end
 

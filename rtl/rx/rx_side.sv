@@ -265,6 +265,10 @@ module rx_side #(
     logic [11:0][2:0][9:0] lane_line;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [11:0][2:0] lane_idle;
+    // Only the lane 0 types are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0][2:0] lane_idle_type;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [11:0][3:0] lane_own_share;
     logic [11:0][2:0][3:0] lane_partial;
     logic [3:0][2:0][3:0] beam_slip;
@@ -311,6 +315,7 @@ module rx_side #(
             .symbol    (lane_symbol[n]),
             .line      (lane_line[n]),
             .idle      (lane_idle[n]),
+            .idle_type (lane_idle_type[n]),
             .partial   (lane_partial[n]),
             .own_share (lane_own_share[n])
         );
@@ -325,13 +330,13 @@ module rx_side #(
         logic            tick;
         logic            check_valid;
         logic [26:0]     check_survivors;
-        logic [8:0]      check_survivor_groups;
-        logic [26:0]     mask_next;
+        logic [26:0]     mask;
         logic            check_own_pass;
-        logic [2:0]      check_same;
-        logic            check_same_skew;
+        logic            check_repeat;
         logic            check_idle_payload;
         logic            check_train_payload;
+        logic [26:0]     check_alive;
+        logic [26:0]     clean;
         logic            check_shot_same;
         logic            check_shot_follows;
         logic [11:0]     expected_shot;
@@ -372,17 +377,17 @@ module rx_side #(
             .idle_0                (lane_idle[3*b]),
             .idle_1                (lane_idle[3*b+1]),
             .idle_2                (lane_idle[3*b+2]),
+            .idle_type_0           (lane_idle_type[3*b]),
             .skew                  (beam_skew[b]),
             .settled               (settled),
             .check_valid           (check_valid),
-            .mask_next             (mask_next),
+            .mask                  (mask),
+            .clean                 (clean),
             .expected_shot         (expected_shot),
             .shot_next             (shot_next),
             .check_survivors       (check_survivors),
-            .check_survivor_groups (check_survivor_groups),
             .check_own_pass        (check_own_pass),
-            .check_same            (check_same),
-            .check_same_skew       (check_same_skew),
+            .check_repeat          (check_repeat),
             .check_idle_payload    (check_idle_payload),
             .check_train_payload   (check_train_payload),
             .check_shot_same       (check_shot_same),
@@ -396,7 +401,8 @@ module rx_side #(
             .check_shot_lane0      (check_shot_lane0),
             .check_shot_lane1      (check_shot_lane1),
             .check_idle_reachable  (check_idle_reachable),
-            .check_wrong_idle      (check_wrong_idle)
+            .check_wrong_idle      (check_wrong_idle),
+            .check_alive           (check_alive)
         );
 
         // The shot tick crosses the side in two hops
@@ -413,10 +419,8 @@ module rx_side #(
             .emit                  (emit),
             .check_valid           (check_valid),
             .check_survivors       (check_survivors),
-            .check_survivor_groups (check_survivor_groups),
             .check_own_pass        (check_own_pass),
-            .check_same            (check_same),
-            .check_same_skew       (check_same_skew),
+            .check_repeat          (check_repeat),
             .check_idle_payload    (check_idle_payload),
             .check_train_payload   (check_train_payload),
             .check_shot_same       (check_shot_same),
@@ -431,9 +435,11 @@ module rx_side #(
             .check_shot_lane1      (check_shot_lane1),
             .check_idle_reachable  (check_idle_reachable),
             .check_wrong_idle      (check_wrong_idle),
+            .check_alive           (check_alive),
             .slip                  (beam_slip[b]),
             .skew                  (beam_skew[b]),
-            .mask_next             (mask_next),
+            .mask                  (mask),
+            .clean                 (clean),
             .expected_shot         (expected_shot),
             .shot_next             (shot_next),
             .settled               (settled),

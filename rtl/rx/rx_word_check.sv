@@ -26,17 +26,17 @@ module rx_word_check (
     input  logic [2:0]      idle_0,
     input  logic [2:0]      idle_1,
     input  logic [2:0]      idle_2,
+    input  logic [2:0]      idle_type_0,
     input  logic [2:0][1:0] skew,
     input  logic            settled,
-    input  logic [26:0]     mask_next,
+    input  logic [26:0]     mask,
+    input  logic [26:0]     clean,
     input  logic [11:0]     expected_shot,
     input  logic [11:0]     shot_next,
     output logic            check_valid,
     output logic [26:0]     check_survivors,
-    output logic [8:0]      check_survivor_groups,
     output logic            check_own_pass,
-    output logic [2:0]      check_same,
-    output logic            check_same_skew,
+    output logic            check_repeat,
     output logic            check_idle_payload,
     output logic            check_train_payload,
     output logic            check_shot_same,
@@ -50,7 +50,8 @@ module rx_word_check (
     output logic [2:0][7:0] check_shot_lane0,
     output logic [2:0][3:0] check_shot_lane1,
     output logic            check_idle_reachable,
-    output logic [26:0]     check_wrong_idle
+    output logic [26:0]     check_wrong_idle,
+    output logic [26:0]     check_alive
 );
 
     localparam logic [23:0] IDLE_PAYLOAD  = 24'h139F71;
@@ -84,21 +85,22 @@ module rx_word_check (
     // A combination reads a wrong IDLE when its lane 0 symbol has the IDLE
     // type but not every lane holds its IDLE symbol. Where every lane holds
     // it at some skew, no lane is slipped.
-    logic [2:0]  idle_type;
     logic [26:0] wrong_idle;
 
-    always_comb begin
-        for (int j = 0; j < 3; j++)
-            idle_type[j] = ((line_0[j] & 10'h300) == 10'h000);
+    always_comb
         for (int k = 0; k < 27; k++)
-            wrong_idle[k] = idle_type[k % 3] & ~(idle_0[k % 3] & idle_1[(k / 3) % 3] & idle_2[k / 9]);
-    end
+            wrong_idle[k] = idle_type_0[k % 3] & ~(idle_0[k % 3] & idle_1[(k / 3) % 3] & idle_2[k / 9]);
+
+    // Combinations still in the mask and clean after this word, from the
+    // clean set the lock logic holds when the word is judged
+    logic [26:0] alive;
+
+    assign alive = pass & mask & clean & ~wrong_idle;
 
     // Plausibility inputs
     // A constant stream passes its check at many wrong slips, so the lock
-    // logic also asks whether a word repeats the one before it and whether
-    // an IDLE or TRAIN word carries its own payload. Here the comparisons
-    // are only split by lane and registered.
+    // logic also asks whether an IDLE or TRAIN word carries its own payload
+    // and whether a word repeats the one before it with the same skews.
     logic [25:0]     word;
     logic [25:0]     previous_word;
     logic [2:0][1:0] previous_skew;
@@ -118,10 +120,8 @@ module rx_word_check (
         if (rst) begin
             valid_q             <= 1'b0;
             check_survivors     <= '0;
-            check_survivor_groups <= '0;
             check_own_pass      <= 1'b0;
-            check_same          <= '0;
-            check_same_skew     <= 1'b0;
+            check_repeat        <= 1'b0;
             check_idle_payload  <= 1'b0;
             check_train_payload <= 1'b0;
             check_shot_same     <= 1'b0;
@@ -136,6 +136,7 @@ module rx_word_check (
             check_shot_lane1    <= '0;
             check_idle_reachable <= 1'b0;
             check_wrong_idle    <= '0;
+            check_alive         <= '0;
             previous_word       <= '0;
             previous_skew       <= '0;
             word_skew           <= '0;
@@ -144,14 +145,9 @@ module rx_word_check (
             valid_q      <= judge;
             check_judged <= settled;
             if (judge) begin
-                check_survivors     <= pass & mask_next;
-                for (int g = 0; g < 9; g++)
-                    check_survivor_groups[g] <= ((pass[3*g +: 3] & mask_next[3*g +: 3]) != '0);
+                check_survivors     <= pass & mask;
                 check_own_pass      <= own_pass;
-                check_same[0]       <= (word[25:16] == previous_word[25:16]);
-                check_same[1]       <= (word[15:6] == previous_word[15:6]);
-                check_same[2]       <= (word[5:0] == previous_word[5:0]);
-                check_same_skew     <= (word_skew == previous_skew);
+                check_repeat        <= (word == previous_word) & (word_skew == previous_skew);
                 check_idle_payload  <= (word[23:0] == IDLE_PAYLOAD);
                 check_train_payload <= (word[23:0] == TRAIN_PAYLOAD);
                 check_shot_same     <= (word[23:12] == expected_shot);
@@ -165,6 +161,7 @@ module rx_word_check (
                 check_shot_lane1    <= {line_1[2][9:6], line_1[1][9:6], line_1[0][9:6]};
                 check_idle_reachable <= (word[25:24] == 2'd0) & (idle_0 != '0) & (idle_1 != '0) & (idle_2 != '0);
                 check_wrong_idle    <= wrong_idle;
+                check_alive         <= alive;
                 previous_word       <= word;
                 previous_skew       <= word_skew;
             end

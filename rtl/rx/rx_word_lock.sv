@@ -12,10 +12,8 @@ module rx_word_lock (
 
     input  logic            check_valid,
     input  logic [26:0]     check_survivors,
-    input  logic [8:0]      check_survivor_groups,
     input  logic            check_own_pass,
-    input  logic [2:0]      check_same,
-    input  logic            check_same_skew,
+    input  logic            check_repeat,
     input  logic            check_idle_payload,
     input  logic            check_train_payload,
     input  logic            check_shot_same,
@@ -30,10 +28,12 @@ module rx_word_lock (
     input  logic [2:0][3:0] check_shot_lane1,
     input  logic            check_idle_reachable,
     input  logic [26:0]     check_wrong_idle,
+    input  logic [26:0]     check_alive,
 
     output logic [2:0][3:0] slip,
     output logic [2:0][1:0] skew,
-    output logic [26:0]     mask_next,
+    output logic [26:0]     mask,
+    output logic [26:0]     clean,
     output logic [11:0]     expected_shot,
     output logic [11:0]     shot_next,
     output logic            settled,
@@ -72,7 +72,6 @@ module rx_word_lock (
     logic in_confirm;
     logic in_locked;
 
-    logic [26:0]     mask;
     logic [26:0]     combo;
     logic [26:0]     preferred;
     logic [26:0]     near;
@@ -182,14 +181,12 @@ module rx_word_lock (
     logic        word_forward;
     logic        word_as_tag;
     logic        word_lock;
-    logic        word_any_fail;
     logic        word_try_fail;
     logic        word_try_ok;
     logic        word_try_count;
     logic        word_try_repeat;
     logic        word_conf_ok;
     logic        word_keep;
-    logic [26:0] word_survivors;
     logic [26:0] word_clean_set;
     logic [26:0] word_near_set;
     logic        word_unclean;
@@ -198,20 +195,23 @@ module rx_word_lock (
     logic [1:0]  word_type;
     logic [23:0] word_payload;
     logic        seen_own;
+    logic        word_const_bad;
     logic        last_marker;
     logic [11:0] stored_shot;
 
     // Settling clears at every new triple, so a judged word can be stale
     // only if the triple changed at its judge edge or during this cycle.
-    logic apply_last;
+    // This gate and the one of the combination in use are registered from
+    // the next values of their terms, to keep them one gate from the word.
+    logic judge_open;
+    logic chosen_q;
+    logic pending_next;
 
-    assign judged = check_valid & check_judged & ~apply & ~apply_last;
+    assign judged = check_valid & check_judged & judge_open;
 
-    // IDLE and TRAIN words must carry their own payload, and any other word
-    // must differ from the one before it, unless that one was built with
-    // another skew. A slipped constant stream can still pass its check, so a
-    // word of the combination in use that passes its check but is IDLE or
-    // TRAIN with a wrong payload, or IDLE read with lane 0 slipped into a
+    // A slipped constant stream can still pass its check, so a word of the
+    // combination in use that passes its check but is IDLE or TRAIN with a
+    // wrong payload, or IDLE read with lane 0 slipped into a
     // MARKER, drops a try, restarts the MARKER count of the combination in
     // a confirm and fails a locked word. Where every lane still holds its
     // IDLE symbol at some skew, a wrong IDLE payload is one in 16 of the
@@ -230,7 +230,6 @@ module rx_word_lock (
     logic        skew_constant;
     logic        bad_constant;
     logic        bad_marker;
-    logic        any;
     logic        in_sequence;
     logic [26:0] survivors;
     logic        skew_loaded;
@@ -240,20 +239,20 @@ module rx_word_lock (
     logic        expected_loaded;
     logic        marker_taken;
 
+    // A word of the combination in use was built with its skews, so its own
+    // check result is that of the combination. A locked beam changes no
+    // skew, so every word it judges is of the combination in use.
     always_comb begin
         case (check_type)
             TYPE_IDLE:  plausible = check_idle_payload;
             TYPE_TRAIN: plausible = check_train_payload;
-            default:    plausible = ~(&check_same) | ~check_same_skew;
+            default:    plausible = ~check_repeat;
         endcase
     end
 
-    // A word of the combination in use was built with its skews, so its own
-    // check result is that of the combination. A locked beam changes no
-    // skew, so every word it judges is of the combination in use.
     assign constant     = (check_type == TYPE_IDLE) | (check_type == TYPE_TRAIN);
     assign marker       = (check_type == TYPE_MARKER);
-    assign chosen       = ~combo_pending & ~skew_loaded & ~skew_loaded_last & ~skew_loaded_late;
+    assign chosen       = chosen_q;
     assign passed       = judged & chosen & check_own_pass;
     assign wrong_constant = chosen & check_own_pass & constant & ~plausible;
     assign idle_reachable = check_idle_reachable;
@@ -267,8 +266,8 @@ module rx_word_lock (
     // combination in 16, so the mask alone keeps many of them, while the
     // IDLE words beside a MARKER tell them apart.
     logic [2:0]  marker_type;
-    logic [26:0] clean;
     logic [26:0] clean_next;
+    logic        none_alive;
 
     always_comb
         for (int j = 0; j < 3; j++)
@@ -283,7 +282,7 @@ module rx_word_lock (
             clean <= '1;
         else if (judged)
             clean <= clean_next;
-    assign any          = (check_survivor_groups != '0);
+    assign none_alive   = (check_alive == '0);
     assign in_sequence  = expected_loaded ? check_shot_follows : check_shot_same;
     assign shot_next    = word_shot_next;
 
@@ -295,12 +294,16 @@ module rx_word_lock (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             skew_loaded      <= 1'b0;
+            judge_open       <= 1'b1;
+            chosen_q         <= 1'b1;
             skew_loaded_last <= 1'b0;
             skew_loaded_late <= 1'b0;
             skew_loaded_later <= 1'b0;
             expected_loaded  <= 1'b0;
         end else begin
             skew_loaded      <= apply | combo_pending;
+            judge_open       <= ~(in_seek & candidate_next) & ~apply;
+            chosen_q         <= ~pending_next & ~apply & ~combo_pending & ~skew_loaded & ~skew_loaded_last;
             skew_loaded_last <= skew_loaded;
             skew_loaded_late <= skew_loaded_last;
             skew_loaded_later <= skew_loaded_late;
@@ -310,7 +313,6 @@ module rx_word_lock (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            apply_last         <= 1'b0;
             word_valid         <= 1'b0;
             word_pass          <= 1'b0;
             word_fail          <= 1'b0;
@@ -319,8 +321,8 @@ module rx_word_lock (
             word_const_pass    <= 1'b0;
             word_forward       <= 1'b0;
             word_as_tag        <= 1'b0;
+            word_const_bad     <= 1'b0;
             word_lock          <= 1'b0;
-            word_any_fail      <= 1'b0;
             word_unclean       <= 1'b0;
             word_try_fail      <= 1'b0;
             word_try_ok        <= 1'b0;
@@ -328,35 +330,33 @@ module rx_word_lock (
             word_try_repeat    <= 1'b0;
             word_conf_ok       <= 1'b0;
         end else begin
-            apply_last       <= apply;
             word_valid       <= judged;
             word_pass        <= passed & ~bad_constant & ~skew_constant & ~bad_marker;
             word_fail        <= judged & (~check_own_pass | bad_constant | skew_constant | bad_marker);
             word_as_tag      <= passed & check_idle_as_tag;
+            word_const_bad   <= judged & bad_constant;
             word_marker_pass <= passed & marker & ~bad_constant;
             word_next_pass   <= passed & marker & ~bad_constant & in_sequence;
             word_const_pass  <= passed & constant & plausible;
             word_forward     <= passed & ~bad_constant & ((check_type == TYPE_TAG) | (marker & ~bad_marker));
             word_lock        <= passed & marker & ~bad_constant & check_shot_same & seen_own & ~last_marker & ~skew_loaded_later;
-            word_any_fail    <= judged & (~any | ((survivors & clean_next) == '0));
-            word_unclean     <= judged & ((survivors & clean_next) == '0);
-            word_try_fail    <= judged & (~any | bad_constant | ((survivors & clean_next) == '0));
-            word_try_ok      <= judged & any & ~bad_constant;
+            word_unclean     <= judged & none_alive;
+            word_try_fail    <= judged & (bad_constant | none_alive);
+            word_try_ok      <= judged & ~none_alive & ~bad_constant;
 
             // A TAG or MARKER that repeats the word before it passes at many
             // wrong slips, so it does not count toward acceptance. It fails
             // the triple only after a run of them, because a full link aimed
             // at one bin repeats TAG words for hundreds of slots.
-            word_try_count   <= judged & any & ~bad_constant & (plausible | ~chosen);
-            word_try_repeat  <= judged & any & chosen & ~constant & ~plausible;
-            word_conf_ok     <= judged & any;
+            word_try_count   <= judged & ~none_alive & ~bad_constant & (plausible | ~chosen);
+            word_try_repeat  <= judged & ~none_alive & chosen & ~constant & ~plausible;
+            word_conf_ok     <= judged & ~none_alive;
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             word_keep           <= 1'b0;
-            word_survivors      <= '0;
             word_clean_set      <= '0;
             word_near_set       <= '0;
             word_good_set       <= '0;
@@ -364,11 +364,10 @@ module rx_word_lock (
             word_type          <= '0;
             word_payload       <= '0;
         end else if (check_valid) begin
-            word_keep           <= ((survivors & clean_next & combo) != '0) | combo_pending;
-            word_survivors      <= survivors;
-            word_clean_set      <= survivors & clean_next;
-            word_near_set       <= survivors & near & clean_next;
-            word_good_set       <= survivors & clean_next & good_combo;
+            word_keep           <= ((check_alive & combo) != '0) | combo_pending;
+            word_clean_set      <= check_alive;
+            word_near_set       <= check_alive & near;
+            word_good_set       <= check_alive & good_combo;
             word_shot_next     <= check_payload[23:12] + 12'd1;
             word_type          <= check_type;
             word_payload       <= check_payload;
@@ -394,15 +393,17 @@ module rx_word_lock (
     logic restart_due;
     logic enable_last;
     logic run_tag;
-    logic run_full;
+    logic [1:0] suspect;
     logic slip_drop;
     logic [1:0] held;
+    logic held_any;
 
     assign timeout      = tick & tick_last;
     assign moving       = ~word_keep;
+    assign pending_next = searching & moving & ~word_unclean & ~apply;
     assign try_fail     = in_try & ~restart_due & (word_try_fail | (word_try_repeat & repeat_last) | timeout);
     assign try_done     = in_try & ~restart_due & word_try_count & pass_last & ~word_unclean;
-    assign confirm_fail = in_confirm & (word_any_fail | timeout);
+    assign confirm_fail = in_confirm & (word_unclean | timeout);
     assign searching    = (in_try & word_try_ok) | (in_confirm & word_conf_ok);
 
     // The MARKER that completes the lock is passed on, so the first word the
@@ -586,15 +587,27 @@ module rx_word_lock (
     // Lock state
     // ------------------------------------------------------------------------
 
-    // Every judged word narrows the mask. The word check applies the next
-    // mask to the next word as it registers the pass bits, which is the
-    // mask that word meets here. A new triple opens the mask a cycle late,
-    // which no judged word sees, because settling starts again with it.
-    assign mask_next = word_valid ? word_survivors : mask;
+    // Every judged word narrows the mask as it reaches the word stage, so
+    // the word check applies it to the next word as that word registers its
+    // pass bits. A new triple opens the mask a cycle late, which no judged
+    // word sees, because settling starts again with it.
 
     // The one-hot state and the search registers are written as flat next
     // state terms of the word events, so each is a few gates deep.
     assign marker_taken = lock_now | (in_locked & word_marker_pass);
+
+    // The pair of lane 0 and lane 1 skews is kept one-hot beside the skews,
+    // for the shot number select of the MARKER count.
+    logic [2:0][1:0] skew_next;
+    logic [8:0]      pair_select;
+
+    always_comb
+        if (nearest_load)
+            skew_next = nearest_skew;
+        else if (skew_due)
+            skew_next = take_good ? good_skew : take_near ? near_skew : clean_skew;
+        else
+            skew_next = skew;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -617,6 +630,7 @@ module rx_word_lock (
             slip          <= '0;
             combo         <= 27'd1;
             skew          <= '0;
+            pair_select   <= 9'd1;
             near_skew     <= '0;
             clean_skew    <= '0;
             take_near     <= 1'b0;
@@ -632,7 +646,7 @@ module rx_word_lock (
             expected_shot <= '0;
         end else begin
             // New slip triple, then combination change
-            combo_pending <= searching & moving & ~word_unclean & ~apply;
+            combo_pending <= pending_next;
             if (apply)
                 slip <= candidate;
             if (nearest_load)
@@ -646,12 +660,15 @@ module rx_word_lock (
             take_near  <= near_any;
             take_good  <= good_any;
             skew_due   <= combo_pending;
-            if (nearest_load)
-                skew <= nearest_skew;
-            else if (skew_due)
-                skew <= take_good ? good_skew : take_near ? near_skew : clean_skew;
+            skew <= skew_next;
+            for (int lane1 = 0; lane1 < 3; lane1++)
+                for (int lane0 = 0; lane0 < 3; lane0++)
+                    pair_select[3 * lane1 + lane0] <= (skew_next[1] == 2'(lane1)) & (skew_next[0] == 2'(lane0));
 
-            mask <= apply ? '1 : mask_next;
+            if (apply)
+                mask <= '1;
+            else if (judged)
+                mask <= survivors;
 
             // Words counted toward acceptance
             if (apply) begin
@@ -703,13 +720,23 @@ module rx_word_lock (
     // so a MARKER straight after a MARKER never locks, and neither does the
     // first word taken as chosen after a change.
     logic [26:0]           seen;
-    logic [11:0]           pair_shot [9];
+    logic [11:0]           pair_shot [3][3];
+    logic [11:0]           pair_shot_selected;
+
+    always_comb begin
+        pair_shot_selected = '0;
+        for (int lane1 = 0; lane1 < 3; lane1++)
+            for (int lane0 = 0; lane0 < 3; lane0++)
+                if (pair_select[3 * lane1 + lane0])
+                    pair_shot_selected = pair_shot_selected | pair_shot[lane1][lane0];
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             seen        <= '0;
-            for (int pair = 0; pair < 9; pair++)
-                pair_shot[pair] <= '0;
+            for (int lane1 = 0; lane1 < 3; lane1++)
+                for (int lane0 = 0; lane0 < 3; lane0++)
+                    pair_shot[lane1][lane0] <= '0;
             seen_own    <= 1'b0;
             last_marker <= 1'b0;
             stored_shot <= '0;
@@ -717,16 +744,19 @@ module rx_word_lock (
             if (apply)
                 seen <= '0;
             else if (judged && in_confirm)
-                seen <= (seen & ~(bad_constant ? combo : 27'd0)) | (survivors & clean_next & {9{marker_type}});
+                seen <= seen | (check_alive & {9{marker_type}});
+            else if (word_valid && word_const_bad)
+                seen <= seen & ~combo;
 
-            for (int pair = 0; pair < 9; pair++)
-                if (judged && marker_type[pair % 3])
-                    pair_shot[pair] <= {check_shot_lane0[pair % 3], check_shot_lane1[pair / 3]};
+            for (int lane1 = 0; lane1 < 3; lane1++)
+                for (int lane0 = 0; lane0 < 3; lane0++)
+                    if (judged && marker_type[lane0])
+                        pair_shot[lane1][lane0] <= {check_shot_lane0[lane0], check_shot_lane1[lane1]};
 
             if (judged)
-                last_marker <= marker;
+                last_marker <= marker | bad_constant;
             seen_own    <= ((seen & combo) != '0);
-            stored_shot <= pair_shot[3 * skew[1] + skew[0]];
+            stored_shot <= pair_shot_selected;
         end
     end
 
@@ -745,19 +775,36 @@ module rx_word_lock (
     logic release_run;
 
     assign run_tag     = in_locked & word_as_tag;
-    assign run_full    = ({1'b0, fail_run} + {1'b0, held}) == 3'(FAILS_TO_DROP - 1);
-    assign slip_drop   = run_tag & run_full;
-    assign release_run = in_locked & judged & (held != 2'd0) & ~(chosen & check_own_pass & check_idle_as_tag);
+    assign slip_drop   = run_tag & (suspect == 2'(FAILS_TO_DROP - 1));
+    assign release_run = check_valid & held_any & ~(check_own_pass & check_idle_as_tag);
 
+    // A locked beam judges every word with the combination in use, and
+    // held is 0 unless locked.
+    always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+            held     <= '0;
+            held_any <= 1'b0;
+        end else if (!in_locked || drop) begin
+            held     <= '0;
+            held_any <= 1'b0;
+        end else if (run_tag) begin
+            held     <= held + 2'd1;
+            held_any <= 1'b1;
+        end else if (word_valid) begin
+            held     <= '0;
+            held_any <= 1'b0;
+        end
+
+    // Held and failing words in a row, fail_run plus held
     always_ff @(posedge clk or posedge rst)
         if (rst)
-            held <= '0;
-        else if (!in_locked || drop)
-            held <= '0;
-        else if (run_tag)
-            held <= held + 2'd1;
-        else if (word_valid)
-            held <= '0;
+            suspect <= '0;
+        else if (!in_locked || drop || lock_now || (word_pass && !run_tag))
+            suspect <= '0;
+        else if (word_fail && held != 2'd0)
+            suspect <= 2'd1;
+        else if ((word_fail || run_tag) && suspect != 2'(FAILS_TO_DROP - 1))
+            suspect <= suspect + 2'd1;
 
     // Last good alignment, taken in the cycle after the lock
     logic lock_taken;
