@@ -560,56 +560,91 @@ otherwise. The last runs used ``sim/prims`` for every primitive, with
 of 300 words (5 us) and ``shot_period`` 450. The tests are listed in the
 following table.
 
-==================  ====================================================================
-Test                Checks
-==================  ====================================================================
-fifo                Order and content at link rate, full at 512, a drifting write clock,
-                    each side reset alone in mid-traffic with no stale word afterwards,
-                    ports closed during each reset
-lock                Four beams lock, every word after lock equals the sent stream,
-                    alignment equals the applied lane offsets (skews up to 14 bits),
-                    ``DELAYF`` taps reach their values, no errors or gaps, word
-                    latency within 110 to 160 ns
-slip                3-bit slip of beam 2 lane 1: that beam alone drops and relocks,
-                    1 to 4 word errors, a faulted word after relock, others untouched
-idle                IDLE words with lane 2 a whole symbol late: no lock and no word out,
-                    then with MARKERs lock at the true alignment
-gap                 0.1 us clock gap: one gap pulse, ``side_clock_ok`` stays high, relock
-loss                10 us clock loss: ``side_clock_ok`` low, restarts, return and relock
-side_reset          ``side_reset_req`` in mid-traffic, relock, faulted first word
-core_reset          ``core_rst`` in mid-traffic, no word during or in the first cycle after
-                    it, relock, faulted first word
-order               Lock ended by a lane slip, by missing MARKERs, by a side reset and by
-                    a clock gap, each followed by a relock. Each beam's lock must rise and
-                    fall exactly once per event
-stall               ``side_reset_req``, then a 40 ns clock stop 4 core cycles after the
-                    restart ends, while the watch is still arming. The side must restart
-                    again and all four beams relock (Protocol Models, P1)
-quiet_slip          20 us shots of one MARKER and 1,199 IDLE words, every lane 4 bits
-                    late. Eight one-bit slips of one lane, both ways, on every beam and
-                    lane, each 200 ns after a MARKER: drop within 4 words, relock at the
-                    true alignment within 2 shot periods plus 5 us, 1 to 4 word errors,
-                    no TAG delivered
-quiet_restart       20 us shots of one MARKER, 60 to 120 TAG words and IDLE. Eight side
-                    restarts, each ending 7 to 12 us after a MARKER: every beam relocks
-                    within 2 shot periods plus 5 us of the rise of ``taps_ready``, every
-                    word equals the sent stream
-quiet_restart_late  The same with restarts ending 13.5 to 17 us after a MARKER, where
-                    the search can miss the next one. Full set, Verilator only
-quiet_slip_wide     As quiet_slip with every lane 10 bits late and eight slips of 4 to
-                    9 bits (lane 0 4 early and 6 late, which read IDLE as the TAG
-                    0x309F71, and six of 5 to 9 bits, which put the skews of the new
-                    triple one symbol off). Verilator only
-quiet_slip_all      Every single-lane slip of 1 to 9 bits, out and back, on every lane
-                    from 10 bits late (54 slips over the four beams), with the checks
-                    of quiet_slip. Full set, Verilator only
-cold_lock           Power-up with no TRAIN period, 20 us shots of one MARKER, 100 to
-                    500 TAG words at random slots in time order and IDLE,
-                    ``shot_period`` 4500 and then 1800 from 45 us. Lanes 0 to 21 bits
-                    late, within 20 bits in a beam. Every beam locks within one search
-                    pass plus 2 shots (160 us) of the rise of ``taps_ready``, at the
-                    true alignment. Four seeds of the TAG positions, Verilator only
-==================  ====================================================================
+==========================  ====================================================================
+Test                        Checks
+==========================  ====================================================================
+fifo                        Order and content at link rate, full at 512, a drifting write clock,
+                            each side reset alone in mid-traffic with no stale word afterwards,
+                            ports closed during each reset
+lock                        Four beams lock, every word after lock equals the sent stream,
+                            alignment equals the applied lane offsets (skews up to 14 bits),
+                            ``DELAYF`` taps reach their values, no errors or gaps, word
+                            latency within 110 to 160 ns
+slip                        3-bit slip of beam 2 lane 1: that beam alone drops and relocks,
+                            1 to 4 word errors, a faulted word after relock, others untouched
+idle                        IDLE words with lane 2 a whole symbol late: no lock and no word out,
+                            then with MARKERs lock at the true alignment
+gap                         0.1 us clock gap: one gap pulse, ``side_clock_ok`` stays high, relock
+loss                        10 us clock loss: ``side_clock_ok`` low, restarts, return and relock
+side_reset                  ``side_reset_req`` in mid-traffic, relock, faulted first word
+core_reset                  ``core_rst`` in mid-traffic, no word during or in the first cycle after
+                            it, relock, faulted first word
+order                       Lock ended by a lane slip, by missing MARKERs, by a side reset and by
+                            a clock gap, each followed by a relock. Each beam's lock must rise and
+                            fall exactly once per event
+stall                       ``side_reset_req``, then a 40 ns clock stop 4 core cycles after the
+                            restart ends, while the watch is still arming. The side must restart
+                            again and all four beams relock (Protocol Models, P1)
+quiet_slip                  20 us shots of one MARKER and 1,199 IDLE words, every lane 4 bits
+                            late. Eight one-bit slips of one lane, both ways, on every beam and
+                            lane, each 200 ns after a MARKER: drop within 4 words, relock at the
+                            true alignment within 2 shot periods plus 5 us, 1 to 4 word errors,
+                            no TAG delivered
+quiet_restart               20 us shots of one MARKER, 60 to 120 TAG words and IDLE. Eight side
+                            restarts, each ending 7 to 12 us after a MARKER: every beam relocks
+                            within 2 shot periods plus 5 us of the rise of ``taps_ready``, every
+                            word equals the sent stream
+quiet_restart_late          The same with restarts ending 13.5 to 17 us after a MARKER, where
+                            the search can miss the next one. Full set, Verilator only
+quiet_slip_wide             As quiet_slip with every lane 10 bits late and eight slips of 4 to
+                            9 bits (lane 0 4 early and 6 late, which read IDLE as the TAG
+                            0x309F71, and six of 5 to 9 bits, which put the skews of the new
+                            triple one symbol off). Verilator only
+quiet_slip_all              Every single-lane slip of 1 to 9 bits, out and back, on every lane
+                            from 10 bits late (54 slips over the four beams), with the checks
+                            of quiet_slip. Full set, Verilator only
+cold_lock                   Power-up with no TRAIN period, 20 us shots of one MARKER, 100 to
+                            500 TAG words at random slots in time order and IDLE,
+                            ``shot_period`` 4500 and then 1800 from 45 us. Lanes 0 to 21 bits
+                            late, within 20 bits in a beam. Every beam locks within one search
+                            pass plus 2 shots (160 us) of the rise of ``taps_ready``, at the
+                            true alignment. Four seeds of the TAG positions, Verilator only
+tag_time_every_shot         As cold_lock with 100 to 300 random TAG words a shot, each shot
+                            ending its TAG words with 0x309F70, one to three of 0x309F71 and
+                            0x309F72. Every beam locks within one search pass plus 2 shots,
+                            every word after lock equals the sent stream, no word error or lock
+                            loss, and every TAG 0x309F71 sent in the followed span reaches the
+                            core. Four seeds, Verilator only
+tag_time_odd_shots          The same with those TAG words in the shots of odd number only
+quiet_slip_random           20 us shots of one MARKER and IDLE, every lane 15 bits late. In
+                            each of 16 rounds every beam moves one lane by 1 to 9 bits either
+                            way at a random time in the shot, and the next round moves it back
+                            (64 slips). Every other pair of rounds of a beam moves lane 1 by 7
+                            bits earlier. The checks of quiet_slip on every slip, with the
+                            relock MARKER rule below. Twelve seeds, Verilator only
+quiet_slip_before_marker    As quiet_slip_random with every slip 0.2 to 3 us before a MARKER
+sparse_slip_random          As quiet_slip_random on the random link of cold_lock (100 to 500
+                            TAG words a shot), with slips of 5 to 9 bits either way on a
+                            random lane. Twelve seeds, Verilator only
+==========================  ====================================================================
+
+Every slip test takes its limits from the sent stream. A word of the
+slipped stream can still pass its check, or read as a true IDLE, and
+each such word starts the count of 4 failing words again. The testbench
+therefore reads the stream under the alignment locked before the slip,
+with the failing words of Altimeter Processor Interface, section 3.1,
+and takes from it the word that completes the drop and the most word
+errors. The drop must reach the core within 5 words plus the 160 ns
+latency bound after the slip. Where the drop word ends later on the
+latest lane, the limit is that latency plus one core cycle after its
+last bit. Words that pass before the drop may reach the core only where
+the stream allows them. The MARKER that comes with the relock is
+compared with the MARKERs sent after the slip. A MARKER that starts
+within 32 words of the slip cannot be the first of the two, because a
+new triple needs 32 passing words. A MARKER that starts more than 4 us
+after the drop must be, because the search for a single-lane slip ends
+within that time (section 3.4). The relock must also come within 2 shot
+periods plus 5 us of the slip.
 
 The order rule of section 4.2 is checked in every test, on every core
 cycle: a word presented with ``beam_locked`` low, or a rise of
@@ -625,13 +660,13 @@ fallen). ``+break_stall`` leaves the clock running in the stall test, so
 no restart follows. The stall test also fails on the clock watch before
 the stall rule of section 5 (1 error, no restart after the stop).
 ``+break_latency`` lowers the upper latency bound to 140 ns.
-quiet_slip_wide, quiet_slip_all and cold_lock fail on the receiver of
-release 1.2 (commit 8e7dd53). After the lane 0 slips of 4 bits early and
-6 bits late it delivered the TAG 0x309F71 about 5,790 times, dropped
-lock 96.8 us after the slip and relocked after 120 to 140 us. The
-slips of 5 to 9 bits relocked after 60 to 80 us. In cold_lock beam 0
-or 2 locked 398 to 438 us after the search start on seeds 1, 2 and 4,
-and beam 2 did not lock on seeds 3 and 4.
+``+break_relock`` asks quiet_slip for one MARKER more than the relock
+rule allows, and ``+break_drop`` ends the predicted drop of
+sparse_slip_random at 3 failing words, so both must fail.
+The quick set runs seed 1 of each TAG time test, seed 7 of
+quiet_slip_random and seed 9 of quiet_slip_before_marker.
+sparse_slip_random runs in the full set alone. A TAG time run takes 3 to 7 s and a slip round run 12 to 19 s in
+Verilator.
 
 The word latency is measured on every word the checker matches, from
 the start of the word's last bit on the latest of its three lanes to
@@ -664,9 +699,11 @@ before or at the same fall (Primitive Simulation Models, section 6), and
 set runs every ``tb_rx_side`` test in both simulators under both
 readings. ``run.sh --quick`` is the CI set: the FIFO test in both
 simulators, lock, slip, gap, order, stall, quiet_slip, quiet_restart,
-quiet_slip_wide and the four cold_lock seeds in Verilator, the five
-planted-error runs and lock in Icarus, all under
-the previous-fall reading, which is the model's default. Both sets run the ``tb_rx_taps``
+quiet_slip_wide, the four cold_lock seeds and one seed of each of
+tag_time_every_shot, tag_time_odd_shots, quiet_slip_random and
+quiet_slip_before_marker in Verilator, the seven planted-error runs and
+lock in Icarus, all under the previous-fall reading, which is the
+model's default. Both sets run the ``tb_rx_taps``
 tests, with the reversal test under both readings. ``RX_JOBS`` limits
 the runs in parallel (8 by default) and ``RX_VJOBS`` the Verilator build
 jobs (4).

@@ -89,7 +89,6 @@ module rx_word_lock (
     logic            pass_last;
     logic [3:0]      repeat_count;
     logic            repeat_last;
-    logic [1:0]      fail_run;
     logic            tick;
     logic            tick_last;
     logic            tick_clear;
@@ -394,7 +393,7 @@ module rx_word_lock (
     logic enable_last;
     logic run_tag;
     logic [1:0] suspect;
-    logic slip_drop;
+    logic suspect_drop;
     logic [1:0] held;
     logic held_any;
 
@@ -411,7 +410,7 @@ module rx_word_lock (
     // of the combination in use is kept exactly when the combination is
     // still in the mask and clean.
     assign lock_now = in_confirm & word_lock & word_keep;
-    assign drop     = in_locked & ((word_fail & (fail_run == 2'(FAILS_TO_DROP - 1))) | slip_drop | timeout);
+    assign drop     = suspect_drop | (in_locked & timeout);
     assign forward  = lock_now | (in_locked & word_forward & ~run_tag);
 
     assign search_start = (in_idle & search_enable) | drop | restart;
@@ -642,7 +641,6 @@ module rx_word_lock (
             pass_last     <= 1'b0;
             repeat_count  <= '0;
             repeat_last   <= 1'b0;
-            fail_run      <= '0;
             expected_shot <= '0;
         end else begin
             // New slip triple, then combination change
@@ -693,15 +691,6 @@ module rx_word_lock (
                 expected_shot <= word_shot_next;
             else if (!in_locked)
                 expected_shot <= stored_shot + 12'd1;
-
-            // Failing words in a row while locked. A held run ended by a
-            // failing word was released as passing words.
-            if (lock_now || (in_locked && word_pass && !run_tag))
-                fail_run <= '0;
-            else if (in_locked && word_fail && held != 2'd0)
-                fail_run <= 2'd1;
-            else if (in_locked && word_fail && fail_run != 2'(FAILS_TO_DROP - 1))
-                fail_run <= fail_run + 2'd1;
         end
     end
 
@@ -766,17 +755,28 @@ module rx_word_lock (
 
     // IDLE with lane 0 slipped by 4 or 6 bits reads as the TAG 0x309F71 in
     // every slot, which a real link can also send. A locked beam therefore
-    // holds a run of that TAG back instead of writing it. Held words and the
-    // failing words just before them count toward the 4 that drop the lock,
-    // and the word that would make the fourth drops the run with the lock.
-    // Any other word releases the run: its copies are written in the two
-    // entry slots that the held words left free, and a third copy takes the
-    // slot of that word, which then goes one cycle late (Entry).
+    // holds that TAG back instead of writing it. Held words and failing
+    // words in a row (suspect) count toward the 4 that drop the lock, and
+    // the held words are then dropped with it. A passing word of any other
+    // kind releases them: their copies are written in the two entry slots
+    // that the held and failing words left free, and a third copy takes the
+    // slot of that word, which then goes one cycle late (Entry). The release
+    // is seen at the word stage, from the failing-word rules of a locked
+    // beam, whose words are all of the combination in use.
     logic release_run;
+    logic locked_pass;
 
-    assign run_tag     = in_locked & word_as_tag;
-    assign slip_drop   = run_tag & (suspect == 2'(FAILS_TO_DROP - 1));
-    assign release_run = check_valid & held_any & ~(check_own_pass & check_idle_as_tag);
+    always_comb
+        case (check_type)
+            TYPE_IDLE:   locked_pass = check_own_pass & check_idle_payload;
+            TYPE_TRAIN:  locked_pass = check_own_pass & check_train_payload;
+            TYPE_MARKER: locked_pass = check_own_pass & ~check_repeat & ~check_slipped;
+            default:     locked_pass = check_own_pass & ~check_idle_as_tag;
+        endcase
+
+    assign run_tag      = in_locked & word_as_tag;
+    assign suspect_drop = in_locked & (word_fail | word_as_tag) & (suspect == 2'(FAILS_TO_DROP - 1));
+    assign release_run  = check_valid & held_any & locked_pass;
 
     // A locked beam judges every word with the combination in use, and
     // held is 0 unless locked.
@@ -790,20 +790,17 @@ module rx_word_lock (
         end else if (run_tag) begin
             held     <= held + 2'd1;
             held_any <= 1'b1;
-        end else if (word_valid) begin
+        end else if (word_pass) begin
             held     <= '0;
             held_any <= 1'b0;
         end
 
-    // Held and failing words in a row, fail_run plus held
     always_ff @(posedge clk or posedge rst)
         if (rst)
             suspect <= '0;
-        else if (!in_locked || drop || lock_now || (word_pass && !run_tag))
+        else if (!in_locked || drop || (word_pass && !run_tag))
             suspect <= '0;
-        else if (word_fail && held != 2'd0)
-            suspect <= 2'd1;
-        else if ((word_fail || run_tag) && suspect != 2'(FAILS_TO_DROP - 1))
+        else if (word_fail || run_tag)
             suspect <= suspect + 2'd1;
 
     // Last good alignment, taken in the cycle after the lock
@@ -884,12 +881,12 @@ module rx_word_lock (
             error_gray  <= '0;
             error_extra <= '0;
         end else begin
-            if (slip_drop)
+            if (drop)
                 error_extra <= held;
             else if (error_extra != 2'd0)
                 error_extra <= error_extra - 2'd1;
 
-            if ((in_locked && (word_fail || slip_drop)) || error_extra != 2'd0) begin
+            if ((in_locked && (word_fail || suspect_drop)) || error_extra != 2'd0) begin
                 error_count <= error_next;
                 error_gray  <= error_next ^ (error_next >> 1);
             end
@@ -937,7 +934,7 @@ module rx_word_lock (
         end else begin
             decided_lost  <= drop;
             decided_word  <= forward;
-            decided_error <= in_locked & (word_fail | slip_drop);
+            decided_error <= in_locked & (word_fail | suspect_drop);
         end
     end
 

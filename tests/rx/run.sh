@@ -11,19 +11,36 @@ cd "$root"
 
 # The quick set keeps lock, slip, gap, order, stall, the quiet link tests
 # other than the late restart and the full slip sweep, the cold lock under
-# four seeds, the FIFO and the tap tests for CI, with the DELAYF model
+# four seeds, one seed of each TAG time test and of the two quiet slip
+# round tests, the FIFO and the tap tests for CI, with the DELAYF model
 # taking DIRECTION at the previous MOVE fall. The full set runs the
-# receiver tests under both readings of the cell, and the tap reversal
-# test runs under both in either set. The late restart, wide slip, full
-# slip sweep and cold lock tests run in Verilator alone, because a quiet
-# link test takes about 500 s in Icarus and a cold lock run about 290 s.
+# receiver tests under both readings of the cell, the TAG time tests
+# under four seeds and the slip round tests under twelve, and the tap
+# reversal test runs under both readings in either set. The late restart,
+# wide slip, full slip sweep, cold lock, TAG time and slip round tests
+# run in Verilator alone, because a quiet link test takes about 500 s in
+# Icarus and a cold lock run about 290 s.
+with_seeds() {
+    local test=$1 seed
+    shift
+    for seed in "$@"; do
+        printf '%s:%s ' "$test" "$seed"
+    done
+}
+
 tests="lock slip idle gap loss side_reset core_reset order stall quiet_slip quiet_restart"
 icarus_tests=$tests
 tests="$tests quiet_restart_late quiet_slip_wide quiet_slip_all"
-seeds="1 2 3 4"
+seeded="$(with_seeds cold_lock 1 2 3 4)
+        $(with_seeds tag_time_every_shot 1 2 3 4) $(with_seeds tag_time_odd_shots 1 2 3 4)
+        $(with_seeds quiet_slip_random $(seq 1 12)) $(with_seeds quiet_slip_before_marker $(seq 1 12))
+        $(with_seeds sparse_slip_random $(seq 1 12))"
 readings="previous same"
 if [ "${1:-}" = "--quick" ]; then
     tests="lock slip gap order stall quiet_slip quiet_restart quiet_slip_wide"
+    seeded="$(with_seeds cold_lock 1 2 3 4)
+            $(with_seeds tag_time_every_shot 1) $(with_seeds tag_time_odd_shots 1)
+            $(with_seeds quiet_slip_random 7) $(with_seeds quiet_slip_before_marker 9)"
     icarus_tests="lock"
     readings="previous"
 elif [ -n "${1:-}" ]; then
@@ -122,8 +139,8 @@ for reading in $readings; do
     for test in $tests; do
         launch "$build/rx_vl_${test}_$reading.log" "$simulator" +test=$test +delayf_direction=$reading
     done
-    for seed in $seeds; do
-        launch "$build/rx_vl_cold_lock_${seed}_$reading.log" "$simulator" +test=cold_lock +seed=$seed \
+    for run in $seeded; do
+        launch "$build/rx_vl_${run%:*}_${run#*:}_$reading.log" "$simulator" +test=${run%:*} +seed=${run#*:} \
             +delayf_direction=$reading
     done
     for test in $icarus_tests; do
@@ -134,6 +151,8 @@ launch "$build/rx_vl_break.log"         "$simulator" +test=lock +break_check
 launch "$build/rx_vl_order_break.log"   "$simulator" +test=order +break_order
 launch "$build/rx_vl_stall_break.log"   "$simulator" +test=stall +break_stall
 launch "$build/rx_vl_latency_break.log" "$simulator" +test=lock +break_latency
+launch "$build/rx_vl_relock_break.log"  "$simulator" +test=quiet_slip +break_relock
+launch "$build/rx_vl_drop_break.log"    "$simulator" +test=sparse_slip_random +seed=1 +break_drop
 
 # Lane delay controls with the register file, in both sets
 taps="$build/vl_taps/Vtb_rx_taps"
@@ -159,14 +178,17 @@ for reading in $readings; do
     for test in $tests; do
         judge "rx_side $test verilator, $reading" "$build/rx_vl_${test}_$reading.log" pass
     done
-    for seed in $seeds; do
-        judge "rx_side cold_lock seed $seed verilator, $reading" "$build/rx_vl_cold_lock_${seed}_$reading.log" pass
+    for run in $seeded; do
+        judge "rx_side ${run%:*} seed ${run#*:} verilator, $reading" \
+            "$build/rx_vl_${run%:*}_${run#*:}_$reading.log" pass
     done
 done
 judge "rx_side verilator broken check"         "$build/rx_vl_break.log"         fail
 judge "rx_side order verilator broken check"   "$build/rx_vl_order_break.log"   fail
 judge "rx_side stall verilator broken check"   "$build/rx_vl_stall_break.log"   fail
 judge "rx_side latency verilator broken check" "$build/rx_vl_latency_break.log" fail
+judge "rx_side relock verilator broken check"  "$build/rx_vl_relock_break.log"  fail
+judge "rx_side drop verilator broken check"    "$build/rx_vl_drop_break.log"    fail
 for reading in $readings; do
     for test in $icarus_tests; do
         judge "rx_side $test icarus, $reading" "$build/rx_iv_${test}_$reading.log" pass

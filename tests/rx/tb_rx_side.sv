@@ -35,6 +35,11 @@ module tb_rx_side;
     localparam logic [23:0] IDLE_PAYLOAD  = 24'h139F71;
     localparam logic [23:0] TRAIN_PAYLOAD = 24'h3E973B;
 
+    // IDLE read with lane 0 slipped: the TAG at 4 bits early or 6 late, the
+    // MARKER at 5 either way
+    localparam logic [23:0] ALIAS_TAG     = 24'h309F71;
+    localparam logic [23:0] ALIAS_MARKER  = 24'h609F71;
+
     localparam int MODE_FULL        = 0;
     localparam int MODE_IDLE        = 1;
     localparam int MODE_IDLE_MARKER = 2;
@@ -162,11 +167,19 @@ module tb_rx_side;
         return int'(random_state % limit);
     endfunction
 
-    // Every shot is one MARKER and 100 to 500 TAG words in random slots,
-    // with IDLE in the others. A TAG payload lies within its own slot
-    // (266 units of 62.5 ps), so the payloads rise through the shot. The
-    // whole stream is made before the run.
-    task automatic make_random_link;
+    // Every shot is one MARKER and fewest_tags to most_tags TAG words in
+    // random slots, with IDLE in the others. A TAG payload lies within its
+    // own slot (266 units of 62.5 ps), so the payloads rise through the
+    // shot. The whole stream is made before the run.
+    localparam int ALIAS_NONE  = 0;
+    localparam int ALIAS_EVERY = 1;
+    localparam int ALIAS_ODD   = 2;
+
+    // With ALIAS_EVERY or ALIAS_ODD a shot also ends its TAG words with
+    // 0x309F70, one to three of ALIAS_TAG and 0x309F72, right after the
+    // last random TAG.
+    task automatic make_random_link(input int fewest_tags = 100, input int most_tags = 500,
+                                    input int alias_shots = ALIAS_NONE);
         random_state = 32'h9E3779B9 ^ seed;
         for (int b = 0; b < 4; b++) begin
             int previous_tags;
@@ -180,20 +193,35 @@ module tb_rx_side;
                 int first;
                 int tags;
                 int slots_left;
-                first      = train_words + shot * shot_words;
-                tags       = 100 + random_below(401);
-                slots_left = shot_words - 1;
+                int aliases;
+                int last_tag;
+                first   = train_words + shot * shot_words;
+                tags    = fewest_tags + random_below(most_tags - fewest_tags + 1);
+                aliases = 0;
+                if (alias_shots == ALIAS_EVERY || (alias_shots == ALIAS_ODD && shot % 2 == 1))
+                    aliases = 1 + random_below(3);
+                slots_left = shot_words - 1 - (aliases > 0 ? aliases + 2 : 0);
                 sent[b][first] = frame(TYPE_MARKER, {12'(shot + 100 * b), 12'(previous_tags)});
                 made[b][first] = 1'b1;
-                previous_tags  = tags;
+                previous_tags  = tags + (aliases > 0 ? aliases + 2 : 0);
+                last_tag       = 0;
                 for (int slot = 1; slot < shot_words; slot++) begin
-                    if (random_below(slots_left) < tags) begin
+                    if (slots_left > 0 && random_below(slots_left) < tags) begin
                         sent[b][first + slot] = frame(TYPE_TAG, 24'(266 * slot + random_below(266)));
                         tags--;
+                        last_tag = slot;
                     end else
                         sent[b][first + slot] = frame(TYPE_IDLE, IDLE_PAYLOAD);
                     made[b][first + slot] = 1'b1;
-                    slots_left--;
+                    if (slots_left > 0)
+                        slots_left--;
+                end
+
+                if (aliases > 0) begin
+                    sent[b][first + last_tag + 1] = frame(TYPE_TAG, ALIAS_TAG - 24'd1);
+                    for (int n = 0; n < aliases; n++)
+                        sent[b][first + last_tag + 2 + n] = frame(TYPE_TAG, ALIAS_TAG);
+                    sent[b][first + last_tag + 2 + aliases] = frame(TYPE_TAG, ALIAS_TAG + 24'd1);
                 end
             end
         end
@@ -249,6 +277,9 @@ module tb_rx_side;
     int    words_seen [4];
     int    tags_seen [4];
     int    faults_seen [4];
+    int    alias_tags_seen [4];
+    int    first_followed [4];
+    int    last_followed [4];
     int    gaps_seen;
     bit    tolerate [4];
     int    mismatches_tolerated [4];
@@ -342,6 +373,8 @@ module tb_rx_side;
                 words_seen[b]++;
                 if (kind == TYPE_TAG)
                     tags_seen[b]++;
+                if (kind == TYPE_TAG && payload == ALIAS_TAG)
+                    alias_tags_seen[b]++;
                 if (fault)
                     faults_seen[b]++;
                 if (kind != TYPE_TAG && kind != TYPE_MARKER)
@@ -370,6 +403,9 @@ module tb_rx_side;
                 end else begin
                     pointer[b] = expected_index;
                     note_latency(b, expected_index);
+                    if (first_followed[b] < 0)
+                        first_followed[b] = expected_index;
+                    last_followed[b] = expected_index;
                 end
             end
         end
@@ -389,11 +425,12 @@ module tb_rx_side;
     // may rise only with a MARKER. With +break_order the checker looks at a
     // copy of beam_locked delayed by two core cycles, as a two-flop
     // synchronizer beside the FIFO would give, and must then fail.
-    bit         break_order;
-    int         lock_rises [4];
-    int         lock_falls [4];
-    logic [3:0] locked_delay [2];
-    logic [3:0] locked_last;
+    bit          break_order;
+    int          lock_rises [4];
+    int          lock_falls [4];
+    logic [3:0]  locked_delay [2];
+    logic [3:0]  locked_last;
+    logic [23:0] lock_marker [4];
 
     always @(posedge core_clk) begin
         logic [3:0] locked_now;
@@ -405,6 +442,7 @@ module tb_rx_side;
                 fail($sformatf("beam %0d word presented with beam_locked low", b));
             if (locked_now[b] === 1'b1 && locked_last[b] !== 1'b1) begin
                 lock_rises[b]++;
+                lock_marker[b] = payload_of[b];
                 if (word_valid[b] !== 1'b1 || kind_of[b] !== TYPE_MARKER)
                     fail($sformatf("beam %0d beam_locked rose without a MARKER", b));
             end
@@ -870,36 +908,175 @@ module tb_rx_side;
             tags_seen[b] = 0;
     endtask
 
-    // One lane of one beam made later by bits (earlier when negative), 200 ns
-    // after a MARKER
-    task automatic quiet_slip(input int beam, input int lane, input int bits);
-        string  label;
+    // A new triple is accepted only after 32 passing words, so a MARKER
+    // that starts within 32 words of the slip can never be the first of the
+    // two that relock the beam. The search for a single-lane slip ends
+    // within 4 us of the drop, so a MARKER that starts later than that
+    // always counts.
+    localparam int     TRY_WORDS = 32;
+    localparam longint SEARCH_PS = 4_000_000;
+
+    // A word of the slipped stream can still pass its check, or read as a
+    // true IDLE, and each such word starts the count of 4 failing words
+    // again. The limits of a slip are therefore taken from the sent stream
+    // as read under the alignment locked before the slip, by the failing
+    // word rules of Altimeter Processor Interface, section 3.1. IDLE read
+    // with lane 0 slipped stays a failing word there.
+    localparam int PREDICT_WORDS = 40;
+
+    // +break_relock asks for one MARKER more than the rules allow, and
+    // +break_drop ends the prediction at 3 failing words, so each must fail.
+    bit break_relock;
+    bit break_drop;
+
+    function automatic bit failing_word(input logic [29:0] word, input logic [29:0] previous);
+        logic [1:0]  kind;
+        logic [23:0] payload;
+        kind    = word[29:28];
+        payload = word[27:4];
+        return frame(kind, payload) != word
+            || (kind == TYPE_IDLE && payload != IDLE_PAYLOAD)
+            || (kind == TYPE_TRAIN && payload != TRAIN_PAYLOAD)
+            || (kind == TYPE_TAG && payload == ALIAS_TAG)
+            || (kind == TYPE_MARKER && payload == ALIAS_MARKER)
+            || (kind == TYPE_MARKER && word == previous);
+    endfunction
+
+    // Word index as read under the old alignment, with the offset of one
+    // lane grown by bits from pin bit change onwards
+    function automatic logic [29:0] slipped_word(input int beam, input int lane, input int bits,
+                                                 input int old_offset, input int change, input int index);
+        logic [29:0] word;
+        word = word_of(beam, index);
+        for (int i = 0; i < 10; i++) begin
+            int          pin_bit;
+            int          lane_bit;
+            logic [29:0] source;
+            pin_bit  = 10 * index + old_offset + i;
+            lane_bit = pin_bit - old_offset - (pin_bit >= change ? bits : 0);
+            source   = word_of(beam, lane_bit < 0 ? -1 : lane_bit / 10);
+            word[29 - 10 * lane - i] = source[29 - 10 * lane - (lane_bit < 0 ? 0 : lane_bit % 10)];
+        end
+        return word;
+    endfunction
+
+    // The word that completes 4 failing words in a row, the failing words
+    // up to it and the TAG and MARKER words that pass but that the checker
+    // cannot follow: those that differ from the stream, and those after a
+    // failing word, which come after a gap. The new offset reaches the pins
+    // at the current bit or the next, so both are read and the larger
+    // figures kept.
+    task automatic predict_drop(input int beam, input int lane, input int bits, input int old_offset,
+                                output int drop_word, output int most_errors, output int most_unfollowed);
+        drop_word       = 0;
+        most_errors     = 0;
+        most_unfollowed = 0;
+        for (int change = bit_index; change <= bit_index + 1; change++) begin
+            int          first;
+            int          run;
+            int          errors_read;
+            int          unfollowed;
+            int          index;
+            logic [29:0] previous;
+            first       = (change - old_offset) / 10;
+            run         = 0;
+            errors_read = 0;
+            unfollowed  = 0;
+            previous    = slipped_word(beam, lane, bits, old_offset, change, first - 1);
+            for (index = first; index < first + PREDICT_WORDS && run < (break_drop ? 3 : 4); index++) begin
+                logic [29:0] word;
+                word = slipped_word(beam, lane, bits, old_offset, change, index);
+                if (failing_word(word, previous)) begin
+                    run++;
+                    errors_read++;
+                end else begin
+                    run = 0;
+                    if ((word[29:28] == TYPE_TAG || word[29:28] == TYPE_MARKER)
+                        && (word != word_of(beam, index) || errors_read > 0))
+                        unfollowed++;
+                end
+                previous = word;
+            end
+            if (index - 1 > drop_word)
+                drop_word = index - 1;
+            if (errors_read > most_errors)
+                most_errors = errors_read;
+            if (unfollowed > most_unfollowed)
+                most_unfollowed = unfollowed;
+        end
+    endtask
+
+    // First MARKER that starts on the latest lane of a beam at or after a time
+    function automatic int marker_from(input int beam, input longint at_ps);
+        longint first_word;
+        longint shot;
+        first_word = (at_ps / BIT_PS - max_offset(beam) + 9) / 10;
+        shot       = (first_word - train_words + shot_words - 1) / shot_words;
+        return int'(train_words + shot * shot_words);
+    endfunction
+
+    // One lane of one beam made later by bits (earlier when negative) at
+    // slip_at, with the lock checks of a single-lane slip
+    task automatic lane_slip(input int beam, input int lane, input int bits, input longint slip_at,
+                             input string label);
         longint slip_time;
         longint drop_time;
         longint relock_time;
+        longint drop_limit;
         int     errors_before;
         int     losses_before;
         int     tags_before;
+        int     mismatches_before;
+        int     mismatches;
+        int     first_marker;
+        int     relock_marker;
+        int     earliest;
+        int     latest;
+        int     word_errors_counted;
+        int     drop_word;
+        int     latest_offset;
+        int     most_errors;
+        int     most_unfollowed;
 
-        label = $sformatf("quiet slip of beam %0d lane %0d by %0d", beam, lane, bits);
-        wait_locked(4'(1 << beam), 200.0, $sformatf("%s, setup", label));
-        #(next_marker_ps(beam) + 200_000 - $time);
-        errors_before = word_errors[beam];
-        losses_before = lock_losses[beam];
-        tags_before   = tags_seen[beam];
+        #(slip_at - $time);
+        errors_before     = word_errors[beam];
+        losses_before     = lock_losses[beam];
+        tags_before       = tags_seen[beam];
+        mismatches_before = mismatches_tolerated[beam];
+        predict_drop(beam, lane, bits, lane_offset[3 * beam + lane], drop_word, most_errors, most_unfollowed);
+        tolerate[beam] = most_unfollowed > 0;
+        latest_offset  = max_offset(beam);
         lane_offset[3 * beam + lane] += bits;
         slip_time = $time;
+        if (max_offset(beam) > latest_offset)
+            latest_offset = max_offset(beam);
 
+        // DROP_PS assumes the slipped lane is not behind the others. Where it
+        // is, or passing words delay the drop, the limit runs from the last
+        // bit of the drop word on the latest lane, with the word latency and
+        // one core cycle for the LOST entry.
+        drop_limit = longint'(10 * drop_word + 9 + latest_offset) * BIT_PS + 1000 * LATENCY_MAX_NS
+                     + 2 * CORE_HALF - slip_time;
+        if (drop_limit < DROP_PS)
+            drop_limit = DROP_PS;
+
+        // Drop
         while (beam_locked[beam] && $time - slip_time < SETTLE_PS)
             @(posedge core_clk);
         drop_time = $time;
-        pointer[beam] = -1;
+        tolerate[beam] = 1'b0;
+        pointer[beam]  = -1;
+        mismatches     = mismatches_tolerated[beam] - mismatches_before;
+        if (mismatches > most_unfollowed)
+            fail_shown($sformatf("%s: %0d mismatched words before the drop, the stream allows %0d", label,
+                                 mismatches, most_unfollowed));
         if (beam_locked[beam])
             fail_shown($sformatf("%s: no drop", label));
-        else if (drop_time - slip_time > DROP_PS)
+        else if (drop_time - slip_time > drop_limit)
             fail_shown($sformatf("%s: dropped %0.3f us after the slip, limit %0.3f us", label,
-                                 (drop_time - slip_time) / 1.0e6, DROP_PS / 1.0e6));
+                                 (drop_time - slip_time) / 1.0e6, drop_limit / 1.0e6));
 
+        // Relock
         while (!beam_locked[beam] && $time - slip_time < SETTLE_PS)
             @(posedge core_clk);
         relock_time = $time;
@@ -908,18 +1085,49 @@ module tb_rx_side;
         else if (relock_time - slip_time > relock_limit_ps())
             fail_shown($sformatf("%s: relocked %0.2f us after the slip, limit %0.2f us", label,
                                  (relock_time - slip_time) / 1.0e6, relock_limit_ps() / 1.0e6));
-        $display("%0t %s: drop after %0.3f us, relock after %0.2f us", $time, label,
-                 (drop_time - slip_time) / 1.0e6, (relock_time - slip_time) / 1.0e6);
 
         wait_us(1.0);
         check_alignment(beam);
+
+        // MARKER that came with the relock, counted from the slip
+        first_marker  = marker_from(beam, slip_time);
+        earliest      = marker_from(beam, slip_time + TRY_WORDS * WORD_PS) + shot_words;
+        latest        = marker_from(beam, drop_time + SEARCH_PS) + shot_words;
+        if (break_relock)
+            earliest += shot_words;
+        relock_marker = beam_locked[beam] ? find_marker(beam, lock_marker[beam]) : -1;
+        if (beam_locked[beam] && relock_marker < 0)
+            fail_shown($sformatf("%s: relock MARKER %h was never sent", label, lock_marker[beam]));
+        else if (relock_marker >= 0 && relock_marker < earliest)
+            fail_shown($sformatf("%s: relocked on MARKER %0d after the slip, the earliest allowed is %0d",
+                                 label, (relock_marker - first_marker) / shot_words + 1,
+                                 (earliest - first_marker) / shot_words + 1));
+        else if (relock_marker > latest)
+            fail_shown($sformatf("%s: relocked on MARKER %0d after the slip, the latest allowed is %0d",
+                                 label, (relock_marker - first_marker) / shot_words + 1,
+                                 (latest - first_marker) / shot_words + 1));
+
+        // Counters
+        word_errors_counted = word_errors[beam] - errors_before;
         if (lock_losses[beam] != losses_before + 1)
             fail_shown($sformatf("%s: %0d lock losses, expected 1", label, lock_losses[beam] - losses_before));
-        if (word_errors[beam] - errors_before < 1 || word_errors[beam] - errors_before > 4)
-            fail_shown($sformatf("%s: %0d word errors, expected 1 to 4", label, word_errors[beam] - errors_before));
-        $display("%0t %s: %0d lock losses, %0d word errors, %0d TAG words", $time, label,
-                 lock_losses[beam] - losses_before, word_errors[beam] - errors_before,
-                 tags_seen[beam] - tags_before);
+        if (word_errors_counted < 1 || word_errors_counted > most_errors)
+            fail_shown($sformatf("%s: %0d word errors, expected 1 to %0d", label, word_errors_counted,
+                                 most_errors));
+        $display("%0t %s: drop %0.3f us, relock %0.2f us on MARKER %0d, %0d lock losses, %0d of %0d word errors, %0d TAG words, %0d of %0d mismatched",
+                 $time, label, (drop_time - slip_time) / 1.0e6, (relock_time - slip_time) / 1.0e6,
+                 relock_marker < 0 ? 0 : (relock_marker - first_marker) / shot_words + 1,
+                 lock_losses[beam] - losses_before, word_errors_counted, most_errors,
+                 tags_seen[beam] - tags_before, mismatches, most_unfollowed);
+    endtask
+
+    // One lane of one beam made later by bits (earlier when negative), 200 ns
+    // after a MARKER
+    task automatic quiet_slip(input int beam, input int lane, input int bits);
+        string label;
+        label = $sformatf("quiet slip of beam %0d lane %0d by %0d", beam, lane, bits);
+        wait_locked(4'(1 << beam), 200.0, $sformatf("%s, setup", label));
+        lane_slip(beam, lane, bits, next_marker_ps(beam) + 200_000, label);
     endtask
 
     // Eight one-bit slips, every lane and both senses, on a link of one
@@ -983,6 +1191,118 @@ module tb_rx_side;
         for (int b = 0; b < 4; b++)
             if (tags_seen[b] != 0)
                 fail_shown($sformatf("quiet slip all: beam %0d delivered %0d TAG words", b, tags_seen[b]));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Slip rounds
+    // ------------------------------------------------------------------------
+
+    // In every round each beam moves one lane at a random time in a shot,
+    // and the next round moves it back, so each beam slips 16 times. Lanes
+    // start 15 bits late. The figures are drawn from +seed before the run.
+    localparam int ROUNDS = 16;
+
+    int     round_lane [4][ROUNDS];
+    int     round_bits [4][ROUNDS];
+    longint round_delay [4][ROUNDS];
+
+    // With lane_one_pairs, every other pair of rounds of a beam moves lane 1
+    // by 7 bits earlier and back, a slip known to relock on a third MARKER.
+    // With before_marker each slip falls 0.2 to 3 us before a MARKER, else
+    // anywhere in the shot.
+    task automatic draw_rounds(input int fewest_bits, input bit lane_one_pairs, input bit before_marker);
+        longint shot_ps;
+        shot_ps = longint'(shot_words) * WORD_PS;
+        for (int b = 0; b < 4; b++)
+            for (int round = 0; round < ROUNDS; round += 2) begin
+                int lane;
+                int bits;
+                if (lane_one_pairs && (round / 2 + b) % 2 == 0) begin
+                    lane = 1;
+                    bits = -7;
+                end else begin
+                    lane = random_below(3);
+                    bits = fewest_bits + random_below(10 - fewest_bits);
+                    if (random_below(2) == 1)
+                        bits = -bits;
+                end
+                round_lane[b][round]     = lane;
+                round_bits[b][round]     = bits;
+                round_lane[b][round + 1] = lane;
+                round_bits[b][round + 1] = -bits;
+            end
+
+        for (int b = 0; b < 4; b++)
+            for (int round = 0; round < ROUNDS; round++)
+                if (before_marker)
+                    round_delay[b][round] = shot_ps - 200_000 - random_below(2_800_001);
+                else
+                    round_delay[b][round] = random_below(int'(shot_ps));
+    endtask
+
+    task automatic round_slip(input int beam, input int round);
+        string  label;
+        longint marker;
+        marker = next_marker_ps(beam);
+        label  = $sformatf("round %0d beam %0d lane %0d by %0d, %0.2f us into the shot", round, beam,
+                           round_lane[beam][round], round_bits[beam][round],
+                           round_delay[beam][round] / 1.0e6);
+        lane_slip(beam, round_lane[beam][round], round_bits[beam][round],
+                  marker + round_delay[beam][round], label);
+    endtask
+
+    // The sent array ends after 2 ms of stream, so a round that could run
+    // past it fails instead of reading words that were never made.
+    task automatic slip_rounds;
+        for (int round = 0; round < ROUNDS; round++) begin
+            wait_locked(4'b1111, 200.0, $sformatf("round %0d, setup", round));
+            if (bit_index / 10 + 6 * shot_words > MAX_WORDS) begin
+                fail_shown($sformatf("round %0d: the sent stream ends too soon", round));
+                return;
+            end
+            fork
+                round_slip(0, round);
+                round_slip(1, round);
+                round_slip(2, round);
+                round_slip(3, round);
+            join
+        end
+    endtask
+
+    // Quiet link of one MARKER and IDLE, slips of 1 to 9 bits either way
+    task automatic test_quiet_slip_random(input bit before_marker);
+        shot_words   = 1200;
+        random_state = 32'h9E3779B9 ^ seed;
+        draw_rounds(1, 1'b1, before_marker);
+        $display("%s: seed %0d", test_name, seed);
+        quiet_start_up(MODE_IDLE_MARKER, 15);
+        slip_rounds();
+
+        for (int b = 0; b < 4; b++) begin
+            if (lock_losses[b] != ROUNDS)
+                fail_shown($sformatf("%s: beam %0d counted %0d lock losses, expected %0d", test_name, b,
+                                     lock_losses[b], ROUNDS));
+            if (tags_seen[b] != 0)
+                fail_shown($sformatf("%s: beam %0d delivered %0d TAG words", test_name, b, tags_seen[b]));
+        end
+    endtask
+
+    // Random sparse link, slips of 5 to 9 bits either way
+    task automatic test_sparse_slip_random;
+        shot_words = 1200;
+        make_random_link();
+        draw_rounds(5, 1'b0, 1'b0);
+        $display("%s: seed %0d", test_name, seed);
+        quiet_start_up(MODE_SPARSE, 15);
+        slip_rounds();
+
+        for (int b = 0; b < 4; b++) begin
+            if (lock_losses[b] != ROUNDS)
+                fail_shown($sformatf("%s: beam %0d counted %0d lock losses, expected %0d", test_name, b,
+                                     lock_losses[b], ROUNDS));
+            if (tags_seen[b] == 0)
+                fail_shown($sformatf("%s: beam %0d delivered no TAG word", test_name, b));
+        end
     endtask
 
     // Side restarts on a link of one MARKER, 60 to 120 TAG words and IDLE
@@ -1062,18 +1382,27 @@ module tb_rx_side;
 
     // Power-up with the link already running and no TRAIN period, on the
     // random sparse link of +seed. SHOT_PERIOD is 4500 cycles (50 us) out
-    // of reset and is written to 1800 cycles (20 us) 45 us later.
-    task automatic test_cold_lock;
+    // of reset and is written to 1800 cycles (20 us) 45 us later. With
+    // alias_shots the link carries 100 to 300 random TAG words a shot and
+    // ends them with ALIAS_TAG, which must reach the core like any TAG.
+    task automatic test_cold_lock(input int alias_shots = ALIAS_NONE);
+        string  label;
         longint reset_end;
         longint search_start;
         longint limit;
 
+        label = test_name;
+        if (alias_shots == ALIAS_NONE)
+            label = "cold lock";
         train_words = 0;
         shot_words  = 1200;
         shot_cycles = 4500;
         lane_offset = '{0, 7, 15,   3, 3, 12,   19, 0, 9,   11, 19, 21};
-        make_random_link();
-        $display("cold lock: seed %0d", seed);
+        if (alias_shots == ALIAS_NONE)
+            make_random_link();
+        else
+            make_random_link(100, 300, alias_shots);
+        $display("%s: seed %0d", label, seed);
         start_up();
         reset_end = $time;
 
@@ -1084,15 +1413,15 @@ module tb_rx_side;
         while (dut.taps_ready !== 1'b1 && $time - reset_end < 40_000_000)
             @(posedge core_clk);
         if (dut.taps_ready !== 1'b1) begin
-            fail("cold lock: taps_ready did not rise within 40 us of the reset");
+            fail($sformatf("%s: taps_ready did not rise within 40 us of the reset", label));
             search_start = reset_end;
         end else if (taps_ready_rise > reset_end) begin
             search_start = taps_ready_rise;
-            $display("%0t cold lock: search starts at the taps_ready rise, %0.2f us after the reset",
-                     $time, (search_start - reset_end) / 1.0e6);
+            $display("%0t %s: search starts at the taps_ready rise, %0.2f us after the reset",
+                     $time, label, (search_start - reset_end) / 1.0e6);
         end else begin
             search_start = reset_end;
-            $display("%0t cold lock: taps_ready high at the reset release, search starts there", $time);
+            $display("%0t %s: taps_ready high at the reset release, search starts there", $time, label);
         end
 
         #(reset_end + 45_000_000 - $time);
@@ -1104,30 +1433,57 @@ module tb_rx_side;
         while (beam_locked != 4'b1111 && $time - search_start < 400_000_000)
             @(posedge core_clk);
 
-        // Checked traffic after lock
-        wait_us(60.0);
+        // Checked traffic after lock, five shots where ALIAS_TAG is sent
+        wait_us(alias_shots == ALIAS_NONE ? 60.0 : 100.0);
         for (int b = 0; b < 4; b++) begin
             longint since_start;
             since_start = lock_time[b];
             since_start -= search_start;
             if (lock_time[b] == 0)
-                fail_shown($sformatf("cold lock: beam %0d not locked %0.2f us after the search start",
-                                     b, ($time - search_start) / 1.0e6));
+                fail_shown($sformatf("%s: beam %0d not locked %0.2f us after the search start",
+                                     label, b, ($time - search_start) / 1.0e6));
             else if (since_start > limit)
-                fail_shown($sformatf("cold lock: beam %0d locked %0.2f us after the search start, limit %0.2f us",
-                                     b, since_start / 1.0e6, limit / 1.0e6));
+                fail_shown($sformatf("%s: beam %0d locked %0.2f us after the search start, limit %0.2f us",
+                                     label, b, since_start / 1.0e6, limit / 1.0e6));
 
             if (beam_locked[b] !== 1'b1)
-                fail_shown($sformatf("cold lock: beam %0d unlocked at the end", b));
+                fail_shown($sformatf("%s: beam %0d unlocked at the end", label, b));
             else begin
                 check_alignment(b);
                 if (tags_seen[b] == 0)
-                    fail_shown($sformatf("cold lock: beam %0d delivered no TAG word", b));
+                    fail_shown($sformatf("%s: beam %0d delivered no TAG word", label, b));
             end
         end
-        $display("%0t cold lock, seed %0d: lock after %s %s %s %s us from the search start, limit %0.2f us",
-                 $time, seed, lock_text(lock_time[0], search_start), lock_text(lock_time[1], search_start),
+        $display("%0t %s, seed %0d: lock after %s %s %s %s us from the search start, limit %0.2f us",
+                 $time, label, seed, lock_text(lock_time[0], search_start), lock_text(lock_time[1], search_start),
                  lock_text(lock_time[2], search_start), lock_text(lock_time[3], search_start), limit / 1.0e6);
+
+        if (alias_shots != ALIAS_NONE)
+            for (int b = 0; b < 4; b++)
+                if (lock_time[b] != 0)
+                    check_alias_tags(b, label);
+    endtask
+
+    // Every ALIAS_TAG sent between the first and last words that the
+    // checker followed must have reached the core, with no word error
+    task automatic check_alias_tags(input int beam, input string label);
+        int sent_aliases;
+        sent_aliases = 0;
+        if (first_followed[beam] >= 0)
+            for (int w = first_followed[beam]; w <= last_followed[beam]; w++)
+                if (sent[beam][w][29:28] == TYPE_TAG && sent[beam][w][27:4] == ALIAS_TAG)
+                    sent_aliases++;
+        if (sent_aliases == 0)
+            fail_shown($sformatf("%s: beam %0d followed no ALIAS_TAG word", label, beam));
+        else if (alias_tags_seen[beam] != sent_aliases)
+            fail_shown($sformatf("%s: beam %0d delivered %0d TAG %h words of %0d sent", label, beam,
+                                 alias_tags_seen[beam], ALIAS_TAG, sent_aliases));
+        if (word_errors[beam] != 0)
+            fail_shown($sformatf("%s: beam %0d counted %0d word errors", label, beam, word_errors[beam]));
+        if (lock_losses[beam] != 0)
+            fail_shown($sformatf("%s: beam %0d counted %0d lock losses", label, beam, lock_losses[beam]));
+        $display("%s: beam %0d delivered %0d of %0d TAG %h words, %0d word errors, %0d lock losses", label, beam,
+                 alias_tags_seen[beam], sent_aliases, ALIAS_TAG, word_errors[beam], lock_losses[beam]);
     endtask
 
     function automatic string lock_text(input time locked, input longint start);
@@ -1151,6 +1507,9 @@ module tb_rx_side;
             words_seen[b]           = 0;
             tags_seen[b]            = 0;
             faults_seen[b]          = 0;
+            alias_tags_seen[b]      = 0;
+            first_followed[b]       = -1;
+            last_followed[b]        = -1;
             tolerate[b]             = 1'b0;
             mismatches_tolerated[b] = 0;
             pointer[b]              = -1;
@@ -1167,6 +1526,8 @@ module tb_rx_side;
         break_check   = $test$plusargs("break_check");
         break_latency = $test$plusargs("break_latency");
         break_order   = $test$plusargs("break_order");
+        break_relock  = $test$plusargs("break_relock");
+        break_drop    = $test$plusargs("break_drop");
         if (!$value$plusargs("test=%s", test_name))
             test_name = "lock";
         if (!$value$plusargs("seed=%d", seed))
@@ -1203,6 +1564,16 @@ module tb_rx_side;
             test_quiet_slip_all();
         else if (test_name == "cold_lock")
             test_cold_lock();
+        else if (test_name == "tag_time_every_shot")
+            test_cold_lock(ALIAS_EVERY);
+        else if (test_name == "tag_time_odd_shots")
+            test_cold_lock(ALIAS_ODD);
+        else if (test_name == "quiet_slip_random")
+            test_quiet_slip_random(1'b0);
+        else if (test_name == "quiet_slip_before_marker")
+            test_quiet_slip_random(1'b1);
+        else if (test_name == "sparse_slip_random")
+            test_sparse_slip_random();
         else
             fail($sformatf("unknown test %s", test_name));
 
