@@ -114,12 +114,13 @@ also needs MARKERs in sequence (3.2).
 IDLE with lane 0 slipped by 4 or 6 bits reads as the TAG 0x309F71 in
 every slot, and that TAG is also a legal time. A locked beam therefore
 holds back a run of TAG words of 0x309F71 and passes the run on, in
-order, when any other word follows it. When the held words and the
-failing words just before them reach four, the run is dropped as
-failing words and the lock with it. A run of four or more TAG words of
-0x309F71 in a row, or a shorter one behind failing words, is therefore
-lost even on a real link, because no receiver can tell it from a
-slipped lane 0 until the next MARKER.
+order, when a passing word of another type follows it. Held words and
+failing words in a row count toward the 4 failing words that drop the
+lock, and the held words are dropped with it. A run that holds a
+failing word is dropped as failing words when it ends. A run of four or
+more TAG words of 0x309F71 in a row, or one beside a failing word, is
+therefore lost even on a real link, because no receiver can tell it
+from a slipped lane 0 until the next MARKER.
 
 3.2 Word lock
 -------------

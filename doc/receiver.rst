@@ -221,12 +221,15 @@ A real MARKER never counts 3,953 TAG words, so that MARKER is a failing
 word. The TAG is a legal time, and a slip on a symbol boundary turns
 IDLE into a run of it with no failing word at all, which no rule can
 tell from a real run before the next MARKER. A locked beam therefore
-holds a run of that TAG back. Any other word releases the run: the held
+holds that TAG back. Held words and failing words in a row count toward
+the 4 failing words that drop the lock, so the fourth word of a slipped
+run drops the lock and the held words with it. A passing word of
+another type ends the run. If the run held no failing word, the held
 copies are written in the entry slots that the held words left free,
-and a third copy in the slot of the releasing word, which then goes one
-cycle late. Held words and the failing words just before them count
-toward the 4 failing words that drop the lock, so the fourth word of a
-slipped run drops the lock and the run with it. Every other single-lane
+and a third copy in the slot of the word that ended the run, which then
+goes one cycle late. If it held one, the held words are dropped and
+counted as failing words, because a slipped lane 0 also fails most
+words that are not IDLE. Every other single-lane
 slip fails every IDLE and TRAIN word. A locked beam on a quiet link
 therefore drops within 4 words of any single-lane slip, and no word of
 the slipped stream reaches the core.

@@ -758,13 +758,18 @@ module rx_word_lock (
     // holds that TAG back instead of writing it. Held words and failing
     // words in a row (suspect) count toward the 4 that drop the lock, and
     // the held words are then dropped with it. A passing word of any other
-    // kind releases them: their copies are written in the two entry slots
-    // that the held and failing words left free, and a third copy takes the
-    // slot of that word, which then goes one cycle late (Entry). The release
-    // is seen at the word stage, from the failing-word rules of a locked
-    // beam, whose words are all of the combination in use.
+    // kind ends the run. Where the run held no failing word it releases the
+    // held words: their copies are written in the two entry slots that the
+    // held words left free, and a third copy takes the slot of that word,
+    // which then goes one cycle late (Entry). Otherwise the held words are
+    // dropped as failing words, because a slipped lane 0 also fails most of
+    // the words that are not IDLE. The release is seen at the word stage,
+    // from the failing-word rules of a locked beam, whose words are all of
+    // the combination in use.
     logic release_run;
     logic locked_pass;
+    logic run_dirty;
+    logic discard;
 
     always_comb
         case (check_type)
@@ -776,7 +781,8 @@ module rx_word_lock (
 
     assign run_tag      = in_locked & word_as_tag;
     assign suspect_drop = in_locked & (word_fail | word_as_tag) & (suspect == 2'(FAILS_TO_DROP - 1));
-    assign release_run  = check_valid & held_any & locked_pass;
+    assign release_run  = check_valid & held_any & ~run_dirty & locked_pass;
+    assign discard      = in_locked & word_pass & ~run_tag & held_any & run_dirty;
 
     // A locked beam judges every word with the combination in use, and
     // held is 0 unless locked.
@@ -796,12 +802,16 @@ module rx_word_lock (
         end
 
     always_ff @(posedge clk or posedge rst)
-        if (rst)
-            suspect <= '0;
-        else if (!in_locked || drop || (word_pass && !run_tag))
-            suspect <= '0;
-        else if (word_fail || run_tag)
-            suspect <= suspect + 2'd1;
+        if (rst) begin
+            suspect   <= '0;
+            run_dirty <= 1'b0;
+        end else if (!in_locked || drop || (word_pass && !run_tag)) begin
+            suspect   <= '0;
+            run_dirty <= 1'b0;
+        end else if (word_fail || run_tag) begin
+            suspect   <= suspect + 2'd1;
+            run_dirty <= run_dirty | word_fail;
+        end
 
     // Last good alignment, taken in the cycle after the lock
     logic lock_taken;
@@ -881,7 +891,7 @@ module rx_word_lock (
             error_gray  <= '0;
             error_extra <= '0;
         end else begin
-            if (drop)
+            if (drop || discard)
                 error_extra <= held;
             else if (error_extra != 2'd0)
                 error_extra <= error_extra - 2'd1;
