@@ -839,7 +839,7 @@ Rising taps (section 6.1)       193.1 MHz     190.9 MHz     160.6 MHz     157.1 
 Search restart (section 3.3)    192.6 MHz     192.0 MHz     167.6 MHz     156.9 MHz
 Quiet-link rules (8e7dd53)      188.9 MHz     194.4 MHz     169.0 MHz     166.7 MHz
 Slipped IDLE and re-read        182.0 MHz     194.7 MHz     162.5 MHz     156.1 MHz
-Count per combination          175.5 MHz     189.2 MHz     159.7 MHz     158.0 MHz
+Count per combination           175.5 MHz     189.2 MHz     159.7 MHz     158.0 MHz
 ==============================  ============  ============  ============  ============
 
 The row of 0c34e2c is the unit with the delay control registers per lane
