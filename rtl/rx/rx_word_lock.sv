@@ -884,19 +884,24 @@ module rx_word_lock (
     assign error_next = error_count + 4'd1;
 
     // A dropped run counts every held word, one a cycle, so the Gray code
-    // still changes one bit at a time.
+    // still changes one bit at a time. The count is placed beside its
+    // synchronizer in the core, so it is enabled from a single register.
+    logic error_inc;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             error_count <= '0;
             error_gray  <= '0;
             error_extra <= '0;
+            error_inc   <= 1'b0;
         end else begin
             if (drop || discard)
                 error_extra <= held;
             else if (error_extra != 2'd0)
                 error_extra <= error_extra - 2'd1;
 
-            if ((in_locked && (word_fail || suspect_drop)) || error_extra != 2'd0) begin
+            error_inc <= (in_locked && (word_fail || suspect_drop)) || error_extra != 2'd0;
+            if (error_inc) begin
                 error_count <= error_next;
                 error_gray  <= error_next ^ (error_next >> 1);
             end

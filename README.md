@@ -166,30 +166,23 @@ Each open item is listed once, with its reason.
    with them (runs 9 and 10). A seed took 58 to 106 minutes on the shared
    machine, and seed 2 ended about 4 minutes before `PNR_TIMEOUT`
    (6,600 s).
-2. Quiet links (Tag Link Receiver, sections 3.2 and 3.3). Every slip of
-   the receiver bench relocks within 2 shot periods plus 5 us
-   (`quiet_slip_all`, 54 slips, and `quiet_slip_wide`), but a MARKER or
-   the word beside it can pass its check under a wrong skew combination
-   one time in 16, and the order of section 3.2 can then still pick that
-   combination, so a relock takes a third MARKER. In a scratch sweep of
-   216 slips (every lane 10 or 15 bits late, each lane moved by 1 to 9
-   bits both ways on two beams) one relocked after 59.95 us: beam 1,
-   lane 1, 7 bits earlier, from 15 bits late, where the two other lanes
-   were one symbol off and a one-lane move passed the MARKER by that
-   chance. A reading of the mended lock found two more ways to a late
-   or early count, each worked cycle by cycle but not simulated: a word
-   judged while the skews of a change load can start a second change,
-   and the re-read window of the first change can then start the count
-   from the MARKER under the dropped combination and shut out the second
-   change's re-read, so the relock takes a third MARKER (138 of 43,776
-   random cases with a TAG after the MARKER, none with IDLE on both
-   sides); and a MARKER that is the 32nd counted word of a try and fails
-   under the combination in use starts the Confirm count, so the beam
-   can lock on the next MARKER, one sooner than Interface, section 3.2,
-   allows (both MARKERs are read under one combination, so no wrong word
-   follows). Both need a change to the lock and a new layout: each change
-   would clear the re-read of the one before, and the re-read would start
-   only in Confirm. The relock after a side restart is counted from the rise of
+2. Word lock (Tag Link Receiver, sections 3.2 and 3.3). A slip of
+   lane 0 by 4 bits early or 6 bits late that falls on a symbol boundary
+   turns IDLE into the TAG 0x309F71 in every slot, bit for bit the
+   stream of a link that sends that TAG in every slot, so no rule on the
+   words can tell them apart before the next MARKER. A locked beam holds
+   a run of that TAG back and drops the lock at the fourth held or
+   failing word, so a real run of four or more TAG words of 0x309F71 in
+   a row, or one beside a failing word, is lost with a lock drop and the
+   relock after it. A MARKER right after a MARKER never locks, nor the
+   first word taken under a new combination, because the shot number of
+   the skew pair in use reaches its compare two cycles late; neither
+   occurs at the second MARKER of a relock in the receiver bench. The
+   slip tests bound the earliest relock MARKER by the 32 words a new
+   triple needs, well below the receiver's real search time, so a lock
+   one MARKER early would pass them unless it came within those 32
+   words. `sparse_slip_random` fails on no release; it guards the held
+   run. The relock after a side restart is counted from the rise of
    `taps_ready`; the tap climb before it (0.99 us in
    `quiet_restart_late`) is outside the figure. The reference model
    abstracts the search, so the lock rules are tested by the receiver
@@ -224,17 +217,18 @@ Each open item is listed once, with its reason.
    that much noise. The cost of the third surface is within its tenth by
    a wider margin than that.
 6. The receiver alone misses its 200 MHz sclk goal, a third above its
-   150 MHz clock, and falls below the 192.0 MHz of release 1.1 on seed
-   1: 182.0 and 194.7 MHz on seeds 1 and 2 after the quiet-link mend
-   (Tag Link Receiver, section 9.2), against 188.9 and 194.4 MHz on
-   release 1.2. Its longest path on seed 1 runs from a gearbox symbol
-   register through a 2.27 ns route into the word check's compares and
-   the lock's word stage. The mend's own logic was pipelined over twenty
-   timing runs (its deepest paths had reached 147 MHz), and the paths
-   left are routes between the gearboxes and the word checks, which
-   move from seed to seed (188.4, 201.7 and 194.8 MHz on seeds 1 to 3 of
-   the run before the last). The unit is 7,765 LUT4 and 6,533 flops
-   alone, 2,790 LUT4 more than before the mend.
+   150 MHz clock, and the 192.0 MHz of release 1.1 on its lower seed:
+   175.5, 189.2, 179.8 and 181.0 MHz on seeds 1 to 4 on a803146 (Tag
+   Link Receiver, section 9.2), against 182.0 and 194.7 MHz on seeds 1
+   and 2 of release 1.3. Its longest sclk paths are five and six LUT
+   levels with 3.8 to 4.2 ns of routing, from a gearbox `partial` bit
+   into the word check's `check_alive` (seed 1) and from a word-stage
+   event into the FIFO entry (seed 2). Ten variants of the timing
+   changes were run on seeds 1 to 3 and spread from 174 to 199 MHz with
+   no seed order kept, so the figure is set by placement rather than by
+   one path (`runs/2026-12-25-tag-time-and-relock-count.md`). The unit is
+   7,685 LUT4 and 6,101 flops alone, 80 LUT4 and 432 flops fewer than on
+   release 1.3.
 7. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
    shortest for `MOVE` high, `MOVE` low and `LOADN` low, and `DIRECTION`
    never changes. No Lattice figure was found to compare these with
