@@ -839,7 +839,7 @@ Rising taps (section 6.1)       193.1 MHz     190.9 MHz     160.6 MHz     157.1 
 Search restart (section 3.3)    192.6 MHz     192.0 MHz     167.6 MHz     156.9 MHz
 Quiet-link rules (8e7dd53)      188.9 MHz     194.4 MHz     169.0 MHz     166.7 MHz
 Slipped IDLE and re-read        182.0 MHz     194.7 MHz     162.5 MHz     156.1 MHz
-Count per combination           175.5 MHz     189.2 MHz     159.7 MHz     158.0 MHz
+Count per combination           179.6 MHz     179.8 MHz     165.7 MHz     161.7 MHz
 ==============================  ============  ============  ============  ============
 
 The row of 0c34e2c is the unit with the delay control registers per lane
@@ -900,7 +900,7 @@ more than the row before, most of it the per-word records of the
 re-reading (type and shot number at every lane 0 and lane 1 skew for
 three words) and the 27-bit sets of the choice.
 
-The row of the count per combination (a803146) replaces the re-reading
+The row of the count per combination (a603aec) replaces the re-reading
 by the seen set and the shot numbers of the nine skew pairs (section
 3.2) and adds the held TAG run (section 3.3). The word check now
 registers the clean set of each word with its pass bits (``check_alive``),
@@ -908,15 +908,15 @@ one repeat flag and the two payload flags, the lane 0 IDLE type comes
 from the gearbox, the mask is loaded at the word stage, the judge and
 choice gates of the word stage are registered from their next values,
 and the shot number of the pair in use is selected one-hot. Its longest
-sclk path on seed 1 runs from a gearbox ``partial`` bit through six LUT
-levels into ``check_alive`` (5.70 ns, 4.22 ns of routing), and on seed 2
-from a word-stage event through the decision into the FIFO entry (5.28
-ns). Seeds 3 and 4 gave 179.8 and 181.0 MHz. Variants of the same logic
-tried on the way, each on seeds 1 to 3, spread from 174 to 199 MHz with
-no seed order kept between them, so the figure is set by placement of
-paths of five and six LUT levels rather than by one path. The flat size
-is 7,685 LUT4 and 6,101 flops, 80 LUT4 and 432 flops fewer than the row
-before.
+sclk path on seed 1 runs from the word check through the decision into
+the register that holds a word sent one cycle late (5.57 ns, 4.27 ns of
+routing), and on seed 2 from a gearbox symbol into the repeat compare of
+the word check (5.56 ns). Seeds 3 and 4 gave 181.9 and 171.9 MHz.
+Variants of the same logic tried on the way, each on seeds 1 to 3,
+spread from 174 to 199 MHz with no seed order kept between them, so the
+figure is set by placement of paths of five and six LUT levels rather
+than by one path. The flat size is 7,700 LUT4 and 6,105 flops, 65 LUT4
+and 428 flops fewer than the row before.
 
 The sclk goal of 200 MHz was met by the receiver's own logic in the row
 with the FIFO full flag registered, and is met by neither seed of the

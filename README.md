@@ -218,16 +218,17 @@ Each open item is listed once, with its reason.
    a wider margin than that.
 6. The receiver alone misses its 200 MHz sclk goal, a third above its
    150 MHz clock, and the 192.0 MHz of release 1.1 on its lower seed:
-   175.5, 189.2, 179.8 and 181.0 MHz on seeds 1 to 4 on a803146 (Tag
+   179.6, 179.8, 181.9 and 171.9 MHz on seeds 1 to 4 on a603aec (Tag
    Link Receiver, section 9.2), against 182.0 and 194.7 MHz on seeds 1
    and 2 of release 1.3. Its longest sclk paths are five and six LUT
-   levels with 3.8 to 4.2 ns of routing, from a gearbox `partial` bit
-   into the word check's `check_alive` (seed 1) and from a word-stage
-   event into the FIFO entry (seed 2). Ten variants of the timing
-   changes were run on seeds 1 to 3 and spread from 174 to 199 MHz with
-   no seed order kept, so the figure is set by placement rather than by
-   one path (`runs/2026-12-25-tag-time-and-relock-count.md`). The unit is
-   7,685 LUT4 and 6,101 flops alone, 80 LUT4 and 432 flops fewer than on
+   levels with about 4.1 to 4.3 ns of routing, from the word check
+   through the decision into the register of a word sent one cycle late
+   (seed 1) and from a gearbox symbol into the word check's repeat
+   compare (seed 2). The variants of the timing changes were run on
+   seeds 1 to 3 and spread from 174 to 199 MHz with no seed order kept,
+   so the figure is set by placement rather than by one path
+   (`runs/2026-12-25-tag-time-and-relock-count.md`). The unit is 7,700
+   LUT4 and 6,105 flops alone, 65 LUT4 and 428 flops fewer than on
    release 1.3.
 7. The lane delay sequencer gives 22.2 ns (2 core cycles) at the
    shortest for `MOVE` high, `MOVE` low and `LOADN` low, and `DIRECTION`

@@ -88,10 +88,11 @@ held run only; the other four fail on release 1.3.
 
 ## Receiver alone
 
-`tests/rx/timing.sh` on a803146 gave 175.5, 189.2, 179.8 and 181.0 MHz
-for sclk on seeds 1 to 4, against 182.0 and 194.7 MHz on seeds 1 and 2
-of release 1.3 and the 192.0 MHz floor of release 1.1, so the floor is
-not met. The variants on the way to it were run on seeds 1 to 3 (the
+`tests/rx/timing.sh` on a603aec (the released RTL, a803146 with the
+error count enabled from one register) gave 179.6, 179.8, 181.9 and
+171.9 MHz for sclk on seeds 1 to 4, against 182.0 and 194.7 MHz on seeds
+1 and 2 of release 1.3 and the 192.0 MHz floor of release 1.1, so the
+floor is not met. The variants on the way to it were run on seeds 1 to 3 (the
 first on seeds 1 and 2), in MHz:
 
 | Run | Seed 1 | Seed 2 | Seed 3 |
@@ -106,6 +107,7 @@ first on seeds 1 and 2), in MHz:
 | one-hot pair select, suspect count | 174.8 | 194.3 | 199.0 |
 | no survivor groups | 182.6 | 186.1 | 178.5 |
 | a803146 | 175.5 | 189.2 | 179.8 |
+| a603aec | 179.6 | 179.8 | 181.9 |
 
 The longest paths moved between the word check (gearbox `partial` or
 symbol into `check_alive` or the plausibility flags), the word stage and
