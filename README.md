@@ -71,11 +71,26 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-Release 1.3 is commit ff76c4b. Its release run passed every step
-(`runs/2026-12-25-release-run-ff76c4b.md`): seeds 1 and 2 meet every
-clock and hold, seeds 3 and 4 miss `sclk_right` (known issue 1), and
-every simulation, model and check step passed. The commits after it
-change documents and records only.
+Release 1.3 is commit ff76c4b and stays the last release. Its release
+run passed every step (`runs/2026-12-25-release-run-ff76c4b.md`): seeds
+1 and 2 meet every clock and hold, seeds 3 and 4 miss `sclk_right`, and
+every simulation, model and check step passed.
+
+Commit a603aec mends two faults of the word lock that were found at the
+top level in release 1.3: a TAG of time 0x309F71 was a failing word, so
+it was lost and a beam whose every shot held one never locked, and
+about one single-lane slip in a hundred relocked a shot late
+(`runs/2026-12-25-tag-time-and-relock-count.md`, review rows J1 and J2
+in `doc/design_review.rst`). Each has a receiver test that fails on
+release 1.3 and passes on a603aec. Its release run
+(`runs/2026-12-25-release-run-a603aec.md`) is not a release: seeds 2, 3
+and 4 meet every clock and hold, but the committed seed 1 misses
+`sclk_right` at 144.78 MHz, so the seeds and bitstream steps fail (known
+issue 1). Every other step that ended passed; `long-stall` had not ended
+when the run was stopped. The receiver alone also stays below its
+release 1.1 figure (known issue 6). No ECO or patch of an earlier layout
+was made, so none is kept. The commits after a603aec change documents
+and records only, and the figures below name their runs.
 
 Release 1.3 mends three faults of the word lock that were found at the
 top level in release 1.2 (8e7dd53): IDLE read with lane 0 slipped was a
@@ -114,6 +129,7 @@ the design of 396ffc1 and were not repeated.
 
 | Item | Figure | Source |
 |---|---|---|
+| Release 1.3 faults mended (a603aec, not released) | two faults, each with receiver tests that fail on release 1.3 and pass on a603aec: `tag_time_every_shot` and `tag_time_odd_shots` (TAG 0x309F71 in every or odd shots: every beam locks within one search pass plus 2 shots, 78.4 to 158.5 us against 160, and every such TAG reaches the core), `quiet_slip_random` and `quiet_slip_before_marker` (64 single-lane slips a run at random times, twelve seeds under both `DELAYF` readings: relock 21.2 to 43.5 us against 45, never before the second MARKER after the drop); `sparse_slip_random` (on a link with TAGs) passes too; `quiet_slip_wide` still drops within 0.22 us with no TAG; the quick receiver set 33 of 33 | `runs/2026-12-25-tag-time-and-relock-count.md`, step `ci` of the run of a603aec |
 | Release 1.2 faults mended | three faults, each with a receiver test that fails on release 1.2 and passes on release 1.3: `quiet_slip_wide` and `quiet_slip_all` (no TAG from a slipped lane 0, drop within 4 words and relock on the second MARKER after every single-lane slip of 1 to 9 bits, 70 slips, relock 39.95 to 39.99 us against 45), `cold_lock` (every beam within one search pass plus 2 shots of the search start, four seeds, 78.4 to 158.5 us against 160); row H2 partial (known issue 2) | `runs/2026-12-25-quiet-slips-and-cold-lock.md`, release run of ff76c4b, step `unit-full` |
 | Release 1.1 faults mended | five faults, each with a test that fails on release 1.1 and passes on release 1.2: `dhb_stop_phase` (DHB copy at the trained launch phase), `reset_sdram_held` and two `tb_ring` rounds (no stale header after an SDRAM reset), `quiet_slip`, `quiet_restart` and `quiet_restart_late` (drop within 4 words and relock within 2 shot periods plus 5 us on quiet links), `readout_cut` and the `tb_packetizer` cut phases (no stall after cut histograms), `reset_core_errors` (`WORD_ERRORS` and report words 8 to 11 after a core reset); all passed in the release runs of 8e7dd53 and ff76c4b | `runs/2026-12-24-reset-defect-cases.md`, `runs/2026-12-25-relock-and-cut-readout.md`, release run of ff76c4b |
 | Place and route, no `--timing-allow-fail` | release run of ff76c4b: the committed seed 1 meets every clock and hold (core 94.03 MHz against 90, sdram 117.26 against 100, sclk 161.08 and 155.86 against 150, dhb 111.68 against 100), and so does seed 2 (core 92.64, sclk 167.20 and 152.18); seeds 3 and 4 miss `sclk_right` at 144.22 and 138.22 MHz (known issue 1); no hold violation on any seed | `runs/2026-12-25-release-run-ff76c4b.md` |
@@ -148,7 +164,13 @@ the design of 396ffc1 and were not repeated.
 
 Each open item is listed once, with its reason.
 
-1. Two seeds of four miss `sclk_right`. In the release run of ff76c4b
+1. `sclk_right` misses on some seeds. In the run of a603aec the
+   committed seed 1 reached 144.78 MHz against 150, from the word check
+   of a right receiver beam through six LUT levels of its word stage
+   (the reduction of the 27 combinations among them, 5.43 of 6.91 ns in
+   routing), while seeds 2 to 4 met every clock at 159.62 to 160.90 MHz;
+   so a603aec is not a release. No seed was chosen after the run: seed 1
+   stays the committed seed. In the release run of ff76c4b
    seeds 3 and 4 reached 144.22 and 138.22 MHz against 150, and the
    passing seeds 1 and 2 have 3.9% and 1.5% to spare; on release 1.2 the
    same clock was 169.18 to 184.37 MHz. On every seed the longest sclk
@@ -289,7 +311,10 @@ Each open item is listed once, with its reason.
     though a beam locked far from its prior now marks its records with
     flag 12. The stale-message age is counted in steps, so at 12 shots
     per sum it is 77 ms.
-17. Utilization against the estimate (release run of ff76c4b, seed 1,
+17. Utilization against the estimate. In the run of a603aec (seed 1)
+    the receiver is 15,319 LUT4 against 6,400 and the whole design
+    57,230 LUT4 against 49,500, 53,817 LUT4 equivalents before
+    placement. Release run of ff76c4b (seed 1,
     `scripts/report_units.py`): the receiver is 15,542 LUT4 against
     6,400, the band selectors with the packetizer 7,165 against 5,500,
     and the links, registers and housekeeping 6,344 against 3,500. The
@@ -299,7 +324,10 @@ Each open item is listed once, with its reason.
     per-word records of the re-read, the 27-bit sets of the choice of
     combination and the IDLE flags of the eight beams. The other lines
     moved by up to 334 LUT4 without an RTL change (known issue 5).
-18. CI aims at 20 minutes and does not meet it. The CI set gained four
+18. CI aims at 20 minutes and does not meet it. The quick receiver set
+    gained four runs of 3 to 19 s with the mends of the release 1.3
+    faults, and the `ci` step of the run of a603aec took 34 min 10 s
+    beside the other steps; `.ci/run` was not timed alone on it. The CI set gained four
     top-level cases and two receiver tests with the mends of the release
     1.1 faults. The CI run of d9e609f, on landing, took 26 min 23 s, and
     `.ci/run` from a fresh clone with an empty HOME and nothing else
