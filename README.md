@@ -291,7 +291,8 @@ Each open item is listed once, with its reason.
     later register frame, `RESET` included, for the 11.7 ms reload wait.
     A record looked up after the step at the end of sum k+2 finds no prior
     and leaves flag 12 clear, which the model does not represent.
-12. Line coverage is 96.5% of 4,810 lines (release run of ff76c4b). The
+12. Line coverage is 96.5% of 4,810 lines (release run of ff76c4b) and
+    96.4% of 4,840 lines in the run of a603aec. The
     I2C master keeps 21 lines of time-out, stuck-line and NACK paths that
     no board model reaches (`runs/2026-12-23-register-coverage.md`).
 13. If a sum opened and closed inside the 1,024 cycles of the histogram

@@ -92,7 +92,15 @@ steps, wrote 1,476,652 bytes, 35.2% of the golden slot, and
 | bitstream | fail, no configuration of seed 1 | 0 s |
 | tag-stop | pass, 18 checks | 4,777 s |
 | gate | pass, smoke case on the synthesized netlist, 248 checks | 4,584 s |
-STEPS_LATER
+| coverage | pass, 96.4% of 4,840 lines of rtl/ against 90% | 3,210 s |
+| unit-full | pass, every unit set; receiver full set 162 of 162 (the new TAG time and slip round tests on every seed under both readings among them) | 3,775 s |
+| science-rate-long | pass, empty scene over 100 ms: mean 111.703 Mb/s, highest 10 ms window 115.446 Mb/s, 1,449 of 1,449 tag packets, 160 of 160 records, `RING_DROPPED` 0 | 7,097 s |
+| science-rate-long, layers | pass, three-layer scene over 100 ms: mean 119.230 Mb/s, highest 10 ms window 122.438 Mb/s, 1,504 of 1,504 tag packets, 160 of 160 records, ring peak 1,601 words, `RING_DROPPED` 0 | 7,110 s |
+| tb-all | pass, 59 of 59 top-level cases, `regs_all` (1,406 checks) among them | 4,700 s |
+| long-stall | not ended: still running when the run was stopped, about 2 h 10 min after its start (3 h 2 min in the run of ff76c4b) | |
+
+The rate runs give the figures of the release 1.1 to 1.3 runs to the
+last digit, so the receiver change moved no word of these runs.
 
 ## Not done in this run
 
