@@ -798,8 +798,9 @@ Timeout in every word decision            A tick that meets a word is held one c
                                           no word term carries the timeout
 Pass bit of the combination in use        The word check judges each word with its own
                                           skews (``check_own_pass``)
-Mask reduction in the word stage          The word check applies the next mask as it
-                                          registers the pass bits, in groups of three
+Mask reduction in the word stage          The word check applies the mask as it
+                                          registers the pass bits (now also the clean
+                                          set, ``check_alive``)
 Skew compare                              Replaced by two flags of recent skew loads
 Shot number compare                       Done in the word check against the expected
                                           shot and against the one a MARKER in the cycle
