@@ -328,7 +328,9 @@ Each open item is listed once, with its reason.
 18. CI aims at 20 minutes and does not meet it. The quick receiver set
     gained four runs of 3 to 19 s with the mends of the release 1.3
     faults, and the `ci` step of the run of a603aec took 34 min 10 s
-    beside the other steps; `.ci/run` was not timed alone on it. The CI set gained four
+    beside the other steps. `.ci/run` from a fresh clone of 823f2be (the
+    RTL of a603aec) with an empty HOME passed in 23 min 51 s, with one
+    long step of that run still going beside it. The CI set gained four
     top-level cases and two receiver tests with the mends of the release
     1.1 faults. The CI run of d9e609f, on landing, took 26 min 23 s, and
     `.ci/run` from a fresh clone with an empty HOME and nothing else
